@@ -129,8 +129,9 @@ The flush is a four-phase handshake:
 3. The block writes every quad that it has accepted into its tiles, then
    evicts every resident tile, and waits for the B response of every burst.
    It then raises flush_done.
-4. The requester lowers flush_req. flush_done falls afterwards and the
-   ports accept quads again.
+4. The requester lowers flush_req. flush_done falls once the block has
+   returned to normal operation, and only then do the ports accept quads
+   again. A new flush may be requested as soon as flush_done is 0.
 
 When flush_done rises, every byte of every accepted quad has been written to
 memory and acknowledged, and no tile is resident. A flush with no resident
@@ -281,11 +282,15 @@ Unused bits read 0 and ignore writes.
 
 core_rst_n may be asserted at any time, with or without ring_rst_n. Its
 assertion and release are both synchronized to core_clk. After it is
-asserted, every quadN_ready and axi_bready falls within 3 core_clk edges,
-and before any logic behind them is reset. A quad transferred in those
-cycles is discarded by the reset. While core_rst_n is low and for 8 cycles
-after it rises, every quadN_ready and axi_bready is 0, and axi_awvalid and
-axi_wvalid are 0 from the fourth edge after assertion.
+asserted, every quadN_ready and axi_bready falls on a core_clk edge, at most
+6 edges later, and before any logic behind them is reset. A quad transferred
+in those cycles is discarded by the reset. quadN_ready and axi_bready stay 0
+while core_rst_n is low and for at least 8 cycles after it rises.
+
+axi_awvalid and axi_wvalid are 0 whenever core_rst_n is low. They are the
+only outputs that follow the reset pin without a clock edge, because the AXI
+subordinate is reset by the same pin (see 5.3) and the AXI protocol requires
+both valids to be low during reset.
 
 The core reset discards every quad held in the block and every resident
 tile; none of them is written to memory. It returns all registers of

@@ -1,0 +1,97 @@
+{
+  "top": "fbwc_top",
+  "files": [
+    "rtl/fbwc_allocator.v",
+    "rtl/fbwc_arrival_compare.v",
+    "rtl/fbwc_axi_fifo.v",
+    "rtl/fbwc_axi_master.v",
+    "rtl/fbwc_clock_gate.v",
+    "rtl/fbwc_crossbar.v",
+    "rtl/fbwc_evict_merge.v",
+    "rtl/fbwc_flush.v",
+    "rtl/fbwc_ingress.v",
+    "rtl/fbwc_ingress_control.v",
+    "rtl/fbwc_ingress_credit.v",
+    "rtl/fbwc_input_stage.v",
+    "rtl/fbwc_port_queue.v",
+    "rtl/fbwc_ram_128x64.v",
+    "rtl/fbwc_ram_64x64.v",
+    "rtl/fbwc_regs.v",
+    "rtl/fbwc_reset.v",
+    "rtl/fbwc_ring_node.v",
+    "rtl/fbwc_slice.v",
+    "rtl/fbwc_slice_evict.v",
+    "rtl/fbwc_slice_fifo.v",
+    "rtl/fbwc_slice_recency.v",
+    "rtl/fbwc_slice_storage.v",
+    "rtl/fbwc_slice_tags.v",
+    "rtl/fbwc_sync.v",
+    "rtl/fbwc_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fbwc_tb",
+    "files": [
+      "model/fbwc_ref.sv",
+      "tb/fbwc_tb_axi_subordinate.sv",
+      "tb/fbwc_tb_protocol_checker.sv",
+      "tb/fbwc_tb_quad_source.sv",
+      "tb/fbwc_tb_ring_master.sv",
+      "tb/fbwc_tb_scoreboard.sv",
+      "tb/fbwc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=resident"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fbwc_ref.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fbwc_ingress",
+    "fbwc_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/common/setup.tcl",
+    "sdc": [
+      "constraints/fbwc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Research on Scheduling Algorithms Based on Priority Input Queuing"
+    ]
+  }
+}

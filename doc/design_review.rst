@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+=================================
+Terebellum-FBWC Design Review
+=================================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. The findings below were fixed in the plan. Each is
+covered by the test or run in its last column.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+R1   A quad accepted into an input skid while  high     No skid. Ready is high only while every    bench run test=ordering (full buffer, then
+     its buffer is full escapes the arrival             slice queue of the port has room for the   a same-key quad on another port); Murphi
+     compare and is overtaken by a younger              quad in the input stage and one more.      model fbwc_messages
+     same-pixel quad on another port.
+R2   Same-cycle ties broken by stamp form a    high     Within one edge the lower port is older,   bench run test=ordering (same-edge
+     cycle over three ports in 8-bit serial             which is a strict order (see C2 below).    signature matches, spread stamps);
+     arithmetic, and the heads deadlock.                                                           Murphi model fbwc_messages
+R3   Quads presented in stamp order are        high     The interface rule: a quad is presented    interface specification 2.4; bench sender
+     accepted out of stamp order when one               only after every stamp-older quad with     model; bench run test=ordering
+     port's ready is low.                               the same pixel key has been transferred.
+R4   A toggle handshake replays or invents a   high     Every handshake flop is reset by both      bench run test=resets (each reset alone
+     ring transfer when only one side is                resets, each synchronized into its own     in each cycle of a ring transfer)
+     reset.                                             clock; a frame in flight is dropped.
+R5   A registered ready accepts a transfer in  medium   Ready falls on a clock edge before the     bench run test=resets (no handshake while
+     the cycle in which reset arrives.                  logic behind it enters reset (see C3).     the logic behind it is in reset)
+R6   Eight credits do not cover the credit     medium   12-entry slice FIFO and 12 credits.        bench run test=resident (4.0 quads per
+     loop with a register stage each way.                                                          cycle); bench FIFO overflow assertion
+R7   quad_ready cannot fall in the cycle in    medium   Ready falls two edges after flush_req is   bench run test=flush (flush_req at every
+     which flush_req rises.                             first sampled; quads accepted until then   offset from a transfer)
+                                                        belong to the flush.
+R8   The all-entries arrival compare does not  high     Four fixed 16-entry queues per port, 48    first synthesis and placement of
+     fit the ingress.                                   compares per append.                       fbwc_ingress (runs/)
+R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   grid, routing and ir checks of the top's
+     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet run)
+R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
+     counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); first clock tree (not yet
+     of buffers.                                                                                   run)
+==== ========================================= ======== ========================================== ==========================================
+
+2. Review of the Changes to the Plan
+====================================
+
+The plan was changed before its RTL was written: slot-based wait tracking
+(C1), order within one edge by port number (C2), synchronized reset
+assertion (C3), a shared AXI reset (C4), configuration registers in the core
+domain (C5), credits on the eviction buses (C6), flush pins at the ingress
+(C7), the ring frame format (C8) and 23 scan chains (C9). A reviewer who had
+no part in the changes received only the requirements and the changes, and
+worked concrete cases through them. The faults found are listed in the
+following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+F1   Ready rule "room for the quad in the      high     Ready needs three free entries in every    bench run test=ordering (full buffer);
+     input stage and one more" is one entry             slice queue of the port, counting the      ingress assertion that no quad stays in
+     short: a third quad arrives to a full              input stage and assuming no pop.           an input stage for two edges
+     queue and is held, and a younger
+     same-key quad on another port overtakes.
+F2   axi_awvalid and axi_wvalid stay high for  medium   Both valids are gated by the reset pin;    bench run test=resets (AXI valids low
+     4 to 6 edges after the AXI subordinate             the ready timing in the interface          while core_rst_n is low)
+     enters reset; the stated edge counts are           specification is restated from the
+     too short.                                         final reset depth.
+F3   With awready low and wready high, W       medium   An AW queue entry is reserved when a       bench run test=axi (awready held low,
+     beats keep flowing and the first beat of           tile's first credit is issued.             wready high)
+     a tile finds the AW queue full.
+F4   A flush requested right after the last    medium   flush_done stays high until the ingress    bench run test=flush (back-to-back flush
+     one completes sees the stale complete              has seen the top's complete signal fall.   requests)
+     signal, and flush_done rises with quads
+     still in the input stages.
+F5   Reset flops on a scan chain would clear   low      None: every reset in the block is          scan shift simulation (not yet run)
+     their partition during shift through               synchronous, so shifting through a reset
+     asynchronous clears.                               flop clears nothing.
+==== ========================================= ======== ========================================== ==========================================
+
+No fault was found in C1 (a saved slot cannot be reused while a quad waits on
+it), C5 (each reset alone in each phase of the handshake), C6 apart from F3
+(credit loop of 6 cycles under 8 FIFO entries; tiles never interleave), C8
+and C9.

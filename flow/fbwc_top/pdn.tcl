@@ -1,0 +1,46 @@
+# ==========================================================================
+# pdn.tcl : top power grid and partition connections
+# ==========================================================================
+# M1 rails, M2 followpins and M5 to M7 straps in the top's own area, and a
+# mesh on M8 and M9 fed from bumps. The slices' supply pins are M5 straps,
+# taken by M6 straps above them; the ingress pins are M6 straps, taken by
+# M7 straps. No top via lands inside a partition's obstruction.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Top grid
+# --------------------------------------------------------------------------
+# The deck wants 45 nm between V6 cuts and 80 nm between V8 cuts, wider than
+# pdngen's default arrays, so both connections get a cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# --------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------
+define_pdn_grid -name slices -macro -cells fbwc_slice -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid slices -layers {M5 M6}
+
+define_pdn_grid -name ingress -macro -cells fbwc_ingress -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid ingress -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+pdngen

@@ -1,0 +1,87 @@
+# ==========================================================================
+# setup.tcl : fbwc_top implementation settings
+# ==========================================================================
+
+# hardened partitions
+# Views come from each partition's build folder (INGRESS_DIR, SLICE_DIR).
+set build_root [file normalize [file join [file dirname [info script]] .. .. build]]
+set partition_dirs [dict create \
+  fbwc_ingress [expr {[info exists ::env(INGRESS_DIR)] ? $::env(INGRESS_DIR) : "$build_root/fbwc_ingress"}] \
+  fbwc_slice   [expr {[info exists ::env(SLICE_DIR)]   ? $::env(SLICE_DIR)   : "$build_root/fbwc_slice"}]]
+set macro_masters   {}
+set block_lefs      {}
+set block_libraries {}
+dict for {partition folder} $partition_dirs {
+  lappend block_lefs $folder/$partition.lef
+  dict set block_libraries $partition slow $folder/${partition}_slow.lib
+  dict set block_libraries $partition fast $folder/${partition}_fast.lib
+}
+
+# layers
+set min_routing_layer  M2
+set top_routing_layer  M7
+set supply_pin_layer   M9
+set pdn_script         fbwc_top/pdn.tcl
+
+# floorplan
+# The die is fitted around the partitions (channel and edge_gap apart) and
+# the east column of the top's own logic, then widened to 1.5:1.
+set die_aspect         1.5
+set channel            10.0
+set edge_gap           5.0
+set column_utilization 0.50
+set placement_growth   1.10
+set core_margin        1.08
+set macro_halo         1.0
+set pin_channel        0.0
+set tap_distance       25
+set max_channel        12.0
+
+# pins by edge, partition orientation by master
+set pin_sides {
+  west  {quad?_* flush_req flush_done}
+  east  {axi_*}
+  north {ring_*}
+  south {core_clk core_rst_n scan_*}
+}
+set macro_orientations {
+  fbwc_ingress R0
+  fbwc_slice   R0
+}
+
+# placement
+set place_density      0.60
+
+# scan: the partitions hold chains 0 to 19, the top's own logic 20 to 22
+set scan_chains {
+  20 core_clk
+  21 core_clk
+  22 ring_clk
+}
+set sync_first_stage {*.stage1_reg}
+
+# Core size: partitions, channels and the east column, widened to the die
+# aspect. The column takes the top's own cells at column_utilization.
+proc core_size {areas} {
+  global channel edge_gap column_utilization placement_growth die_aspect core_margin
+  set ingress [[ord::get_db] findMaster fbwc_ingress]
+  set slice   [[ord::get_db] findMaster fbwc_slice]
+  set ingress_w [microns [$ingress getWidth]]
+  set ingress_h [microns [$ingress getHeight]]
+  set slice_w   [microns [$slice getWidth]]
+  set slice_h   [microns [$slice getHeight]]
+
+  set core_h   [expr {max($ingress_h, 2 * $slice_h + $channel) + 2 * $edge_gap}]
+  set own_area [expr {[dict get $areas cells] * $placement_growth}]
+  set column_w [expr {max(2 * $channel, $own_area / ($column_utilization * $core_h))}]
+  set core_w   [expr {2 * $edge_gap + $ingress_w + 2 * $slice_w + 3 * $channel + $column_w}]
+
+  set die_w [expr {$core_w + 2 * $core_margin}]
+  set die_h [expr {$core_h + 2 * $core_margin}]
+  if {$die_w < $die_aspect * $die_h} {
+    set core_w [expr {$die_aspect * $die_h - 2 * $core_margin}]
+  } else {
+    set core_h [expr {$die_w / $die_aspect - 2 * $core_margin}]
+  }
+  return [list $core_w $core_h]
+}

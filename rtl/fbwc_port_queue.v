@@ -1,0 +1,213 @@
+// ==========================================================================
+// fbwc_port_queue.v : port buffer with four slice queues
+// ==========================================================================
+module fbwc_port_queue (
+  input  wire          clk,
+  input  wire          reset,
+  input  wire          scan_en,
+
+  input  wire          append_valid,
+  input  wire [1:0]    append_slice,
+  input  wire [3:0]    append_slice_select,
+  input  wire [165:0]  append_quad,
+  input  wire [11:0]   append_signature,
+  input  wire [2:0]    append_wait,
+  input  wire [11:0]   append_wait_slot,
+
+  input  wire [11:0]   other_read_select,
+  input  wire [11:0]   other_read_slot,
+
+  input  wire [3:0]    accept,
+  output wire [3:0]    head_ready,
+
+  output wire [767:0]  entry_signature,
+  output wire [63:0]   entry_valid,
+  output wire [15:0]   queue_tail,
+  output wire [15:0]   queue_newest,
+  output wire [15:0]   queue_count,
+
+  output reg  [3:0]    read_select,
+  output reg  [3:0]    read_slot,
+  output wire [165:0]  read_quad
+);
+
+  wire [15:0] queue_head;
+
+  // Without a wait bit the new entry may be granted on the next cycle.
+  wire append_free = ~|append_wait;
+
+  genvar s;
+  genvar k;
+  genvar j;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_queue
+
+      reg  [3:0]  head;
+      reg  [3:0]  tail;
+      reg  [3:0]  count;
+      reg  [15:0] valid;
+      reg         ready;
+
+      wire        push = append_valid & append_slice_select[s];
+      wire        pop  = accept[s];
+
+      wire [15:0] head_select = 16'd1 << head;
+      wire [15:0] next_select = {head_select[14:0], head_select[15]};
+      wire [15:0] tail_select = 16'd1 << tail;
+      wire [15:0] entry_free;
+
+      // pops of the other ports from this slice, one edge late
+      wire [2:0]  slice_read = {other_read_select[8+s], other_read_select[4+s], other_read_select[s]};
+
+      // ----------------------------------------------------------------------
+      // Entries
+      // ----------------------------------------------------------------------
+
+      for (k = 0; k < 16; k = k + 1) begin : g_entry
+
+        reg  [11:0] signature;
+        reg  [11:0] wait_slot;
+        reg  [2:0]  wait_flag;
+        wire [2:0]  released;
+        wire        write = push & tail_select[k];
+        wire        entry_clock;
+
+        fbwc_clock_gate u_entry_gate (
+          .clk     (clk),
+          .enable  (write),
+          .scan_en (scan_en),
+          .gclk    (entry_clock)
+        );
+
+        always @(posedge entry_clock) begin
+          signature <= append_signature;
+          wait_slot <= append_wait_slot;
+        end
+
+        // release when the waited slot leaves its queue, one edge late
+        for (j = 0; j < 3; j = j + 1) begin : g_release
+          assign released[j] = slice_read[j] & (wait_slot[4*j +: 4] == other_read_slot[4*j +: 4]);
+        end
+
+        always @(posedge clk) begin
+          if (write) begin
+            wait_flag <= append_wait;
+          end else begin
+            wait_flag <= wait_flag & ~released;
+          end
+        end
+
+        assign entry_free[k] = ~|(wait_flag & ~released);
+        assign entry_signature[(16*s+k)*12 +: 12] = signature;
+      end
+
+      // ----------------------------------------------------------------------
+      // Head readiness
+      // ----------------------------------------------------------------------
+
+      // Both candidates for the next head are prepared from flops, so the
+      // late accept only drives the last multiplexer.
+      wire head_valid    = |(head_select & valid);
+      wire head_free     = |(head_select & valid & entry_free);
+      wire next_valid    = |(next_select & valid);
+      wire next_free     = |(next_select & valid & entry_free);
+      wire stay_ready    = head_valid ? head_free : (push & append_free);
+      wire advance_ready = next_valid ? next_free : (push & append_free);
+
+      // ----------------------------------------------------------------------
+      // Pointers
+      // ----------------------------------------------------------------------
+
+      always @(posedge clk) begin
+        if (reset) begin
+          head  <= 4'd0;
+          tail  <= 4'd0;
+          count <= 4'd0;
+          valid <= 16'd0;
+          ready <= 1'b0;
+        end else begin
+          head  <= head + {3'd0, pop};
+          tail  <= tail + {3'd0, push};
+          count <= count + {3'd0, push} - {3'd0, pop};
+          valid <= (valid | (tail_select & {16{push}})) & ~(head_select & {16{pop}});
+          ready <= pop ? advance_ready : stay_ready;
+        end
+      end
+
+      assign head_ready[s]           = ready;
+      assign entry_valid[16*s +: 16] = valid;
+      assign queue_head[4*s +: 4]    = head;
+      assign queue_tail[4*s +: 4]    = tail;
+      assign queue_newest[4*s +: 4]  = tail - 4'd1;
+      assign queue_count[4*s +: 4]   = count;
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Read address of the accepted head
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (reset) begin
+      read_select <= 4'd0;
+    end else begin
+      read_select <= accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_slot <= ({4{accept[0]}} & queue_head[3:0])
+               | ({4{accept[1]}} & queue_head[7:4])
+               | ({4{accept[2]}} & queue_head[11:8])
+               | ({4{accept[3]}} & queue_head[15:12]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffer
+  // --------------------------------------------------------------------------
+
+  wire         read_valid    = |read_select;
+  wire [1:0]   read_slice    = {read_select[3] | read_select[2], read_select[3] | read_select[1]};
+  wire [5:0]   write_address = {append_slice, queue_tail[4*append_slice +: 4]};
+  wire [191:0] write_word    = {26'd0, append_quad};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [191:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  fbwc_ram_64x64 u_buffer_low (
+    .clk     (clk),
+    .wr_en   (append_valid),
+    .wr_addr (write_address),
+    .wr_data (write_word[63:0]),
+    .wr_mask ({64{1'b1}}),
+    .rd_en   (read_valid),
+    .rd_addr ({read_slice, read_slot}),
+    .rd_data (read_word[63:0])
+  );
+
+  fbwc_ram_64x64 u_buffer_middle (
+    .clk     (clk),
+    .wr_en   (append_valid),
+    .wr_addr (write_address),
+    .wr_data (write_word[127:64]),
+    .wr_mask ({64{1'b1}}),
+    .rd_en   (read_valid),
+    .rd_addr ({read_slice, read_slot}),
+    .rd_data (read_word[127:64])
+  );
+
+  fbwc_ram_64x64 u_buffer_high (
+    .clk     (clk),
+    .wr_en   (append_valid),
+    .wr_addr (write_address),
+    .wr_data (write_word[191:128]),
+    .wr_mask ({64{1'b1}}),
+    .rd_en   (read_valid),
+    .rd_addr ({read_slice, read_slot}),
+    .rd_data (read_word[191:128])
+  );
+
+  assign read_quad = read_word[165:0];
+
+endmodule

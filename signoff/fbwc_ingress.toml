@@ -1,0 +1,80 @@
+# ===========================================================================
+# fbwc_ingress.toml : sign-off of the ingress partition
+# ===========================================================================
+
+include = "signoff/fbwc_ingress.limits.toml"
+design  = "designs/fbwc_ingress.json"
+
+[files]
+synth = "build/fbwc_ingress/fbwc_ingress.synth.v"
+odb   = "build/fbwc_ingress/6_final.odb"
+gds   = "build/fbwc_ingress/fbwc_ingress.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fbwc_ingress_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fbwc_ingress_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The quad and flush pins carry the block's own budgets.
+[[timing.port]]
+name      = ["quad*", "flush_req", "flush_done"]
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+# Every other partition port is registered on both sides, and 250 ps of the
+# cycle stay inside each partition.
+[[timing.port]]
+name      = ["qbus*", "accept_enable", "flush_complete", "flush_pending", "ingress_idle", "quad_count", "rst_n"]
+input_ns  = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# ---------------------------------------------------------------------------
+# Scan and structure
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["quad0_urgent", "quad1_urgent", "quad2_urgent", "quad3_urgent"]
+reason = "the urgent pins reach the ingress for the urgent-grant change and are unread until then"

@@ -1,0 +1,77 @@
+// ==========================================================================
+// fbwc_tb_pkg.sv : quad and tile generation for the testbench
+// ==========================================================================
+`timescale 1ns/1ps
+
+package fbwc_tb_pkg;
+
+  class fbwc_quad_maker;
+
+    int         key_serial [int];
+    int         used_tiles [int];
+    logic [7:0] stamp_next = 8'd0;
+    int         stamp_spread = 1;
+
+    // Every byte of a pixel key changes from one quad to the next, so that
+    // a burst byte names the quad that wrote it.
+    function logic [175:0] make(input int tile, input int qx, input int qy, input logic [15:0] mask);
+      logic [175:0] bits;
+      int key;
+      int serial;
+      key = (tile << 4) | (qy << 2) | qx;
+      serial = key_serial.exists(key) ? key_serial[key] + 1 : int'($urandom_range(255));
+      key_serial[key] = serial;
+      for (int j = 0; j < 16; j++) begin
+        logic [31:0] hash;
+        hash = (key * 32'h9E37_79B1) ^ (j * 32'h85EB_CA6B);
+        bits[8*j +: 8] = 8'(serial * (2 * j + 1)) ^ hash[23:16];
+      end
+      bits[143:128] = mask;
+      bits[145:144] = 2'(qx);
+      bits[147:146] = 2'(qy);
+      bits[167:148] = 20'(tile);
+      bits[175:168] = stamp_next;
+      stamp_next = stamp_next + 8'($urandom_range(stamp_spread, 1));
+      return bits;
+    endfunction
+
+    function logic [15:0] random_mask();
+      int choice;
+      choice = $urandom_range(99);
+      if (choice < 30) return 16'hFFFF;
+      if (choice < 40) return 16'h0001 << $urandom_range(15);
+      return 16'($urandom_range(16'hFFFF, 1));
+    endfunction
+
+    function int new_tile(input int slice);
+      int tile;
+      do begin
+        tile = (int'($urandom_range(32'h3FFFF)) << 2) | slice;
+      end while (used_tiles.exists(tile));
+      used_tiles[tile] = 1;
+      return tile;
+    endfunction
+
+    // Tiles of one slice with the arrival compare's 12-bit signature of
+    // the given tile.
+    function int signature(input int tile);
+      logic [19:0] bits;
+      bits = 20'(tile);
+      return int'({4'h0, bits[9:2] ^ bits[17:10] ^ {6'b0, bits[19:18]}});
+    endfunction
+
+    function int same_signature_tile(input int tile);
+      int other;
+      int mask;
+      do begin
+        mask = $urandom_range(255, 1);
+        other = tile ^ (mask << 2) ^ (mask << 10);
+        if ($urandom_range(3) == 0) other = other ^ (1 << 18) ^ (1 << 2);
+      end while (used_tiles.exists(other));
+      used_tiles[other] = 1;
+      return other;
+    endfunction
+
+  endclass
+
+endpackage
