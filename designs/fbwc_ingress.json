@@ -46,17 +46,29 @@
       "rtl/fbwc_top.v",
       "rtl/macros/fakeregfile_128x64.v",
       "model/fbwc_ref.sv",
-      "tb/fbwc_tb_axi_subordinate.sv",
-      "tb/fbwc_tb_protocol_checker.sv",
+      "tb/fbwc_tb_pkg.sv",
       "tb/fbwc_tb_quad_source.sv",
+      "tb/fbwc_tb_axi_subordinate.sv",
       "tb/fbwc_tb_ring_master.sv",
       "tb/fbwc_tb_scoreboard.sv",
+      "tb/fbwc_tb_protocol_checker.sv",
       "tb/fbwc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_ingress",
     "plusargs": [
-      "+test=resident"
+      "+test=resident",
+      "+test=workload",
+      "+test=ordering +seed=1",
+      "+test=ordering +seed=2",
+      "+test=wrap +seed=1",
+      "+test=flush +seed=1",
+      "+test=flush +seed=3",
+      "+test=axi +seed=1",
+      "+test=axi +seed=2",
+      "+test=ring +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets_ring +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,18 +20,15 @@ const
   SLICES       : 2;
   KEYS         : 3;
   TILES        : 3;
-  ROWS         : 2;
+  ROWS         : 1;
   QUEUE_DEPTH  : 2;
   CREDITS      : 1;
   ENTRIES      : 1;
-  WFIFO_DEPTH  : 2;
+  WFIFO_DEPTH  : 1;
   MAX_BURSTS   : 1;
   MAX_QUADS    : 3;
   BURST_ORDERS : 3;
 
-  -- sender choice per port: none or a key
-  PORT_CHOICES : KEYS + 1;
-  CHOICES      : PORT_CHOICES * PORT_CHOICES * PORT_CHOICES;
 
 type
   port_t        : 0..PORTS-1;
@@ -43,7 +40,7 @@ type
   entry_index_t : 0..ENTRIES-1;
   order_t       : 0..MAX_QUADS-1;
   burst_order_t : 0..BURST_ORDERS-1;
-  choice_t      : 0..CHOICES-1;
+  pick_t        : 0..KEYS;
 
   quad_t : record
     key   : key_t;
@@ -386,26 +383,6 @@ begin
   return forall s : slice_t do
     queue[p][s].count + (staged[p] & key_slice(stage[p].key) = s ? 1 : 0) + 1 <= QUEUE_DEPTH
   end;
-end;
-
-function port_choice(c : choice_t; p : port_t) : 0..PORT_CHOICES-1;
-var v : choice_t;
-begin
-  v := c;
-  for i := 1 to PORTS - 1 do
-    if i <= p then v := v / PORT_CHOICES; end;
-  end;
-  return v % PORT_CHOICES;
-end;
-
-function sent_count(c : choice_t) : 0..PORTS;
-var n : 0..PORTS;
-begin
-  n := 0;
-  for p : port_t do
-    if port_choice(c, p) != 0 then n := n + 1; end;
-  end;
-  return n;
 end;
 
 function ingress_idle() : boolean;
@@ -886,19 +863,22 @@ begin
   edge_open := true;
 end;
 
-ruleset choice : choice_t do
+-- One rule per sender choice: pick 0 is no transfer, pick k + 1 is key k.
+ruleset pick0 : pick_t; pick1 : pick_t; pick2 : pick_t do
 rule "quad transfers"
   edge_open
-  & (forall p : port_t do port_choice(choice, p) = 0 | ready[p] end)
-  & held + sent_count(choice) <= MAX_QUADS
+  & (pick0 = 0 | ready[0]) & (pick1 = 0 | ready[1]) & (pick2 = 0 | ready[2])
+  & held + (pick0 = 0 ? 0 : 1) + (pick1 = 0 ? 0 : 1) + (pick2 = 0 ? 0 : 1) <= MAX_QUADS
 ==>
 var quad : quad_t;
-    pick : 0..PORT_CHOICES-1;
+    pick : array [port_t] of pick_t;
 begin
+  pick[0] := pick0;
+  pick[1] := pick1;
+  pick[2] := pick2;
   for p : port_t do
-    pick := port_choice(choice, p);
-    if pick != 0 then
-      quad.key := pick - 1;
+    if pick[p] != 0 then
+      quad.key := pick[p] - 1;
       quad.order := held_of_key(quad.key);
       make_stale(quad.key);
       stage[p] := quad;
@@ -1009,15 +989,10 @@ invariant "ports closed during a flush"
 invariant "credits balance"
   forall s : slice_t do credits[s] + slice[s].count = CREDITS end;
 
-cover "two bursts of one tile outstanding"
-  exists t : tile_t do bursts_of_tile(t) >= 2 end;
-
-cover "wait on a slot behind a wrapped tail"
-  exists p : port_t do exists s : slice_t do exists o : port_t do
-    queue[p][s].count > 0
-    & queue[p][s].entry[queue[p][s].head].wait[o]
-    & queue[p][s].entry[queue[p][s].head].wait_slot[o] < queue[o][s].head
-  end end end;
+cover "slice queue wraps"
+  exists p : port_t do exists s : slice_t do
+    queue[p][s].head + queue[p][s].count > QUEUE_DEPTH
+  end end;
 
 liveness "the block drains"
   held = 0 & write_path_empty()

@@ -179,30 +179,56 @@ module fbwc_evict_merge (
   // --------------------------------------------------------------------------
 
   reg        first_beat;
-  reg        address_valid;
-  reg [19:0] address_tile;
+  reg        tile_valid;
+  reg [19:0] tile;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       first_beat <= 1'b1;
-      address_valid <= 1'b0;
+      tile_valid <= 1'b0;
     end else begin
       if (w_push) begin
         first_beat <= merge_last;
       end
-      address_valid <= w_push & first_beat;
+      tile_valid <= w_push & first_beat;
     end
   end
 
   always @(posedge clk) begin
     if (w_push & first_beat) begin
-      address_tile <= {merge_tile, merge_slice};
+      tile <= {merge_tile, merge_slice};
     end
   end
 
-  assign aw_push         = address_valid;
-  assign aw_push_address = fb_base + {12'd0, address_tile};
-  assign aw_push_id      = address_tile[1:0];
+  // FB_BASE + 256 x tile over two cycles, low 16 bits first, so that no
+  // carry chain is longer than 16 bits
+  reg        sum_valid;
+  reg [15:0] sum_low;
+  reg        sum_carry;
+  reg [39:24] sum_base_high;
+  reg [3:0]  sum_tile_high;
+  reg [1:0]  sum_id;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= tile_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tile_valid) begin
+      {sum_carry, sum_low} <= {1'b0, fb_base[23:8]} + {1'b0, tile[15:0]};
+      sum_base_high <= fb_base[39:24];
+      sum_tile_high <= tile[19:16];
+      sum_id <= tile[1:0];
+    end
+  end
+
+  assign aw_push         = sum_valid;
+  assign aw_push_address = {sum_base_high + {12'd0, sum_tile_high} + {15'd0, sum_carry}, sum_low};
+  assign aw_push_id      = sum_id;
 
   assign merge_idle = ~active & (pending == 4'd0) & (request == 4'd0) & (w_reserved == 4'd0) & (aw_reserved == 3'd0);
 

@@ -171,6 +171,10 @@ module fbwc_port_queue (
   wire [1:0]   read_slice    = {read_select[3] | read_select[2], read_select[3] | read_select[1]};
   wire [5:0]   write_address = {append_slice, queue_tail[4*append_slice +: 4]};
   wire [191:0] write_word    = {26'd0, append_quad};
+
+  // The write mask follows the write enable rather than a constant, which
+  // saves a tie cell on each of the 192 mask pins.
+  wire [63:0]  write_mask    = {64{append_valid}};
   /* verilator lint_off UNUSEDSIGNAL */
   wire [191:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -180,7 +184,7 @@ module fbwc_port_queue (
     .wr_en   (append_valid),
     .wr_addr (write_address),
     .wr_data (write_word[63:0]),
-    .wr_mask ({64{1'b1}}),
+    .wr_mask (write_mask),
     .rd_en   (read_valid),
     .rd_addr ({read_slice, read_slot}),
     .rd_data (read_word[63:0])
@@ -191,7 +195,7 @@ module fbwc_port_queue (
     .wr_en   (append_valid),
     .wr_addr (write_address),
     .wr_data (write_word[127:64]),
-    .wr_mask ({64{1'b1}}),
+    .wr_mask (write_mask),
     .rd_en   (read_valid),
     .rd_addr ({read_slice, read_slot}),
     .rd_data (read_word[127:64])
@@ -202,7 +206,7 @@ module fbwc_port_queue (
     .wr_en   (append_valid),
     .wr_addr (write_address),
     .wr_data (write_word[191:128]),
-    .wr_mask ({64{1'b1}}),
+    .wr_mask (write_mask),
     .rd_en   (read_valid),
     .rd_addr ({read_slice, read_slot}),
     .rd_data (read_word[191:128])

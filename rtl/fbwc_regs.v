@@ -132,8 +132,8 @@ module fbwc_regs (
 
   reg        axi_error;
   reg [2:0]  quad_increment;
-  reg [31:0] quad_total;
-  reg [31:0] burst_total;
+  wire [31:0] quad_total;
+  wire [31:0] burst_total;
 
   // sticky error, a response in the clearing cycle wins
   always @(posedge clk) begin
@@ -154,25 +154,21 @@ module fbwc_regs (
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      quad_total <= 32'd0;
-    end else if (write_quad_count) begin
-      quad_total <= 32'd0;
-    end else begin
-      quad_total <= quad_total + {29'd0, quad_increment};
-    end
-  end
+  fbwc_regs_counter #(.STEP_BITS(3)) u_quad_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_quad_count),
+    .step  (quad_increment),
+    .count (quad_total)
+  );
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      burst_total <= 32'd0;
-    end else if (write_burst_count) begin
-      burst_total <= 32'd0;
-    end else begin
-      burst_total <= burst_total + {31'd0, burst_done};
-    end
-  end
+  fbwc_regs_counter #(.STEP_BITS(1)) u_burst_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_burst_count),
+    .step  (burst_done),
+    .count (burst_total)
+  );
 
   // --------------------------------------------------------------------------
   // Read data

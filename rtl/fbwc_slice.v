@@ -2,7 +2,7 @@
 // fbwc_slice.v : slice partition, resident tiles of one slice
 // ==========================================================================
 module fbwc_slice #(
-  parameter RESIDENT_TILES = 32
+  parameter RESIDENT_TILES = 24
 ) (
   input  wire         core_clk,
   input  wire         rst_n,

@@ -214,10 +214,8 @@ module fbwc_tb;
   bit          traffic_on = 1'b0;
   int          traffic_generation = 0;
   int          traffic_tiles [$];
-  int          traffic_ports = 4'hF;
   int          traffic_depth = 4;
   int          traffic_new_percent = 0;
-  int          traffic_new_slice = -1;
 
   // Repeats of one kind of error are counted but printed ten times only.
   int          error_kinds [string];
@@ -486,7 +484,7 @@ module fbwc_tb;
   function automatic int traffic_tile();
     if (traffic_new_percent > 0 && $urandom_range(99) < traffic_new_percent) begin
       int tile;
-      tile = new_tile(traffic_new_slice >= 0 ? traffic_new_slice : $urandom_range(3));
+      tile = new_tile($urandom_range(3));
       traffic_tiles.push_back(tile);
       if (traffic_tiles.size() > 512) void'(traffic_tiles.pop_front());
       return tile;
@@ -501,10 +499,8 @@ module fbwc_tb;
       automatic int generation = traffic_generation;
       while (traffic_on && generation == traffic_generation) begin
         for (int port = 0; port < 4; port++) begin
-          if (traffic_ports[port]) begin
-            while (u_source.depth(port) < traffic_depth) begin
-              send(port, make_quad(traffic_tile(), $urandom_range(3), $urandom_range(3), random_mask()));
-            end
+          while (u_source.depth(port) < traffic_depth) begin
+            send(port, make_quad(traffic_tile(), $urandom_range(3), $urandom_range(3), random_mask()));
           end
         end
         @(posedge core_clk);

@@ -43,8 +43,6 @@ module fbwc_tb_axi_subordinate (
   int        w_bursts_done = 0;
   response_t responses [$];
   longint    cycle = 0;
-  longint    responses_sent = 0;
-  longint    errors_sent = 0;
 
   function automatic void clear();
     aw_ids.delete();
@@ -97,7 +95,6 @@ module fbwc_tb_axi_subordinate (
       end
 
       response_free = !bvalid || bready;
-      if (bvalid && bready) responses_sent++;
       if (response_free) begin
         int index;
         index = b_stall ? -1 : pick_response();
@@ -106,7 +103,6 @@ module fbwc_tb_axi_subordinate (
           bid <= 2'(responses[index].id);
           if (error_percent > 0 && $urandom_range(99) < error_percent) begin
             bresp <= $urandom_range(1) ? 2'b10 : 2'b11;
-            errors_sent++;
           end else begin
             bresp <= 2'b00;
           end

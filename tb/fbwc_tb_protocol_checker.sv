@@ -54,7 +54,6 @@ module fbwc_tb_protocol_checker (
   typedef enum int {FLUSH_IDLE, FLUSH_REQUESTED, FLUSH_RELEASED} flush_state_t;
   flush_state_t flush_state = FLUSH_IDLE;
   int          flush_edges = 0;
-  longint      flush_blocked_transfers = 0;
   longint      flush_start_cycle = 0;
   longint      flush_done_cycle = 0;
   longint      last_accept_cycle = -1000;
@@ -73,10 +72,6 @@ module fbwc_tb_protocol_checker (
     errors++;
   endfunction
 
-  function automatic bit reset_cut();
-    return !rst_n || edges_in_reset > 0;
-  endfunction
-
   // --------------------------------------------------------------------------
   // AXI valids follow the reset pin
   // --------------------------------------------------------------------------
@@ -93,7 +88,6 @@ module fbwc_tb_protocol_checker (
   // Edge checks
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
-    bit reset_now;
     bit ready_quiet;
     cycle++;
 
@@ -106,7 +100,6 @@ module fbwc_tb_protocol_checker (
       edges_in_reset = 0;
       edges_after_release++;
     end
-    reset_now = !rst_n;
     if (!rst_n && (awvalid || wvalid)) fail("axi_awvalid or axi_wvalid high with core_rst_n low");
 
     ready_quiet = (!rst_n && edges_in_reset > READY_FALL_EDGES) || (rst_n && edges_after_release <= READY_HOLD_EDGES);
@@ -196,7 +189,6 @@ module fbwc_tb_protocol_checker (
       end
       if (flush_state == FLUSH_REQUESTED && flush_edges >= 2 && (quad_valid & quad_ready) != 0) begin
         fail($sformatf("quad transferred %0d edges after flush_req was first sampled", flush_edges));
-        flush_blocked_transfers++;
       end
       if (flush_state == FLUSH_RELEASED && flush_done && (quad_valid & quad_ready) != 0) begin
         fail("quad transferred while flush_done is high");

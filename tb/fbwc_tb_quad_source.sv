@@ -24,7 +24,6 @@ module fbwc_tb_quad_source (
   int          gap_percent = 0;
   bit          urgent_random = 1'b1;
   int          errors = 0;
-  longint      sent [4] = '{0, 0, 0, 0};
   bit [3:0]    presenting = '0;
 
   // Last quads transferred on each port
@@ -53,12 +52,6 @@ module fbwc_tb_quad_source (
 
   function automatic int total_depth();
     return queue_by_port[0].size() + queue_by_port[1].size() + queue_by_port[2].size() + queue_by_port[3].size();
-  endfunction
-
-  function automatic void clear();
-    for (int port = 0; port < 4; port++) queue_by_port[port].delete();
-    order_by_key.delete();
-    presenting = '0;
   endfunction
 
   // The head may be presented once every stamp-older quad of its pixel key
@@ -100,7 +93,6 @@ module fbwc_tb_quad_source (
         if (recent[port].size() > 16) void'(recent[port].pop_front());
         void'(queue_by_port[port].pop_front());
         presenting[port] = 1'b0;
-        sent[port]++;
       end
     end
 

@@ -42,12 +42,9 @@ module fbwc_tb_scoreboard
   longint        w_started = 0;
   longint        b_count = 0;
   longint        b_errors = 0;
-  longint        flushes_done = 0;
   longint        same_edge_pairs = 0;
   longint        w_beats = 0;
   longint        port_stalls = 0;
-  int            last_burst_tile = -1;
-  longint        last_burst_cycle = 0;
   int            max_outstanding = 0;
   bit            over_limit = 1'b0;
 
@@ -109,8 +106,6 @@ module fbwc_tb_scoreboard
     message = model.burst(tile, data, strobe);
     if (message != "") fail($sformatf("burst mismatch: %s", message));
     bursts++;
-    last_burst_tile = tile;
-    last_burst_cycle = cycle;
     burst_tiles.push_back(tile);
     if (burst_tiles.size() > 4096) void'(burst_tiles.pop_front());
   endfunction
@@ -157,7 +152,6 @@ module fbwc_tb_scoreboard
     // Flush completion is judged before this edge's handshakes.
     if (flush_done && !previous_flush_done && rst_n) begin
       check_drained("flush_done rose");
-      flushes_done++;
     end
     previous_flush_done = flush_done;
 
