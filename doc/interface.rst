@@ -179,13 +179,13 @@ The data of a strobed byte is the byte of the last quad transferred for that
 pixel key before the eviction. Bursts of one tile are issued in the order of
 their evictions. All bursts of one tile carry the same AXI ID, so the
 subordinate keeps their order. The order of bursts of different tiles is
-free, and so is the order of W data relative to AW within the AXI rules:
-W beats of a burst may be presented before its AW transfer. W bursts follow
-the order of their AW transfers.
+free. W bursts follow the order of their AW transfers.
 
 axi_bready is 1 at all times outside reset. A response with an error code
 sets STATUS.AXI_ERROR, and the burst is not repeated. The block sends at most
-16 bursts without a response.
+16 bursts without a response, counting a burst from its AW transfer or its
+first W beat, whichever comes first. W beats of a burst may be presented
+before its AW transfer.
 
 2.8 Register ring
 -----------------
@@ -287,10 +287,10 @@ asserted, every quadN_ready and axi_bready falls on a core_clk edge, at most
 in those cycles is discarded by the reset. quadN_ready and axi_bready stay 0
 while core_rst_n is low and for at least 8 cycles after it rises.
 
-axi_awvalid and axi_wvalid are 0 whenever core_rst_n is low. They are the
-only outputs that follow the reset pin without a clock edge, because the AXI
-subordinate is reset by the same pin (see 5.3) and the AXI protocol requires
-both valids to be low during reset.
+axi_awvalid and axi_wvalid are 0 whenever core_rst_n is low, because the
+AXI subordinate is reset by the same pin (see 5.3) and the AXI protocol
+requires both valids to be low during reset. With ring_out_valid (see 5.2)
+they are the only outputs that follow a reset pin without a clock edge.
 
 The core reset discards every quad held in the block and every resident
 tile; none of them is written to memory. It returns all registers of
@@ -306,9 +306,11 @@ nodes are forwarded as usual.
 5.2 Ring reset
 --------------
 
-ring_rst_n clears the ring node alone. A frame held in the node is
-discarded, ring_out_valid is 0 while ring_rst_n is low and for 4 ring_clk
-cycles after it rises, and words arriving then are ignored. The registers of
+ring_rst_n clears the ring node alone. Every node of the ring shares
+ring_rst_n. A frame held in the node is discarded, and ring_out_valid is 0
+whenever ring_rst_n is low and for 4 ring_clk cycles after it rises. A frame
+whose data word is cut by the reset leaves as a lone header, which the next
+node discards. Words arriving during the reset are ignored. The registers of
 section 4, the tiles and the quad and AXI traffic are unchanged. A frame
 being executed in the core when the ring reset arrives has either taken
 effect in the registers or has not; it is not repeated.

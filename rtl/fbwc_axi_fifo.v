@@ -17,30 +17,34 @@ module fbwc_axi_fifo #(
   output wire             empty
 );
 
-  localparam [INDEX_BITS-1:0] LAST_INDEX = DEPTH[INDEX_BITS-1:0] - 1'b1;
-
-  reg [INDEX_BITS-1:0] write_index;
-  reg [INDEX_BITS-1:0] read_index;
-  reg [INDEX_BITS:0]   count;
+  // One-hot pointers, so that the read select needs no decoder in front
+  // of the wide head multiplexer.
+  reg [DEPTH-1:0]    write_select;
+  reg [DEPTH-1:0]    read_select;
+  reg [INDEX_BITS:0] count;
 
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
 
+  // pop follows a late AXI ready input, so it is applied last
+  wire [INDEX_BITS:0] count_after_push = count + {{INDEX_BITS{1'b0}}, push};
+  wire [INDEX_BITS:0] count_after_pop  = push ? count : count - 1'b1;
+
   // The writer reserves space before it pushes, so there is no full check.
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= {INDEX_BITS{1'b0}};
-      read_index <= {INDEX_BITS{1'b0}};
+      write_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      read_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
       count <= {(INDEX_BITS + 1){1'b0}};
     end else begin
       if (push) begin
-        write_index <= (write_index == LAST_INDEX) ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_index <= (read_index == LAST_INDEX) ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + {{INDEX_BITS{1'b0}}, push} - {{INDEX_BITS{1'b0}}, pop};
+      count <= pop ? count_after_pop : count_after_push;
     end
   end
 
@@ -55,14 +59,12 @@ module fbwc_axi_fifo #(
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
-      localparam [INDEX_BITS-1:0] INDEX = i;
-
       wire             entry_clk;
       reg  [WIDTH-1:0] value;
 
       fbwc_clock_gate u_gate (
         .clk     (clk),
-        .enable  (push && (write_index == INDEX)),
+        .enable  (push & write_select[i]),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -75,6 +77,17 @@ module fbwc_axi_fifo #(
     end
   endgenerate
 
-  assign head = entries[read_index*WIDTH +: WIDTH];
+  // head multiplexer
+  reg [WIDTH-1:0] head_value;
+  integer         j;
+
+  always @(*) begin
+    head_value = {WIDTH{1'b0}};
+    for (j = 0; j < DEPTH; j = j + 1) begin
+      head_value = head_value | ({WIDTH{read_select[j]}} & entries[j*WIDTH +: WIDTH]);
+    end
+  end
+
+  assign head = head_value;
 
 endmodule

@@ -71,7 +71,24 @@ module fbwc_axi_master (
     .empty     (w_empty)
   );
 
-  assign w_pop = ~w_empty & (~wvalid | axi_wready);
+  // W may run ahead of AW, so W bursts started and not yet answered are
+  // counted too, and the outstanding limit binds both channels.
+  reg       w_in_burst;
+  reg [4:0] w_outstanding;
+
+  wire w_start_allowed = w_in_burst | (w_outstanding != MAX_OUTSTANDING);
+
+  assign w_pop = ~w_empty & (~wvalid | axi_wready) & w_start_allowed;
+
+  wire w_burst_start = w_pop & ~w_in_burst;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      w_in_burst <= 1'b0;
+    end else if (w_pop) begin
+      w_in_burst <= ~w_head[288];
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +113,8 @@ module fbwc_axi_master (
     axi_wlast <= w_head[288];
   end
 
-  // The subordinate shares the reset pin, so both valids follow it at once.
+  // Both valids are gated by the reset pin itself, without a clock edge,
+  // because the subordinate is reset by the same pin and must see them low.
   assign axi_wvalid = wvalid & core_rst_n;
 
   // --------------------------------------------------------------------------
@@ -184,13 +202,26 @@ module fbwc_axi_master (
     end
   end
 
-  wire response = burst_done & (outstanding != 5'd0);
+  wire       response           = burst_done & (outstanding != 5'd0);
+  wire [4:0] outstanding_kept   = outstanding - {4'd0, response};
+  wire [4:0] outstanding_issued = response ? outstanding : outstanding + 5'd1;
 
+  wire       w_response = burst_done & (w_outstanding != 5'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      w_outstanding <= 5'd0;
+    end else begin
+      w_outstanding <= w_outstanding + {4'd0, w_burst_start} - {4'd0, w_response};
+    end
+  end
+
+  // aw_pop follows the late axi_awready, so it is applied last
   always @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 5'd0;
     end else begin
-      outstanding <= outstanding + {4'd0, aw_pop} - {4'd0, response};
+      outstanding <= aw_pop ? outstanding_issued : outstanding_kept;
     end
   end
 

@@ -91,8 +91,8 @@ module fbwc_evict_merge (
   wire w_room      = w_reserved != W_FIFO_DEPTH;
   wire aw_room     = aw_reserved != AW_QUEUE_DEPTH;
   wire start       = ~active & pick_found & w_room & aw_room;
-  wire continue_   = active & w_room;
-  wire give_credit = start | continue_;
+  wire next_credit = active & w_room;
+  wire give_credit = start | next_credit;
   wire [1:0] credit_slice = active ? active_slice : pick;
 
   wire [3:0] pick_onehot = 4'd1 << pick;
@@ -111,7 +111,7 @@ module fbwc_evict_merge (
         active <= 1'b1;
         active_slice <= pick;
         credits_given <= 3'd1;
-      end else if (continue_) begin
+      end else if (next_credit) begin
         credits_given <= credits_given + 3'd1;
         if (credits_given == 3'd7) begin
           active <= 1'b0;
@@ -131,14 +131,20 @@ module fbwc_evict_merge (
   // A W FIFO entry is reserved when its credit is sent and freed when the
   // beat leaves the FIFO. An AW queue entry is reserved for the whole tile
   // at its first credit, so W beats that run ahead of AW never find the AW
-  // queue full.
+  // queue full. The pops follow the AXI ready inputs, which arrive late, so
+  // they are applied last.
+  wire [3:0] w_reserved_kept    = w_reserved + {3'd0, give_credit};
+  wire [3:0] w_reserved_popped  = give_credit ? w_reserved : w_reserved - 4'd1;
+  wire [2:0] aw_reserved_kept   = aw_reserved + {2'd0, start};
+  wire [2:0] aw_reserved_popped = start ? aw_reserved : aw_reserved - 3'd1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       w_reserved <= 4'd0;
       aw_reserved <= 3'd0;
     end else begin
-      w_reserved <= w_reserved + {3'd0, give_credit} - {3'd0, w_pop};
-      aw_reserved <= aw_reserved + {2'd0, start} - {2'd0, aw_pop};
+      w_reserved <= w_pop ? w_reserved_popped : w_reserved_kept;
+      aw_reserved <= aw_pop ? aw_reserved_popped : aw_reserved_kept;
     end
   end
 
@@ -153,7 +159,8 @@ module fbwc_evict_merge (
   reg [1:0]   merge_slice;
   integer     s;
 
-  // credits go to one slice at a time, so at most one beat is valid
+  // Credits go to one slice at a time and every slice answers a credit
+  // after the same number of cycles, so at most one beat is valid.
   always @(*) begin
     merge_data = 256'd0;
     merge_strb = 32'd0;
@@ -200,35 +207,60 @@ module fbwc_evict_merge (
     end
   end
 
-  // FB_BASE + 256 x tile over two cycles, low 16 bits first, so that no
-  // carry chain is longer than 16 bits
-  reg        sum_valid;
-  reg [15:0] sum_low;
-  reg        sum_carry;
-  reg [39:24] sum_base_high;
-  reg [3:0]  sum_tile_high;
-  reg [1:0]  sum_id;
+  // FB_BASE + 256 x tile over three cycles, 8 bits at a time and then the
+  // upper 16, so that no carry chain is longer than 16 bits
+  reg         low_valid;
+  reg  [7:0]  low_sum;
+  reg         low_carry;
+  reg  [39:16] low_base;
+  reg  [19:8] low_tile;
+  reg  [1:0]  low_id;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      low_valid <= 1'b0;
     end else begin
-      sum_valid <= tile_valid;
+      low_valid <= tile_valid;
     end
   end
 
   always @(posedge clk) begin
     if (tile_valid) begin
-      {sum_carry, sum_low} <= {1'b0, fb_base[23:8]} + {1'b0, tile[15:0]};
-      sum_base_high <= fb_base[39:24];
-      sum_tile_high <= tile[19:16];
-      sum_id <= tile[1:0];
+      {low_carry, low_sum} <= {1'b0, fb_base[15:8]} + {1'b0, tile[7:0]};
+      low_base <= fb_base[39:16];
+      low_tile <= tile[19:8];
+      low_id <= tile[1:0];
     end
   end
 
-  assign aw_push         = sum_valid;
-  assign aw_push_address = {sum_base_high + {12'd0, sum_tile_high} + {15'd0, sum_carry}, sum_low};
-  assign aw_push_id      = sum_id;
+  reg         middle_valid;
+  reg  [15:0] middle_sum;
+  reg         middle_carry;
+  reg  [39:24] middle_base;
+  reg  [19:16] middle_tile;
+  reg  [1:0]  middle_id;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+    end else begin
+      middle_valid <= low_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (low_valid) begin
+      {middle_carry, middle_sum[15:8]} <= {1'b0, low_base[23:16]} + {1'b0, low_tile[15:8]} + {8'd0, low_carry};
+      middle_sum[7:0] <= low_sum;
+      middle_base <= low_base[39:24];
+      middle_tile <= low_tile[19:16];
+      middle_id <= low_id;
+    end
+  end
+
+  assign aw_push         = middle_valid;
+  assign aw_push_address = {middle_base + {12'd0, middle_tile} + {15'd0, middle_carry}, middle_sum};
+  assign aw_push_id      = middle_id;
 
   assign merge_idle = ~active & (pending == 4'd0) & (request == 4'd0) & (w_reserved == 4'd0) & (aw_reserved == 3'd0);
 

@@ -42,11 +42,11 @@ module fbwc_regs (
   // Ring request, core half
   // --------------------------------------------------------------------------
 
-  wire request_sync;
-  reg  request_seen;
-  reg  command_valid;
-  reg  command_write;
-  reg  [5:0] command_address;
+  wire        request_sync;
+  reg         request_seen;
+  reg         command_valid;
+  reg         command_write;
+  reg  [5:0]  command_address;
   reg  [31:0] command_data;
 
   fbwc_sync #(.RESET_VALUE(1'b0)) u_request_sync (
@@ -60,7 +60,10 @@ module fbwc_regs (
   // Clearing the acknowledge on the core reset alone would let the ring node
   // take it as the end of a frame that never ran.
   wire link_active = rst_n & link_rst_n;
-  wire execute     = link_active & command_valid;
+
+  // a command waits while a counter carry is still in flight
+  wire counter_busy;
+  wire execute = link_active & command_valid & ~counter_busy;
 
   reg [31:0] read_value;
 
@@ -74,14 +77,16 @@ module fbwc_regs (
       acknowledge <= 1'b0;
       acknowledge_data <= 32'd0;
     end else if (link_active) begin
-      command_valid <= request_sync ^ request_seen;
       request_seen <= request_sync;
       if (request_sync ^ request_seen) begin
+        command_valid <= 1'b1;
         command_write <= ring_write;
         command_address <= ring_address;
         command_data <= ring_data;
+      end else if (execute) begin
+        command_valid <= 1'b0;
       end
-      if (command_valid) begin
+      if (execute) begin
         acknowledge <= ~acknowledge;
         acknowledge_data <= read_value;
       end
@@ -130,8 +135,8 @@ module fbwc_regs (
   // Status and counters
   // --------------------------------------------------------------------------
 
-  reg        axi_error;
-  reg [2:0]  quad_increment;
+  reg         axi_error;
+  reg  [2:0]  quad_increment;
   wire [31:0] quad_total;
   wire [31:0] burst_total;
 
@@ -154,12 +159,16 @@ module fbwc_regs (
     end
   end
 
+  wire quad_busy;
+  wire burst_busy;
+
   fbwc_regs_counter #(.STEP_BITS(3)) u_quad_counter (
     .clk   (clk),
     .rst_n (rst_n),
     .clear (write_quad_count),
     .step  (quad_increment),
-    .count (quad_total)
+    .count (quad_total),
+    .busy  (quad_busy)
   );
 
   fbwc_regs_counter #(.STEP_BITS(1)) u_burst_counter (
@@ -167,8 +176,11 @@ module fbwc_regs (
     .rst_n (rst_n),
     .clear (write_burst_count),
     .step  (burst_done),
-    .count (burst_total)
+    .count (burst_total),
+    .busy  (burst_busy)
   );
+
+  assign counter_busy = quad_busy | burst_busy;
 
   // --------------------------------------------------------------------------
   // Read data

@@ -1,5 +1,5 @@
 // ==========================================================================
-// fbwc_regs_counter.v : 32-bit event counter with look-ahead carry
+// fbwc_regs_counter.v : 32-bit event counter with pipelined carries
 // ==========================================================================
 module fbwc_regs_counter #(
   parameter STEP_BITS = 1
@@ -8,30 +8,39 @@ module fbwc_regs_counter #(
   input  wire                 rst_n,
   input  wire                 clear,
   input  wire [STEP_BITS-1:0] step,
-  output reg  [31:0]          count
+  output wire [31:0]          count,
+  output wire                 busy
 );
 
-  // The upper bits only ever increment by the carry of the low field. Each
-  // of their toggle terms is an AND of the bits below it, which synthesis
-  // builds as a tree, so the counter has no 32-bit ripple chain.
-  wire [STEP_BITS:0]  low_sum = {1'b0, count[STEP_BITS-1:0]} + {1'b0, step};
-  wire [31:STEP_BITS] toggle;
+  // The count is split into 8, 12 and 12 bits, and each carry into the next
+  // field is registered so that no carry chain is longer than 12 bits. A
+  // carry waits at most one cycle in each stage; busy is set while one does
+  // and the count is then not yet exact.
+  reg [7:0]  low;
+  reg [11:0] middle;
+  reg [11:0] high;
+  reg        low_carry;
+  reg        middle_carry;
 
-  assign toggle[STEP_BITS] = low_sum[STEP_BITS];
-
-  genvar k;
-  generate
-    for (k = STEP_BITS + 1; k < 32; k = k + 1) begin : g_toggle
-      assign toggle[k] = low_sum[STEP_BITS] & (&count[k-1:STEP_BITS]);
-    end
-  endgenerate
+  wire [8:0] low_sum = {1'b0, low} + {{(9 - STEP_BITS){1'b0}}, step};
 
   always @(posedge clk) begin
     if (!rst_n || clear) begin
-      count <= 32'd0;
+      low <= 8'd0;
+      middle <= 12'd0;
+      high <= 12'd0;
+      low_carry <= 1'b0;
+      middle_carry <= 1'b0;
     end else begin
-      count <= {count[31:STEP_BITS] ^ toggle, low_sum[STEP_BITS-1:0]};
+      low <= low_sum[7:0];
+      low_carry <= low_sum[8];
+      middle <= middle + {11'd0, low_carry};
+      middle_carry <= low_carry & (&middle);
+      high <= high + {11'd0, middle_carry};
     end
   end
+
+  assign count = {high, middle, low};
+  assign busy  = low_carry | middle_carry;
 
 endmodule

@@ -89,9 +89,9 @@ module fbwc_reset (
   // --------------------------------------------------------------------------
 
   // The core half of the ring handshake is cleared by the ring half's reset
-  // after it has crossed back. That takes at most three core cycles, less
-  // than the ring_clk edge that then clears the ring half, so neither half
-  // can see a cleared toggle of the other as a new transfer.
+  // after it has crossed back. That takes at most three core cycles, so the
+  // core half is cleared before the next ring_clk edge clears the ring half,
+  // and neither half can take a cleared toggle of the other as a transfer.
   fbwc_sync #(.RESET_VALUE(1'b0)) u_link_to_core (
     .clk   (core_clk),
     .clear (1'b0),

@@ -361,6 +361,13 @@ module fbwc_top (
   wire        core_acknowledge;
   wire [31:0] core_acknowledge_data;
 
+  wire ring_out_valid_node;
+
+  // The ring output follows the reset pin without a clock edge, like the AXI
+  // valids: every node of the ring shares ring_rst_n, so the next node is in
+  // reset too and must see no word.
+  assign ring_out_valid = ring_out_valid_node & ring_rst_n;
+
   fbwc_ring_node u_ring_node (
     .clk              (ring_clk),
     .ready_rst_n      (ring_ready_rst_n),
@@ -368,7 +375,7 @@ module fbwc_top (
     .link_rst_n       (ring_link_rst_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
+    .ring_out_valid   (ring_out_valid_node),
     .ring_out_data    (ring_out_data),
     .request          (ring_request),
     .request_write    (ring_write),

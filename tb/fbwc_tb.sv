@@ -1343,8 +1343,16 @@ module fbwc_tb;
     if (value[2] !== 1'b0) fail($sformatf("STATUS.IDLE with bursts waiting: %08h", value));
     axi_stall(1'b0);
     traffic_stop();
-    cycles(300);
-    reg_read(STATUS, value);
+
+    // The backlog of the stall drains at the AXI rate, so poll for IDLE.
+    for (int poll = 0; poll < 40; poll++) begin
+      cycles(100);
+      reg_read(STATUS, value);
+      if (value[2] === 1'b1) break;
+    end
+    if (value[2] === 1'b1 && u_scoreboard.outstanding() != 0) begin
+      fail($sformatf("STATUS.IDLE with %0d bursts open", u_scoreboard.outstanding()));
+    end
     if (value !== 32'h4) begin
       fail($sformatf("STATUS %08h when idle (%0d quads pending, %0d bursts open, last quad accepted at cycle %0d, now %0d)",
                      value, u_scoreboard.model.pending_total, u_scoreboard.outstanding(), u_checker.last_accept_cycle, core_cycle));
