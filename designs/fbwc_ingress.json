@@ -34,6 +34,7 @@
       "rtl/fbwc_flush.v",
       "rtl/fbwc_ram_128x64.v",
       "rtl/fbwc_regs.v",
+      "rtl/fbwc_regs_counter.v",
       "rtl/fbwc_reset.v",
       "rtl/fbwc_ring_node.v",
       "rtl/fbwc_slice.v",
@@ -44,7 +45,6 @@
       "rtl/fbwc_slice_tags.v",
       "rtl/fbwc_sync.v",
       "rtl/fbwc_top.v",
-      "rtl/macros/fakeregfile_128x64.v",
       "model/fbwc_ref.sv",
       "tb/fbwc_tb_pkg.sv",
       "tb/fbwc_tb_quad_source.sv",

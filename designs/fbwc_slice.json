@@ -40,11 +40,11 @@
       "rtl/fbwc_port_queue.v",
       "rtl/fbwc_ram_64x64.v",
       "rtl/fbwc_regs.v",
+      "rtl/fbwc_regs_counter.v",
       "rtl/fbwc_reset.v",
       "rtl/fbwc_ring_node.v",
       "rtl/fbwc_sync.v",
       "rtl/fbwc_top.v",
-      "rtl/macros/fakeregfile_64x64.v",
       "model/fbwc_ref.sv",
       "tb/fbwc_tb_pkg.sv",
       "tb/fbwc_tb_quad_source.sv",

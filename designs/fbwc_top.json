@@ -17,6 +17,7 @@
     "rtl/fbwc_ram_128x64.v",
     "rtl/fbwc_ram_64x64.v",
     "rtl/fbwc_regs.v",
+    "rtl/fbwc_regs_counter.v",
     "rtl/fbwc_reset.v",
     "rtl/fbwc_ring_node.v",
     "rtl/fbwc_slice.v",

@@ -45,7 +45,37 @@ R10  Partition areas contradict the flop       medium   Areas from the flop inve
      of buffers.                                                                                   run)
 ==== ========================================= ======== ========================================== ==========================================
 
-2. Review of the Changes to the Plan
+2. Second Review of the Plan
+============================
+
+A second reading of the plan and the requirements found the cases in the
+following table. Each held for the plan as written, and each was settled
+before the RTL was written. The changes are those reviewed in section 3.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+S1   The 9-bit append sequence number wraps    high     No sequence numbers. A wait bit names the  bench run test=wrap (an old quad waits
+     while an old quad waits behind a stalled           slot of the other queue's newest entry     while over 300 younger quads pass, then a
+     slice, so a younger same-key quad on               and clears when that slot is popped (C1).  same-key quad arrives on another port)
+     another port no longer waits for it.
+S2   Ready gated by the asynchronously         medium   Reset assertion is synchronized; ready     bench runs test=resets and
+     asserted reset falls in mid-cycle toward           falls on a clock edge before the logic     test=resets_ring (ready falls on an edge;
+     a running neighbour.                               behind it is reset (C3).                   no handshake during reset)
+S3   A core reset in mid-burst leaves the      medium   core_rst_n is also the subordinate's       bench run test=resets (core reset in
+     subordinate waiting for the old beats, and         ARESETn; both sides drop the burst and no  mid-burst, subordinate reset with the
+     a late response is counted for a new               response survives a reset (C4).            block)
+     burst.
+S4   After one domain's reset the ring node    medium   The registers are core_clk flops that only bench run test=resets (register contents
+     and the core disagree on FB_BASE.                  the core reset clears; the ring node       after each reset alone)
+                                                        reaches them through the handshake (C5).
+S5   A registered valid/ready eviction bus     medium   Credits on the eviction buses and one      bench runs test=workload (3.765 quads per
+     carries half a beat per cycle, below the           shared 8-entry W FIFO; the next slice's    cycle) and test=axi
+     0.875 beats per cycle that 3.5 quads per           credits follow the previous tile's
+     cycle need.                                        without a gap (C6).
+==== ========================================= ======== ========================================== ==========================================
+
+3. Review of the Changes to the Plan
 ====================================
 
 The plan was changed before its RTL was written: slot-based wait tracking
