@@ -63,11 +63,11 @@ S2   Ready gated by the asynchronously         medium   Reset assertion is synch
      asserted reset falls in mid-cycle toward           falls on a clock edge before the logic     test=resets_ring (ready falls on an edge;
      a running neighbour.                               behind it is reset (C3).                   no handshake during reset)
 S3   A core reset in mid-burst leaves the      medium   core_rst_n is also the subordinate's       bench run test=resets (core reset in
-     subordinate waiting for the old beats, and         ARESETn; both sides drop the burst and no  mid-burst, subordinate reset with the
-     a late response is counted for a new               response survives a reset (C4).            block)
+     subordinate waiting for the old beats,             ARESETn; both sides drop the burst and no  mid-burst, subordinate reset with the
+     and a late response is counted for a new           response survives a reset (C4).            block)
      burst.
-S4   After one domain's reset the ring node    medium   The registers are core_clk flops that only bench run test=resets (register contents
-     and the core disagree on FB_BASE.                  the core reset clears; the ring node       after each reset alone)
+S4   After one domain's reset the ring node    medium   The registers are core_clk flops that      bench run test=resets (register contents
+     and the core disagree on FB_BASE.                  only the core reset clears; the ring node  after each reset alone)
                                                         reaches them through the handshake (C5).
 S5   A registered valid/ready eviction bus     medium   Credits on the eviction buses and one      bench runs test=workload (3.765 quads per
      carries half a beat per cycle, below the           shared 8-entry W FIFO; the next slice's    cycle) and test=axi

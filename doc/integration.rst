@@ -36,14 +36,14 @@ the mean clock arrival at the registers. The budgets are listed in the
 following table. Each is the delay allowed outside the block, in and out,
 in func mode.
 
-============================= ======= ===============================
-Ports                         Budget  Clock
-============================= ======= ===============================
-quadN_*, flush_req, flush_done 520 ps core_clk
-axi_*                         380 ps  core_clk
-ring_in_*, ring_out_*         4.5 ns  ring_clk
-scan_in, scan_out             shift   core_clk at 10 ns (shift mode)
-============================= ======= ===============================
+=============================== ======= ===============================
+Ports                           Budget  Clock
+=============================== ======= ===============================
+quadN_*, flush_req, flush_done  520 ps  core_clk
+axi_*                           380 ps  core_clk
+ring_in_*, ring_out_*           4.5 ns  ring_clk
+scan_in, scan_out               shift   core_clk at 10 ns (shift mode)
+=============================== ======= ===============================
 
 The insertion delay from the core_clk pin to any register is at most 590 ps,
 with at most 100 ps of skew over the block.

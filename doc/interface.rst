@@ -247,20 +247,20 @@ The registers are reached by the ring and are held in core_clk flops. Only
 core_rst_n resets them. A ring read returns the value in the core domain at
 the time of the access. Word addresses are given in the following table.
 
-======= =============== ====== ======= ======================================
-Address Name            Access Reset   Description
-======= =============== ====== ======= ======================================
-0x00    CTRL            rw     0       bit 0 ENABLE, bit 1 FLUSH
-0x04    FB_BASE_LO      rw     0       FB_BASE[31:8] in bits 31:8;
-                                       bits 7:0 read 0
-0x08    FB_BASE_HI      rw     0       FB_BASE[39:32] in bits 7:0
-0x0C    AXI_ATTR        rw     0x003   bits 3:0 CACHE, bits 6:4 PROT
-0x10    STATUS          see    0       bit 0 AXI_ERROR (write 1 to clear),
-                        text           bit 1 FLUSH_BUSY (ro), bit 2 IDLE (ro)
-0x14    QUAD_COUNT      rw     0       quads accepted; a write clears it
-0x18    BURST_COUNT     rw     0       B responses received; a write clears
+======= =============== ====== =========== ======================================
+Address Name            Access Reset       Description
+======= =============== ====== =========== ======================================
+0x00    CTRL            rw     0           bit 0 ENABLE, bit 1 FLUSH
+0x04    FB_BASE_LO      rw     0           FB_BASE[31:8] in bits 31:8;
+                                           bits 7:0 read 0
+0x08    FB_BASE_HI      rw     0           FB_BASE[39:32] in bits 7:0
+0x0C    AXI_ATTR        rw     0x003       bits 3:0 CACHE, bits 6:4 PROT
+0x10    STATUS          see    0           bit 0 AXI_ERROR (write 1 to clear),
+                        text               bit 1 FLUSH_BUSY (ro), bit 2 IDLE (ro)
+0x14    QUAD_COUNT      rw     0           quads accepted; a write clears it
+0x18    BURST_COUNT     rw     0           B responses received; a write clears
 0x1C    ID              ro     0x46425743  identification
-======= =============== ====== ======= ======================================
+======= =============== ====== =========== ======================================
 
 - CTRL.ENABLE: while 0, every quadN_ready is 0. It is 0 after core reset, so
   software must set it before any quad is accepted.
@@ -350,24 +350,24 @@ synchronized core reset), scan_en, scan_in[3:0] and scan_out[3:0].
 The ingress ports beyond clock, reset and scan are listed in the following
 table. The quad, urgent and flush pins connect directly to the block's pins.
 
-================== ===== ====== =============================================
-Port               Dir   Width  Description
-================== ===== ====== =============================================
-quadN_valid/ready  in/out 1     as at the block, N = 0 to 3
-quadN_data         in    176    as at the block
-quadN_urgent       in    1      as at the block, unread
-flush_req          in    1      as at the block
-flush_done         out   1      as at the block
-accept_enable      in    1      from the top: ENABLE and no software flush
-flush_pending      out   1      flush_req as sampled by the ingress
-flush_complete     in    1      from the top: the pin flush is complete
-ingress_idle       out   1      no quad in an input stage, queue or crossbar,
-                                and all credits returned
-quad_count         out   3      quads transferred in the previous cycle
-qbusS_valid        out   1      a quad for slice S, S = 0 to 3
-qbusS_data         out   166    quad for slice S, see 6.3
-qbusS_credit       in    1      one entry of slice S's input FIFO was freed
-================== ===== ====== =============================================
+================== ====== ====== =============================================
+Port               Dir    Width  Description
+================== ====== ====== =============================================
+quadN_valid/ready  in/out 1      as at the block, N = 0 to 3
+quadN_data         in     176    as at the block
+quadN_urgent       in     1      as at the block, unread
+flush_req          in     1      as at the block
+flush_done         out    1      as at the block
+accept_enable      in     1      from the top: ENABLE and no software flush
+flush_pending      out    1      flush_req as sampled by the ingress
+flush_complete     in     1      from the top: the pin flush is complete
+ingress_idle       out    1      no quad in an input stage, queue or crossbar,
+                                 and all credits returned
+quad_count         out    3      quads transferred in the previous cycle
+qbusS_valid        out    1      a quad for slice S, S = 0 to 3
+qbusS_data         out    166    quad for slice S, see 6.3
+qbusS_credit       in     1      one entry of slice S's input FIFO was freed
+================== ====== ====== =============================================
 
 6.2 fbwc_slice
 --------------

@@ -15,21 +15,21 @@ each port in three 64x64 dual-port macros and queues every entry by its
 destination slice. A one-iteration request/grant/accept allocator
 ("Research on Scheduling Algorithms Based on Priority Input Queuing",
 section 2) matches ports to four slice partitions. Each slice holds
-RESIDENT_TILES resident 8x8 tiles and evicts a tile as one 8-beat burst on a
-256-bit AXI4 write master. A daisy-chained register ring on its own clock
-configures the block. The ports, registers and ordering rules are given in
-the interface specification.
+RESIDENT_TILES (24, section 8) resident 8x8 tiles and evicts a tile as one
+8-beat burst on a 256-bit AXI4 write master. A daisy-chained register ring
+on its own clock configures the block. The ports, registers and ordering
+rules are given in the interface specification.
 
 The block is built in ASAP7 and signed off at 1.0 GHz at SS, 0.63 V, 100 C.
 It is implemented as three hardened levels, listed in the following table.
 
-============ ============ ==================== =================== =========
-Level        Module       Instances            Macros              Layers
-============ ============ ==================== =================== =========
-fbwc_ingress fbwc_ingress u_ingress            12 fakeregfile_64x64 M1-M6
-fbwc_slice   fbwc_slice   u_slice0 to u_slice3 9 fakeregfile_128x64 M1-M5
-fbwc_top     fbwc_top     top                  the five partitions M1-M7
-============ ============ ==================== =================== =========
+============ ============ ==================== ===================== =========
+Level        Module       Instances            Macros                Layers
+============ ============ ==================== ===================== =========
+fbwc_ingress fbwc_ingress u_ingress            12 fakeregfile_64x64  M1-M6
+fbwc_slice   fbwc_slice   u_slice0 to u_slice3 9 fakeregfile_128x64  M1-M5
+fbwc_top     fbwc_top     top                  the five partitions   M1-M7
+============ ============ ==================== ===================== =========
 
 2. Targets
 ==========
@@ -63,32 +63,41 @@ Latency                 12 cycles from transfer to tile storage
 3. Pipeline
 ===========
 
-A quad that meets no contention passes the stages in the following table.
-It reaches its tile storage 9 cycles after its transfer, 3 cycles inside the
-limit of 12.
+A quad that meets no contention passes the stages in the following table,
+one register stage a cycle. Cycle 1 ends with the edge on which the quad is
+transferred, and the write lands in the tile storage at the end of cycle 10.
+The quad therefore takes 10 cycles from its transfer to its tile storage, 2
+cycles inside the limit of 12.
 
 ===== ===================== =================================================
 Cycle Unit                  Work
 ===== ===================== =================================================
-1     ingress input stage   capture the quad; ready comes from a flop
+1     ingress input stage   transfer and capture the quad; ready comes from
+                            a flop
 2     ingress queue         write the port buffer, append to the slice
                             queue, arrival compare
-3     allocator             request, grant and accept
-4     ingress queue         read the accepted head
-5     ingress crossbar      select one port per slice onto the quad bus
-6     slice input           write the 12-entry input FIFO
-7     slice tag stage       match the resident tags; hit, allocate or evict
-8     slice write stage     register data, mask and address
-9     slice storage         write two data macros and the mask macro
+3     allocator             request, grant and accept, take a credit
+4     ingress queue         read the accepted head from the port buffer
+5     ingress crossbar      select one port per slice and register it onto
+                            the quad bus
+6     slice input           capture the quad in the 12-entry input FIFO
+7     slice match stage     register the head's tag
+8     slice compare stage   compare it with the resident tags
+9     slice decide stage    hit, allocate or evict, pop the FIFO and free
+                            its credit
+10    slice storage         write two data macros and the mask macro
 ===== ===================== =================================================
 
 3.1 Credit loop
 ---------------
 
 The ingress holds 12 credits for each slice input FIFO. A credit is taken on
-accept (cycle 3) and returned when the slice moves the quad out of its FIFO.
-The loop from a grant to the reuse of its credit is 7 cycles, so 12 credits
-cover it with room for two further register stages in each direction.
+accept (cycle 3) and freed when the decide stage pops the quad from the FIFO
+(cycle 9). The credit pulse is registered out of the slice and again in the
+ingress, so the loop from an accept to the next use of its credit is 9
+cycles. That is 2 cycles longer than first planned. The 12 credits
+therefore cover one further register stage in each direction (11 cycles),
+not two.
 
 4. Ordering
 ===========
@@ -140,10 +149,31 @@ from the top. A flush evicts every valid entry.
 The top merges the four eviction buses into one 8-entry W FIFO in front of
 the AXI4 write master. It gives the eight credits of one tile to one slice in
 a row and then moves round-robin to the next slice that has requested, so
-the next tile's first beat follows the previous tile's last beat. The credit
-loop is 5 cycles, so 8 entries keep the W channel at one beat per cycle.
+the next tile's first beat follows the previous tile's last beat. The
+eviction credit loop is listed edge by edge in the following table. A beat
+leaves the FIFO at edge p.
+
+====== ==========================================================
+Edge   Event
+====== ==========================================================
+p      a beat leaves the W FIFO and frees an entry
+p+1    the top registers a credit onto the eviction bus
+p+2    the slice captures the credit
+p+3    the slice registers its beat onto the eviction bus
+p+4    the top captures the beat
+p+5    the beat is written into the W FIFO
+p+6    the beat can leave the W FIFO
+====== ==========================================================
+
+The loop is 6 edges, so the 8 entries keep the W channel at one beat per
+cycle with 2 entries to spare.
+
 Every burst has awlen 7, awsize 5, awburst INCR and awaddr FB_BASE + 256 x
-tile, with the slice number as AWID. At most 16 bursts await a response.
+tile, with the slice number as AWID. An AW queue entry is reserved when a
+tile's first credit is issued, so the first beat of a tile never finds the
+AW queue full. W beats may run ahead of their AW transfer. At most 16 bursts
+are sent without a response, and a burst counts from its AW transfer or its
+first W beat, whichever comes first.
 
 The register ring node runs on ring_clk at the north end of the top column.
 The registers themselves are core_clk flops that only the core reset clears.
@@ -177,3 +207,221 @@ is reset, and rise only after it has left reset.
 Every flop is scanned. The chains stay inside one partition and one clock,
 each with its own top-level pin, so no lockup latch is needed. Clock gates
 use ICGx1 behind fbwc_clock_gate, with the test enable on scan_en.
+
+8. Sizes
+========
+
+RESIDENT_TILES was set to 24 after the first synthesis. At the planned 32
+the block held 126,093 cells in run S1, against about 112,000 in the
+specification. The slice was then synthesized at each size that the
+specification allows (run S2), with the results in the following table. The
+block column adds four such slices to the ingress and top of run S1.
+
+============== =========== =========== ================ ============ ============
+RESIDENT_TILES Slice cells Slice flops Macros per slice Block macros Block cells
+============== =========== =========== ================ ============ ============
+24             15,716      5,904       9                48           114,710
+32             18,114      6,348       9                48           124,302
+48             24,430      7,432       18               84           149,566
+============== =========== =========== ================ ============ ============
+
+At 24 the block holds about 115,000 cells, the nearest to 112,000. Every
+slice keeps 9 macros, so the block keeps 48. Each slice macro uses 96 of its
+128 words (24 entries of four column pairs).
+
+The levels as synthesized are listed in the following table, at
+RESIDENT_TILES 24. The ingress and the top are from run S1, and the slice
+from run S2.
+
+================ === ============== ======= =============== ======================
+Level            Run Standard cells Flops   Cell area (um2) Macros
+================ === ============== ======= =============== ======================
+fbwc_ingress     S1  40,127         8,883   5,829           12 (2,752 um2)
+fbwc_slice       S2  15,716         5,904   not recorded    9
+fbwc_top (own)   S1  11,719         4,488   1,934           none
+================ === ============== ======= =============== ======================
+
+The macro area is the Liberty area of the macros. The slice and the top
+logic are within their estimates of 20,000 and 12,000 cells. The ingress is
+twice its estimate of 20,000 cells, for two reasons. Every DFFHQN flop has
+only an inverted output, which brings about 8,500 inverters and buffers.
+The compare, wait slots and queue bookkeeping of each port take about 7,000
+cells.
+
+9. Floorplan
+============
+
+9.1 Partitions
+--------------
+
+The partitions as placed are listed in the following table.
+
+============ === ============== =========== ====== =============
+Partition    Run Die (um)       Utilization Macros Routing layer
+============ === ============== =========== ====== =============
+fbwc_slice   P2  107.8 x 108.0  52.3%       9      M5
+fbwc_ingress P3  96.2 x 226.0   46.7%       12     M6
+============ === ============== =========== ====== =============
+
+In each slice the macros stand in a north and a south row, with their pins
+toward the logic between the rows. Even data rows take write data bits 63:0
+and stand in the south row. Odd rows take bits 127:64 and stand in the north
+row, which the mask macro ends next to the strobe outputs. The logic runs
+between the rows from the quad bus on the west edge to the eviction bus on
+the east edge.
+
+The ingress is a column whose die is exactly as tall as two slices and the
+channel between them (2 x 108.0 + 10 um), so that it ends level with the
+slices. Each port owns a quarter of the column, with its quad pins on the
+west edge and its three buffer macros in one row. The quad buses leave on
+the east edge, those of slices 0 and 1 in the south half. The column is
+96.2 um wide, against 68 um in the first estimate, because its cell area
+doubled (section 8).
+
+9.2 Outline
+-----------
+
+The ingress column stands on the west edge and the top's own logic in a
+column on the east edge. The slices stand two high between them, slices 0
+and 2 west of the centre (south and north) and 1 and 3 east of it. Every
+channel between partitions is 10 um wide, within the limit of 12 um. The
+outline is derived in the following table.
+
+===================== ========== ===========
+Item                  Width (um) Height (um)
+===================== ========== ===========
+ingress column        96.2       226.0
+channel               10.0
+slice column 0 and 2  107.8      226.0
+channel               10.0
+slice column 1 and 3  107.8      226.0
+channel               10.0
+top column            22.0
+sum                   363.8      226.0
+1.5:1 outline         363.8      242.5
+===================== ========== ===========
+
+The columns set the width at 363.8 um, and the slices and the ingress set
+the height at 226.0 um. That is 1.61:1. The width cannot come down to
+1.5 x 226.0 = 339.0 um, because the partitions and channels alone take
+341.8 um. The ratio therefore sets the height at 363.8 / 1.5 = 242.5 um,
+and the top column need not widen. The 16.5 um of extra height is split
+between the north and south edges. The top column then offers 5,335 um2
+for the 1,934 um2 of the top's own cells (run S1), about 36%. The flow adds
+about 6 um between the partitions and each die edge and keeps the same
+ratio.
+
+This is the trial outline. It is fixed at RTL freeze (section 11.1).
+
+The pins are placed by edge as the specification requires: the quad, urgent
+and flush pins on the west edge, each facing its ingress pin, the AXI pins
+on the east edge, the ring pins on the north edge, and the clock, reset and
+scan pins on the south edge.
+
+The ingress routes M6, so the top crosses it only on M7. The slices stop at
+M5, so the quad buses to the far slices and the eviction buses from the near
+slices cross the slices on M6 and M7. These wires are 130 to 200 um long
+and get no repeater flop.
+
+9.3 Power grid
+--------------
+
+Every partition has M1 rails and M2 followpins. Its supply pins are straps
+on its own top routing layer (M5 in the slices, M6 in the ingress), whose
+tracks are taken from that layer's signal budget. The top joins them from
+the layer above (M6 over the slices, M7 over the ingress), because a supply
+via inside a partition's obstruction would short to its wiring (design
+review R9). The top adds
+straps on M5 to M7 in its own area and a mesh on M8 and M9, fed from bumps.
+The static IR-drop limit of 3% is shared out as 1.0% in each partition and
+2.0% at the top, since the drops of the levels add. The macro powers used
+for it are estimates (1.2 mW a slice macro, 0.8 mW an ingress macro).
+
+9.4 Clock
+---------
+
+core_clk enters on the south edge under the channel between the two slice
+columns, near the middle of the edge. A trunk runs up that channel to the
+centre and branches to the clock pins of the four slices, the ingress and
+the top column. The insertion budget is 240 ps from the block pin to any
+partition clock pin and 350 ps inside a partition, which add up to the
+specification's 590 ps. The top's own registers are delayed to the mean
+arrival at the partitions' sinks, to keep the skew within 100 ps over the
+whole block.
+
+The macro inputs need 50 ps of hold. Each macro is clocked from an earlier
+point of its partition's tree, within the skew limit, rather than through
+hold buffers on its inputs (design review R10). The earlier clock also
+gives the macro's read path the same time back.
+
+10. Partition Budgets
+=====================
+
+Every partition port is registered on both sides. The budgets of the
+partition SDC files are listed in the following table, as delays outside the
+partition in func mode.
+
+=============================== =========== ===================================
+Ports                           Budget (ps) Note
+=============================== =========== ===================================
+quad buses, eviction buses,     720         250 ps left inside the partition
+flush and status
+ingress quad and flush pins     540         520 ps at the block and 20 ps of
+                                            top route
+scan_en                         0           flow only, constant in sign-off
+=============================== =========== ===================================
+
+A partition port keeps 250 ps inside the partition (1,000 ps less 720 ps
+and the 30 ps setup uncertainty), enough for a clock-to-output or a setup
+time and one buffer. Between two partition flops this leaves 720 + 720 -
+970 = 470 ps for the channel. That covers 130 to 200 um of M6 and M7 wire
+with its driver and up to 100 ps of skew.
+
+Partition inputs are driven by a BUFx4_ASAP7_75t_R, and partition outputs
+carry 20 fF, which stands for the channel wire and the next receiver. The
+block's outputs carry 10 fF at the top. Cells and nets are derated by 5%,
+and the macros by 10%, because their Liberty views are typical only.
+Figures that rest on those views are estimates.
+
+scan_en only changes while the clocks run at the shift period. The flow
+therefore times its tree from the clock edge with no outside delay, so that
+the shift paths are still placed and repaired for hold. Sign-off holds it
+at the mode's value by case analysis.
+
+11. Implementation
+==================
+
+Every level is synthesized by Yosys at the SS corner from the RVT and LVT
+libraries, with no SLVT. The flops, ties and clock gates are RVT cells. The
+adder map is empty and ABC maps for delay at 1,000 ps. The top is
+synthesized with its partitions as black boxes.
+
+Placement uses the project's own Tcl library for OpenROAD. Each level has a
+setup file and a floorplan file, and shared scripts run the floorplan, the
+power grid, global placement and detailed placement, each saving one
+database. Before the floorplan an odb script swaps every flop for its SDFH
+or SDFL scan twin. After global placement the chains are stitched by
+location, four in each partition and three in the top's own logic. The
+tool's own DFT commands are not used, because they map the ASAP7 flops
+badly. The flow's make targets are listed in the following table.
+
+=========================== ================================================
+Target                      Result
+=========================== ================================================
+make synth-LEVEL            netlist and reports of one level
+make early-LEVEL            early sign-off of one level on its netlist
+make floorplan-LEVEL        scan swap, floorplan and power grid
+make global_place-LEVEL     global placement, scan chains (CI stops here)
+make place-LEVEL            detailed placement and its picture
+make abstract-LEVEL         LEF and timing views for the parent
+make check_floorplan-LEVEL  floorplan and scan checks on the placement
+make ci                     bench, early sign-off and slice placement
+=========================== ================================================
+
+The clock tree, routing and ECO stages are not yet in the flow.
+
+11.1 RTL freeze
+---------------
+
+RTL freeze has not been declared yet. At RTL freeze the outline of section
+9.2 is fixed from the partitions' final sizes and joins the locked limits.

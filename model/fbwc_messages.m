@@ -3,12 +3,13 @@
 -- ===========================================================================
 --
 -- Not modelled: resets, the register ring, software flush, the urgent pins
--- and byte masks (every quad writes its whole pixel key). Core units move
--- on one shared clock edge with one register stage per message, and only
--- the sender, the flush requester and the AXI subordinate are free in
--- time. The subordinate takes AW with the first W beat. The sender holds
--- at most MAX_QUADS quads in the ingress and the slice FIFOs together. The
--- slice's retag and read order are checked cycle by cycle in
+-- and byte masks (every quad writes its whole pixel key). A burst is one
+-- beat. Core units move on one shared clock edge with one register stage
+-- per message, and only the sender, the flush requester and the AXI
+-- subordinate are free in time. The subordinate takes AW with the first W
+-- beat. The sender holds at most MAX_QUADS quads in the ingress and the
+-- slice FIFOs together, and a flush starts with at most one of them held.
+-- The slice's retag and read order are checked cycle by cycle in
 -- fbwc_slice_pipeline.m, so here an eviction moves a whole tile at once.
 
 -- ---------------------------------------------------------------------------
@@ -24,11 +25,10 @@ const
   QUEUE_DEPTH  : 2;
   CREDITS      : 1;
   ENTRIES      : 1;
-  WFIFO_DEPTH  : 1;
+  WFIFO_DEPTH  : 2;
   MAX_BURSTS   : 1;
   MAX_QUADS    : 3;
   BURST_ORDERS : 3;
-
 
 type
   port_t        : 0..PORTS-1;
@@ -393,7 +393,7 @@ begin
 end;
 
 -- One-iteration request, grant and accept on the registered queue heads.
-procedure allocate();
+function allocate() : boolean;
 var grant_valid  : array [slice_t] of boolean;
     grant        : array [slice_t] of port_t;
     accept_valid : array [port_t] of boolean;
@@ -431,6 +431,10 @@ begin
   cover "grant not accepted" exists s : slice_t do
     grant_valid[s] & accept[grant[s]] != s
   end;
+  cover "eligible head without a credit while another quad passes"
+    exists p : port_t do exists s : slice_t do
+      eligible(p, s) & credits[s] = 0 & exists o : port_t do accept_valid[o] end
+    end end;
 
   -- pointers move on accepted grants only
   for p : port_t do
@@ -446,23 +450,12 @@ begin
       grant_pointer[target] := (p + 1) % PORTS;
     end;
   end;
+  return exists p : port_t do accept_valid[p] end;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Slices
 -- ---------------------------------------------------------------------------
-
-function hit_entry(s : slice_t; t : tile_t) : boolean;
-begin
-  return exists e : entry_index_t do
-    slice[s].entry[e].valid & slice[s].entry[e].tag = t
-  end;
-end;
-
-function free_entry(s : slice_t) : boolean;
-begin
-  return exists e : entry_index_t do !slice[s].entry[e].valid end;
-end;
 
 function valid_entries(s : slice_t) : boolean;
 begin
@@ -671,6 +664,11 @@ begin
   return responses + (beats_taken > 0 ? 1 : 0);
 end;
 
+function subordinate_can_move() : boolean;
+begin
+  return (wcount > 0 & (beats_taken > 0 | outstanding() < MAX_BURSTS)) | responses > 0;
+end;
+
 function credits_in_flight() : 0..SLICES;
 var n : 0..SLICES;
 begin
@@ -689,7 +687,7 @@ end;
 
 -- Credits of one tile go to one slice in a row, as far as the W FIFO
 -- allows, then to the next requesting slice.
-procedure merge(requests : array [slice_t] of boolean);
+function merge(requests : array [slice_t] of boolean) : boolean;
 var candidate : slice_t;
 begin
   if !owner_valid then
@@ -716,7 +714,9 @@ begin
       undefine owner;
       given := 0;
     end;
+    return true;
   end;
+  return false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -790,7 +790,9 @@ var requests     : array [slice_t] of boolean;
     fifo_seen    : array [slice_t] of 0..CREDITS;
     evict_all    : boolean;
     all_idle     : boolean;
+    phase_seen   : flush_phase_t;
     appends      : array [slice_t] of 0..PORTS;
+    moved        : boolean;
     found        : boolean;
     e            : entry_index_t;
     target       : slice_t;
@@ -803,14 +805,15 @@ begin
   end;
   evict_all := flush_phase = FLUSH_EVICT;
   all_idle := forall s : slice_t do slice_idle(s) end;
+  phase_seen := flush_phase;
+  moved := false;
 
   -- flush controller
   if flush_phase = FLUSH_IDLE & flush_sample then
     flush_phase := FLUSH_DRAIN;
-  elsif flush_phase = FLUSH_DRAIN & ingress_idle() & all_idle
-        & forall p : port_t do !ready[p] end then
-    -- the 16-cycle idle window opens after flush_pending, so it spans the
-    -- two edges until quadN_ready falls
+  elsif flush_phase = FLUSH_DRAIN & ingress_idle() & all_idle then
+    -- units are seen empty at once here; the block's 16-cycle idle window
+    -- stands in for that
     cover "flush with resident tiles" exists s : slice_t do valid_entries(s) end;
     flush_phase := FLUSH_EVICT;
   elsif flush_phase = FLUSH_EVICT & all_idle & write_path_empty() then
@@ -820,20 +823,22 @@ begin
   elsif flush_phase = FLUSH_DONE & !flush_sample then
     flush_phase := FLUSH_IDLE;
   end;
+  moved := flush_phase != phase_seen;
 
   -- beats for last edge's credits, then new credits
   for s : slice_t do
     if credit_seen[s] then
       ebus_credit[s] := false;
       send_beat(s);
+      moved := true;
     end;
   end;
-  merge(requests);
+  if merge(requests) then moved := true; end;
 
   -- slices: the FIFO head or a flush eviction
   for s : slice_t do
     if fifo_seen[s] > 0 then
-      found := write_quad(s);
+      if write_quad(s) then moved := true; end;
     elsif evict_all & !slice[s].buffer.busy & valid_entries(s) then
       found := false;
       for i : entry_index_t do
@@ -843,11 +848,12 @@ begin
         end;
       end;
       evict(s, e);
+      moved := true;
     end;
   end;
 
   -- ingress: allocate, then append the input stages, lower ports first
-  allocate();
+  if allocate() then moved := true; end;
   for s : slice_t do appends[s] := 0; end;
   for p : port_t do
     if staged[p] then
@@ -856,9 +862,24 @@ begin
       append(p, stage[p]);
       staged[p] := false;
       undefine stage[p];
+      moved := true;
     end;
   end;
   cover "three appends to one slice on one edge" exists s : slice_t do appends[s] = 3 end;
+
+  -- Without new quads nothing here waits for a later quad, so an edge that
+  -- moves nothing, with no AXI or flush handshake able to fire, repeats for
+  -- ever: held work or a closed port is then a deadlock.
+  if !moved & flush_sample = flush_req
+     & (forall p : port_t do ready[p] = (room(p) & !flush_sample) end)
+     & !subordinate_can_move()
+     & !(flush_req & flush_phase = FLUSH_DONE) then
+    assert held = 0 & write_path_empty()
+         & (forall s : slice_t do !slice[s].buffer.busy end)
+         & flush_phase = FLUSH_IDLE
+         & (forall p : port_t do ready[p] end)
+      "deadlock";
+  end;
 
   edge_open := true;
 end;
@@ -953,8 +974,10 @@ end;
 -- Flush requester
 -- ---------------------------------------------------------------------------
 
+-- A flush starts with at most one quad held, to bound the state space;
+-- the two edges before the ports close can still bring in six more.
 rule "flush_req rises"
-  !edge_open & !flush_req & flush_phase = FLUSH_IDLE
+  !edge_open & !flush_req & flush_phase = FLUSH_IDLE & held <= 1
 ==>
 begin
   flush_req := true;
@@ -989,14 +1012,10 @@ invariant "ports closed during a flush"
 invariant "credits balance"
   forall s : slice_t do credits[s] + slice[s].count = CREDITS end;
 
+cover "two bursts of one tile outstanding"
+  exists t : tile_t do bursts_of_tile(t) >= 2 end;
+
 cover "slice queue wraps"
   exists p : port_t do exists s : slice_t do
     queue[p][s].head + queue[p][s].count > QUEUE_DEPTH
   end end;
-
-liveness "the block drains"
-  held = 0 & write_path_empty()
-  & forall s : slice_t do !slice[s].buffer.busy end;
-
-liveness "a flush completes"
-  !flush_req | flush_phase = FLUSH_DONE;

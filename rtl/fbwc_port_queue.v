@@ -172,9 +172,9 @@ module fbwc_port_queue (
   wire [5:0]   write_address = {append_slice, queue_tail[4*append_slice +: 4]};
   wire [191:0] write_word    = {26'd0, append_quad};
 
-  // The write mask follows the write enable rather than a constant, which
-  // saves a tie cell on each of the 192 mask pins.
-  wire [63:0]  write_mask    = {64{append_valid}};
+  // Whole words are written. A mask driven from the write enable fanned out
+  // to 192 macro pins and missed setup by 208 ps after placement.
+  wire [63:0]  write_mask    = {64{1'b1}};
   /* verilator lint_off UNUSEDSIGNAL */
   wire [191:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
