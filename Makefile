@@ -32,8 +32,10 @@ model:
 # Continuous integration
 # --------------------------------------------------------------------------
 
-ci: test early global_place-fbwc_slice
-	LEVEL=fbwc_slice INPUT_DB=$(BUILD_DIR)/fbwc_slice/3_1_global.odb \
-	  openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+# floorplan and scan targets held on the globally placed slice
+check_global-fbwc_slice: $(BUILD_DIR)/fbwc_slice/3_1_global.odb
+	LEVEL=fbwc_slice INPUT_DB=$< openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: test mutants coverage model ci
+ci: test early global_place-fbwc_slice check_global-fbwc_slice
+
+.PHONY: test mutants coverage model ci check_global-fbwc_slice

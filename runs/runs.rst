@@ -17,7 +17,8 @@ Run    Level        Stage reached RESIDENT     WNS (ps)  TNS (ns)   Hold (ps)  O
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
 S1     every level  synthesis     32           n/a       n/a        n/a        n/a      n/a         126,093    synth_first.rst
 S2     fbwc_slice   synthesis     24           n/a       n/a        n/a        n/a      n/a         15,716     synth_first.rst
-P1     fbwc_slice   placement     24           -114.0    -189.9     not read   0        52.40%      16,705     slice_place.rst
+P1     fbwc_slice   placement     24           -114.0    -189.9     not read   not read 52.40%      16,705     slice_place.rst
 P2     fbwc_slice   placement     24           +12.2     0.0        -10.8      0        52.28%      16,612     slice_place.rst
 P3     fbwc_ingress placement     24           -208.4    not read   -8.3       0        46.68%      43,178     ingress_place.rst
+P4     fbwc_ingress placement     24           +3.9      0.0        -8.7       0        46.49%      42,915     ingress_place.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
