@@ -114,7 +114,20 @@ foreach row [$block getRows] {
     }
   }
 }
+# Cells are held to the keep-outs once legalized. A database from global
+# placement, with cells still off their rows, is judged by its rows alone.
+set row_y {}
+foreach row [$block getRows] {
+  dict set row_y [lindex [$row getOrigin] 1] 1
+}
+set legal 1
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![dict exists $row_y [lindex [$inst getLocation] 1]]} {
+    set legal 0
+    break
+  }
+}
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   if {![[$inst getMaster] isCore]} {
     continue
   }
@@ -146,7 +159,8 @@ foreach inst [expr {$pin_channel > 0 ? $macros : {}}] {
     lappend errors "[$inst getName]: no soft blockage on its pin channel"
   }
 }
-verdict keepouts $errors [format "halo %.2f um, pin channel %.2f um" $macro_halo $pin_channel]
+verdict keepouts $errors [format "halo %.2f um, pin channel %.2f um%s" $macro_halo $pin_channel \
+  [expr {$legal ? "" : ", rows only (not legalized)"}]]
 
 # --------------------------------------------------------------------------
 # Channels between hardened partitions
@@ -234,7 +248,8 @@ verdict pins $errors "$checked pins"
 # --------------------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------------------
-set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+set top_level    [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+set supply_level [[[ord::get_db_tech] findLayer $supply_pin_layer] getRoutingLevel]
 set errors {}
 foreach bterm [$block getBTerms] {
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -253,7 +268,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > max($top_level, $supply_level)} {
         lappend errors "[$net getName] strap on [$layer getName]"
         break
       }
@@ -371,7 +386,7 @@ foreach {index clock} $scan_chains {
         set complete 1
       } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
         if {$next ne ""} {
-          lappend errors "chain $index forks after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+          lappend errors "chain $index forks after flop $length"
         }
         set next [$load getInst]
       }

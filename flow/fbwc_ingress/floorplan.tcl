@@ -9,7 +9,7 @@
 
 lassign [core_box_um] core_x1 core_y1 core_x2 core_y2
 set core_width  [expr {$core_x2 - $core_x1}]
-set core_height [expr {$core_y2 - $core_y1}]
+set column_height [expr {$core_y2 - $core_y1}]
 
 # --------------------------------------------------------------------------
 # Macro rows
@@ -33,7 +33,7 @@ if {[dict size $port_rows] != 4} {
 # Rows of ports 0 and 3 are flush with the south and north core edges, the
 # other two spread evenly between. Pins face west into their own channel,
 # and the last macro of a row is flush with the east core edge.
-set row_step [expr {($core_height - $macro_height) / 3.0}]
+set row_step [expr {($column_height - $macro_height) / 3.0}]
 set pitch    [expr {$core_width / 3.0}]
 set row_y    {}
 foreach port {0 1 2 3} {
@@ -54,7 +54,7 @@ foreach port {0 1 2 3} {
 # Quad pins sit on the west edge of their port's band. On the east edge
 # the macro rows are flush, so pins stay in the logic strips: quad buses 0
 # and 1 (south slices) in the south half, 2 and 3 in the north half.
-set band_height [expr {$core_height / 4.0}]
+set band_height [expr {$column_height / 4.0}]
 foreach port {0 1 2 3} {
   set y1 [expr {$core_y1 + $port * $band_height + 1.0}]
   set y2 [expr {$core_y1 + ($port + 1) * $band_height - 1.0}]

@@ -11,10 +11,11 @@ set top_routing_layer  M6
 set supply_pin_layer   M6
 
 # floorplan
-# The core height fills the west column of the top's floorplan.
+# The die is as tall as the two slices and the channel between them (2 x
+# 108.0 + 10 um), so that the ingress column ends level with the slices.
 set target_utilization 0.46
 set placement_growth   1.06
-set core_height        207.90
+set core_height        223.83
 set core_margin        1.08
 set macro_halo         1.0
 set pin_channel        3.0

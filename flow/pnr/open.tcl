@@ -93,4 +93,6 @@ if {[llength $sdc_warnings] > 0} {
 # --------------------------------------------------------------------------
 source $platform/setRC.tcl
 
-set_dont_use [get_lib_cells $dont_use_cells]
+# Synthesis bars the scan flops, which the flow itself swaps in. From then
+# on they may be resized like any other cell.
+set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use_cells SDF*]]

@@ -7,7 +7,6 @@ source $flow_dir/pnr/checks.tcl
 
 set_routing_layers -signal $min_routing_layer-$top_routing_layer \
   -clock $min_routing_layer-$top_routing_layer
-set out_dir [file dirname $::env(OUTPUT_DB)]
 set stage   [file rootname $::env(OUTPUT_DB)]
 
 # --------------------------------------------------------------------------

@@ -10,9 +10,9 @@ configures the block.
 
 ![fbwc_slice after placement](runs/img/fbwc_slice_place.png)
 
-The design is not signed off. It has been carried through placement of the
-partitions; clock tree, routing and the full sign-off runs are the next work
-(see Status).
+The design is not signed off. The partitions have been carried through
+placement; the clock trees, routing and the whole sign-off runs are the next
+work (see Status).
 
 ## Targets and measured results
 
@@ -21,14 +21,15 @@ The targets are the specification's. Each figure names the run that made it
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Resident throughput | at least 4.0 quads/cycle | RESIDENT_FIGURE | RESIDENT_RUN |
-| Uniform throughput | at least 3.5 quads/cycle | UNIFORM_FIGURE | UNIFORM_RUN |
-| Cells | about 112,000 placed | CELLS_FIGURE | CELLS_RUN |
-| Placed WNS at SS, fbwc_slice | within 50 ps of 1.0 ns | SLICE_WNS | SLICE_RUN |
-| Placed WNS at SS, fbwc_ingress | within 50 ps of 1.0 ns | INGRESS_WNS | INGRESS_RUN |
-| Utilization | ingress 46%, slices 52% | UTIL_FIGURE | UTIL_RUN |
-| SLVT share | at most 25% per level | SLVT_FIGURE | SLVT_RUN |
-| Insertion delay, skew, IR drop, routing, DRC, LVS | see doc/plan.rst | not yet measured | none |
+| Resident throughput | at least 4.0 quads/cycle | 4.000 | bench run test=resident, `make test` |
+| Uniform throughput | at least 3.5 quads/cycle | 3.765 | bench run test=workload, `make test` |
+| Cells | about 112,000 placed | about 121,000 (ingress 42,915 and slice 16,612 placed, top 11,719 synthesized) | runs P2, P4, S1 |
+| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +12.2 ps | run P2 |
+| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | +3.9 ps | run P4 |
+| Utilization | ingress 46%, slices 52% | ingress 46.5%, slice 52.3% (placement) | runs P4, P2 |
+| SLVT share | at most 25% per level | 0% at both placed levels | runs P2, P4 |
+| Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (doc/plan.rst, section 3) | not measured by a run |
+| Insertion delay, skew, hold, IR drop, routing, DRC, LVS, top floorplan | see doc/plan.rst | not yet measured | none |
 
 ## Building and testing
 
@@ -55,7 +56,24 @@ bench. The other targets are listed in the following table.
 
 ## Status
 
-STATUS_TEXT
+The RTL of every level is written at full size (RESIDENT_TILES = 24, 48
+macros) and passes the twelve runs of the bench; the sign-off command's
+mutant check passes. Both Murphi models run without error. Every level
+synthesizes and passes `signoff run --early`. The ingress and the slice are
+floorplanned, scan-stitched (4 chains each) and placed with setup met at SS
+and no global-route overflow.
+
+Open, and listed in signoff/pending:
+
+- the top level's floorplan and placement, the clock trees, routing, GDS and
+  every check that needs them (slack, clocks, power, IR drop, DRC, LVS);
+- coverage at 90% of lines and branches, and gate-level simulation;
+- the project's own scripts for the scan shift simulation, the four-state
+  reset simulation and flat timing;
+- RTL freeze, and the die outline that joins the limits with it.
+
+The two functional changes (urgent grant, early eviction) and the hand-off
+views have not been started.
 
 ## Layout of the repository
 
