@@ -97,7 +97,9 @@ for {set chain 0} {$chain < 22} {incr chain} {
 }
 set core_scan_inputs  [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay  {*}$core -max 300 [get_ports scan_en]
+# scan_en only changes while the clocks run at the shift period, so the
+# flow times its tree from the clock edge with no outside delay.
+set_input_delay  {*}$core -max 0   [get_ports scan_en]
 set_input_delay  {*}$core -min 0   [get_ports scan_en]
 set_input_delay  {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay  {*}$core -min 0            $core_scan_inputs
@@ -115,8 +117,15 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[22]}]
 # core_rst_n and ring_rst_n are asynchronous to both clocks. Each enters a
 # two-flop synchronizer, and core_rst_n also forces axi_awvalid and
 # axi_wvalid low at once, so only a bound on the delay is needed.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# ring_rst_n also forces ring_out_valid low at once. The next node shares
+# the ring reset, so the bound is the ring port's budget rather than a core
+# period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # ring_clk and core_clk are asynchronous. Every path between them ends in a
 # two-flop synchronizer, or carries held data that is taken only after its

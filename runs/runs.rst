@@ -21,4 +21,5 @@ P1     fbwc_slice   placement     24           -114.0    -189.9     not read   n
 P2     fbwc_slice   placement     24           +12.2     0.0        -10.8      0        52.28%      16,612     slice_place.rst
 P3     fbwc_ingress placement     24           -208.4    not read   -8.3       0        46.68%      43,178     ingress_place.rst
 P4     fbwc_ingress placement     24           +3.9      0.0        -8.7       0        46.49%      42,915     ingress_place.rst
+T1     fbwc_top     placement     24           -202.2    -0.7       not read   0        76.67%      12,278     top_place.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

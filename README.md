@@ -8,7 +8,7 @@ combines quads into 24 resident 8x8 tiles that it evicts as 8-beat bursts on
 a 256-bit AXI4 write master. A register ring on its own 100 MHz clock
 configures the block.
 
-![fbwc_slice after placement](runs/img/fbwc_slice_place.png)
+![fbwc_top after placement: ingress west, four slices, top logic east](runs/img/fbwc_top_place.png)
 
 The design is not signed off. The partitions have been carried through
 placement; the clock trees, routing and the whole sign-off runs are the next
@@ -23,7 +23,9 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 | bench run test=resident, `make test` |
 | Uniform throughput | at least 3.5 quads/cycle | 3.765 | bench run test=workload, `make test` |
-| Cells | about 112,000 placed | about 121,000 (ingress 42,915 and slice 16,612 placed, top 11,719 synthesized) | runs P2, P4, S1 |
+| Cells | about 112,000 placed | 121,641 placed (ingress 42,915, four slices of 16,612, top 12,278) | runs P2, P4, T1 |
+| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | -202.2 ps, all on scan_en into the partitions (runs/top_place.rst) | run T1 |
+| Outline | 1.5:1 rectangle | 375.1 x 250.3 um (1.50:1), trial outline | run T1 |
 | Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +12.2 ps | run P2 |
 | Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | +3.9 ps | run P4 |
 | Utilization | ingress 46%, slices 52% | ingress 46.5%, slice 52.3% (placement) | runs P4, P2 |
@@ -61,12 +63,15 @@ macros) and passes the twelve runs of the bench; the sign-off command's
 mutant check passes. Both Murphi models run without error. Every level
 synthesizes and passes `signoff run --early`. The ingress and the slice are
 floorplanned, scan-stitched (4 chains each) and placed with setup met at SS
-and no global-route overflow.
+and no global-route overflow. The top is floorplanned and placed with the
+partitions as hardened blocks.
 
 Open, and listed in signoff/pending:
 
-- the top level's floorplan and placement, the clock trees, routing, GDS and
-  every check that needs them (slack, clocks, power, IR drop, DRC, LVS);
+- the top level's placed setup slack, which misses by 202 ps on scan_en
+  alone (runs/top_place.rst);
+- the clock trees, routing, GDS and every check that needs them (slack,
+  clocks, power, IR drop, DRC, LVS);
 - coverage at 90% of lines and branches, and gate-level simulation;
 - the project's own scripts for the scan shift simulation, the four-state
   reset simulation and flat timing;
