@@ -6,6 +6,7 @@ SHELL     := /bin/bash
 BUILD_DIR ?= build
 SIGNOFF   ?= signoff
 JOBS      ?= 4
+TEST_JOBS ?= 8
 
 include flow/synth/Makefile.inc
 include flow/Makefile.inc
@@ -14,9 +15,10 @@ include flow/Makefile.inc
 # Function
 # --------------------------------------------------------------------------
 
-# RTL checks of the sign-off command: lock, design.json and every bench run
+# RTL checks of the sign-off command: lock, design.json, every bench run and
+# the mutants
 test:
-	$(SIGNOFF) run signoff/fbwc_top.toml --only lock,design,bench -j $(JOBS) --out $(BUILD_DIR)/signoff/test
+	$(SIGNOFF) run signoff/fbwc_top.toml --only lock,design,bench,mutants -j $(TEST_JOBS) --out $(BUILD_DIR)/signoff/test
 
 mutants:
 	$(SIGNOFF) run signoff/fbwc_top.toml --only mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/mutants

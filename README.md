@@ -44,9 +44,9 @@ The test command, which CI runs first:
 
     make test
 
-It runs `signoff run signoff/fbwc_top.toml --only lock,design,bench`: the
-locked limits, the design description and the twelve runs of the top-level
-bench. The other targets are listed in the following table.
+It runs `signoff run signoff/fbwc_top.toml --only lock,design,bench,mutants`:
+the locked limits, the design description, the twelve runs of the top-level
+bench and the mutant draw. The other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
