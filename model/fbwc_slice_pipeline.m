@@ -92,7 +92,7 @@ var
   evict_all : boolean;
 
 -- ---------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ---------------------------------------------------------------------------
 
 -- Read order: the new quad's column pair, then the others upwards.

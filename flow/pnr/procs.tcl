@@ -1,5 +1,5 @@
 # ==========================================================================
-# procs.tcl : helpers shared by the stages
+# procs.tcl : procedures shared by the stages
 # ==========================================================================
 
 proc block {} {
