@@ -140,3 +140,12 @@ scheme = "qualified"
 from   = ["ring_write", "ring_address", "ring_data", "core_acknowledge_data"]
 modes  = ["func"]
 reason = "held data of the register handshake, stable from before its toggle until the other side has taken it"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fbwc_flush"
+text   = ["end else if (!stable) begin"]
+reason = "the hold arm needs a stable count while counting; counting means DRAIN or EVICT, where a stable count is the end of the phase, which resets the count"

@@ -13,6 +13,7 @@ module fbwc_tb;
   // ==========================================================================
   real         core_period = 1.0;
   real         ring_period = 10.0;
+  real         ring_start = 0.37;
   logic        core_clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -209,6 +210,7 @@ module fbwc_tb;
   longint      responses_at_clear = 0;
   int          wrap_lengths [3] = '{320, 600, 1100};
   int          first_frames_discarded = 0;
+  fbwc_random  rng = new(64'h1);
 
   // Background traffic
   bit          traffic_on = 1'b0;
@@ -242,12 +244,17 @@ module fbwc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    void'($urandom(seed));
+    rng = new(longint'(seed));
+    u_source.rng = rng.split();
+    u_axi.rng = rng.split();
+    u_ring.idle_rng = rng.split();
+    u_ring.word_rng = rng.split();
     ring_period = 10.0 + 0.01 * (seed % 7);
+    ring_start = 0.37 + 0.1 * (seed % 5) + ring_period / 2.0;
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
-        #(0.37 + 0.1 * (seed % 5));
+        #(ring_start - ring_period / 2.0);
         forever #(ring_period / 2.0) ring_clk = ~ring_clk;
       end
     join_none
@@ -297,15 +304,15 @@ module fbwc_tb;
   fbwc_quad_maker maker = new();
 
   function automatic logic [175:0] make_quad(input int tile, input int qx, input int qy, input logic [15:0] mask);
-    return maker.make(tile, qx, qy, mask);
+    return maker.make(rng, tile, qx, qy, mask);
   endfunction
 
   function automatic logic [15:0] random_mask();
-    return maker.random_mask();
+    return maker.random_mask(rng);
   endfunction
 
   function automatic int new_tile(input int slice);
-    return maker.new_tile(slice);
+    return maker.new_tile(rng, slice);
   endfunction
 
   function automatic void send(input int port, input logic [175:0] bits);
@@ -338,15 +345,19 @@ module fbwc_tb;
   // ==========================================================================
   // Register access
   // ==========================================================================
+  // Register accesses end on a ring edge, which may fall on a core edge, so
+  // they return on the next falling core edge.
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
     bit done;
     u_ring.write_register(address, value, 1'b0, done);
+    @(negedge core_clk);
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
     bit done;
     u_ring.read_register(address, value, 1'b0, done);
     if (!done) value = 'x;
+    @(negedge core_clk);
   endtask
 
   task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -378,14 +389,14 @@ module fbwc_tb;
 
   task automatic configure();
     logic [39:0] base;
-    base = {8'($urandom_range(8'hEF)), 24'($urandom()), 8'h00};
-    set_base(base, 7'($urandom()));
+    base = {8'(rng.range(8'hEF)), 24'(rng.next()), 8'h00};
+    set_base(base, 7'(rng.next()));
     set_enable(1'b1);
   endtask
 
   task automatic clear_counters();
-    reg_write(QUAD_COUNT, $urandom());
-    reg_write(BURST_COUNT, $urandom());
+    reg_write(QUAD_COUNT, rng.next());
+    reg_write(BURST_COUNT, rng.next());
     quads_at_clear = u_scoreboard.quads;
     responses_at_clear = u_scoreboard.b_count;
   endtask
@@ -443,7 +454,7 @@ module fbwc_tb;
       waited++;
     end while (!flush_done && waited < limit_cycles);
     if (!flush_done) fail($sformatf("flush_done did not rise within %0d cycles", limit_cycles));
-    cycles($urandom_range(3));
+    cycles(rng.range(3));
     drive_flush(1'b0);
     waited = 0;
     do begin
@@ -481,34 +492,49 @@ module fbwc_tb;
   // ==========================================================================
   // Background traffic
   // ==========================================================================
-  function automatic int traffic_tile();
-    if (traffic_new_percent > 0 && $urandom_range(99) < traffic_new_percent) begin
+  // The traffic process draws from a generator of its own and refills the
+  // port queues on rising edges only. The test starts and stops it away
+  // from those edges.
+  function automatic int traffic_tile(input fbwc_random source);
+    if (traffic_new_percent > 0 && source.range(99) < traffic_new_percent) begin
       int tile;
-      tile = new_tile($urandom_range(3));
+      tile = maker.new_tile(source, int'(source.range(3)));
       traffic_tiles.push_back(tile);
       if (traffic_tiles.size() > 512) void'(traffic_tiles.pop_front());
       return tile;
     end
-    return traffic_tiles[$urandom_range(traffic_tiles.size() - 1)];
+    return traffic_tiles[source.range(traffic_tiles.size() - 1)];
   endfunction
 
   task automatic traffic_start();
+    fbwc_random source;
+    @(negedge core_clk);
     traffic_on = 1'b1;
     traffic_generation++;
+    source = rng.split();
     fork
       automatic int generation = traffic_generation;
-      while (traffic_on && generation == traffic_generation) begin
+      automatic fbwc_random traffic_rng = source;
+      forever begin
+        @(posedge core_clk);
+        if (!traffic_on || generation != traffic_generation) break;
         for (int port = 0; port < 4; port++) begin
           while (u_source.depth(port) < traffic_depth) begin
-            send(port, make_quad(traffic_tile(), $urandom_range(3), $urandom_range(3), random_mask()));
+            int tile;
+            int qx;
+            int qy;
+            tile = traffic_tile(traffic_rng);
+            qx = int'(traffic_rng.range(3));
+            qy = int'(traffic_rng.range(3));
+            send(port, maker.make(traffic_rng, tile, qx, qy, maker.random_mask(traffic_rng)));
           end
         end
-        @(posedge core_clk);
       end
     join_none
   endtask
 
   task automatic traffic_stop();
+    @(negedge core_clk);
     traffic_on = 1'b0;
     @(posedge core_clk);
     wait_sent();
@@ -517,10 +543,27 @@ module fbwc_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Core reset of the minimum length from an arbitrary phase. The AXI
-  // subordinate shares the pin.
-  task automatic core_reset_pulse(input real length_ns = 40.0);
-    #($urandom_range(999) / 1000.0 * core_period);
+  // A reset pin never changes at a clock edge, where the order of the
+  // processes at that time step would decide what the edge samples.
+  function automatic bit on_edge(input real period, input real start);
+    real half;
+    real phase;
+    half = period / 2.0;
+    phase = ($realtime - start) / half;
+    return $realtime >= start && (phase - $floor(phase) < 1.0e-4 || $ceil(phase) - phase < 1.0e-4);
+  endfunction
+
+  task automatic off_edges();
+    while (on_edge(core_period, 0.0) || on_edge(ring_period, ring_start)) #0.001;
+  endtask
+
+  // Core reset of the minimum length from an arbitrary phase, drawn by the
+  // caller when it runs beside another process. The AXI subordinate shares
+  // the pin.
+  task automatic core_reset_pulse(input real length_ns = 40.0, input real phase = -1.0);
+    if (phase < 0.0) phase = rng.range(999) / 1000.0;
+    #(phase * core_period);
+    off_edges();
     core_rst_n = 1'b0;
     u_checker.enable_off = 1'b1;
     enabled = 1'b0;
@@ -531,13 +574,16 @@ module fbwc_tb;
     quads_at_clear = u_scoreboard.quads;
     responses_at_clear = u_scoreboard.b_count;
     #(length_ns);
+    off_edges();
     core_rst_n = 1'b1;
     $display("core reset from %.3f to %.3f ns", $realtime - length_ns, $realtime);
   endtask
 
   task automatic ring_reset_pulse(input real length_ns = 40.0);
+    off_edges();
     ring_rst_n = 1'b0;
     #(length_ns);
+    off_edges();
     ring_rst_n = 1'b1;
     $display("ring reset from %.3f to %.3f ns", $realtime - length_ns, $realtime);
   endtask
@@ -567,9 +613,11 @@ module fbwc_tb;
     #0.05;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(50.0 + $urandom_range(999) / 100.0);
+    #(50.0 + rng.range(999) / 100.0);
+    off_edges();
     core_rst_n = 1'b1;
-    #($urandom_range(999) / 100.0);
+    #(rng.range(999) / 100.0);
+    off_edges();
     ring_rst_n = 1'b1;
     repeat (6) @(posedge ring_clk);
     $display("run %s seed %0d core period %.3f ns ring period %.3f ns", test_name, seed, core_period, ring_period);
@@ -602,6 +650,7 @@ module fbwc_tb;
     longint quads_start;
     longint quads_end;
     real rate;
+    int alias_pair;
     localparam int TILES_PER_SLICE = 24;
     localparam int WARMUP = 300;
     localparam int WINDOW = 2000;
@@ -610,13 +659,30 @@ module fbwc_tb;
     axi_always_ready(2, 6);
     clear_counters();
 
-    // Preload
+    // Resident tiles of one slice differ in their folded tag, because two
+    // that share it make the arrival compare delay quads on false matches,
+    // and the ingress does not recover four quads a cycle after such a
+    // delay. +alias=1 gives slice 1 one such pair.
+    alias_pair = 0;
+    void'($value$plusargs("alias=%d", alias_pair));
     for (int slice = 0; slice < 4; slice++) begin
-      for (int i = 0; i < TILES_PER_SLICE; i++) tiles[slice].push_back(new_tile(slice));
+      bit folds [int];
+      while (tiles[slice].size() < TILES_PER_SLICE) begin
+        int tile;
+        bit pair;
+        pair = alias_pair != 0 && slice == 1 && tiles[slice].size() == 1;
+        tile = pair ? maker.same_signature_tile(rng, tiles[slice][0]) : new_tile(slice);
+        if (folds.exists(maker.signature(tile)) && !pair) continue;
+        folds[maker.signature(tile)] = 1'b1;
+        tiles[slice].push_back(tile);
+      end
     end
+    $display("resident tiles: %0d per slice, %0s", TILES_PER_SLICE, alias_pair != 0 ? "one pair with a shared fold in slice 1" : "no shared fold");
+
+    // Preload
     for (int i = 0; i < TILES_PER_SLICE; i++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        send((i + slice) % 4, make_quad(tiles[slice][i], $urandom_range(3), $urandom_range(3), random_mask()));
+        send((i + slice) % 4, make_quad(tiles[slice][i], rng.range(3), rng.range(3), random_mask()));
       end
     end
     wait_sent();
@@ -629,8 +695,21 @@ module fbwc_tb;
       foreach (tiles[slice][i]) begin
         for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
       end
-      keys[slice].shuffle();
+      rng.shuffle(keys[slice]);
       next_key[slice] = 0;
+    end
+
+    // With the pair, two keys of one position in the pair's tiles follow
+    // each other early in slice 1's order, so one false match is certain.
+    if (alias_pair != 0) begin
+      int first [$];
+      int second [$];
+      first = keys[1].find_first_index(key) with (key == (tiles[1][0] << 4 | 5));
+      keys[1].insert(50, keys[1][first[0]]);
+      keys[1].delete(first[0] < 50 ? first[0] : first[0] + 1);
+      second = keys[1].find_first_index(key) with (key == (tiles[1][1] << 4 | 5));
+      keys[1].insert(50, keys[1][second[0]]);
+      keys[1].delete(second[0] < 50 ? second[0] : second[0] + 1);
     end
 
     // Port p sends its k-th quad to slice (p + k) mod 4.
@@ -645,11 +724,13 @@ module fbwc_tb;
       end
     end
 
-    while (u_scoreboard.quads == quads_at_clear + 4 * TILES_PER_SLICE) @(posedge core_clk);
-    cycles(WARMUP);
+    // The window is counted between falling edges, away from the edges at
+    // which the scoreboard counts.
+    do @(negedge core_clk); while (u_scoreboard.quads == quads_at_clear + 4 * TILES_PER_SLICE);
+    repeat (WARMUP) @(negedge core_clk);
     quads_start = u_scoreboard.quads;
     $display("FIGURE resident_window_start_ns %0d", longint'($realtime));
-    cycles(WINDOW);
+    repeat (WINDOW) @(negedge core_clk);
     quads_end = u_scoreboard.quads;
     $display("FIGURE resident_window_end_ns %0d", longint'($realtime));
     rate = real'(quads_end - quads_start) / WINDOW;
@@ -687,13 +768,13 @@ module fbwc_tb;
     axi_always_ready(4, 20);
     clear_counters();
 
-    base = int'($urandom_range(20'hFFFFF - 4 * GROUPS)) & ~3;
+    base = int'(rng.range(20'hFFFFF - 4 * GROUPS)) & ~3;
     // Groups of four tiles, one per slice. Quad i of a group goes to slice
     // i mod 4, and consecutive quads of a slice go to different ports.
     for (int group = 0; group < GROUPS; group++) begin
-      int positions [16];
-      for (int position = 0; position < 16; position++) positions[position] = position;
-      positions.shuffle();
+      int positions [$];
+      for (int position = 0; position < 16; position++) positions.push_back(position);
+      rng.shuffle(positions);
       for (int i = 0; i < 128; i++) begin
         int slice;
         int position;
@@ -703,12 +784,12 @@ module fbwc_tb;
       end
     end
 
-    while (u_scoreboard.quads - quads_at_clear < WINDOW_FIRST) @(posedge core_clk);
+    do @(negedge core_clk); while (u_scoreboard.quads - quads_at_clear < WINDOW_FIRST);
     start_cycle = core_cycle;
     start_ns = $realtime;
     beats = u_scoreboard.w_beats;
     stalls = u_scoreboard.port_stalls;
-    while (u_scoreboard.quads - quads_at_clear < WINDOW_LAST) @(posedge core_clk);
+    do @(negedge core_clk); while (u_scoreboard.quads - quads_at_clear < WINDOW_LAST);
     end_cycle = core_cycle;
     end_ns = $realtime;
     $display("uniform window: %0d W beats, %0d port cycles with a quad waiting", u_scoreboard.w_beats - beats,
@@ -725,6 +806,51 @@ module fbwc_tb;
     check_counters("uniform traffic");
     pin_flush();
     check_counters("after flush");
+
+    axi_always_ready(1, 6);
+    for (int slice = 0; slice < 4; slice++) tile_changes(slice);
+    cycles(100);
+    pin_flush();
+    check_counters("tile changes");
+  endtask
+
+  // Tile changes in one slice. Once the slice is full every new tile evicts
+  // one, and with the eviction buffer free a new tile waits at most 2 cycles
+  // for its column pair to be read (plan, section 5), so the slice takes at
+  // least 16 quads in 18 cycles. Each tile's quads go column pair by column
+  // pair from the one that starts the eviction, in the order in which the
+  // eviction reads them.
+  task automatic tile_changes(input int slice);
+    localparam int TILES = 56;
+    longint quads_begin;
+    longint quads_start;
+    longint start_cycle;
+    real rate;
+    quads_begin = u_scoreboard.quads;
+    for (int t = 0; t < TILES; t++) begin
+      int tile;
+      int positions [$];
+      tile = new_tile(slice);
+      for (int column = 0; column < 4; column++) begin
+        int rows [$];
+        rows = '{0, 1, 2, 3};
+        rng.shuffle(rows);
+        foreach (rows[r]) positions.push_back((rows[r] << 2) | ((t + column) % 4));
+      end
+      foreach (positions[i]) send((16 * t + i) % 4, make_quad(tile, positions[i] & 3, positions[i] >> 2, random_mask()));
+    end
+
+    // Window from the 28th tile to the 52nd
+    do @(negedge core_clk); while (u_scoreboard.quads - quads_begin < 16 * 28);
+    quads_start = u_scoreboard.quads;
+    start_cycle = core_cycle;
+    do @(negedge core_clk); while (u_source.total_depth() > 16 * 4);
+    rate = real'(u_scoreboard.quads - quads_start) / real'(core_cycle - start_cycle);
+    $display("FIGURE tile_change_slice%0d_quads_per_cycle %.6f", slice, rate);
+    if (rate < 16.0 / 18.0) begin
+      fail($sformatf("slice %0d takes %.6f quads per cycle with a new tile every 16 quads, below 16 in 18 cycles", slice, rate));
+    end
+    wait_sent();
   endtask
 
   // ==========================================================================
@@ -753,9 +879,9 @@ module fbwc_tb;
       tile = new_tile(1 + 2 * round);
       for (int i = 0; i < 300; i++) begin
         int port;
-        port = $urandom_range(3);
+        port = rng.range(3);
         wait_depth(port, 2);
-        send(port, make_quad(tile, $urandom_range(1), $urandom_range(1), random_mask()));
+        send(port, make_quad(tile, rng.range(1), rng.range(1), random_mask()));
       end
       wait_sent();
       pin_flush();
@@ -787,7 +913,7 @@ module fbwc_tb;
     axi_stall(1'b1);
     u_source.hold = 4'hF ^ (4'b1 << port);
     for (int i = 0; i < 160; i++) begin
-      send(port, make_quad(new_tile(slice), $urandom_range(3), $urandom_range(3), 16'hFFFF));
+      send(port, make_quad(new_tile(slice), rng.range(3), rng.range(3), 16'hFFFF));
     end
     quiet = 0;
     waited = 0;
@@ -834,12 +960,12 @@ module fbwc_tb;
     tiles.push_back(base);
     for (int i = 1; i < 10; i++) begin
       int tile;
-      tile = maker.same_signature_tile(base);
+      tile = maker.same_signature_tile(rng, base);
       if (maker.signature(tile) != maker.signature(base) || tile % 4 != slice) fail("bench: signature construction");
       tiles.push_back(tile);
     end
-    qx = $urandom_range(3);
-    qy = $urandom_range(3);
+    qx = rng.range(3);
+    qy = rng.range(3);
 
     axi_always_ready(1, 8);
     axi_stall(1'b1);
@@ -848,10 +974,10 @@ module fbwc_tb;
       logic [7:0] stamps [4];
       int waited;
       chosen = tiles;
-      chosen.shuffle();
+      rng.shuffle(chosen);
       stamps = '{8'd0, 8'd170, 8'd85, 8'd42};
       if (group % 3 != 0) begin
-        foreach (stamps[i]) stamps[i] = 8'($urandom());
+        foreach (stamps[i]) stamps[i] = 8'(rng.next());
       end
       u_source.hold = 4'hF;
       for (int port = 0; port < 4; port++) begin
@@ -860,7 +986,7 @@ module fbwc_tb;
       end
       // New tiles now and then, so that the slice backs up behind its
       // evictions.
-      if (group % 4 == 0) send($urandom_range(3), make_quad(new_tile(slice), qx, qy, 16'hFFFF));
+      if (group % 4 == 0) send(rng.range(3), make_quad(new_tile(slice), qx, qy, 16'hFFFF));
       u_source.hold = '0;
       waited = 0;
       while (u_source.total_depth() > 0 && waited < 40) begin
@@ -884,9 +1010,9 @@ module fbwc_tb;
     same_edge = 0;
     for (int round = 0; round < 24; round++) begin
       int ports [$];
-      tile = new_tile($urandom_range(3));
+      tile = new_tile(rng.range(3));
       ports = '{0, 1, 2, 3};
-      ports.shuffle();
+      rng.shuffle(ports);
       if (round % 3 != 0) ports = ports[0:1];
       u_source.hold = 4'hF;
       foreach (ports[i]) u_source.push(ports[i], make_quad(tile, 2, 1, random_mask()), 1'b1);
@@ -917,7 +1043,7 @@ module fbwc_tb;
         send((slice + i) % 4, make_quad(tiles[slice][i], 0, 0, 16'hFFFF));
         for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
       end
-      keys[slice].shuffle();
+      rng.shuffle(keys[slice]);
       next_key[slice] = 0;
     end
     wait_sent();
@@ -934,7 +1060,7 @@ module fbwc_tb;
       // Port 0 fills behind slice 0, whose evictions cannot leave.
       axi_stall(1'b1);
       u_source.hold = 4'b1110;
-      for (int i = 0; i < 120; i++) send(0, make_quad(new_tile(0), $urandom_range(3), $urandom_range(3), 16'hFFFF));
+      for (int i = 0; i < 120; i++) send(0, make_quad(new_tile(0), rng.range(3), rng.range(3), 16'hFFFF));
       quiet = 0;
       waited = 0;
       while (quiet < 40 && waited < 6000) begin
@@ -1002,8 +1128,9 @@ module fbwc_tb;
 
     // One quad, then flush_req first sampled 0 to 24 edges after its
     // acceptance, so that the flush meets it at every pipeline stage. The
-    // quad is presented with every port ready, so it is accepted on the
-    // edge after valid rises; the checker measures the offset.
+    // quad is queued on a rising edge with every port ready, so the source
+    // drives it on the next falling edge and it is accepted on the edge
+    // after; the checker measures the offset.
     attempts = 0;
     foreach (covered[i]) covered[i] = 1'b0;
     for (int target = 0; target <= 24; target++) begin
@@ -1011,18 +1138,18 @@ module fbwc_tb;
         int tile;
         int port;
         attempts++;
-        tile = $urandom_range(3) == 0 ? new_tile($urandom_range(3)) : traffic_tiles[$urandom_range(traffic_tiles.size() - 1)];
+        tile = rng.range(3) == 0 ? new_tile(rng.range(3)) : traffic_tiles[rng.range(traffic_tiles.size() - 1)];
         if (target % 5 == 3) axi_random(50, 60, 20, 0);
         else axi_always_ready(1, 10);
-        port = $urandom_range(3);
-        while (quad_ready != 4'hF) @(posedge core_clk);
-        send(port, make_quad(tile, $urandom_range(3), $urandom_range(3), random_mask()));
-        do @(negedge core_clk); while (!quad_valid[port]);
+        port = rng.range(3);
+        do @(posedge core_clk); while (quad_ready != 4'hF);
+        send(port, make_quad(tile, rng.range(3), rng.range(3), random_mask()));
+        @(negedge core_clk);
         repeat (target) @(negedge core_clk);
         flush_req = 1'b1;
         do @(posedge core_clk); while (!flush_done);
         if (u_checker.flush_offset >= 0 && u_checker.flush_offset <= 24) covered[u_checker.flush_offset] = 1'b1;
-        cycles($urandom_range(3));
+        cycles(rng.range(3));
         drive_flush(1'b0);
         do @(posedge core_clk); while (flush_done);
       end
@@ -1041,10 +1168,10 @@ module fbwc_tb;
     for (int round = 0; round < 12; round++) begin
       if (round % 4 == 3) axi_random(50, 60, 20, 0);
       else axi_always_ready(1, 10);
-      cycles($urandom_range(60, 5));
+      cycles(rng.range(60, 5));
       drive_flush(1'b1);
       do @(posedge core_clk); while (!flush_done);
-      cycles($urandom_range(3));
+      cycles(rng.range(3));
       drive_flush(1'b0);
       do @(posedge core_clk); while (flush_done);
       if (round % 2 == 1) begin
@@ -1059,11 +1186,21 @@ module fbwc_tb;
     if (u_checker.accepts_first_edges[1] == 0) fail("no quad accepted on the second edge of a flush");
     axi_always_ready(1, 10);
 
-    // A long flush seen from the registers
+    // A long flush seen from the registers. IDLE may still read 1 while the
+    // flush drains the ingress, so STATUS is read once an eviction waits at
+    // the stalled AXI ports.
     axi_stall(1'b1);
     cycles(200);
     drive_flush(1'b1);
-    cycles(20);
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (!(axi_awvalid || axi_wvalid) && waited < 2000);
+      if (!(axi_awvalid || axi_wvalid)) fail("no eviction within 2000 cycles of a pin flush with tiles resident");
+    end
     reg_read(STATUS, value);
     if (value[1] !== 1'b1 || value[2] !== 1'b0) begin
       fail($sformatf("STATUS %08h during a pin flush with AXI stalled (awvalid %0d, wvalid %0d, %0d quads pending, %0d bursts open)",
@@ -1128,7 +1265,7 @@ module fbwc_tb;
     axi_random(60, 60, 40, 10);
     traffic_start();
     for (int phase = 0; phase < 8; phase++) begin
-      axi_random($urandom_range(95, 20), $urandom_range(95, 20), $urandom_range(60, 1), 10);
+      axi_random(rng.range(95, 20), rng.range(95, 20), rng.range(60, 1), 10);
       cycles(400);
     end
 
@@ -1189,14 +1326,49 @@ module fbwc_tb;
     check_counters("counters cleared");
 
     // New base and attributes
-    set_base({8'($urandom_range(8'hEF)), 24'($urandom()), 8'h00}, 7'($urandom()));
+    set_base({8'(rng.range(8'hEF)), 24'(rng.next()), 8'h00}, 7'(rng.next()));
     traffic_start();
     cycles(500);
     traffic_stop();
     pin_flush();
 
+    attribute_change();
     lrw_order(3);
     check_counters("axi");
+  endtask
+
+  // AXI_ATTR written while an AW waits at a stalled awready. The waiting
+  // burst keeps the attributes it was issued with, and once one burst
+  // carries the new ones every later burst does.
+  task automatic attribute_change();
+    logic [6:0] changed;
+    int waited;
+    int new_percent;
+    new_percent = traffic_new_percent;
+    traffic_new_percent = 30;
+    axi_always_ready(1, 6);
+    u_axi.aw_stall = 1'b1;
+    traffic_start();
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!axi_awvalid && waited < 2000);
+    if (!axi_awvalid) fail("no AW waiting after 2000 cycles of traffic");
+
+    changed = axi_attr ^ 7'h7F;
+    u_checker.axi_attr_previous = axi_attr;
+    u_checker.attr_changing = 1'b1;
+    u_checker.axi_attr = changed;
+    axi_attr = changed;
+    reg_write(AXI_ATTR, {25'h0, changed});
+    cycles(30);
+    u_axi.aw_stall = 1'b0;
+    cycles(300);
+    traffic_stop();
+    pin_flush();
+    if (u_checker.attr_changing) fail("no burst carried the new AXI_ATTR after it was written");
+    traffic_new_percent = new_percent;
   endtask
 
   // Tiles written one at a time into an empty slice: every eviction that is
@@ -1214,14 +1386,15 @@ module fbwc_tb;
     while (steps < 140) begin
       int tile;
       int found [$];
-      if (recency.size() > 4 && $urandom_range(99) < 25) begin
-        tile = recency[$urandom_range(recency.size() - 1)];
+      if (recency.size() > 4 && rng.range(99) < 25) begin
+        tile = recency[rng.range(recency.size() - 1)];
       end else begin
         tile = new_tile(slice);
       end
-      send($urandom_range(3), make_quad(tile, $urandom_range(3), $urandom_range(3), random_mask()));
+      send(rng.range(3), make_quad(tile, rng.range(3), rng.range(3), random_mask()));
       wait_sent();
       cycles(40);
+      @(negedge core_clk);
       found = recency.find_first_index(x) with (x == tile);
       if (found.size() > 0) recency.delete(found[0]);
       recency.push_back(tile);
@@ -1260,36 +1433,36 @@ module fbwc_tb;
     check_reset_values("after reset");
 
     // Read and write every register
-    value = $urandom();
+    value = rng.next();
     u_checker.enable_off = 1'b0;
     reg_write(CTRL, value & 32'hFFFF_FFFD);
     reg_expect(CTRL, value & 32'h1, "CTRL");
     reg_write(CTRL, 32'h0);
     u_checker.enable_off = 1'b1;
     reg_expect(CTRL, 32'h0, "CTRL cleared");
-    value = $urandom();
+    value = rng.next();
     reg_write(FB_BASE_LO, value);
     reg_expect(FB_BASE_LO, value & 32'hFFFF_FF00, "FB_BASE_LO");
-    value = $urandom();
+    value = rng.next();
     reg_write(FB_BASE_HI, value);
     reg_expect(FB_BASE_HI, value & 32'hFF, "FB_BASE_HI");
-    value = $urandom();
+    value = rng.next();
     reg_write(AXI_ATTR, value);
     reg_expect(AXI_ATTR, value & 32'h7F, "AXI_ATTR");
     reg_write(STATUS, 32'hFFFF_FFFE);
     reg_expect(STATUS, 32'h4, "STATUS after write of read-only bits");
-    reg_write(ID, $urandom());
+    reg_write(ID, rng.next());
     reg_expect(ID, ID_VALUE, "ID after write");
 
     // Byte address bits 1:0 are ignored.
     reg_expect(ID | 8'h3, ID_VALUE, "ID at byte offset 3");
-    value = $urandom();
+    value = rng.next();
     reg_write(FB_BASE_HI | 8'h2, value);
     reg_expect(FB_BASE_HI | 8'h1, value & 32'hFF, "FB_BASE_HI at byte offsets");
 
     // Unknown addresses read 0 and ignore writes.
     for (int address = 8'h20; address < 256; address += 4) begin
-      if ((address / 4) % 4 == 0) reg_write(8'(address | $urandom_range(3)), $urandom());
+      if ((address / 4) % 4 == 0) reg_write(8'(address | rng.range(3)), rng.next());
       reg_expect(8'(address), 32'h0, "unknown address");
     end
     for (int i = 0; i < 8; i++) reg_read(8'(4 * i), values[i]);
@@ -1298,10 +1471,10 @@ module fbwc_tb;
     // Frames for other nodes and returning frames
     for (int i = 0; i < 24; i++) begin
       logic [31:0] header;
-      header = {1'($urandom()), 1'b0, 6'($urandom_range(63, 1)), 16'h0, 8'($urandom_range(7) * 4)};
-      if (i % 3 == 2) header[30:8] = {1'b1, 6'($urandom()), 16'($urandom())};
+      header = {1'(rng.next()), 1'b0, 6'(rng.range(63, 1)), 16'h0, 8'(rng.range(7) * 4)};
+      if (i % 3 == 2) header[30:8] = {1'b1, 6'(rng.next()), 16'(rng.next())};
       if (i % 6 == 5) header[29:24] = 6'd0;
-      u_ring.frame(header, $urandom(), 1'b0, came_back, header_back, word_back);
+      u_ring.frame(header, rng.next(), 1'b0, came_back, header_back, word_back);
       if (!came_back) fail($sformatf("frame %08h for another node was not forwarded", header));
     end
     for (int i = 0; i < 8; i++) begin
@@ -1357,6 +1530,7 @@ module fbwc_tb;
       fail($sformatf("STATUS %08h when idle (%0d quads pending, %0d bursts open, last quad accepted at cycle %0d, now %0d)",
                      value, u_scoreboard.model.pending_total, u_scoreboard.outstanding(), u_checker.last_accept_cycle, core_cycle));
     end
+    idle_sweep(traffic_tiles[0]);
     check_counters("ring");
     clear_counters();
     check_counters("ring cleared");
@@ -1368,6 +1542,85 @@ module fbwc_tb;
     wait_sent();
     pin_flush();
     check_counters("ring enable");
+  endtask
+
+  // STATUS.IDLE around one quad sent into an idle block, at offsets of 0 to
+  // 31 core cycles from the core edge after the ring edge that samples the
+  // read's header. Headers are sent only where that ring edge is far enough
+  // from a core edge that the clocks' drift over a frame cannot carry the
+  // ring side's request across one, so the read samples at one fixed
+  // distance from the header edge and the quad's distance to it falls by
+  // one cycle per step. The quad is held over one stretch of time, so the
+  // reads that return IDLE 0 must be one run of offsets. Its tile is made
+  // resident first, so that no eviction lengthens that stretch.
+  task automatic idle_sweep(input int tile);
+    localparam int OFFSETS = 32;
+    bit idle [OFFSETS];
+    int zeros;
+    int first_zero;
+    int last_zero;
+    real drift;
+    real guard;
+    drift = ring_period / core_period;
+    drift = (drift - $floor(drift + 0.5)) * core_period;
+    if (drift < 0.0) drift = -drift;
+    guard = (0.02 + 6.0 * drift) / core_period;
+    if (guard > 0.4) begin
+      fail($sformatf("idle sweep: ring period %.3f ns drifts too fast against the core clock", ring_period));
+      return;
+    end
+    pin_flush();
+    send(0, make_quad(tile, 0, 0, 16'hFFFF));
+    wait_sent();
+    cycles(60);
+
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      logic [31:0] value;
+      bit done;
+      int waited;
+      real phase;
+      cycles(40);
+      waited = 0;
+      do begin
+        @(posedge ring_clk);
+        waited++;
+        phase = ($realtime + ring_period - core_period / 2.0) / core_period;
+        phase = phase - $floor(phase);
+      end while ((phase < guard || phase > 1.0 - guard) && waited < 200);
+      if (waited >= 200) begin
+        fail("idle sweep: no ring edge far enough from a core edge in 200 ring cycles");
+        return;
+      end
+      fork
+        u_ring.read_register(STATUS, value, 1'b0, done);
+        begin
+          @(posedge ring_in_valid);
+          @(posedge ring_clk);
+          @(posedge core_clk);
+          repeat (offset) @(posedge core_clk);
+          send(offset % 4, make_quad(tile, offset % 4, (offset / 4) % 4, 16'hFFFF));
+        end
+      join
+      idle[offset] = value[2];
+    end
+
+    zeros = 0;
+    first_zero = -1;
+    last_zero = -1;
+    foreach (idle[i]) begin
+      if (!idle[i]) begin
+        zeros++;
+        if (first_zero < 0) first_zero = i;
+        last_zero = i;
+      end
+    end
+    $display("idle sweep: IDLE reads 0 at %0d offsets from %0d to %0d", zeros, first_zero, last_zero);
+    if (zeros < 4 || idle[0] !== 1'b1 || idle[OFFSETS-1] !== 1'b1) begin
+      fail($sformatf("idle sweep did not span the quad: %0d offsets with IDLE 0, from %0d to %0d", zeros, first_zero, last_zero));
+    end else if (last_zero - first_zero + 1 != zeros) begin
+      fail($sformatf("STATUS.IDLE read 1 between reads of 0 while one quad crossed the block (offsets %0d to %0d, %0d zeros)",
+                     first_zero, last_zero, zeros));
+    end
   endtask
 
   // ==========================================================================
@@ -1394,9 +1647,9 @@ module fbwc_tb;
     // Core reset alone in mid-traffic and mid-burst
     for (int round = 0; round < 4; round++) begin
       int waited;
-      axi_random($urandom_range(100, 40), $urandom_range(100, 40), 20, 5);
+      axi_random(rng.range(100, 40), rng.range(100, 40), 20, 5);
       traffic_start();
-      cycles($urandom_range(300, 60));
+      cycles(rng.range(300, 60));
       waited = 0;
       if (round % 2 == 1) begin
         while (!(axi_wvalid && axi_wready && !axi_wlast) && waited < 2000) begin
@@ -1421,20 +1674,24 @@ module fbwc_tb;
 
     // Both resets together from a random state
     for (int round = 0; round < 3; round++) begin
+      real core_phase;
+      real ring_delay;
       configure();
       traffic_start();
-      cycles($urandom_range(300, 50));
+      cycles(rng.range(300, 50));
       fork
         begin
           logic [31:0] dummy;
           u_ring.read_register(QUAD_COUNT, dummy, 1'b1, done);
         end
       join_none
-      #($urandom_range(80, 10) * 1.0);
+      #(rng.range(80, 10) * 1.0);
+      core_phase = rng.range(999) / 1000.0;
+      ring_delay = rng.range(3) * 1.0;
       fork
-        core_reset_pulse();
+        core_reset_pulse(40.0, core_phase);
         begin
-          #($urandom_range(3) * 1.0);
+          #(ring_delay);
           ring_reset_pulse();
         end
       join
@@ -1500,8 +1757,8 @@ module fbwc_tb;
     realtime released;
     released = $realtime;
     traffic_on = 1'b0;
-    tile = new_tile($urandom_range(3));
-    u_source.push($urandom_range(3), make_quad(tile, 3, 0, 16'hFFFF));
+    tile = new_tile(rng.range(3));
+    u_source.push(rng.range(3), make_quad(tile, 3, 0, 16'hFFFF));
 
     // A frame right after the release may still meet the core in reset and
     // be discarded; once 4 ring cycles have passed, every frame executes.
@@ -1511,7 +1768,7 @@ module fbwc_tb;
     while ($realtime - released < 4 * ring_period) @(posedge ring_clk);
     check_reset_values(what);
 
-    set_base({8'($urandom_range(8'hEF)), 24'($urandom()), 8'h00}, 7'($urandom()));
+    set_base({8'(rng.range(8'hEF)), 24'(rng.next()), 8'h00}, 7'(rng.next()));
     set_enable(1'b1);
     traffic_start();
     cycles(200);
@@ -1534,9 +1791,9 @@ module fbwc_tb;
     old_value[1] = {fb_base[31:8], 8'h00};
     old_value[2] = {24'h0, fb_base[39:32]};
     old_value[3] = {25'h0, axi_attr};
-    index = $urandom_range(3, 1);
+    index = rng.range(3, 1);
     address = 8'(4 * index);
-    written = $urandom();
+    written = rng.next();
     written = index == 1 ? written & 32'hFFFF_FF00 : (index == 2 ? written & 32'hEF : written & 32'h7F);
     if (written == old_value[index]) written = written ^ (index == 1 ? 32'h100 : 32'h1);
     fork

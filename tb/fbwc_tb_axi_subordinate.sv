@@ -43,6 +43,11 @@ module fbwc_tb_axi_subordinate (
   int        w_bursts_done = 0;
   response_t responses [$];
   longint    cycle = 0;
+  bit        aw_taken = 1'b0;
+  logic [1:0] awid_taken = '0;
+  bit        w_last_taken = 1'b0;
+  bit        b_taken = 1'b0;
+  fbwc_tb_pkg::fbwc_random rng = new(64'h52);
 
   function automatic void clear();
     aw_ids.delete();
@@ -68,52 +73,71 @@ module fbwc_tb_axi_subordinate (
       if (!reorder && i == 0) break;
     end
     if (choices.size() == 0) return -1;
-    return choices[$urandom_range(choices.size() - 1)];
+    return choices[rng.range(choices.size() - 1)];
   endfunction
 
-  always @(posedge clk or negedge resetn) begin
+  // Handshakes are taken on the rising edge and the outputs change on the
+  // falling edge. The reset pin clears them at once, as ARESETn does.
+  always @(negedge resetn) begin
+    clear();
+    awready = 1'b0;
+    wready = 1'b0;
+    bvalid = 1'b0;
+    bid = '0;
+    bresp = '0;
+  end
+
+  always @(posedge clk) begin
+    aw_taken = resetn && awvalid && awready;
+    awid_taken = awid;
+    w_last_taken = resetn && wvalid && wready && wlast;
+    b_taken = resetn && bvalid && bready;
+  end
+
+  always @(negedge clk) begin
     if (!resetn) begin
       clear();
-      awready <= 1'b0;
-      wready <= 1'b0;
-      bvalid <= 1'b0;
-      bid <= '0;
-      bresp <= '0;
+      awready = 1'b0;
+      wready = 1'b0;
+      bvalid = 1'b0;
+      bid = '0;
+      bresp = '0;
     end else begin
-      bit response_free;
       cycle++;
 
-      if (awvalid && awready) aw_ids.push_back(int'(awid));
-      if (wvalid && wready && wlast) w_bursts_done++;
+      if (aw_taken) aw_ids.push_back(int'(awid_taken));
+      if (w_last_taken) w_bursts_done++;
+      aw_taken = 1'b0;
+      w_last_taken = 1'b0;
 
       while (aw_ids.size() > 0 && w_bursts_done > 0) begin
         response_t response;
         response.id = aw_ids.pop_front();
-        response.due = cycle + $urandom_range(b_latency_max, b_latency_min);
+        response.due = cycle + rng.range(b_latency_max, b_latency_min);
         responses.push_back(response);
         w_bursts_done--;
       end
 
-      response_free = !bvalid || bready;
-      if (response_free) begin
+      if (!bvalid || b_taken) begin
         int index;
         index = b_stall ? -1 : pick_response();
         if (index >= 0) begin
-          bvalid <= 1'b1;
-          bid <= 2'(responses[index].id);
-          if (error_percent > 0 && $urandom_range(99) < error_percent) begin
-            bresp <= $urandom_range(1) ? 2'b10 : 2'b11;
+          bvalid = 1'b1;
+          bid = 2'(responses[index].id);
+          if (error_percent > 0 && rng.range(99) < error_percent) begin
+            bresp = rng.range(1) ? 2'b10 : 2'b11;
           end else begin
-            bresp <= 2'b00;
+            bresp = 2'b00;
           end
           responses.delete(index);
         end else begin
-          bvalid <= 1'b0;
+          bvalid = 1'b0;
         end
       end
+      b_taken = 1'b0;
 
-      awready <= !aw_stall && (aw_ready_percent >= 100 || $urandom_range(99) < aw_ready_percent);
-      wready <= !w_stall && (w_ready_percent >= 100 || $urandom_range(99) < w_ready_percent);
+      awready = !aw_stall && (aw_ready_percent >= 100 || rng.range(99) < aw_ready_percent);
+      wready = !w_stall && (w_ready_percent >= 100 || rng.range(99) < w_ready_percent);
     end
   end
 

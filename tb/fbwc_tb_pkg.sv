@@ -5,6 +5,61 @@
 
 package fbwc_tb_pkg;
 
+  // $urandom and shuffle() draw from one stream per simulator thread, so the
+  // values a process gets depend on the order in which processes run at one
+  // time step. Every process that draws numbers owns one of these instead.
+  class fbwc_random;
+
+    longint unsigned state;
+
+    function new(input longint unsigned seed);
+      state = seed * 64'hD6E8_FEB8_6659_FD93 + 64'h9E37_79B9_7F4A_7C15;
+    endfunction
+
+    // splitmix64
+    function int unsigned next();
+      longint unsigned mixed;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+
+    // Same argument order as $urandom_range
+    function int unsigned range(input int unsigned limit, input int unsigned low = 0);
+      int unsigned span;
+      if (limit < low) begin
+        span = low;
+        low = limit;
+        limit = span;
+      end
+      span = limit - low + 1;
+      if (span == 0) return next();
+      return low + next() % span;
+    endfunction
+
+    function void shuffle(ref int items[$]);
+      for (int i = items.size() - 1; i > 0; i--) begin
+        int j;
+        int held;
+        j = int'(range(i));
+        held = items[i];
+        items[i] = items[j];
+        items[j] = held;
+      end
+    endfunction
+
+    // Seed for a new process
+    function fbwc_random split();
+      fbwc_random child;
+      child = new({next(), next()});
+      return child;
+    endfunction
+
+  endclass
+
   class fbwc_quad_maker;
 
     int         key_serial [int];
@@ -14,12 +69,13 @@ package fbwc_tb_pkg;
 
     // Every byte of a pixel key changes from one quad to the next, so that
     // a burst byte names the quad that wrote it.
-    function logic [175:0] make(input int tile, input int qx, input int qy, input logic [15:0] mask);
+    function logic [175:0] make(input fbwc_random rng, input int tile, input int qx, input int qy,
+                                input logic [15:0] mask);
       logic [175:0] bits;
       int key;
       int serial;
       key = (tile << 4) | (qy << 2) | qx;
-      serial = key_serial.exists(key) ? key_serial[key] + 1 : int'($urandom_range(255));
+      serial = key_serial.exists(key) ? key_serial[key] + 1 : int'(rng.range(255));
       key_serial[key] = serial;
       for (int j = 0; j < 16; j++) begin
         logic [31:0] hash;
@@ -31,22 +87,22 @@ package fbwc_tb_pkg;
       bits[147:146] = 2'(qy);
       bits[167:148] = 20'(tile);
       bits[175:168] = stamp_next;
-      stamp_next = stamp_next + 8'($urandom_range(stamp_spread, 1));
+      stamp_next = stamp_next + 8'(rng.range(stamp_spread, 1));
       return bits;
     endfunction
 
-    function logic [15:0] random_mask();
+    function logic [15:0] random_mask(input fbwc_random rng);
       int choice;
-      choice = $urandom_range(99);
+      choice = int'(rng.range(99));
       if (choice < 30) return 16'hFFFF;
-      if (choice < 40) return 16'h0001 << $urandom_range(15);
-      return 16'($urandom_range(16'hFFFF, 1));
+      if (choice < 40) return 16'h0001 << rng.range(15);
+      return 16'(rng.range(16'hFFFF, 1));
     endfunction
 
-    function int new_tile(input int slice);
+    function int new_tile(input fbwc_random rng, input int slice);
       int tile;
       do begin
-        tile = (int'($urandom_range(32'h3FFFF)) << 2) | slice;
+        tile = (int'(rng.range(32'h3FFFF)) << 2) | slice;
       end while (used_tiles.exists(tile));
       used_tiles[tile] = 1;
       return tile;
@@ -60,13 +116,13 @@ package fbwc_tb_pkg;
       return int'({4'h0, bits[9:2] ^ bits[17:10] ^ {6'b0, bits[19:18]}});
     endfunction
 
-    function int same_signature_tile(input int tile);
+    function int same_signature_tile(input fbwc_random rng, input int tile);
       int other;
       int mask;
       do begin
-        mask = $urandom_range(255, 1);
+        mask = int'(rng.range(255, 1));
         other = tile ^ (mask << 2) ^ (mask << 10);
-        if ($urandom_range(3) == 0) other = other ^ (1 << 18) ^ (1 << 2);
+        if (rng.range(3) == 0) other = other ^ (1 << 18) ^ (1 << 2);
       end while (used_tiles.exists(other));
       used_tiles[other] = 1;
       return other;

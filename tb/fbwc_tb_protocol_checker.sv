@@ -37,8 +37,11 @@ module fbwc_tb_protocol_checker (
   int          errors = 0;
   longint      cycle = 0;
 
-  // Settings from the test
+  // Settings from the test. While AXI_ATTR changes, a burst may carry the
+  // previous attributes until the first burst with the new ones.
   logic [6:0]  axi_attr = 7'h03;
+  logic [6:0]  axi_attr_previous = 7'h03;
+  bit          attr_changing = 1'b0;
   bit          enable_off = 1'b1;
 
   // --------------------------------------------------------------------------
@@ -47,7 +50,7 @@ module fbwc_tb_protocol_checker (
   int          edges_in_reset = 0;
   int          edges_after_release = 1000;
   bit          aw_pending = 1'b0;
-  logic [54:0] aw_payload;
+  logic [61:0] aw_payload;
   bit          w_pending = 1'b0;
   logic [288:0] w_payload;
 
@@ -123,19 +126,22 @@ module fbwc_tb_protocol_checker (
 
     // AW channel
     if (rst_n) begin
-      if (aw_pending && !(awvalid && {awid, awaddr, awlen, awsize, awburst} == aw_payload)) begin
+      if (aw_pending && !(awvalid && {awid, awaddr, awlen, awsize, awburst, awcache, awprot} == aw_payload)) begin
         fail("AW valid or payload changed before awready");
       end
       if (awvalid && awready) begin
         if (awlen != 8'd7) fail($sformatf("awlen %0d", awlen));
         if (awsize != 3'd5) fail($sformatf("awsize %0d", awsize));
         if (awburst != 2'd1) fail($sformatf("awburst %0d", awburst));
-        if (awcache != axi_attr[3:0] || awprot != axi_attr[6:4]) begin
-          fail($sformatf("awcache %0d awprot %0d with AXI_ATTR %02h", awcache, awprot, axi_attr));
+        if ({awprot, awcache} == axi_attr) begin
+          attr_changing = 1'b0;
+        end else if (!(attr_changing && {awprot, awcache} == axi_attr_previous)) begin
+          fail($sformatf("awcache %0d awprot %0d with AXI_ATTR %02h%s", awcache, awprot, axi_attr,
+                         attr_changing ? $sformatf(" (before %02h)", axi_attr_previous) : ""));
         end
       end
       aw_pending = awvalid && !awready;
-      aw_payload = {awid, awaddr, awlen, awsize, awburst};
+      aw_payload = {awid, awaddr, awlen, awsize, awburst, awcache, awprot};
 
       if (w_pending && !(wvalid && {wdata, wstrb, wlast} == w_payload)) fail("W valid or payload changed before wready");
       w_pending = wvalid && !wready;

@@ -79,15 +79,24 @@ module fbwc_tb_quad_source (
   // --------------------------------------------------------------------------
   // Presentation
   // --------------------------------------------------------------------------
+  fbwc_tb_pkg::fbwc_random rng = new(64'h51);
+
   initial begin
     valid = '0;
     data = '0;
     urgent = '0;
   end
 
-  always @(posedge clk) begin
+  // The rising edge only notes the transfers. The queues change and the
+  // next quads are driven on the falling edge, so no input changes at the
+  // edge that samples it, and the test sees the queues change only there.
+  bit [3:0]    transferred = '0;
+
+  always @(posedge clk) transferred = presenting & valid & ready;
+
+  always @(negedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (presenting[port] && ready[port]) begin
+      if (transferred[port]) begin
         retire(queue_by_port[port][0]);
         recent[port].push_back(queue_by_port[port][0].bits);
         if (recent[port].size() > 16) void'(recent[port].pop_front());
@@ -95,20 +104,21 @@ module fbwc_tb_quad_source (
         presenting[port] = 1'b0;
       end
     end
+    transferred = '0;
 
     for (int port = 0; port < 4; port++) begin
       if (!presenting[port] && !hold[port] && queue_by_port[port].size() > 0) begin
         if (eligible(queue_by_port[port][0])) begin
-          if (gap_percent == 0 || $urandom_range(99) >= gap_percent) presenting[port] = 1'b1;
+          if (gap_percent == 0 || rng.range(99) >= gap_percent) presenting[port] = 1'b1;
         end
       end
     end
 
     for (int port = 0; port < 4; port++) begin
-      valid[port] <= presenting[port];
-      if (presenting[port]) data[port] <= queue_by_port[port][0].bits;
+      valid[port] = presenting[port];
+      if (presenting[port]) data[port] = queue_by_port[port][0].bits;
     end
-    urgent <= urgent_random ? 4'($urandom()) : '0;
+    urgent = urgent_random ? 4'(rng.next()) : '0;
   end
 
 endmodule

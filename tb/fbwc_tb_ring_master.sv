@@ -163,6 +163,8 @@ module fbwc_tb_ring_master (
   bit          result_back;
   logic [31:0] result_header;
   logic [31:0] result_word;
+  fbwc_tb_pkg::fbwc_random idle_rng = new(64'h53);
+  fbwc_tb_pkg::fbwc_random word_rng = new(64'h54);
 
   // Words are driven on the falling edge, half a cycle before the node
   // samples them.
@@ -188,7 +190,7 @@ module fbwc_tb_ring_master (
         in_data = request_word;
         @(negedge clk);
         in_valid = 1'b0;
-        in_data = $urandom();
+        in_data = idle_rng.next();
         start = cycle;
         result_back = 1'b0;
         while (cycle - start < TIMEOUT_CYCLES && rst_n) begin
@@ -240,7 +242,7 @@ module fbwc_tb_ring_master (
   task automatic read_register(input logic [7:0] address, output logic [31:0] value, input bit may_vanish,
                                output bit done);
     logic [31:0] header_back;
-    frame({1'b0, 1'b0, 6'd0, 16'd0, address}, $urandom(), may_vanish, done, header_back, value);
+    frame({1'b0, 1'b0, 6'd0, 16'd0, address}, word_rng.next(), may_vanish, done, header_back, value);
   endtask
 
   // Raw words, one a cycle; a zero valid bit leaves a gap.

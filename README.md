@@ -72,7 +72,10 @@ Open, and listed in signoff/pending:
   alone (runs/top_place.rst);
 - the clock trees, routing, GDS and every check that needs them (slack,
   clocks, power, IR drop, DRC, LVS);
-- coverage at 90% of lines and branches, and gate-level simulation;
+- four quads per cycle on resident tiles after a false signature match:
+  the ingress settles at 3.2 (bench `+test=resident +alias=1`); the listed
+  resident run avoids such tiles;
+- gate-level simulation;
 - the project's own scripts for the scan shift simulation, the four-state
   reset simulation and flat timing;
 - RTL freeze, and the die outline that joins the limits with it.
