@@ -17,19 +17,19 @@ work (see Status).
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(records in runs/).
+(records in runs/) and the commit it was made from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Resident throughput | at least 4.0 quads/cycle | 4.000 | bench run test=resident, `make test` |
-| Uniform throughput | at least 3.5 quads/cycle | 3.765 | bench run test=workload, `make test` |
-| Cells | about 112,000 placed | 121,641 placed (ingress 42,915, four slices of 16,612, top 12,278) | runs P2, P4, T1 |
-| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | -202.2 ps, all on scan_en into the partitions (runs/top_place.rst) | run T1 |
-| Outline | 1.5:1 rectangle | 375.1 x 250.3 um (1.50:1), trial outline | run T1 |
-| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +12.2 ps | run P2 |
-| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | +3.9 ps | run P4 |
-| Utilization | ingress 46%, slices 52% | ingress 46.5%, slice 52.3% (placement) | runs P4, P2 |
-| SLVT share | at most 25% per level | 0% at both placed levels | runs P2, P4 |
+| Resident throughput | at least 4.0 quads/cycle | 4.000 | bench run test=resident, `make test`, commit 0abec7e |
+| Uniform throughput | at least 3.5 quads/cycle | 3.765 | bench run test=workload, `make test`, commit 0abec7e |
+| Cells | about 112,000 placed | 121,641 placed (ingress 42,915, four slices of 16,612, top 12,278) | runs P2 (3eae21e), P4 (2e03e18), T1 (5580d74) |
+| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | -202.2 ps, all on scan_en into the partitions (runs/top_place.rst) | run T1, commit 5580d74 |
+| Outline | 1.5:1 rectangle | 375.1 x 250.3 um (1.50:1), trial outline | run T1, commit 5580d74 |
+| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +12.2 ps | run P2, commit 3eae21e |
+| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | +3.9 ps | run P4, commit 2e03e18 |
+| Utilization | ingress 46%, slices 52% | ingress 46.5%, slice 52.3% (placement) | runs P4 (2e03e18), P2 (3eae21e) |
+| SLVT share | at most 25% per level | 0% at both placed levels | runs P2 (3eae21e), P4 (2e03e18) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (doc/plan.rst, section 3) | not measured by a run |
 | Insertion delay, skew, hold, IR drop, routing, DRC, LVS, top floorplan | see doc/plan.rst | not yet measured | none |
 
