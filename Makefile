@@ -8,6 +8,7 @@ SIGNOFF   ?= signoff
 JOBS      ?= 4
 TEST_JOBS ?= 8
 
+include flow/hash.mk
 include flow/synth/Makefile.inc
 include flow/Makefile.inc
 

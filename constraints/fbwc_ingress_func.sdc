@@ -45,12 +45,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Inputs are driven by a BUFx4 in the top's channel. Outputs see about
 # 120 um of channel wire (0.17 fF/um) and the next receiver.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 20 [all_outputs]
 
-# The clock driver is left out while the timing views are written, since
-# write_timing_model would add its delay to every arc of the view.
+# The drivers are left out while the timing views are written, since
+# write_timing_model would add their delay to every arc of the view.
 if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 
@@ -91,10 +91,9 @@ set_output_delay {*}$core -max 720 $control_outputs
 set_output_delay {*}$core -min 0   $control_outputs
 
 # Scan. The top's scan pins reach the partition through up to 100 ps of
-# wire in func and 1 ns in shift. scan_en is free only in the flow.
-# scan_en only changes while the clocks run at the shift period, so the
-# flow times its tree from the clock edge with no outside delay.
-set_input_delay  {*}$core -max 0   [get_ports scan_en]
+# wire in func and 1 ns in shift. scan_en is free only in the flow, where
+# its tree gets the cycle less the top's 350 ps to the partition pin.
+set_input_delay  {*}$core -max 350 [get_ports scan_en]
 set_input_delay  {*}$core -min 0   [get_ports scan_en]
 set_input_delay  {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0            [get_ports {scan_in[*]}]

@@ -86,6 +86,15 @@ set dont_use_cells {
 set core_period_ps 1000
 set ring_period_ps 10000
 
+# ---------------------------------------------------------------------------
+# Clock tree and hold
+# ---------------------------------------------------------------------------
+
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_lead  50
+set hold_margin       10
+
 # Mode files: func is the flow's, with scan_en left free outside sign-off.
 foreach level $levels {
   set sdc_file($level,func)  $project_root/constraints/${level}_func.sdc
@@ -98,4 +107,20 @@ foreach level $levels {
 
 foreach level $levels {
   set synth_netlist($level) $build_dir/$level/$level.synth.v
+}
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations  64
+set filler_cells {
+  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R
+  DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R
+  DECAPx6_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_R
 }

@@ -13,8 +13,9 @@ set block_lefs      {}
 set block_libraries {}
 dict for {partition folder} $partition_dirs {
   lappend block_lefs $folder/$partition.lef
-  dict set block_libraries $partition slow $folder/${partition}_slow.lib
-  dict set block_libraries $partition fast $folder/${partition}_fast.lib
+  dict set block_libraries $partition slow    $folder/${partition}_SS.lib
+  dict set block_libraries $partition typical $folder/${partition}_TT.lib
+  dict set block_libraries $partition fast    $folder/${partition}_FF.lib
 }
 
 # layers

@@ -1,15 +1,26 @@
 # ==========================================================================
 # abstract.tcl : partition LEF and timing views for the parent
 # ==========================================================================
-# VIEW selects the view: lef, or a corner (slow, fast) for its Liberty.
+# VIEW selects the view: lef, or a corner (SS, TT, FF) for its Liberty.
 
+set view_corners {SS slow TT typical FF fast}
+if {$::env(VIEW) ne "lef"} {
+  set ::env(CORNER) [dict get $view_corners $::env(VIEW)]
+}
 source [file join [file dirname [info script]] open.tcl]
 
 set out_dir $::env(OUTPUT_DIR)
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  exit
+}
+
+# Routed views carry the extracted parasitics; placed ones an estimate.
+set spef_file [file rootname $::env(INPUT_DB)].spef
+set_propagated_clock [all_clocks]
+if {[file exists $spef_file]} {
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
-  write_timing_model -scene $::env(VIEW) -library_name ${level}_$::env(VIEW) \
-    -cell_name $level $out_dir/${level}_$::env(VIEW).lib
 }
+write_timing_model -library_name ${level}_$::env(VIEW) -cell_name $level $out_dir/${level}_$::env(VIEW).lib

@@ -180,10 +180,169 @@ proc write_figures {file_name stage} {
   foreach corner {slow fast} {
     lappend figures wns_${corner}_ps [slack_ps [sta::worst_slack_scene $corner max]]
     lappend figures tns_${corner}_ps [slack_ps [sta::total_negative_slack_scene_cmd $corner max]]
+    lappend figures hold_${corner}_ps [slack_ps [sta::worst_slack_scene $corner min]]
   }
   set stream [open $file_name w]
   foreach {key value} $figures {
     puts $stream [format "%-16s %s" $key $value]
+  }
+  close $stream
+  puts [exec cat $file_name]
+}
+
+# --------------------------------------------------------------------------
+# Clock arrivals
+# --------------------------------------------------------------------------
+# Latest rising arrival at a pin in ps, at the slow corner unless given.
+proc clock_arrival_ps {pin_name {corner slow} {side max}} {
+  set pin [sta::get_port_pin_error pin $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set best ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ $corner " [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} {
+      set best $time
+    }
+  }
+  $paths finish
+  return $best
+}
+
+# Clock pins of every flop and macro, with their slow-corner latency.
+proc sink_latencies {{corner slow}} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [sta::get_full_name $pin]
+    set time [clock_arrival_ps $name $corner]
+    if {$time ne ""} {
+      dict set found $name $time
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Nets of the tree below a net, through buffers only, so that no clock gate
+# lies between them and the root.
+proc buffered_tree_nets {root_name} {
+  set root [[block] findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 22 "clock net $root_name not found"
+  }
+  set found {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Each macro clock pin joins the output net of the buffer of its own,
+# ungated tree whose arrival is nearest to lead ps before the mean flop
+# latency, counting 0.2 ps a micron of the distance to the buffer.
+proc hang_macro_clocks {macro_pins lead} {
+  if {[llength $macro_pins] == 0} {
+    return
+  }
+  set flop_times {}
+  dict for {name time} [sink_latencies] {
+    lappend flop_times $time
+  }
+  if {[llength $flop_times] == 0} {
+    utl::error FLW 21 "no clock arrival found at any register"
+  }
+  set target [expr {[mean $flop_times] - $lead}]
+
+  foreach entry $macro_pins {
+    lassign $entry iterm old_net
+    if {![info exists candidates($old_net)]} {
+      set candidates($old_net) {}
+      foreach net [buffered_tree_nets $old_net] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set time [clock_arrival_ps [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {$time ne "" && $time <= $target + 5.0} {
+          lassign [$driver getAvgXY] found x y
+          lappend candidates($old_net) [list $net $time $x $y]
+        }
+      }
+      if {[llength $candidates($old_net)] == 0} {
+        utl::error FLW 20 "no buffer below $old_net arrives by [format %.1f $target] ps"
+      }
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach candidate $candidates($old_net) {
+      lassign $candidate net time x y
+      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set cost [expr {abs($target - $time) + 0.2 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $time $distance]
+      }
+    }
+    lassign $best cost net time distance
+    $iterm connect $net
+    puts [format "macro clock %-40s on %-30s %6.1f ps, %5.1f um (target %.1f ps)" \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName] $time $distance $target]
+  }
+}
+
+# Latency and skew of every clock sink at each corner, macros apart.
+proc report_clock_tree {file_name} {
+  set stream [open $file_name w]
+  set buffers 0
+  foreach inst [[block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  puts $stream "clock buffers    $buffers"
+  foreach corner {slow fast} {
+    set flops {}
+    set macros {}
+    dict for {name time} [sink_latencies $corner] {
+      set inst [[block] findInst [file dirname $name]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend macros $time
+      } else {
+        lappend flops $time
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set low  [tcl::mathfunc::min {*}$flops]
+    set high [tcl::mathfunc::max {*}$flops]
+    puts $stream [format "%-6s flops  %6d sinks  latency %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
+      $corner [llength $flops] $low $high [mean $flops] [expr {$high - $low}]]
+    if {[llength $macros] > 0} {
+      puts $stream [format "%-6s macros %6d pins   latency %6.1f to %6.1f ps, mean %6.1f, lead %5.1f ps" \
+        $corner [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] \
+        [mean $macros] [expr {[mean $flops] - [mean $macros]}]]
+    }
   }
   close $stream
   puts [exec cat $file_name]

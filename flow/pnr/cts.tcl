@@ -1,0 +1,85 @@
+# ==========================================================================
+# cts.tcl : clock tree, macro clocks and hold repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/pnr/checks.tcl
+
+set_routing_layers -signal $min_routing_layer-$top_routing_layer \
+  -clock $min_routing_layer-$top_routing_layer
+set stage [file rootname $::env(OUTPUT_DB)]
+
+# --------------------------------------------------------------------------
+# Macro clock pins off the tree
+# --------------------------------------------------------------------------
+# The tree builder would give the register files a macro tree of their own,
+# clocked apart from the flops. They are hung on the register tree instead,
+# at a point about macro_clock_lead earlier than the flops (hold on their
+# inputs without buffer chains).
+set macro_clock_pins {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $macro_masters [$master getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name in {rclk wclk}} {
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The platform's clock wire estimate is far above M5's resistance.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Macro clocks from an earlier point of the tree
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+hang_macro_clocks $macro_clock_pins $macro_clock_lead
+estimate_parasitics -placement
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Timing repair with port budgets that follow the tree
+# --------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Checks and reports
+# --------------------------------------------------------------------------
+global_connect
+check_macros
+check_supplies
+
+write_db $::env(OUTPUT_DB)
+
+estimate_parasitics -placement
+report_clock_tree $stage.clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} > $stage.setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $stage.hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage.drv.rpt
+report_cell_usage -verbose -file $stage.cells.rpt
+write_figures $stage.figures cts
