@@ -57,7 +57,7 @@
     "inc": [],
     "instance": "dut.u_ingress",
     "plusargs": [
-      "+test=resident",
+      "+test=resident +alias=1",
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",

@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=resident",
+      "+test=resident +alias=1",
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",

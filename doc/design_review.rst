@@ -115,3 +115,44 @@ No fault was found in C1 (a saved slot cannot be reused while a quad waits on
 it), C5 (each reset alone in each phase of the handshake), C6 apart from F3
 (credit loop of 6 cycles under 8 FIFO entries; tiles never interleave), C8
 and C9.
+
+4. Review of the Allocator Change
+=================================
+
+The allocator gained a high request class for ports with a single eligible
+head (plan section 3.2), because the resident workload with one false
+signature match settled at 3.2 quads per cycle (bench run test=resident
+with alias=1). A reviewer who had no part in the change received only the
+requirements and the change, and ran closed-loop cases of four port queues
+and the allocator in Icarus. The faults found are listed in the following
+table, with the figures of the reviewer's cases before and after the fix.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+A1   Port 0 streams to slice 0 and port 2 to   high     A class grant that passes over the         closed-loop case: maximum wait 3 cycles
+     slice 1, both high class. Port 1 spreads           round-robin choice leaves the pointer in   (was 9,999); bench assertion of the
+     over slices 0 to 2 and is never granted            place. After 2 cycles with the choice      32-cycle bound (see text)
+     slice 0 or 1 (9,999 of 10,000 cycles).             untaken the slice grants only the choice.
+A2   A starved port fills its input and idles  medium   As A1.                                     closed-loop case: 3.796 quads per cycle
+     a third slice: 3.06 quads per cycle                                                           (plain round robin 3.797)
+     where plain round robin gives 3.80.
+A3   The flag ignores credits, so a port with  medium   None in the flag. The bound of A1 holds    closed-loop case: maximum wait 3 cycles
+     two ready heads, one slice without                 whenever the slice has credit.             (was 1,999)
+     credit, is low class and waits 1,980
+     cycles.
+A4   Waits on random traffic rise from 6 to    low      As A1.                                     closed-loop sweeps: maximum wait 14
+     11 cycles to 46 to 110.                                                                       (uniform) and 11 (skewed)
+A5   The class cites a section of the          low      The plan follows the idea of the           plan section 3.2
+     reference that describes fixed priority            two-level priority and cites no section
+     classes of cells, not a class taken from           for it.
+     the queue state.
+==== ========================================= ======== ========================================== ==========================================
+
+The reviewer found no ordering fault, since the allocator pops only eligible
+heads in queue order, and no case in which the registered flag differs from
+the head readiness. With the fix, the bench's resident run with alias=1
+measures 4.000 quads per cycle on seeds 1 to 3 and the uniform workload
+3.779. A fallback after a single untaken cycle (K = 1) gave 3.2 to 3.95 on
+the same three seeds, so K = 2 was kept. The 32-cycle bound is argued in the
+plan and checked in simulation only.

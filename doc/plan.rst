@@ -99,6 +99,56 @@ cycles. That is 2 cycles longer than first planned. The 12 credits
 therefore cover one further register stage in each direction (11 cycles),
 not two.
 
+3.2 Allocator
+-------------
+
+A port requests a slice when its queue for that slice is not empty, the head
+is eligible and the slice has a credit. Each slice grants one requesting
+port and each port accepts one granting slice, in a single iteration. The
+grant pointer moves one past the granted port only when the grant is
+accepted, and the accept pointer moves one past the accepted slice, as in
+"Research on Scheduling Algorithms Based on Priority Input Queuing",
+section 2.
+
+Following the idea of the two-level priority in the same paper, requests
+fall into two classes. A port whose queues hold exactly one eligible head
+is in the high class, and a slice grants among high-class requests first.
+The flag is registered from the next-cycle head readiness and ignores
+credits, so the allocator path gains one multiplexer level.
+
+A grant to a high-class port that passes over the slice's round-robin
+choice (the first requesting port at or after the grant pointer) leaves the
+grant pointer in place. The pointer moves one past the choice only when the
+choice is granted and accepted. When the choice has gone untaken in 2
+cycles with requests (K = 2), the slice grants nothing but its round-robin
+choice until that choice is accepted. The class flag alone can starve a
+port with two or more heads forever, because two high-class ports may hold
+two slices in every cycle.
+
+The rule bounds the wait. While slice s has a credit in every cycle, a
+waiting eligible head at slice s is accepted within 4K + 24 = 32 cycles.
+The pointer never moves past a requesting port without serving it, so at
+most three other ports are served first. Each service takes at most K class
+cycles and then, in the round-robin phase, at most 4 cycles for the chosen
+port to accept, because its accept pointer moves towards slice s each
+cycle it accepts another slice. A port that starts requesting between the
+pointer and the choice replaces the choice, which happens at most three
+times and costs at most 3 cycles each. A slice without credit grants
+nothing, and its wait is then set by the slice.
+
+The class is needed once one slice holds a backlog at every port, which
+happens after a head has waited on a false signature match. The traffic that
+keeps four slices busy then reaches each slice from the ports in descending
+order, while the grant pointer steps upward. Plain round robin grants the
+backlogged slice to a port that is also granted by its only other slice, so
+one slice idles in some cycles and the backlog grows until the ports' ready
+rule throttles them, and the resident workload with one shared fold settles
+at 3.2 quads per cycle. With the high class, the backlogged slice is granted
+to the one port that can use no other slice, and the ingress keeps 4.0
+quads per cycle after losing one slot. With K = 1 the round-robin phase
+comes too often and the same workload falls to between 3.2 and 3.95 quads
+per cycle.
+
 4. Ordering
 ===========
 
@@ -368,7 +418,7 @@ quad buses, eviction buses,     720         250 ps left inside the partition
 flush and status
 ingress quad and flush pins     540         520 ps at the block and 20 ps of
                                             top route
-scan_en                         0           flow only, constant in sign-off
+scan_en                         350         flow only, constant in sign-off
 =============================== =========== ===================================
 
 A partition port keeps 250 ps inside the partition (1,000 ps less 720 ps
@@ -383,10 +433,12 @@ block's outputs carry 10 fF at the top. Cells and nets are derated by 5%,
 and the macros by 10%, because their Liberty views are typical only.
 Figures that rest on those views are estimates.
 
-scan_en only changes while the clocks run at the shift period. The flow
-therefore times its tree from the clock edge with no outside delay, so that
-the shift paths are still placed and repaired for hold. Sign-off holds it
-at the mode's value by case analysis.
+scan_en only changes while the clocks run at the shift period, and
+sign-off holds it at the mode's value by case analysis. The flow still
+times it at the functional clock, so that the shift paths are placed and
+repaired for hold. Each partition gets 650 ps for its own scan_en tree and
+the top 350 ps from its pin to the partition pins. With no budget the
+slices' trees took 915 ps, which the top could not meet (run T1).
 
 11. Implementation
 ==================

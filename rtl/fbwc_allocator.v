@@ -5,6 +5,7 @@ module fbwc_allocator (
   input  wire        clk,
   input  wire        reset,
   input  wire [15:0] request,
+  input  wire [3:0]  port_single,
   output wire [15:0] accept
 );
 
@@ -29,7 +30,11 @@ module fbwc_allocator (
     end
   endfunction
 
+  localparam [1:0] HOLD_LIMIT = 2'd2;
+
   reg  [15:0] grant_pointer;
+  reg  [7:0]  untaken;
+  reg  [3:0]  hold;
   reg  [15:0] accept_pointer;
   wire [15:0] grant;
 
@@ -42,22 +47,49 @@ module fbwc_allocator (
     // Grant, one per slice
     // ------------------------------------------------------------------------
 
+    // A port with a single eligible head is granted first, so a slice with a
+    // backlog at every port goes to the port that no other slice can serve.
+    // Both round robins run in parallel, which keeps the class to one
+    // multiplexer.
+    //
+    // A grant that passes over the round-robin choice leaves the pointer in
+    // place. Once the choice has gone untaken for HOLD_LIMIT cycles, the
+    // slice grants only the round-robin choice until it is taken, which
+    // bounds the wait of every request.
     for (s = 0; s < 4; s = s + 1) begin : g_grant
       wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
-      wire [3:0] slice_grant   = round_robin(slice_request, grant_pointer[4*s +: 4]);
+      wire [3:0] slice_single  = slice_request & port_single;
+      wire [3:0] single_grant  = round_robin(slice_single, grant_pointer[4*s +: 4]);
+      wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
+      wire       class_grant   = (|slice_single) & ~hold[s];
+      wire [3:0] slice_grant   = class_grant ? single_grant : any_grant;
       wire [3:0] slice_accept  = {accept[12+s], accept[8+s], accept[4+s], accept[s]};
+      wire       choice_taken  = |(slice_accept & any_grant);
 
       assign grant[s]    = slice_grant[0];
       assign grant[4+s]  = slice_grant[1];
       assign grant[8+s]  = slice_grant[2];
       assign grant[12+s] = slice_grant[3];
 
-      // pointer moves one past the granted port only when it accepts
       always @(posedge clk) begin
         if (reset) begin
           grant_pointer[4*s +: 4] <= 4'b0001;
-        end else if (|slice_accept) begin
+        end else if (choice_taken) begin
           grant_pointer[4*s +: 4] <= {slice_accept[2:0], slice_accept[3]};
+        end
+      end
+
+      // untaken cycles of the round-robin choice
+      always @(posedge clk) begin
+        if (reset) begin
+          untaken[2*s +: 2] <= 2'd0;
+          hold[s]           <= 1'b0;
+        end else if (choice_taken) begin
+          untaken[2*s +: 2] <= 2'd0;
+          hold[s]           <= 1'b0;
+        end else if (~hold[s] & (|slice_request)) begin
+          untaken[2*s +: 2] <= untaken[2*s +: 2] + 2'd1;
+          hold[s]           <= (untaken[2*s +: 2] == HOLD_LIMIT - 2'd1);
         end
       end
     end

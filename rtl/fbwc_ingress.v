@@ -108,6 +108,7 @@ module fbwc_ingress (
   wire [63:0]   queue_newest;
   wire [63:0]   queue_count;
   wire [15:0]   head_ready;
+  wire [3:0]    head_single;
 
   wire [15:0]   read_select;
   wire [15:0]   read_slot;
@@ -213,6 +214,7 @@ module fbwc_ingress (
         .other_read_slot     (other_read_slot),
         .accept              (accept[4*p +: 4]),
         .head_ready          (head_ready[4*p +: 4]),
+        .head_single         (head_single[p]),
         .entry_signature     (entry_signature[768*p +: 768]),
         .entry_valid         (entry_valid[64*p +: 64]),
         .queue_tail          (queue_tail[16*p +: 16]),
@@ -232,10 +234,11 @@ module fbwc_ingress (
   // --------------------------------------------------------------------------
 
   fbwc_allocator u_allocator (
-    .clk     (core_clk),
-    .reset   (reset),
-    .request (request),
-    .accept  (accept)
+    .clk         (core_clk),
+    .reset       (reset),
+    .request     (request),
+    .port_single (head_single),
+    .accept      (accept)
   );
 
   wire [3:0] credit_take = accept[3:0] | accept[7:4] | accept[11:8] | accept[15:12];

@@ -19,6 +19,7 @@ module fbwc_port_queue (
 
   input  wire [3:0]    accept,
   output wire [3:0]    head_ready,
+  output reg           head_single,
 
   output wire [767:0]  entry_signature,
   output wire [63:0]   entry_valid,
@@ -32,6 +33,7 @@ module fbwc_port_queue (
 );
 
   wire [15:0] queue_head;
+  wire [3:0]  ready_next;
 
   // Without a wait bit the new entry may be granted on the next cycle.
   wire append_free = ~|append_wait;
@@ -115,6 +117,8 @@ module fbwc_port_queue (
       wire stay_ready    = head_valid ? head_free : (push & append_free);
       wire advance_ready = next_valid ? next_free : (push & append_free);
 
+      assign ready_next[s] = pop ? advance_ready : stay_ready;
+
       // ----------------------------------------------------------------------
       // Pointers
       // ----------------------------------------------------------------------
@@ -131,7 +135,7 @@ module fbwc_port_queue (
           tail  <= tail + {3'd0, push};
           count <= count + {3'd0, push} - {3'd0, pop};
           valid <= (valid | (tail_select & {16{push}})) & ~(head_select & {16{pop}});
-          ready <= pop ? advance_ready : stay_ready;
+          ready <= ready_next[s];
         end
       end
 
@@ -143,6 +147,20 @@ module fbwc_port_queue (
       assign queue_count[4*s +: 4]   = count;
     end
   endgenerate
+
+  // --------------------------------------------------------------------------
+  // Single eligible head
+  // --------------------------------------------------------------------------
+
+  // Credits are left out, so the flag is a flop ahead of the allocator.
+  always @(posedge clk) begin
+    if (reset) begin
+      head_single <= 1'b0;
+    end else begin
+      head_single <= (ready_next == 4'b0001) | (ready_next == 4'b0010)
+                   | (ready_next == 4'b0100) | (ready_next == 4'b1000);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read address of the accepted head
