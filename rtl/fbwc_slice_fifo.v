@@ -31,6 +31,7 @@ module fbwc_slice_fifo (
   // The port only drives the entry gates and the write pointer, so the
   // occupancy counts take the push one cycle later from push_seen.
   reg [DEPTH-1:0] write_slot;
+  reg [DEPTH-1:0] gate_slot;
   reg [DEPTH-1:0] take_slot;
   reg [DEPTH-1:0] head_slot;
   reg             push_seen;
@@ -43,18 +44,26 @@ module fbwc_slice_fifo (
   wire [3:0] waiting_in  = waiting + {3'd0, push_seen};
   wire [3:0] waiting_out = waiting_in - 4'd1;
 
+  // The entry at the write pointer is clocked every cycle unless all 12
+  // entries are held, so its gate enable comes straight from a flop. With
+  // qbus_valid in the enable, the gate's setup failed once the tree clocked
+  // the gates early.
+  wire [3:0]       count_next = pop ? count_out : count_in;
+  wire             full_next  = push ? (count_next == 4'd11) : (count_next == 4'd12);
+  wire [DEPTH-1:0] write_next = push ? {write_slot[DEPTH-2:0], write_slot[DEPTH-1]} : write_slot;
+
   always @(posedge clk) begin
     if (reset) begin
       write_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
+      gate_slot  <= {{(DEPTH-1){1'b0}}, 1'b1};
       take_slot  <= {{(DEPTH-1){1'b0}}, 1'b1};
       head_slot  <= {{(DEPTH-1){1'b0}}, 1'b1};
       push_seen  <= 1'b0;
       count      <= 4'd0;
       waiting    <= 4'd0;
     end else begin
-      if (push) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
+      write_slot <= write_next;
+      gate_slot  <= write_next & {DEPTH{~full_next}};
       if (take) begin
         take_slot <= {take_slot[DEPTH-2:0], take_slot[DEPTH-1]};
       end
@@ -62,7 +71,7 @@ module fbwc_slice_fifo (
         head_slot <= {head_slot[DEPTH-2:0], head_slot[DEPTH-1]};
       end
       push_seen <= push;
-      count     <= pop  ? count_out   : count_in;
+      count     <= count_next;
       waiting   <= take ? waiting_out : waiting_in;
     end
   end
@@ -83,7 +92,7 @@ module fbwc_slice_fifo (
 
       fbwc_clock_gate u_gate (
         .clk     (clk),
-        .enable  (push & write_slot[slot]),
+        .enable  (gate_slot[slot]),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
