@@ -541,6 +541,36 @@ module fbwc_tb;
   endtask
 
   // ==========================================================================
+  // Allocator wait bound
+  // ==========================================================================
+  // Credits and head eligibility are not seen at the pins, so the bound is
+  // checked only while a test sets wait_bound_on. The test must keep every
+  // target tile resident and give no two ports a common signature, so that
+  // every slice keeps a credit and every head is eligible. A slice queue
+  // that holds ready low needs one pop to release it, so ready may stay low
+  // for the 32-cycle bound plus the two flops from the pop to ready.
+  localparam int WAIT_BOUND = 32;
+  localparam int READY_LOW_LIMIT = WAIT_BOUND + 2;
+  bit          wait_bound_on = 1'b0;
+  int          ready_low [4] = '{0, 0, 0, 0};
+  int          ready_low_longest = 0;
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (!wait_bound_on || quad_ready[port] === 1'b1) begin
+        ready_low[port] = 0;
+      end else begin
+        ready_low[port]++;
+        if (ready_low[port] > ready_low_longest) ready_low_longest = ready_low[port];
+        if (ready_low[port] == READY_LOW_LIMIT + 1) begin
+          fail($sformatf("allocator wait bound: port %0d ready low for over %0d cycles with every slice holding credits",
+                         port, READY_LOW_LIMIT));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
   // A reset pin never changes at a clock edge, where the order of the
@@ -892,6 +922,7 @@ module fbwc_tb;
     ordering_signatures(1);
     ordering_signatures(3);
     ordering_same_edge();
+    allocator_classes();
 
     wait_sent();
     cycles(100);
@@ -1025,6 +1056,95 @@ module fbwc_tb;
     pin_flush();
     $display("same-edge transfers of one pixel key: %0d pairs", u_scoreboard.same_edge_pairs);
     if (u_scoreboard.same_edge_pairs == 0) fail("no two quads of one pixel key were transferred on one edge");
+  endtask
+
+  // ==========================================================================
+  // Allocator classes and the round-robin fallback
+  // ==========================================================================
+  // Every port writes tiles of its own, four in each of slices 2 and 3, with
+  // no folded tag shared in a slice, so no head waits on a match and the
+  // wait bound can be checked throughout.
+  int          allocator_keys [4][4][$];
+  int          allocator_next [4][4];
+
+  function automatic logic [175:0] allocator_quad(input int port, input int slice);
+    int key;
+    key = allocator_keys[port][slice][allocator_next[port][slice] % allocator_keys[port][slice].size()];
+    allocator_next[port][slice]++;
+    return make_quad(key >> 4, key & 3, (key >> 2) & 3, random_mask());
+  endfunction
+
+  // Port p sends its k-th quad to slice targets[p][k mod 2], or none for
+  // -1. The rate is taken once the port queues have filled, over a window
+  // in which every port still has quads to send, so it is the rate of the
+  // two slices.
+  task automatic allocator_pattern(input string name, input int targets [4][2], input real minimum);
+    localparam int LENGTH = 500;
+    localparam int FILL = 100;
+    localparam int WINDOW = 300;
+    longint quads_start;
+    real rate;
+    for (int k = 0; k < LENGTH; k++) begin
+      for (int port = 0; port < 4; port++) begin
+        if (targets[port][k % 2] >= 0) send(port, allocator_quad(port, targets[port][k % 2]));
+      end
+    end
+    ready_low_longest = 0;
+    @(negedge core_clk);
+    wait_bound_on = 1'b1;
+    repeat (FILL) @(negedge core_clk);
+    quads_start = u_scoreboard.quads;
+    repeat (WINDOW) @(negedge core_clk);
+    rate = real'(u_scoreboard.quads - quads_start) / WINDOW;
+    for (int port = 0; port < 4; port++) begin
+      if (targets[port][0] >= 0 && u_source.depth(port) == 0) begin
+        fail($sformatf("allocator %s: port %0d ran dry in the window", name, port));
+      end
+    end
+    wait_sent();
+    wait_bound_on = 1'b0;
+    $display("allocator %s: %.3f quads per cycle, ready low for at most %0d cycles", name, rate, ready_low_longest);
+    if (rate < minimum) fail($sformatf("allocator %s: %.3f quads per cycle, below %.2f", name, rate, minimum));
+    cycles(50);
+  endtask
+
+  task automatic allocator_classes();
+    axi_always_ready(1, 6);
+    for (int slice = 2; slice < 4; slice++) begin
+      bit folds [int];
+      for (int port = 0; port < 4; port++) begin
+        int tiles;
+        tiles = 0;
+        while (tiles < 4) begin
+          int tile;
+          tile = new_tile(slice);
+          if (folds.exists(maker.signature(tile))) continue;
+          folds[maker.signature(tile)] = 1'b1;
+          send(port, make_quad(tile, 0, 0, 16'hFFFF));
+          for (int position = 0; position < 16; position++) allocator_keys[port][slice].push_back((tile << 4) | position);
+          tiles++;
+        end
+        rng.shuffle(allocator_keys[port][slice]);
+        allocator_next[port][slice] = 0;
+      end
+    end
+    wait_sent();
+    cycles(50);
+
+    // Ports 0 and 1 stream to one slice each and stay in the high class;
+    // port 3 spreads over both. The class alone would starve port 3.
+    allocator_pattern("two streams", '{'{2, 2}, '{3, 3}, '{-1, -1}, '{2, 3}}, 1.90);
+
+    // Slice 2 has ports 1 and 2 in the high class and port 3 in the low
+    // one. Serving port 2 as the round-robin choice moves the pointer to
+    // port 3, from where the class grant passes over ports 3 and 0 to port
+    // 1. A fallback cycle in which port 3 takes slice 3 leaves slice 2 idle,
+    // so the pair is held to 1.75 quads per cycle and not 2.
+    allocator_pattern("three streams", '{'{3, 3}, '{2, 2}, '{2, 2}, '{2, 3}}, 1.75);
+
+    // No high-class request: both ports spread over slices 2 and 3.
+    allocator_pattern("low class", '{'{-1, -1}, '{2, 3}, '{-1, -1}, '{3, 2}}, 1.90);
+    pin_flush();
   endtask
 
   // ==========================================================================
