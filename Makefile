@@ -11,6 +11,10 @@ TEST_JOBS ?= 8
 include flow/hash.mk
 include flow/synth/Makefile.inc
 include flow/Makefile.inc
+include scripts/scan_shift.mk
+include scripts/reset_x.mk
+include scripts/flat_timing.mk
+include scripts/layout_targets.mk
 
 # --------------------------------------------------------------------------
 # Function
@@ -30,6 +34,35 @@ coverage:
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model model
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Each level from a clean checkout to GDS, then the sign-off command, the
+# partitions first since the top's levels check reads their runs. The
+# project's own scripts follow, and every step runs even after a failure.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --out $(BUILD_DIR)/signoff/$(1)
+
+signoff-fbwc_slice: final-fbwc_slice abstract-fbwc_slice
+	$(call signoff_level,fbwc_slice)
+
+signoff-fbwc_ingress: final-fbwc_ingress abstract-fbwc_ingress
+	$(call signoff_level,fbwc_ingress)
+
+signoff-fbwc_top: final-fbwc_top
+	$(call signoff_level,fbwc_top)
+
+signoff_scripts: scan_shift reset_x flat_timing layout_targets
+
+signoff:
+	status=0; \
+	for target in signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top signoff_scripts; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff signoff_scripts signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -38,3 +38,12 @@ Global route overflow   0          0
 ======================= ========== ==========
 
 The picture runs/img/fbwc_ingress_place.png is from run P4.
+
+Run P6: allocator classes and the scan_en tree
+==============================================
+
+Run P6 placed the ingress of run S3 with the same scan_en tree as run P5.
+Before the tree, the same netlist missed setup by 127.6 ps on a chain of 20
+buffers from scan_en. With it, setup at SS is -0.6 ps on one path into a
+wait flag, hold at FF -8.4 ps before the tree, utilization 46.73%, 46,300
+cells, and global routing shows no overflow.

@@ -22,4 +22,8 @@ P2     fbwc_slice   placement     24           +12.2     0.0        -10.8      0
 P3     fbwc_ingress placement     24           -208.4    not read   -8.3       0        46.68%      43,178     ingress_place.rst
 P4     fbwc_ingress placement     24           +3.9      0.0        -8.7       0        46.49%      42,915     ingress_place.rst
 T1     fbwc_top     placement     24           -202.2    -0.7       not read   0        76.67%      12,278     top_place.rst
+S3     partitions   synthesis     24           n/a       n/a        n/a        n/a      n/a         58,552     synth_first.rst
+P5     fbwc_slice   placement     24           +0.5      0.0        -10.8      0        52.09%      16,573     slice_place.rst
+P6     fbwc_ingress placement     24           -0.6      -0.0006    -8.4       0        46.73%      46,300     ingress_place.rst
+T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0        76.32%      12,362     top_place.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

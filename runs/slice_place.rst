@@ -38,3 +38,14 @@ Global route overflow   not run    0
 ======================= ========== ==========
 
 The picture runs/img/fbwc_slice_place.png is from run P2.
+
+Run P5: scan_en tree
+====================
+
+Run P5 placed the slice of run S3 with a 350 ps outside budget on scan_en.
+The resizer had chained up to 20 buffers along the scan_en net, 915 ps in
+run P2, which the top could not meet (run T1). The flow now removes those
+buffers after global placement and builds a tree by median cuts, at most 24
+loads a BUFx8 (272 buffers in two levels for 5,974 sinks). Setup at SS is
++0.5 ps with no failing endpoint, hold at FF -10.8 ps before the tree,
+utilization 52.09%, 16,573 cells, and global routing shows no overflow.

@@ -37,3 +37,19 @@ RESIDENT_TILES Cells   Flops   Macros
 RESIDENT_TILES was set to 24, which gives about 115,000 cells over the
 block, the nearest to 112,000 within 24 to 48. Every slice keeps 9 macros,
 so the block keeps 48.
+
+Run S3 synthesized the partitions again after two RTL changes: the
+allocator's request classes (plan section 3.2) and the slice FIFO's gate
+enables from a register. The counts are listed in the following table.
+
+============ ======= =======
+Level        S2/S1   S3
+============ ======= =======
+fbwc_slice   15,716  15,641
+fbwc_ingress 40,127  42,911
+============ ======= =======
+
+The ingress grew by 2,784 cells, more than the new logic needs (about 100
+flops and gates). The mix of AO22, NOR2 and AO221 cells changed across the
+whole partition, so the rest is taken to be a different mapping by ABC of
+the same compare logic. This was not examined further.

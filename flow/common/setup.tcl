@@ -87,13 +87,23 @@ set core_period_ps 1000
 set ring_period_ps 10000
 
 # ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set fanout_buffer BUFx8_ASAP7_75t_L
+set fanout_limit  24
+
+# ---------------------------------------------------------------------------
 # Clock tree and hold
 # ---------------------------------------------------------------------------
 
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set macro_clock_lead  50
-set hold_margin       10
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_lead   50
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_delay 20
+set hold_margin        10
+set hold_buffer_percent 40
 
 # Mode files: func is the flow's, with scan_en left free outside sign-off.
 foreach level $levels {
@@ -113,7 +123,7 @@ foreach level $levels {
 # Routing and fill
 # ---------------------------------------------------------------------------
 
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_iterations  64
 set filler_cells {
   FILLERxp5_ASAP7_75t_R

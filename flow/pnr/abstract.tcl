@@ -15,10 +15,12 @@ if {$::env(VIEW) eq "lef"} {
   exit
 }
 
-# Routed views carry the extracted parasitics; placed ones an estimate.
+# Routed views carry the tree and the extracted parasitics. Placed ones
+# keep ideal clocks, since an unbuffered clock net would put its delay into
+# every arc.
 set spef_file [file rootname $::env(INPUT_DB)].spef
-set_propagated_clock [all_clocks]
 if {[file exists $spef_file]} {
+  set_propagated_clock [all_clocks]
   read_spef $spef_file
 } else {
   estimate_parasitics -placement

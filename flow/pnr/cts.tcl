@@ -37,27 +37,31 @@ foreach inst [[block] getInsts] {
 # The platform's clock wire estimate is far above M5's resistance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
 # Macro clocks from an earlier point of the tree
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
-hang_macro_clocks $macro_clock_pins $macro_clock_lead
+hang_macro_clocks $macro_clock_pins $macro_clock_lead $macro_clock_buffer $macro_buffer_delay
 estimate_parasitics -placement
 detailed_placement
+
+# The tree before repair, for the record
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_tree $stage.tree.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $stage.tree_hold_fast.rpt
+write_db [file rootname $::env(OUTPUT_DB)]_tree.odb
 
 # --------------------------------------------------------------------------
 # Timing repair with port budgets that follow the tree
 # --------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

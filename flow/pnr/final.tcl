@@ -16,6 +16,10 @@ set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage.spef
+foreach corner {slow typical fast} {
+  file delete ${stage}_$corner.spef
+  file link -symbolic ${stage}_$corner.spef [file tail $stage.spef]
+}
 foreach corner $corners {
   read_spef -corner $corner $stage.spef
 }

@@ -10,6 +10,11 @@ set_routing_layers -signal $min_routing_layer-$top_routing_layer \
 set stage   [file rootname $::env(OUTPUT_DB)]
 
 # --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+build_fanout_tree scan_en $fanout_buffer $fanout_limit
+
+# --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -29,6 +29,8 @@ proc cell_areas {} {
     if {[$master isBlock]} {
       dict incr areas macro_count
       dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
     } elseif {[string match TAPCELL* [$master getName]]} {
       dict incr areas tap_count
       dict set areas taps [expr {[dict get $areas taps] + $area}]
@@ -169,7 +171,7 @@ proc write_figures {file_name stage} {
     set count 0
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
-      if {[$master isCore] && ![string match TAPCELL* [$master getName]] \
+      if {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] \
           && [string match *ASAP7_75t$suffix [$master getName]]} {
         incr count
       }
@@ -217,8 +219,21 @@ proc clock_arrival_ps {pin_name {corner slow} {side max}} {
 proc sink_latencies {{corner slow}} {
   sta::worst_slack_cmd max
   set found {}
+  set names {}
   foreach pin [sta::all_registers -clock_pins] {
-    set name [sta::get_full_name $pin]
+    lappend names [sta::get_full_name $pin]
+  }
+  # The register files' clocks are no register clock pins to the timer.
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {rclk wclk} && [$iterm getNet] ne "NULL"} {
+          lappend names [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
     set time [clock_arrival_ps $name $corner]
     if {$time ne ""} {
       dict set found $name $time
@@ -258,10 +273,11 @@ proc buffered_tree_nets {root_name} {
   return $found
 }
 
-# Each macro clock pin joins the output net of the buffer of its own,
-# ungated tree whose arrival is nearest to lead ps before the mean flop
-# latency, counting 0.2 ps a micron of the distance to the buffer.
-proc hang_macro_clocks {macro_pins lead} {
+# Each register file gets a clock buffer of its own beside its clock pins.
+# Its input joins the net of the macro's own, ungated tree whose arrival
+# and distance best give the macro pins lead ps before the mean flop
+# latency. A long wire straight from the tree would slow the whole branch.
+proc hang_macro_clocks {macro_pins lead buffer_master buffer_delay} {
   if {[llength $macro_pins] == 0} {
     return
   }
@@ -272,41 +288,91 @@ proc hang_macro_clocks {macro_pins lead} {
   if {[llength $flop_times] == 0} {
     utl::error FLW 21 "no clock arrival found at any register"
   }
-  set target [expr {[mean $flop_times] - $lead}]
+  set target [expr {[mean $flop_times] - $lead - $buffer_delay}]
+  set master [[ord::get_db] findMaster $buffer_master]
 
+  # Pins grouped by macro
+  set groups {}
   foreach entry $macro_pins {
     lassign $entry iterm old_net
+    dict lappend groups [[$iterm getInst] getName] $entry
+  }
+
+  dict for {macro entries} $groups {
+    set old_net [lindex $entries 0 1]
     if {![info exists candidates($old_net)]} {
       set candidates($old_net) {}
       foreach net [buffered_tree_nets $old_net] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
           continue
         }
         set time [clock_arrival_ps [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        if {$time ne "" && $time <= $target + 5.0} {
-          lassign [$driver getAvgXY] found x y
-          lappend candidates($old_net) [list $net $time $x $y]
+        if {$time eq "" || $time > $target + 5.0} {
+          continue
         }
+        set points {}
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found x y
+          lappend points [list $x $y]
+        }
+        lappend candidates($old_net) [list $net $time $points]
       }
       if {[llength $candidates($old_net)] == 0} {
         utl::error FLW 20 "no buffer below $old_net arrives by [format %.1f $target] ps"
       }
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # The buffer stands just outside the pin edge, level with the pins.
+    lassign [[lindex $entries 0 0] getAvgXY] found pin_x pin_y
+    set inst [[block] findInst $macro]
+    set offset [dbu 2.0]
+    if {[pin_edge $macro] eq "west"} {
+      set x [expr {[[$inst getBBox] xMin] - $offset}]
+    } else {
+      set x [expr {[[$inst getBBox] xMax] + $offset}]
+    }
+
+    # Only nets that already reach within reach um of the buffer are taken,
+    # so that the branch keeps its load.
     set best ""
-    foreach candidate $candidates($old_net) {
-      lassign $candidate net time x y
-      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set cost [expr {abs($target - $time) + 0.2 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $time $distance]
+    foreach reach {15 30 60 120} {
+      foreach candidate $candidates($old_net) {
+        lassign $candidate net time points
+        set distance ""
+        foreach point $points {
+          lassign $point point_x point_y
+          set length [microns [expr {abs($point_x - $x) + abs($point_y - $pin_y)}]]
+          if {$distance eq "" || $length < $distance} {
+            set distance $length
+          }
+        }
+        if {$distance > $reach} {
+          continue
+        }
+        set cost [expr {abs($target - $time) + 0.2 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net $time $distance]
+        }
+      }
+      if {$best ne ""} {
+        break
       }
     }
     lassign $best cost net time distance
-    $iterm connect $net
-    puts [format "macro clock %-40s on %-30s %6.1f ps, %5.1f um (target %.1f ps)" \
-      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName] $time $distance $target]
+
+    set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} $macro _]"
+    set buffer [odb::dbInst_create [block] $master $name]
+    set output [odb::dbNet_create [block] ${name}_net]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    foreach entry $entries {
+      [lindex $entry 0] connect $output
+    }
+    puts [format "macro clock %-44s from %-36s %6.1f ps, %5.1f um (target %.1f ps)" \
+      $macro [$net getName] $time $distance $target]
   }
 }
 
@@ -346,4 +412,101 @@ proc report_clock_tree {file_name} {
   }
   close $stream
   puts [exec cat $file_name]
+}
+
+# --------------------------------------------------------------------------
+# Fanout trees
+# --------------------------------------------------------------------------
+# Splits a list of {iterm x y} by median cuts until each group has at most
+# limit members.
+proc split_groups {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lsort -real [lmap member $members {lindex $member 1}]]
+  set ys [lsort -real [lmap member $members {lindex $member 2}]]
+  set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+# A placed buffer tree for a high-fanout input port, built level by level
+# from the sinks' locations. The resizer would chain buffers along the net
+# instead, which took up to 20 stages for scan_en.
+proc build_fanout_tree {port_name buffer_master limit} {
+  set net [[[block] findBTerm $port_name] getNet]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  # Buffers already on the net are taken out, and their sinks gathered.
+  set sinks {}
+  set pending [list $net]
+  set removed 0
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+          lappend pending $output_net
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach current [buffered_tree_nets [$net getName]] {
+    if {$current ne $net} {
+      set driver [$current getFirstOutput]
+      foreach iterm [$current getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $current
+      incr removed
+    }
+  }
+  set members {}
+  foreach iterm $sinks {
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    lappend members [list $iterm $x $y]
+  }
+  puts "fanout tree of $port_name: $removed buffers removed, [llength $members] sinks"
+  set level 0
+  set count 0
+  while {[llength $members] > $limit} {
+    set next {}
+    foreach group [split_groups $members $limit] {
+      set name "${port_name}_tree_${level}_[incr count]"
+      set buffer [odb::dbInst_create [block] $master $name]
+      set output [odb::dbNet_create [block] ${name}_net]
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member iterm member_x member_y
+        $iterm disconnect
+        $iterm connect $output
+        incr x $member_x
+        incr y $member_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $output
+      set input [$buffer findITerm A]
+      $input connect $net
+      lappend next [list $input $x $y]
+    }
+    set members $next
+    incr level
+  }
+  puts "fanout tree of $port_name: $count buffers in $level levels"
 }

@@ -1,0 +1,36 @@
+// ==========================================================================
+// clock_gate.v : integrated clock gate model for scan simulation
+// ==========================================================================
+
+// enable latched while CLK is low
+module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+  reg enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+  reg enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
