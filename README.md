@@ -21,17 +21,17 @@ The targets are the specification's. Each figure names the run that made it
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Resident throughput | at least 4.0 quads/cycle | 4.000 | bench run test=resident, `make test`, commit 0abec7e |
-| Uniform throughput | at least 3.5 quads/cycle | 3.765 | bench run test=workload, `make test`, commit 0abec7e |
-| Cells | about 112,000 placed | 121,641 placed (ingress 42,915, four slices of 16,612, top 12,278) | runs P2 (3eae21e), P4 (2e03e18), T1 (5580d74) |
-| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | -202.2 ps, all on scan_en into the partitions (runs/top_place.rst) | run T1, commit 5580d74 |
-| Outline | 1.5:1 rectangle | 375.1 x 250.3 um (1.50:1), trial outline | run T1, commit 5580d74 |
-| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +12.2 ps | run P2, commit 3eae21e |
-| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | +3.9 ps | run P4, commit 2e03e18 |
-| Utilization | ingress 46%, slices 52% | ingress 46.5%, slice 52.3% (placement) | runs P4 (2e03e18), P2 (3eae21e) |
-| SLVT share | at most 25% per level | 0% at both placed levels | runs P2 (3eae21e), P4 (2e03e18) |
+| Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
+| Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
+| Cells | about 112,000 placed | 123,296 placed (ingress 46,300, four slices of 16,573, top 12,362) | runs P5, P6, T2, commit 926daad |
+| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | +27.5 ps | run T2, commit 926daad |
+| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +0.5 ps | run P5, commit 926daad |
+| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | -0.6 ps | run P6, commit 926daad |
+| Outline | 1.5:1 rectangle | 377.1 x 251.6 um (1.50:1), trial outline | run T2, commit 926daad |
+| Utilization | ingress 46%, slices 52% | ingress 46.7%, slice 52.1% (placement) | runs P6, P5, commit 926daad |
+| SLVT share | at most 25% per level | 0% at every placed level | runs P5, P6, T2, commit 926daad |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (doc/plan.rst, section 3) | not measured by a run |
-| Insertion delay, skew, hold, IR drop, routing, DRC, LVS, top floorplan | see doc/plan.rst | not yet measured | none |
+| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | see doc/plan.rst | not yet measured on a routed level | none |
 
 ## Building and testing
 
@@ -53,6 +53,9 @@ bench and the mutant draw. The other targets are listed in the following table.
 | `make synth` | Yosys synthesis of every level |
 | `make early` | `signoff run --early` on every synthesized level |
 | `make place-LEVEL` | floorplan, power grid, scan, placement of one level |
+| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, extraction, GDS and the partition views |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own scripts |
+| `make scan_shift`, `make reset_x`, `make flat_timing`, `make layout_targets` | the project's own checks on the final netlists and layouts (each has a `-selftest` target) |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 
@@ -64,20 +67,18 @@ mutant check passes. Both Murphi models run without error. Every level
 synthesizes and passes `signoff run --early`. The ingress and the slice are
 floorplanned, scan-stitched (4 chains each) and placed with setup met at SS
 and no global-route overflow. The top is floorplanned and placed with the
-partitions as hardened blocks.
+partitions as hardened blocks, setup met at SS. The allocator grants ports
+with a single eligible head first, with a bounded fallback to round robin
+(doc/plan.rst, section 3.2), which keeps four quads per cycle after a false
+signature match.
 
 Open, and listed in signoff/pending:
 
-- the top level's placed setup slack, which misses by 202 ps on scan_en
-  alone (runs/top_place.rst);
 - the clock trees, routing, GDS and every check that needs them (slack,
   clocks, power, IR drop, DRC, LVS);
-- four quads per cycle on resident tiles after a false signature match:
-  the ingress settles at 3.2 (bench `+test=resident +alias=1`); the listed
-  resident run avoids such tiles;
 - gate-level simulation;
-- the project's own scripts for the scan shift simulation, the four-state
-  reset simulation and flat timing;
+- runs of the project's own scripts (scan shift simulation, four-state
+  reset simulation, flat timing, layout targets) on the final netlists;
 - RTL freeze, and the die outline that joins the limits with it.
 
 The two functional changes (urgent grant, early eviction) and the hand-off
