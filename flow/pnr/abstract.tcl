@@ -15,12 +15,14 @@ if {$::env(VIEW) eq "lef"} {
   exit
 }
 
-# Routed views carry the tree and the extracted parasitics. Placed ones
+# Views from a database with a clock tree carry its latency. Placed ones
 # keep ideal clocks, since an unbuffered clock net would put its delay into
-# every arc.
+# every arc. Routed ones carry the extracted parasitics.
+if {![string match 3_* [file tail $::env(INPUT_DB)]]} {
+  set_propagated_clock [all_clocks]
+}
 set spef_file [file rootname $::env(INPUT_DB)].spef
 if {[file exists $spef_file]} {
-  set_propagated_clock [all_clocks]
   read_spef $spef_file
 } else {
   estimate_parasitics -placement

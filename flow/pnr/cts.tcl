@@ -61,7 +61,10 @@ write_db [file rootname $::env(OUTPUT_DB)]_tree.odb
 # --------------------------------------------------------------------------
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# A repair that runs out of buffers leaves its misses for the reports.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  utl::warn FLW 30 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

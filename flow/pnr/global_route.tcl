@@ -35,7 +35,10 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# A repair that runs out of buffers leaves its misses for the reports.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  utl::warn FLW 30 "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $stage.congestion_incremental.rpt
