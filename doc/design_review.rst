@@ -39,10 +39,13 @@ R7   quad_ready cannot fall in the cycle in    medium   Ready falls two edges af
 R8   The all-entries arrival compare does not  high     Four fixed 16-entry queues per port, 48    first synthesis and placement of
      fit the ingress.                                   compares per append.                       fbwc_ingress (runs/)
 R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   grid, routing and ir checks of the top's
-     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet run)
+     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet run: the top has
+                                                                                                   no route, run K3)
 R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
-     counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); first clock tree (not yet
-     of buffers.                                                                                   run)
+     counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1: the
+     of buffers.                                                                                   macros arrive 22 and 14 ps after the
+                                                                                                   flops, and 4,459 and 6,504 hold buffers
+                                                                                                   were added in all (not met as planned)
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan

@@ -464,13 +464,24 @@ make synth-LEVEL            netlist and reports of one level
 make early-LEVEL            early sign-off of one level on its netlist
 make floorplan-LEVEL        scan swap, floorplan and power grid
 make global_place-LEVEL     global placement, scan chains (CI stops here)
-make place-LEVEL            detailed placement and its picture
+make place-LEVEL            scan_en tree, detailed placement, its picture
+make cts-LEVEL              clock tree, macro clock buffers, repair
+make route-LEVEL            global route and repair, detailed route, fill
+make final-LEVEL            extraction, netlist, reports, GDS, picture
 make abstract-LEVEL         LEF and timing views for the parent
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
+make signoff                every level to GDS, sign-off, own scripts
 make ci                     bench, early sign-off and slice placement
 =========================== ================================================
 
-The clock tree, routing and ECO stages are not yet in the flow.
+Each stage depends on content stamps of its inputs, so a touched file
+rebuilds nothing. The clock tree is built from LVT buffers with the
+register files off the tree. Each register file then gets a clock buffer
+of its own beside its pins, fed from a net of the ungated tree that arrives
+early enough, and the SDC is read again with the tree built before timing
+repair. Hold is repaired with a 10 ps margin at both corners. Partition
+views are written from the routed database, one corner a session, from
+the SDC without its drivers. The ECO stages are not yet in the flow.
 
 11.1 RTL freeze
 ---------------

@@ -7,9 +7,10 @@ Terebellum-FBWC Runs
 ====================
 
 The runs that decided something are listed in the following table, failed
-ones too. Slack is at SS (setup) and FF (hold) with ideal clocks, since no
-level has a clock tree yet. Overflow is the global router's, run after
-placement for the estimate. DRC is not yet counted on any run. Each run has a
+ones too. Slack is at SS (setup) and FF (hold), with ideal clocks up to placement
+and propagated clocks from the clock tree on. Overflow is the global
+router's, after placement for the estimate. DRC is the detailed router's
+count where a run reached it. Each run has a
 record in this folder.
 
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
@@ -26,4 +27,8 @@ S3     partitions   synthesis     24           n/a       n/a        n/a        n
 P5     fbwc_slice   placement     24           +0.5      0.0        -10.8      0        52.09%      16,573     slice_place.rst
 P6     fbwc_ingress placement     24           -0.6      -0.0006    -8.4       0        46.73%      46,300     ingress_place.rst
 T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0        76.32%      12,362     top_place.rst
+C1     fbwc_slice   clock tree    24           -6.4      0.0        +9.7       n/a      57.22%      22,317     slice_route.rst
+G1     fbwc_slice   global route  24           -19.9     -0.39      -6.3       31       58.26%      23,754     slice_route.rst
+K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   ingress_cts.rst
+K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -124,7 +124,7 @@ foreach level $levels {
 # ---------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_iterations  64
+set route_iterations  12
 set filler_cells {
   FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_R
