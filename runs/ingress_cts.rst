@@ -25,5 +25,9 @@ hold at FF +9.5 ps and 50.4% utilization. The database was lost: the stage
 script was edited while the run read it, the report that followed failed,
 and make deleted the database it had written.
 
-Run K2 repeats the same stage. It was still in hold repair when this record
-was written, so the ingress has no routed database yet.
+Run K2 repeated the same stage with the same result, since the flow is
+deterministic at a fixed thread count. Global routing of run K2 (run G2)
+showed no overflow. After repair on the global-route parasitics, setup at
+SS is -22.5 ps (TNS -0.17 ns), hold at FF +3.1 ps, and utilization 50.9%
+with 55,594 cells. Detailed routing of run G2 had not ended when this
+record was written, so the ingress has no routed database or GDS yet.

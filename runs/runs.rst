@@ -30,5 +30,6 @@ T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0
 C1     fbwc_slice   clock tree    24           -6.4      0.0        +9.7       n/a      57.22%      22,317     slice_route.rst
 G1     fbwc_slice   global route  24           -19.9     -0.39      -6.3       31       58.26%      23,754     slice_route.rst
 K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   ingress_cts.rst
+G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     ingress_cts.rst
 K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -124,13 +124,11 @@ foreach level $levels {
 # ---------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_iterations  12
-set filler_cells {
-  FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R
-  DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R
-  DECAPx6_ASAP7_75t_R
-  DECAPx10_ASAP7_75t_R
+set route_iterations  10
+# Each flavour fills with its own cells, since the implant layers differ.
+set filler_cells {}
+foreach flavour $vt_flavours {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}$cell_suffix($flavour)
+  }
 }

@@ -10,9 +10,10 @@ configures the block.
 
 ![fbwc_top after placement: ingress west, four slices, top logic east](runs/img/fbwc_top_place.png)
 
-The design is not signed off. The partitions have been carried through
-placement; the clock trees, routing and the whole sign-off runs are the next
-work (see Status).
+The design is not signed off. Every level is placed with setup met at SS.
+The partitions have clock trees and global routes, the slice is in
+detailed routing, and the top's first clock tree misses its insertion and
+hold targets (see Status).
 
 ## Targets and measured results
 
@@ -31,7 +32,11 @@ The targets are the specification's. Each figure names the run that made it
 | Utilization | ingress 46%, slices 52% | ingress 46.7%, slice 52.1% (placement) | runs P6, P5, commit 926daad |
 | SLVT share | at most 25% per level | 0% at every placed level | runs P5, P6, T2, commit 926daad |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (doc/plan.rst, section 3) | not measured by a run |
-| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | see doc/plan.rst | not yet measured on a routed level | none |
+| Insertion delay inside a partition | at most 350 ps | slice 242 to 336 ps, ingress 342 to 407 ps at SS (mean 375) | runs C1, K1, commit 926daad |
+| Insertion delay, block pin to any sink | at most 590 ps | up to 961 ps at the top's own registers | run K3, commit f4e0d3c |
+| Skew over the whole block | at most 100 ps | slice 94 ps, ingress 65 ps at SS; the top's tree is not balanced (run K3) | runs C1, K1 (926daad), K3 (f4e0d3c) |
+| Hold after the tree | met at FF | slice +9.7 ps, ingress +9.5 ps, top -82.6 ps | runs C1, K1 (926daad), K3 (f4e0d3c) |
+| IR drop, DRC, LVS, routed timing | see doc/plan.rst | not yet measured; no level has a GDS | none |
 
 ## Building and testing
 
@@ -62,24 +67,35 @@ bench and the mutant draw. The other targets are listed in the following table.
 ## Status
 
 The RTL of every level is written at full size (RESIDENT_TILES = 24, 48
-macros) and passes the twelve runs of the bench; the sign-off command's
-mutant check passes. Both Murphi models run without error. Every level
-synthesizes and passes `signoff run --early`. The ingress and the slice are
-floorplanned, scan-stitched (4 chains each) and placed with setup met at SS
-and no global-route overflow. The top is floorplanned and placed with the
-partitions as hardened blocks, setup met at SS. The allocator grants ports
-with a single eligible head first, with a bounded fallback to round robin
+macros) and passes the twelve runs of the bench, and the sign-off command's
+mutant check passes with no survivor. Both Murphi models run without
+error. Every level synthesizes and passes `signoff run --early`, and every
+level is floorplanned, scan-stitched and placed with setup met at SS and no
+global-route overflow (runs P5, P6, T2). The allocator grants ports with a
+single eligible head first, with a bounded fallback to round robin
 (doc/plan.rst, section 3.2), which keeps four quads per cycle after a false
 signature match.
 
+The flow continues through the clock tree, global and detailed routing,
+extraction, GDS and the partition views (runs/slice_route.rst,
+runs/ingress_cts.rst, runs/top_cts.rst). The slice and the ingress have
+clock trees and global routes. The top's first tree chains delay buffers
+to match the partitions' internal insertion, which takes its own
+registers to 961 ps and leaves hold at -82.6 ps. No level has a GDS or a
+whole sign-off run yet.
+
 Open, and listed in signoff/pending:
 
-- the clock trees, routing, GDS and every check that needs them (slack,
-  clocks, power, IR drop, DRC, LVS);
-- gate-level simulation;
+- detailed routing, GDS and the whole sign-off run of every level;
+- the top's clock trunk (own balanced tree to the partitions), and the
+  ingress insertion of 375 ps against 350;
+- register files clocked ahead of the flops (design review R10): they
+  arrive 14 to 22 ps after them, and their hold is met by buffers;
 - runs of the project's own scripts (scan shift simulation, four-state
   reset simulation, flat timing, layout targets) on the final netlists;
-- RTL freeze, and the die outline that joins the limits with it.
+  each script exists with a self-test that fails as intended;
+- gate-level simulation, coverage on the final RTL, RTL freeze and the die
+  outline that joins the limits with it.
 
 The two functional changes (urgent grant, early eviction) and the hand-off
 views have not been started.
