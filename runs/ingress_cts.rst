@@ -29,5 +29,5 @@ Run K2 repeated the same stage with the same result, since the flow is
 deterministic at a fixed thread count. Global routing of run K2 (run G2)
 showed no overflow. After repair on the global-route parasitics, setup at
 SS is -22.5 ps (TNS -0.17 ns), hold at FF +3.1 ps, and utilization 50.9%
-with 55,594 cells. Detailed routing of run G2 had not ended when this
-record was written, so the ingress has no routed database or GDS yet.
+with 55,594 cells. Detailed routing of run G2 was stopped before it ended,
+so the ingress has no routed database or GDS yet.

@@ -9,8 +9,8 @@ Terebellum-FBWC Runs
 The runs that decided something are listed in the following table, failed
 ones too. Slack is at SS (setup) and FF (hold), with ideal clocks up to placement
 and propagated clocks from the clock tree on. Overflow is the global
-router's, after placement for the estimate. DRC is the detailed router's
-count where a run reached it. Each run has a
+router's, after placement for the estimate. No run has a DRC count of the
+GDS yet, and the detailed router's own count of run R1 is in its record. Each run has a
 record in this folder.
 
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
@@ -29,6 +29,7 @@ P6     fbwc_ingress placement     24           -0.6      -0.0006    -8.4       0
 T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0        76.32%      12,362     top_place.rst
 C1     fbwc_slice   clock tree    24           -6.4      0.0        +9.7       n/a      57.22%      22,317     slice_route.rst
 G1     fbwc_slice   global route  24           -19.9     -0.39      -6.3       31       58.26%      23,754     slice_route.rst
+R1     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     slice_route.rst
 K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   ingress_cts.rst
 G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     ingress_cts.rst
 K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst

@@ -72,7 +72,19 @@ FF -6.3 ps, and utilization 58.3% with 23,754 cells.
 Run R1: detailed route
 ======================
 
-Detailed routing of run G1 ran for at most 12 iterations. The first run,
-with the router's default of 64, stood at 32 violations from its 9th
-iteration on, each iteration taking longer, and was stopped. The result of
-run R1 is recorded below as it stood when this record was written.
+Detailed routing of run G1 with the router's default of 64 iterations
+stood at 32 violations from its 7th iteration on, each iteration taking
+longer, and was stopped. With 12 iterations the counts were::
+
+    11045  2717  2412  278  74  50  33  32  32  5  5  3
+
+Filler placement then stopped the stage before the database was written::
+
+    [ERROR DPL-0050] No fillers found for LVTN.
+
+The filler list held only RVT cells, and the LVT cells sit in their own
+implant. It now lists the FILLER and DECAP cells of every flavour, and the
+same placement was checked on the database of run C1 (30,520 fillers, no
+error). The rerun with 10 iterations was stopped before it ended, so the
+slice has no routed database, GDS or sign-off run yet, and the 3 remaining
+violations were not examined.

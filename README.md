@@ -11,9 +11,9 @@ configures the block.
 ![fbwc_top after placement: ingress west, four slices, top logic east](runs/img/fbwc_top_place.png)
 
 The design is not signed off. Every level is placed with setup met at SS.
-The partitions have clock trees and global routes, the slice is in
-detailed routing, and the top's first clock tree misses its insertion and
-hold targets (see Status).
+The partitions have clock trees and global routes, the slice's detailed
+route reached 3 router violations but was lost at filler placement, and the
+top's first clock tree misses its insertion and hold targets (see Status).
 
 ## Targets and measured results
 
