@@ -24,7 +24,7 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 123,296 placed (ingress 46,300, four slices of 16,573, top 12,362) | runs P5, P6, T2, commit 926daad |
+| Cells | about 112,000 placed | 124,954 placed (ingress 46,300, four slices of 16,573, top 12,362) | runs P5, P6, T2, commit 926daad |
 | Placed setup WNS at SS, fbwc_top | no worse than -50 ps | +27.5 ps | run T2, commit 926daad |
 | Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +0.5 ps | run P5, commit 926daad |
 | Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | -0.6 ps | run P6, commit 926daad |
