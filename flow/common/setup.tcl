@@ -102,6 +102,9 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_lead   50
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_buffer_delay 20
+# The top's trunk to the partition clock pins: buffer and spacing in um
+set trunk_buffer       BUFx12_ASAP7_75t_L
+set trunk_stage_reach  80.0
 set hold_margin        10
 set hold_buffer_percent 40
 

@@ -31,6 +31,13 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# The top's partitions get a trunk of their own after the tree (procs.tcl,
+# drive_partition_clocks).
+if {[dict size $block_libraries] > 0} {
+  remove_port_clock_buffers core_clk
+}
+set partition_clock_pins [detach_partition_clocks [dict keys $block_libraries]]
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
@@ -39,6 +46,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Trunk to the partitions (top)
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+drive_partition_clocks $partition_clock_pins $block_libraries $trunk_buffer $trunk_stage_reach
 
 # --------------------------------------------------------------------------
 # Macro clocks from an earlier point of the tree

@@ -510,3 +510,280 @@ proc build_fanout_tree {port_name buffer_master limit} {
   }
   puts "fanout tree of $port_name: $count buffers in $level levels"
 }
+
+# --------------------------------------------------------------------------
+# Top: clock trunk to the partitions
+# --------------------------------------------------------------------------
+# The tree builder balances the top's registers to a partition's internal
+# insertion with chains of delay buffers, and clocks the partition pins
+# late (run K3). The top instead takes the partitions' clock pins off the
+# net before the tree, builds the tree for its own registers, and then
+# drives each partition pin from the tree's source by a buffer chain whose
+# arrival puts the middle of the partition's internal insertion (its view's
+# min and max clock tree path) at the middle of the top registers'
+# latencies. Where a partition cannot be reached that early, a chain ahead
+# of the top's tree delays the top's registers instead.
+
+# Clock pins of the hardened partitions, taken off their nets.
+proc detach_partition_clocks {partitions} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    set iterm [$inst findITerm core_clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 40 "partition [$inst getName] has no core_clk net"
+    }
+    lappend pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $pins
+}
+
+# Rising min and max clock tree path of a partition's clock pin in ps, from
+# its timing view.
+proc partition_insertion {library_file pin_name} {
+  set stream [open $library_file r]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    utl::error FLW 41 "$library_file has no pin $pin_name"
+  }
+  set found {}
+  foreach kind {min max} {
+    if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
+           $text -> value]} {
+      utl::error FLW 42 "$library_file has no ${kind}_clock_tree_path on $pin_name"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Location of a net's driver in dbu: the port's pin or the driving cell.
+proc driver_location {net} {
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 43 "net [$net getName] has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  return [list $x $y]
+}
+
+# A chain of stages buffers from net source to the given load pins, placed
+# along an L path (the upright leg first) from start to end, the first just
+# beside the start and the last just before the end.
+proc build_clock_chain {prefix source_net loads start end stages master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  lassign $start start_x start_y
+  lassign $end end_x end_y
+  set upright [expr {abs($end_y - $start_y)}]
+  set across  [expr {abs($end_x - $start_x)}]
+  set total   [expr {$upright + $across}]
+  set margin  [expr {min([dbu 2.0], $total / 4)}]
+  set net $source_net
+  for {set index 1} {$index <= $stages} {incr index} {
+    set distance [expr {$stages == 1 ? $margin :
+      $margin + ($total - 2 * $margin) * ($index - 1) / double($stages - 1)}]
+    if {$distance <= $upright} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y >= $start_y ? 1 : -1) * $distance}]
+    } else {
+      set x [expr {$start_x + ($end_x >= $start_x ? 1 : -1) * ($distance - $upright)}]
+      set y $end_y
+    }
+    set buffer [odb::dbInst_create [block] $master ${prefix}_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create [block] ${prefix}_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Undoes build_clock_chain: the loads go back to the source net.
+proc remove_clock_chain {prefix source_net stages} {
+  set last [[block] findNet ${prefix}_${stages}_net]
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal] && ![string match ${prefix}_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $source_net
+    }
+  }
+  for {set index 1} {$index <= $stages} {incr index} {
+    odb::dbInst_destroy [[block] findInst ${prefix}_$index]
+    odb::dbNet_destroy [[block] findNet ${prefix}_${index}_net]
+  }
+}
+
+# Middle of the latencies of the registers of a clock, slow corner.
+proc register_latency_middle {clock_name} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set time [clock_arrival_ps [get_full_name $pin]]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 44 "no latency found at a register of $clock_name"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Stages for a chain whose arrival at probe comes nearest target ps, from
+# the fewest that keep stage_reach um between buffers.
+proc fit_clock_chain {prefix source_net loads start end master_name target probe stage_reach} {
+  lassign $start start_x start_y
+  lassign $end end_x end_y
+  set length [microns [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]]
+  set stages [expr {max(1, 1 + int(ceil(($length - 4.0) / $stage_reach)))}]
+  set previous ""
+  while {1} {
+    build_clock_chain $prefix $source_net $loads $start $end $stages $master_name
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival_ps $probe]
+    if {$arrival >= $target || $stages >= 40} {
+      if {$previous ne "" && abs($target - [lindex $previous 1]) < abs($arrival - $target)} {
+        remove_clock_chain $prefix $source_net $stages
+        incr stages -1
+        build_clock_chain $prefix $source_net $loads $start $end $stages $master_name
+        estimate_parasitics -placement
+        set arrival [lindex $previous 1]
+      }
+      return [list $stages $arrival]
+    }
+    set previous [list $stages $arrival]
+    remove_clock_chain $prefix $source_net $stages
+    incr stages
+  }
+}
+
+# Buffers that placement's repair put on a clock port's net, which would
+# stand between the port and the tree's root. Each one's loads go back to
+# its input net.
+proc remove_port_clock_buffers {port_name} {
+  set net [[[block] findBTerm $port_name] getNet]
+  set removed 0
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      lappend pending $net
+      break
+    }
+  }
+  puts "trunk: $removed buffers taken off the $port_name port net"
+}
+
+# The trunk: partition pins detached by detach_partition_clocks, libraries
+# as in block_libraries (slow views), chains of master_name buffers at most
+# stage_reach um apart.
+proc drive_partition_clocks {pins libraries master_name stage_reach} {
+  if {[llength $pins] == 0} {
+    return
+  }
+  set source_net [[block] findNet [lindex $pins 0 1]]
+  set start [driver_location $source_net]
+
+  # The top's tree behind a chain of its own, the shortest first.
+  set root_loads {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads $iterm
+    }
+  }
+  if {[llength $root_loads] != 1} {
+    utl::error FLW 45 "the clock source net has [llength $root_loads] loads, not the tree's root alone"
+  }
+  set root_pin [lindex $root_loads 0]
+  lassign [$root_pin getAvgXY] found root_x root_y
+  set root_probe [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
+  lassign [fit_clock_chain trunk_root $source_net $root_loads $start [list $root_x $root_y] \
+    $master_name 0.0 $root_probe $stage_reach] root_stages root_arrival
+  set top_middle [register_latency_middle core_clk]
+  puts [format "trunk: top registers' middle latency %.1f ps after %d root stages (root %.1f ps)" \
+    $top_middle $root_stages $root_arrival]
+
+  # Each partition with the shortest chain, to see whether the top's
+  # registers must wait for it.
+  set shortest {}
+  foreach entry $pins {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [partition_insertion [dict get $libraries $master slow] core_clk] low high
+    set middle [expr {($low + $high) / 2.0}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    # The chain ends in the channel just outside the pin edge.
+    set box [$inst getBBox]
+    if {$pin_y <= [$box yMin] + [dbu 1.0]} {
+      set pin_y [expr {[$box yMin] - [dbu 1.5]}]
+    }
+    set prefix "trunk_[$inst getName]"
+    lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
+      $master_name 0.0 [$inst getName]/core_clk $stage_reach] stages arrival
+    dict set shortest [$inst getName] [list $iterm $prefix $middle $pin_x $pin_y $stages $arrival]
+  }
+
+  # Delay ahead of the top's own tree where a partition needs it.
+  set needed $top_middle
+  dict for {name entry} $shortest {
+    lassign $entry iterm prefix middle pin_x pin_y stages arrival
+    set needed [expr {max($needed, $arrival + $middle)}]
+  }
+  if {$needed > $top_middle + 5.0} {
+    set root_loads [[[block] findNet trunk_root_${root_stages}_net] getITerms]
+    set root_loads [lmap iterm $root_loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    remove_clock_chain trunk_root $source_net $root_stages
+    lassign [fit_clock_chain trunk_root $source_net $root_loads $start [list $root_x $root_y] \
+      $master_name [expr {$root_arrival + $needed - $top_middle}] $root_probe $stage_reach] root_stages after
+    set top_middle [expr {$top_middle + $after - $root_arrival}]
+  }
+  puts [format "trunk: top registers' middle latency %.1f ps after %d root stages" $top_middle $root_stages]
+
+  # Each partition's chain lengthened until its middle meets the top's.
+  dict for {name entry} $shortest {
+    lassign $entry iterm prefix middle pin_x pin_y stages arrival
+    set target [expr {$top_middle - $middle}]
+    if {$arrival < $target - 5.0} {
+      remove_clock_chain $prefix $source_net $stages
+      lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
+        $master_name $target $name/core_clk $stage_reach] stages arrival
+    }
+    puts [format "trunk: %-10s pin %6.1f ps (target %6.1f), %2d stages, internal middle %6.1f ps" \
+      $name $arrival $target $stages $middle]
+  }
+}
