@@ -105,8 +105,12 @@ set macro_buffer_delay 20
 # The top's trunk to the partition clock pins: buffer and spacing in um
 set trunk_buffer       BUFx12_ASAP7_75t_L
 set trunk_stage_reach  80.0
+# Corner at which the trunk lines the partitions' mean latency up with the top's
+set trunk_corner       fast
 set hold_margin        10
 set hold_buffer_percent 40
+# Hold margin of the repair on the routed database, in ps
+set eco_hold_margin    5
 
 # Mode files: func is the flow's, with scan_en left free outside sign-off.
 foreach level $levels {

@@ -28,3 +28,21 @@ if {[file exists $spef_file]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$::env(VIEW) -cell_name $level $out_dir/${level}_$::env(VIEW).lib
+
+# The registers' mean clock latency at this corner, with its spread, which
+# the parent's trunk lines up with the parent's own registers. The register
+# files are left out, as in the sign-off's mean arrival.
+set times {}
+dict for {name time} [sink_latencies $::env(CORNER)] {
+  set inst [[block] findInst [file dirname $name]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    lappend times $time
+  }
+}
+if {[llength $times] == 0} {
+  utl::error FLW 46 "no register latency found for the view"
+}
+set stream [open $out_dir/${level}_$::env(VIEW).latency w]
+puts $stream [format "core_clk mean %.1f min %.1f max %.1f registers %d" [mean $times] \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+close $stream

@@ -50,6 +50,9 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Trunk to the partitions (top)
 # --------------------------------------------------------------------------
+if {[llength $partition_clock_pins] > 0} {
+  remove_port_clock_buffers core_clk
+}
 estimate_parasitics -placement
 drive_partition_clocks $partition_clock_pins $block_libraries $trunk_buffer $trunk_stage_reach
 

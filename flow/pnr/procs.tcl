@@ -519,9 +519,11 @@ proc build_fanout_tree {port_name buffer_master limit} {
 # late (run K3). The top instead takes the partitions' clock pins off the
 # net before the tree, builds the tree for its own registers, and then
 # drives each partition pin from the tree's source by a buffer chain whose
-# arrival puts the middle of the partition's internal insertion (its view's
-# min and max clock tree path) at the middle of the top registers'
-# latencies. Where a partition cannot be reached that early, a chain ahead
+# arrival puts the partition registers' mean latency (written beside its
+# timing view) at the top registers' mean, which the port budgets of both
+# levels count from. They are lined up at trunk_corner, the fast one: the
+# chains and the trees scale apart between corners, and hold at the fast
+# corner is what a misalignment costs in buffers (run K5). Where a partition cannot be reached that early, a chain ahead
 # of the top's tree delays the top's registers instead.
 
 # Clock pins of the hardened partitions, taken off their nets.
@@ -539,27 +541,6 @@ proc detach_partition_clocks {partitions} {
     $iterm disconnect
   }
   return $pins
-}
-
-# Rising min and max clock tree path of a partition's clock pin in ps, from
-# its timing view.
-proc partition_insertion {library_file pin_name} {
-  set stream [open $library_file r]
-  set text [read $stream]
-  close $stream
-  set start [string first "pin(\"$pin_name\")" $text]
-  if {$start < 0} {
-    utl::error FLW 41 "$library_file has no pin $pin_name"
-  }
-  set found {}
-  foreach kind {min max} {
-    if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
-           $text -> value]} {
-      utl::error FLW 42 "$library_file has no ${kind}_clock_tree_path on $pin_name"
-    }
-    lappend found $value
-  }
-  return $found
 }
 
 # Location of a net's driver in dbu: the port's pin or the driving cell.
@@ -629,12 +610,12 @@ proc remove_clock_chain {prefix source_net stages} {
   }
 }
 
-# Middle of the latencies of the registers of a clock, slow corner.
-proc register_latency_middle {clock_name} {
+# Mean latency of the registers of a clock at a corner.
+proc register_latency_mean {clock_name corner} {
   sta::worst_slack_cmd max
   set times {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set time [clock_arrival_ps [get_full_name $pin]]
+    set time [clock_arrival_ps [get_full_name $pin] $corner]
     if {$time ne ""} {
       lappend times $time
     }
@@ -642,7 +623,23 @@ proc register_latency_middle {clock_name} {
   if {[llength $times] == 0} {
     utl::error FLW 44 "no latency found at a register of $clock_name"
   }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  return [mean $times]
+}
+
+# Mean register latency of a partition in ps, which its abstract stage
+# writes beside each timing view (abstract.tcl).
+proc partition_mean_latency {library_file} {
+  set file_name [file rootname $library_file].latency
+  if {![file exists $file_name]} {
+    utl::error FLW 47 "$file_name not found: write the partition's views again"
+  }
+  set stream [open $file_name r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {^core_clk mean ([0-9.]+) } $text -> value]} {
+    utl::error FLW 48 "$file_name: no mean latency of core_clk"
+  }
+  return $value
 }
 
 # Stages for a chain whose arrival at probe comes nearest target ps, from
@@ -657,7 +654,7 @@ proc fit_clock_chain {prefix source_net loads start end master_name target probe
     build_clock_chain $prefix $source_net $loads $start $end $stages $master_name
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set arrival [clock_arrival_ps $probe]
+    set arrival [clock_arrival_ps $probe $::trunk_corner]
     if {$arrival >= $target || $stages >= 40} {
       if {$previous ne "" && abs($target - [lindex $previous 1]) < abs($arrival - $target)} {
         remove_clock_chain $prefix $source_net $stages
@@ -674,9 +671,10 @@ proc fit_clock_chain {prefix source_net loads start end master_name target probe
   }
 }
 
-# Buffers that placement's repair put on a clock port's net, which would
-# stand between the port and the tree's root. Each one's loads go back to
-# its input net.
+# Buffers that placement's repair or the tree builder's wire repair put on
+# a clock port's net, which would stand between the port and the tree's
+# root; the tree's own buffers stay. Each one's loads go back to its input
+# net.
 proc remove_port_clock_buffers {port_name} {
   set net [[[block] findBTerm $port_name] getNet]
   set removed 0
@@ -686,7 +684,8 @@ proc remove_port_clock_buffers {port_name} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [regexp {^(clk|trunk_)} [$inst getName]]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -733,9 +732,9 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
   set root_probe [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
   lassign [fit_clock_chain trunk_root $source_net $root_loads $start [list $root_x $root_y] \
     $master_name 0.0 $root_probe $stage_reach] root_stages root_arrival
-  set top_middle [register_latency_middle core_clk]
-  puts [format "trunk: top registers' middle latency %.1f ps after %d root stages (root %.1f ps)" \
-    $top_middle $root_stages $root_arrival]
+  set top_mean [register_latency_mean core_clk $::trunk_corner]
+  puts [format "trunk: top registers' mean latency %.1f ps after %d root stages (root %.1f ps)" \
+    $top_mean $root_stages $root_arrival]
 
   # Each partition with the shortest chain, to see whether the top's
   # registers must wait for it.
@@ -744,8 +743,7 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    lassign [partition_insertion [dict get $libraries $master slow] core_clk] low high
-    set middle [expr {($low + $high) / 2.0}]
+    set internal [partition_mean_latency [dict get $libraries $master $::trunk_corner]]
     lassign [$iterm getAvgXY] found pin_x pin_y
     # The chain ends in the channel just outside the pin edge.
     set box [$inst getBBox]
@@ -755,35 +753,43 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
     set prefix "trunk_[$inst getName]"
     lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
       $master_name 0.0 [$inst getName]/core_clk $stage_reach] stages arrival
-    dict set shortest [$inst getName] [list $iterm $prefix $middle $pin_x $pin_y $stages $arrival]
+    dict set shortest [$inst getName] [list $iterm $prefix $internal $pin_x $pin_y $stages $arrival]
   }
 
   # Delay ahead of the top's own tree where a partition needs it.
-  set needed $top_middle
+  set needed $top_mean
   dict for {name entry} $shortest {
-    lassign $entry iterm prefix middle pin_x pin_y stages arrival
-    set needed [expr {max($needed, $arrival + $middle)}]
+    lassign $entry iterm prefix internal pin_x pin_y stages arrival
+    set needed [expr {max($needed, $arrival + $internal)}]
   }
-  if {$needed > $top_middle + 5.0} {
+  if {$needed > $top_mean + 5.0} {
     set root_loads [[[block] findNet trunk_root_${root_stages}_net] getITerms]
     set root_loads [lmap iterm $root_loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     remove_clock_chain trunk_root $source_net $root_stages
     lassign [fit_clock_chain trunk_root $source_net $root_loads $start [list $root_x $root_y] \
-      $master_name [expr {$root_arrival + $needed - $top_middle}] $root_probe $stage_reach] root_stages after
-    set top_middle [expr {$top_middle + $after - $root_arrival}]
+      $master_name [expr {$root_arrival + $needed - $top_mean}] $root_probe $stage_reach] root_stages after
+    set top_mean [expr {$top_mean + $after - $root_arrival}]
   }
-  puts [format "trunk: top registers' middle latency %.1f ps after %d root stages" $top_middle $root_stages]
+  puts [format "trunk: top registers' mean latency %.1f ps after %d root stages" $top_mean $root_stages]
 
-  # Each partition's chain lengthened until its middle meets the top's.
+  # Each partition's chain lengthened until its internal meets the top's.
   dict for {name entry} $shortest {
-    lassign $entry iterm prefix middle pin_x pin_y stages arrival
-    set target [expr {$top_middle - $middle}]
+    lassign $entry iterm prefix internal pin_x pin_y stages arrival
+    set target [expr {$top_mean - $internal}]
     if {$arrival < $target - 5.0} {
       remove_clock_chain $prefix $source_net $stages
       lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
         $master_name $target $name/core_clk $stage_reach] stages arrival
     }
-    puts [format "trunk: %-10s pin %6.1f ps (target %6.1f), %2d stages, internal middle %6.1f ps" \
-      $name $arrival $target $stages $middle]
+    puts [format "trunk: %-10s pin %6.1f ps (target %6.1f), %2d stages, internal mean %6.1f ps" \
+      $name $arrival $target $stages $internal]
+  }
+  foreach corner {slow fast} {
+    set line [format "trunk: at %s, top registers' mean %.1f ps, partition pins" $corner \
+      [register_latency_mean core_clk $corner]]
+    dict for {name entry} $shortest {
+      append line [format " %s %.1f" $name [clock_arrival_ps $name/core_clk $corner]]
+    }
+    puts $line
   }
 }
