@@ -40,3 +40,42 @@ The top needs its own trunk: a short balanced tree to the five partition
 pins and the top's own registers clocked at the partitions' mean internal
 arrival, built without the tool's delay chains. That is the next work of
 the top, and no top-level route, GDS or sign-off run exists yet.
+
+Runs K4 to K6: Own Trunk
+========================
+
+Runs K4 to K6 took the partitions' clock pins off the net before the tree,
+built the tree for the top's own registers, and drove each partition pin
+by a chain of BUFx12 buffers at most 80 um apart (procs.tcl,
+drive_partition_clocks). All three ran on the placement of run T2 with
+views written from the partitions' trees before their hold repair, so
+their hold figures at the partition pins are pessimistic (the views' hold
+times leave out the partitions' own hold buffers).
+
+====== ============================== ========= ========= ============= ===========
+Run    Alignment                      Top mean  Ingress   Slice pins    Hold
+                                      (SS, ps)  pin (ps)  (ps)          buffers
+====== ============================== ========= ========= ============= ===========
+K4     middle of range, SS            493       148       231 to 242    7,698
+K5     mean latency, SS               514       148       254 to 263    6,376
+K6     mean latency, FF (tree root    559       163       300 to 308    6,879
+       fed from the port)
+====== ============================== ========= ========= ============= ===========
+
+Pin arrivals are at SS. In run K5 the quad inputs of the ingress missed
+hold by 79 ps at FF before repair, although the means met at SS: the
+chains and the partitions' trees scale apart between the corners. Run K6
+lined the means up at FF (ingress pin 100.8 ps plus 246.3 ps inside, top
+registers 340.8 ps), which moved the top's registers to a mean of 559 ps
+at SS. The ingress's chain needs three stages from the core_clk port under
+the slice columns to its pin 160 um west, and the top's registers wait
+for it, so the next floorplan brings the port under the channel between
+the ingress and the slices (run T3).
+
+Run K6's hold misses before repair were 2,467 endpoints, of which 609 are
+eviction-merge registers fed by the slices' ebus outputs and 672 are quad
+inputs of the ingress. The merge registers hang on a leaf buffer whose
+last wire takes 89 ps at FF (clkbuf_7_88__f_core_clk_regs), 117 ps after
+the top registers' mean. After repair, setup at SS was -17.3 ps and hold
+at FF +10.0 ps, with 20,182 cells (77.06% of the core with the
+partitions).

@@ -57,8 +57,10 @@ foreach name [ports_matching [dict get $pin_sides west]] {
     -pin_size [list [expr {4 * $width}] $width] -force_to_die_boundary
 }
 
-# core_clk enters under the channel between the slice columns.
-set clock_x [expr {$west_x + $slice_w + $channel / 2.0}]
+# core_clk enters under the channel between the ingress and the west
+# slices, near the ingress's clock pin: the ingress has the longest
+# internal insertion, so its trunk must be the shortest (run K6).
+set clock_x [expr {$ingress_x + $ingress_w + $channel / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}] \
   -pin_names core_clk
 set_io_pin_constraint -region bottom:[expr {$clock_x - 30.0}]-[expr {$clock_x + 30.0}] \

@@ -386,13 +386,26 @@ proc report_clock_tree {file_name} {
     }
   }
   puts $stream "clock buffers    $buffers"
+  # Flops of a clock other than core_clk (the top's ring_clk) are counted
+  # apart.
+  set other_flops {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne "core_clk"} {
+      foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        dict set other_flops [get_full_name $pin] [get_name $clock]
+      }
+    }
+  }
   foreach corner {slow fast} {
     set flops {}
     set macros {}
+    set others {}
     dict for {name time} [sink_latencies $corner] {
       set inst [[block] findInst [file dirname $name]]
       if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
         lappend macros $time
+      } elseif {[dict exists $other_flops $name]} {
+        dict lappend others [dict get $other_flops $name] $time
       } else {
         lappend flops $time
       }
@@ -404,6 +417,10 @@ proc report_clock_tree {file_name} {
     set high [tcl::mathfunc::max {*}$flops]
     puts $stream [format "%-6s flops  %6d sinks  latency %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
       $corner [llength $flops] $low $high [mean $flops] [expr {$high - $low}]]
+    dict for {clock times} $others {
+      puts $stream [format "%-6s %-6s %5d sinks  latency %6.1f to %6.1f ps, mean %6.1f" $corner $clock \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
     if {[llength $macros] > 0} {
       puts $stream [format "%-6s macros %6d pins   latency %6.1f to %6.1f ps, mean %6.1f, lead %5.1f ps" \
         $corner [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] \
@@ -724,11 +741,19 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
       lappend root_loads $iterm
     }
   }
-  if {[llength $root_loads] != 1} {
-    utl::error FLW 45 "the clock source net has [llength $root_loads] loads, not the tree's root alone"
+  if {[llength $root_loads] == 0} {
+    utl::error FLW 45 "the clock source net has no tree behind it"
+  }
+  # The chain ends amid the tree's roots (the builder may split registers
+  # and clock gates into trees of their own).
+  set root_x 0
+  set root_y 0
+  foreach iterm $root_loads {
+    lassign [$iterm getAvgXY] found x y
+    set root_x [expr {$root_x + $x / [llength $root_loads]}]
+    set root_y [expr {$root_y + $y / [llength $root_loads]}]
   }
   set root_pin [lindex $root_loads 0]
-  lassign [$root_pin getAvgXY] found root_x root_y
   set root_probe [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
   lassign [fit_clock_chain trunk_root $source_net $root_loads $start [list $root_x $root_y] \
     $master_name 0.0 $root_probe $stage_reach] root_stages root_arrival
