@@ -45,6 +45,7 @@
       "rtl/fbwc_slice_tags.v",
       "rtl/fbwc_sync.v",
       "rtl/fbwc_top.v",
+      "rtl/macros/fakeregfile_128x64.v",
       "model/fbwc_ref.sv",
       "tb/fbwc_tb_pkg.sv",
       "tb/fbwc_tb_quad_source.sv",

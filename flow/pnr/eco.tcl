@@ -24,6 +24,10 @@ write_spef $stage.spef
 foreach corner $corners {
   read_spef -corner $corner $stage.spef
 }
+# The port budgets count from the register nearest the mean latency, which
+# is chosen when the SDC is read: read it again on the extracted parasitics,
+# as final.tcl and the sign-off do.
+read_sdc $::env(SDC)
 
 proc worst_ps {side corner} {
   return [slack_ps [sta::worst_slack_scene $corner $side]]
@@ -44,17 +48,54 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -verbose
 
-set swapped 0
+# The swaps are written onto a copy of the routed database read apart
+# from the session: swapped through the resizer, the cells' nets lost their
+# wires (run E2, 52 nets open), while a master swap in a database of its
+# own leaves the routing as it is.
+set swaps {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     utl::error FLW 50 "the repair added $name, which has no route"
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr swapped
+    dict set swaps $name [[$inst getMaster] getName]
   }
 }
 puts [format "eco: %d cells swapped; after, setup %s ps at slow, hold %s ps at fast" \
-  $swapped [worst_ps max slow] [worst_ps min fast]]
+  [dict size $swaps] [worst_ps max slow] [worst_ps min fast]]
 write_figures $stage.figures eco
-write_db $::env(OUTPUT_DB)
+
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(INPUT_DB)
+set routed_block [[$routed getChip] getBlock]
+set wires_before 0
+foreach net [$routed_block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wires_before
+  }
+}
+set stream [open $stage.swaps w]
+dict for {name master_name} $swaps {
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 51 "cannot swap $name to $master_name in the routed database"
+  }
+  puts $stream "$name [[$inst getMaster] getName] $master_name"
+  if {![$inst swapMaster $master]} {
+    utl::error FLW 52 "swap of $name to $master_name refused"
+  }
+}
+close $stream
+set wires_after 0
+foreach net [$routed_block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wires_after
+  }
+}
+if {$wires_after != $wires_before} {
+  utl::error FLW 53 "routed nets went from $wires_before to $wires_after"
+}
+puts "eco: $wires_after routed nets kept"
+odb::write_db $routed $::env(OUTPUT_DB)
