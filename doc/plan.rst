@@ -334,34 +334,41 @@ doubled (section 8).
 The ingress column stands on the west edge and the top's own logic in a
 column on the east edge. The slices stand two high between them, slices 0
 and 2 west of the centre (south and north) and 1 and 3 east of it. Every
-channel between partitions is 10 um wide, within the limit of 12 um. The
-outline is derived in the following table.
+channel between partitions is 10 um wide, within the limit of 12 um, and
+5 um separate the partitions from the core's edges. The outline that the
+partitions' final sizes give (slice 107.784 x 108.000 um at 58.3% of its
+core, ingress 98.226 x 225.990 um at 50.9%, routed runs R2 and R3) is
+derived in the following table, as the top's floorplan script computes it
+(flow/fbwc_top/setup.tcl, core_size).
 
 ===================== ========== ===========
 Item                  Width (um) Height (um)
 ===================== ========== ===========
-ingress column        96.2       226.0
+edge gap              5.0        5.0
+ingress column        98.2       226.0
 channel               10.0
 slice column 0 and 2  107.8      226.0
 channel               10.0
 slice column 1 and 3  107.8      226.0
 channel               10.0
-top column            22.0
-sum                   363.8      226.0
-1.5:1 outline         363.8      242.5
+top column            21.2
+edge gap              5.0        5.0
+core                  375.0      236.0
+die (1.08 um margin)  377.1      238.2
+1.5:1 outline         377.1      251.6
 ===================== ========== ===========
 
-The columns set the width at 363.8 um, and the slices and the ingress set
-the height at 226.0 um. That is 1.61:1. The width cannot come down to
-1.5 x 226.0 = 339.0 um, because the partitions and channels alone take
-341.8 um. The ratio therefore sets the height at 363.8 / 1.5 = 242.5 um,
-and the top column need not widen. The 16.5 um of extra height is split
-between the north and south edges. The top column then offers 5,335 um2
-for the 1,934 um2 of the top's own cells (run S1), about 36%. The flow adds
-about 6 um between the partitions and each die edge and keeps the same
-ratio.
+The top column holds the top's own cells (2,268.6 um2 after scan insertion,
+grown by 10% for repair) at 50%: 2,268.6 x 1.1 / (0.5 x 236.0) = 21.2 um.
+The columns set the width at 377.1 um, and the slices and the ingress set
+the height at 238.2 um, which is 1.58:1. The width cannot come down to
+1.5 x 238.2 = 357.2 um, since the partitions and channels alone take
+353.8 um of core, so the ratio sets the height at 377.1 / 1.5 = 251.6 um
+(rounded to the rows). The die is 377.136 x 251.640 um, 94,902 um2
+(0.0949 mm2), with a core of 374.976 x 249.480 um, of which the five
+partitions take 68,760.8 um2 (73.5%).
 
-This is the trial outline. It is fixed at RTL freeze (section 11.1).
+This outline is fixed at RTL freeze (section 11.1).
 
 The pins are placed by edge as the specification requires: the quad, urgent
 and flush pins on the west edge, each facing its ingress pin, the AXI pins
@@ -467,8 +474,9 @@ make global_place-LEVEL     global placement, scan chains (CI stops here)
 make place-LEVEL            scan_en tree, detailed placement, its picture
 make cts-LEVEL              clock tree, macro clock buffers, repair
 make route-LEVEL            global route and repair, detailed route, fill
+make eco-LEVEL              setup repair by Vt swaps on the routed level
 make final-LEVEL            extraction, netlist, reports, GDS, picture
-make abstract-LEVEL         LEF and timing views for the parent
+make abstract-LEVEL         LEF, timing views and mean latency per corner
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
 make signoff                every level to GDS, sign-off, own scripts
 make ci                     bench, early sign-off and slice placement
@@ -481,7 +489,23 @@ of its own beside its pins, fed from a net of the ungated tree that arrives
 early enough, and the SDC is read again with the tree built before timing
 repair. Hold is repaired with a 10 ps margin at both corners. Partition
 views are written from the routed database, one corner a session, from
-the SDC without its drivers. The ECO stages are not yet in the flow.
+the SDC without its drivers, each with the registers' mean latency at its
+corner.
+
+At the top, the partitions' clock pins are taken off the net before the
+tree, which is built for the top's own registers alone. Each partition pin
+is then driven from the core_clk port by a chain of BUFx12 buffers at most
+80 um apart, with as many stages as put the partition registers' mean
+latency at the top registers' mean at FF, and a chain ahead of the top's
+tree delays the top's registers where the ingress cannot be reached that
+early (runs K4 to K6, T3).
+
+The ECO stage repairs setup on the routed level's own extraction by Vt
+swaps only, which keep the routing: an incremental detailed route of added
+buffers crashed (run E1), and swaps made through the resizer left nets
+without wires (run E2), so the swaps are written onto a copy of the routed
+database read apart from the session. Hold misses after routing are left
+to the reports.
 
 11.1 RTL freeze
 ---------------

@@ -109,8 +109,6 @@ set trunk_stage_reach  80.0
 set trunk_corner       fast
 set hold_margin        10
 set hold_buffer_percent 40
-# Hold margin of the repair on the routed database, in ps
-set eco_hold_margin    5
 
 # Mode files: func is the flow's, with scan_en left free outside sign-off.
 foreach level $levels {

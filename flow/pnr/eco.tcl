@@ -48,6 +48,43 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -verbose
 
+# Drivers of nets over the slew limit move to the faster flavour too.
+proc slew_violator_drivers {} {
+  set drivers {}
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+set slew_swaps 0
+foreach name [slew_violator_drivers] {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} faster]} {
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master ne "NULL"} {
+      $inst swapMaster $faster_master
+      incr slew_swaps
+    }
+  }
+}
+puts "eco: $slew_swaps drivers of nets over the slew limit swapped"
+
 # The swaps are written onto a copy of the routed database read apart
 # from the session: swapped through the resizer, the cells' nets lost their
 # wires (run E2, 52 nets open), while a master swap in a database of its

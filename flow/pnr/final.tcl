@@ -10,6 +10,16 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 # --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+# Written before extraction: extract_parasitics drops the detailed
+# router's min-area patches from the wires (sign-off routing found 8,931
+# Min_Area misses on M2 and M3 of a database written after it).
+write_db $::env(OUTPUT_DB)
+write_def $stage.def
+write_verilog $stage.v
+
+# --------------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
@@ -24,13 +34,6 @@ foreach corner $corners {
   read_spef -corner $corner $stage.spef
 }
 read_sdc $::env(SDC)
-
-# --------------------------------------------------------------------------
-# Results
-# --------------------------------------------------------------------------
-write_db $::env(OUTPUT_DB)
-write_def $stage.def
-write_verilog $stage.v
 
 # --------------------------------------------------------------------------
 # Reports
