@@ -78,3 +78,9 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 what   = "unread_input"
 names  = ["quad0_urgent", "quad1_urgent", "quad2_urgent", "quad3_urgent"]
 reason = "the urgent pins reach the ingress for the urgent-grant change and are unread until then"
+
+[[allow]]
+what   = "unread_input"
+names  = ["quad*_data[168]", "quad*_data[169]", "quad*_data[170]", "quad*_data[171]",
+          "quad*_data[172]", "quad*_data[173]", "quad*_data[174]", "quad*_data[175]"]
+reason = "the blend-order stamp (bits 175:168) is carried for the sender's bookkeeping, and the block does not reorder by it (Terebellum-FBWC Interface Specification, section 2.4)"

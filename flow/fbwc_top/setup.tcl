@@ -21,6 +21,9 @@ dict for {partition folder} $partition_dirs {
 # layers
 set min_routing_layer  M2
 set top_routing_layer  M7
+# The trunk's chains and the tree span the die: on M2 and M3 their
+# global-route estimate put the top's hold 95 ps short (run T3).
+set clock_min_routing_layer M4
 set supply_pin_layer   M9
 set pdn_script         fbwc_top/pdn.tcl
 

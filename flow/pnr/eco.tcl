@@ -112,14 +112,24 @@ foreach net [$routed_block getNets] {
     incr wires_before
   }
 }
+# Only swaps within one cell, between flavours, keep the footprint: the
+# resizer's Vt move also picks other drive strengths (BUFx2 to BUFx3 shorted
+# on M1 in run E3), which are left out.
 set stream [open $stage.swaps w]
+set skipped 0
 dict for {name master_name} $swaps {
   set inst [$routed_block findInst $name]
   set master [$routed findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     utl::error FLW 51 "cannot swap $name to $master_name in the routed database"
   }
-  puts $stream "$name [[$inst getMaster] getName] $master_name"
+  set old_name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $old_name {} ] ne [regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]} {
+    puts $stream "$name $old_name $master_name skipped"
+    incr skipped
+    continue
+  }
+  puts $stream "$name $old_name $master_name"
   if {![$inst swapMaster $master]} {
     utl::error FLW 52 "swap of $name to $master_name refused"
   }
@@ -134,5 +144,5 @@ foreach net [$routed_block getNets] {
 if {$wires_after != $wires_before} {
   utl::error FLW 53 "routed nets went from $wires_before to $wires_after"
 }
-puts "eco: $wires_after routed nets kept"
+puts "eco: $wires_after routed nets kept, $skipped swaps to another drive strength left out"
 odb::write_db $routed $::env(OUTPUT_DB)

@@ -14,7 +14,7 @@ read_sdc $::env(SDC)
 # Global route
 # --------------------------------------------------------------------------
 set_routing_layers -signal $min_routing_layer-$top_routing_layer \
-  -clock $min_routing_layer-$top_routing_layer
+  -clock $clock_min_routing_layer-$top_routing_layer
 # The tree's double-spaced rule is taken off. With it, global routing spent
 # its iterations dropping the rule one clock net at a time.
 foreach net [[block] getNets] {

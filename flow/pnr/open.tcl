@@ -14,6 +14,10 @@ set level    $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/pnr/procs.tcl
 source $flow_dir/$level/setup.tcl
+# Clock nets may be kept off the lowest layers (the top's long trunk).
+if {![info exists clock_min_routing_layer]} {
+  set clock_min_routing_layer $min_routing_layer
+}
 
 # --------------------------------------------------------------------------
 # Liberty, slow and fast corners

@@ -7,7 +7,7 @@ source $flow_dir/pnr/checks.tcl
 
 set stage [file rootname $::env(OUTPUT_DB)]
 set_routing_layers -signal $min_routing_layer-$top_routing_layer \
-  -clock $min_routing_layer-$top_routing_layer
+  -clock $clock_min_routing_layer-$top_routing_layer
 read_guides [file rootname $::env(INPUT_DB)].guide
 
 # --------------------------------------------------------------------------
