@@ -85,6 +85,58 @@ Filler placement then stopped the stage before the database was written::
 The filler list held only RVT cells, and the LVT cells sit in their own
 implant. It now lists the FILLER and DECAP cells of every flavour, and the
 same placement was checked on the database of run C1 (30,520 fillers, no
-error). The rerun with 10 iterations was stopped before it ended, so the
-slice has no routed database, GDS or sign-off run yet, and the 3 remaining
-violations were not examined.
+error).
+
+Run R2: detailed route
+======================
+
+Run R2 routed run G1 again with 10 iterations on 6 threads (55 minutes)::
+
+    11045  2717  2412  278  74  50  33  32  32  5  5
+
+Fill placed 30,068 cells. The 5 violations left lie on M4 at the pins of
+the register file u_storage.g_bank[0].g_row[4] (a short of net2241 to the
+VDD strap at 76.1, 5.4 um, and spacing to its obstruction). 215,432 um of
+wire.
+
+Runs E1 to E4: repair on the routed slice
+=========================================
+
+On its own extraction, the routed slice read -60.8 ps of setup at SS
+(qbus inputs into the FIFO entries, through the hold buffers that the
+earlier stages added) and -6.4 ps of hold at FF (scan-in pins of one
+eviction-buffer cell, whose gated clock is late).
+
+- Run E1 repaired with buffers and resizing, placed the new cells around
+  the locked rest and routed their 191 nets again in the same session.
+  The detailed router lost pins of untouched nets ("pin not visited") and
+  stopped in checkConnectivity with a segmentation fault.
+- Run E2 swapped Vt only, through the resizer (28 cells). Sign-off run V1
+  found 52 nets without wires: the resizer's swaps had taken the routing
+  of the cells' nets. It also found 8,360 Min_Area misses on M2 and V1
+  enclosure misses in the GDS, since final.tcl wrote the database after
+  extract_parasitics, which drops the router's patches. Both are fixed: the
+  swaps are written onto a copy of the routed database read apart from the
+  session, and final.tcl writes before it extracts.
+- Run E3 read the SDC again on the extracted parasitics (the port budgets
+  count from the register nearest the mean latency) and swapped 566 cells.
+  Four of the resizer's moves went from BUFx2 to BUFx3, which overlapped
+  their neighbours and shorted on M1 (sign-off run V2: placement, lvs,
+  drc ACTIVE.S.2A). Setup read -8.5 ps in the final report; more rounds on
+  the extraction swapped nothing more.
+- Run E4 keeps only swaps between flavours of one cell: 562 swaps, and the
+  final report reads -32.6 ps of setup at SS (TNS -0.36 ns) and -6.4 ps of
+  hold at FF. The four BUFx3 swaps were worth 24 ps on the qbus input
+  paths, whose capture flops sit on a gated branch 51 ps ahead of the
+  mean latency that the port budget counts from.
+
+Final figures of run E4 (6_final.figures, 6_final.clock.rpt)::
+
+    utilization      58.26%     cells 23,754, flops 5,916, 9 register files
+    cells            RVT 81.8%, LVT 18.2%, SLVT 0%
+    setup (SS)       -32.6 ps, TNS -0.36 ns
+    hold (FF)        -6.4 ps
+    flops at SS      237.8 to 339.2 ps, mean 278.7, skew 101.4 ps
+    register files   mean 297.2 ps, 18.4 ps after the flops (R10)
+
+Sign-off of run E4 is run V3 (runs/signoff_runs.rst).

@@ -49,17 +49,11 @@ set physical_types {CORE_SPACER CORE_WELLTAP}
 # --------------------------------------------------------------------------
 # Utilization
 # --------------------------------------------------------------------------
-# Cells, taps and macros over the core, as in the flow. Fillers and
-# decaps are spacers and do not count.
+# Cells, taps and macros over the core, as in the flow. cell_areas leaves
+# the fillers and decaps out already.
 set areas [cell_areas]
-set spacer_area 0.0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    set spacer_area [expr {$spacer_area + [master_area [$inst getMaster]]}]
-  }
-}
 lassign [core_box_um] x1 y1 x2 y2
-set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros] - $spacer_area}]
+set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
 set utilization [expr {100.0 * $used / (($x2 - $x1) * ($y2 - $y1))}]
 if {$level in $partitions} {
   set target [expr {100.0 * $target_utilization}]

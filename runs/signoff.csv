@@ -1,0 +1,51 @@
+name,figure,value
+fbwc_ingress,bench_cycles,12037
+fbwc_ingress,bench_max_open_bursts,16
+fbwc_ingress,bench_resident_quads_per_cycle,4
+fbwc_ingress,bench_resident_tiles_per_slice,24
+fbwc_ingress,bench_resident_window_end_ns,3083
+fbwc_ingress,bench_resident_window_start_ns,1083
+fbwc_ingress,bench_tile_change_slice0_quads_per_cycle,0.948276
+fbwc_ingress,bench_tile_change_slice1_quads_per_cycle,0.948276
+fbwc_ingress,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.943627
+fbwc_ingress,bench_uniform_quads_per_cycle,3.7786
+fbwc_ingress,bench_workload_end_ns,4922
+fbwc_ingress,bench_workload_start_ns,2754
+fbwc_ingress,cell_area_um2,8021.45
+fbwc_ingress,core_area_um2,21502.5
+fbwc_ingress,die_area_um2,22198.1
+fbwc_ingress,excepted_endpoints,0
+fbwc_ingress,exceptions,1
+fbwc_ingress,hold_slack_ns,0.001886
+fbwc_ingress,period_ns,1
+fbwc_ingress,power_mw,91.3279
+fbwc_ingress,setup_slack_ns,1.8e-05
+fbwc_ingress,synth_cells,42911
+fbwc_ingress,timed_endpoints,39152
+fbwc_ingress,wire_length_um,452287
+fbwc_slice,bench_cycles,12037
+fbwc_slice,bench_max_open_bursts,16
+fbwc_slice,bench_resident_quads_per_cycle,4
+fbwc_slice,bench_resident_tiles_per_slice,24
+fbwc_slice,bench_resident_window_end_ns,3083
+fbwc_slice,bench_resident_window_start_ns,1083
+fbwc_slice,bench_tile_change_slice0_quads_per_cycle,0.948276
+fbwc_slice,bench_tile_change_slice1_quads_per_cycle,0.948276
+fbwc_slice,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.943627
+fbwc_slice,bench_uniform_quads_per_cycle,3.7786
+fbwc_slice,bench_workload_end_ns,4922
+fbwc_slice,bench_workload_start_ns,2754
+fbwc_slice,cell_area_um2,3901.2
+fbwc_slice,core_area_um2,11179.2
+fbwc_slice,die_area_um2,11640.7
+fbwc_slice,excepted_endpoints,0
+fbwc_slice,exceptions,1
+fbwc_slice,hold_slack_ns,-0.006351
+fbwc_slice,period_ns,1
+fbwc_slice,power_mw,66.326
+fbwc_slice,setup_slack_ns,-0.00724
+fbwc_slice,synth_cells,15641
+fbwc_slice,timed_endpoints,27026
+fbwc_slice,wire_length_um,215432
