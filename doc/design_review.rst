@@ -42,10 +42,12 @@ R9   The top cannot reach the ingress grid     high     Partition supply pins on
      through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet run: the top has
                                                                                                    no route, run K3)
 R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
-     counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1: the
-     of buffers.                                                                                   macros arrive 22 and 14 ps after the
-                                                                                                   flops, and 4,459 and 6,504 hold buffers
-                                                                                                   were added in all (not met as planned)
+     counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1 and
+     of buffers.                                                                                   routed runs E4 and E5: the macros arrive
+                                                                                                   18.4 and 12.2 ps after the flops (skew
+                                                                                                   101.4 and 73.5 ps), with 4,459 and 6,504
+                                                                                                   hold buffers from the tree stage (not met
+                                                                                                   as planned)
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan

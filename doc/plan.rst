@@ -510,5 +510,16 @@ to the reports.
 11.1 RTL freeze
 ---------------
 
-RTL freeze has not been declared yet. At RTL freeze the outline of section
-9.2 is fixed from the partitions' final sizes and joins the locked limits.
+RTL freeze is declared at commit f6867b7, the RTL that every routed level
+was built from (runs R2, R3 and the top's run T3). The outline of section
+9.2 is fixed with it: die 377.136 x 251.640 um (94,902 um2), core 374.976 x
+249.480 um, from the partitions' final sizes. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
+
+The first such change is known and not yet made: sign-off's gate-level
+simulation of the ingress starts every flop at one, and a port buffer's
+register file is then read and written at word 63 on the first edge,
+before reset reaches the queue (run V4). The register file wrapper is to
+let a write of the same word hold off its read. It needs the ingress
+synthesized and implemented again.

@@ -33,4 +33,17 @@ R1     fbwc_slice   detailed      24           not read  not read   not read   n
 K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   ingress_cts.rst
 G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     ingress_cts.rst
 K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst
+K4     fbwc_top     clock tree    24           +4.0      0.0        +6.3       n/a      77.12%      20,985     top_cts.rst
+K5     fbwc_top     clock tree    24           not read  not read   not read   n/a      not read   not read   top_cts.rst
+K6     fbwc_top     clock tree    24           -17.3     -0.02      +10.0      n/a      77.06%      20,182     top_cts.rst
+R2     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     slice_route.rst
+E1     fbwc_slice   routing ECO   24           -60.8     not read   -6.4       n/a      58.26%      not read   slice_route.rst
+E2     fbwc_slice   final         24           -38.8     -28.2      -6.4       n/a      58.26%      23,754     slice_route.rst
+E3     fbwc_slice   final         24           -7.2      -0.07      -6.4       n/a      58.26%      23,754     slice_route.rst
+E4     fbwc_slice   final         24           -31.3     -0.32      -6.4       n/a      58.26%      23,754     slice_route.rst
+R3     fbwc_ingress detailed      24           -13.0     not read   +1.9       n/a      50.91%      55,594     ingress_cts.rst
+E5     fbwc_ingress final         24           0.0       0.0        +1.9       n/a      50.91%      55,594     ingress_cts.rst
+T3     fbwc_top     placement     24           -8.8      not read   -7.5       0        76.33%      12,398     top_cts.rst
+K7     fbwc_top     clock tree    24           -116.3    not read   +7.9       n/a      77.10%      20,574     top_cts.rst
+K8     fbwc_top     clock tree    24           -34.4     not read   +7.9       n/a      77.06%      20,131     top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

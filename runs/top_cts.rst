@@ -79,3 +79,44 @@ last wire takes 89 ps at FF (clkbuf_7_88__f_core_clk_regs), 117 ps after
 the top registers' mean. After repair, setup at SS was -17.3 ps and hold
 at FF +10.0 ps, with 20,182 cells (77.06% of the core with the
 partitions).
+
+Run T3: core_clk beside the ingress
+===================================
+
+The top's placement was repeated with the core_clk port under the channel
+between the ingress and the west slices (run K6 had it under the channel
+between the slice columns, 160 um from the ingress's clock pin), with the
+tree-stage views. Setup at SS reads -8.8 ps on scan_en into the ingress,
+which the flow alone times; hold at FF -7.5 ps before the tree; 12,398
+cells at 76.33% of the core with the partitions.
+
+Runs K7 and K8: trees on run T3
+===============================
+
+Run K7 built the tree with the tree-stage views, run K8 with the final
+views of runs E4 and E5 (mean latency of the ingress's registers 210.6 ps
+at FF, 36 ps below its tree-stage view). Run K8's trunk::
+
+    trunk: top registers' mean latency 324.0 ps after 6 root stages (root 176.7 ps)
+    trunk: u_ingress  pin  108.4 ps (target  113.4),  6 stages, internal mean  210.6 ps
+    trunk: u_slice0   pin  162.8 ps (target  168.9), 10 stages, internal mean  155.1 ps
+    trunk: u_slice1   pin  168.9 ps (target  168.9),  9 stages, internal mean  155.1 ps
+    trunk: u_slice2   pin  170.1 ps (target  168.9),  9 stages, internal mean  155.1 ps
+    trunk: u_slice3   pin  163.9 ps (target  168.9),  6 stages, internal mean  155.1 ps
+    trunk: at slow, top registers' mean 533.6 ps, partition pins u_ingress 185.6
+           u_slice0 275.4 u_slice1 281.8 u_slice2 283.6 u_slice3 262.5
+
+With the port beside the ingress, the top's own tree is now the late one:
+its root, at the middle of the east column, takes six stages (177 ps at
+FF) from the port, and the ingress's chain is lengthened to match. The
+top's core_clk registers span 514.9 to 660.8 ps at SS (mean 544.0, skew
+145.8 ps), against the plan's 590 ps and 100 ps. Hold repair added 6,795
+buffers (7,174 in run K7); after repair, setup at SS reads -34.4 ps on
+scan_in into slice 3 (a wire of 167 ps, which global-route repair takes
+up), and hold at FF +7.9 ps.
+
+Run K7's global route (G3) was stopped: its repair found the eviction-merge
+registers 95 ps short of hold at FF, with the trunk and tree nets free to
+use M2 and M3, whose estimate the tree's M5 wire setting does not cover.
+The top's clock nets are now routed on M4 to M7, and run K8's global route
+(G4) started at -58.8 ps and repaired hold to +8.8 ps.

@@ -30,12 +30,12 @@ set south_y   [expr {$middle_y - $channel / 2.0 - $slice_h}]
 set north_y   [expr {$middle_y + $channel / 2.0}]
 
 place_macro_at $ingress $ingress_x [expr {$middle_y - $ingress_h / 2.0}] \
-  [dict get $macro_orientations fbwc_ingress]
+  [dict get $macro_orientations fbwc_ingress] $partition_pin_pitch
 foreach name $slices {
   regexp {(\d+)$} $name -> number
   set x [expr {$number % 2 == 0 ? $west_x : $east_x}]
   set y [expr {$number < 2 ? $south_y : $north_y}]
-  place_macro_at $name $x $y [dict get $macro_orientations fbwc_slice]
+  place_macro_at $name $x $y [dict get $macro_orientations fbwc_slice] $partition_pin_pitch
 }
 
 # --------------------------------------------------------------------------

@@ -37,6 +37,8 @@ set column_utilization 0.50
 set placement_growth   1.10
 set core_margin        1.08
 set macro_halo         1.0
+# partitions' x origins on the M5 track pitch, in um
+set partition_pin_pitch 0.048
 set pin_channel        0.0
 set tap_distance       25
 set max_channel        12.0

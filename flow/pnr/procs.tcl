@@ -72,11 +72,19 @@ proc macros_of {master_name} {
 
 # Origins are snapped to the site grid in x and to the M4 track pitch in y,
 # so that every left-edge pin sits on an M4 track.
-proc place_macro_at {name x y orient} {
+# With x_pitch, x goes onto that grid from the die's origin instead of the
+# site grid: a hardened partition's M5 pins then meet the parent's M5
+# tracks, which share its offset (the router found no access point for the
+# ingress's clock pin 6 nm off its track, run R4).
+proc place_macro_at {name x y orient {x_pitch ""}} {
   set site_width 0.054
   set m4_pitch   0.048
   lassign [core_box_um] core_x core_y
-  set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+  if {$x_pitch ne ""} {
+    set x [expr {floor($x / $x_pitch + 1e-6) * $x_pitch}]
+  } else {
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+  }
   set snapped [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
   if {$snapped < $core_y - 1e-6} {
     set snapped [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]

@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. signoff_runs.rst : whole runs of the sign-off command
+.. ===========================================================================
+
+=====================
+Whole Sign-off Runs
+=====================
+
+Each run is `signoff run signoff/LEVEL.toml` with every check, on the
+database and GDS named. The verdict line, the checks that failed on the
+design (rows of signoff/pending aside) and the key figures follow. A check
+counted as failed only because a pending row no longer matched a miss is
+not listed.
+
+Run V1: fbwc_slice, database of run E2
+======================================
+
+::
+
+    SIGNOFF FAIL fbwc_slice (not signed off)
+
+- bench, coverage, mutants, gatesim, power and ir could not build the bench:
+  the slice's bench simulates the whole block and lacked the model of the
+  ingress's register file (MODMISSING fakeregfile_64x64). The design file
+  now lists it.
+- lvs and parasitics: 52 nets without wires, whose cells the resizer had
+  swapped (run E2).
+- routing and drc: 8,360 Min_Area misses on M2, 571 on M3, 460 on M4, and
+  8,679 V1.M2.EN.2 in the GDS: final.tcl wrote the database after
+  extract_parasitics, which drops the router's patches.
+- slack: setup -38.8 ps at SS, hold -6.4 ps at FF (func and shift).
+
+Run V2: fbwc_slice, database of run E3
+======================================
+
+::
+
+    SIGNOFF FAIL fbwc_slice (not signed off): 6 passed; ... open: placement,
+    routing, drc, lvs, slack, clocks, electrical
+
+- placement, lvs and drc: four BUFx3 cells that the resizer's Vt moves had
+  put in place of BUFx2 overlapped their neighbours (ACTIVE.S.2A, two M1
+  shorts).
+- bench, coverage (100% of lines and branches), mutants, gatesim, power
+  and ir passed.
+- slack: setup -7.2 ps, hold -6.4 ps.
+
+Run V3: fbwc_slice, database of run E4
+======================================
+
+::
+
+    SIGNOFF FAIL fbwc_slice (not signed off): 6 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, placement, macros, grid, antenna, power, ir,
+    drc, corners, parasitics, sdc, constrained, exceptions, record; open:
+    routing, lvs, slack, clocks, electrical
+
+Every check under "failed" failed only on a pending row that no longer
+matched. The misses of the design:
+
+- slack setup/func/SS: -31.3 ps, 31 of 13,198 endpoints (qbus inputs into
+  FIFO entries); hold/func/FF and hold/shift/FF: -6.4 ps, 20 endpoints
+  (scan-in pins of one eviction-buffer cell).
+- routing and lvs: the router's last violations, with net2241 shorted to
+  VDD on M4 at a register file's pin edge.
+- clocks slew at TT: 101.4 ps against 60 on 53 of 5,916 clock pins.
+- electrical port_buffers: qbus_valid meets logic without a buffer.
+
+Figures: 23,754 placed cells, 58.26% utilization, 215,432 um of wire, 5
+router violations, no DRC violation outside the rules that stock blocks
+break too, 66.3 mW, IR drop 0.81%, clock latency 257 ps and skew 88 ps,
+port skew 34 ps, mutants 96.7%, lines and branches 100%.
+
+Run V4: fbwc_ingress, database of run E5
+========================================
+
+::
+
+    SIGNOFF FAIL fbwc_ingress (not signed off): 5 passed; failed: mutants,
+    ... ; open: gatesim, structure, ir, electrical
+
+- slack, clocks, routing, drc and lvs passed: setup +0.02 ps at SS, hold
+  +1.9 ps at FF, no router or DRC violation, clock latency 342 ps, skew
+  48 ps, clock slew 52.7 ps.
+- gatesim: every run of both netlists fails from all-ones flops at 1 ns:
+  a port buffer's register file is read and written at word 63 on one
+  edge before reset reaches the queue.
+- mutants: 70% of 30 caught (85% needed); 9 survivors, most of them one
+  signature bit of one compare entry.
+- ir: 1.17% on VDD and 1.14% on VSS against the partition's 1.0%.
+- structure: the 32 stamp bits (quad*_data[175:168]) were unread and not
+  listed; they are listed now, and `--only structure` passes.
+- electrical port_buffers: 9 input ports meet logic without a buffer.
+
+Figures: 55,594 placed cells, 50.91% utilization, 452,287 um of wire,
+91.3 mW, mutants 70%, lines and branches 100%.
