@@ -8,12 +8,13 @@ combines quads into 24 resident 8x8 tiles that it evicts as 8-beat bursts on
 a 256-bit AXI4 write master. A register ring on its own 100 MHz clock
 configures the block.
 
-![fbwc_top after placement: ingress west, four slices, top logic east](runs/img/fbwc_top_place.png)
+![fbwc_slice routed (run E4): nine register files in two rows, logic between](runs/img/fbwc_slice_final.png)
 
-The design is not signed off. Every level is placed with setup met at SS.
-The partitions have clock trees and global routes, the slice's detailed
-route reached 3 router violations but was lost at filler placement, and the
-top's first clock tree misses its insertion and hold targets (see Status).
+The design is not signed off. The RTL is frozen at commit f6867b7. The
+slice and the ingress are routed, repaired, extracted and streamed to GDS,
+and each has a whole sign-off run (runs V5 and V6, runs/signoff_runs.rst);
+the top is routed on their final views (run R4). Every miss is listed in
+signoff/pending with its figure.
 
 ## Targets and measured results
 
@@ -24,20 +25,19 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 124,954 placed (ingress 46,300, four slices of 16,573, top 12,362) | runs P5, P6, T2, commit 926daad |
-| Placed setup WNS at SS, fbwc_top | no worse than -50 ps | +27.5 ps | run T2, commit 926daad |
-| Placed setup WNS at SS, fbwc_slice | no worse than -50 ps | +0.5 ps | run P5, commit 926daad |
-| Placed setup WNS at SS, fbwc_ingress | no worse than -50 ps | -0.6 ps | run P6, commit 926daad |
-| Outline | 1.5:1 rectangle | 377.1 x 251.6 um (1.50:1), trial outline | run T2, commit 926daad |
-| Utilization | ingress 46%, slices 52% | ingress 46.7%, slice 52.1% (placement) | runs P6, P5, commit 926daad |
-| SLVT share | at most 25% per level | 0% at every placed level | runs P5, P6, T2, commit 926daad |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of 773 lines, 100% of 312 branches (one written exclusion) | `make coverage`, commit e295418 |
-| Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (doc/plan.rst, section 3) | not measured by a run |
-| Insertion delay inside a partition | at most 350 ps | slice 242 to 336 ps, ingress 342 to 407 ps at SS (mean 375) | runs C1, K1, commit 926daad |
-| Insertion delay, block pin to any sink | at most 590 ps | up to 961 ps at the top's own registers | run K3, commit f4e0d3c |
-| Skew over the whole block | at most 100 ps | slice 94 ps, ingress 65 ps at SS; the top's tree is not balanced (run K3) | runs C1, K1 (926daad), K3 (f4e0d3c) |
-| Hold after the tree | met at FF | slice +9.7 ps, ingress +9.5 ps, top -82.6 ps | runs C1, K1 (926daad), K3 (f4e0d3c) |
-| IR drop, DRC, LVS, routed timing | see doc/plan.rst | not yet measured; no level has a GDS | none |
+| Cells | about 112,000 placed | 124,954 placed (ingress 46,300, four slices of 16,573, top 12,362); routed: ingress 55,594, slice 23,754 | runs P5, P6, T2 (926daad); E4, E5 (a2702ad) |
+| Setup at SS, routed | met | slice -31.3 ps (31 endpoints), ingress +0.02 ps | runs V3, V4 (sign-off), commit e679f45 |
+| Hold at FF, routed | met | slice -6.4 ps (20 scan-in pins), ingress +1.9 ps | runs V3, V4, commit e679f45 |
+| DRC, LVS | clean | ingress clean; slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins | runs V3, V4, commit e679f45 |
+| IR drop, partition share | at most 1.0% | slice 0.81%, ingress 1.17% (VDD) | runs V3, V4, commit e679f45 |
+| Outline | 1.5:1 rectangle | 377.136 x 251.640 um (1.50:1), fixed at RTL freeze | run T3, commit d354907 |
+| Utilization | ingress 46%, slices 52% | ingress 50.91%, slice 58.26% (final layouts) | `make layout_targets`, runs E4, E5 |
+| SLVT share | at most 25% per level | 0% at the slice and the ingress | `make layout_targets`, runs E4, E5 |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | runs V3, V4 (sign-off coverage) |
+| Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (Terebellum-FBWC Design Plan, section 3) | not measured by a run |
+| Insertion delay inside a partition | at most 350 ps | slice 220.9 to 320.0 ps, ingress 310.2 to 376.7 ps at SS | `make layout_targets`, runs E4, E5 |
+| Insertion delay, block pin to any sink | at most 590 ps | top's own registers 514.9 to 660.8 ps at SS after the tree | run K8, commit d354907 |
+| Skew over the whole block | at most 100 ps | slice 99.1 ps, ingress 66.5 ps; top's own registers 145.8 ps | `make layout_targets` (E4, E5); run K8 |
 
 ## Building and testing
 
@@ -59,7 +59,7 @@ bench and the mutant draw. The other targets are listed in the following table.
 | `make synth` | Yosys synthesis of every level |
 | `make early` | `signoff run --early` on every synthesized level |
 | `make place-LEVEL` | floorplan, power grid, scan, placement of one level |
-| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, extraction, GDS and the partition views |
+| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, Vt-swap repair on the routed level, extraction, GDS and the partition views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own scripts |
 | `make scan_shift`, `make reset_x`, `make flat_timing`, `make layout_targets` | the project's own checks on the final netlists and layouts (each has a `-selftest` target) |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
@@ -68,35 +68,42 @@ bench and the mutant draw. The other targets are listed in the following table.
 ## Status
 
 The RTL of every level is written at full size (RESIDENT_TILES = 24, 48
-macros) and passes the twelve runs of the bench, and the sign-off command's
-mutant check passes with no survivor. Both Murphi models run without
-error. Every level synthesizes and passes `signoff run --early`, and every
-level is floorplanned, scan-stitched and placed with setup met at SS and no
-global-route overflow (runs P5, P6, T2). The allocator grants ports with a
-single eligible head first, with a bounded fallback to round robin
-(doc/plan.rst, section 3.2), which keeps four quads per cycle after a false
-signature match.
+macros), passes the twelve runs of the bench with 100% line and branch
+coverage, and is frozen at commit f6867b7 (Terebellum-FBWC Design Plan,
+section 11.1). Every level is placed with setup met at SS (runs P5, P6, T2).
 
-The flow continues through the clock tree, global and detailed routing,
-extraction, GDS and the partition views (runs/slice_route.rst,
-runs/ingress_cts.rst, runs/top_cts.rst). The slice and the ingress have
-clock trees and global routes. The top's first tree chains delay buffers
-to match the partitions' internal insertion, which takes its own
-registers to 961 ps and leaves hold at -82.6 ps. No level has a GDS or a
-whole sign-off run yet.
+The flow carries each level through the clock tree, global and detailed
+routing, a Vt-swap repair on the routed level, extraction, GDS and the
+partition views (Terebellum-FBWC Design Plan, section 11). The slice
+routed with 5 router violations left (run R2) and the ingress with none
+(run R3). The top takes the partitions' clock pins off its tree and drives
+each one through a buffer chain that lines the partition's mean latency
+up with the top registers' at FF (runs K4 to K8).
 
-Open, and listed in signoff/pending:
+Sign-off of the partitions (runs/signoff_runs.rst): the ingress passes
+slack, clocks, routing, DRC and LVS; the slice misses setup by 31 ps on
+its qbus inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on
+53 leaf pins, and keeps one router short to VDD. The project's own scripts
+on the final layouts: `make scan_shift` passes every chain of the slice
+and the ingress, `make layout_targets` measures utilization, SLVT share
+and insertion.
 
-- detailed routing, GDS and the whole sign-off run of every level;
-- the top's clock trunk (own balanced tree to the partitions), and the
-  ingress insertion of 375 ps against 350;
+Open, and listed in signoff/pending with figures:
+
+- the ingress's gate-level simulation from all-ones flops (a register
+  file read and written on one edge before reset); the wrapper fix needs
+  the ingress implemented again;
+- the ingress's mutant score (70% of 30 against 85%): the bench lacks a
+  sweep of same-key quads over every port, entry and signature bit;
+- the ingress's IR drop (1.17% against its 1.0% share) and insertion
+  (376.7 ps against 350);
+- routing ECOs with buffers: an incremental detailed route crashed on the
+  routed slice (run E1), so hold misses and clock-leaf slews after routing
+  stay unrepaired;
 - register files clocked ahead of the flops (design review R10): they
-  arrive 14 to 22 ps after them, and their hold is met by buffers;
-- runs of the project's own scripts (scan shift simulation, four-state
-  reset simulation, flat timing, layout targets) on the final netlists;
-  each script exists with a self-test that fails as intended;
-- gate-level simulation, RTL freeze and the die outline that joins the
-  limits with it.
+  arrive 12 to 18 ps after them;
+- the top's insertion (up to 661 ps at its own registers) and skew
+  (146 ps) against 590 and 100 ps.
 
 The two functional changes (urgent grant, early eviction) and the hand-off
 views have not been started.
