@@ -94,3 +94,22 @@ Run V4: fbwc_ingress, database of run E5
 
 Figures: 55,594 placed cells, 50.91% utilization, 452,287 um of wire,
 91.3 mW, mutants 70%, lines and branches 100%.
+
+Runs V5 and V6: the partitions against the pending list
+=======================================================
+
+The slice (database of run E4) and the ingress (run E5, with the stamp
+bits listed) were run again with the pending list that runs V3 and V4
+gave, and with --record, which writes runs/signoff.csv (a generated file:
+`signoff run --record` wrote it, and it is committed as written)::
+
+    SIGNOFF OPEN fbwc_slice (not signed off): 22 passed; open: routing, lvs,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
+
+    SIGNOFF OPEN fbwc_ingress (not signed off): 23 passed; open: mutants,
+    gatesim, ir, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
+
+Every open item is a row of signoff/pending with its figure. The antenna
+check has nothing to judge: the kit has no antenna rules.
