@@ -5,7 +5,7 @@
 #   [INGRESS_DIR=... SLICE_DIR=...] openroad -no_init -exit scripts/write_netlist.tcl
 # The top's setup reads the partition LEFs from INGRESS_DIR and SLICE_DIR.
 
-set repository [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set repository [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set platform_lef $::env(FLOW_HOME)/platforms/asap7/lef
 set macro_masters {}
