@@ -46,4 +46,6 @@ E5     fbwc_ingress final         24           0.0       0.0        +1.9       n
 T3     fbwc_top     placement     24           -8.8      not read   -7.5       0        76.33%      12,398     top_cts.rst
 K7     fbwc_top     clock tree    24           -116.3    not read   +7.9       n/a      77.10%      20,574     top_cts.rst
 K8     fbwc_top     clock tree    24           -34.4     not read   +7.9       n/a      77.06%      20,131     top_cts.rst
+G4     fbwc_top     global route  24           -86.5     -0.66      -28.2      0        77.44%      23,813     top_cts.rst
+R4     fbwc_top     detailed      24           not read  not read   not read   n/a      77.44%      23,813     top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -120,3 +120,32 @@ registers 95 ps short of hold at FF, with the trunk and tree nets free to
 use M2 and M3, whose estimate the tree's M5 wire setting does not cover.
 The top's clock nets are now routed on M4 to M7, and run K8's global route
 (G4) started at -58.8 ps and repaired hold to +8.8 ps.
+
+Run G4: global route of run K8
+==============================
+
+With the clock nets on M4 to M7, global routing had no overflow (434,798 um).
+Repair on its parasitics buffered 274 nets for slew and added 2,135 hold
+buffers, which took hold at FF from -58.8 ps to +8.8 ps. Legalizing them
+moved cells up to 12 um (HPWL +6%), and after the incremental route the
+stage ended at -86.5 ps of setup at SS (TNS -0.66 ns) and -28.2 ps of hold
+at FF, with 23,813 cells at 77.44%.
+
+Run R4: detailed route of run G4
+================================
+
+The first attempt stopped at pin access: no access point for the
+ingress's clock pin (DRT-0073). The partitions' M5 pins lie on their own
+M5 tracks (offset 12 nm, pitch 48 nm), and the ingress's origin stood 6 nm
+off that grid at the top (the slices 30 and 12 nm). The partitions were
+moved onto multiples of 192 nm in the global-routed database (the ingress
+150 nm west, the slices 78 and 156 nm west) before detailed routing, by a
+one-off script, and the committed floorplan now puts their x origins on
+the 48 nm M5 pitch (place_macro_at with partition_pin_pitch), so a rebuild
+from the floorplan differs from this run by those moves. Pin access then
+passed. The router's counts::
+
+    14357  5923
+
+The router took 70 minutes for these two iterations on 6 threads and was
+still running when this record was written.
