@@ -39,8 +39,10 @@ R7   quad_ready cannot fall in the cycle in    medium   Ready falls two edges af
 R8   The all-entries arrival compare does not  high     Four fixed 16-entry queues per port, 48    first synthesis and placement of
      fit the ingress.                                   compares per append.                       fbwc_ingress (runs/)
 R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   grid, routing and ir checks of the top's
-     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet run: the top has
-                                                                                                   no route, run K3)
+     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet judged: the top's
+                                                                                                   route R4 failed its supply check after
+                                                                                                   one-off partition moves; the partitions'
+                                                                                                   own grid checks pass, runs V5 and V6)
 R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
      counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1 and
      of buffers.                                                                                   routed runs E4 and E5: the macros arrive

@@ -143,9 +143,31 @@ moved onto multiples of 192 nm in the global-routed database (the ingress
 one-off script, and the committed floorplan now puts their x origins on
 the 48 nm M5 pitch (place_macro_at with partition_pin_pitch), so a rebuild
 from the floorplan differs from this run by those moves. Pin access then
-passed. The router's counts::
+passed. The router's counts in 10 iterations (about 95 minutes on 6
+threads)::
 
-    14357  5923
+    14357  5923  5655  3780  3669  3615  3613  3613  3600  3593  3593
 
-The router took 70 minutes for these two iterations on 6 threads and was
-still running when this record was written.
+It stalled at 3,593 violations, almost all on M6, V6 and M7 (1,307 and 699
+end-of-line keep-outs on M6 and M7, 620 and 233 shorts, 359 V6 cut shorts,
+356 Rect Only on M6), and 5,840 of the markers name qbus_data nets. Their
+markers lie at x 100 to 125 um and y 100 to 150 um: the east edge of the
+ingress and the 10 um channel to the west slices, where the quad buses to
+all four slices leave the ingress. The slices block M1 to M5 and the
+ingress M1 to M6, so the buses to the east slices must cross the west ones
+on M6 and M7, beside the top's M6 and M7 straps. The global router, with
+0.2 of M6 and M7 held back, saw no overflow there.
+
+The stage then failed its supply check before writing the database::
+
+    [WARNING PSM-0039] Unconnected instance u_slice1/VDD at location (284.808um, 66.816um).
+    [WARNING PSM-0039] Unconnected instance u_slice3/VDD at location (284.808um, 184.800um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The one-off moves left the top's grid, built at the floorplan, off the
+moved partitions' supply pins, so this run cannot separate the router's
+misses that the moves caused from those of the buses. Run R4 is a failed
+run: the top must be built again from its floorplan, which now places the
+partitions on the track grid before the grid is built, and its bus
+routing judged at global route with M6 and M7 counted as the straps leave
+them. The top has no routed database, GDS or sign-off run yet.

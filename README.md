@@ -14,9 +14,10 @@ The design is not signed off. The RTL is frozen at commit f6867b7. The
 slice and the ingress are routed, repaired, extracted and streamed to GDS,
 and each has a whole sign-off run (runs V5 and V6, runs/signoff_runs.rst,
 both SIGNOFF OPEN). The top has its clock tree and global route on their
-final views (runs K8, G4); its detailed route (run R4) was still running
-when this revision was written, so the top has no GDS or whole sign-off
-run yet. Every miss is listed in signoff/pending with its figure.
+final views (runs K8, G4); its detailed route (run R4) stalled at 3,593
+router violations on M6 and M7 and failed its supply check after the
+partitions were moved onto the track grid by a one-off script, so the top
+has no routed database, GDS or whole sign-off run yet. Every miss is listed in signoff/pending with its figure.
 
 ## Targets and measured results
 
@@ -104,7 +105,9 @@ Open, and listed in signoff/pending with figures:
   stay unrepaired;
 - register files clocked ahead of the flops (design review R10): they
   arrive 12 to 18 ps after them;
-- the top's detailed route, GDS, sign-off run, flat timing and scan shift
+- the top built again from its floorplan (partitions on the M5 track
+  grid before the power grid), its quad-bus routing over the west slices,
+  detailed route, GDS, sign-off run, flat timing and scan shift
   (`make reset_x` passes on the top's global-route netlist with the final
   partition netlists: no control output unknown after reset);
 - the top's insertion (up to 661 ps at its own registers) and skew
