@@ -88,8 +88,10 @@ slack, clocks, routing, DRC and LVS; the slice misses setup by 31 ps on
 its qbus inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on
 53 leaf pins, and keeps one router short to VDD. The project's own scripts
 on the final layouts: `make scan_shift` passes every chain of the slice
-and the ingress, `make layout_targets` measures utilization, SLVT share
-and insertion.
+and the ingress, and all 23 of the top on its global-route netlist (run
+G4) with the final partition netlists; `make reset_x` passes on the same
+netlists; `make layout_targets` measures utilization, SLVT share and
+insertion. `make flat_timing` waits for the routed top.
 
 Open, and listed in signoff/pending with figures:
 
@@ -107,9 +109,7 @@ Open, and listed in signoff/pending with figures:
   arrive 12 to 18 ps after them;
 - the top built again from its floorplan (partitions on the M5 track
   grid before the power grid), its quad-bus routing over the west slices,
-  detailed route, GDS, sign-off run, flat timing and scan shift
-  (`make reset_x` passes on the top's global-route netlist with the final
-  partition netlists: no control output unknown after reset);
+  detailed route, GDS, sign-off run and flat timing;
 - the top's insertion (up to 661 ps at its own registers) and skew
   (146 ps) against 590 and 100 ps.
 
