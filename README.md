@@ -17,7 +17,8 @@ both SIGNOFF OPEN). The top has its clock tree and global route on their
 final views (runs K8, G4); its detailed route (run R4) stalled at 3,593
 router violations on M6 and M7 and failed its supply check after the
 partitions were moved onto the track grid by a one-off script, so the top
-has no routed database, GDS or whole sign-off run yet. Every miss is listed in signoff/pending with its figure.
+has no routed database, GDS or whole sign-off run yet. Every miss is
+listed in signoff/pending with its figure.
 
 ## Targets and measured results
 
@@ -28,15 +29,15 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 124,954 placed (ingress 46,300, four slices of 16,573, top 12,362); routed: ingress 55,594, slice 23,754 | runs P5, P6, T2 (926daad); E4, E5 (a2702ad) |
-| Setup at SS, routed | met | slice -31.3 ps (31 endpoints), ingress +0.02 ps | runs V3, V4 (sign-off), commit e679f45 |
-| Hold at FF, routed | met | slice -6.4 ps (20 scan-in pins), ingress +1.9 ps | runs V3, V4, commit e679f45 |
-| DRC, LVS | clean | ingress clean; slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins | runs V3, V4, commit e679f45 |
-| IR drop, partition share | at most 1.0% | slice 0.81%, ingress 1.17% (VDD) | runs V3, V4, commit e679f45 |
+| Cells | about 112,000 placed | 124,954 placed (ingress 46,300, four slices of 16,573, top 12,362); routed: ingress 55,594, slice 23,754 | runs P5, P6, T2 (926daad); E4 (e679f45), E5 (a2702ad) |
+| Setup at SS, routed | met | slice -31.3 ps (31 endpoints), ingress +0.02 ps | sign-off runs V5, V6, commit d354907 |
+| Hold at FF, routed | met | slice -6.4 ps (20 scan-in pins), ingress +1.9 ps | sign-off runs V5, V6, commit d354907 |
+| DRC, LVS | clean | ingress clean; slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins | sign-off runs V5, V6, commit d354907 |
+| IR drop, partition share | at most 1.0% | slice 0.81%, ingress 1.17% (VDD) | sign-off runs V5, V6, commit d354907 |
 | Outline | 1.5:1 rectangle | 377.136 x 251.640 um (1.50:1), fixed at RTL freeze | run T3, commit d354907 |
 | Utilization | ingress 46%, slices 52% | ingress 50.91%, slice 58.26% (final layouts) | `make layout_targets`, runs E4, E5 |
 | SLVT share | at most 25% per level | 0% at the slice and the ingress | `make layout_targets`, runs E4, E5 |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | runs V3, V4 (sign-off coverage) |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V6 (coverage) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (Terebellum-FBWC Design Plan, section 3) | not measured by a run |
 | Insertion delay inside a partition | at most 350 ps | slice 220.9 to 320.0 ps, ingress 310.2 to 376.7 ps at SS | `make layout_targets`, runs E4, E5 |
 | Insertion delay, block pin to any sink | at most 590 ps | top's own registers 514.9 to 660.8 ps at SS after the tree | run K8, commit d354907 |
