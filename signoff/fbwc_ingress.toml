@@ -5,10 +5,14 @@
 include = "signoff/fbwc_ingress.limits.toml"
 design  = "designs/fbwc_ingress.json"
 
+# build tree (signoff run -D build=PATH judges another)
+[vars]
+build = "build"
+
 [files]
-synth = "build/fbwc_ingress/fbwc_ingress.synth.v"
-odb   = "build/fbwc_ingress/6_final.odb"
-gds   = "build/fbwc_ingress/fbwc_ingress.gds"
+synth = "$build/fbwc_ingress/fbwc_ingress.synth.v"
+odb   = "$build/fbwc_ingress/6_final.odb"
+gds   = "$build/fbwc_ingress/fbwc_ingress.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -5,10 +5,14 @@
 include = "signoff/fbwc_top.limits.toml"
 design  = "designs/fbwc_top.json"
 
+# build tree (signoff run -D build=PATH judges another)
+[vars]
+build = "build"
+
 [files]
-synth = "build/fbwc_top/fbwc_top.synth.v"
-odb   = "build/fbwc_top/6_final.odb"
-gds   = "build/fbwc_top/fbwc_top.gds"
+synth = "$build/fbwc_top/fbwc_top.synth.v"
+odb   = "$build/fbwc_top/6_final.odb"
+gds   = "$build/fbwc_top/fbwc_top.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -80,15 +84,15 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fbwc_ingress"
-lef  = "build/fbwc_ingress/fbwc_ingress.lef"
-gds  = "build/fbwc_ingress/fbwc_ingress.gds"
-lib  = { slow = "build/fbwc_ingress/fbwc_ingress_SS.lib", typical = "build/fbwc_ingress/fbwc_ingress_TT.lib", fast = "build/fbwc_ingress/fbwc_ingress_FF.lib" }
+lef  = "$build/fbwc_ingress/fbwc_ingress.lef"
+gds  = "$build/fbwc_ingress/fbwc_ingress.gds"
+lib  = { slow = "$build/fbwc_ingress/fbwc_ingress_SS.lib", typical = "$build/fbwc_ingress/fbwc_ingress_TT.lib", fast = "$build/fbwc_ingress/fbwc_ingress_FF.lib" }
 
 [[macro]]
 name = "fbwc_slice"
-lef  = "build/fbwc_slice/fbwc_slice.lef"
-gds  = "build/fbwc_slice/fbwc_slice.gds"
-lib  = { slow = "build/fbwc_slice/fbwc_slice_SS.lib", typical = "build/fbwc_slice/fbwc_slice_TT.lib", fast = "build/fbwc_slice/fbwc_slice_FF.lib" }
+lef  = "$build/fbwc_slice/fbwc_slice.lef"
+gds  = "$build/fbwc_slice/fbwc_slice.gds"
+lib  = { slow = "$build/fbwc_slice/fbwc_slice_SS.lib", typical = "$build/fbwc_slice/fbwc_slice_TT.lib", fast = "$build/fbwc_slice/fbwc_slice_FF.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan and structure

@@ -37,8 +37,10 @@ set column_utilization 0.50
 set placement_growth   1.10
 set core_margin        1.08
 set macro_halo         1.0
-# partitions' x origins on the M5 track pitch, in um
-set partition_pin_pitch 0.048
+# Partitions' origins, in um, on the least common multiple of the M4 and
+# M5 pitch (48 nm) and the M6 pitch (64 nm), so that their pins on M4, M5
+# and M6 lie on the top's tracks (run R4).
+set partition_pin_pitch 0.192
 set pin_channel        0.0
 set tap_distance       25
 set max_channel        12.0

@@ -76,18 +76,23 @@ proc macros_of {master_name} {
 # site grid: a hardened partition's M5 pins then meet the parent's M5
 # tracks, which share its offset (the router found no access point for the
 # ingress's clock pin 6 nm off its track, run R4).
-proc place_macro_at {name x y orient {x_pitch ""}} {
+proc place_macro_at {name x y orient {pitch ""}} {
   set site_width 0.054
   set m4_pitch   0.048
   lassign [core_box_um] core_x core_y
-  if {$x_pitch ne ""} {
-    set x [expr {floor($x / $x_pitch + 1e-6) * $x_pitch}]
+  # A hardened partition's pins lie on its own track grid, so its origin
+  # goes on a multiple of the pitch that all its pin layers share, in x and
+  # in y (run R4: ingress M6 pins 16 nm off the top's M6 tracks).
+  if {$pitch ne ""} {
+    set x [expr {floor($x / $pitch + 1e-6) * $pitch}]
+    set y_pitch $pitch
   } else {
     set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    set y_pitch $m4_pitch
   }
-  set snapped [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
+  set snapped [expr {floor($y / $y_pitch + 1e-6) * $y_pitch}]
   if {$snapped < $core_y - 1e-6} {
-    set snapped [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]
+    set snapped [expr {ceil($y / $y_pitch - 1e-6) * $y_pitch}]
   }
   set y $snapped
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
