@@ -884,7 +884,8 @@ module fbwc_tb;
   endtask
 
   // ==========================================================================
-  // Ordering: same-key quads across ports, full buffer, equal signatures
+  // Ordering: same-key quads across ports, full buffer, equal signatures,
+  // compare sweep, allocator bound
   // ==========================================================================
   task automatic run_ordering();
     configure();
@@ -922,7 +923,9 @@ module fbwc_tb;
     ordering_signatures(1);
     ordering_signatures(3);
     ordering_same_edge();
-    allocator_classes();
+    compare_sweep();
+    allocator_classes(0);
+    allocator_classes(2);
 
     wait_sent();
     cycles(100);
@@ -1059,11 +1062,106 @@ module fbwc_tb;
   endtask
 
   // ==========================================================================
+  // Arrival compare sweep
+  // ==========================================================================
+  // In each slice, ports X and Y pass one pixel key back and forth, so that
+  // every quad of this chain waits on the one before it and the chain
+  // leaves at one quad per two cycles. X then appends the older quads of
+  // two keys, one with a signature of all ones and one of all zeros, which
+  // wait in its queue behind its chain quads. Ports P and Q each send the
+  // younger quad of one of these keys, which stands at the head of its own
+  // queue. A compare that misses lets the younger quad leave first, and the
+  // burst then holds the older quad's byte.
+  //
+  // X appends seven quads per repeat, so over 16 repeats the older quads
+  // visit every slot of X's queue, and P and Q append one each, so the
+  // younger quads visit every slot of theirs. The two signatures cover every
+  // signature bit stuck at either value. The twelve rounds give every slice
+  // each ordered pair of ports with both signatures, and the four slices
+  // run at once, with each port in a different role in each.
+  //
+  // A repeat takes about 18 cycles in a slice, so repeats start 20 cycles
+  // apart. Closer spacing leaves the older quads of one repeat queued when
+  // the younger quads of the next arrive, and their equal signatures would
+  // then hide a compare that misses.
+  localparam int SWEEP_LINKS = 4;
+  localparam int SWEEP_REPEATS = 16;
+  localparam int SWEEP_SPACING = 20;
+
+  task automatic compare_sweep();
+    int ones_tiles [4][12];
+    int zeros_tiles [4][12];
+    longint start_cycle;
+
+    axi_always_ready(1, 6);
+
+    // 24 tiles per slice, so that no eviction stalls a chain. The chains
+    // and fillers use other positions of the same tiles.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int round = 0; round < 12; round++) begin
+        ones_tiles[slice][round] = maker.tile_with_fold(rng, slice, 8'hFF);
+        zeros_tiles[slice][round] = maker.tile_with_fold(rng, slice, 8'h00);
+      end
+    end
+
+    start_cycle = core_cycle;
+    for (int round = 0; round < 12; round++) begin
+      int x [4];
+      int y [4];
+      int p [4];
+      int q [4];
+      for (int slice = 0; slice < 4; slice++) begin
+        x[slice] = (slice + round / 3) % 4;
+        p[slice] = (x[slice] + 1 + round % 3) % 4;
+        q[slice] = (x[slice] + 1 + (round + 1) % 3) % 4;
+        y[slice] = (x[slice] + 1 + (round + 2) % 3) % 4;
+      end
+
+      for (int repeat_index = 0; repeat_index < SWEEP_REPEATS; repeat_index++) begin
+        logic [15:0] lane;
+        int chain_position;
+        int chain_lane;
+        lane = 16'h0001 << repeat_index;
+        chain_position = repeat_index / 2;
+        chain_lane = 8 * (repeat_index % 2);
+
+        // A quad that writes no byte makes X's appends per repeat odd.
+        for (int slice = 0; slice < 4; slice++) begin
+          send(x[slice], make_quad(zeros_tiles[slice][round], repeat_index % 3 + 1, 1, 16'h0000));
+        end
+
+        // Chains, one link of every slice at a time. Neighbouring links
+        // share a byte, so a link that overtakes shows in the burst.
+        for (int link = 0; link < 2 * SWEEP_LINKS - 1; link++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            send(link % 2 == 0 ? x[slice] : y[slice],
+                 make_quad(ones_tiles[slice][round], chain_position & 3, chain_position >> 2,
+                           16'h0003 << (chain_lane + link)));
+          end
+        end
+
+        // Older quads behind X's chain, each followed by its younger quad
+        for (int slice = 0; slice < 4; slice++) send(x[slice], make_quad(ones_tiles[slice][round], 3, 3, lane));
+        for (int slice = 0; slice < 4; slice++) send(p[slice], make_quad(ones_tiles[slice][round], 3, 3, lane));
+        for (int slice = 0; slice < 4; slice++) send(x[slice], make_quad(zeros_tiles[slice][round], 0, 0, lane));
+        for (int slice = 0; slice < 4; slice++) send(q[slice], make_quad(zeros_tiles[slice][round], 0, 0, lane));
+        cycles(SWEEP_SPACING);
+      end
+    end
+    wait_sent();
+    $display("compare sweep: 12 rounds of %0d repeats in %0d cycles", SWEEP_REPEATS, core_cycle - start_cycle);
+    cycles(100);
+    pin_flush();
+  endtask
+
+  // ==========================================================================
   // Allocator classes and the round-robin fallback
   // ==========================================================================
-  // Every port writes tiles of its own, four in each of slices 2 and 3, with
-  // no folded tag shared in a slice, so no head waits on a match and the
-  // wait bound can be checked throughout.
+  // The patterns run on slices 0 and 1 and again on slices 2 and 3, since
+  // every slice keeps its own pointer and hold state. Every port writes
+  // tiles of its own, four in each of the two slices, with no folded tag
+  // shared in a slice, so no head waits on a match and the wait bound can
+  // be checked throughout.
   int          allocator_keys [4][4][$];
   int          allocator_next [4][4];
 
@@ -1074,11 +1172,11 @@ module fbwc_tb;
     return make_quad(key >> 4, key & 3, (key >> 2) & 3, random_mask());
   endfunction
 
-  // Port p sends its k-th quad to slice targets[p][k mod 2], or none for
-  // -1. The rate is taken once the port queues have filled, over a window
-  // in which every port still has quads to send, so it is the rate of the
-  // two slices.
-  task automatic allocator_pattern(input string name, input int targets [4][2], input real minimum);
+  // Port p sends its k-th quad to slice low + targets[p][k mod 2], or none
+  // for -1. The rate is taken once the port queues have filled, over a
+  // window in which every port still has quads to send, so it is the rate
+  // of the two slices.
+  task automatic allocator_pattern(input string name, input int low, input int targets [4][2], input real minimum);
     localparam int LENGTH = 500;
     localparam int FILL = 100;
     localparam int WINDOW = 300;
@@ -1086,7 +1184,7 @@ module fbwc_tb;
     real rate;
     for (int k = 0; k < LENGTH; k++) begin
       for (int port = 0; port < 4; port++) begin
-        if (targets[port][k % 2] >= 0) send(port, allocator_quad(port, targets[port][k % 2]));
+        if (targets[port][k % 2] >= 0) send(port, allocator_quad(port, low + targets[port][k % 2]));
       end
     end
     ready_low_longest = 0;
@@ -1098,19 +1196,21 @@ module fbwc_tb;
     rate = real'(u_scoreboard.quads - quads_start) / WINDOW;
     for (int port = 0; port < 4; port++) begin
       if (targets[port][0] >= 0 && u_source.depth(port) == 0) begin
-        fail($sformatf("allocator %s: port %0d ran dry in the window", name, port));
+        fail($sformatf("allocator %s on slices %0d and %0d: port %0d ran dry in the window", name, low, low + 1, port));
       end
     end
     wait_sent();
     wait_bound_on = 1'b0;
-    $display("allocator %s: %.3f quads per cycle, ready low for at most %0d cycles", name, rate, ready_low_longest);
-    if (rate < minimum) fail($sformatf("allocator %s: %.3f quads per cycle, below %.2f", name, rate, minimum));
+    $display("allocator %s on slices %0d and %0d: %.3f quads per cycle, ready low for at most %0d cycles", name, low,
+             low + 1, rate, ready_low_longest);
+    if (rate < minimum) fail($sformatf("allocator %s on slices %0d and %0d: %.3f quads per cycle, below %.2f", name, low,
+                                       low + 1, rate, minimum));
     cycles(50);
   endtask
 
-  task automatic allocator_classes();
+  task automatic allocator_classes(input int low);
     axi_always_ready(1, 6);
-    for (int slice = 2; slice < 4; slice++) begin
+    for (int slice = low; slice < low + 2; slice++) begin
       bit folds [int];
       for (int port = 0; port < 4; port++) begin
         int tiles;
@@ -1132,18 +1232,23 @@ module fbwc_tb;
     cycles(50);
 
     // Ports 0 and 1 stream to one slice each and stay in the high class;
-    // port 3 spreads over both. The class alone would starve port 3.
-    allocator_pattern("two streams", '{'{2, 2}, '{3, 3}, '{-1, -1}, '{2, 3}}, 1.90);
+    // port 3 spreads over both. With the streams exchanged, the fallbacks
+    // of the two slices fall in other cycles, and a fallback after one
+    // untaken cycle instead of two holds the pair to 1.75 quads per cycle.
+    allocator_pattern("two streams", low, '{'{0, 0}, '{1, 1}, '{-1, -1}, '{0, 1}}, 1.90);
+    allocator_pattern("two streams exchanged", low, '{'{1, 1}, '{0, 0}, '{-1, -1}, '{0, 1}}, 1.90);
 
-    // Slice 2 has ports 1 and 2 in the high class and port 3 in the low
-    // one. Serving port 2 as the round-robin choice moves the pointer to
-    // port 3, from where the class grant passes over ports 3 and 0 to port
-    // 1. A fallback cycle in which port 3 takes slice 3 leaves slice 2 idle,
-    // so the pair is held to 1.75 quads per cycle and not 2.
-    allocator_pattern("three streams", '{'{3, 3}, '{2, 2}, '{2, 2}, '{2, 3}}, 1.75);
+    // The lower slice has ports 1 and 2 in the high class and port 3 in the
+    // low one. Serving port 2 as the round-robin choice moves the pointer
+    // to port 3, from where the class grant passes over ports 3 and 0 to
+    // port 1. A fallback cycle in which port 3 takes the upper slice leaves
+    // the lower one idle, so the pair is held to 1.75 quads per cycle and
+    // not 2. Without the fallback the class grant starves port 3 here and
+    // its ready stays low for hundreds of cycles.
+    allocator_pattern("three streams", low, '{'{1, 1}, '{0, 0}, '{0, 0}, '{0, 1}}, 1.75);
 
-    // No high-class request: both ports spread over slices 2 and 3.
-    allocator_pattern("low class", '{'{-1, -1}, '{2, 3}, '{-1, -1}, '{3, 2}}, 1.90);
+    // No high-class request: both ports spread over the two slices.
+    allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);
     pin_flush();
   endtask
 

@@ -116,6 +116,21 @@ package fbwc_tb_pkg;
       return int'({4'h0, bits[9:2] ^ bits[17:10] ^ {6'b0, bits[19:18]}});
     endfunction
 
+    // New tile of one slice whose folded tag has the given value
+    function int tile_with_fold(input fbwc_random rng, input int slice, input int fold);
+      logic [19:0] bits;
+      int tile;
+      do begin
+        bits[1:0] = 2'(slice);
+        bits[19:18] = 2'(rng.range(3));
+        bits[17:10] = 8'(rng.range(255));
+        bits[9:2] = 8'(fold) ^ bits[17:10] ^ {6'b0, bits[19:18]};
+        tile = int'(bits);
+      end while (used_tiles.exists(tile));
+      used_tiles[tile] = 1;
+      return tile;
+    endfunction
+
     function int same_signature_tile(input fbwc_random rng, input int tile);
       int other;
       int mask;
