@@ -105,6 +105,11 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
 [[allow]]
+what   = "unread_input"
+names  = ["axi_bid[0]", "axi_bid[1]", "axi_bresp[0]"]
+reason = "write responses are counted against the outstanding bursts whatever their ID, and SLVERR and DECERR both set bit 1 of the response, which alone sets STATUS.AXI_ERROR"
+
+[[allow]]
 what   = "constant_output"
 names  = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
           "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]"]
@@ -114,13 +119,6 @@ reason = "every burst is 8 beats of 32 bytes (INCR) to a 256-byte aligned tile"
 # Crossings
 # ---------------------------------------------------------------------------
 
-# Listed ahead of the reset's own entry, which would take these paths too.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["axi_awvalid", "axi_wvalid"]
-reason = "core_rst_n holds the AXI valid outputs low while it is asserted. It is also the subordinate's ARESETn, so no synchronizer is wanted."
-
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
@@ -129,19 +127,19 @@ reason = "each reset pin enters a two-flop synchronizer of its own clock, which 
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_ready_rst_n", "ring_link_rst_n"]
+from   = ["core_ready_rst_n_reg", "ring_link_rst_n_reg"]
 modes  = ["func"]
 reason = "the synchronized core reset is taken into ring_clk, and the ring half's link reset back into core_clk, each by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_request", "core_acknowledge"]
+from   = ["ring_request_reg", "core_acknowledge_reg"]
 modes  = ["func"]
 reason = "request and acknowledge toggles of the register handshake between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["ring_write", "ring_address", "ring_data", "core_acknowledge_data"]
+from   = ["ring_write_reg", "ring_address[*]_reg", "ring_data[*]_reg", "core_acknowledge_data[*]_reg"]
 modes  = ["func"]
 reason = "held data of the register handshake, stable from before its toggle until the other side has taken it"
 
