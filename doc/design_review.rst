@@ -38,18 +38,22 @@ R7   quad_ready cannot fall in the cycle in    medium   Ready falls two edges af
                                                         belong to the flush.
 R8   The all-entries arrival compare does not  high     Four fixed 16-entry queues per port, 48    first synthesis and placement of
      fit the ingress.                                   compares per append.                       fbwc_ingress (runs/)
-R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   grid, routing and ir checks of the top's
-     through the ingress's M6 routing.                  top layer, joined from the layer above.    sign-off run (not yet judged: the top's
-                                                                                                   route R4 failed its supply check after
-                                                                                                   one-off partition moves; the partitions'
-                                                                                                   own grid checks pass, runs V5 and V6)
+R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   top sign-off run V7: grid and routing
+     through the ingress's M6 routing.                  top layer, joined from the layer above.    pass and the top routes clean (run R5),
+                                                                                                   but ir fails, 5.65% on VDD and 6.38% on
+                                                                                                   VSS against 2%, worst inside slice 1:
+                                                                                                   the joins are sound, their number and
+                                                                                                   the grid above them are not enough
 R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
      counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1 and
      of buffers.                                                                                   routed runs E4 and E5: the macros arrive
                                                                                                    18.4 and 12.2 ps after the flops (skew
                                                                                                    101.4 and 73.5 ps), with 4,459 and 6,504
-                                                                                                   hold buffers from the tree stage (not met
-                                                                                                   as planned)
+                                                                                                   hold buffers from the tree stage; the top
+                                                                                                   (runs K9, G5) 5,967 and 1,163 hold buffers
+                                                                                                   with 122.6 ps of skew, and still -46.9 ps
+                                                                                                   of hold at FF in run V7 (not met as
+                                                                                                   planned)
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan

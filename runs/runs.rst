@@ -48,4 +48,9 @@ K7     fbwc_top     clock tree    24           -116.3    not read   +7.9       n
 K8     fbwc_top     clock tree    24           -34.4     not read   +7.9       n/a      77.06%      20,131     top_cts.rst
 G4     fbwc_top     global route  24           -86.5     -0.66      -28.2      0        77.44%      23,813     top_cts.rst
 R4     fbwc_top     detailed      24           not read  not read   not read   n/a      77.44%      23,813     top_cts.rst
+T4     fbwc_top     placement     24           +12.2     0.0        -25.7      0        76.33%      12,438     top_cts.rst
+K9     fbwc_top     clock tree    24           -39.7     -0.07      +5.5       n/a      77.00%      19,330     top_cts.rst
+G5     fbwc_top     global route  24           -70.8     -0.29      -21.7      1        77.34%      22,413     top_cts.rst
+R5     fbwc_top     detailed      24           not read  not read   not read   n/a      77.34%      22,413     top_cts.rst
+E6     fbwc_top     final         24           -28.6     -0.07      -46.9      n/a      77.34%      22,413     top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -49,3 +49,29 @@ fbwc_slice,setup_slack_ns,-0.031336
 fbwc_slice,synth_cells,15641
 fbwc_slice,timed_endpoints,27026
 fbwc_slice,wire_length_um,215432
+fbwc_top,bench_cycles,12037
+fbwc_top,bench_max_open_bursts,16
+fbwc_top,bench_resident_quads_per_cycle,4
+fbwc_top,bench_resident_tiles_per_slice,24
+fbwc_top,bench_resident_window_end_ns,3083
+fbwc_top,bench_resident_window_start_ns,1083
+fbwc_top,bench_tile_change_slice0_quads_per_cycle,0.948276
+fbwc_top,bench_tile_change_slice1_quads_per_cycle,0.948276
+fbwc_top,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_top,bench_tile_change_slice3_quads_per_cycle,0.943627
+fbwc_top,bench_uniform_quads_per_cycle,3.7786
+fbwc_top,bench_workload_end_ns,4922
+fbwc_top,bench_workload_start_ns,2754
+fbwc_top,cell_area_um2,3359.57
+fbwc_top,core_area_um2,93549
+fbwc_top,die_area_um2,94902.5
+fbwc_top,excepted_endpoints,322
+fbwc_top,exceptions,8
+fbwc_top,hold_slack_ns,-0.046884
+fbwc_top,max_delays_ns,6
+fbwc_top,period_ns,1
+fbwc_top,power_mw,365.426
+fbwc_top,setup_slack_ns,-0.028431
+fbwc_top,synth_cells,11128
+fbwc_top,timed_endpoints,21982
+fbwc_top,wire_length_um,394652

@@ -113,3 +113,49 @@ gave, and with --record, which writes runs/signoff.csv (a generated file:
 
 Every open item is a row of signoff/pending with its figure. The antenna
 check has nothing to judge: the kit has no antenna rules.
+
+Run V7: the top, routed
+=======================
+
+The top of runs R5 and E6 (commit f17dd64) was run whole with its pending
+rows cleared, against the partitions' final views of runs E4 and E5, with
+--record::
+
+    SIGNOFF FAIL fbwc_top (not signed off): 22 passed; failed: structure,
+    crossings, ir, slack, clocks, electrical; open: levels; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+The following table gives the items that failed, with their figures.
+
+============= =================================================================
+Check         Result
+============= =================================================================
+structure     axi_bid[1:0] and axi_bresp[0] unread and not listed
+crossings     75 crossings unlisted: the entries named the RTL's registers, the
+              layout's netlist names them with _reg
+slack         setup -28.4 ps at SS (3 endpoints, scan_in[18] into slice 3);
+              hold -46.9 ps at FF on 987 of 10,593 endpoints, -21.8 ps at TT
+              on 30; output hold -14.9 ps at FF on 6 scan_out ports
+clocks        slew at TT 284.5 ps (709 of 4,600 pins over 60 ps); port skew
+              68.5 ps at SS on ingress_rst_n_reg (50 ps allowed)
+electrical    52 pins over the 320 ps slew limit at SS; 755 ports with no
+              buffer
+ir            5.65% on VDD and 6.38% on VSS against 2%, worst inside slice 1
+levels        both partitions' last runs are OPEN (V5, V6)
+============= =================================================================
+
+- structure and crossings were configuration faults: the unread response
+  bits are listed with their reason, the crossings are named by the
+  layout's register names, and an entry for core_rst_n into the AXI valid
+  outputs, which matched no crossing, is gone. `signoff run --only
+  structure,crossings` then passed both (6 of 6 crossings items).
+- drc passed on the 198 windows of the die's 988 that the deck drew;
+  99,322 markers in 15 rules that stock blocks break too are not judged.
+- lvs, grid, routing, equiv, gatesim (24 runs), bench, mutants (100% of
+  30), coverage, corners, power, sdc, exceptions and constrained passed.
+- The hold misses come from the top's own tree: the eviction-merge
+  registers that take the slices' buses are clocked up to 87 ps after the
+  registers' mean (runs K9 and E6, top_cts.rst).
+
+Figures: 22,413 cells at the top, 77.34% with the partitions, DRC 0 in the
+drawn windows, LVS clean, IR 6.38%.

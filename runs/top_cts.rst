@@ -171,3 +171,74 @@ run: the top must be built again from its floorplan, which now places the
 partitions on the track grid before the grid is built, and its bus
 routing judged at global route with M6 and M7 counted as the straps leave
 them. The top has no routed database, GDS or sign-off run yet.
+
+The cause, found after the run: the ingress's M6 pins lie on its own M6
+tracks (offset 16 nm, pitch 64 nm), and its origin stood at y = 12.816 um,
+16 nm off the top's M6 grid. Its M4 and M5 pins, on a 48 nm pitch, were on
+grid, and no marker lies at them or at the slices' pins. All but a few
+hundred of the 3,593 markers lie at x = 104.1 to 104.2 um, the ingress's
+east pin edge, and the rest at its west edge, where its few M6 quad pins
+are. The partitions' origins are now placed on multiples of 192 nm in x
+and y, the least common multiple of the M4, M5 and M6 pitches.
+
+Runs T4, K9, G5 and R5: the top on the track grid
+=================================================
+
+The top was built again from its floorplan with the final partition views
+and the partitions on the 192 nm grid (ingress at 5.952, 12.672 um; slices
+at x 114.240 and 231.936, y 12.672 and 130.752), so the top's grid is built
+on the placed partitions. The channels came out at 10.06 um (ingress to
+west slices), 9.91 um (between the slice columns) and 10.08 um (between
+the slice rows).
+
+The following table compares the stages with those of the last build.
+
+============ ============== ============== ================================
+Stage        Last build     This build     Note
+============ ============== ============== ================================
+Placement    T3: +12.2 ps   T4: +12.2 ps   12,438 cells, 76.33%, hold -25.7
+Clock tree   K8: -34.4 ps   K9: -39.7 ps   hold +5.5 ps at FF, 5,967 buffers
+Global route G4: -86.5 ps   G5: -70.8 ps   hold -21.7 ps, 22,413 cells
+============ ============== ============== ================================
+
+Run K9's trunk gave the top's core_clk registers 526.1 to 648.6 ps at SS
+(mean 548.2, skew 122.6 ps), against the plan's 590 ps and 100 ps, with
+the partition pins at 185.6 (ingress) and 262.4 to 283.6 ps (slices).
+
+Run G5 had an overflow of 1 in three gcells after its first pass, in the
+channel between the east slices near the east column, where the west
+slices' eviction buses turn east, and in one gcell after its repair.
+Repair buffered 302 nets for slew and repaired hold from -24.1 ps to
++10.0 ps at FF over 1,595 endpoints with 1,163 buffers (the eviction-merge registers fed by
+the slices); legalizing the new buffers then moved cells, and the stage
+ended at -70.8 ps of setup at SS (TNS -0.29 ns) and -21.7 ps of hold at FF.
+
+Run R5 routed the top clean: pin access found every partition pin, and
+the detailed router's counts in 7 iterations (58 minutes on 8 threads)
+were::
+
+    8601  1889  1332  80  2  2  0
+
+Fill placed 77,146 filler cells, and both supplies were connected. Run R4's
+stall at the ingress's pin edges is gone with the pins on the grid.
+
+Run E6 (Vt swaps on the extracted parasitics) took setup at SS from
+-71.5 ps to -28.6 ps with 95 swaps (79 of them drivers of nets over the
+slew limit), and left hold at FF at -46.9 ps. The final database has
+22,413 cells at 77.34%, setup -28.6 ps at SS (TNS -0.07 ns) and hold
+-46.9 ps at FF. The worst hold path runs from slice 1's eviction bus
+(arriving at 361.8 ps at FF after its 145.6 ps trunk and 216.2 ps inside
+the slice) through three hold buffers into an eviction-merge register,
+whose clock arrives at 431.4 ps, 87 ps after the mean of the top's
+registers::
+
+    145.59 ^ u_slice1/core_clk (fbwc_slice)
+    361.78 v u_slice1/ebus_last (fbwc_slice)
+    408.72 v u_evict_merge.beat_last[1]_reg/D (SDFHx2_ASAP7_75t_R)
+    431.37 ^ u_evict_merge.beat_last[1]_reg/CLK
+    -46.88   slack (VIOLATED)
+
+The top's own tree, with 122.6 ps of skew at SS, is the cause: hold
+repair at global route covered it with 1,163 buffers, which legalization
+then moved, and an ECO of buffers needs a routing ECO that this flow does
+not yet have. The top's layout is in img/fbwc_top_final.png.
