@@ -242,3 +242,19 @@ The top's own tree, with 122.6 ps of skew at SS, is the cause: hold
 repair at global route covered it with 1,163 buffers, which legalization
 then moved, and an ECO of buffers needs a routing ECO that this flow does
 not yet have. The top's layout is in img/fbwc_top_final.png.
+
+The clock slew misses of run V7 (709 pins over 60 ps at TT, worst 284.5
+ps) come from leaf nets that the tree builder clustered across a
+partition. The worst, clknet_7_18_0_core_clk_regs, is driven from the
+channel between the east slices at (229.9, 120.4) um and reaches nine
+registers from (226.9, 11.3) to (287.5, 120.4) um, around slice 1 and into
+the edge strip below it. The top's registers that stand in the channels
+and edge strips (reset and scan registers by the partitions' pins) need
+clusters bounded by the channels, or leaf buffers placed beside them.
+
+The IR drop of run V7 (6.38% on VSS, 5.65% on VDD) follows from the
+power density: 365.4 mW on 0.0949 mm2 is 3.9 W/mm2, 522 mA at 0.7 V. The
+sign-off takes each partition as one load at its centre, and slice 1's
+reads 0.6605 V; the top's own cells in the channel beside it read 0.6767
+V (3.3%), so the top's M8 and M9 straps (1.6 um at a 25 um pitch) are too
+sparse for this density even before the joins into the partitions.
