@@ -254,7 +254,7 @@ clusters bounded by the channels, or leaf buffers placed beside them.
 
 The IR drop of run V7 (6.38% on VSS, 5.65% on VDD) follows from the
 power density: 365.4 mW on 0.0949 mm2 is 3.9 W/mm2, 522 mA at 0.7 V. The
-sign-off takes each partition as one load at its centre, and slice 1's
-reads 0.6605 V; the top's own cells in the channel beside it read 0.6767
+sign-off's voltage list gives each partition one load point, and slice
+1's, at (284.8, 66.7) um, reads 0.6605 V; the top's own cells in the channel beside it read 0.6767
 V (3.3%), so the top's M8 and M9 straps (1.6 um at a 25 um pitch) are too
 sparse for this density even before the joins into the partitions.
