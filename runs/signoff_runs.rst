@@ -159,3 +159,26 @@ levels        both partitions' last runs are OPEN (V5, V6)
 
 Figures: 22,413 cells at the top, 77.34% with the partitions, DRC 0 in the
 drawn windows, LVS clean, IR 6.38%.
+
+Runs V8 and V9: the partitions' benches after the compare sweep
+===============================================================
+
+The bench gained an arrival-compare sweep (every slice, ordered port
+pair, queue slot and signature value) and runs the allocator patterns on
+all four slices. `signoff run --only bench,coverage,mutants,gatesim` was
+run on each partition with the same layouts as runs V5 and V6.
+
+============= ============== ==================================================
+Partition     Run            Result
+============= ============== ==================================================
+fbwc_slice    V8             bench, coverage, gatesim (24 runs) and mutants
+                             pass; survivors 10, 106 and 109
+fbwc_ingress  V9             bench, coverage and mutants pass (29 of 30, 96.7%,
+                             from 70% in run V6; control 100%); gatesim stays
+                             open, failing from all-ones flops as in run V6
+============= ============== ==================================================
+
+The ingress's one survivor, bit 2 of the warm-up count stuck at 1, ends
+warm-up after 9 edges in place of 13. Ready cannot rise earlier at the
+block's pins, since the enable comes over the register ring about 30 core
+cycles after reset, so no test at the top can catch it.
