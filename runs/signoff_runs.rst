@@ -181,4 +181,5 @@ fbwc_ingress  V9             bench, coverage and mutants pass (29 of 30, 96.7%,
 The ingress's one survivor, bit 2 of the warm-up count stuck at 1, ends
 warm-up after 9 edges in place of 13. Ready cannot rise earlier at the
 block's pins, since the enable comes over the register ring about 30 core
-cycles after reset, so no test at the top can catch it.
+cycles after reset, so the top-level bench cannot catch it; a bench of
+the ingress alone that drives accept_enable could.
