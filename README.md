@@ -13,9 +13,10 @@ configures the block.
 The design is not signed off. The RTL is frozen at commit f6867b7. Every
 level is routed, repaired, extracted and streamed to GDS, and each has a
 whole sign-off run: the slice and the ingress SIGNOFF OPEN (runs V5, V6),
-the top SIGNOFF FAIL (run V7, runs/signoff_runs.rst) on hold, clock slew,
-IR drop and port buffers. Every miss is listed in signoff/pending with its
-figure.
+the top SIGNOFF FAIL in its whole run (run V7, runs/signoff_runs.rst).
+Two of its failures were configuration faults, since mended; the rest
+(hold, clock slew, IR drop and port buffers) are open under the pending
+list (run V10). Every miss is listed in signoff/pending with its figure.
 
 ![fbwc_top routed (run R5): the ingress on the west, four slices, the top's own logic in the east column and the channels](runs/img/fbwc_top_final.png)
 
