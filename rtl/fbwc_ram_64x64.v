@@ -12,6 +12,14 @@ module fbwc_ram_64x64 (
   output wire [63:0] rd_data
 );
 
+  // A read yields to a write of the same word on the same edge. After
+  // reset this never happens: the input stage keeps one of a queue's
+  // sixteen slots free, so a slot popped on one edge is not written on the
+  // next edge, when the buffer reads it. Before reset reaches the queues,
+  // flops that power up at one would read and write word 63 on one edge,
+  // which the register file does not define.
+  wire read_enable = rd_en & ~(wr_en & (rd_addr == wr_addr));
+
   fakeregfile_64x64 u_macro (
     .wclk      (clk),
     .wen_in    (wr_en),
@@ -19,7 +27,7 @@ module fbwc_ram_64x64 (
     .wdata_in  (wr_data),
     .wmask_in  (wr_mask),
     .rclk      (clk),
-    .ren_in    (rd_en),
+    .ren_in    (read_enable),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data)
   );
