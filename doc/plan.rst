@@ -517,9 +517,10 @@ was built from (runs R2, R3 and the top's run T3). The outline of section
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
-The first such change is known and not yet made: sign-off's gate-level
+The first such change was made at commit db5b9fa. Sign-off's gate-level
 simulation of the ingress starts every flop at one, and a port buffer's
-register file is then read and written at word 63 on the first edge,
-before reset reaches the queue (run V4). The register file wrapper is to
-let a write of the same word hold off its read. It needs the ingress
-synthesized and implemented again.
+register file was then read and written at word 63 on the first edge,
+before reset reaches the queue (runs V4, V6 and V9). The register file
+wrapper now lets a write of the same word hold off its read. After reset
+no cycle changes, because the input stage keeps one of a queue's sixteen
+slots free. The ingress was synthesized and implemented again for it.

@@ -212,6 +212,14 @@ foreach line [captured [list read_sdc $sdc]] {
 }
 set_propagated_clock [all_clocks]
 
+# OpenSTA disables a clock gate's CLK to GCLK arcs as constant when its SE
+# pin is held at 1, so in shift mode most sinks saw no clock. scan_en is
+# freed again there: at the shift period the scan and the functional paths
+# are both timed, a superset of the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The top's SDC sees no macro. Their views are typical only, so they get
 # the 10% of the partition SDCs.
 foreach macro $macro_masters {

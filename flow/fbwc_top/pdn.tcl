@@ -16,15 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # --------------------------------------------------------------------------
 # The deck wants 45 nm between V6 cuts and 80 nm between V8 cuts, wider than
-# pdngen's default arrays, so both connections get a cut pitch.
+# pdngen's default arrays, so both connections get a cut pitch. M8 and M9
+# carry no signals and are drawn at half density.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.000
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,12 +36,48 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # --------------------------------------------------------------------------
 # Partitions
 # --------------------------------------------------------------------------
+# Static IR analysis draws a partition's current from the centre of each of
+# its supply pin shapes. The straps over a partition are therefore placed
+# from its pins, with every VSS and VDD pair straddling the pins' centre
+# line, so that each pin's load meets a via there instead of running along
+# the pin. A strap's centre lies at the partition's origin plus the offset
+# plus a whole number of pitches, VSS first.
+
+proc pin_centre {master net} {
+  set mterm [$master findMTerm $net]
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# slices
+set slice_master [[ord::get_db] findMaster fbwc_slice]
+lassign [pin_centre $slice_master VDD] vdd_x pin_row
+lassign [pin_centre $slice_master VSS] vss_x
+set pin_column [expr {$vdd_x - fmod($vdd_x - $vss_x, 5.4) / 2.0}]
+
 define_pdn_grid -name slices -macro -cells fbwc_slice -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -starts_with GROUND \
+  -offset [expr {fmod($pin_row - (0.288 + 0.096) / 2, 5.4)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -starts_with GROUND \
+  -offset [expr {fmod($pin_column - (0.544 + 0.128) / 2, 5.4)}]
+add_pdn_stripe -grid slices -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4 -starts_with GROUND \
+  -offset [expr {fmod($pin_row - (1.6 + 1.6) / 2, 6.4)}]
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ingress
+set ingress_master [[ord::get_db] findMaster fbwc_ingress]
+lassign [pin_centre $ingress_master VDD] pin_column
 
 define_pdn_grid -name ingress -macro -cells fbwc_ingress -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid ingress -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -starts_with GROUND \
+  -offset [expr {fmod($pin_column - (0.544 + 0.128) / 2, 10.8)}]
 add_pdn_connect -grid ingress -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid ingress -layers {M7 M8}
 
 pdngen

@@ -59,6 +59,23 @@ set macro_orientations {
 
 # placement
 set place_density      0.60
+# The quad, flush and AXI ports lead straight to partition pins or to the
+# east column, so each gets a buffer of its own (electrical checks).
+set port_buffer_cell   BUFx4_ASAP7_75t_R
+
+# clock tree
+# The top's registers lie in 10 um channels between the partitions. Wider
+# leaf clusters were drawn across the partitions (run K9) or left the
+# tree's last level with long nets down the channels (run K10b).
+set cts_options           {-sink_clustering_enable -sink_clustering_max_diameter 10 -sink_clustering_size 8}
+# Clock wires over 80 um get a buffer, so that no clock pin in the channels
+# exceeds 60 ps of slew at TT.
+set clock_max_wire_length 80
+# Delay stage ahead of the clock gates' tree (balance_gated_clocks)
+set gated_clock_buffer    BUFx4_ASAP7_75t_L
+# Hold lost a further 25 ps at FF between the global-route repair and the
+# extracted routed top (runs G5 and E6), so the top repairs to 20 ps.
+set hold_margin           20
 
 # scan: the partitions hold chains 0 to 19, the top's own logic 20 to 22
 set scan_chains {

@@ -44,7 +44,16 @@ set partition_clock_pins [detach_partition_clocks [dict keys $block_libraries]]
 # The platform's clock wire estimate is far above M5's resistance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets
+# A level may add options of the tree builder (cts_options in its setup).
+if {![info exists cts_options]} {
+  set cts_options {}
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets {*}$cts_options
+# A level may bound the tree's wires more tightly than the builder's own
+# repair does (clock_max_wire_length in um, top only).
+if {[info exists clock_max_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+}
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
@@ -54,6 +63,10 @@ if {[llength $partition_clock_pins] > 0} {
   remove_port_clock_buffers core_clk
 }
 estimate_parasitics -placement
+# Gated branches lined up with the free tree (gated_clock_buffer, top only)
+if {[info exists gated_clock_buffer]} {
+  balance_gated_clocks core_clk $gated_clock_buffer
+}
 drive_partition_clocks $partition_clock_pins $block_libraries $trunk_buffer $trunk_stage_reach
 
 # --------------------------------------------------------------------------

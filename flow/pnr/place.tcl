@@ -15,6 +15,40 @@ set stage   [file rootname $::env(OUTPUT_DB)]
 build_fanout_tree scan_en $fanout_buffer $fanout_limit
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# A level that names port_buffer_cell gets a buffer on each port but the
+# clocks. The nets between ports and buffers are kept (dont_touch), so that
+# no repair removes a port buffer again.
+if {[info exists port_buffer_cell] && $port_buffer_cell ne ""} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept_nets 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      $net setDoNotTouch 1
+      incr kept_nets
+    }
+  }
+  puts "port nets kept: $kept_nets"
+}
+
+# --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
 estimate_parasitics -placement

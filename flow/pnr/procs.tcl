@@ -672,6 +672,105 @@ proc partition_mean_latency {library_file} {
   return $value
 }
 
+# Register clock pins below a clock net, through buffers and clock gates,
+# by their timing names.
+proc clock_tree_sinks {net} {
+  set names {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend names [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $names
+}
+
+# Mean latency of a clock's registers at a corner, those below the given
+# pins apart from the rest.
+proc split_latency_means {clock_name corner gated_pins} {
+  sta::worst_slack_cmd max
+  set inside {}
+  set outside {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set name [get_full_name $pin]
+    set time [clock_arrival_ps $name $corner]
+    if {$time eq ""} {
+      continue
+    }
+    if {[dict exists $gated_pins $name]} {
+      lappend inside $time
+    } else {
+      lappend outside $time
+    }
+  }
+  if {[llength $inside] == 0 || [llength $outside] == 0} {
+    utl::error FLW 49 "no registers on one side of the $clock_name tree"
+  }
+  return [list [mean $inside] [mean $outside]]
+}
+
+# The tree builder times the clock gates' tree with its own model and left
+# the gated registers 25 ps ahead of the free ones at both corners (run
+# K10c). Buffers of master_name go ahead of the gates' tree root, one at a
+# time, until the two means at trunk_corner are nearest.
+proc balance_gated_clocks {port_name master_name {limit 6}} {
+  set port_net [[[block] findBTerm $port_name] getNet]
+  set root [[block] findInst clkbuf_0_[$port_net getName]]
+  if {$root eq "NULL"} {
+    utl::warn FLW 50 "no clock gate tree below $port_name"
+    return
+  }
+  set gated_pins {}
+  foreach name [clock_tree_sinks [[$root findITerm Y] getNet]] {
+    dict set gated_pins $name 1
+  }
+  set input [$root findITerm A]
+  lassign [$input getAvgXY] found x y
+  lassign [split_latency_means $port_name $::trunk_corner $gated_pins] gated free
+  set gap [expr {$free - $gated}]
+  set stages 0
+  while {$gap > 0 && $stages < $limit} {
+    if {$stages > 0} {
+      remove_clock_chain clkgate_delay $port_net $stages
+    }
+    incr stages
+    build_clock_chain clkgate_delay $port_net [list $input] [list $x $y] [list $x $y] $stages $master_name
+    estimate_parasitics -placement
+    lassign [split_latency_means $port_name $::trunk_corner $gated_pins] gated free
+    set previous $gap
+    set gap [expr {$free - $gated}]
+    if {$gap < 0 && -$gap > $previous} {
+      remove_clock_chain clkgate_delay $port_net $stages
+      incr stages -1
+      if {$stages > 0} {
+        build_clock_chain clkgate_delay $port_net [list $input] [list $x $y] [list $x $y] $stages $master_name
+      }
+      estimate_parasitics -placement
+      set gap $previous
+      break
+    }
+  }
+  puts [format "gated clocks: %d stages ahead of %s, free minus gated mean %.1f ps at %s" \
+    $stages [$root getName] $gap $::trunk_corner]
+}
+
 # Stages for a chain whose arrival at probe comes nearest target ps, from
 # the fewest that keep stage_reach um between buffers.
 proc fit_clock_chain {prefix source_net loads start end master_name target probe stage_reach} {
