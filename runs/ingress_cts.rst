@@ -60,3 +60,49 @@ routed nets kept. Final figures (6_final.figures, 6_final.clock.rpt)::
 
 The ingress's mean latency stays over the plan's 350 ps inside a
 partition. Sign-off of run E5 is run V4 (runs/signoff_runs.rst).
+
+Runs P7 to E7: the ingress with the register file wrapper change
+=================================================================
+
+The register file wrapper's read now yields to a write of the same word
+(commit db5b9fa, Terebellum-FBWC Design Plan, section 11.1), so the
+ingress was synthesized and carried to GDS again with the flow of commit
+713aaab on 8 threads (2 h 28 min). The stage figures are listed in the
+following table, with setup at SS and hold at FF.
+
+====== ============ ========= ========== ========= ========== ======== ==========
+Run    Stage        WNS (ps)  TNS (ns)   Hold (ps) Overflow   Util.    Cells
+====== ============ ========= ========== ========= ========== ======== ==========
+P7     placement    -1.5      -0.0015    -9.5      0          46.75%   46,596
+K11    clock tree   +0.3      0.0        +9.4      n/a        50.64%   55,129
+G6     global route -7.3      -0.014     +7.3      0          51.06%   56,259
+R6     detailed     -20.4     not read   -3.7      n/a        51.06%   56,259
+E7     final        -0.0      0.0        -3.7      n/a        51.06%   56,259
+====== ============ ========= ========== ========= ========== ======== ==========
+
+The tree stage added 7,081 hold buffers (run K1: 6,504) and global route
+another 923. The router reached no violation at its eighth iteration in
+66 minutes::
+
+    16030  2955  2224  96  10  3  3  0
+
+The ECO stage read -20.4 ps of setup and -3.7 ps of hold on its own
+extraction, swapped 87 cells to LVT and one slew driver, and kept all
+57,334 routed nets. Fill placed 75,170 cells, and the level has 468,599 um
+of wire.
+
+The clock came out later and wider than in run E5, as listed in the
+following table (6_final.clock.rpt).
+
+============== ===================== ===================== ==========
+Corner         Flops, run E5 (ps)    Flops, run E7 (ps)    Skew E7
+============== ===================== ===================== ==========
+SS             328.9 to 402.4        339.5 to 450.8        111.3 ps
+FF             not recorded          201.5 to 273.9        72.4 ps
+============== ===================== ===================== ==========
+
+The register files arrive 19.2 ps (SS) after the flops' mean. The change
+itself adds a 6-bit compare per register file. The tree of run K11 differs
+from run K1's because the placement differs, and which branch came out
+late was not traced. The skew at SS is over the plan's 100 ps and hold at
+FF is 3.7 ps short, and neither was repaired in this pass.

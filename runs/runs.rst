@@ -34,7 +34,7 @@ K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n
 G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     ingress_cts.rst
 K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst
 K4     fbwc_top     clock tree    24           +4.0      0.0        +6.3       n/a      77.12%      20,985     top_cts.rst
-K5     fbwc_top     clock tree    24           not read  not read   not read   n/a      not read   not read   top_cts.rst
+K5     fbwc_top     clock tree    24           not read  not read   not read   n/a      not read    not read   top_cts.rst
 K6     fbwc_top     clock tree    24           -17.3     -0.02      +10.0      n/a      77.06%      20,182     top_cts.rst
 R2     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     slice_route.rst
 E1     fbwc_slice   routing ECO   24           -60.8     not read   -6.4       n/a      58.26%      not read   slice_route.rst
@@ -53,4 +53,15 @@ K9     fbwc_top     clock tree    24           -39.7     -0.07      +5.5       n
 G5     fbwc_top     global route  24           -70.8     -0.29      -21.7      1        77.34%      22,413     top_cts.rst
 R5     fbwc_top     detailed      24           not read  not read   not read   n/a      77.34%      22,413     top_cts.rst
 E6     fbwc_top     final         24           -28.6     -0.07      -46.9      n/a      77.34%      22,413     top_cts.rst
+K10b   fbwc_top     clock tree    24           -63.8     -0.15      +9.9       n/a      76.84%      18,252     top_tree.rst
+K10c   fbwc_top     clock tree    24           -54.7     -0.11      +9.9       n/a      76.93%      18,663     top_tree.rst
+K10i   fbwc_top     clock tree    24           -65.0     -0.15      +10.0      n/a      76.88%      18,028     top_tree.rst
+K10j   fbwc_top     clock tree    24           -65.9     -0.15      +10.0      n/a      76.87%      17,929     top_tree.rst
+I1     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        top_grid.rst
+I2     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        top_grid.rst
+P7     fbwc_ingress placement     24           -1.5      -0.0015    -9.5       0        46.75%      46,596     ingress_cts.rst
+K11    fbwc_ingress clock tree    24           +0.3      0.0        +9.4       n/a      50.64%      55,129     ingress_cts.rst
+G6     fbwc_ingress global route  24           -7.3      -0.014     +7.3       0        51.06%      56,259     ingress_cts.rst
+R6     fbwc_ingress detailed      24           -20.4     not read   -3.7       n/a      51.06%      56,259     ingress_cts.rst
+E7     fbwc_ingress final         24           -0.0      0.0        -3.7       n/a      51.06%      56,259     ingress_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -35,21 +35,21 @@ counts leaf nets whose pins reach more than 10 um into a partition. Slew
 is the worst register clock pin at TT, with the pins over 60 ps (registers
 and all clock pins) in parentheses.
 
-====== ===================================== ============= =========== ============= ============ ====== ======= =======
-Run    Setting                               Skew SS/FF    Insertion   Longest leaf  TT slew      Hold   WNS SS  Hold FF
-                                             (ps)          SS (ps)     (um)/across   (ps)         bufs   (ps)    (ps)
-====== ===================================== ============= =========== ============= ============ ====== ======= =======
-K9     stock clustering                      122.6/120.3   526.1-648.6 169.7/29      265.3 (576/  5,967  -39.7   +5.5
+====== ===================================== ============= =========== ============= ============ ======= ======= =======
+Run    Setting                               Skew SS/FF    Insertion   Longest leaf  TT slew      Hold    WNS SS  Hold FF
+                                             (ps)          SS (ps)     (um)/across   (ps)         bufs    (ps)    (ps)
+====== ===================================== ============= =========== ============= ============ ======= ======= =======
+K9     stock clustering                      122.6/120.3   526.1-648.6 169.7/29      265.3 (576/  5,967   -39.7   +5.5
                                                                                      609)
 K10a   clusters 20 um, 20 sinks              159.2/126.3   499.2-658.4 166.0/4       not read     stopped
-K10b   clusters 30 um, 30 sinks              141.8/109.9   500.5-642.3 166.5/3       270.5 (3/54) 5,437  -63.8   +9.9
-K10c   clusters 10 um, 8 sinks               98.7/74.2     522.3-620.9 150.7/4       166.8 (3/26) 5,175  -54.7   +9.9
+K10b   clusters 30 um, 30 sinks              141.8/109.9   500.5-642.3 166.5/3       270.5 (3/54) 5,437   -63.8   +9.9
+K10c   clusters 10 um, 8 sinks               98.7/74.2     522.3-620.9 150.7/4       166.8 (3/26) 5,175   -54.7   +9.9
 K10e   K10c with BUFx12, BUFx16f, BUFx24     109.0/96.4    533.1-642.1 not read      not read     stopped
 K10f   clusters 8 um, 6 sinks                96.9/75.2     526.3-623.2 not read      not read     stopped
-K10h   K10c, clock wires at most 60 um       111.3/70.4    522.3-633.6 74.0/2        37.4 (0/0)   5,277  failed
-K10i   K10c, gated branches balanced         75.9/59.4     544.8-620.7 150.7/4       166.8 (3/26) 4,536  -65.0   +10.0
-K10j   K10c, wires at most 80 um, balanced   86.1/57.3     544.8-630.9 74.0/2        37.4 (0/0)   4,429  -65.9   +10.0
-====== ===================================== ============= =========== ============= ============ ====== ======= =======
+K10h   K10c, clock wires at most 60 um       111.3/70.4    522.3-633.6 74.0/2        37.4 (0/0)   5,277   failed
+K10i   K10c, gated branches balanced         75.9/59.4     544.8-620.7 150.7/4       166.8 (3/26) 4,536   -65.0   +10.0
+K10j   K10c, wires at most 80 um, balanced   86.1/57.3     544.8-630.9 74.0/2        37.4 (0/0)   4,429   -65.9   +10.0
+====== ===================================== ============= =========== ============= ============ ======= ======= =======
 
 K10d (K10b with two clustering levels) and K10g (K10c with a delay buffer
 derate of 1.5) built the same trees as K10b and K10c and were stopped.
