@@ -523,4 +523,7 @@ register file was then read and written at word 63 on the first edge,
 before reset reaches the queue (runs V4, V6 and V9). The register file
 wrapper now lets a write of the same word hold off its read. After reset
 no cycle changes, because the input stage keeps one of a queue's sixteen
-slots free. The ingress was synthesized and implemented again for it.
+slots free. The ingress was synthesized and implemented again for it
+(runs P7 to E7). Its twelve compares made the ingress one site (54 nm)
+wider, 98.280 x 225.990 um, and the die with it: 377.190 x 251.640 um
+(94,916 um2, 1.499:1).

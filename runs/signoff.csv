@@ -17,13 +17,13 @@ fbwc_ingress,core_area_um2,21502.5
 fbwc_ingress,die_area_um2,22198.1
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
-fbwc_ingress,hold_slack_ns,0.001886
+fbwc_ingress,hold_slack_ns,-0.003693
 fbwc_ingress,period_ns,1
-fbwc_ingress,power_mw,91.3279
-fbwc_ingress,setup_slack_ns,1.8e-05
-fbwc_ingress,synth_cells,42911
+fbwc_ingress,power_mw,91.5324
+fbwc_ingress,setup_slack_ns,-0.000746
+fbwc_ingress,synth_cells,43130
 fbwc_ingress,timed_endpoints,39152
-fbwc_ingress,wire_length_um,452287
+fbwc_ingress,wire_length_um,468600
 fbwc_slice,bench_cycles,12037
 fbwc_slice,bench_max_open_bursts,16
 fbwc_slice,bench_resident_quads_per_cycle,4

@@ -196,3 +196,38 @@ on the same database gave::
 
 Every miss of run V7 now stands under a row of signoff/pending, and
 structure and crossings pass. The other checks were not run again.
+
+Run V11: the ingress with the register file wrapper change
+==========================================================
+
+`signoff run signoff/fbwc_ingress.toml -j 4` on the layout of run E7
+(commit 713aaab, 51 minutes) gave::
+
+    SIGNOFF FAIL fbwc_ingress (not signed off): 22 passed; failed: gatesim,
+    slack, clocks, electrical, record; open: ir
+
+The results are listed in the following table.
+
+============= =================================================================
+Check         Result
+============= =================================================================
+gatesim       all 24 runs pass; the item that failed is the pending row of
+              run V6, which nothing fails under any more (row removed)
+slack         setup -0.7 ps at SS (2 endpoints, qbus2_credit); hold -3.7 ps
+              at FF (5 endpoints, input-stage data into a register file)
+clocks        17 of 8,899 clock pins over 60 ps at TT, worst 82.6 ps
+electrical    2 pins at 0.3248 ns against 0.32 ns at SS; 8 input ports
+              without a buffer
+ir            1.16% on VDD and 1.15% on VSS against the 1.0% share (open)
+record        wire length 468,600 um against the recorded 452,290 um
+============= =================================================================
+
+- drc passed on 46 of the die's 230 windows; 18,536 markers in 13 rules
+  that stock blocks break too are not judged. lvs, grid, routing, equiv,
+  bench, coverage, mutants (the warm-up count survivor of run V9 stays),
+  power, corners, parasitics, sdc, constrained and crossings passed.
+- The record item needs the new figures written with `--record`, which
+  run V11r did for the size, routing, power, slack, exceptions and sdc
+  checks.
+
+Figures: 56,259 cells, 51.06%, 468,600 um of wire, 91.5 mW.
