@@ -41,9 +41,13 @@ R8   The all-entries arrival compare does not  high     Four fixed 16-entry queu
 R9   The top cannot reach the ingress grid     high     Partition supply pins on the partition's   top sign-off run V7: grid and routing
      through the ingress's M6 routing.                  top layer, joined from the layer above.    pass and the top routes clean (run R5),
                                                                                                    but ir fails, 5.65% on VDD and 6.38% on
-                                                                                                   VSS against 2%, worst inside slice 1:
-                                                                                                   the joins are sound, their number and
-                                                                                                   the grid above them are not enough
+                                                                                                   VSS against 2%: the joins are sound,
+                                                                                                   their number and the grid above them
+                                                                                                   are not enough. With straps over each
+                                                                                                   partition placed from its pin centres
+                                                                                                   and M8, M9 at 6.4 um (run I2), run V12
+                                                                                                   passes grid, routing and ir (1.06% on
+                                                                                                   VDD, 1.11% on VSS)
 R10  Partition areas contradict the flop       medium   Areas from the flop inventory; macro hold  first synthesis and placement of every
      counts, and macro hold needs thousands             met by early macro clocks.                 level (runs/); clock trees C1 and K1 and
      of buffers.                                                                                   routed runs E4 and E5: the macros arrive
@@ -53,7 +57,12 @@ R10  Partition areas contradict the flop       medium   Areas from the flop inve
                                                                                                    (runs K9, G5) 5,967 and 1,163 hold buffers
                                                                                                    with 122.6 ps of skew, and still -46.9 ps
                                                                                                    of hold at FF in run V7 (not met as
-                                                                                                   planned)
+                                                                                                   planned). Ingress run E7: macros 19.2 ps
+                                                                                                   after the flops (skew 111.3 ps), 7,081
+                                                                                                   and 923 hold buffers; top runs K12, G7:
+                                                                                                   8,125 and 1,295 hold buffers, skew
+                                                                                                   116.0 ps at SS after routing (run E8),
+                                                                                                   hold -22.3 ps at FF in run V12
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan

@@ -64,4 +64,9 @@ K11    fbwc_ingress clock tree    24           +0.3      0.0        +9.4       n
 G6     fbwc_ingress global route  24           -7.3      -0.014     +7.3       0        51.06%      56,259     ingress_cts.rst
 R6     fbwc_ingress detailed      24           -20.4     not read   -3.7       n/a      51.06%      56,259     ingress_cts.rst
 E7     fbwc_ingress final         24           -0.0      0.0        -3.7       n/a      51.06%      56,259     ingress_cts.rst
+T5     fbwc_top     placement     24           +5.3      0.0        -5.7       0        76.46%      13,588     top_cts.rst
+K12    fbwc_top     clock tree    24           -54.3     -0.11      +19.4      n/a      77.29%      22,795     top_cts.rst
+G7     fbwc_top     global route  24           -48.8     -0.30      +4.3       6,268    77.54%      24,629     top_cts.rst
+R7     fbwc_top     detailed      24           -75.3     not read   -22.3      n/a      77.54%      24,629     top_cts.rst
+E8     fbwc_top     final         24           -58.2     -0.77      -22.3      n/a      77.54%      24,629     top_cts.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================

@@ -231,3 +231,31 @@ record        wire length 468,600 um against the recorded 452,290 um
   checks.
 
 Figures: 56,259 cells, 51.06%, 468,600 um of wire, 91.5 mW.
+
+Run V12: the top with bounded leaf clusters, port buffers and the new grid
+==========================================================================
+
+`signoff run signoff/fbwc_top.toml -j 12` on the layout of run E8 (commit
+713aaab) with the ingress of run E7 gave the results listed in the
+following table against run V7.
+
+============= ===================================== =====================================
+Check         Run V7                                Run V12
+============= ===================================== =====================================
+slack         setup -28.4 ps (3 endpoints), hold    setup -58.5 ps (26 quad inputs into
+              -46.9 ps at FF (987), -21.8 ps at TT  the ingress), hold -22.3 ps at FF
+              (30), output hold -14.9 ps            (925), -0.14 ps at TT (1); output
+                                                    hold met
+clocks        709 pins over 60 ps at TT (284.5 ps), clock slew and port skew met
+              port skew 68.5 ps
+electrical    52 slew pins over 320 ps at SS, 755   55 slew pins at SS (415.7 ps); every
+              ports without a buffer                port buffered
+ir            5.65% VDD, 6.38% VSS                  1.06% VDD, 1.11% VSS
+grid, routing pass                                  pass
+============= ===================================== =====================================
+
+Where run V12 fails clocks, ir, and the port-buffer and output-hold
+items, the check itself passed and only the pending row of run V7 had
+gone stale (removed). equiv, bench, mutants, coverage, gatesim (24 runs),
+structure, crossings, corners, macros, exceptions, constrained, sdc,
+parasitics, placement, size and power passed.

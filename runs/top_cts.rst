@@ -241,7 +241,7 @@ registers::
 The top's own tree, with 122.6 ps of skew at SS, is the cause: hold
 repair at global route covered it with 1,163 buffers, which legalization
 then moved, and an ECO of buffers needs a routing ECO that this flow does
-not yet have. The top's layout is in img/fbwc_top_final.png.
+not yet have.
 
 The clock slew misses of run V7 (709 pins over 60 ps at TT, worst 284.5
 ps) come from leaf nets that the tree builder clustered across a
@@ -258,3 +258,88 @@ sign-off's voltage list gives each partition one load point, and slice
 1's, at (284.8, 66.7) um, reads 0.6605 V; the top's own cells in the channel beside it read 0.6767
 V (3.3%), so the top's M8 and M9 straps (1.6 um at a 25 um pitch) are too
 sparse for this density even before the joins into the partitions.
+
+Runs T5 to G7: the top with bounded leaf clusters, port buffers and the new grid
+===============================================================================
+
+The top was built again from its floorplan (commit 713aaab, 10 threads)
+on the ingress of run E7, with every port buffered (place.tcl), the tree
+settings of run K10j (runs/top_tree.rst), a hold margin of 20 ps and the
+grid of run I2 (runs/top_grid.rst). The ingress is one site wider, so the
+die is 377.190 x 251.640 um. The stage figures are listed in the
+following table, with setup at SS and hold at FF.
+
+====== ============ ========= ========== ========= ========== ======== ==========
+Run    Stage        WNS (ps)  TNS (ns)   Hold (ps) Overflow   Util.    Cells
+====== ============ ========= ========== ========= ========== ======== ==========
+T5     placement    +5.3      0.0        -5.7      0          76.46%   13,588
+K12    clock tree   -54.3     -0.11      +19.4     n/a        77.29%   22,795
+G7     global route -48.8     -0.30      +4.3      6,268      77.54%   24,629
+====== ============ ========= ========== ========= ========== ======== ==========
+
+Placement buffered 770 inputs and 394 outputs, and the 1,164 port nets are
+kept through repair. The tree put the top's registers at 521.1 to 621.6 ps
+at SS (skew 100.5 ps, against 122.6 ps in run K9) and 321.1 to 383.6 ps
+at FF (62.5 ps). No stage went ahead of the clock gates' tree, since the
+gated registers' mean was not ahead of the free ones'. Hold repair added
+8,125 buffers at the tree stage and 1,295 at global route, where hold
+read +20.0 ps before legalization and +4.3 ps after it (run G5: +3.0 and
+-21.7 ps).
+
+Global route ended with 6,268 units of overflow after its 10 extra
+iterations (M4 3,431, M6 2,202, M5 560). A probe that routed the tree
+stage's database again with the router's default 50 extra iterations
+ended with none, so the overflow is the iteration bound's and not the
+grid's or the port buffers'. The detailed route was started on the
+bounded result.
+
+Runs R7 and E8: detailed route and final
+========================================
+
+The router reached no violation at its eighth iteration in 66 minutes on
+10 threads, on the global route of run G7 with its overflow::
+
+    9404  1491  1345  97  5  4  4  0
+
+The layout is in img/fbwc_top_final.png (and img/fbwc_ingress_final.png
+for run E7).
+
+On its own extraction the ECO stage read -75.3 ps of setup at SS and
+-22.3 ps of hold at FF. It swapped 145 cells to LVT, among them 90
+drivers of nets over the slew limit, left out 23 swaps to another drive
+strength and kept all 27,065 routed nets. The final figures are listed in
+the following table against run E6.
+
+=========================== ==================== ====================
+Figure                      Run E6               Run E8
+=========================== ==================== ====================
+Setup at SS                 -28.6 ps (-0.07 ns)  -58.2 ps (-0.77 ns)
+Hold at FF                  -46.9 ps             -22.3 ps
+Top registers at SS         not recorded         586.9 to 703.0 ps
+Skew at SS / FF             122.6 / not recorded 116.0 / 73.1 ps
+Cells, utilization          22,413, 77.34%       24,629, 77.54%
+Wire                        not recorded         391,401 um
+=========================== ==================== ====================
+
+The extracted wires put the top's registers about 66 ps later at SS and
+54 ps later at FF than the tree stage's report (mean 633.7 against 568.0
+ps at SS, 404.5 against 350.6 ps at FF). Most of it is in the six root
+stages of up to 80 um ahead of the top's tree: trunk_root_6 is reached at
+229.1 ps at FF on the extracted wires, against 177.2 ps in the tree
+stage. The partitions' trunks, with short stages, moved little, so the
+top's registers now run late against the partitions' pins:
+
+- hold: the slices' eviction buses into u_evict_merge miss by up to
+  22.3 ps at FF (u_slice0/ebus_data[224] through four hold buffers into a
+  register clocked at 417.4 ps);
+- setup: the quad port budgets count from the top registers' mean
+  latency, so quad2_data[163] reaches its ingress pin at 1,202.2 ps
+  against 1,120.7 ps required (-58.2 ps), 45.2 ps of it in the new port
+  buffer.
+
+Stages of 40 um ahead of the tree (tried on run T4's placement) brought
+the estimate within reach of the extraction but added 40 ps at FF and
+55 ps at SS to every register's latency, over the 590 ps insertion limit
+already missed, so they were not kept. The next step is to route the root
+chain on M6 and M7 with wider wires, or to fit it on the extracted
+delays.

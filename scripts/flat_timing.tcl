@@ -214,10 +214,12 @@ set_propagated_clock [all_clocks]
 
 # OpenSTA disables a clock gate's CLK to GCLK arcs as constant when its SE
 # pin is held at 1, so in shift mode most sinks saw no clock. scan_en is
-# freed again there: at the shift period the scan and the functional paths
-# are both timed, a superset of the shift paths.
+# freed again there, and paths from it are not timed since it stays at 1
+# through the shift: the scan and the functional paths are both timed at
+# the shift period, a superset of the shift paths.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # The top's SDC sees no macro. Their views are typical only, so they get
