@@ -260,7 +260,7 @@ V (3.3%), so the top's M8 and M9 straps (1.6 um at a 25 um pitch) are too
 sparse for this density even before the joins into the partitions.
 
 Runs T5 to G7: the top with bounded leaf clusters, port buffers and the new grid
-===============================================================================
+================================================================================
 
 The top was built again from its floorplan (commit 713aaab, 10 threads)
 on the ingress of run E7, with every port buffered (place.tcl), the tree
