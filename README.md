@@ -14,10 +14,11 @@ The design is not signed off. The RTL is frozen at commit f6867b7, with
 one change since, in the register file wrapper, for the ingress's
 gate-level runs (commit db5b9fa). Every level is routed, repaired,
 extracted and streamed to GDS, and each has a whole sign-off run: the
-slice SIGNOFF OPEN (run V5), the ingress (run V11) and the top (run V12)
-SIGNOFF FAIL only where a pending row has gone stale or on misses that the
-pending list now names (runs/signoff_runs.rst). Every miss is listed in
-signoff/pending with its figure.
+slice SIGNOFF OPEN (run V5), the ingress and the top SIGNOFF FAIL (runs
+V11 and V12, runs/signoff_runs.rst). Their failed items are misses that
+signoff/pending now lists with their figures, pending rows that those
+runs found stale and that are now removed, and the recorded figures that
+the runs moved.
 
 ![fbwc_top routed (run R7): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
