@@ -236,8 +236,12 @@ Run V12: the top with bounded leaf clusters, port buffers and the new grid
 ==========================================================================
 
 `signoff run signoff/fbwc_top.toml -j 12` on the layout of run E8 (commit
-713aaab) with the ingress of run E7 gave the results listed in the
-following table against run V7.
+713aaab) with the ingress of run E7 took 59 minutes and gave::
+
+    SIGNOFF FAIL fbwc_top (not signed off): 24 passed; failed: ir, slack,
+    clocks, electrical, record; open: levels
+
+The results are listed in the following table against run V7.
 
 ============= ===================================== =====================================
 Check         Run V7                                Run V12
@@ -258,4 +262,12 @@ Where run V12 fails clocks, ir, and the port-buffer and output-hold
 items, the check itself passed and only the pending row of run V7 had
 gone stale (removed). equiv, bench, mutants, coverage, gatesim (24 runs),
 structure, crossings, corners, macros, exceptions, constrained, sdc,
-parasitics, placement, size and power passed.
+parasitics, placement, size and power passed. drc passed on the 198 windows
+of the die's 988 that the deck drew (181,722 markers in 16 rules that
+stock blocks break too are not judged), and lvs passed. levels stays open,
+since the slice's run V5 is OPEN and the ingress's run V11 FAIL. record
+failed on the figures that the run moved (cell area, setup and hold
+slack), which run V12r wrote with `--record`.
+
+Figures: 24,629 cells at the top, 77.54% with the partitions, 391,401 um
+of wire, IR 1.11%.

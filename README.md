@@ -34,7 +34,7 @@ The targets are the specification's. Each figure names the run that made it
 | Cells | about 112,000 placed | 126,476 placed (ingress 46,596, four slices of 16,573, top 13,588); routed: ingress 56,259, slice 23,754, top 24,629 (175,904 in all, with taps, port and hold buffers) | runs P5 (926daad), P7 (db5b9fa), T5 (713aaab); E4 (e679f45), E7, E8 (713aaab) |
 | Setup at SS, routed | met | slice -31.3 ps (31 endpoints), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V5 (d354907), V11, V12 (713aaab) |
 | Hold at FF, routed | met | slice -6.4 ps (20 scan-in pins), ingress -3.7 ps (5 endpoints), top -22.3 ps (925 endpoints) | sign-off runs V5 (d354907), V11, V12 (713aaab) |
-| DRC, LVS | clean | ingress clean (run V11, 713aaab); slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins (run V5, d354907) | sign-off runs V5, V11 |
+| DRC, LVS | clean | ingress and top clean (runs V11, V12, 713aaab; DRC on the windows the deck draws); slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins (run V5, d354907) | sign-off runs V5, V11, V12 |
 | IR drop, partition share | at most 1.0% | slice 0.81% (run V5, d354907), ingress 1.16% (VDD, run V11, 713aaab) | sign-off runs V5, V11 |
 | IR drop, block | at most 2% | 1.06% on VDD, 1.11% on VSS | sign-off run V12 (713aaab) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E8 (713aaab) |
@@ -98,9 +98,9 @@ Sign-off (runs/signoff_runs.rst): the ingress (run V11) misses setup by
 its IR share (1.16%). The slice (run V5) misses setup by 31 ps on its qbus
 inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on 53 leaf
 pins, and keeps one router short to VDD. The top (run V12) passes IR drop
-(1.06% and 1.11%), clock slew, port skew, port buffers, grid and routing,
-which run V7 missed; it misses hold at FF by 22.3 ps on 925 endpoints and
-setup at SS by 58.5 ps on 26 quad inputs. Both follow from the six root
+(1.06% and 1.11%), clock slew, port skew and port buffers, which run V7
+missed, and grid, routing, DRC and LVS; it misses hold at FF by 22.3 ps
+on 925 endpoints and setup at SS by 58.5 ps on 26 quad inputs. Both follow from the six root
 stages ahead of its tree, which came out 54 to 66 ps slower on the
 extracted wires than the tree stage saw (runs R7, E8). The project's own
 scripts on the final layouts: `make scan_shift` passes all 23 chains of
