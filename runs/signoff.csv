@@ -67,11 +67,11 @@ fbwc_top,core_area_um2,93549
 fbwc_top,die_area_um2,94902.5
 fbwc_top,excepted_endpoints,322
 fbwc_top,exceptions,8
-fbwc_top,hold_slack_ns,-0.046884
+fbwc_top,hold_slack_ns,-0.02226
 fbwc_top,max_delays_ns,6
 fbwc_top,period_ns,1
-fbwc_top,power_mw,365.426
-fbwc_top,setup_slack_ns,-0.028431
+fbwc_top,power_mw,365.693
+fbwc_top,setup_slack_ns,-0.0585
 fbwc_top,synth_cells,11128
 fbwc_top,timed_endpoints,21982
-fbwc_top,wire_length_um,394652
+fbwc_top,wire_length_um,391401
