@@ -12,9 +12,9 @@ fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_ingress,bench_uniform_quads_per_cycle,3.7786
 fbwc_ingress,bench_workload_end_ns,4922
 fbwc_ingress,bench_workload_start_ns,2754
-fbwc_ingress,cell_area_um2,8021.45
-fbwc_ingress,core_area_um2,21502.5
-fbwc_ingress,die_area_um2,22198.1
+fbwc_ingress,cell_area_um2,8058.31
+fbwc_ingress,core_area_um2,21514.5
+fbwc_ingress,die_area_um2,22210.3
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
 fbwc_ingress,hold_slack_ns,-0.003693
@@ -62,9 +62,9 @@ fbwc_top,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_top,bench_uniform_quads_per_cycle,3.7786
 fbwc_top,bench_workload_end_ns,4922
 fbwc_top,bench_workload_start_ns,2754
-fbwc_top,cell_area_um2,3359.57
-fbwc_top,core_area_um2,93549
-fbwc_top,die_area_um2,94902.5
+fbwc_top,cell_area_um2,3544.12
+fbwc_top,core_area_um2,93562.5
+fbwc_top,die_area_um2,94916.1
 fbwc_top,excepted_endpoints,322
 fbwc_top,exceptions,8
 fbwc_top,hold_slack_ns,-0.02226
