@@ -227,7 +227,7 @@ record        wire length 468,600 um against the recorded 452,290 um
   bench, coverage, mutants (the warm-up count survivor of run V9 stays),
   power, corners, parasitics, sdc, constrained and crossings passed.
 - The record item needs the new figures written with `--record`, which
-  run V11r did for the size, routing, power, slack, exceptions and sdc
+  run V11r did for the size, routing, power, slack, exceptions, sdc and placement
   checks.
 
 Figures: 56,259 cells, 51.06%, 468,600 um of wire, 91.5 mW.
@@ -267,7 +267,7 @@ of the die's 988 that the deck drew (181,722 markers in 16 rules that
 stock blocks break too are not judged), and lvs passed. levels stays open,
 since the slice's run V5 is OPEN and the ingress's run V11 FAIL. record
 failed on the figures that the run moved (cell area, setup and hold
-slack), which run V12r wrote with `--record`.
+slack), which run V12r wrote with `--record` (with the placement check for the areas).
 
 Figures: 24,629 cells at the top, 77.54% with the partitions, 391,401 um
 of wire, IR 1.11%.
