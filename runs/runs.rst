@@ -53,8 +53,12 @@ K9     fbwc_top     clock tree    24           -39.7     -0.07      +5.5       n
 G5     fbwc_top     global route  24           -70.8     -0.29      -21.7      1        77.34%      22,413     top_cts.rst
 R5     fbwc_top     detailed      24           not read  not read   not read   n/a      77.34%      22,413     top_cts.rst
 E6     fbwc_top     final         24           -28.6     -0.07      -46.9      n/a      77.34%      22,413     top_cts.rst
+K10a   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
 K10b   fbwc_top     clock tree    24           -63.8     -0.15      +9.9       n/a      76.84%      18,252     top_tree.rst
 K10c   fbwc_top     clock tree    24           -54.7     -0.11      +9.9       n/a      76.93%      18,663     top_tree.rst
+K10e   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
+K10f   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
+K10h   fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   top_tree.rst
 K10i   fbwc_top     clock tree    24           -65.0     -0.15      +10.0      n/a      76.88%      18,028     top_tree.rst
 K10j   fbwc_top     clock tree    24           -65.9     -0.15      +10.0      n/a      76.87%      17,929     top_tree.rst
 I1     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        top_grid.rst
