@@ -22,3 +22,8 @@ top_layer = "M6"
 
 [power]                          # macro power estimates
 macro_mw.fakeregfile_64x64 = 0.8
+
+# outline at RTL freeze: 98.280 x 225.990 um, 46% placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22211

@@ -22,3 +22,8 @@ top_layer = "M5"
 
 [power]                          # macro power estimates
 macro_mw.fakeregfile_128x64 = 1.2
+
+# outline at RTL freeze: 107.784 x 108.000 um, 52% placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11641

@@ -62,3 +62,8 @@ min = 4.0
 [[goal]]
 figure = "bench_uniform_quads_per_cycle"
 min = 3.5
+
+# outline at RTL freeze: 377.190 x 251.640 um, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 94917
