@@ -116,6 +116,14 @@ set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[22]}]
 set_input_delay  {*}$ring -min 0    [get_ports {scan_in[22]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[22]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[22]}]
+# In functional operation scan_en is 0, so scan_in reaches no captured data
+# and scan_out is don't-care (interface 2.1): sign-off's func mode does not
+# time the scan ports. The flow keeps their budgets so that the chains get
+# hold repair, and shift mode times them at the shift period.
+if {[info exists ::SIGNOFF_MODE] && $constraint_mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to   [get_ports scan_out*]
+}
 
 # ---------------------------------------------------------------------------
 # Resets and clock-domain crossings

@@ -38,7 +38,8 @@ scan_out       out   23     scan chain outputs
 Chains 0 to 3 belong to the ingress partition, chains 4 to 19 to the slices
 (four per slice, slice s has chains 4+4s to 7+4s), chains 20 and 21 to the top
 logic on core_clk and chain 22 to the ring node on ring_clk. In functional
-operation scan_in is ignored and scan_out is don't-care.
+operation scan_in is ignored and scan_out is don't-care, so the scan ports
+are timed in shift mode only.
 
 2.2 Quad ports
 --------------
