@@ -245,7 +245,10 @@ ring_rst_n  ring                            synchronized assertion and release
 
 There are two sign-off modes. In func, scan_en is 0. In shift, scan_en is 1
 and both clocks run at 100 MHz. Capture uses the functional clocks and is
-timed by func.
+timed by func. The scan ports carry no function in func, so sign-off times
+them in shift only, with 4.0 ns budgets at the block's pins. The flow keeps
+a 500 ps budget on them in func as well, so that the chains' first and last
+stages get hold repair.
 
 ASAP7 scan flops have no asynchronous reset, so every flop has a synchronous
 reset. The core reset is synchronized for assertion and release. Each
@@ -253,6 +256,15 @@ partition captures its registered copy in a first flop, which clears the
 ready outputs, and resets its other logic from a second flop one cycle later.
 The ready outputs therefore fall on a clock edge before the logic behind them
 is reset, and rise only after it has left reset.
+
+The ingress also holds its ready outputs low for 8 cycles after its logic
+leaves reset, by a warm-up count of its own. At the block's pins the count
+changes no cycle, because ENABLE is cleared by the same reset and software
+can set it again only by a ring frame, which takes over 30 core cycles. The
+count keeps the 8-cycle rule of the core reset inside the partition, so the
+rule does not rest on the ring's speed or on software. For the same reason
+the block's bench cannot see a fault in the count (the mutant that stops it
+after 9 edges in place of 13 survives).
 
 Every flop is scanned. The chains stay inside one partition and one clock,
 each with its own top-level pin, so no lockup latch is needed. Clock gates
@@ -312,6 +324,12 @@ Partition    Run Die (um)       Utilization Macros Routing layer
 fbwc_slice   P2  107.8 x 108.0  52.3%       9      M5
 fbwc_ingress P3  96.2 x 226.0   46.7%       12     M6
 ============ === ============== =========== ====== =============
+
+Utilization, as the specification sizes a partition, is the area of the
+standard cells, taps and macros over the partition's core after detailed
+placement and before the clock tree. make layout_targets holds that placed
+figure to the target within one point and reports the final figure beside
+it, with the cells that the clock tree and the repairs added.
 
 In each slice the macros stand in a north and a south row, with their pins
 toward the logic between the rows. Even data rows take write data bits 63:0

@@ -25,7 +25,7 @@ LAYOUT_TARGETS_SLICE_VIEWS   ?= $(fbwc_slice_OUT)
 # settings follow in $(2).
 layout_targets_run = LEVEL=$(1) INPUT_DB=$($(1)_OUT)/$(LAYOUT_TARGETS_STAGE).odb \
 	SPEF=$($(1)_OUT)/$(LAYOUT_TARGETS_STAGE)_slow.spef SDC=constraints/$(1)_func.sdc \
-	NO_SPEF=$(LAYOUT_TARGETS_NO_SPEF) \
+	NO_SPEF=$(LAYOUT_TARGETS_NO_SPEF) PLACED_DB=$($(1)_OUT)/3_place.odb \
 	INGRESS_DIR=$(LAYOUT_TARGETS_INGRESS_VIEWS) SLICE_DIR=$(LAYOUT_TARGETS_SLICE_VIEWS) $(2) \
 	$(OPENROAD) -threads 1 -no_init -exit scripts/layout_targets.tcl
 

@@ -49,19 +49,48 @@ set physical_types {CORE_SPACER CORE_WELLTAP}
 # --------------------------------------------------------------------------
 # Utilization
 # --------------------------------------------------------------------------
-# Cells, taps and macros over the core, as in the flow. cell_areas leaves
-# the fillers and decaps out already.
+# The plan's utilization sizes a partition: cells, taps and macros over the
+# core after detailed placement, before the clock tree (PLACED_DB). The
+# final figure is reported beside it with what the tree and repair added.
+# cell_areas leaves the fillers and decaps out already.
+proc used_area {areas} {
+  return [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+}
+
 set areas [cell_areas]
 lassign [core_box_um] x1 y1 x2 y2
-set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
-set utilization [expr {100.0 * $used / (($x2 - $x1) * ($y2 - $y1))}]
+set core_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+set utilization [expr {100.0 * [used_area $areas] / $core_area}]
 if {$level in $partitions} {
+  set placed_db [setting PLACED_DB ""]
   set target [expr {100.0 * $target_utilization}]
-  set misses {}
-  if {abs($utilization - $target) > 1.0} {
-    lappend misses [format "%.2f%% against %.0f%% (within 1 point)" $utilization $target]
+  if {$placed_db eq "" || ![file readable $placed_db]} {
+    problem "missing placed database [expr {$placed_db eq "" ? "(PLACED_DB not set)" : $placed_db}]"
+  } else {
+    set placed [odb::dbDatabase_create]
+    odb::read_db $placed $placed_db
+    set placed_area 0.0
+    set placed_cells 0
+    foreach inst [[[$placed getChip] getBlock] getInsts] {
+      set master [$inst getMaster]
+      if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
+      if {[$master isBlock] || [$master isCore]} {
+        set placed_area [expr {$placed_area + [master_area $master]}]
+        incr placed_cells
+      }
+    }
+    set placed_utilization [expr {100.0 * $placed_area / $core_area}]
+    set misses {}
+    if {abs($placed_utilization - $target) > 1.0} {
+      lappend misses [format "%.2f%% placed against %.0f%% (within 1 point)" $placed_utilization $target]
+    }
+    verdict utilization $misses [format "%.2f%% placed (target %.0f%%)" $placed_utilization $target]
+    puts [format "NOTE  %-20s %.2f%% final, %+d cells and %+.2f points after placement" final_utilization \
+      $utilization [expr {[dict get $areas cell_count] + [dict get $areas tap_count] + [dict get $areas macro_count] - $placed_cells}] \
+      [expr {$utilization - $placed_utilization}]]
   }
-  verdict utilization $misses [format "%.2f%% (target %.0f%%)" $utilization $target]
 } else {
   puts [format "NOTE  %-20s %.2f%% with the partitions, no target" utilization $utilization]
 }
