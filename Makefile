@@ -20,10 +20,10 @@ include scripts/layout_targets.mk
 # Function
 # --------------------------------------------------------------------------
 
-# RTL checks of the sign-off command: lock, design.json, every bench run and
-# the mutants
+# RTL checks of the sign-off command: lock, design.json, every bench run,
+# the mutants and coverage
 test:
-	$(SIGNOFF) run signoff/fbwc_top.toml --only lock,design,bench,mutants -j $(TEST_JOBS) --out $(BUILD_DIR)/signoff/test
+	$(SIGNOFF) run signoff/fbwc_top.toml --only lock,design,bench,mutants,coverage -j $(TEST_JOBS) --out $(BUILD_DIR)/signoff/test
 
 mutants:
 	$(SIGNOFF) run signoff/fbwc_top.toml --only mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/mutants
