@@ -6,70 +6,394 @@
 Terebellum-FBWC Integration Notes
 =====================================
 
-1. Deliverables
-===============
+1. Block
+========
 
-Each revision is delivered with the views in the following table. They are
-built by make under build/ and are not kept in the repository.
+fbwc_top is delivered as one hardened block of 377.190 x 251.640 um in
+ASAP7, routed on M1 to M7, with its supply straps on M9. It holds the
+ingress partition (u_ingress), four slice partitions (u_slice0 to
+u_slice3) and the top's own logic. Its function, ports and registers are
+given in the Terebellum-FBWC Interface Specification, and its floorplan and
+clocking in the Terebellum-FBWC Design Plan, sections 7 and 9.
 
-============ ==================================== =================================
-View         File                                 Made by
-============ ==================================== =================================
-GDS          build/fbwc_top/final.gds             make handoff
-Netlist      build/fbwc_top/final.v               make handoff
-Parasitics   build/fbwc_top/final_SS.spef,        make handoff
-             build/fbwc_top/final_FF.spef
-Timing model build/fbwc_top/fbwc_top_SS.lib,      make handoff, one session a corner
-             build/fbwc_top/fbwc_top_FF.lib
-Abstract     build/fbwc_top/fbwc_top.lef          make handoff
-Constraints  constraints/fbwc_top_func.sdc,       committed
-             constraints/fbwc_top_shift.sdc
-Pin order    doc/integration.rst, section 3       committed
-============ ==================================== =================================
+The block is delivered in three revisions. Revision A is the base. The
+late changes are made as ECOs on the routed databases, with the floorplan,
+pins, clock tree and power grid frozen, so every revision has the same
+outline, LEF pins and pin order. The revisions are listed in the following
+table with the build folders that their views are taken from.
 
-2. Clocks and Budgets
-=====================
+======== ====================================== ======================== ======================== ======================
+Revision Change                                 Top                      Ingress                  Slice
+======== ====================================== ======================== ======================== ======================
+A        base                                   build/fbwc_top           build/fbwc_ingress       build/fbwc_slice
+B        A and the urgent grant (ingress only)  build/rev_b/fbwc_top     build/rev_b/fbwc_ingress build/fbwc_slice
+C        B and early eviction (slice only)      build/rev_c/fbwc_top     build/rev_c/fbwc_ingress build/rev_c/fbwc_slice
+======== ====================================== ======================== ======================== ======================
 
-core_clk and ring_clk are asynchronous. The neighbours' clocks are balanced
-to the same latency as the block's registers, so the port budgets count from
-the mean clock arrival at the registers. The budgets are listed in the
-following table. Each is the delay allowed outside the block, in and out,
-in func mode.
+In revision A the quadN_urgent pins are not read. Revision B serves the
+urgent ports first in each slice's grant. A normal port can then wait
+without bound at a slice for as long as urgent ports keep requesting it,
+and with every urgent pin at 0 the block behaves exactly as revision A.
+Revision C lets a slice start evicting its least recently written tile
+while at most two entries are free and its eviction buffer is idle, so
+that a quad of a new tile no longer waits behind eviction reads. In every
+revision the memory contents at the end of any run, and the order of the
+writes to one pixel, are those of revision A. The interface specification gives both changes in full.
 
-=============================== ======= ===============================
-Ports                           Budget  Clock
-=============================== ======= ===============================
-quadN_*, flush_req, flush_done  520 ps  core_clk
-axi_*                           380 ps  core_clk
-ring_in_*, ring_out_*           4.5 ns  ring_clk
-scan_in, scan_out               shift   core_clk at 10 ns (shift mode)
-=============================== ======= ===============================
+2. Views
+========
 
-The insertion delay from the core_clk pin to any register is at most 590 ps,
-with at most 100 ps of skew over the block.
+Each revision's views are built by make into build/handoff/REVISION/
+(section 9) and are not kept in the repository. They are listed in the
+following table.
 
-3. Pin Order
-============
+=================== =========================================== ==============================================
+View                Files                                       Source
+=================== =========================================== ==============================================
+Layout              fbwc_top.gds                                top's final database, with the partitions' GDS
+Abstract            fbwc_top.lef                                write_abstract_lef on the top's database
+Timing, block       fbwc_top_SS.lib, _TT.lib, _FF.lib           write_timing_model, one corner a session
+Timing, partitions  fbwc_ingress_SS.lib, fbwc_slice_SS.lib,     the partitions' own views, as the top read them
+                    and their _TT and _FF twins
+Netlists            fbwc_top.v, fbwc_ingress.v, fbwc_slice.v    final database of each level
+Parasitics          LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef extraction of each level's final database
+                    for each of the three levels
+Constraints         fbwc_top_func.sdc, fbwc_top_shift.sdc       write_sdc from the committed constraints
+Pin order           fbwc_top.pins                               scripts/pin_order.tcl on the top's database
+Contents            MANIFEST                                    make handoff (checksum and size of every file)
+=================== =========================================== ==============================================
 
-The pins are placed by edge as listed in the following table. Within an
-edge the order follows the table, from south to north on the west and east
-edges and from west to east on the north and south edges.
+The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 libraries. The
+timing views are written from the routed and extracted databases with
+propagated clocks, from the func constraints with scan_en left free, so
+that the shift paths are modelled at the functional period as well. The
+drivers of the clock ports are left out of these views, because
+write_timing_model would add their delay to every arc. The chip's own
+clock driver is then timed once, by the chip.
 
-====== ==========================================================================
-Edge   Pins in order
-====== ==========================================================================
-West   quad0_*, quad1_*, quad2_*, quad3_* (valid, ready, urgent, data), flush_req,
-       flush_done
-East   axi_aw*, axi_w*, axi_b*
-North  ring_clk, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
-       ring_out_data
-South  core_clk, core_rst_n, scan_en, scan_in, scan_out
-====== ==========================================================================
+The register files have a typical timing view only, which the constraints
+derate by 10% at SS and FF. Every timing figure through a register file,
+in the views as in this document, is therefore an estimate.
 
-4. Resets
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics, and the corners differ only in their Liberty.
+Every net with a load is annotated. The drivers without parasitics drive
+nothing: the clock tree's dummy loads (clkload cells), the unread inputs
+(axi_bid[1:0] and axi_bresp[0] at the top, the stamp bits of quadN_data
+and, in revision A, quadN_urgent at the ingress) and 104 unused read data
+outputs of the ingress's register files.
+
+The netlists hold every instance of the database, taps, fillers and decaps
+included. These have no timing view and no signal pin, so a timer reads
+them as empty black boxes. The top's netlist instantiates fbwc_ingress
+and fbwc_slice, whose netlists and SPEF files complete it for flat
+timing. For timing with the
+partitions as models, the top's netlist is read with the partitions'
+Liberty views.
+
+The SDC files are written by the timer from constraints/fbwc_top_func.sdc
+and constraints/fbwc_top_shift.sdc on the top's final database, in ps and
+fF. scan_en is held at the mode's value by case analysis, as sign-off holds
+it. Each port budget is relative to the clock arrival at one register of
+the top (the -reference_pin of set_input_delay and set_output_delay),
+chosen nearest the registers' mean latency at SS and at FF (section 4).
+In revision A it is u_axi_master.u_w_fifo.entries[1727]_reg. Read in
+sta with the top's netlist and SPEF and the partitions' Liberty views,
+the revision A files give the slack of the top's final report (run E8):
+-58.2 ps of setup at SS and -22.3 ps of hold at FF.
+
+3. Clocks
 =========
 
-core_rst_n must also reset the AXI subordinate that the block writes to.
-Both resets must be held low for at least 40 ns with both clocks running.
-The behaviour of each reset alone is given in the interface specification,
-section 5.
+The clocks are listed in the following table.
+
+=========== =========== ============ ========================== =====================
+Pin         Func period Shift period Uncertainty (setup, hold)  Relation
+=========== =========== ============ ========================== =====================
+core_clk    1.0 ns      10 ns        30 ps, 8 ps                asynchronous to ring
+ring_clk    10 ns       10 ns        30 ps, 8 ps                asynchronous to core
+=========== =========== ============ ========================== =====================
+
+core_clk enters on the south edge at 108.444 um and ring_clk on the north
+edge at 184.272 um (section 7). Every path between the two clocks ends in a
+two-flop synchronizer or carries data held stable across one, and is bound
+by 1.0 ns without a hold check.
+
+The insertion delay of core_clk was measured flat, with every level's
+netlist and extracted parasitics, by make flat_timing on the final
+databases of runs E4 (slice), E7 (ingress) and E8 (top). It is listed in
+the following table from the block pin to the register and register file
+clock pins of each group.
+
+============================ ====== ===================== ========= ===================== =========
+Sinks                        Count  SS (ps)               Mean (ps) FF (ps)               Mean (ps)
+============================ ====== ===================== ========= ===================== =========
+every sink                   37,075 430.5 to 662.3        517.0     263.6 to 422.7        319.0
+top's own registers          4,416  549.5 to 662.3        594.3     352.3 to 422.7        380.4
+u_ingress                    8,923  430.5 to 533.3        484.2     263.6 to 329.7        301.1
+u_slice0                     5,934  481.4 to 580.1        517.9     285.5 to 347.5        311.2
+u_slice1                     5,934  461.3 to 560.0        497.8     275.9 to 337.9        301.6
+u_slice2                     5,934  473.5 to 572.2        510.0     284.0 to 346.0        309.7
+u_slice3                     5,934  497.8 to 596.5        534.2     308.7 to 370.7        334.4
+ring_clk, every sink         184    99.9 to 105.6         103.3     57.8 to 63.0          61.1
+============================ ====== ===================== ========= ===================== =========
+
+The specification allows at most 590 ps of insertion and 100 ps of skew.
+Both are missed: core_clk reaches 662.3 ps at SS, with 231.8 ps of skew
+over the block (159.1 ps at FF), and both stand as open items (section 8).
+The partitions' clock pins are reached in 149.8 ps (u_ingress) and 258.5
+to 294.7 ps (the slices) at SS, against the plan's 240 ps (make
+layout_targets on run E8).
+
+4. Port Budgets
+===============
+
+Each budget is the delay allowed outside the block. It counts from the
+clock arrival at the block's registers, at the register nearest their
+mean latency (594.3 ps at SS and 380.4 ps at FF in run E8, section 3), so
+the neighbours' registers must be clocked at that latency. The budgets of
+the func mode are listed in the following table.
+
+================================================== ======== =========== ============
+Ports                                              Clock    Input delay Output delay
+================================================== ======== =========== ============
+quadN_valid, quadN_data, quadN_urgent, flush_req   core_clk 0 to 520 ps
+quadN_ready, flush_done                            core_clk             0 to 520 ps
+axi_awready, axi_wready, axi_bvalid, axi_bid,      core_clk 0 to 380 ps
+axi_bresp
+every other axi_* pin                              core_clk             0 to 380 ps
+ring_in_valid, ring_in_data                        ring_clk 0 to 4.5 ns
+ring_out_valid, ring_out_data                      ring_clk             0 to 4.5 ns
+scan_in[21:0], scan_out[21:0]                      core_clk 0 to 500 ps 0 to 500 ps
+scan_in[22], scan_out[22]                          ring_clk 0 to 4.0 ns 0 to 4.0 ns
+================================================== ======== =========== ============
+
+In the shift mode core_clk runs at 10 ns and scan_en is 1. The scan
+budgets of chains 0 to 21 grow to 4.0 ns, and the other budgets stay as
+written. scan_en changes only while the clocks run at the shift period,
+and each mode holds it at its value. Every input, the clock pins
+included, is driven by a BUFx4_ASAP7_75t_R, and every output carries
+10 fF. Cells and nets are derated by 5% early and late.
+
+core_rst_n and ring_rst_n are asynchronous. Each must reach its first
+flop within 1.0 ns and has no hold check. ring_rst_n also clears
+ring_out_valid without a clock edge, within 5.0 ns.
+
+The block's final layout meets the output budgets but misses the quad
+input budget. Sign-off run V12 read -58.5 ps of setup at SS on 26 quad
+inputs into the ingress (TNS -0.77 ns), with the port skew and the
+output hold met (section 8).
+
+5. Resets
+=========
+
+Each reset is active low and asynchronous to its clock. Its assertion and
+release are synchronized to that clock, except that core_rst_n forces
+axi_awvalid and axi_wvalid low at once, and ring_rst_n ring_out_valid.
+Both must be held low for at least 40 ns, which is 4 ring_clk cycles and
+40 core_clk cycles, with both clocks running. core_rst_n is also the ARESETn of the AXI subordinate that the
+block writes to, which must be held in reset with it. The resets are
+listed in the following table.
+
+=========== ========= ========== ===============================================
+Pin         Clock     Minimum    Effect at the pins
+=========== ========= ========== ===============================================
+core_rst_n  core_clk  40 ns      quadN_ready and axi_bready fall within 6 edges
+                                 and stay 0 for at least 8 cycles after release.
+                                 axi_awvalid and axi_wvalid are 0 while it is
+                                 low. Registers, tiles and held quads are lost.
+ring_rst_n  ring_clk  40 ns      ring_out_valid is 0 while it is low and for 4
+                                 ring_clk cycles after release. Registers,
+                                 tiles and quad and AXI traffic are unchanged.
+=========== ========= ========== ===============================================
+
+The first quad may be presented in the first cycle after core_rst_n rises
+and is accepted once software has set CTRL.ENABLE. The first ring frame
+may be sent 4 ring_clk cycles after ring_rst_n rises. The behaviour of
+each reset alone is given in the interface specification, section 5.
+
+6. Power
+========
+
+The sign-off power check times the final netlists at the typical corner
+with the activity of the bench's sustained workload. Its figures are
+listed in the following table with the static IR drop of each level
+against its share of the specification's 3%.
+
+============ ========== ===================== ======================== ====== ======
+Level        Power (mW) Macro power (mW)      IR drop                  Share  Run
+============ ========== ===================== ======================== ====== ======
+fbwc_top     365.7      52.8 (48 macros)      1.06% VDD, 1.11% VSS     2.0%   V12
+fbwc_ingress 91.5       9.6 (12 x 0.8)        1.16% VDD, 1.15% VSS     1.0%   V11
+fbwc_slice   66.3       10.8 (9 x 1.2)        0.81%                    1.0%   V5
+============ ========== ===================== ======================== ====== ======
+
+The block's figure holds the partitions' own figures and the top's logic.
+The macro power is an estimate, 1.2 mW for each 128x64 register file in
+the slices and 0.8 mW for each 64x64 in the ingress, so every power and
+drop figure here is an estimate too. The block draws about 3.9 W/mm2 (run
+V12). VDD and VSS are straps on M9, 1.6 um wide at a 6.4 um pitch (run
+I2). The drop above is computed with the supply fed over every M9 strap,
+since the bumps are placed by the chip. The ingress's drop is over its
+share (section 8).
+
+7. Pin Order
+============
+
+The pin order is generated by scripts/pin_order.tcl from the top's final
+database into fbwc_top.pins of each revision's views. That file is the
+full list: every signal pin with its direction, edge, layer, offset and
+order. The offset is that of the pin's centre from the die's lower-left
+corner, along y on the west and east edges and along x on the south and
+north edges, in um. The order counts from the same corner, from 1 on each
+edge.
+
+The west pins face their ingress pins on the same layer and track, so the
+quad buses keep the ingress's bit order. The pin placer put the east,
+north and south pins in no bit order. The pins are summarized in the
+following table, one row for each bus and each single pin, as the same
+script writes it. make handoff fails when the layout no longer matches it.
+
+.. Table as written by scripts/pin_order.tcl into pin_order.rst
+
+=================== ===== ====== ================== ==========
+Pins                Edge  Layer  Offset (um)        Order
+=================== ===== ====== ================== ==========
+quad0_urgent        west  M4     51.612             1
+quad0_data[175:0]   west  M4     51.708 to 68.700   2 to 179
+quad0_valid         west  M4     53.628             22
+quad0_ready         west  M4     55.740             44
+quad1_urgent        west  M4     107.484            180
+quad1_data[175:0]   west  M4     107.580 to 124.572 181 to 358
+quad1_valid         west  M4     109.500            201
+quad1_ready         west  M4     111.612            223
+flush_req           west  M6     125.648            359
+flush_done          west  M6     125.776            360
+quad2_data[175:0]   west  M4, M6 126.672 to 180.540 361 to 539
+quad2_ready         west  M4     140.604            528
+quad2_valid         west  M4     140.700            529
+quad2_urgent        west  M4     179.772            531
+quad3_data[175:0]   west  M4, M6 182.652 to 236.508 540 to 718
+quad3_ready         west  M4     196.668            707
+quad3_valid         west  M4     196.764            708
+quad3_urgent        west  M4     235.740            710
+scan_out[22:0]      south M5, M7 79.452 to 139.356  1 to 49
+scan_in[22:0]       south M5     79.548 to 139.164  2 to 45
+scan_en             south M5     80.220             9
+core_clk            south M5     108.444            13
+core_rst_n          south M5     138.492            33
+axi_bid[1:0]        east  M4     0.732 to 0.828     1 to 2
+axi_bresp[1:0]      east  M4     0.924 to 122.172   3 to 174
+axi_wdata[255:0]    east  M4, M6 108.752 to 135.036 4 to 361
+axi_wvalid          east  M6     108.880            5
+axi_wstrb[31:0]     east  M6     109.008 to 112.976 6 to 37
+axi_wready          east  M6     113.104            38
+axi_wlast           east  M6     113.232            39
+axi_awaddr[39:0]    east  M4     115.932 to 119.676 61 to 129
+axi_awburst[1:0]    east  M4     119.772 to 119.868 131 to 132
+axi_awcache[3:0]    east  M4     119.964 to 120.252 134 to 139
+axi_awid[1:0]       east  M4     120.348 to 120.444 141 to 143
+axi_awlen[7:0]      east  M4     120.540 to 121.212 145 to 157
+axi_awprot[2:0]     east  M4     121.308 to 121.500 159 to 162
+axi_awready         east  M4     121.596            164
+axi_awsize[2:0]     east  M4     121.692 to 121.884 166 to 169
+axi_awvalid         east  M4     121.980            171
+axi_bready          east  M4     122.076            173
+axi_bvalid          east  M4     122.268            176
+ring_clk            north M7     184.272            1
+ring_out_data[31:0] north M7     184.400 to 192.848 2 to 68
+ring_in_data[31:0]  north M7     184.656 to 191.184 4 to 55
+ring_rst_n          north M7     186.448            18
+ring_out_valid      north M7     187.984            30
+ring_in_valid       north M7     191.696            59
+=================== ===== ====== ================== ==========
+
+VDD and VSS are not in the table. Their straps cross the die on M9.
+
+8. Sign-off Status
+==================
+
+The block is not signed off. The last whole sign-off run of each level,
+all of revision A, gave the results in the following table. Revisions B
+and C have no sign-off run yet.
+
+============ ===== ============ ====== =================================================
+Level        Run   Verdict      Passed Missed
+============ ===== ============ ====== =================================================
+fbwc_slice   V5    SIGNOFF OPEN 22     routing, lvs, slack, clocks, electrical
+fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
+fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
+============ ===== ============ ====== =================================================
+
+Runs V11 and V12 also failed checks whose pending rows had gone stale
+(gatesim at the ingress, ir and clocks at the top) and the record of
+figures that they moved. The rows were removed and the figures recorded
+again (runs V11r and V12r).
+
+The checks that passed include, at every level, equivalence, the bench
+and its coverage, mutants, the gate-level runs, crossings, structure,
+constraints and exceptions. The top's DRC (on the windows that the deck
+draws) and LVS are clean, and its IR drop, clock slew, port skew and port
+buffers are met. The misses stand in signoff/pending with their figures,
+and are listed in the following table.
+
+============ ================= ================================================== ============
+Level        Item              Figure                                             Run
+============ ================= ================================================== ============
+fbwc_top     setup, SS         -58.5 ps on 26 quad inputs into the ingress        V12
+fbwc_top     hold, FF          -22.3 ps on 925 endpoints (eviction buses)         V12
+fbwc_top     hold, TT          -0.14 ps on one endpoint                           V12
+fbwc_top     slew, SS          55 pins over 320 ps, worst 415.7 ps                V12
+fbwc_ingress setup, SS         -0.7 ps on 2 endpoints                             V11
+fbwc_ingress hold, FF          -3.7 ps on 5 endpoints                             V11
+fbwc_ingress clock slew, TT    17 of 8,899 clock pins over 60 ps, worst 82.6 ps   V11
+fbwc_ingress slew, SS          2 pins at 324.8 ps against 320 ps                  V11
+fbwc_ingress port buffers      8 inputs meet logic without a buffer               V11
+fbwc_ingress IR drop           1.16% VDD, 1.15% VSS against 1.0%                  V11
+fbwc_slice   setup, SS         -31.3 ps on 31 qbus inputs                         V5
+fbwc_slice   hold, FF          -6.4 ps on 20 scan-in pins                         V5
+fbwc_slice   routing, LVS      one short of net2241 to VDD on M4 and 3 spacing    V5
+                               misses at one register file
+fbwc_slice   clock slew, TT    53 of 5,916 clock pins over 60 ps, worst 101.4 ps  V5
+fbwc_slice   port buffers      qbus_valid meets logic without a buffer            V5
+block        flat timing       setup -67.9 ps at SS and hold -48.4 ps at FF in    E4, E7, E8
+                               func, hold -31.3 ps at FF in shift
+block        insertion delay   662.3 ps against 590 ps, and 395.3 ps inside the   E4, E7, E8
+                               ingress against 350 ps
+block        skew              231.8 ps over every sink against 100 ps            E4, E7, E8
+============ ================= ================================================== ============
+
+The flat figures are those of make flat_timing and make layout_targets on
+the final databases of the runs named. The top's hold and input setup both
+follow from the six root stages ahead of its clock tree, which the
+extracted wires made 54 to 66 ps slower than the tree stage saw (run E8).
+
+9. Building the Views
+=====================
+
+The views are built by make from the committed scripts and the final
+databases. Revision A is built from the base build::
+
+    make handoff HANDOFF_REVISIONS=a
+
+make handoff alone builds every revision in HANDOFF_REVISIONS (a, b and c),
+and make handoff-REVISION builds one. A revision takes about two minutes
+on two threads and 750 MB, most of it GDS and SPEF. The settings are
+listed in the following table.
+
+=========================== ======================= ====================================
+Variable                    Default                 Meaning
+=========================== ======================= ====================================
+HANDOFF_DIR                 build/handoff           folder of the revisions' views
+HANDOFF_REVISIONS           a b c                   revisions that make handoff builds
+handoff_REV_LEVEL_DIR       as in section 1         build folder of LEVEL in revision
+                                                    REV (handoff_b_fbwc_ingress_DIR)
+HANDOFF_STAGE               6_final                 database stage of every level
+handoff_REV_LEVEL_STAGE     HANDOFF_STAGE           database stage of one level
+=========================== ======================= ====================================
+
+The top's LEF, Liberty and SDC are written by flow/pnr/abstract.tcl, which
+also writes the partitions' views, from the revision's top database with
+the revision's partition views. The GDS, netlists, SPEF and partition
+Liberty are copied from beside each level's database. The run ends by
+writing MANIFEST, and fails if any view is missing or empty.
