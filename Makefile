@@ -11,6 +11,7 @@ TEST_JOBS ?= 8
 include flow/hash.mk
 include flow/synth/Makefile.inc
 include flow/Makefile.inc
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/scan_shift.mk
 include scripts/reset_x.mk
