@@ -183,6 +183,10 @@ module fbwc_tb;
     .bready     (axi_bready)
   );
 
+`ifdef FBWC_TB_PROBES
+  fbwc_tb_probes u_probes ();
+`endif
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -232,7 +236,12 @@ module fbwc_tb;
   endfunction
 
   function automatic int total_errors();
-    return bench_errors + u_source.errors + u_ring.errors + u_scoreboard.errors + u_checker.errors;
+    int probe_errors;
+    probe_errors = 0;
+`ifdef FBWC_TB_PROBES
+    probe_errors = u_probes.errors;
+`endif
+    return bench_errors + u_source.errors + u_ring.errors + u_scoreboard.errors + u_checker.errors + probe_errors;
   endfunction
 
   // ==========================================================================
@@ -655,6 +664,7 @@ module fbwc_tb;
     case (test_name)
       "resident": run_resident();
       "workload": run_workload();
+      "latency":  run_latency();
       "ordering": run_ordering();
       "wrap":     run_wrap();
       "flush":    run_flush();
@@ -819,9 +829,19 @@ module fbwc_tb;
     start_ns = $realtime;
     beats = u_scoreboard.w_beats;
     stalls = u_scoreboard.port_stalls;
+`ifdef FBWC_TB_PROBES
+    u_probes.stall_clear();
+    u_probes.stall_count_on = 1'b1;
+`endif
     do @(negedge core_clk); while (u_scoreboard.quads - quads_at_clear < WINDOW_LAST);
     end_cycle = core_cycle;
     end_ns = $realtime;
+`ifdef FBWC_TB_PROBES
+    u_probes.stall_count_on = 1'b0;
+    $display("FIGURE uniform_new_tile_stall_cycles %0d", u_probes.stall_total());
+    $display("uniform window: new-tile stalls behind eviction reads by slice %0d %0d %0d %0d", u_probes.stall_cycles[0],
+             u_probes.stall_cycles[1], u_probes.stall_cycles[2], u_probes.stall_cycles[3]);
+`endif
     $display("uniform window: %0d W beats, %0d port cycles with a quad waiting", u_scoreboard.w_beats - beats,
              u_scoreboard.port_stalls - stalls);
     rate = real'(u_scoreboard.quads - quads_at_clear - WINDOW_FIRST) / real'(end_cycle - start_cycle);
@@ -881,6 +901,128 @@ module fbwc_tb;
       fail($sformatf("slice %0d takes %.6f quads per cycle with a new tile every 16 quads, below 16 in 18 cycles", slice, rate));
     end
     wait_sent();
+  endtask
+
+  // ==========================================================================
+  // Latency without contention
+  // ==========================================================================
+  // Quads one at a time into an idle block, then four streams that never
+  // meet at a slice. A quad's latency runs from its transfer edge at the
+  // port to the edge that writes it into the data macros of its slice.
+  localparam int LATENCY_LIMIT = 12;
+
+  longint      latency_count = 0;
+  longint      latency_total = 0;
+  int          latency_longest = 0;
+
+  task automatic latency_phase_end(input string phase);
+    longint count;
+    longint total;
+    int longest;
+`ifdef FBWC_TB_PROBES
+    count = 0;
+    total = 0;
+    longest = 0;
+    for (int port = 0; port < 4; port++) begin
+      count += u_probes.latency_count[port];
+      total += u_probes.latency_total[port];
+      if (u_probes.latency_longest[port] > longest) longest = u_probes.latency_longest[port];
+    end
+    $display("latency, %s: %0d quads, mean %.3f, longest %0d cycles", phase, count, count > 0 ? real'(total) / count : 0.0,
+             longest);
+    if (count == 0) fail($sformatf("latency, %s: no quad measured", phase));
+    latency_count += count;
+    latency_total += total;
+    if (longest > latency_longest) latency_longest = longest;
+    u_probes.latency_clear();
+`endif
+  endtask
+
+  task automatic run_latency();
+    int tiles [4][$];
+    int keys [4][$];
+    int next_key [4];
+    localparam int TILES_PER_SLICE = 12;
+    localparam int SINGLES = 200;
+    localparam int STREAM = 400;
+
+`ifndef FBWC_TB_PROBES
+    fail("the latency run needs the storage probes of the FBWC_TB_PROBES build");
+    return;
+`else
+    configure();
+    clear_counters();
+    axi_always_ready(1, 6);
+    for (int slice = 0; slice < 4; slice++) begin
+      bit folds [int];
+      while (tiles[slice].size() < TILES_PER_SLICE) begin
+        int tile;
+        tile = new_tile(slice);
+        if (folds.exists(maker.signature(tile))) continue;
+        folds[maker.signature(tile)] = 1'b1;
+        tiles[slice].push_back(tile);
+      end
+    end
+
+    // Single quads. The first quad of each tile installs it into a free
+    // entry, so installs are measured as well as hits.
+    u_probes.latency_clear();
+    u_probes.measure_on = 1'b1;
+    for (int i = 0; i < SINGLES; i++) begin
+      int slice;
+      int waited;
+      slice = int'(rng.range(3));
+      send(int'(rng.range(3)), make_quad(tiles[slice][rng.range(TILES_PER_SLICE - 1)], rng.range(3), rng.range(3),
+                                        random_mask()));
+      waited = 0;
+      do begin
+        @(negedge core_clk);
+        waited++;
+      end while ((u_source.total_depth() > 0 || u_probes.flight_total() > 0) && waited < 200);
+      if (waited >= 200) fail("latency: a single quad was not written within 200 cycles");
+      cycles(rng.range(3));
+    end
+    latency_phase_end("single quads");
+
+    // Port p sends its k-th quad to slice (p + k) mod 4, so every slice
+    // sees one request a cycle. A key comes back only after all others of
+    // its slice.
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (tiles[slice][i]) begin
+        for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
+      end
+      rng.shuffle(keys[slice]);
+      next_key[slice] = 0;
+    end
+    u_source.hold = 4'hF;
+    for (int k = 0; k < STREAM; k++) begin
+      for (int port = 0; port < 4; port++) begin
+        int slice;
+        int key;
+        slice = (port + k) % 4;
+        key = keys[slice][next_key[slice] % keys[slice].size()];
+        next_key[slice]++;
+        send(port, make_quad(key >> 4, key & 3, (key >> 2) & 3, random_mask()));
+      end
+    end
+    @(negedge core_clk);
+    u_source.hold = '0;
+    wait_sent();
+    cycles(40);
+    latency_phase_end("four streams");
+    u_probes.measure_on = 1'b0;
+    if (u_probes.flight_total() != 0) fail($sformatf("latency: %0d quads never written", u_probes.flight_total()));
+
+    $display("FIGURE quad_latency_cycles_max %0d", latency_longest);
+    $display("FIGURE quad_latency_cycles_mean %.3f", real'(latency_total) / latency_count);
+    if (latency_longest > LATENCY_LIMIT) begin
+      fail($sformatf("a quad accepted without contention took %0d cycles to its tile storage, over %0d", latency_longest,
+                     LATENCY_LIMIT));
+    end
+    check_counters("latency");
+    pin_flush();
+    check_counters("latency after flush");
+`endif
   endtask
 
   // ==========================================================================
