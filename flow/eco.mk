@@ -21,9 +21,9 @@ ECO_REVISIONS  := b c
 # Revisions
 # --------------------------------------------------------------------------
 rev_b_LEVEL    := fbwc_ingress
-rev_b_PATCHES  := eco/urgent_grant.patch
+rev_b_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch
 rev_c_LEVEL    := fbwc_slice
-rev_c_PATCHES  := eco/urgent_grant.patch eco/early_evict.patch
+rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
 # --------------------------------------------------------------------------
 # Patch settings

@@ -1,0 +1,59 @@
+# ===========================================================================
+# fbwc_top_b.toml : sign-off of the block, revision B (urgent grant)
+# ===========================================================================
+
+include = ["signoff/fbwc_top.limits.toml", "signoff/fbwc_top.common.toml"]
+name    = "fbwc_top_b"
+design  = "$build/rev_b/src/designs/fbwc_top.json"
+
+# build tree (signoff run -D build=PATH judges another)
+[vars]
+build = "build"
+
+# The top's own logic is unchanged, so its database is revision A's. The
+# layout is merged again with the changed ingress.
+[files]
+synth = "$build/fbwc_top/fbwc_top.synth.v"
+odb   = "$build/rev_b/fbwc_top/6_final.odb"
+gds   = "$build/rev_b/fbwc_top/fbwc_top.gds"
+
+# ---------------------------------------------------------------------------
+# Hardened partitions of revision B
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name   = "fbwc_ingress"
+lef    = "$build/rev_b/fbwc_ingress/fbwc_ingress.lef"
+gds    = "$build/rev_b/fbwc_ingress/fbwc_ingress.gds"
+lib    = { slow = "$build/rev_b/fbwc_ingress/fbwc_ingress_SS.lib", typical = "$build/rev_b/fbwc_ingress/fbwc_ingress_TT.lib", fast = "$build/rev_b/fbwc_ingress/fbwc_ingress_FF.lib" }
+report = "$build/signoff/fbwc_ingress_b/report.json"
+
+[[macro]]
+name = "fbwc_slice"
+lef  = "$build/fbwc_slice/fbwc_slice.lef"
+gds  = "$build/fbwc_slice/fbwc_slice.gds"
+lib  = { slow = "$build/fbwc_slice/fbwc_slice_SS.lib", typical = "$build/fbwc_slice/fbwc_slice_TT.lib", fast = "$build/fbwc_slice/fbwc_slice_FF.lib" }
+
+# ---------------------------------------------------------------------------
+# Frozen against revision A
+# ---------------------------------------------------------------------------
+
+[frozen]
+start  = "$build/fbwc_top/6_final.odb"
+keep   = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "revision B changes only the inside of the ingress partition"
+
+# ---------------------------------------------------------------------------
+# Probe bench of revision B
+# ---------------------------------------------------------------------------
+
+# As revision A's, with the urgent runs: contention of urgent and normal
+# ports, every port urgent, and the allocator's rules checked every cycle.
+[[extra_bench]]
+top      = "fbwc_tb"
+files    = ["$build/rev_b/src/model/fbwc_ref.sv", "$build/rev_b/src/tb/fbwc_tb_pkg.sv", "$build/rev_b/src/tb/fbwc_tb_quad_source.sv",
+            "$build/rev_b/src/tb/fbwc_tb_axi_subordinate.sv", "$build/rev_b/src/tb/fbwc_tb_ring_master.sv",
+            "$build/rev_b/src/tb/fbwc_tb_scoreboard.sv", "$build/rev_b/src/tb/fbwc_tb_protocol_checker.sv",
+            "$build/rev_b/src/tb/fbwc_tb_probes.sv", "$build/rev_b/src/tb/fbwc_tb.sv"]
+defines  = ["FBWC_TB_PROBES"]
+plusargs = ["+test=latency +seed=1", "+test=workload", "+test=urgent +seed=1", "+test=urgent +seed=2"]
