@@ -176,3 +176,43 @@ measures 4.000 quads per cycle on seeds 1 to 3 and the uniform workload
 3.779. A fallback after a single untaken cycle (K = 1) gave 3.2 to 3.95 on
 the same three seeds, so K = 2 was kept. The 32-cycle bound is argued in the
 plan and checked in simulation only.
+
+5. Review of the Late Changes
+=============================
+
+The urgent grant (revision B) and early eviction (revision C) change the
+allocator and the slice's eviction after RTL freeze. A reviewer who had no
+part in either change received only the requirements and the interface
+specification's text of the change (sections 2.5, 3 and 3.1), worked the
+cases by hand, and ran two small models of its own: an exhaustive search of
+one slice's allocation under the rules of 2.5, in which the other slices
+grant freely so that waits can only be overstated, and a model of one
+slice's evictions. The search found the worst urgent wait at 22 cycles with
+the urgent flags held, against the 25 that 2.5 states, and the worst wait of
+revision A at 31 cycles against its 32. The flag timing, the pointer and
+hold rules with urgent grants, and the ordering through the eligibility rule
+were found sound. The faults found in revision B are listed in the
+following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+L1   Urgent flags that change every cycle      medium   None in revision B. 2.5 states the bound   interface 2.5; bench run test=urgent
+     leave no bound. Port 0 is urgent in odd            only while the flags do not change, and    (allocator rules checked every cycle)
+     cycles only and has heads at slices 0, 1           now says that flags changing every cycle
+     and 3; its accept pointer never reaches            have no bound. A sticky urgent choice
+     slice 0 while urgent port 3 takes slice            (one flop per slice, 16-cycle bound in
+     0 in the even cycles.                              the reviewer's search) is left for a
+                                                        later revision.
+L2   An urgent head waits for an older normal  medium   None in revision B. 2.5 now says that a    interface 2.5
+     head with the same pixel key, which a              head waiting on another port is outside
+     slice that another urgent port streams             the urgent bound and is served as its
+     to never grants: the urgent port's                 older quad is.
+     ready stays low.
+L3   One urgent port with heads at all four    medium   None in revision B. Section 3 states the   interface 3; bench runs test=resident and
+     slices takes every grant: the block                throughput targets with every urgent flag  test=workload hold the urgent pins low
+     falls to about 1 quad per cycle.                   at 0, since urgent ports are served first
+                                                        by definition.
+L4   The reset value of the hold count and     low      The core reset clears both (2.5).          bench run test=resets
+     of the hold is not given.
+==== ========================================= ======== ========================================== ==========================================

@@ -15,6 +15,10 @@ core_clk (1.0 GHz). A register ring on ring_clk (100 MHz, asynchronous to
 core_clk) configures it. This document gives what is seen at the ports and
 registers, fully enough to verify the block from.
 
+The document describes revision C. Revision A is the base design. Revision
+B adds the urgent grant of 2.5 to it, and revision C adds the early
+eviction of 3.1 to revision B. A rule that belongs to one revision says so.
+
 2. Top-Level Ports
 ==================
 
@@ -106,8 +110,96 @@ reorder by it.
 2.5 Urgent pins
 ---------------
 
-quadN_urgent reaches the ingress partition and is not read in this revision.
-Its value never changes the behavior of the block.
+From revision B each port has an urgent flag, which sends the quads queued
+at that port to the slices ahead of those of ports without the flag. In
+revision A quadN_urgent is not read and never changes the behavior of the
+block.
+
+The flag of port N is a flop that is loaded from quadN_urgent at every
+rising edge of core_clk and cleared by the core reset. The pin has no
+handshake and may change at any edge. It is not a field of a quad. The flag
+loaded at edge k makes port N urgent in the allocation cycle that ends at
+edge k+1, and it then applies to every head that port N holds in its slice
+queues, whatever the pin was when those quads were transferred. A quad
+transferred at edge k first takes part in the allocation cycle that ends at
+edge k+2, so quadN_urgent must be 1 at edge k+1 for the quad to be urgent
+from its first allocation.
+
+The flag changes nothing that the sender sees directly. quadN_ready and the
+transfer rule of 2.2 are unchanged, and the quads of one port leave each of
+its slice queues in transfer order. An urgent port's queues drain sooner, so
+its ready can return sooner.
+
+The allocator matches ports to slices once per cycle. Port N requests slice
+s when the head of its queue for s is eligible (it waits for no older quad
+with the same pixel key on another port) and slice s has a credit. Each
+slice has a grant pointer to one port and each port an accept pointer to one
+slice, and the core reset sets both to 0. The first requester at or after a
+pointer p is searched in the order p, p+1, p+2, p+3 modulo 4. A port is in
+the single class when its four slice queues hold exactly one eligible head
+between them, credits aside. The rules of one allocation cycle are listed in
+the following table, with the revision that each belongs to.
+
+======== ======== ===========================================================
+Rule     Revision Definition
+======== ======== ===========================================================
+Choice   B        When a port with its urgent flag set requests slice s, the
+                  choice of s is the first such urgent port at or after the
+                  grant pointer of s.
+Choice   A        Otherwise the choice of s is the first requesting port at
+                  or after the grant pointer of s.
+Grant    B        When a port with its urgent flag set requests slice s, s
+                  grants its choice, in hold or not.
+Grant    A        Otherwise, when s is not in hold and a port of the single
+                  class requests s, s grants the first such port at or after
+                  its grant pointer. In every other case s grants its choice.
+Accept   A        A port that has grants accepts the first granting slice at
+                  or after its accept pointer.
+Pointers A        The grant pointer of s moves to the port after the choice
+                  when the choice accepts s, and stays otherwise. The accept
+                  pointer moves to the slice after the accepted slice on
+                  every accept.
+Hold     A        Slice s counts the cycles in which it is not in hold, some
+                  port requests it and its choice does not accept it. The
+                  second such cycle puts s in hold. An accepted choice clears
+                  the count and the hold.
+======== ======== ===========================================================
+
+With every urgent flag 0 the allocation is exactly that of revision A. A
+grant to an urgent port is always the choice, so in revision B an accepted
+urgent grant moves the grant pointer past that port and clears the hold
+count of the slice.
+
+Because a slice that an urgent port requests grants only urgent ports, a
+head of a port without the flag can wait at that slice without bound for as
+long as urgent ports keep requesting it. Among urgent ports the grant
+pointer bounds the wait. While slice s has a credit in every cycle, the
+urgent flags do not change and every urgent head at s keeps requesting until
+it is accepted, an urgent head at s is accepted within 25 cycles. At most
+three other urgent ports are served first, each chosen port accepts s
+within 4 cycles, and an urgent port that starts requesting between the
+pointer and the choice replaces the choice at most three times. In the
+cycles in which no urgent port requests slice s, the rules of revision A
+apply unchanged, and so does its bound: while s has a credit in every cycle
+and no urgent port requests it, a waiting eligible head at s is accepted
+within 32 cycles.
+
+The urgent bound needs flags that hold. When urgent flags change from cycle
+to cycle, no bound is given: a port that is urgent only in alternate cycles
+can miss its slice indefinitely while its accept pointer serves its other
+slices. A head that waits for an older quad with the same pixel key on
+another port is outside the urgent bound, since it does not request, and it
+is served once that older quad is, which may be a normal head at a slice
+that urgent ports keep busy. The core reset clears the urgent flags, the
+untaken counts and the holds, and sets every grant and accept pointer to 0.
+
+Urgency does not change the ordering rule of 2.4. A head that waits for an
+older quad with the same pixel key on another port does not request the
+allocator, urgent or not, so no quad overtakes an older quad to the same
+pixel key. Urgency changes only the order in which quads of different pixel
+keys reach the slices, which was free already. At the end of any run the
+memory holds the same bytes as in revision A for the same transferred quads,
+though bursts may be issued at other times and in another order.
 
 2.6 Flush pins
 --------------
@@ -241,6 +333,72 @@ traffic in which every tile takes 32 quads before it is evicted and the AXI
 subordinate is always ready, it accepts at least 3.5 quads per cycle. A quad
 accepted without contention reaches its tile storage within 12 cycles.
 
+These figures hold while every urgent flag is 0. In revision B a slice that
+an urgent port requests grants only urgent ports, and a port accepts one
+slice per cycle, so while urgent ports request, those slices together take
+at most one quad per urgent port in each cycle.
+
+In revision C each slice keeps at least three entries free whenever its
+eviction buffer allows (3.1), so the tiles of one slice stay resident
+without eviction only while at most 21 of them are in use. The resident
+figure above holds for such a working set.
+
+3.1 Resident tiles and eviction
+-------------------------------
+
+Each slice holds up to 24 resident tiles, all with tile[1:0] equal to the
+slice number. A tile becomes resident when the first quad of it reaches its
+slice, and an eviction ends its residency and writes it to memory as one
+burst (2.7). The next quad of an evicted tile makes it resident again, and
+its next burst strobes only the bytes written since then. The slice orders
+its resident tiles by the last quad written to each, and the least recently
+written tile is the one whose last write is the oldest. The evictions are
+listed in the following table.
+
+========= ======== ==========================================================
+Eviction  Revision Condition and tile
+========= ======== ==========================================================
+Demand    A        A quad of a tile that is not resident finds all 24 entries
+                   valid. The least recently written tile is evicted and the
+                   quad takes its entry. The quad waits until the eviction
+                   buffer is free and then until its own column pair has been
+                   read from the entry.
+Early     C        At most two entries are free, the eviction buffer is
+                   idle, no flush is in progress and the least recently
+                   written entry holds a tile. That tile is evicted and its
+                   entry becomes free, so a new tile then installs without
+                   waiting.
+Flush     A        A flush is in progress (2.6). Every resident tile is
+                   evicted.
+========= ======== ==========================================================
+
+A slice evicts one tile at a time through its eviction buffer. In revision
+C a freed entry is placed at the recent end of the write order, and a new
+tile takes the lowest numbered free entry. This choice is not visible at
+the ports, except that a flush may evict the tiles of a slice in another
+order than revision B does, which 2.7 leaves free.
+
+In revision C an early eviction is held back in the following cases, and
+revision C otherwise evicts exactly as revision B does:
+
+- A quad that writes the least recently written tile is in the slice's
+  decide stage. Its write makes another tile the least recently written,
+  which is then evicted.
+- The least recently written entry is itself free. After a core reset or a
+  flush the free entries are the oldest ones, so the first early eviction
+  comes only when all 24 entries have been valid. A freed entry also
+  becomes the oldest when every resident tile is written after it, and
+  early evictions then wait until a new tile has taken that entry.
+
+A quad of an early evicted tile that has already been transferred to the
+slice, or arrives later, makes the tile resident again, and the tile is
+evicted again later like any other tile. The memory image at the end of any
+run, and the order in which the writes of one pixel reach memory, are the
+same as in revision B. A tile can give more bursts in revision C, and bursts
+come earlier, so STATUS.IDLE rises later. In revision C a slice is not idle
+while an early eviction is due, so after the last quad a slice evicts until
+three of its entries are free before the block reports idle.
+
 4. Registers
 ============
 
@@ -356,7 +514,7 @@ Port               Dir    Width  Description
 ================== ====== ====== =============================================
 quadN_valid/ready  in/out 1      as at the block, N = 0 to 3
 quadN_data         in     176    as at the block
-quadN_urgent       in     1      as at the block, unread
+quadN_urgent       in     1      as at the block, unread in revision A
 flush_req          in     1      as at the block
 flush_done         out    1      as at the block
 accept_enable      in     1      from the top: ENABLE and no software flush
@@ -391,7 +549,8 @@ ebus_tile          out   18     tile[19:2] of the evicted tile
 ebus_last          out   1      last beat of the tile
 evict_all          in    1      evict every resident tile (flush)
 slice_idle         out   1      input FIFO, pipeline and eviction buffer empty,
-                                and no tile resident while evict_all is 1
+                                no tile resident while evict_all is 1, and no
+                                early eviction due (revision C)
 ================== ===== ====== =============================================
 
 The slice's input FIFO has 12 entries and the ingress holds 12 credits for
