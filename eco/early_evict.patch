@@ -1,0 +1,257 @@
+diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
+--- a/rtl/fbwc_slice.v
++++ b/rtl/fbwc_slice.v
+@@ -110,6 +110,7 @@
+   wire [RESIDENT_TILES-1:0] target;
+   wire [ENTRY_BITS-1:0]     target_index;
+   wire                      install;
++  wire [RESIDENT_TILES-1:0] install_entry;
+   wire                      target_evicting;
+   wire [RESIDENT_TILES-1:0] oldest;
+   wire                      drop;
+@@ -118,6 +119,9 @@
+   wire                      write_valid;
+   wire                      evict_busy;
+   wire                      evict_start;
++  wire                      early_start;
++  wire                      early_pending;
++  wire                      early_skip;
+   wire [RESIDENT_TILES-1:0] victim;
+   wire [ENTRY_BITS-1:0]     victim_index;
+   wire [17:0]               victim_tag;
+@@ -139,6 +143,7 @@
+     .target          (target),
+     .target_index    (target_index),
+     .install         (install),
++    .install_entry   (install_entry),
+     .target_evicting (target_evicting),
+     .oldest          (oldest),
+     .drop            (drop),
+@@ -148,6 +153,9 @@
+     .evict_busy      (evict_busy),
+     .evict_all       (evict_all_in),
+     .evict_start     (evict_start),
++    .early_start     (early_start),
++    .early_pending   (early_pending),
++    .early_skip      (early_skip),
+     .victim          (victim),
+     .victim_index    (victim_index),
+     .victim_tag      (victim_tag),
+@@ -160,8 +168,8 @@
+   ) u_recency (
+     .clk         (core_clk),
+     .reset       (reset),
+-    .touch       (advance),
+-    .touch_entry (target),
++    .touch       (advance | early_start | early_skip),
++    .touch_entry (({RESIDENT_TILES{advance}} & target) | ({RESIDENT_TILES{early_start | early_skip}} & victim)),
+     .drop        (drop),
+     .drop_entry  (drop_entry),
+     .oldest      (oldest)
+@@ -197,7 +205,7 @@
+     .stall          (write_stall),
+     .write_valid    (write_valid),
+     .install        (install),
+-    .install_entry  (victim),
++    .install_entry  (install_entry),
+     .victim         (victim),
+     .victim_fresh   (victim_fresh),
+     .read_enable    (read_enable),
+@@ -252,7 +260,7 @@
+       slice_idle  <= 1'b0;
+     end else begin
+       qbus_credit <= advance;
+-      slice_idle  <= fifo_empty & ~write_valid & ~evict_active & (~evict_all_in | ~any_valid);
++      slice_idle  <= fifo_empty & ~write_valid & ~evict_active & ~early_pending & (~evict_all_in | ~any_valid);
+     end
+   end
+ 
+diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
+--- a/rtl/fbwc_slice_tags.v
++++ b/rtl/fbwc_slice_tags.v
+@@ -16,6 +16,7 @@
+   output wire [ENTRIES-1:0]    target,
+   output wire [ENTRY_BITS-1:0] target_index,
+   output wire                  install,
++  output wire [ENTRIES-1:0]    install_entry,
+   output wire                  target_evicting,
+   input  wire [ENTRIES-1:0]    oldest,
+   output wire                  drop,
+@@ -25,6 +26,9 @@
+   input  wire                  evict_busy,
+   input  wire                  evict_all,
+   output wire                  evict_start,
++  output wire                  early_start,
++  output wire                  early_pending,
++  output wire                  early_skip,
+   output wire [ENTRIES-1:0]    victim,
+   output wire [ENTRY_BITS-1:0] victim_index,
+   output reg  [17:0]           victim_tag,
+@@ -82,7 +86,7 @@
+ 
+       fbwc_clock_gate u_gate (
+         .clk     (clk),
+-        .enable  (install & oldest[slot]),
++        .enable  (install & install_entry[slot]),
+         .scan_en (scan_en),
+         .gclk    (tag_clk)
+       );
+@@ -126,6 +130,59 @@
+   wire [ENTRIES-1:0] flush_candidate = flush_entry & entry_valid;
+ 
+   // --------------------------------------------------------------------------
++  // Free entries
++  // --------------------------------------------------------------------------
++
++  // A new tile takes the lowest free entry. Free entries are no longer the
++  // oldest once an early eviction has freed an entry, so the recency order
++  // cannot give one.
++  wire [ENTRIES-1:0] lowest_free;
++  wire               full = &entry_valid;
++
++  assign lowest_free[0] = ~entry_valid[0];
++
++  generate
++    for (slot = 1; slot < ENTRIES; slot = slot + 1) begin : g_lowest_free
++      assign lowest_free[slot] = ~entry_valid[slot] & (&entry_valid[slot-1:0]);
++    end
++  endgenerate
++
++  // At most two free entries, registered off the decide path. The free
++  // entries are counted in a tree of two-bit adders that saturate at 3.
++  function few_free;
++    input [ENTRIES-1:0] valid;
++    reg   [2*ENTRIES-1:0] count;
++    reg   [1:0]           left;
++    reg   [1:0]           right;
++    integer position;
++    integer width;
++    begin
++      for (position = 0; position < ENTRIES; position = position + 1) begin
++        count[2*position +: 2] = {1'b0, ~valid[position]};
++      end
++      for (width = 1; width < ENTRIES; width = width * 2) begin
++        for (position = 0; position + width < ENTRIES; position = position + 2 * width) begin
++          left  = count[2*position +: 2];
++          right = count[2*(position+width) +: 2];
++          count[2*position+1] = left[1] | right[1] | (left[0] & right[0]);
++          count[2*position]   = (left[0] ^ right[0]) | (left[1] & right[1]) | (left[1] & right[0]) | (left[0] & right[1]);
++        end
++      end
++      few_free = ~(count[1] & count[0]);
++    end
++  endfunction
++
++  reg early_armed;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      early_armed <= 1'b0;
++    end else begin
++      early_armed <= few_free(entry_valid);
++    end
++  end
++
++  // --------------------------------------------------------------------------
+   // Match stage
+   // --------------------------------------------------------------------------
+ 
+@@ -140,10 +197,11 @@
+   // The decide stage may retag or drop an entry on the same edge that this
+   // quad moves on, which its match cannot see. The victim is known early
+   // (recency or flush choice), so its hit and a same-tag flag are carried
+-  // along to correct the match one cycle later.
++  // along to correct the match one cycle later. An install into a free
++  // entry changes no resident tile, so it cancels no hit.
+   wire match_hit        = |match_hits;
+   wire match_same_tag   = (match_tag == decide_tag);
+-  wire match_victim_hit = |(match_hits & victim);
++  wire match_victim_hit = |(match_hits & victim) & ~(install & ~full);
+ 
+   // --------------------------------------------------------------------------
+   // Decide stage
+@@ -157,10 +215,9 @@
+   wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
+ 
+   // A miss with every entry valid needs the eviction buffer.
+-  wire full = &entry_valid;
+-
+-  assign advance = decide_valid & ~write_stall & (hit | ~full | ~evict_busy);
+-  assign install = advance & ~hit;
++  assign advance       = decide_valid & ~write_stall & (hit | ~full | ~evict_busy);
++  assign install       = advance & ~hit;
++  assign install_entry = full ? oldest : lowest_free;
+ 
+   // Flush evictions wait for empty decide and write stages, so that no
+   // quad moves to or writes the flushed entry on the same edge.
+@@ -169,14 +226,31 @@
+   assign drop       = flush_start;
+   assign drop_entry = flush_candidate;
+ 
++  // Early eviction of the least recently written tile. The recency order
++  // makes the freed entry the newest rather than the oldest, so that the
++  // oldest entry stays a resident tile for the next early eviction. It is
++  // held off while the decide stage holds a miss or a hit on that tile,
++  // and while the oldest entry is itself free.
++  wire oldest_valid = |(oldest & entry_valid);
++  wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
++
++  assign early_pending = early_armed & ~evict_all;
++  assign early_start   = early_pending & oldest_valid & ~evict_busy & decide_clear;
++
++  // A free entry that is the oldest, as after a reset or a flush, is made
++  // the newest in a cycle in which no quad advances, so that the oldest
++  // entry soon holds a tile and the early eviction starts at two free
++  // entries there too.
++  assign early_skip = early_pending & ~oldest_valid & ~advance;
++
+   // target and victim
+-  assign target       = hit ? hits : oldest;
+-  assign target_index = hit ? encode(hits) : encode(oldest);
++  assign target       = hit ? hits : install_entry;
++  assign target_index = hit ? encode(hits) : encode(install_entry);
+ 
+-  assign victim        = decide_valid ? oldest : flush_candidate;
++  assign victim        = (decide_valid | ~evict_all) ? oldest : flush_candidate;
+   assign victim_index  = encode(victim);
+   assign victim_column = decide_valid ? decide_column : 2'd0;
+-  assign evict_start   = (install & full) | flush_start;
++  assign evict_start   = (install & full) | flush_start | early_start;
+ 
+   // Entry under eviction, for the write stage scoreboard. A retag makes
+   // the target itself the entry under eviction.
+@@ -188,7 +262,10 @@
+     end
+   end
+ 
+-  assign target_evicting = (install & full) | (|(target & evicting));
++  // evicting keeps the last victim after its reads end. An early eviction
++  // starts only then, and never on the entry being written, so a match on
++  // its edge is stale and would stall the quad behind the new reads.
++  assign target_evicting = (install & full) | ((|(target & evicting)) & ~early_start);
+ 
+   always @(*) begin
+     victim_tag = 18'd0;
+@@ -241,9 +318,9 @@
+       decide_hit        <= match_hit;
+       decide_same_tag   <= match_same_tag;
+       decide_victim_hit <= match_victim_hit;
+-      prior_change      <= install | flush_start;
++      prior_change      <= install | flush_start | early_start;
+       prior_install     <= install;
+-      prior_entry       <= victim;
++      prior_entry       <= install_entry;
+     end else if (decide_valid) begin
+       decide_hits       <= hits;
+       decide_hit        <= hit;
+@@ -256,7 +333,9 @@
+     if (reset) begin
+       entry_valid <= {ENTRIES{1'b0}};
+     end else begin
+-      entry_valid <= (entry_valid | ({ENTRIES{install}} & oldest)) & ~({ENTRIES{flush_start}} & flush_candidate);
++      entry_valid <= (entry_valid | ({ENTRIES{install}} & install_entry))
++                   & ~({ENTRIES{flush_start}} & flush_candidate)
++                   & ~({ENTRIES{early_start}} & oldest);
+     end
+   end
+ 
