@@ -216,3 +216,40 @@ L3   One urgent port with heads at all four    medium   None in revision B. Sect
 L4   The reset value of the hold count and     low      The core reset clears both (2.5).          bench run test=resets
      of the hold is not given.
 ==== ========================================= ======== ========================================== ==========================================
+
+The faults found in revision C are listed in the following table. The
+first three were found against the text that described the first design
+of the change, and the last two by the bench and an investigation of its
+throughput loss.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+L5   An early evicted entry is taken by a new  high     A quad that installs into an entry whose   bench runs test=axi (every burst checked
+     tile before the eviction buffer has read           column pair is still to be read waits, as  against the reference model), test=flush
+     it, so the burst carries the new bytes.            after a demand eviction (3.1).
+L6   A quad between the decide stage and its   high     The write order and the hit are decided    bench runs test=ordering, test=workload
+     macro write goes to an entry that an               in the decide stage, and the early         (every uniform tile leaves in one burst)
+     early eviction has freed.                          eviction waits while that stage holds a
+                                                        hit or miss on the victim (3.1).
+L7   After a reset, 22 tiles and no more       medium   Free entries older than every tile are     bench runs test=axi (first eviction of a
+     traffic: the oldest entry is free, so no           moved to the recent end in idle cycles,    fill at 22 resident tiles); the check
+     early eviction starts and the slice                so the eviction starts at two free         failed on the first design
+     never reports idle.                                entries from the first fill.
+L8   A 24-tile working set, resident in        medium   None: it follows from keeping two entries  interface 3 and 3.1; bench runs
+     revision B, is written back repeatedly             free. 3.1 states that at most 21 tiles     test=resident and test=wrap on 21 tiles
+     in revision C.                                     stay resident without bursts.              per slice
+L9   Uniform throughput fell to 2.23 quads per high     A match on the last victim, kept after     bench run test=workload: 4.000 quads per
+     cycle: after each early eviction the               its reads, is ignored on the edge on       cycle, 864 bursts for 864 tiles (B
+     next write stalled on a stale match,               which an early eviction starts.            3.7786)
+     the slice's queue filled, the allocator
+     locked and 75 of 160 tiles per slice
+     were evicted twice.
+==== ========================================= ======== ========================================== ==========================================
+
+The investigation of L9 also found a weakness of the base allocator, present
+in revision A: one legal same-key wait in an otherwise resident workload can
+leave one port with a single head, which then takes the priority grant in
+every cycle while the other slices' pointers collide, so that the block runs
+at about 3.3 to 3.6 quads per cycle until that port's traffic ends. It is
+not fixed; it is listed in signoff/pending with the figures of the case.

@@ -378,26 +378,26 @@ tile takes the lowest numbered free entry. This choice is not visible at
 the ports, except that a flush may evict the tiles of a slice in another
 order than revision B does, which 2.7 leaves free.
 
-In revision C an early eviction is held back in the following cases, and
-revision C otherwise evicts exactly as revision B does:
-
-- A quad that writes the least recently written tile is in the slice's
-  decide stage. Its write makes another tile the least recently written,
-  which is then evicted.
-- The least recently written entry is itself free. After a core reset or a
-  flush the free entries are the oldest ones, so the first early eviction
-  comes only when all 24 entries have been valid. A freed entry also
-  becomes the oldest when every resident tile is written after it, and
-  early evictions then wait until a new tile has taken that entry.
+In revision C an early eviction waits while a quad that writes the least
+recently written tile is in the slice's decide stage. Its write makes
+another tile the least recently written, which is then evicted. Free
+entries that are older than every resident tile, as after a core reset or
+a flush, are moved to the recent end of the order one per cycle in cycles
+in which no quad leaves the decide stage, so that the first early eviction
+of a fill also starts at two free entries (one or two cycles later, or later
+while quads keep arriving). Revision C otherwise evicts as revision B does.
 
 A quad of an early evicted tile that has already been transferred to the
 slice, or arrives later, makes the tile resident again, and the tile is
-evicted again later like any other tile. The memory image at the end of any
-run, and the order in which the writes of one pixel reach memory, are the
-same as in revision B. A tile can give more bursts in revision C, and bursts
-come earlier, so STATUS.IDLE rises later. In revision C a slice is not idle
-while an early eviction is due, so after the last quad a slice evicts until
-three of its entries are free before the block reports idle.
+evicted again later like any other tile. A slice therefore keeps at most
+21 tiles resident without bursts, and a working set of 22 or more tiles
+per slice is written back repeatedly. The order in which the writes of one
+pixel reach memory is the same as in revision B, and so is the memory image
+after a flush that follows the last quad. Before that flush, revision C has
+written back more tiles than revision B. A tile can give more bursts in
+revision C, and bursts come earlier. A slice is not idle while at most two
+of its entries are free, so after the last quad a slice evicts until three
+of its entries are free before the block reports idle.
 
 4. Registers
 ============
