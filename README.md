@@ -41,7 +41,7 @@ The targets are the specification's. Each figure names the run that made it
 | Utilization | ingress 46%, slices 52% | ingress 51.06%, slice 58.26% (final layouts) | `make layout_targets`, runs E4, E7 |
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets`, runs E4, E7, E8 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
-| Latency, transfer to tile storage | at most 12 cycles | 10 cycles by design (Terebellum-FBWC Design Plan, section 3) | not measured by a run |
+| Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
 | Insertion delay inside a partition | at most 350 ps | slice 220.9 to 320.0 ps, ingress 320.6 to 423.4 ps at SS | `make layout_targets`, runs E4, E7 |
 | Insertion delay, block pin to any sink | at most 590 ps | top's own registers 549.5 to 662.3 ps at SS; flat, every sink 430.5 to 662.3 ps | `make layout_targets` and `make flat_timing` on run E8 (713aaab) |
 | Skew over the whole block | at most 100 ps | slice 99.1 ps, ingress 102.8 ps; top's own registers 112.8 ps; flat, every sink 231.8 ps | `make layout_targets` (E4, E7, E8); `make flat_timing` (E8) |
@@ -57,9 +57,10 @@ The test command, which CI runs first:
 
     make test
 
-It runs `signoff run signoff/fbwc_top.toml --only lock,design,bench,mutants`:
+It runs `signoff run signoff/fbwc_top.toml --only lock,design,bench,mutants,coverage`:
 the locked limits, the design description, the twelve runs of the top-level
-bench and the mutant draw. The other targets are listed in the following table.
+bench, the mutant draw and coverage, which also runs the probe bench (the
+latency and stall measurements that read inside the design). The other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
