@@ -1,26 +1,37 @@
 # ==========================================================================
-# eco.tcl : setup repair on the routed database by Vt swaps
+# eco.tcl : timing repair and incremental route of a routed level
 # ==========================================================================
-# The last setup misses of a routed level are repaired on its own
-# extracted parasitics by moving cells on the failing paths to a faster Vt
-# flavour. Flavours share the footprint and pins, so the routing stays as
-# it is. A repair that adds buffers would need an incremental detailed
-# route, which crashed on the routed slice (run E1, checkConnectivity), so
-# hold misses are left to the reports.
 
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/pnr/checks.tcl
+source $flow_dir/pnr/eco_route.tcl
 
 set stage [file rootname $::env(OUTPUT_DB)]
-set_routing_layers -signal $min_routing_layer-$top_routing_layer \
-  -clock $min_routing_layer-$top_routing_layer
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage.spef
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+# Extraction drops the router's patches from the wires (final.tcl), and
+# this session's database is routed on, so the routed level is extracted
+# in a session of its own.
+set ::env(OUTPUT_SPEF) $stage.spef
+exec [auto_execok openroad] -threads [thread_count] -no_init -exit -log ${stage}_extract.log \
+  $flow_dir/pnr/extract.tcl >@ stdout 2>@ stderr
+unset ::env(OUTPUT_SPEF)
+
+# The fill goes before any parasitics are set, since removed after them it
+# leaves the resizer inconsistent (EST-0104). The global router's window
+# opens ahead of every edit (eco_route.tcl).
+remove_fillers
+set snapshot [eco_snapshot]
+eco_route_start
+
+# Nets that the repair edits are estimated from placement, and the rest
+# keep their extraction.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $stage.spef
 }
@@ -29,120 +40,147 @@ foreach corner $corners {
 # as final.tcl and the sign-off do.
 read_sdc $::env(SDC)
 
-proc worst_ps {side corner} {
-  return [slack_ps [sta::worst_slack_scene $corner $side]]
-}
-set setup_before [worst_ps max slow]
-set hold_before  [worst_ps min fast]
-puts [format "eco: before, setup %s ps at slow, hold %s ps at fast" $setup_before $hold_before]
-
-set masters {}
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# Endpoint pins under a slack in ps
+proc failing_endpoints {side corner limit} {
+  set pins {}
+  foreach path_end [sta::find_timing_paths -path_delay $side -corner $corner -slack_max $limit \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  return $pins
 }
 
-# The router's callbacks need its grid while cells are swapped.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+proc timing_line {label} {
+  puts [format "eco: %-7s setup %s ps at slow (%d endpoints under 0), hold %s ps at fast (%d under 0),\
+    %d slew and %d capacitance misses" $label \
+    [slack_ps [sta::worst_slack_scene slow max]] [llength [failing_endpoints max slow 0]] \
+    [slack_ps [sta::worst_slack_scene fast min]] [llength [failing_endpoints min fast 0]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -verbose
 
-# Drivers of nets over the slew limit move to the faster flavour too.
-proc slew_violator_drivers {} {
-  set drivers {}
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
+proc cell_pin {pin lib_pin_name} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate lib_pin_name] eq $lib_pin_name} {
+      return $candidate
     }
   }
-  return [dict keys $drivers]
+  return ""
 }
-set slew_swaps 0
-foreach name [slew_violator_drivers] {
-  set inst [[block] findInst $name]
-  if {$inst eq "NULL"} {
+
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]]]
+}
+
+timing_line before
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# Hold is repaired with a smaller margin than before routing, since the
+# parasitics are now extracted and every buffer is routed again here. The
+# resizer estimates the nets of every cell it changes from placement, also
+# where the route stays (Vt swaps), and run E9 read up to 19 ps less setup
+# slack after routing than the estimate, so setup is repaired to a margin.
+set eco_hold_margin  2
+set eco_setup_margin 20
+
+# Buffer removal merges nets, which the incremental global router cannot
+# follow (GRT-0703), so the resizer only adds and resizes.
+repair_design -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+
+# Setup misses that sizing leaves sit on port paths into flops clocked
+# ahead of the mean latency that the port budgets count from (run C0).
+# Their clock pins get a buffer of their own on each leaf net, where the
+# failing input's hold and the paths they launch can spare its delay (in
+# ps, at the fast and the slow corner). Hold at their scan inputs is left to
+# the hold repair. A flop is delayed once, so that no chain grows.
+set skew_buffer    BUFx2_ASAP7_75t_R
+set skew_cost_fast 15
+set skew_cost_slow 30
+set skew_rounds    3
+set index 0
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+  set skewed {}
+  foreach pin [failing_endpoints max slow 0] {
+    set clock_pin [cell_pin $pin CLK]
+    set output_pin [cell_pin $pin QN]
+    if {$clock_pin eq "" || $output_pin eq ""} {
+      continue
+    }
+    set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+    if {[string match eco_skew_* $clock_net] || [get_property $pin slack_min] < $eco_hold_margin + $skew_cost_fast
+        || [get_property $output_pin slack_max] < 2 * $skew_cost_slow} {
+      continue
+    }
+    dict lappend skewed $clock_net $clock_pin
+  }
+  if {[dict size $skewed] == 0} {
+    break
+  }
+  dict for {net pins} $skewed {
+    incr index
+    insert_buffer -buffer_cell $skew_buffer -load_pins $pins -location [pins_centre $pins] \
+      -buffer_name eco_skew_$index -net_name eco_skew_${index}_net
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+}
+puts "eco: $index clock buffers for skew"
+
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
+  utl::warn FLW 71 "hold repair stopped: $message"
+}
+timing_line repair
+
+# The resizer can leave a few hold endpoints (RSZ-0064). Each gets a buffer
+# of its own in front of it where setup can spare the delay (ps).
+set hold_buffer_room 30
+set index 0
+set skipped {}
+foreach pin [failing_endpoints min fast 0] {
+  if {[get_property $pin slack_max] < $hold_buffer_room} {
+    lappend skipped [get_full_name $pin]
     continue
   }
-  set master_name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} faster]} {
-    set faster_master [[ord::get_db] findMaster $faster]
-    if {$faster_master ne "NULL"} {
-      $inst swapMaster $faster_master
-      incr slew_swaps
-    }
-  }
+  incr index
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [pins_centre [list $pin]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
 }
-puts "eco: $slew_swaps drivers of nets over the slew limit swapped"
+puts "eco: $index hold buffers inserted by pin, [llength $skipped] endpoints without setup room: $skipped"
+timing_line after
 
-# The swaps are written onto a copy of the routed database read apart
-# from the session: swapped through the resizer, the cells' nets lost their
-# wires (run E2, 52 nets open), while a master swap in a database of its
-# own leaves the routing as it is.
-set swaps {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    utl::error FLW 50 "the repair added $name, which has no route"
-  }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set swaps $name [[$inst getMaster] getName]
+# --------------------------------------------------------------------------
+# Placement of the new and resized cells
+# --------------------------------------------------------------------------
+set new_cells [eco_new_cells $snapshot]
+set resized_cells [eco_resized_cells $snapshot]
+set flavour_swaps 0
+dict for {name entry} [dict get $snapshot cells] {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL" && [lindex $entry 0] ne [[$inst getMaster] getName]} {
+    incr flavour_swaps
   }
 }
-puts [format "eco: %d cells swapped; after, setup %s ps at slow, hold %s ps at fast" \
-  [dict size $swaps] [worst_ps max slow] [worst_ps min fast]]
+set removed 0
+dict for {name entry} [dict get $snapshot cells] {
+  if {[[block] findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+incr flavour_swaps -[llength $resized_cells]
+puts "eco: [llength $new_cells] cells added, [llength $resized_cells] resized, $flavour_swaps Vt swaps,\
+  $removed removed"
+eco_legalize [concat $new_cells $resized_cells] $new_cells
 write_figures $stage.figures eco
 
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(INPUT_DB)
-set routed_block [[$routed getChip] getBlock]
-set wires_before 0
-foreach net [$routed_block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wires_before
-  }
-}
-# Only swaps within one cell, between flavours, keep the footprint: the
-# resizer's Vt move also picks other drive strengths (BUFx2 to BUFx3 shorted
-# on M1 in run E3), which are left out.
-set stream [open $stage.swaps w]
-set skipped 0
-dict for {name master_name} $swaps {
-  set inst [$routed_block findInst $name]
-  set master [$routed findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 51 "cannot swap $name to $master_name in the routed database"
-  }
-  set old_name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_[A-Z]+$} $old_name {} ] ne [regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]} {
-    puts $stream "$name $old_name $master_name skipped"
-    incr skipped
-    continue
-  }
-  puts $stream "$name $old_name $master_name"
-  if {![$inst swapMaster $master]} {
-    utl::error FLW 52 "swap of $name to $master_name refused"
-  }
-}
-close $stream
-set wires_after 0
-foreach net [$routed_block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wires_after
-  }
-}
-if {$wires_after != $wires_before} {
-  utl::error FLW 53 "routed nets went from $wires_before to $wires_after"
-}
-puts "eco: $wires_after routed nets kept, $skipped swaps to another drive strength left out"
-odb::write_db $routed $::env(OUTPUT_DB)
+# --------------------------------------------------------------------------
+# Route
+# --------------------------------------------------------------------------
+eco_route [eco_touched_nets $snapshot]
