@@ -418,16 +418,63 @@ for it are estimates (1.2 mW a slice macro, 0.8 mW an ingress macro).
 core_clk enters on the south edge under the channel between the two slice
 columns, near the middle of the edge. A trunk runs up that channel to the
 centre and branches to the clock pins of the four slices, the ingress and
-the top column. The insertion budget is 240 ps from the block pin to any
-partition clock pin and 350 ps inside a partition, which add up to the
-specification's 590 ps. The top's own registers are delayed to the mean
-arrival at the partitions' sinks, to keep the skew within 100 ps over the
-whole block.
+the top column. The top's own registers are delayed to the mean arrival at
+the partitions' sinks.
 
-The macro inputs need 50 ps of hold. Each macro is clocked from an earlier
-point of its partition's tree, within the skew limit, rather than through
-hold buffers on its inputs (design review R10). The earlier clock also
-gives the macro's read path the same time back.
+The specification's 590 ps of insertion and 100 ps of skew are shared
+between the levels as listed in the following table, at SS.
+
+================ ============== ========= ==========================================
+Part             Insertion (ps) Skew (ps) From and to
+================ ============== ========= ==========================================
+partition tree   300            50        partition clock pin to its registers
+top trunk        290                      block pin to each partition clock pin
+whole block      590            100       block pin to every sink of the block
+================ ============== ========= ==========================================
+
+A partition keeps 50 ps below the specification's 350 ps for the extracted
+routed tree, which arrives later than the tree stage estimates. The trunk
+gets the 290 ps that remain of the 590 ps. Since each partition's
+registers spread by at most 50 ps, the top lines the partitions' means and
+its own registers up within the other 50 ps of the block's 100 ps.
+
+The register file inputs need 50 ps of hold. Each register file is
+therefore clocked 50 ps ahead of its partition's register mean at SS, from
+an earlier point of the partition's tree rather than through hold buffers
+on its inputs (design review R10). The register files are sinks of the
+block too, so the lead and the registers' spread together must stay within
+the 100 ps. The earlier clock also gives the register file's read path the
+same time back.
+
+9.5 Slice Clock Tree
+--------------------
+
+Most slice registers sit behind one of 70 clock gates, whose registers are
+spread over the logic band. The slice's tree is therefore planned so that
+gated and free registers end at the same depth. Its stages are listed in
+the following table, from the clock pin down.
+
+============== ================================== ==========================================
+Stage          Cells                              Placement
+============== ================================== ==========================================
+trunk          BUFx12, at most 40 um apart        clock pin to the centre of the sinks, on
+                                                  wires of double width and spacing
+levels         BUFx12, at most 8 loads each       centre of their loads, by median cuts
+leaves         ICGx5 clone for each cluster of    centre of the cluster
+               at most 32 gated registers within
+               50 um, BUFx8 for each such cluster
+               of free registers
+pads           BUFx2 ahead of an early leaf       beside the leaf
+register files BUFx12 branch, stages fitted to    L path from the trunk or the clock pin to
+               the lead                           the pin edge
+============== ================================== ==========================================
+
+Every gate is cloned, and the clones drive their registers directly, as
+leaf buffers would. A leaf whose registers' mean arrives more than 0.6 of a
+pad stage before the latest leaf gets whole pad stages until it is within
+that band. Each register file branch starts at the latest point of the
+trunk from which it can still reach its pins by the register mean less the
+lead.
 
 10. Partition Budgets
 =====================
@@ -502,10 +549,11 @@ make ci                     bench, early sign-off and slice placement
 
 Each stage depends on content stamps of its inputs, so a touched file
 rebuilds nothing. The clock tree is built from LVT buffers with the
-register files off the tree. Each register file then gets a clock buffer
-of its own beside its pins, fed from a net of the ungated tree that arrives
-early enough, and the SDC is read again with the tree built before timing
-repair. Hold is repaired with a 10 ps margin at both corners. Partition
+register files off the tree. In the slice it is the planned tree of
+section 9.5. In the ingress the tool builds it, and each register file then
+gets a clock buffer of its own beside its pins, fed from a net of the
+ungated tree that arrives early enough. The SDC is read again with the tree
+built before timing repair. Hold is repaired with a 10 ps margin at both corners. Partition
 views are written from the routed database, one corner a session, from
 the SDC without its drivers, each with the registers' mean latency at its
 corner.

@@ -10,67 +10,76 @@ The runs that decided something are listed in the following table, failed
 ones too. Slack is at SS (setup) and FF (hold), with ideal clocks up to placement
 and propagated clocks from the clock tree on. Overflow is the global
 router's, after placement for the estimate. No run has a DRC count of the
-GDS yet, and the detailed router's own count of run R1 is in its record. Each run has a
+GDS yet, and the detailed router's own count of run R1 is in its record. Hold
+bufs counts the hold buffers that the stage itself added. Each run has a
 record in this folder.
 
-====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
-Run    Level        Stage reached RESIDENT     WNS (ps)  TNS (ns)   Hold (ps)  Overflow Util.       Cells      Record
-====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
-S1     every level  synthesis     32           n/a       n/a        n/a        n/a      n/a         126,093    synth_first.rst
-S2     fbwc_slice   synthesis     24           n/a       n/a        n/a        n/a      n/a         15,716     synth_first.rst
-P1     fbwc_slice   placement     24           -114.0    -189.9     not read   not read 52.40%      16,705     slice_place.rst
-P2     fbwc_slice   placement     24           +12.2     0.0        -10.8      0        52.28%      16,612     slice_place.rst
-P3     fbwc_ingress placement     24           -208.4    not read   -8.3       0        46.68%      43,178     ingress_place.rst
-P4     fbwc_ingress placement     24           +3.9      0.0        -8.7       0        46.49%      42,915     ingress_place.rst
-T1     fbwc_top     placement     24           -202.2    -0.7       not read   0        76.67%      12,278     top_place.rst
-S3     partitions   synthesis     24           n/a       n/a        n/a        n/a      n/a         58,552     synth_first.rst
-P5     fbwc_slice   placement     24           +0.5      0.0        -10.8      0        52.09%      16,573     slice_place.rst
-P6     fbwc_ingress placement     24           -0.6      -0.0006    -8.4       0        46.73%      46,300     ingress_place.rst
-T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0        76.32%      12,362     top_place.rst
-C1     fbwc_slice   clock tree    24           -6.4      0.0        +9.7       n/a      57.22%      22,317     slice_route.rst
-G1     fbwc_slice   global route  24           -19.9     -0.39      -6.3       31       58.26%      23,754     slice_route.rst
-R1     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     slice_route.rst
-K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   ingress_cts.rst
-G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     ingress_cts.rst
-K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   top_cts.rst
-K4     fbwc_top     clock tree    24           +4.0      0.0        +6.3       n/a      77.12%      20,985     top_cts.rst
-K5     fbwc_top     clock tree    24           not read  not read   not read   n/a      not read    not read   top_cts.rst
-K6     fbwc_top     clock tree    24           -17.3     -0.02      +10.0      n/a      77.06%      20,182     top_cts.rst
-R2     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     slice_route.rst
-E1     fbwc_slice   routing ECO   24           -60.8     not read   -6.4       n/a      58.26%      not read   slice_route.rst
-E2     fbwc_slice   final         24           -38.8     -28.2      -6.4       n/a      58.26%      23,754     slice_route.rst
-E3     fbwc_slice   final         24           -7.2      -0.07      -6.4       n/a      58.26%      23,754     slice_route.rst
-E4     fbwc_slice   final         24           -31.3     -0.32      -6.4       n/a      58.26%      23,754     slice_route.rst
-R3     fbwc_ingress detailed      24           -13.0     not read   +1.9       n/a      50.91%      55,594     ingress_cts.rst
-E5     fbwc_ingress final         24           0.0       0.0        +1.9       n/a      50.91%      55,594     ingress_cts.rst
-T3     fbwc_top     placement     24           -8.8      not read   -7.5       0        76.33%      12,398     top_cts.rst
-K7     fbwc_top     clock tree    24           -116.3    not read   +7.9       n/a      77.10%      20,574     top_cts.rst
-K8     fbwc_top     clock tree    24           -34.4     not read   +7.9       n/a      77.06%      20,131     top_cts.rst
-G4     fbwc_top     global route  24           -86.5     -0.66      -28.2      0        77.44%      23,813     top_cts.rst
-R4     fbwc_top     detailed      24           not read  not read   not read   n/a      77.44%      23,813     top_cts.rst
-T4     fbwc_top     placement     24           +12.2     0.0        -25.7      0        76.33%      12,438     top_cts.rst
-K9     fbwc_top     clock tree    24           -39.7     -0.07      +5.5       n/a      77.00%      19,330     top_cts.rst
-G5     fbwc_top     global route  24           -70.8     -0.29      -21.7      1        77.34%      22,413     top_cts.rst
-R5     fbwc_top     detailed      24           not read  not read   not read   n/a      77.34%      22,413     top_cts.rst
-E6     fbwc_top     final         24           -28.6     -0.07      -46.9      n/a      77.34%      22,413     top_cts.rst
-K10a   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
-K10b   fbwc_top     clock tree    24           -63.8     -0.15      +9.9       n/a      76.84%      18,252     top_tree.rst
-K10c   fbwc_top     clock tree    24           -54.7     -0.11      +9.9       n/a      76.93%      18,663     top_tree.rst
-K10e   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
-K10f   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   top_tree.rst
-K10h   fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   top_tree.rst
-K10i   fbwc_top     clock tree    24           -65.0     -0.15      +10.0      n/a      76.88%      18,028     top_tree.rst
-K10j   fbwc_top     clock tree    24           -65.9     -0.15      +10.0      n/a      76.87%      17,929     top_tree.rst
-I1     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        top_grid.rst
-I2     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        top_grid.rst
-P7     fbwc_ingress placement     24           -1.5      -0.0015    -9.5       0        46.75%      46,596     ingress_cts.rst
-K11    fbwc_ingress clock tree    24           +0.3      0.0        +9.4       n/a      50.64%      55,129     ingress_cts.rst
-G6     fbwc_ingress global route  24           -7.3      -0.014     +7.3       0        51.06%      56,259     ingress_cts.rst
-R6     fbwc_ingress detailed      24           -20.4     not read   -3.7       n/a      51.06%      56,259     ingress_cts.rst
-E7     fbwc_ingress final         24           -0.0      0.0        -3.7       n/a      51.06%      56,259     ingress_cts.rst
-T5     fbwc_top     placement     24           +5.3      0.0        -5.7       0        76.46%      13,588     top_cts.rst
-K12    fbwc_top     clock tree    24           -54.3     -0.11      +19.4      n/a      77.29%      22,795     top_cts.rst
-G7     fbwc_top     global route  24           -48.8     -0.30      +4.3       6,268    77.54%      24,629     top_cts.rst
-R7     fbwc_top     detailed      24           -75.3     not read   -22.3      n/a      77.54%      24,629     top_cts.rst
-E8     fbwc_top     final         24           -58.2     -0.77      -22.3      n/a      77.54%      24,629     top_cts.rst
-====== ============ ============= ============ ========= ========== ========== ======== =========== ========== =====================
+====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
+Run    Level        Stage reached RESIDENT     WNS (ps)  TNS (ns)   Hold (ps)  Overflow Util.       Cells      Hold bufs  Record
+====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
+S1     every level  synthesis     32           n/a       n/a        n/a        n/a      n/a         126,093    n/a        synth_first.rst
+S2     fbwc_slice   synthesis     24           n/a       n/a        n/a        n/a      n/a         15,716     n/a        synth_first.rst
+P1     fbwc_slice   placement     24           -114.0    -189.9     not read   not read 52.40%      16,705     n/a        slice_place.rst
+P2     fbwc_slice   placement     24           +12.2     0.0        -10.8      0        52.28%      16,612     n/a        slice_place.rst
+P3     fbwc_ingress placement     24           -208.4    not read   -8.3       0        46.68%      43,178     n/a        ingress_place.rst
+P4     fbwc_ingress placement     24           +3.9      0.0        -8.7       0        46.49%      42,915     n/a        ingress_place.rst
+T1     fbwc_top     placement     24           -202.2    -0.7       not read   0        76.67%      12,278     n/a        top_place.rst
+S3     partitions   synthesis     24           n/a       n/a        n/a        n/a      n/a         58,552     n/a        synth_first.rst
+P5     fbwc_slice   placement     24           +0.5      0.0        -10.8      0        52.09%      16,573     n/a        slice_place.rst
+P6     fbwc_ingress placement     24           -0.6      -0.0006    -8.4       0        46.73%      46,300     n/a        ingress_place.rst
+T2     fbwc_top     placement     24           +27.5     0.0        -6.5       0        76.32%      12,362     n/a        top_place.rst
+C1     fbwc_slice   clock tree    24           -6.4      0.0        +9.7       n/a      57.22%      22,317     4,459      slice_route.rst
+G1     fbwc_slice   global route  24           -19.9     -0.39      -6.3       31       58.26%      23,754     not read   slice_route.rst
+R1     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     0          slice_route.rst
+K1     fbwc_ingress clock tree    24           -2.7      -0.003     +9.5       n/a      50.42%      not read   6,504      ingress_cts.rst
+G2     fbwc_ingress global route  24           -22.5     -0.17      +3.1       0        50.91%      55,594     not read   ingress_cts.rst
+K3     fbwc_top     clock tree    24           -133.9    -22.9      -82.6      n/a      77.50%      not read   8,534      top_cts.rst
+K4     fbwc_top     clock tree    24           +4.0      0.0        +6.3       n/a      77.12%      20,985     7,698      top_cts.rst
+K5     fbwc_top     clock tree    24           not read  not read   not read   n/a      not read    not read   6,376      top_cts.rst
+K6     fbwc_top     clock tree    24           -17.3     -0.02      +10.0      n/a      77.06%      20,182     6,879      top_cts.rst
+R2     fbwc_slice   detailed      24           not read  not read   not read   n/a      58.26%      23,754     0          slice_route.rst
+E1     fbwc_slice   routing ECO   24           -60.8     not read   -6.4       n/a      58.26%      not read   not read   slice_route.rst
+E2     fbwc_slice   final         24           -38.8     -28.2      -6.4       n/a      58.26%      23,754     0          slice_route.rst
+E3     fbwc_slice   final         24           -7.2      -0.07      -6.4       n/a      58.26%      23,754     0          slice_route.rst
+E4     fbwc_slice   final         24           -31.3     -0.32      -6.4       n/a      58.26%      23,754     0          slice_route.rst
+R3     fbwc_ingress detailed      24           -13.0     not read   +1.9       n/a      50.91%      55,594     0          ingress_cts.rst
+E5     fbwc_ingress final         24           0.0       0.0        +1.9       n/a      50.91%      55,594     0          ingress_cts.rst
+T3     fbwc_top     placement     24           -8.8      not read   -7.5       0        76.33%      12,398     n/a        top_cts.rst
+K7     fbwc_top     clock tree    24           -116.3    not read   +7.9       n/a      77.10%      20,574     7,174      top_cts.rst
+K8     fbwc_top     clock tree    24           -34.4     not read   +7.9       n/a      77.06%      20,131     6,795      top_cts.rst
+G4     fbwc_top     global route  24           -86.5     -0.66      -28.2      0        77.44%      23,813     not read   top_cts.rst
+R4     fbwc_top     detailed      24           not read  not read   not read   n/a      77.44%      23,813     0          top_cts.rst
+T4     fbwc_top     placement     24           +12.2     0.0        -25.7      0        76.33%      12,438     n/a        top_cts.rst
+K9     fbwc_top     clock tree    24           -39.7     -0.07      +5.5       n/a      77.00%      19,330     5,967      top_cts.rst
+G5     fbwc_top     global route  24           -70.8     -0.29      -21.7      1        77.34%      22,413     1,163      top_cts.rst
+R5     fbwc_top     detailed      24           not read  not read   not read   n/a      77.34%      22,413     0          top_cts.rst
+E6     fbwc_top     final         24           -28.6     -0.07      -46.9      n/a      77.34%      22,413     0          top_cts.rst
+K10a   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   not read   top_tree.rst
+K10b   fbwc_top     clock tree    24           -63.8     -0.15      +9.9       n/a      76.84%      18,252     5,437      top_tree.rst
+K10c   fbwc_top     clock tree    24           -54.7     -0.11      +9.9       n/a      76.93%      18,663     5,175      top_tree.rst
+K10e   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   not read   top_tree.rst
+K10f   fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   not read   top_tree.rst
+K10h   fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   not read   top_tree.rst
+K10i   fbwc_top     clock tree    24           -65.0     -0.15      +10.0      n/a      76.88%      18,028     4,536      top_tree.rst
+K10j   fbwc_top     clock tree    24           -65.9     -0.15      +10.0      n/a      76.87%      17,929     4,429      top_tree.rst
+I1     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        top_grid.rst
+I2     fbwc_top     ir check      24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        top_grid.rst
+P7     fbwc_ingress placement     24           -1.5      -0.0015    -9.5       0        46.75%      46,596     n/a        ingress_cts.rst
+K11    fbwc_ingress clock tree    24           +0.3      0.0        +9.4       n/a      50.64%      55,129     7,081      ingress_cts.rst
+G6     fbwc_ingress global route  24           -7.3      -0.014     +7.3       0        51.06%      56,259     923        ingress_cts.rst
+R6     fbwc_ingress detailed      24           -20.4     not read   -3.7       n/a      51.06%      56,259     0          ingress_cts.rst
+E7     fbwc_ingress final         24           -0.0      0.0        -3.7       n/a      51.06%      56,259     0          ingress_cts.rst
+T5     fbwc_top     placement     24           +5.3      0.0        -5.7       0        76.46%      13,588     n/a        top_cts.rst
+K12    fbwc_top     clock tree    24           -54.3     -0.11      +19.4      n/a      77.29%      22,795     8,125      top_cts.rst
+G7     fbwc_top     global route  24           -48.8     -0.30      +4.3       6,268    77.54%      24,629     1,295      top_cts.rst
+R7     fbwc_top     detailed      24           -75.3     not read   -22.3      n/a      77.54%      24,629     0          top_cts.rst
+E8     fbwc_top     final         24           -58.2     -0.77      -22.3      n/a      77.54%      24,629     0          top_cts.rst
+S4     every level  synthesis     24           n/a       n/a        n/a        n/a      n/a         65,729     n/a        synth_first.rst
+P8     fbwc_slice   placement     24           +0.5      0.0        -5.7       0        52.52%      17,054     n/a        slice_tree.rst
+C2     fbwc_slice   clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    slice_tree.rst
+C3     fbwc_slice   clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    slice_tree.rst
+C4     fbwc_slice   clock tree    24           -11.5     not read   +10.0      n/a      54.31%      18,591     804        slice_tree.rst
+G8     fbwc_slice   global route  24           -13.1     not read   -6.4       3        54.87%      19,323     not read   slice_tree.rst
+E9a    fbwc_slice   routing ECO   24           stopped   not read   not read   n/a      not read    not read   34         slice_eco.rst
+E9     fbwc_slice   final         24           -18.9     -1.04      +2.0       n/a      58.34%      23,804     34         slice_eco.rst
+====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -36,13 +36,39 @@ set master [[[block] findInst [lindex $macros 0]] getMaster]
 set macro_width  [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
+# A strap pair in front of a pin edge takes the pins' way up to M5, and its
+# via stacks down to the rails crowd M4 beside the pins (run R2: net2241
+# shorted to VDD at a register file's pin edge). A macro therefore moves
+# west, a site at a time, until no strap lies over its pin channel or within
+# strap_clearance behind its pin edge.
+proc clear_of_straps {edge} {
+  global core_x1 strap_offset strap_width strap_spacing strap_pitch macro_halo pin_channel strap_clearance
+  set x1 [expr {$edge - $macro_halo - $pin_channel}]
+  set x2 [expr {$edge + $strap_clearance}]
+  set first [expr {$core_x1 + $strap_offset - $strap_width / 2}]
+  set pair  [expr {2 * $strap_width + $strap_spacing}]
+  for {set k [expr {int(floor(($x1 - $first - $pair) / $strap_pitch))}]} \
+      {$first + $k * $strap_pitch < $x2} {incr k} {
+    set left [expr {$first + $k * $strap_pitch}]
+    if {$left < $x2 && $left + $pair > $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Pins face west into their own channel. The last macro of a row is flush
 # with the east core edge, so that no row is left too short for a tap.
+set site_width 0.054
 foreach {row y} [list $south_row $core_y1 $north_row [expr {$core_y2 - $macro_height}]] {
   set pitch [expr {$core_width / [llength $row]}]
   set index 1
   foreach name $row {
-    place_macro_at $name [expr {$core_x1 + $index * $pitch - $macro_width}] $y \
+    set sites [expr {int(floor(($index * $pitch - $macro_width) / $site_width + 1e-6))}]
+    while {![clear_of_straps [expr {$core_x1 + $sites * $site_width}]]} {
+      incr sites -1
+    }
+    place_macro_at $name [expr {$core_x1 + $sites * $site_width}] $y \
       [dict get $macro_orientations fakeregfile_128x64]
     add_pin_channel $name $pin_channel $macro_halo
     incr index
@@ -56,9 +82,10 @@ foreach {row y} [list $south_row $core_y1 $north_row [expr {$core_y2 - $macro_he
 # free. Clock, reset and scan use M5 in the middle channel of the south row.
 set band_y1 [expr {$core_y1 + $macro_height + $macro_halo + 1.0}]
 set band_y2 [expr {$core_y2 - $macro_height - $macro_halo - 1.0}]
-set south_pitch [expr {$core_width / [llength $south_row]}]
-set south_x1 [expr {$core_x1 + 2 * $south_pitch + $macro_halo + 1.0}]
-set south_x2 [expr {$core_x1 + 3 * $south_pitch - $macro_width - $macro_halo - $pin_channel}]
+set west_box [[[block] findInst [lindex $south_row 1]] getBBox]
+set east_box [[[block] findInst [lindex $south_row 2]] getBBox]
+set south_x1 [expr {[microns [$west_box xMax]] + $macro_halo + 1.0}]
+set south_x2 [expr {[microns [$east_box xMin]] - $macro_halo - $pin_channel}]
 
 set_io_pin_constraint -region left:$band_y1-$band_y2 \
   -pin_names [dict get $pin_sides west]

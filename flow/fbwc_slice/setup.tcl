@@ -19,6 +19,14 @@ set macro_halo         1.0
 set pin_channel        3.0
 set tap_distance       25
 
+# power grid: M5 straps and the strap-free zone at the register files'
+# pin edges, in um
+set strap_width        0.12
+set strap_spacing      0.072
+set strap_pitch        5.4
+set strap_offset       0.300
+set strap_clearance    0.4
+
 # pins by edge, macro orientation by master
 set pin_sides {
   west  {qbus_*}
@@ -31,6 +39,30 @@ set macro_orientations {
 
 # placement
 set place_density      0.60
+# Every port but the clock keeps a buffer of its own through repair
+# (electrical checks).
+set port_buffer_cell   BUFx4_ASAP7_75t_R
+
+# clock tree
+# A trunk of BUFx12 runs from the clock pin to the sinks' centre, with wires
+# at double width and spacing. Each clock gate is cloned for every cluster
+# of at most 32 of its registers within 50 um, and the free registers get a
+# leaf buffer for each such cluster, so that gated and free registers end
+# one cell below the tree. The levels between trunk and leaves are built by
+# median cuts, at most 8 loads a buffer. Early leaves are then padded to
+# the latest, and each register file gets a branch from the trunk's end
+# fitted to macro_clock_lead.
+set clock_trunk_buffer      BUFx12_ASAP7_75t_L
+set clock_trunk_reach       40.0
+set clock_trunk_ndr         *2
+set clock_gate_cluster_size 32
+set clock_gate_cluster_span 50.0
+set clock_gate_master       ICGx5_ASAP7_75t_L
+set clock_leaf_buffer       BUFx8_ASAP7_75t_L
+set clock_level_fanout      8
+set clock_pad_buffer        BUFx2_ASAP7_75t_L
+set clock_pad_tolerance     0.6
+set clock_min_routing_layer M3
 
 # scan: chain index and clock port, synchronizer first stages
 set scan_chains {

@@ -39,16 +39,47 @@ if {[dict size $block_libraries] > 0} {
 set partition_clock_pins [detach_partition_clocks [dict keys $block_libraries]]
 
 # --------------------------------------------------------------------------
+# Clock gates beside their registers (clock_gate_cluster_size)
+# --------------------------------------------------------------------------
+if {[info exists clock_gate_cluster_size]} {
+  remove_port_clock_buffers core_clk
+  clone_clock_gates $clock_gate_cluster_size $clock_gate_cluster_span $clock_gate_master
+  cluster_free_registers core_clk $clock_gate_cluster_size $clock_gate_cluster_span $clock_leaf_buffer
+}
+
+# --------------------------------------------------------------------------
+# Trunk from the clock pin to the sinks' centre (clock_trunk_buffer)
+# --------------------------------------------------------------------------
+# The tree is then built below the trunk's last net alone, so the clones'
+# nets get no buffers of their own.
+# A level may add options of the tree builder (cts_options in its setup).
+if {![info exists cts_options]} {
+  set cts_options {}
+}
+if {[info exists clock_trunk_buffer]} {
+  set tree_root [build_clock_trunk core_clk $clock_trunk_buffer $clock_trunk_reach]
+  create_ndr -name clock_trunk -width $clock_trunk_ndr -spacing $clock_trunk_ndr
+  foreach net [[block] getNets] {
+    if {[string match clock_trunk_* [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+  lappend cts_options -clk_nets $tree_root
+}
+
+# --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 # The platform's clock wire estimate is far above M5's resistance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# A level may add options of the tree builder (cts_options in its setup).
-if {![info exists cts_options]} {
-  set cts_options {}
+# A level with clock_level_fanout builds the levels between trunk and
+# leaves itself, so that every leaf ends the same number of buffers down.
+if {[info exists clock_level_fanout]} {
+  build_clock_levels $tree_root $clock_level_fanout $clock_trunk_buffer
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets {*}$cts_options
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets {*}$cts_options
 # A level may bound the tree's wires more tightly than the builder's own
 # repair does (clock_max_wire_length in um, top only).
 if {[info exists clock_max_wire_length]} {
@@ -70,10 +101,23 @@ if {[info exists gated_clock_buffer]} {
 drive_partition_clocks $partition_clock_pins $block_libraries $trunk_buffer $trunk_stage_reach
 
 # --------------------------------------------------------------------------
+# Leaves lined up (clock_pad_buffer)
+# --------------------------------------------------------------------------
+if {[info exists clock_pad_buffer]} {
+  balance_clock_leaves $clock_pad_buffer $clock_pad_tolerance
+}
+
+# --------------------------------------------------------------------------
 # Macro clocks from an earlier point of the tree
 # --------------------------------------------------------------------------
+# With a trunk, each register file gets a branch of its own from the
+# trunk's end, fitted to the lead.
 estimate_parasitics -placement
-hang_macro_clocks $macro_clock_pins $macro_clock_lead $macro_clock_buffer $macro_buffer_delay
+if {[info exists clock_trunk_buffer]} {
+  branch_macro_clocks $macro_clock_pins $tree_root $macro_clock_lead $clock_trunk_buffer $clock_trunk_reach
+} else {
+  hang_macro_clocks $macro_clock_pins $macro_clock_lead $macro_clock_buffer $macro_buffer_delay
+}
 estimate_parasitics -placement
 detailed_placement
 

@@ -16,9 +16,11 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $min_routing_layer-$top_routing_layer \
   -clock $clock_min_routing_layer-$top_routing_layer
 # The tree's double-spaced rule is taken off. With it, global routing spent
-# its iterations dropping the rule one clock net at a time.
+# its iterations dropping the rule one clock net at a time. A planned
+# trunk keeps its own (cts.tcl).
 foreach net [[block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -15,10 +15,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Standard cell grid
 # --------------------------------------------------------------------------
+# M5 straps in um, a VDD and VSS pair each pitch. A level whose floorplan
+# keeps its macros' pin edges clear of them sets its own.
+foreach {name value} {strap_width 0.12 strap_spacing 0.072 strap_pitch 5.4 strap_offset 0.300} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 if {$top_routing_layer eq "M6"} {

@@ -233,10 +233,17 @@ proc sink_latencies {{corner slow}} {
   sta::worst_slack_cmd max
   set found {}
   set names {}
+  # The register files' clock pins are taken below by their database
+  # names, so the timer's own names of them are left out here (they were
+  # counted twice, once as flops).
   foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     lappend names [sta::get_full_name $pin]
   }
-  # The register files' clocks are no register clock pins to the timer.
+  # The register files' clocks
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach iterm [$inst getITerms] {
@@ -393,12 +400,21 @@ proc hang_macro_clocks {macro_pins lead buffer_master buffer_delay} {
 proc report_clock_tree {file_name} {
   set stream [open $file_name w]
   set buffers 0
+  set gates 0
+  set clones 0
   foreach inst [[block] getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+      if {[string match *_clone* $name]} {
+        incr clones
+      }
+    } elseif {[regexp {^(clkbuf|clkload|clock_|macro_clock_)} $name]} {
       incr buffers
     }
   }
   puts $stream "clock buffers    $buffers"
+  puts $stream "clock gates      $gates ($clones clones)"
   # Flops of a clock other than core_clk (the top's ring_clk) are counted
   # apart.
   set other_flops {}
@@ -438,6 +454,11 @@ proc report_clock_tree {file_name} {
       puts $stream [format "%-6s macros %6d pins   latency %6.1f to %6.1f ps, mean %6.1f, lead %5.1f ps" \
         $corner [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] \
         [mean $macros] [expr {[mean $flops] - [mean $macros]}]]
+      set every [concat $flops $macros]
+      set low  [tcl::mathfunc::min {*}$every]
+      set high [tcl::mathfunc::max {*}$every]
+      puts $stream [format "%-6s every  %6d sinks  latency %6.1f to %6.1f ps, skew %5.1f ps" \
+        $corner [llength $every] $low $high [expr {$high - $low}]]
     }
   }
   close $stream
@@ -448,18 +469,22 @@ proc report_clock_tree {file_name} {
 # Fanout trees
 # --------------------------------------------------------------------------
 # Splits a list of {iterm x y} by median cuts until each group has at most
-# limit members.
-proc split_groups {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+# limit members and, if given, a bounding box of at most span um (width
+# plus height).
+proc split_groups {members limit {span ""}} {
   set xs [lsort -real [lmap member $members {lindex $member 1}]]
   set ys [lsort -real [lmap member $members {lindex $member 2}]]
-  set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $members] <= $limit && ($span eq "" || [llength $members] < 2
+      || [microns [expr {$width + $height}]] <= $span)} {
+    return [list $members]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
 # A placed buffer tree for a high-fanout input port, built level by level
@@ -929,4 +954,358 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
     }
     puts $line
   }
+}
+
+# --------------------------------------------------------------------------
+# Partition clock tree: trunk, gate clones, leaves and macro branches
+# --------------------------------------------------------------------------
+# The tree builder gives the clock gates a tree of their own and builds
+# another below each gate, so gated and free registers end at different
+# depths (run C1). A partition that sets clock_gate_cluster_size instead
+# clones each gate for every cluster of its registers, and the clones drive
+# their registers directly, as leaf buffers would.
+
+# Each clock gate split into clones of master_name, one beside each group of
+# at most size registers within span um. The first group keeps the original
+# gate.
+proc clone_clock_gates {size span master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set gates [lmap inst [[block] getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set clones 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set members {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend members [list $iterm $x $y]
+      }
+    }
+    set index 0
+    foreach group [split_groups $members $size $span] {
+      if {$index == 0} {
+        set clone $gate
+        set net $output
+      } else {
+        set clone [odb::dbInst_create [block] $master "[$gate getName]_clone$index"]
+        set net [odb::dbNet_create [block] "[$output getName]_clone$index"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        foreach member $group {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set x 0
+      set y 0
+      foreach member $group {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      $clone swapMaster $master
+      $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock gates: [llength $gates] gates, $clones clones of at most $size registers within $span um"
+}
+
+# Clock pins of registers and clock gates on a clock port's net, the
+# trunk's loads.
+proc clock_port_loads {port_name} {
+  set net [[[block] findBTerm $port_name] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The trunk: a chain of master_name buffers from the clock port to the
+# centre of its loads, at most reach um apart. Returns its last net, the
+# root of the tree.
+proc build_clock_trunk {port_name master_name reach} {
+  set port_net [[[block] findBTerm $port_name] getNet]
+  set loads [clock_port_loads $port_name]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + double($load_x) / [llength $loads]}]
+    set y [expr {$y + double($load_y) / [llength $loads]}]
+  }
+  set start [driver_location $port_net]
+  set length [microns [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]]
+  set stages [expr {max(1, int(ceil($length / $reach)))}]
+  set root [build_clock_chain clock_trunk $port_net $loads $start [list $x $y] $stages $master_name]
+  puts [format "clock trunk: %d stages over %.1f um to (%.1f, %.1f), %d loads" \
+    $stages $length [microns $x] [microns $y] [llength $loads]]
+  return [$root getName]
+}
+
+# Registers of each leaf driver (clock gate or tree buffer) with their
+# latency at a corner: driver name -> {pin time ...}.
+proc leaf_groups {corner} {
+  set groups {}
+  dict for {name time} [sink_latencies $corner] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    # A driver that also feeds buffers or gates is no leaf.
+    set leaf 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      dict lappend groups [[$driver getInst] getName] $time
+    }
+  }
+  return $groups
+}
+
+# Leaves whose registers' mean comes early get delay buffers of master_name
+# ahead of their driver (clock gate or tree buffer), a whole stage at a
+# time, towards the latest unpadded leaf at the slow corner. A stage's delay
+# is measured first on the earliest leaf, and later passes correct only
+# gaps over tolerance times a stage, so that the padding cannot oscillate.
+proc balance_clock_leaves {master_name tolerance {passes 3}} {
+  set stages_of {}
+  set count 0
+  set stage_delay ""
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {driver times} [leaf_groups slow] {
+      dict set means $driver [mean $times]
+    }
+    set target ""
+    set earliest ""
+    dict for {driver value} $means {
+      if {![dict exists $stages_of $driver] && ($target eq "" || $value > $target)} {
+        set target $value
+      }
+      if {$earliest eq "" || $value < [dict get $means $earliest]} {
+        set earliest $driver
+      }
+    }
+    if {$stage_delay eq ""} {
+      set stage_delay [pad_stage_delay $earliest $master_name]
+      puts [format "clock leaves: %.1f ps a stage of %s" $stage_delay $master_name]
+    }
+    set changed 0
+    set widest 0.0
+    dict for {driver value} $means {
+      set gap [expr {$target - $value}]
+      set widest [expr {max($widest, abs($gap))}]
+      set old 0
+      if {[dict exists $stages_of $driver]} {
+        lassign [dict get $stages_of $driver] old prefix source
+      }
+      set new [expr {max(0, $old + int(round($gap / $stage_delay)))}]
+      if {abs($gap) <= $tolerance * $stage_delay || $new == $old} {
+        continue
+      }
+      set inst [[block] findInst $driver]
+      set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$old > 0} {
+        remove_clock_chain $prefix [[block] findNet $source] $old
+      } else {
+        set prefix "clock_pad_[incr count]"
+        set source [[$iterm getNet] getName]
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$new > 0} {
+        build_clock_chain $prefix [[block] findNet $source] [list $iterm] [list $x $y] [list $x $y] \
+          $new $master_name
+        dict set stages_of $driver [list $new $prefix $source]
+      } else {
+        dict unset stages_of $driver
+      }
+      incr changed
+    }
+    puts [format "clock leaves: pass %d, %d leaves, latest unpadded mean %.1f ps, widest gap %.1f ps, %d changed" \
+      $pass [dict size $means] $target $widest $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  set total 0
+  dict for {driver entry} $stages_of {
+    incr total [lindex $entry 0]
+  }
+  puts "clock leaves: $total delay buffers ahead of [dict size $stages_of] leaves"
+}
+
+# Delay of one pad stage at the slow corner, from a trial chain of two on a
+# leaf, which is taken out again.
+proc pad_stage_delay {driver master_name} {
+  set inst [[block] findInst $driver]
+  set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set source [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  build_clock_chain clock_pad_trial $source [list $iterm] [list $x $y] [list $x $y] 2 $master_name
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set delay [expr {([clock_arrival_ps clock_pad_trial_2/Y] - [clock_arrival_ps clock_pad_trial_1/A]) / 2.0}]
+  remove_clock_chain clock_pad_trial $source 2
+  return $delay
+}
+
+# Each register file on a branch of its own from the tree's root: a chain
+# of master_name buffers from the root's driver to the macro's pin edge,
+# with as many stages as put its clock pins lead ps ahead of the registers'
+# mean at the slow corner.
+proc branch_macro_clocks {macro_pins root_name lead master_name reach} {
+  if {[llength $macro_pins] == 0} {
+    return
+  }
+  set times {}
+  dict for {name time} [sink_latencies slow] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend times $time
+    }
+  }
+  set target [expr {[mean $times] - $lead}]
+
+  # Sources from the trunk's end back to the clock port: a branch starts at
+  # the latest one from which it still reaches its pins by the target.
+  set sources [list [[block] findNet $root_name]]
+  set driver [[lindex $sources 0] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    lappend sources $input
+    set driver [$input getFirstOutput]
+  }
+
+  set groups {}
+  foreach entry $macro_pins {
+    dict lappend groups [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
+  }
+  set saved $::trunk_corner
+  set ::trunk_corner slow
+  dict for {macro pins} $groups {
+    set inst [[block] findInst $macro]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set offset [dbu 2.0]
+    if {[pin_edge $macro] eq "west"} {
+      set x [expr {[[$inst getBBox] xMin] - $offset}]
+    } else {
+      set x [expr {[[$inst getBBox] xMax] + $offset}]
+    }
+    set prefix "macro_clock_[regsub -all {[^A-Za-z0-9]+} $macro _]"
+    set probe $macro/[[[lindex $pins 0] getMTerm] getName]
+    foreach source $sources {
+      lassign [fit_clock_chain $prefix $source $pins [driver_location $source] [list $x $pin_y] \
+        $master_name $target $probe $reach] stages arrival
+      if {$arrival <= $target + 5.0 || $source eq [lindex $sources end]} {
+        break
+      }
+      remove_clock_chain $prefix $source $stages
+    }
+    puts [format "macro clock %-44s from %-18s %2d stages, %6.1f ps (target %.1f ps)" \
+      $macro [$source getName] $stages $arrival $target]
+  }
+  set ::trunk_corner $saved
+}
+
+# Registers on a clock port's net without a gate, grouped as the clock
+# gates' clones are, each group behind a leaf buffer of master_name. Gated
+# and free registers then both hang one cell below the tree.
+proc cluster_free_registers {port_name size span master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set net [[[block] findBTerm $port_name] getNet]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  set count 0
+  foreach group [split_groups $members $size $span] {
+    incr count
+    set buffer [odb::dbInst_create [block] $master clock_leaf_$count]
+    set output [odb::dbNet_create [block] clock_leaf_${count}_net]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach member $group {
+      lassign $member iterm member_x member_y
+      $iterm disconnect
+      $iterm connect $output
+      incr x $member_x
+      incr y $member_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+  }
+  puts "free registers: [llength $members] behind $count leaf buffers"
+}
+
+# A tree of master_name buffers below a net, level by level from its loads
+# by median cuts, at most limit loads a buffer and each buffer at the centre
+# of its loads. Every load ends the same number of levels below the net.
+proc build_clock_levels {net_name limit master_name} {
+  set net [[block] findNet $net_name]
+  set master [[ord::get_db] findMaster $master_name]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  set loads [llength $members]
+  set level 0
+  set count 0
+  while {[llength $members] > $limit} {
+    set next {}
+    foreach group [split_groups $members $limit] {
+      set name clock_level_${level}_[incr count]
+      set buffer [odb::dbInst_create [block] $master $name]
+      set output [odb::dbNet_create [block] ${name}_net]
+      $output setSigType CLOCK
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member iterm member_x member_y
+        $iterm disconnect
+        $iterm connect $output
+        incr x $member_x
+        incr y $member_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $output
+      set input [$buffer findITerm A]
+      $input connect $net
+      lappend next [list $input $x $y]
+    }
+    set members $next
+    incr level
+  }
+  puts "clock levels: $loads loads below $net_name, $count buffers in $level levels"
 }
