@@ -57,14 +57,29 @@ signoff-fbwc_top: final-fbwc_top
 
 signoff_scripts: scan_shift reset_x flat_timing layout_targets
 
+# Revisions: the changed partition, then the top with the revision's
+# partitions. The top runs even when the partition fails, since its own
+# checks stand apart from the levels check.
+signoff_revision = status=0; \
+	$(call signoff_level,$(rev_$(1)_LEVEL)_$(1)) || status=1; \
+	$(call signoff_level,fbwc_top_$(1)) || status=1; \
+	exit $$status
+
+signoff-rev_b: revision-b
+	$(call signoff_revision,b)
+
+signoff-rev_c: revision-c
+	$(call signoff_revision,c)
+
 signoff:
 	status=0; \
-	for target in signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top signoff_scripts; do \
+	for target in signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top signoff_scripts \
+	    signoff-rev_b signoff-rev_c eco_count-b eco_count-c scan_shift-rev_b scan_shift-rev_c; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: signoff signoff_scripts signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top
+.PHONY: signoff signoff_scripts signoff-fbwc_slice signoff-fbwc_ingress signoff-fbwc_top signoff-rev_b signoff-rev_c
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -10,7 +10,14 @@
 #   make eco_src-X        build/rev_X/src, the patched tree
 #   make eco_synth-X      build/rev_X/LEVEL/LEVEL.synth.v
 #   make eco_patch-X      build/rev_X/LEVEL/eco_edits.tcl and eco_patch.rpt
-#   make eco_function-X   build/rev_X/LEVEL/5_3_eco.odb
+#   make eco_function-X   build/rev_X/LEVEL/5_3_eco.odb and scan_chains.txt
+#   make eco_vt-X         build/rev_X/LEVEL/5_4_eco.odb, Vt swaps on the routed edits
+#   make eco_repair-X     build/rev_X/LEVEL/5_5_eco.odb, a repair round on the extraction
+#   make revision-X       the level's final database, GDS and views, and the top
+#   make revisions        every revision
+#   make eco_count-X      cells added or moved against the base level
+#   make scan_shift-rev_X scan shift of the changed level and the top
+#   make signoff-rev_X    sign-off of the changed level, then of the top
 
 FLOW_HOME      ?= /opt/orfs/flow
 PYTHON         ?= python3
@@ -25,6 +32,16 @@ rev_b_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch
 rev_c_LEVEL    := fbwc_slice
 rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
+# Folders of each revision's levels. A partition that a revision leaves
+# as it is comes from the revision before, and every revision has a top
+# of its own, whose layout is revision A's merged with its partitions.
+rev_b_fbwc_ingress_DIR := $(BUILD_DIR)/rev_b/fbwc_ingress
+rev_b_fbwc_slice_DIR   := $(fbwc_slice_OUT)
+rev_b_fbwc_top_DIR     := $(BUILD_DIR)/rev_b/fbwc_top
+rev_c_fbwc_ingress_DIR := $(rev_b_fbwc_ingress_DIR)
+rev_c_fbwc_slice_DIR   := $(BUILD_DIR)/rev_c/fbwc_slice
+rev_c_fbwc_top_DIR     := $(BUILD_DIR)/rev_c/fbwc_top
+
 # --------------------------------------------------------------------------
 # Patch settings
 # --------------------------------------------------------------------------
@@ -36,7 +53,8 @@ ECO_LIBERTY    := $(foreach group,SEQ INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_D
 # Scan is compared in functional mode, and the scan outputs are rewired by
 # the flow, so they are no compare points.
 ECO_PATCH_ARGS ?= --hold scan_en=0 --ignore-port 'scan_out*'
-ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/* tb/* designs/*)) $(SYNTH_FILES)
+ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/* tb/* designs/*)) $(SYNTH_FILES) scripts/eco_designs.py
+ECO_LIMIT      ?= 400
 ECO_COPIED     := rtl model tb designs flow/synth flow/common
 
 # The routed netlist is written with the final database.
@@ -56,6 +74,7 @@ $$(rev_$(1)_SRC)/.patched: $$(call hashed,$(ECO_SOURCES) $$(rev_$(1)_PATCHES))
 	cp -r rtl model tb designs $$(rev_$(1)_SRC)/
 	cp -r flow/synth flow/common $$(rev_$(1)_SRC)/flow/
 	for file in $$(rev_$(1)_PATCHES); do patch -p1 --no-backup-if-mismatch -d $$(rev_$(1)_SRC) < $$$$file || exit 1; done
+	$(PYTHON) scripts/eco_designs.py $$(rev_$(1)_SRC)
 	touch $$@
 
 $$(rev_$(1)_SRC)/rtl/%.v: $$(rev_$(1)_SRC)/.patched ;
@@ -81,12 +100,106 @@ $$(rev_$(1)_OUT)/5_3_eco.odb: $$(rev_$(1)_BASE)/6_final.odb $$(call hashed,$$(re
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
 	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl,eco_function.tcl)
 
+# The new flops join the base level's chains in the same stage.
+$$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;
+
+# The repair of the edit stage works on placement estimates of the new
+# nets, and rev B's routed level came out 91 ps short at SS. Vt swaps on
+# its extracted parasitics follow, as on the base level, since they keep
+# the routing.
+$$(rev_$(1)_OUT)/5_4_eco.odb: $$(rev_$(1)_OUT)/5_3_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco.tcl flow/pnr/checks.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco.tcl)
+
+# A second round on that extraction sizes and buffers the ECO's own cells
+# and swaps the Vt of routed ones, and routes again what it changed. A
+# round without misses routes nothing.
+$$(rev_$(1)_OUT)/5_5_eco.odb: $$(rev_$(1)_OUT)/5_4_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_function.tcl $$(wildcard flow/pnr/eco_route.tcl))
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
+	  BASE_DB=$$(rev_$(1)_BASE)/6_final.odb,eco_function.tcl)
+
+# final database, netlist, DEF and SPEF
+$$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/final.tcl flow/pnr/checks.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,final.tcl)
+
+$$(rev_$(1)_OUT)/6_final.v: $$(rev_$(1)_OUT)/6_final.odb ;
+
+$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).gds: $$(rev_$(1)_OUT)/6_final.odb $$(call hashed,flow/pnr/gds.py)
+	$(KLAYOUT) -zz -r flow/pnr/gds.py -rd def_file=$$(rev_$(1)_OUT)/6_final.def -rd top=$$(rev_$(1)_LEVEL) \
+	  -rd out=$$@ -rd lefs="" -rd block_gds="" > $$(basename $$@).gds.log
+
+# partition views, each corner in a session of its own
+$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).lef: $$(rev_$(1)_OUT)/6_final.odb $$(call hashed,flow/pnr/abstract.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@)_lef,VIEW=lef INPUT_DB=$$< OUTPUT_DIR=$$(@D),abstract.tcl)
+
+$$(foreach corner,SS TT FF,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_$$(corner).lib): \
+    $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_%.lib: $$(rev_$(1)_OUT)/6_final.odb $$(call hashed,flow/pnr/abstract.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),VIEW=$$* TIMING_MODEL_VIEW=1 INPUT_DB=$$< \
+	  OUTPUT_DIR=$$(@D),abstract.tcl)
+
+$$(foreach corner,SS TT FF,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_$$(corner).latency): \
+    $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_%.latency: $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_%.lib ;
+
+rev_$(1)_VIEWS := $$(addprefix $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL),.gds .lef _SS.lib _TT.lib _FF.lib)
+
+# The top's own logic and layout stay revision A's, so its database,
+# netlist, DEF, SPEF and chain list are linked. Its GDS is merged again
+# with the revision's partitions.
+rev_$(1)_TOP       := $$(rev_$(1)_fbwc_top_DIR)
+rev_$(1)_TOP_LEFS  := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(level)_DIR)/$$(level).lef)
+rev_$(1)_TOP_GDS   := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(level)_DIR)/$$(level).gds)
+rev_$(1)_TOP_FILES := 6_final.v 6_final.def 6_final.spef 6_final_slow.spef 6_final_typical.spef \
+  6_final_fast.spef scan_chains.txt
+
+$$(rev_$(1)_TOP)/6_final.odb: $(fbwc_top_OUT)/6_final.odb
+	mkdir -p $$(@D)
+	for file in $$(rev_$(1)_TOP_FILES); do ln -sfn $$(abspath $(fbwc_top_OUT))/$$$$file $$(@D)/$$$$file; done
+	ln -sfn $$(abspath $$<) $$@
+
+$$(addprefix $$(rev_$(1)_TOP)/,$$(rev_$(1)_TOP_FILES)): $$(rev_$(1)_TOP)/6_final.odb ;
+
+$$(rev_$(1)_TOP)/fbwc_top.gds: $$(rev_$(1)_TOP)/6_final.odb $$(rev_$(1)_TOP_LEFS) $$(rev_$(1)_TOP_GDS) \
+    $$(call hashed,flow/pnr/gds.py)
+	$(KLAYOUT) -zz -r flow/pnr/gds.py -rd def_file=$$(rev_$(1)_TOP)/6_final.def -rd top=fbwc_top -rd out=$$@ \
+	  -rd lefs="$$(rev_$(1)_TOP_LEFS)" -rd block_gds="$$(rev_$(1)_TOP_GDS)" > $$(basename $$@).gds.log
+
+# --------------------------------------------------------------------------
+# Checks of the revision
+# --------------------------------------------------------------------------
+eco_count-$(1): $$(rev_$(1)_OUT)/6_final.odb
+	set -o pipefail; BEFORE_DB=$$(rev_$(1)_BASE)/6_final.odb AFTER_DB=$$< LIMIT=$(ECO_LIMIT) \
+	  $(OPENROAD) -threads 1 -no_init -exit scripts/eco_count.tcl | tee $$(rev_$(1)_OUT)/eco_count.rpt
+
+# The changed level, then the top with the revision's partitions
+scan_shift-rev_$(1): $$(rev_$(1)_OUT)/6_final.v $$(rev_$(1)_OUT)/scan_chains.txt $$(rev_$(1)_TOP)/6_final.odb
+	status=0; \
+	for level in $$(rev_$(1)_LEVEL) fbwc_top; do \
+	  $$(SCAN_SHIFT) $$$$level $$(foreach level,$$(SCAN_SHIFT_LEVELS),--input $$(level)=$$(rev_$(1)_$$(level)_DIR)) \
+	    --netlist $$(SCAN_NETLIST) --work $$(SCAN_SHIFT_WORK)/rev_$(1)_$$$$level --jobs $$(SCAN_SHIFT_JOBS) \
+	    --seed $$(SCAN_SHIFT_SEED) || status=1; \
+	done; \
+	exit $$$$status
+
+# The patched tree holds the design files that sign-off reads.
+revision-$(1): $$(rev_$(1)_SRC)/.patched $$(rev_$(1)_VIEWS) $$(rev_$(1)_OUT)/scan_chains.txt \
+    $$(rev_$(1)_TOP)/fbwc_top.gds
+
 eco_src-$(1): $$(rev_$(1)_SRC)/.patched
 eco_synth-$(1): $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v
 eco_patch-$(1): $$(rev_$(1)_OUT)/eco_edits.tcl
 eco_function-$(1): $$(rev_$(1)_OUT)/5_3_eco.odb
+eco_vt-$(1): $$(rev_$(1)_OUT)/5_4_eco.odb
+eco_repair-$(1): $$(rev_$(1)_OUT)/5_5_eco.odb
+final-rev_$(1): $$(rev_$(1)_OUT)/6_final.odb $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).gds
 
-.PHONY: eco_src-$(1) eco_synth-$(1) eco_patch-$(1) eco_function-$(1)
+.PHONY: eco_src-$(1) eco_synth-$(1) eco_patch-$(1) eco_function-$(1) eco_vt-$(1) eco_repair-$(1) final-rev_$(1) \
+  revision-$(1) eco_count-$(1) scan_shift-rev_$(1)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+revisions: $(addprefix revision-,$(ECO_REVISIONS))
+
+.PHONY: revisions

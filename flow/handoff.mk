@@ -22,18 +22,13 @@ HANDOFF_LEVELS    := fbwc_top fbwc_ingress fbwc_slice
 # --------------------------------------------------------------------------
 # Folders of each revision's final databases. Revision a is the base
 # build. Revision b changes the ingress (urgent grant), and c the slice as
-# well (early eviction). Each has its own top.
+# well (early eviction), as flow/eco.mk builds them. Each has its own top.
 handoff_a_fbwc_top_DIR     ?= $(fbwc_top_OUT)
 handoff_a_fbwc_ingress_DIR ?= $(fbwc_ingress_OUT)
 handoff_a_fbwc_slice_DIR   ?= $(fbwc_slice_OUT)
 
-handoff_b_fbwc_top_DIR     ?= $(BUILD_DIR)/rev_b/fbwc_top
-handoff_b_fbwc_ingress_DIR ?= $(BUILD_DIR)/rev_b/fbwc_ingress
-handoff_b_fbwc_slice_DIR   ?= $(fbwc_slice_OUT)
-
-handoff_c_fbwc_top_DIR     ?= $(BUILD_DIR)/rev_c/fbwc_top
-handoff_c_fbwc_ingress_DIR ?= $(BUILD_DIR)/rev_c/fbwc_ingress
-handoff_c_fbwc_slice_DIR   ?= $(BUILD_DIR)/rev_c/fbwc_slice
+$(foreach revision,$(ECO_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval handoff_$(revision)_$(level)_DIR ?= $(rev_$(revision)_$(level)_DIR))))
 
 # Database stage of each level, the same name for its .v and SPEF
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
