@@ -62,7 +62,12 @@ R10  Partition areas contradict the flop       medium   Areas from the flop inve
                                                                                                    and 923 hold buffers; top runs K12, G7:
                                                                                                    8,125 and 1,295 hold buffers, skew
                                                                                                    116.0 ps at SS after routing (run E8),
-                                                                                                   hold -22.3 ps at FF in run V12
+                                                                                                   hold -22.3 ps at FF in run V12. Slice
+                                                                                                   with its planned tree (run C4, tree
+                                                                                                   stage): macros 60.6 ps ahead at SS and
+                                                                                                   31.0 at FF, 804 hold buffers; its routed
+                                                                                                   and signed-off figures are not yet
+                                                                                                   measured. Ingress and top: not yet
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan
