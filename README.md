@@ -8,19 +8,25 @@ combines quads into 24 resident 8x8 tiles that it evicts as 8-beat bursts on
 a 256-bit AXI4 write master. A register ring on its own 100 MHz clock
 configures the block.
 
-![fbwc_slice routed (run E4): nine register files in two rows, logic between](runs/img/fbwc_slice_final.png)
-
-The design is not signed off. The RTL is frozen at commit f6867b7, with
-one change since, in the register file wrapper, for the ingress's
-gate-level runs (commit db5b9fa). Every level is routed, repaired,
-extracted and streamed to GDS, and each has a whole sign-off run: the
-slice SIGNOFF OPEN (run V5), the ingress and the top SIGNOFF FAIL (runs
-V11 and V12, runs/signoff_runs.rst). Their failed items are misses that
-signoff/pending now lists with their figures, pending rows that those
-runs found stale and that are now removed, and the recorded figures that
-the runs moved.
-
 ![fbwc_top routed (run R7): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
+
+The design is not signed off. Every level of the base (revision A) is
+routed, extracted and streamed to GDS, and each has a whole sign-off run:
+the slice SIGNOFF OPEN (run V5), the ingress and the top SIGNOFF FAIL (runs
+V11 and V12, runs/signoff_runs.rst), with their misses listed in
+signoff/pending. The RTL is frozen at commit f6867b7, with one change
+since, in the register file wrapper, for the ingress's gate-level runs
+(commit db5b9fa).
+
+Two late changes are made as ECOs on the routed databases (Terebellum-FBWC
+Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
+grant to the ingress's allocator, and revision C adds early eviction to the
+slices. Revision B is built by make on the routed ingress of run E7 within
+the 400-cell limit and proved equivalent to its changed RTL; its sign-off
+(run V14) fails on setup from the new urgent flags (-41.3 ps) besides
+revision A's own misses (runs/revisions.rst). Revision C passes its bench,
+but its patch exceeds the limit, so it is not built. Neither revision is
+signed off.
 
 ## Targets and measured results
 
@@ -38,7 +44,7 @@ The targets are the specification's. Each figure names the run that made it
 | IR drop, partition share | at most 1.0% | slice 0.81% (run V5, d354907), ingress 1.16% (VDD, run V11, 713aaab) | sign-off runs V5, V11 |
 | IR drop, block | at most 2% | 1.06% on VDD, 1.11% on VSS | sign-off run V12 (713aaab) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E8 (713aaab) |
-| Utilization | ingress 46%, slices 52% | ingress 51.06%, slice 58.26% (final layouts) | `make layout_targets`, runs E4, E7 |
+| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 46.75%, slice 52.09% (final layouts 51.06% and 58.26%: the tree and repair add 9,663 and 7,181 cells); slice on the planned tree 52.52% placed, 54.31% at the tree stage | `make layout_targets`, runs P5/E4, P7/E7 (commit 8159dd4); runs P8, C4 |
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets`, runs E4, E7, E8 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
@@ -67,8 +73,12 @@ latency and stall measurements that read inside the design). The other targets a
 | `make synth` | Yosys synthesis of every level |
 | `make early` | `signoff run --early` on every synthesized level |
 | `make place-LEVEL` | floorplan, power grid, scan, placement of one level |
-| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, Vt-swap repair on the routed level, extraction, GDS and the partition views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own scripts |
+| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, the ECO stage (repair and route on the routed level), extraction, GDS and the partition views |
+| `make revision-b`, `make revision-c` | a revision's patched tree, its changed level patched into the routed database, routed, finished, its views and its top |
+| `make eco_count-b`, `make eco_count-c` | cells the revision's ECO added or moved, against the 400-cell limit |
+| `make handoff` | the views for chip integration of each revision in build/handoff/REVISION: GDS, LEF, Liberty per corner of the block and each partition, netlists, SPEF per corner, SDC per mode and the pin order (doc/integration.rst) |
+| `make signoff` | every level of every revision from a clean checkout to GDS, the sign-off command at each level, the ECO counts, then the project's own scripts |
+| `make modules-LEVEL` | cells by module from a hierarchical synthesis |
 | `make scan_shift`, `make reset_x`, `make flat_timing`, `make layout_targets` | the project's own checks on the final netlists and layouts (each has a `-selftest` target) |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
@@ -76,70 +86,81 @@ latency and stall measurements that read inside the design). The other targets a
 ## Status
 
 The RTL of every level is written at full size (RESIDENT_TILES = 24, 48
-macros), passes the twelve runs of the bench with 100% line and branch
-coverage, and is frozen at commit f6867b7 (Terebellum-FBWC Design Plan,
-section 11.1). The one change since lets a register file's read yield to a
-write of the same word, so that the ingress's gate-level runs from
-all-ones flops pass (commit db5b9fa; all 24 pass in run V11).
+macros), passes the twelve runs of the bench and the probe runs with 100%
+line and branch coverage, and is frozen at commit f6867b7 (Terebellum-FBWC
+Design Plan, section 11.1), with the wrapper change of commit db5b9fa.
 
-The flow carries each level through the clock tree, global and detailed
-routing, a Vt-swap repair on the routed level, extraction, GDS and the
-partition views (Terebellum-FBWC Design Plan, section 11). The slice
-routed with 5 router violations left (run R2), the ingress and the top
-with none (runs R6, R7). The top takes the partitions' clock pins off its
-tree and drives each one through a buffer chain that lines the
-partition's mean latency up with the top registers' at FF. Its tree has
-leaf clusters of at most 10 um and 8 sinks, clock wires of at most 80 um
-(runs K10a to K10j), and a buffer on every port. Its grid places the
-straps over each partition from the partition's pin centres, with M8 and
-M9 at 6.4 um (runs I1, I2).
+Sign-off of the base (runs/signoff_runs.rst): the ingress (run V11) misses
+setup by 0.7 ps and hold by 3.7 ps on a few endpoints, clock slew on 17
+pins, and its IR share (1.16%). The slice (run V5) misses setup by 31 ps on
+its qbus inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on 53
+leaf pins, and keeps one router short to VDD. The top (run V12) passes IR
+drop, clock slew, port skew, port buffers, grid, routing, DRC and LVS; it
+misses hold at FF by 22.3 ps on 925 endpoints and setup at SS by 58.5 ps on
+26 quad inputs, both from the root stages ahead of its tree, which came out
+54 to 66 ps slower on the extracted wires than the tree stage saw, and the
+ingress's own insertion (423 ps inside) that the top must match.
 
-Sign-off (runs/signoff_runs.rst): the ingress (run V11) misses setup by
-0.7 ps and hold by 3.7 ps on a few endpoints, clock slew on 17 pins, and
-its IR share (1.16%). The slice (run V5) misses setup by 31 ps on its qbus
-inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on 53 leaf
-pins, and keeps one router short to VDD. The top (run V12) passes IR drop
-(1.06% and 1.11%), clock slew, port skew and port buffers, which run V7
-missed, and grid, routing, DRC and LVS; it misses hold at FF by 22.3 ps
-on 925 endpoints and setup at SS by 58.5 ps on 26 quad inputs. Both follow from the six root
-stages ahead of its tree, which came out 54 to 66 ps slower on the
-extracted wires than the tree stage saw (runs R7, E8). The project's own
-scripts on the final layouts: `make scan_shift` passes all 23 chains of
-the top with the partitions (4 in the slice, 4 in the ingress), `make
-reset_x` passes (47 control outputs, none unknown after reset), `make
-layout_targets` measures utilization, channels, SLVT share, outline and
-insertion, and `make flat_timing` fails on setup, hold, skew and insertion
-(figures in signoff/pending).
+Work on the causes since then, not yet carried through a whole run:
 
-Open, and listed in signoff/pending with figures:
+- the ECO stage now repairs with buffers and routes the changed nets on the
+  routed database (runs E9a, E9, runs/slice_eco.rst): on the slice, hold at
+  FF -6.4 -> +2.0 ps and setup -60.8 -> -18.9 ps after 70 minutes;
+- the slice's clock tree is planned by the flow (runs P8 to G8,
+  runs/slice_tree.rst): flop skew 61 -> 30.5 ps, register files 60.6 ps
+  ahead of the flops (design review R10), hold buffers 4,459 -> 804, the
+  supply straps off the register files' pin edges and every port buffered;
+  its detailed route and sign-off had not ended when this was written;
+- sign-off's func mode no longer times the scan ports, which the interface
+  makes don't-care there: flat func setup -67.9 -> -14.4 ps.
 
-- the top's root chain: its stages should be routed on M6 and M7 with
-  wider wires, or fitted on extracted delays, so that hold and the port
-  budgets see the latency the routed top has;
-- routing ECOs with buffers: an incremental detailed route crashed on the
-  routed slice (run E1), so hold misses after routing stay unrepaired at
-  every level;
-- insertion delay: the top's registers reach 662.3 ps and the ingress's
-  423.4 ps inside at SS, against 590 and 350 ps;
-- the ingress's IR drop (1.16% against its 1.0% share) and the slice's
-  router short and clock slews;
-- register files clocked ahead of the flops (design review R10): they
-  arrive 18 to 19 ps after them.
+Open, and listed in signoff/pending with figures: the clock structure of
+the ingress and the top (insertion 423 ps inside the ingress, 662 ps at the
+top's registers, flat skew 231.8 ps), the ingress's IR share, the slice's
+misses of run V5 until its new tree is signed off, the top's global route
+overflow (6,268 after 10 extra iterations, run G7), and the base
+allocator's lock after a legal same-key wait (run B3).
 
-The ingress's mutant score is 96.7% of 30; the one survivor, a warm-up
-count bit, is not visible at the block's pins.
+The project's own scripts on the final layouts: `make scan_shift` passes
+all 23 chains of the top with the partitions, `make reset_x` passes, `make
+layout_targets` passes utilization, channels, SLVT share and outline and
+fails the ingress's insertion, and `make flat_timing` fails on setup, hold,
+skew and insertion.
 
-The two functional changes (urgent grant, early eviction) and the hand-off
-views have not been started.
+## Revisions
+
+Revisions B and C are built by make from the patches in eco/ (`make
+revision-b`, `make revision-c`), each on the routed database of the
+revision before it. The results are listed in the following table
+(runs/revisions.rst, runs/late_changes.rst).
+
+| Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
+|---|---|---|
+| Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs, 100% (run B1) |
+| Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
+| ECO cells added or moved (limit 400) | 351 added, 0 moved, 110 removed (`make eco_count-b` passes) | over 400: every cut of the patch tool held 419 to 479 cells and left 277 registers to cone copies; not built |
+| Equivalence, final netlist against the changed RTL | pass: 8,903 registers, 678 outputs, 1,728 macro inputs (run V14) | not run |
+| Setup at SS, hold at FF | setup -41.3 ps (14 endpoints), hold -3.5 ps (5, revision A's) (run X3) | not built |
+| Scan shift, every chain | ingress 4 of 4, top 23 of 23, with the urgent flags in chain 2 | not built |
+| Sign-off | ingress SIGNOFF FAIL (run V14): slack, ir, clocks, electrical, record; the top's run had not ended | not run |
+
+The hand-off views of revision A are built by `make handoff-a` (27 views,
+checked to load in OpenROAD); those of revisions B and C follow their
+builds. Release 1.0 is not made, since no level of any revision is signed
+off.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | rtl/ | Verilog of every level, one module per file; macro models in rtl/macros |
-| tb/, model/ | top-level bench, reference model and Murphi models |
+| tb/, model/ | top-level bench, probe bench, reference model and Murphi models |
+| eco/ | the late changes' RTL and bench patches, applied by make to a copy of the tree |
 | constraints/ | SDC per level and mode |
 | flow/ | synthesis scripts and the OpenROAD Tcl flow |
 | signoff/ | sign-off configurations and locked limits; signoff/pending lists open items |
 | doc/ | plan, interface specification, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
+
+The bench generates its own stimulus, so the project keeps no test input
+files, and there is no tests/ folder. Nothing is taken from elsewhere.
