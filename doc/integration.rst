@@ -314,8 +314,10 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 ==================
 
 The block is not signed off. The last whole sign-off run of each level,
-all of revision A, gave the results in the following table. Revisions B
-and C have no sign-off run yet.
+of revision A and of revision B's ingress, gave the results in the
+following table. Revision B's top and revision C have no whole run yet:
+revision C's ECO exceeds the 400-cell limit and is not built
+(runs/revisions.rst).
 
 ============ ===== ============ ====== =================================================
 Level        Run   Verdict      Passed Missed
@@ -323,6 +325,8 @@ Level        Run   Verdict      Passed Missed
 fbwc_slice   V5    SIGNOFF OPEN 22     routing, lvs, slack, clocks, electrical
 fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
 fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
+fbwc_ingress V14   SIGNOFF FAIL 24     slack, clocks, electrical, ir, record
+(revision B)
 ============ ===== ============ ====== =================================================
 
 Runs V11 and V12 also failed checks whose pending rows had gone stale
@@ -350,13 +354,15 @@ fbwc_ingress clock slew, TT    17 of 8,899 clock pins over 60 ps, worst 82.6 ps 
 fbwc_ingress slew, SS          2 pins at 324.8 ps against 320 ps                  V11
 fbwc_ingress port buffers      8 inputs meet logic without a buffer               V11
 fbwc_ingress IR drop           1.16% VDD, 1.15% VSS against 1.0%                  V11
+fbwc_ingress setup, SS (B)     -41.3 ps on 14 endpoints from the urgent flags     V14
+fbwc_ingress port buffers (B)  the four urgent pins too, 12 inputs in all         V14
 fbwc_slice   setup, SS         -31.3 ps on 31 qbus inputs                         V5
 fbwc_slice   hold, FF          -6.4 ps on 20 scan-in pins                         V5
 fbwc_slice   routing, LVS      one short of net2241 to VDD on M4 and 3 spacing    V5
                                misses at one register file
 fbwc_slice   clock slew, TT    53 of 5,916 clock pins over 60 ps, worst 101.4 ps  V5
 fbwc_slice   port buffers      qbus_valid meets logic without a buffer            V5
-block        flat timing       setup -67.9 ps at SS and hold -48.4 ps at FF in    E4, E7, E8
+block        flat timing       setup -14.4 ps at SS and hold -38.5 ps at FF in    E4, E7, E8
                                func, hold -31.3 ps at FF in shift
 block        insertion delay   662.3 ps against 590 ps, and 395.3 ps inside the   E4, E7, E8
                                ingress against 350 ps
