@@ -18,8 +18,11 @@ Run B1: bench of both revisions
 
 `signoff run signoff/fbwc_top_X.toml --only design,bench,coverage` ran on
 each revision's tree. The figures of the probe runs come from the coverage
-check, which runs the probe bench (the main bench cannot read inside the
-design). The results are listed in the following table.
+check, which then ran the probe bench as an extra bench (the main bench
+cannot read inside the design). The probe bench has since left the
+sign-off configurations, since the mutant check builds its benches on a
+flattened design in which the probes' names do not exist (the test
+command failed there), and make probes-X runs it instead. The results are listed in the following table.
 
 =============================================== ========== ========== ==========
 Figure                                          A          B          C

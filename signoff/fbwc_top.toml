@@ -29,17 +29,3 @@ name = "fbwc_slice"
 lef  = "$build/fbwc_slice/fbwc_slice.lef"
 gds  = "$build/fbwc_slice/fbwc_slice.gds"
 lib  = { slow = "$build/fbwc_slice/fbwc_slice_SS.lib", typical = "$build/fbwc_slice/fbwc_slice_TT.lib", fast = "$build/fbwc_slice/fbwc_slice_FF.lib" }
-
-# ---------------------------------------------------------------------------
-# Probe bench of revision A
-# ---------------------------------------------------------------------------
-
-# The bench with its white-box probes, on RTL only: a hardened partition's
-# netlist does not keep the names that the probes read.
-[[extra_bench]]
-top      = "fbwc_tb"
-files    = ["model/fbwc_ref.sv", "tb/fbwc_tb_pkg.sv", "tb/fbwc_tb_quad_source.sv", "tb/fbwc_tb_axi_subordinate.sv",
-            "tb/fbwc_tb_ring_master.sv", "tb/fbwc_tb_scoreboard.sv", "tb/fbwc_tb_protocol_checker.sv", "tb/fbwc_tb_probes.sv",
-            "tb/fbwc_tb.sv"]
-defines  = ["FBWC_TB_PROBES"]
-plusargs = ["+test=latency +seed=1", "+test=workload"]

@@ -42,18 +42,3 @@ lib  = { slow = "$build/fbwc_slice/fbwc_slice_SS.lib", typical = "$build/fbwc_sl
 start  = "$build/fbwc_top/6_final.odb"
 keep   = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 reason = "revision B changes only the inside of the ingress partition"
-
-# ---------------------------------------------------------------------------
-# Probe bench of revision B
-# ---------------------------------------------------------------------------
-
-# As revision A's, with the urgent runs: contention of urgent and normal
-# ports, every port urgent, and the allocator's rules checked every cycle.
-[[extra_bench]]
-top      = "fbwc_tb"
-files    = ["$build/rev_b/src/model/fbwc_ref.sv", "$build/rev_b/src/tb/fbwc_tb_pkg.sv", "$build/rev_b/src/tb/fbwc_tb_quad_source.sv",
-            "$build/rev_b/src/tb/fbwc_tb_axi_subordinate.sv", "$build/rev_b/src/tb/fbwc_tb_ring_master.sv",
-            "$build/rev_b/src/tb/fbwc_tb_scoreboard.sv", "$build/rev_b/src/tb/fbwc_tb_protocol_checker.sv",
-            "$build/rev_b/src/tb/fbwc_tb_probes.sv", "$build/rev_b/src/tb/fbwc_tb.sv"]
-defines  = ["FBWC_TB_PROBES"]
-plusargs = ["+test=latency +seed=1", "+test=workload", "+test=urgent +seed=1", "+test=urgent +seed=2"]

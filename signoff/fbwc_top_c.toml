@@ -43,18 +43,3 @@ report = "$build/signoff/fbwc_slice_c/report.json"
 start  = "$build/rev_b/fbwc_top/6_final.odb"
 keep   = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 reason = "revision C changes only the inside of the slice partitions"
-
-# ---------------------------------------------------------------------------
-# Probe bench of revision C
-# ---------------------------------------------------------------------------
-
-# As revision B's. The workload run also counts the bursts of every tile
-# and the cycles in which a new tile waits behind eviction reads.
-[[extra_bench]]
-top      = "fbwc_tb"
-files    = ["$build/rev_c/src/model/fbwc_ref.sv", "$build/rev_c/src/tb/fbwc_tb_pkg.sv", "$build/rev_c/src/tb/fbwc_tb_quad_source.sv",
-            "$build/rev_c/src/tb/fbwc_tb_axi_subordinate.sv", "$build/rev_c/src/tb/fbwc_tb_ring_master.sv",
-            "$build/rev_c/src/tb/fbwc_tb_scoreboard.sv", "$build/rev_c/src/tb/fbwc_tb_protocol_checker.sv",
-            "$build/rev_c/src/tb/fbwc_tb_probes.sv", "$build/rev_c/src/tb/fbwc_tb.sv"]
-defines  = ["FBWC_TB_PROBES"]
-plusargs = ["+test=latency +seed=1", "+test=workload", "+test=urgent +seed=1", "+test=urgent +seed=2"]

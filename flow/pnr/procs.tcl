@@ -487,6 +487,33 @@ proc split_groups {members limit {span ""}} {
                  [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
+# One buffer of master at the centre of a group of loads, driven from net.
+# Returns its input pin with its place, as a member of the next level up.
+proc buffer_group {master name net group {signal_type ""}} {
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] ${name}_net]
+  if {$signal_type ne ""} {
+    $output setSigType $signal_type
+  }
+  set x 0
+  set y 0
+  foreach member $group {
+    lassign $member iterm member_x member_y
+    $iterm disconnect
+    $iterm connect $output
+    incr x $member_x
+    incr y $member_y
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $output
+  set input [$buffer findITerm A]
+  $input connect $net
+  return [list $input $x $y]
+}
+
 # A placed buffer tree for a high-fanout input port, built level by level
 # from the sinks' locations. The resizer would chain buffers along the net
 # instead, which took up to 20 stages for scan_en.
@@ -540,25 +567,7 @@ proc build_fanout_tree {port_name buffer_master limit} {
     set next {}
     foreach group [split_groups $members $limit] {
       set name "${port_name}_tree_${level}_[incr count]"
-      set buffer [odb::dbInst_create [block] $master $name]
-      set output [odb::dbNet_create [block] ${name}_net]
-      set x 0
-      set y 0
-      foreach member $group {
-        lassign $member iterm member_x member_y
-        $iterm disconnect
-        $iterm connect $output
-        incr x $member_x
-        incr y $member_y
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm Y] connect $output
-      set input [$buffer findITerm A]
-      $input connect $net
-      lappend next [list $input $x $y]
+      lappend next [buffer_group $master $name $net $group]
     }
     set members $next
     incr level
@@ -1283,26 +1292,7 @@ proc build_clock_levels {net_name limit master_name} {
     set next {}
     foreach group [split_groups $members $limit] {
       set name clock_level_${level}_[incr count]
-      set buffer [odb::dbInst_create [block] $master $name]
-      set output [odb::dbNet_create [block] ${name}_net]
-      $output setSigType CLOCK
-      set x 0
-      set y 0
-      foreach member $group {
-        lassign $member iterm member_x member_y
-        $iterm disconnect
-        $iterm connect $output
-        incr x $member_x
-        incr y $member_y
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm Y] connect $output
-      set input [$buffer findITerm A]
-      $input connect $net
-      lappend next [list $input $x $y]
+      lappend next [buffer_group $master $name $net $group CLOCK]
     }
     set members $next
     incr level

@@ -65,8 +65,9 @@ The test command, which CI runs first:
 
 It runs `signoff run signoff/fbwc_top.toml --only lock,design,bench,mutants,coverage`:
 the locked limits, the design description, the twelve runs of the top-level
-bench, the mutant draw and coverage, which also runs the probe bench (the
-latency and stall measurements that read inside the design). The other targets are listed in the following table.
+bench, the mutant draw and coverage. The probe bench, which reads inside the
+design for the latency, stall and allocator measurements, runs apart with
+`make probes-a` (or `-b`, `-c` for the revisions). The other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
