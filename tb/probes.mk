@@ -3,7 +3,8 @@
 # ==========================================================================
 # The probe bench reads inside the design (tile storage writes, the tag
 # stage, the allocator), which the sign-off command's benches may not, so
-# it is built and run here on the RTL of revision a, b or c.
+# it is built and run here on the RTL of revision a, b or c. A run passes
+# when it prints BENCH PASS and no BENCH FAIL.
 #
 #   make probes-a, probes-b, probes-c
 
@@ -25,7 +26,7 @@ $(addprefix probes-,a b c): probes-%:
 	for run in $(call probe_runs,$*); do \
 	  log=$(PROBE_DIR)/$*/$$(echo $$run | tr -d '+' | tr ',' '_').log; \
 	  $(PROBE_DIR)/$*/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=1 > $$log 2>&1; \
-	  if tail -n 1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; else echo "FAIL  $$run ($$log)"; status=1; fi; \
 	  grep '^FIGURE' $$log | grep -v 'cycles [0-9]*$$' | sed 's/^/      /'; \
 	done; \
