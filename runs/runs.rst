@@ -82,6 +82,7 @@ C4     fbwc_slice   clock tree    24           -11.5     not read   +10.0      n
 G8     fbwc_slice   global route  24           -13.1     not read   -6.4       3        54.87%      19,323     not read   slice_tree.rst
 E9a    fbwc_slice   routing ECO   24           stopped   not read   not read   n/a      not read    not read   34         slice_eco.rst
 E9     fbwc_slice   final         24           -18.9     -1.04      +2.0       n/a      58.34%      23,804     34         slice_eco.rst
+E10    fbwc_slice   final         24           -2.2      -0.004     +2.0       n/a      58.44%      23,809     34         slice_eco.rst
 B1     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
 B2     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
 B3     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
