@@ -105,8 +105,9 @@ ingress's own insertion (423 ps inside) that the top must match.
 Work on the causes since then, not yet carried through a whole run:
 
 - the ECO stage now repairs with buffers and routes the changed nets on the
-  routed database (runs E9a, E9, runs/slice_eco.rst): on the slice, hold at
-  FF -6.4 -> +2.0 ps and setup -60.8 -> -18.9 ps after 70 minutes;
+  routed database (runs E9a to E10, runs/slice_eco.rst): on the slice, hold
+  at FF -6.4 -> +2.0 ps and setup -60.8 -> -2.2 ps (3 endpoints) in 72
+  minutes, with the net2241 short still there;
 - the slice's clock tree is planned by the flow (runs P8 to G8,
   runs/slice_tree.rst): flop skew 61 -> 30.5 ps, register files 60.6 ps
   ahead of the flops (design review R10), hold buffers 4,459 -> 804, the
