@@ -442,7 +442,7 @@ The register file inputs need 50 ps of hold. Each register file is
 therefore clocked 50 ps ahead of its partition's register mean at SS, from
 an earlier point of the partition's tree rather than through hold buffers
 on its inputs (design review R10). The register files are sinks of the
-block too, so the lead and the registers' spread together must stay within
+block too, so the register files' advance and the registers' spread together must stay within
 the 100 ps. The earlier clock also gives the register file's read path the
 same time back.
 
@@ -466,7 +466,7 @@ leaves         ICGx5 clone for each cluster of    centre of the cluster
                of free registers
 pads           BUFx2 ahead of an early leaf       beside the leaf
 register files BUFx12 branch, stages fitted to    L path from the trunk or the clock pin to
-               the lead                           the pin edge
+               the advance                        the pin edge
 ============== ================================== ==========================================
 
 Every gate is cloned, and the clones drive their registers directly, as

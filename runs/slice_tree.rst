@@ -133,7 +133,7 @@ and the mask macro, 60 to 100 um away, could not arrive early (g_row[1] at
 246.5 ps, target 188.9 ps). Run C4 starts each branch at the latest of the
 trunk's end, its first stage and the clock pin that still reaches the
 target. The five branches from the clock pin load the port, which moved
-every flop about 18 ps later after the target was set, so the lead came
+every flop about 18 ps later after the target was set, so the advance came
 out at 60.6 ps rather than 50.
 
 Run C4 was taken on. Hold repair at the tree stage found 2,227 endpoints

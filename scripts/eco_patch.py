@@ -952,7 +952,7 @@ class Engine:
         self.tie_nets = {}
 
     # ----------------------------------------------------------------------
-    # helpers
+    # small utilities
     # ----------------------------------------------------------------------
     def key(self, value):
         return value ^ self.mask if value & 1 else value

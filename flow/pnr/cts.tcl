@@ -111,7 +111,7 @@ if {[info exists clock_pad_buffer]} {
 # Macro clocks from an earlier point of the tree
 # --------------------------------------------------------------------------
 # With a trunk, each register file gets a branch of its own from the
-# trunk's end, fitted to the lead.
+# trunk's end, fitted to the register files' advance.
 estimate_parasitics -placement
 if {[info exists clock_trunk_buffer]} {
   branch_macro_clocks $macro_clock_pins $tree_root $macro_clock_lead $clock_trunk_buffer $clock_trunk_reach
