@@ -80,6 +80,8 @@ C2     fbwc_slice   clock tree    24           stopped   not read   not read   n
 C3     fbwc_slice   clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    slice_tree.rst
 C4     fbwc_slice   clock tree    24           -11.5     not read   +10.0      n/a      54.31%      18,591     804        slice_tree.rst
 G8     fbwc_slice   global route  24           -13.1     not read   -6.4       3        54.87%      19,323     not read   slice_tree.rst
+R8     fbwc_slice   detailed      24           not read  not read   not read   n/a      54.87%      19,323     0          slice_tree.rst
+E11    fbwc_slice   final         24           -18.1     not read   -13.7      n/a      54.87%      19,323     0          slice_tree.rst
 E9a    fbwc_slice   routing ECO   24           stopped   not read   not read   n/a      not read    not read   34         slice_eco.rst
 E9     fbwc_slice   final         24           -18.9     -1.04      +2.0       n/a      58.34%      23,804     34         slice_eco.rst
 E10    fbwc_slice   final         24           -2.2      -0.004     +2.0       n/a      58.44%      23,809     34         slice_eco.rst

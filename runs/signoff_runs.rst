@@ -271,3 +271,37 @@ slack), which run V12r wrote with `--record` (with the placement check for the a
 
 Figures: 24,629 cells at the top, 77.54% with the partitions, 391,401 um
 of wire, IR 1.11%.
+
+Run V13: the slice with the planned tree and clear pin channels
+===============================================================
+
+`signoff run signoff/fbwc_slice.toml -j 4` on the layout of run E11
+(runs P8 to E11, slice_tree.rst) took 40 minutes and gave::
+
+    SIGNOFF FAIL fbwc_slice (not signed off): 21 passed; failed: routing, drc,
+    lvs, slack, electrical, record; open: clocks
+
+The results are listed in the following table against run V5.
+
+============= ===================================== =====================================
+Check         Run V5                                Run V13
+============= ===================================== =====================================
+slack         setup -31.3 ps (31), hold -6.4 ps at  setup -18.1 ps (12), hold -13.7 ps at
+              FF (20)                               FF (20) and -8.1 ps at TT (4)
+clocks        slew at TT 101.4 ps (53 pins)         slew at TT 109.2 ps (78 pins)
+routing, lvs  net2241 shorted to VDD, 5 router      pass
+              violations
+electrical    qbus_valid without a port buffer      every port buffered; one data pin at
+                                                    0.3287 ns against 0.32 ns
+drc           pass                                  M4.W.3 (4) and M5.W.3 (6) on the
+                                                    trunk's double-width wires
+============= ===================================== =====================================
+
+routing, lvs and the port buffer item failed only on pending rows that no
+longer matched. record failed on the moved cell area and wire length. ir
+(0.71%), grid, placement, equiv, rtl, gatesim (24 runs), bench, coverage,
+mutants, crossings, power, corners, parasitics, sdc, constrained,
+exceptions and goals passed.
+
+Figures: 19,323 placed cells, 54.87%, 209,650 um of wire, 66.6 mW, clock
+latency 270.7 ps and skew 55.6 ps, port skew 21.9 ps.

@@ -2,17 +2,18 @@
 .. slice_tree.rst : planned slice clock tree and pin channels
 .. ===========================================================================
 
-============================================
-Runs P8 to G8: Slice Clock Tree and Channels
-============================================
+=============================================
+Runs P8 to V13: Slice Clock Tree and Channels
+=============================================
 
 The slice of run E4 spent about 100 ps of skew inside itself, took 4,459
 hold buffers at the tree stage and clocked its register files after the
 flops. It also kept a short of net2241 to VDD on M4 at a register file. The
 slice was placed again (run P8), given a planned clock tree in three tries
-(runs C2 to C4) and routed globally (run G8). Its detailed route (run R8)
-was still running when this record was written, so the routed, final and
-sign-off figures are not given.
+(runs C2 to C4), routed (runs G8 and R8), finished (run E11) and signed
+off (run V13, runs/signoff_runs.rst). The detailed route ran by hand with
+7 iterations in place of the flow's 10, after the flow's own route stage
+was stopped twice by the kernel at about 21 GB while other jobs ran.
 
 Cause: the tree
 ===============
@@ -161,8 +162,18 @@ setup at SS, G8 (ps)    -19.9 (G1)     -13.1
 hold at FF, G8 (ps)     -6.3 (G1)      -6.4
 ======================= ============== ==============
 
-Not yet measured on this tree: the routed and extracted slack, router
-violations and whether the short at net2241 is gone, the clock slew at TT,
-the skew and insertion on the routed tree, the port buffers through
-repair, and the sign-off. The ingress and the top keep their trees, since
-the new behaviour is switched on by the slice's own settings.
+After the route (run V13 against V5): cells 23,754 -> 19,323 final,
+utilization 58.26% -> 54.87%, 1 router marker and no short (5 with the
+short), setup at SS -31.3 ps (31) -> -18.1 ps (12), hold at FF -6.4 ps
+(20) -> -13.7 ps (20) and -8.1 ps at TT (4), sign-off clock skew 88 ->
+55.6 ps at a latency of 270.7 ps, register files 75 ps ahead at SS, every
+port buffered, IR 0.71%; LVS and routing pass. New misses: clock slew at TT
+109.2 ps on 78 pins, and DRC M4.W.3 (4) and M5.W.3 (6) on the trunk's
+double-width wires where they turn. The flops spread over 61 ps at SS on
+the extraction, against 30.5 ps at the tree stage: the pads were fitted on
+the placement estimate, which misses the routed upper levels, and the
+leaves' clock pins spread from 229 to 281 ps. Read on global-route
+parasitics the same tree gives 51 ps, so the next tree is to be balanced
+there, and its trunk to use double spacing at the default width (neither
+built yet). The ingress and the top keep their trees, since the new
+behaviour is switched on by the slice's own settings.

@@ -12,8 +12,9 @@ configures the block.
 
 The design is not signed off. Every level of the base (revision A) is
 routed, extracted and streamed to GDS, and each has a whole sign-off run:
-the slice SIGNOFF OPEN (run V5), the ingress and the top SIGNOFF FAIL (runs
-V11 and V12, runs/signoff_runs.rst), with their misses listed in
+the slice SIGNOFF FAIL on its planned tree (run V13; run V5 before it was
+OPEN), the ingress and the top SIGNOFF FAIL (runs V11 and V12,
+runs/signoff_runs.rst), with their misses listed in
 signoff/pending. The RTL is frozen at commit f6867b7, with one change
 since, in the register file wrapper, for the ingress's gate-level runs
 (commit db5b9fa).
@@ -111,8 +112,10 @@ Work on the causes since then, not yet carried through a whole run:
 - the slice's clock tree is planned by the flow (runs P8 to G8,
   runs/slice_tree.rst): flop skew 61 -> 30.5 ps, register files 60.6 ps
   ahead of the flops (design review R10), hold buffers 4,459 -> 804, the
-  supply straps off the register files' pin edges and every port buffered;
-  its detailed route and sign-off had not ended when this was written;
+  supply straps off the register files' pin edges and every port buffered.
+  Its sign-off (run V13, SIGNOFF FAIL, 21 passed) has no short and passes
+  LVS and routing, with setup -18.1 ps and hold -13.7 ps, skew 55.6 ps,
+  but clock slew on 78 pins and DRC on the trunk's double-width wires;
 - sign-off's func mode no longer times the scan ports, which the interface
   makes don't-care there: flat func setup -67.9 -> -14.4 ps.
 
