@@ -13,6 +13,7 @@
 #   make eco_function-X   build/rev_X/LEVEL/5_3_eco.odb and scan_chains.txt
 #   make eco_vt-X         build/rev_X/LEVEL/5_4_eco.odb, Vt swaps on the routed edits
 #   make eco_repair-X     build/rev_X/LEVEL/5_5_eco.odb, a repair round on the extraction
+#   make eco_close-X      build/rev_X/LEVEL/5_6_eco.odb, Vt swaps on the repaired route
 #   make revision-X       the level's final database, GDS and views, and the top
 #   make revisions        every revision
 #   make eco_count-X      cells added or moved against the base level
@@ -105,11 +106,10 @@ $$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;
 
 # The repair of the edit stage works on placement estimates of the new
 # nets, and rev B's routed level came out 91 ps short at SS. Vt swaps on
-# its extracted parasitics follow, as on the base level, since they keep
-# the routing.
+# its extracted parasitics follow, since they keep the routing.
 $$(rev_$(1)_OUT)/5_4_eco.odb: $$(rev_$(1)_OUT)/5_3_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
-    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco.tcl flow/pnr/checks.tcl)
-	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco.tcl)
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_vt.tcl flow/pnr/checks.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco_vt.tcl)
 
 # A second round on that extraction sizes and buffers the ECO's own cells
 # and swaps the Vt of routed ones, and routes again what it changed. A
@@ -119,8 +119,13 @@ $$(rev_$(1)_OUT)/5_5_eco.odb: $$(rev_$(1)_OUT)/5_4_eco.odb $$(call hashed,$$($$(
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
 	  BASE_DB=$$(rev_$(1)_BASE)/6_final.odb,eco_function.tcl)
 
+# Vt swaps once more on the new extraction, which keep the route
+$$(rev_$(1)_OUT)/5_6_eco.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_vt.tcl flow/pnr/checks.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco_vt.tcl)
+
 # final database, netlist, DEF and SPEF
-$$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+$$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_6_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/final.tcl flow/pnr/checks.tcl)
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,final.tcl)
 
@@ -144,9 +149,10 @@ $$(foreach corner,SS TT FF,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_$$(corner).latenc
 
 rev_$(1)_VIEWS := $$(addprefix $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL),.gds .lef _SS.lib _TT.lib _FF.lib)
 
-# The top's own logic and layout stay revision A's, so its database,
-# netlist, DEF, SPEF and chain list are linked. Its GDS is merged again
-# with the revision's partitions.
+# The top's own logic and layout stay revision A's, so its netlist, DEF,
+# SPEF and chain list are linked. The database is copied, since sign-off
+# refuses a [frozen] start that is the final layout itself. The GDS is
+# merged again with the revision's partitions.
 rev_$(1)_TOP       := $$(rev_$(1)_fbwc_top_DIR)
 rev_$(1)_TOP_LEFS  := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(level)_DIR)/$$(level).lef)
 rev_$(1)_TOP_GDS   := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(level)_DIR)/$$(level).gds)
@@ -156,7 +162,8 @@ rev_$(1)_TOP_FILES := 6_final.v 6_final.def 6_final.spef 6_final_slow.spef 6_fin
 $$(rev_$(1)_TOP)/6_final.odb: $(fbwc_top_OUT)/6_final.odb
 	mkdir -p $$(@D)
 	for file in $$(rev_$(1)_TOP_FILES); do ln -sfn $$(abspath $(fbwc_top_OUT))/$$$$file $$(@D)/$$$$file; done
-	ln -sfn $$(abspath $$<) $$@
+	rm -f $$@
+	cp $$< $$@
 
 $$(addprefix $$(rev_$(1)_TOP)/,$$(rev_$(1)_TOP_FILES)): $$(rev_$(1)_TOP)/6_final.odb ;
 
@@ -192,10 +199,11 @@ eco_patch-$(1): $$(rev_$(1)_OUT)/eco_edits.tcl
 eco_function-$(1): $$(rev_$(1)_OUT)/5_3_eco.odb
 eco_vt-$(1): $$(rev_$(1)_OUT)/5_4_eco.odb
 eco_repair-$(1): $$(rev_$(1)_OUT)/5_5_eco.odb
+eco_close-$(1): $$(rev_$(1)_OUT)/5_6_eco.odb
 final-rev_$(1): $$(rev_$(1)_OUT)/6_final.odb $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).gds
 
-.PHONY: eco_src-$(1) eco_synth-$(1) eco_patch-$(1) eco_function-$(1) eco_vt-$(1) eco_repair-$(1) final-rev_$(1) \
-  revision-$(1) eco_count-$(1) scan_shift-rev_$(1)
+.PHONY: eco_src-$(1) eco_synth-$(1) eco_patch-$(1) eco_function-$(1) eco_vt-$(1) eco_repair-$(1) eco_close-$(1) \
+  final-rev_$(1) revision-$(1) eco_count-$(1) scan_shift-rev_$(1)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
