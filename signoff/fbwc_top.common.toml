@@ -119,6 +119,16 @@ from   = ["ring_write_reg", "ring_address[*]_reg", "ring_data[*]_reg", "core_ack
 modes  = ["func"]
 reason = "held data of the register handshake, stable from before its toggle until the other side has taken it"
 
+# The func mode's SDC leaves the scan inputs untimed, which makes them
+# asynchronous here. The partitions' views show their scan_in pins as
+# timed inputs, since the scan_en case analysis that deselects them stays
+# inside the views.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only the scan data pins of flops, which scan_en held low deselects in func mode"
+
 # ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
