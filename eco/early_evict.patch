@@ -1,33 +1,44 @@
 diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 --- a/rtl/fbwc_slice.v
 +++ b/rtl/fbwc_slice.v
-@@ -110,6 +110,7 @@
-   wire [RESIDENT_TILES-1:0] target;
+@@ -111,19 +111,25 @@
    wire [ENTRY_BITS-1:0]     target_index;
    wire                      install;
-+  wire [RESIDENT_TILES-1:0] install_entry;
    wire                      target_evicting;
-   wire [RESIDENT_TILES-1:0] oldest;
+-  wire [RESIDENT_TILES-1:0] oldest;
    wire                      drop;
-@@ -118,6 +119,9 @@
+   wire [RESIDENT_TILES-1:0] drop_entry;
+   wire                      write_stall;
    wire                      write_valid;
    wire                      evict_busy;
-   wire                      evict_start;
-+  wire                      early_start;
+-  wire                      evict_start;
+-  wire [RESIDENT_TILES-1:0] victim;
 +  wire                      early_pending;
 +  wire                      early_skip;
-   wire [RESIDENT_TILES-1:0] victim;
    wire [ENTRY_BITS-1:0]     victim_index;
    wire [17:0]               victim_tag;
-@@ -139,6 +143,7 @@
+   wire [1:0]                victim_column;
+   wire                      any_valid;
+ 
++  // Kept nets, on which the patch of the routed base places the change
++  (* keep *) wire [RESIDENT_TILES-1:0] changed_entry;
++  (* keep *) wire [RESIDENT_TILES-1:0] oldest;
++  (* keep *) wire [RESIDENT_TILES-1:0] victim;
++  (* keep *) wire                      evict_start;
++  (* keep *) wire                      early_start;
++
+   fbwc_slice_tags #(
+     .ENTRIES    (RESIDENT_TILES),
+     .ENTRY_BITS (ENTRY_BITS)
+@@ -139,6 +145,7 @@
      .target          (target),
      .target_index    (target_index),
      .install         (install),
-+    .install_entry   (install_entry),
++    .changed_entry   (changed_entry),
      .target_evicting (target_evicting),
      .oldest          (oldest),
      .drop            (drop),
-@@ -148,6 +153,9 @@
+@@ -148,6 +155,9 @@
      .evict_busy      (evict_busy),
      .evict_all       (evict_all_in),
      .evict_start     (evict_start),
@@ -37,27 +48,39 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
      .victim          (victim),
      .victim_index    (victim_index),
      .victim_tag      (victim_tag),
-@@ -160,8 +168,8 @@
+@@ -155,13 +165,20 @@
+     .any_valid       (any_valid)
+   );
+ 
++  // Each entry's touch carries its own enables, so the order matrix is
++  // always enabled.
++  (* keep *) wire                      early_touch = early_start | early_skip;
++  (* keep *) wire [RESIDENT_TILES-1:0] touch_entry;
++
++  assign touch_entry = ({RESIDENT_TILES{advance}} & target) | ({RESIDENT_TILES{early_touch}} & victim);
++
+   fbwc_slice_recency #(
+     .ENTRIES (RESIDENT_TILES)
    ) u_recency (
      .clk         (core_clk),
      .reset       (reset),
 -    .touch       (advance),
 -    .touch_entry (target),
-+    .touch       (advance | early_start | early_skip),
-+    .touch_entry (({RESIDENT_TILES{advance}} & target) | ({RESIDENT_TILES{early_start | early_skip}} & victim)),
++    .touch       (1'b1),
++    .touch_entry (touch_entry),
      .drop        (drop),
      .drop_entry  (drop_entry),
      .oldest      (oldest)
-@@ -197,7 +205,7 @@
+@@ -197,7 +214,7 @@
      .stall          (write_stall),
      .write_valid    (write_valid),
      .install        (install),
 -    .install_entry  (victim),
-+    .install_entry  (install_entry),
++    .install_entry  (changed_entry),
      .victim         (victim),
      .victim_fresh   (victim_fresh),
      .read_enable    (read_enable),
-@@ -252,7 +260,7 @@
+@@ -252,7 +269,7 @@
        slice_idle  <= 1'b0;
      end else begin
        qbus_credit <= advance;
@@ -73,7 +96,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
    output wire [ENTRIES-1:0]    target,
    output wire [ENTRY_BITS-1:0] target_index,
    output wire                  install,
-+  output wire [ENTRIES-1:0]    install_entry,
++  output wire [ENTRIES-1:0]    changed_entry,
    output wire                  target_evicting,
    input  wire [ENTRIES-1:0]    oldest,
    output wire                  drop,
@@ -87,7 +110,16 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
    output wire [ENTRIES-1:0]    victim,
    output wire [ENTRY_BITS-1:0] victim_index,
    output reg  [17:0]           victim_tag,
-@@ -82,7 +86,7 @@
+@@ -74,6 +78,8 @@
+   reg  [ENTRIES-1:0]    entry_valid;
+   wire [ENTRIES*18-1:0] tags;
+ 
++  (* keep *) wire [ENTRIES-1:0] install_entry;
++
+   genvar slot;
+   generate
+     for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : g_entry
+@@ -82,7 +88,7 @@
  
        fbwc_clock_gate u_gate (
          .clk     (clk),
@@ -96,18 +128,23 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -126,6 +130,59 @@
-   wire [ENTRIES-1:0] flush_candidate = flush_entry & entry_valid;
+@@ -123,7 +129,73 @@
+     end
+   end
  
-   // --------------------------------------------------------------------------
+-  wire [ENTRIES-1:0] flush_candidate = flush_entry & entry_valid;
++  (* keep *) wire [ENTRIES-1:0] flush_candidate = flush_entry & entry_valid;
++
++  // --------------------------------------------------------------------------
 +  // Free entries
 +  // --------------------------------------------------------------------------
 +
 +  // A new tile takes the lowest free entry. Free entries are no longer the
 +  // oldest once an early eviction has freed an entry, so the recency order
 +  // cannot give one.
-+  wire [ENTRIES-1:0] lowest_free;
-+  wire               full = &entry_valid;
++  (* keep *) wire [ENTRIES-1:0] lowest_free;
++  wire                          full = &entry_valid;
++  reg                           free_unordered;
 +
 +  assign lowest_free[0] = ~entry_valid[0];
 +
@@ -152,11 +189,21 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +    end
 +  end
 +
-+  // --------------------------------------------------------------------------
-   // Match stage
-   // --------------------------------------------------------------------------
++  // Until the first drop or early eviction after a reset, entries fill in
++  // index order and every free entry is older than every resident one, so
++  // the oldest entry is the lowest free one. The recency choice is kept
++  // there, which leaves revision B's logic in place while the flag is low.
++  always @(posedge clk) begin
++    if (reset) begin
++      free_unordered <= 1'b0;
++    end else if (drop | early_start | early_skip) begin
++      free_unordered <= 1'b1;
++    end
++  end
  
-@@ -140,10 +197,11 @@
+   // --------------------------------------------------------------------------
+   // Match stage
+@@ -140,10 +212,11 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
@@ -166,25 +213,26 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
    wire match_hit        = |match_hits;
    wire match_same_tag   = (match_tag == decide_tag);
 -  wire match_victim_hit = |(match_hits & victim);
-+  wire match_victim_hit = |(match_hits & victim) & ~(install & ~full);
++  wire match_victim_hit = |(match_hits & victim) & ~(install & ~full & free_unordered);
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -157,10 +215,9 @@
+@@ -157,10 +230,11 @@
    wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
  
    // A miss with every entry valid needs the eviction buffer.
 -  wire full = &entry_valid;
--
--  assign advance = decide_valid & ~write_stall & (hit | ~full | ~evict_busy);
--  assign install = advance & ~hit;
 +  assign advance       = decide_valid & ~write_stall & (hit | ~full | ~evict_busy);
 +  assign install       = advance & ~hit;
-+  assign install_entry = full ? oldest : lowest_free;
++  (* keep *) wire install_oldest = full | ~free_unordered;
+ 
+-  assign advance = decide_valid & ~write_stall & (hit | ~full | ~evict_busy);
+-  assign install = advance & ~hit;
++  assign install_entry = install_oldest ? oldest : lowest_free;
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +226,31 @@
+@@ -169,14 +243,33 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -193,8 +241,8 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  // oldest entry stays a resident tile for the next early eviction. It is
 +  // held off while the decide stage holds a miss or a hit on that tile,
 +  // and while the oldest entry is itself free.
-+  wire oldest_valid = |(oldest & entry_valid);
-+  wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
++  (* keep *) wire oldest_valid = |(oldest & entry_valid);
++  (* keep *) wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
 +
 +  assign early_pending = early_armed & ~evict_all;
 +  assign early_start   = early_pending & oldest_valid & ~evict_busy & decide_clear;
@@ -210,9 +258,11 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 -  assign target_index = hit ? encode(hits) : encode(oldest);
 +  assign target       = hit ? hits : install_entry;
 +  assign target_index = hit ? encode(hits) : encode(install_entry);
++
++  (* keep *) wire victim_recent = decide_valid | early_pending;
  
 -  assign victim        = decide_valid ? oldest : flush_candidate;
-+  assign victim        = (decide_valid | ~evict_all) ? oldest : flush_candidate;
++  assign victim        = victim_recent ? oldest : flush_candidate;
    assign victim_index  = encode(victim);
    assign victim_column = decide_valid ? decide_column : 2'd0;
 -  assign evict_start   = (install & full) | flush_start;
@@ -220,7 +270,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +262,10 @@
+@@ -188,7 +281,16 @@
      end
    end
  
@@ -229,10 +279,16 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  // starts only then, and never on the entry being written, so a match on
 +  // its edge is stale and would stall the quad behind the new reads.
 +  assign target_evicting = (install & full) | ((|(target & evicting)) & ~early_start);
++
++  // Entry changed on this edge. Any other install takes the oldest entry,
++  // which is then the victim.
++  (* keep *) wire install_free = install & ~full & free_unordered;
++
++  assign changed_entry = install_free ? lowest_free : victim;
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +318,9 @@
+@@ -241,9 +343,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -240,18 +296,22 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +      prior_change      <= install | flush_start | early_start;
        prior_install     <= install;
 -      prior_entry       <= victim;
-+      prior_entry       <= install_entry;
++      prior_entry       <= changed_entry;
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -256,7 +333,9 @@
+@@ -252,11 +354,13 @@
+   end
+ 
+   // valid bits
++  (* keep *) wire [ENTRIES-1:0] entry_drop = ({ENTRIES{flush_start}} & flush_candidate) | ({ENTRIES{early_start}} & oldest);
++
+   always @(posedge clk) begin
      if (reset) begin
        entry_valid <= {ENTRIES{1'b0}};
      end else begin
 -      entry_valid <= (entry_valid | ({ENTRIES{install}} & oldest)) & ~({ENTRIES{flush_start}} & flush_candidate);
-+      entry_valid <= (entry_valid | ({ENTRIES{install}} & install_entry))
-+                   & ~({ENTRIES{flush_start}} & flush_candidate)
-+                   & ~({ENTRIES{early_start}} & oldest);
++      entry_valid <= (entry_valid | ({ENTRIES{install}} & install_entry)) & ~entry_drop;
      end
    end
  
