@@ -33,6 +33,18 @@ rev_b_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch
 rev_c_LEVEL    := fbwc_slice
 rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
+# Revision C changes the next state of every recency register, so its
+# patch is placed on the nets that its RTL keeps, in this order. The
+# recency registers are simulated as orders of the entries, and patterns
+# in which an early eviction shows are added, since random values rarely
+# raise one.
+rev_c_BIT         := (\\\[[0-9]+\\\])?$$
+rev_c_PATCH_ARGS  := --events 4096 --order 'u_recency\.g_row\[(?P<row>[0-9]+)\]\.g_column\[(?P<column>[0-9]+)\]' \
+  --cut '^evict_start$$' --cut '^u_tags\.victim_recent$$' --cut '^u_tags\.install_entry$(rev_c_BIT)' \
+  --cut '^victim$(rev_c_BIT)' --cut '^changed_entry$(rev_c_BIT)' --cut '^touch_entry$(rev_c_BIT)' \
+  --cut '^u_tags\.entry_drop$(rev_c_BIT)' \
+  --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)'
+
 # Folders of each revision's levels. A partition that a revision leaves
 # as it is comes from the revision before, and every revision has a top
 # of its own, whose layout is revision A's merged with its partitions.
@@ -90,7 +102,7 @@ $$(rev_$(1)_OUT)/eco_edits.tcl: $$(call hashed,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVE
     $$(rev_$(1)_BASE)/6_final.v scripts/eco_patch.py)
 	set -o pipefail; $(PYTHON) scripts/eco_patch.py --routed $$(rev_$(1)_BASE)/6_final.v \
 	  --synth $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v --liberty $(ECO_LIBERTY) \
-	  --tag rev_$(1) $(ECO_PATCH_ARGS) --edits $$@.tmp --report $$(@D)/eco_patch.rpt \
+	  --tag rev_$(1) $(ECO_PATCH_ARGS) $$(rev_$(1)_PATCH_ARGS) --edits $$@.tmp --report $$(@D)/eco_patch.rpt \
 	  --netlist $$(@D)/eco_patched.v --trace $$(@D)/eco_patch.trace | tee $$(@D)/eco_patch.log
 	mv $$@.tmp $$@
 

@@ -6,6 +6,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import random
 import re
 import sys
@@ -725,8 +726,10 @@ class Patterns:
     """Bit-parallel patterns: uniform, biased, sparse and common-value words,
     then the columns of earlier counterexamples."""
 
-    def __init__(self, seed, width, held, counterexamples=()):
+    def __init__(self, seed, width, held, counterexamples=(), orders=()):
         self.seed = seed
+        self.orders = [re.compile(pattern) for pattern in orders]
+        self.ranks = {}
         self.base_width = width - width % 4
         self.quarter = self.base_width // 4
         self.counterexamples = list(counterexamples)
@@ -752,15 +755,45 @@ class Patterns:
         noise = draw(q) & draw(q) & draw(q) & draw(q) & draw(q)
         common = self.common ^ noise
         value = uniform | (biased << q) | (sparse << 2 * q) | (common << 3 * q)
+        ordered = self.order_value(key)
+        if ordered is not None:
+            half = (1 << 2 * q) - 1
+            value = (value & ~half) | ordered
+        return self.extend(key, value)
+
+    def extend(self, key, value):
         shift = self.base_width
         for source, columns in self.counterexamples:
-            word = source.value(key)
-            for index, column in enumerate(columns):
-                if (word >> column) & 1:
-                    value |= 1 << (shift + index)
+            bits = format(source.value(key), "b")[::-1]
+            picked = "".join(bits[column] if column < len(bits) else "0" for column in columns)
+            if picked:
+                value |= int(picked[::-1], 2) << shift
             shift += len(columns)
         self.cache[key] = value
         return value
+
+    def order_value(self, key):
+        """A bit of an order matrix (row written after column), drawn in the
+        first half of the patterns from a random order of the entries, since
+        independent bits almost never leave one entry the oldest."""
+        if not key.startswith("state:"):
+            return None
+        for index, pattern in enumerate(self.orders):
+            match = pattern.search(key)
+            if match:
+                row, column = int(match.group("row")), int(match.group("column"))
+                value = 0
+                for bit, (newer, older) in enumerate(zip(self.rank(index, row), self.rank(index, column))):
+                    if newer > older:
+                        value |= 1 << bit
+                return value
+        return None
+
+    def rank(self, index, entry):
+        if (index, entry) not in self.ranks:
+            generator = random.Random(f"{self.seed}:order{index}:{entry}")
+            self.ranks[(index, entry)] = [generator.random() for _ in range(2 * self.quarter)]
+        return self.ranks[(index, entry)]
 
     def port(self, name):
         for pattern, level in self.held:
@@ -1226,6 +1259,10 @@ class Engine:
         cell = self.new.cells[inst]
         if cell.kind != "comb":
             fail(f"cannot copy {inst} ({cell.name})")
+        if self.options.cut:
+            result = self.resynthesize(net, forbidden, changed)
+            if result is not None:
+                return result
         inputs = {}
         for input_pin in cell.inputs:
             input_net = self.new.conns[inst].get(input_pin)
@@ -1246,6 +1283,103 @@ class Engine:
         if self.values.get(result) != self.value_new[net]:
             self.notes.append(f"copy of {net} is off its signature")
         return result
+
+    def frontier(self, net, forbidden):
+        """Routed nets that carry the nearest matched nodes behind a node of
+        the changed netlist, at most a few gates back."""
+        found = {}
+        pending = [(input_net, 1) for input_net in self.new.input_nets(self.driver_through_buffers(net)[1][0])]
+        seen = set()
+        while pending and len(found) < 10:
+            current, level = pending.pop(0)
+            current, source = self.driver_through_buffers(current)
+            if current in seen or source is None:
+                continue
+            seen.add(current)
+            match = self.match(current, forbidden)
+            if match is not None:
+                found[match] = current
+                continue
+            if level < 3 and source[0] not in (PORT, CONST) and self.new.comb(source[0]):
+                pending.extend((input_net, level + 1) for input_net in self.new.input_nets(source[0]))
+        return list(found)
+
+    def resynthesize(self, net, forbidden, changed):
+        """One library cell on routed nets that gives the node's value, in
+        place of a copy of its gates. Rare values are left to the copy,
+        since few patterns cannot tell such a cell from a wrong one."""
+        target = self.value_new[net]
+        if self.weak(target):
+            return None
+        leaves = self.frontier(net, forbidden)
+        if hasattr(self, "kept") and net in self.kept_nets:
+            self.resynthesizing.add(net)
+            bit = re.search(r"\[(\d+)\\?\]$", odb_name(net))
+            for kept in self.kept[int(bit.group(1)) if bit else None] + (self.kept[None] if bit else []):
+                if kept == net or kept in self.resynthesizing:
+                    continue
+                match = self.match(kept, forbidden)
+                if match is None or match[1]:
+                    continue
+                routed_net = match[0]
+                if routed_net in forbidden:
+                    continue
+                for polarity in ((False, True) if bit and kept in self.kept[None] else (False,)):
+                    if (routed_net, polarity) not in leaves:
+                        leaves.append((routed_net, polarity))
+            self.resynthesizing.discard(net)
+            for outputs in self.new_flop_outputs.values():
+                for output in outputs.values():
+                    if output not in forbidden and (output, False) not in leaves:
+                        leaves.append((output, False))
+        leaves = leaves[:24]
+        if len(leaves) < 2:
+            return None
+        if not hasattr(self, "cell_choices"):
+            names = {cell.name for cell in self.new.cells.values()}
+            self.cell_choices = sorted((cell for cell in self.routed.library.cells.values()
+                                        if cell.name in names and cell.kind == "comb" and len(cell.outputs) == 1
+                                        and 2 <= len(cell.inputs) <= 4),
+                                       key=lambda cell: (len(cell.inputs), cell.name))
+        short = (1 << 256) - 1
+        values = []
+        for routed_net, inverted in leaves:
+            value = self.values.get(routed_net, 0)
+            values.append(value ^ self.mask if inverted else value)
+        best = None
+        for cell in self.cell_choices:
+            size = len(cell.inputs)
+            if best is not None and size > best[0]:
+                break
+            if len(leaves) ** size > 200000:
+                continue
+            for chosen in itertools.permutations(range(len(leaves)), size):
+                arguments = [values[index] & short for index in chosen]
+                if cell.evaluate(*arguments)[0] & short != target & short:
+                    continue
+                arguments = [values[index] for index in chosen]
+                if cell.evaluate(*arguments)[0] & self.mask != target:
+                    continue
+                cost = 1 + sum(1 for index in chosen if leaves[index][1])
+                if best is None or cost < best[1]:
+                    best = (size, cost, cell, chosen)
+                break
+        if best is None:
+            return None
+        size, cost, cell, chosen = best
+        name = self.fresh("cell")
+        self.routed.add_inst(name, cell)
+        for pin, index in zip(cell.inputs, chosen):
+            routed_net, inverted = leaves[index]
+            if inverted:
+                routed_net = self.inverter(routed_net, forbidden, changed)
+            self.routed.connect(name, pin, routed_net)
+        output_net = self.fresh("net")
+        self.routed.add_net(output_net)
+        self.routed.connect(name, cell.outputs[0], output_net)
+        self.eval_inst(name, changed)
+        self.stats["cells built from matched nets"] += 1
+        return output_net
 
     def inverter(self, routed_net, forbidden, changed):
         if routed_net in self.inverters and self.inverters[routed_net] in self.routed.cells \
@@ -1730,6 +1864,188 @@ class Engine:
         return self.cone_cache[node]
 
     # ----------------------------------------------------------------------
+    # substitution on named cut nets
+    # ----------------------------------------------------------------------
+    def substitute(self):
+        """Place the change on the nets of the changed netlist that --cut
+        names. Every routed net that carries such a net's value with the new
+        registers at 0 gives its loads to the new net, one load at a time
+        where moving them together breaks an anchor, and a move stays only
+        when the anchors improve and none breaks. Cut nets are taken in the
+        order of the options, then in the changed netlist's order, and each
+        one is built from the routed nets as they stand after the moves
+        before it, so that a later cut net reads the earlier ones instead of
+        copies."""
+        patterns = [re.compile(pattern) for pattern in self.options.cut]
+        position = {}
+        for index, inst in enumerate(self.new_order):
+            for net in self.new.output_nets(inst):
+                position[net] = index
+        nodes = []
+        self.kept = defaultdict(list)
+        self.resynthesizing = set()
+        for net in self.new.driver:
+            name = odb_name(net)
+            group = next((index for index, pattern in enumerate(patterns) if pattern.search(name)), None)
+            if group is None or net not in position:
+                continue
+            bit = re.search(r"\[(\d+)\\?\]$", name)
+            self.kept[int(bit.group(1)) if bit else None].append(net)
+            if self.value_new[net] == self.value_base[net] or self.value_base[net] in (0, self.mask):
+                continue
+            nodes.append((group, position[net], net))
+        nodes = [net for group, index, net in sorted(nodes)]
+        self.cut_nodes = set(nodes)
+        self.kept_nets = {net for nets in self.kept.values() for net in nets}
+        original = dict(self.values)
+        by_key = defaultdict(list)
+        for net, value in original.items():
+            source = self.routed.driver.get(net)
+            if net in self.clock_nets or not source or source[0] in (PORT, CONST) \
+                    or not self.routed.comb(source[0]) or source[0] in self.routed.new_insts:
+                continue
+            by_key[self.key(value)].append(net)
+        log(f"{len(nodes)} cut nets of the changed netlist")
+        for node in nodes:
+            twins = sorted(by_key.get(self.key(self.value_base[node]), ()),
+                           key=lambda net: (self.depth(net), net))
+            moved = 0
+            for twin in twins:
+                moved += self.substitute_twin(node, twin, original[twin] != self.value_base[node])
+            self.stats["cut nets"] += 1
+            self.stats["cut loads moved"] += moved
+            if self.trace:
+                self.trace.write(f"cut {odb_name(node)}: {len(twins)} twins, {moved} loads moved, "
+                                 f"{len(self.routed.new_insts)} cells\n")
+        remaining = [key for key, bits in self.bad.items() if bits]
+        log(f"cut nets placed: {len(self.routed.new_insts)} cells, {self.stats['cut loads moved']} loads moved, "
+            f"{len(remaining)} anchors differ in {sum(self.bad.values())} patterns")
+
+    def substitute_twin(self, node, twin, inverted):
+        loads = []
+        for load, pin in self.routed.loads.get(twin, ()):
+            if load == PORT or load in self.routed.new_insts or not self.routed.live(load):
+                continue
+            cell = self.routed.cells[load]
+            if pin in cell.clock_pins or pin.split("[")[0] in cell.clock_pins or load in self.clock_insts:
+                continue
+            if cell.kind in ("flop", "latch", "gate") and pin in SCAN_PINS:
+                continue
+            loads.append((load, pin))
+        if not loads:
+            return 0
+
+        # the new net, built outside the twin's fanout
+        build = []
+        changed = []
+        self.routed.journal = build
+        _, reached = self.routed.fanout_cone([twin])
+        forbidden = (reached - {twin}) | {None}
+        self.session_match = {}
+        self.session_implemented = {}
+        counter = self.counter
+        inverters_before = dict(self.inverters)
+        implementation = self.implement(node, forbidden, changed)
+        if inverted:
+            implementation = self.inverter(implementation, forbidden, changed)
+        self.routed.journal = None
+
+        def attempt(group):
+            return self.try_move(group, implementation, node, twin)
+
+        moved = 0
+        if attempt(loads):
+            moved = len(loads)
+        else:
+            for entry in loads:
+                if (len(loads) > 1 and attempt([entry])) or self.split(entry, implementation, node, twin, 3):
+                    moved += 1
+        if not moved:
+            self.routed.undo(build)
+            for net, old in reversed(changed):
+                self.set_value(net, old, None)
+            self.inverters = inverters_before
+            self.counter = counter
+        else:
+            for key in list(self.match_cache):
+                found = self.match_cache[key]
+                if found is not None and not self.matches_still(key, found):
+                    del self.match_cache[key]
+        return moved
+
+    def try_move(self, group, implementation, node, twin):
+        """Move the given load pins onto a net, and keep the move when the
+        anchors improve and none breaks."""
+        journal = []
+        trial_changed = []
+        self.routed.journal = journal
+        for load, pin in group:
+            self.routed.connect(load, pin, implementation)
+        nets = self.propagate({load for load, pin in group}, trial_changed)
+        self.routed.journal = None
+        keys = self.affected_points(nets, {load for load, pin in group})
+        after = {key: self.point_bits(key) for key in keys}
+        gain = sum(self.bad.get(key, 0) for key in keys) - sum(after.values())
+        broken = sum(1 for key in keys if after[key] and not self.bad.get(key, 0))
+        if self.trace:
+            broken_keys = [key for key in keys if after[key] and not self.bad.get(key, 0)]
+            self.trace.write(f"  {odb_name(node)} on {odb_name(twin)}: {len(group)} loads, gain {gain}, "
+                             f"broken {broken} {' '.join(broken_keys[:3])}\n")
+        if gain > 0 and not broken:
+            self.bad.update(after)
+            return True
+        self.routed.undo(journal)
+        for net, old in reversed(trial_changed):
+            self.set_value(net, old, None)
+        return False
+
+    def split(self, entry, implementation, node, twin, depth):
+        """A gate that reads the twin for both changed and unchanged logic
+        is copied with the new net on that pin, and only the loads that
+        improve the anchors move to the copy, a few gates deep."""
+        load, pin = entry
+        if load == PORT or not self.routed.live(load) or not self.routed.comb(load) or load in self.port_insts:
+            return False
+        cell = self.routed.cells[load]
+        if len(cell.outputs) != 1 or cell.outputs[0] not in self.routed.conns[load]:
+            return False
+        output = self.routed.conns[load][cell.outputs[0]]
+        if output in self.clock_nets:
+            return False
+        journal = []
+        changed = []
+        counter = self.counter
+        self.routed.journal = journal
+        name = self.fresh("cell")
+        self.routed.add_inst(name, cell)
+        for input_pin, net in list(self.routed.conns[load].items()):
+            if input_pin != cell.outputs[0]:
+                self.routed.connect(name, input_pin, implementation if input_pin == pin else net)
+        copy = self.fresh("net")
+        self.routed.add_net(copy)
+        self.routed.connect(name, cell.outputs[0], copy)
+        self.eval_inst(name, changed)
+        self.routed.journal = None
+        moved = 0
+        for next_load, next_pin in sorted(self.routed.loads.get(output, ()), key=str):
+            if next_load == PORT or next_load in self.routed.new_insts or not self.routed.live(next_load):
+                continue
+            next_cell = self.routed.cells[next_load]
+            if next_pin in next_cell.clock_pins or (next_cell.kind in ("flop", "latch", "gate") and next_pin in SCAN_PINS):
+                continue
+            if self.try_move([(next_load, next_pin)], copy, node, twin) or \
+                    (depth > 1 and self.split((next_load, next_pin), copy, node, twin, depth - 1)):
+                moved += 1
+        if not moved:
+            self.routed.undo(journal)
+            for net, old in reversed(changed):
+                self.set_value(net, old, None)
+            self.counter = counter
+        else:
+            self.stats["gates split"] += 1
+        return moved > 0
+
+    # ----------------------------------------------------------------------
     # cone copy for the anchors that are still wrong
     # ----------------------------------------------------------------------
     def copy_cones(self):
@@ -2090,9 +2406,35 @@ def write_verilog(path, design, header):
         stream.write("\n".join(lines) + "\n")
 
 
+def event_columns(new, patterns, options, limit):
+    """Columns of a pattern set in which the new registers change an anchor
+    of the changed netlist, at most limit of them."""
+    new_flops = [inst for inst in new.anchors() if new.cells[inst].kind in ("flop", "latch")
+                 and inst in options.new_registers]
+    values = simulate(new, patterns)
+    base = simulate(new, patterns, zero=set(new_flops))
+    differing = 0
+    for key, point in compare_points(new, options.ignore_port).items():
+        differing |= point_value(new, point, values) ^ point_value(new, point, base)
+    columns = [column for column in range(patterns.width) if (differing >> column) & 1]
+    return columns[:limit]
+
+
+def enriched(seed, options, held, new, counterexamples=()):
+    """A pattern set with --events columns added in which the change shows.
+    Random values rarely raise the new logic's events at once (an early
+    eviction needs five conditions), so few patterns could tell a right
+    substitution from a wrong one."""
+    extra = list(counterexamples)
+    if options.events:
+        pool = Patterns(seed + 7919, 8 * options.width, held, orders=options.order)
+        extra.insert(0, (pool, event_columns(new, pool, options, options.events)))
+    return Patterns(seed, options.width, held, extra, options.order)
+
+
 def verify(engine, options, seed):
     """Fresh patterns over every anchor of the patched and the new netlist."""
-    patterns = Patterns(seed, options.width, engine.patterns.held)
+    patterns = enriched(seed, options, engine.patterns.held, engine.new)
     routed_values = simulate(engine.routed, patterns)
     new_values = simulate(engine.new, patterns)
     points_routed = compare_points(engine.routed, options.ignore_port)
@@ -2142,6 +2484,12 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports not compared")
     parser.add_argument("--keep", action="append", default=[], help="cells never swept")
+    parser.add_argument("--cut", action="append", default=[],
+                        help="regular expression naming kept nets of the changed netlist that take the change")
+    parser.add_argument("--events", type=int, default=0,
+                        help="patterns added in which the new registers change an anchor")
+    parser.add_argument("--order", action="append", default=[],
+                        help="regular expression with groups row and column naming the registers of an order matrix")
     parser.add_argument("--scan-in", choices=("tie", "neighbour"), default="tie")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
     parser.add_argument("--inverter", default=None)
@@ -2180,14 +2528,18 @@ def main():
     for attempt in range(options.refinements + 1):
         routed = Design(routed_netlist, library)
         new = Design(new_netlist, library)
-        patterns = Patterns(options.seed, options.width, held, counterexamples)
+        options.new_registers = {inst for inst in new.anchors() if inst not in routed.cells}
+        patterns = enriched(options.seed, options, held, new, counterexamples)
         engine = Engine(routed, new, patterns, options)
         engine.inverter_cell = inverter_cell(library, new, options)
         log(f"{len(engine.initially_bad)} anchors differ, {len(engine.new_flops)} new registers, "
             f"{len(engine.dropped)} registers dropped")
 
         engine.create_flops()
-        engine.rectify()
+        if options.cut:
+            engine.substitute()
+        else:
+            engine.rectify()
         engine.copy_cones()
         swept = engine.sweep()
         log(f"swept {len(swept)} cells")
