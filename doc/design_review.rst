@@ -258,3 +258,14 @@ leave one port with a single head, which then takes the priority grant in
 every cycle while the other slices' pointers collide, so that the block runs
 at about 3.3 to 3.6 quads per cycle until that port's traffic ends. It is
 not fixed; it is listed in signoff/pending with the figures of the case.
+
+Revision C's RTL was later restructured for its patch of the routed slice,
+with no change of function (runs/revisions.rst, run X5). Entries fill in
+index order until the first drop or early eviction after a reset, so the
+oldest entry is then the lowest free one, and a second flag
+(free_unordered) keeps the recency choice of the install entry until that
+event. The victim takes the oldest entry only while the decide stage holds
+a quad or an early eviction is pending, and the fresh flags and prior_entry
+read the entry changed on the edge. With both new flags at 0 the slice is
+then revision B's logic. The bench passed 16 of 16 runs with run B1's
+figures.

@@ -2,9 +2,9 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-=========================================
-Runs X1 to X4 and V14: Revision Layouts
-=========================================
+=====================================================
+Runs X1 to X9, V14, V16 and V17: Revision Layouts
+=====================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
@@ -95,19 +95,111 @@ this record was written.
 Revision C
 ==========
 
-Revision C's patch could not be built within the limit. Its change orders
-the recency matrix differently (a freed entry becomes the newest), which
-changes the next state of all 276 of the matrix's flops, and the routed
-netlist holds their logic flattened, with no net that carries one entry's
-write touch alone. Every cut that the tool built held 419 to 479 cells and
-still left 277 registers to copies of their cones::
+Revision C patches the slice of run E4. Its first RTL (run B1) changed the
+next state of all 276 recency registers even with its new flag at 0,
+because a new tile took the lowest free entry where revision B takes the
+oldest, and random register values seldom agree on the two. The patch
+tool's cuts held 419 to 479 cells and left those registers to cone copies
+that had not ended after 90 minutes of one core::
 
-    eco_patch: cut from depth 5: 7 twins, built 366 cells, 269 anchors left to cone copies
     eco_patch: cut built: 419 cells, 277 anchors differ in 51729 patterns
 
-The cone copies had not ended after 90 minutes of one core. Revision C was
-therefore not routed, finished or signed off, and its bench results (run
-B1) are the only figures it has. A design whose new logic drives existing
-nets that reach only the recency matrix, or a patch tool that rewires only
-the loads of a net that lie in the changed cone, are the two ways left to
-try.
+Run X5: the RTL reworked for the patch
+--------------------------------------
+
+Until the first drop or early eviction after a reset, entries fill in
+index order and the oldest entry is the lowest free one. A second flag
+(free_unordered) now keeps the recency choice of the install entry until
+then, the victim takes the oldest entry only in cycles that read it (a
+decide stage that holds a quad or a pending early eviction), and the fresh
+flags and prior_entry read the entry changed on the edge. The function at
+the ports is that of run B1, since the flag only chooses between two equal
+entries while it is low. With both new flags at 0 the resynthesized
+slice then equals revision B at every register, macro pin and output,
+against 263 differing registers before. The nets that carry the change
+(install, victim, changed and touched entries, the eviction start and the
+early-eviction terms) have keep attributes, so that the resynthesized
+netlist names them. The bench passed 16 of 16 runs (uniform workload 4.000
+quads per cycle, 21 resident tiles per slice, as in run B1).
+
+The tool's own method on this RTL found 433 twins and built cuts of 777 to
+854 cells, and its best cut was not kept because it broke an anchor. The
+run was stopped before its cone copies.
+
+Runs X6 to X9: the patch tool on the kept nets
+----------------------------------------------
+
+Random register values almost never leave one recency entry the oldest,
+so that the signatures of every net behind the oldest entry were nearly
+constant. The tool now draws the recency registers of half the patterns
+from random entry orders (--order). The lifted cut then held 1,093 cells
+(run X6).
+
+The tool then placed the change on the kept nets, in a given order
+(--cut): each routed net that carries a kept net's value with the new
+flags at 0 hands its loads to the new net, all together or one at a time,
+where the anchors improve and none breaks. A new net is built as one cell
+on nets that already carry its inputs where such a cell exists, and else
+as a copy of the resynthesized gates. A gate whose output feeds both
+changed and unchanged logic is copied for the changed loads (runs X8 and
+X9), and run X9 adds 4,096 patterns in which an early eviction shows
+(--events). The results are listed in the following table.
+
+====== ============================== ========= ========= ================== ========
+Run    Method                         Added     Removed   Verification       Time
+====== ============================== ========= ========= ================== ========
+X5     lifted cut                     not built not built stopped            2 min
+X6     lifted cut, entry orders       1,093     not built not run            1 min
+X7     kept nets, RTL of X5           1,291     677       PASS               5 min
+X8     kept nets, RTL as committed    982       452       FAIL, 22 anchors   4 min
+X9     X8 with event patterns         907       392       FAIL, 14 anchors   7 min
+====== ============================== ========= ========= ================== ========
+
+Run X9 is make eco_patch-c as committed (build/rev_c/fbwc_slice/
+eco_patch.rpt). Its cells are placed in two steps. The kept nets take 469
+cells, given in the following table, and the copies of the 75 registers
+that they still leave wrong (tag and fresh registers of the eviction
+buffer, recency and prior-entry registers, and the new flags) take the rest.
+
+======================================= ======== =====
+Kept nets                               Nets     Cells
+======================================= ======== =====
+evict_start (early-eviction logic)      1        112
+victim_recent                           1        17
+install_entry                           24       152
+victim                                  24       40
+changed_entry                           24       57
+touch_entry                             24       39
+entry_drop                              21       52
+======================================= ======== =====
+
+A one-cell rebuild exists only where the kept inputs of a net are already
+routed. The wide terms (the oldest entry's valid bit, a hit on the oldest
+entry, the lowest free entry and the free-entry counter) are copies of
+the resynthesized gates, which read the recency registers directly rather
+than the kept oldest-entry nets. The victim and changed-entry nets have
+the same value with the flags at 0, and an early eviction raises five
+conditions at once, so that a move that helps is often seen in no pattern
+and is left out. Each verification round then finds other registers wrong.
+
+Revision C was therefore not edited into the layout, routed, finished or
+signed off, and no eco_count, scan shift or view of it exists. The ideal
+patch (about 200 cells) needs rebuilds of wide AND-OR terms on the kept
+buses and an exact check in place of the pattern gain for rare events.
+
+Runs V16 and V17: checks without a database
+-------------------------------------------
+
+`signoff run signoff/fbwc_slice_c.toml` and `fbwc_top_c.toml` ran with every
+check but bench, coverage and mutants, so that the pending rows name each
+check that the missing database fails::
+
+    SIGNOFF FAIL fbwc_slice_c (not signed off): 2 passed; failed: gatesim, equiv,
+      rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna,
+      power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+      constrained, exceptions, goals, record
+
+design and size passed on the slice (16,114 cells synthesized), and gatesim
+passed 12 of its 13 runs on the synthesized netlist of the revision. Every
+check of the top that reads the revision's slice views failed in the same
+way.
