@@ -155,8 +155,8 @@ X8     kept nets, RTL as committed    982       452       FAIL, 22 anchors   4 m
 X9     X8 with event patterns         907       392       FAIL, 14 anchors   7 min
 ====== ============================== ========= ========= ================== ========
 
-Run X9 is make eco_patch-c as committed (build/rev_c/fbwc_slice/
-eco_patch.rpt). Its cells are placed in two steps. The kept nets take 469
+Run X9 is make eco_patch-c as committed, whose report is
+build/rev_c/fbwc_slice/eco_patch.rpt. Its cells are placed in two steps. The kept nets take 469
 cells, given in the following table, and the copies of the 75 registers
 that they still leave wrong (tag and fresh registers of the eviction
 buffer, recency and prior-entry registers, and the new flags) take the rest.
@@ -200,6 +200,7 @@ check that the missing database fails::
       constrained, exceptions, goals, record
 
 design and size passed on the slice (16,114 cells synthesized), and gatesim
-passed 12 of its 13 runs on the synthesized netlist of the revision. Every
-check of the top that reads the revision's slice views failed in the same
-way.
+passed 12 of its 13 runs on the synthesized netlist of the revision. The
+top's run failed every check but design, since the revision's slice views
+do not exist and the copy that ran it holds no synthesized netlist of the
+top.
