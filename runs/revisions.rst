@@ -201,6 +201,6 @@ check that the missing database fails::
 
 design and size passed on the slice (16,114 cells synthesized), and gatesim
 passed 12 of its 13 runs on the synthesized netlist of the revision. The
-top's run failed every check but design, since the revision's slice views
-do not exist and the copy that ran it holds no synthesized netlist of the
-top.
+top's run failed every check but design, on the missing views of the
+revision's slice (the first error of size, equiv and gatesim is the
+missing fbwc_slice_SS.lib) or on the missing database of its own.
