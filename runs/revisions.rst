@@ -121,7 +121,7 @@ against 263 differing registers before. The nets that carry the change
 early-eviction terms) have keep attributes, so that the resynthesized
 netlist names them. On the revision's tree the bench passed 16 of 16 runs
 (uniform workload 4.000 quads per cycle, 21 resident tiles per slice, as in
-run B1), coverage passed, the benches caught 96.7% of the mutants and 95.0%
+run B1), coverage reached 100% of lines and branches, the benches caught 96.7% of the mutants and 95.0%
 of those in control logic, and make probes-c passed its four runs
 (latency 9 cycles).
 
