@@ -117,13 +117,13 @@ the ports is that of run B1, since the flag only chooses between two equal
 entries while it is low. With both new flags at 0 the resynthesized slice
 then equals revision B at every register, macro pin and output, against
 263 differing registers before. The nets that carry the change (install,
-victim, changed and touched entries, the eviction start and the early-
-eviction terms) have keep attributes, so that the resynthesized netlist
-names them. On the revision's tree the bench passed 16 of 16 runs (uniform
-workload 4.000 quads per cycle, 21 resident tiles per slice, as in run
-B1), coverage reached 100% of lines and branches, the benches caught 96.7%
-of the mutants and 95.0% of those in control logic, and make probes-c
-passed its four runs (latency 9 cycles).
+victim, changed and touched entries, the eviction start and the
+early-eviction terms) have keep attributes, so that the resynthesized
+netlist names them. On the revision's tree the bench passed 16 of 16 runs
+(uniform workload 4.000 quads per cycle, 21 resident tiles per slice, as
+in run B1), coverage reached 100% of lines and branches, the benches
+caught 96.7% of the mutants and 95.0% of those in control logic, and make
+probes-c passed its four runs (latency 9 cycles).
 
 The tool's own method on this RTL found 433 twins and built cuts of 777 to
 854 cells, and its best cut was not kept because it broke an anchor. The
