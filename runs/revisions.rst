@@ -56,10 +56,42 @@ make eco_count-b passes (351 cells added or moved, against 400), and make
 scan_shift-rev_b passes 4 of 4 ingress chains (chain 2 has 2,229 stages
 with the flags) and 23 of 23 chains of the top.
 
-A repair round on X3's extraction (run X4: the ECO's cells sized, Vt swaps
-of 396 routed cells, estimated at +1.1 ps) was started with a route of
-1,248 nets and had not ended when this record was written, so make builds
-it but no figure of it is given.
+Runs X4, X10 and X11: revision B, the repair round
+==================================================
+
+A repair round on X3's extraction (run X4, make eco_repair-b) upsized and
+swapped the ECO's own cells (-41.3 to -22.6 ps on the placement estimate
+of their nets) and moved 396 routed cells on failing paths to LVT (+1.1 ps
+estimated), then routed the 1,248 nets of the changed cells again. Two
+attempts were stopped by the kernel at 19.5 GB while other routes ran; the
+third routed clean in 59 minutes of detailed routing (markers 3,372, 110,
+51, 1, 1, 0). A Vt stage on its extraction (5_6_eco, eco_vt.tcl) found
+only one drive-strength change, which needs a route and was left out. The
+final stage read setup -0.1 ps at SS on one endpoint (u_credit's slice
+availability into a port queue's ready register) and hold -3.5 ps at FF,
+revision A's own.
+
+Run X4's round ran before the stage buffered input ports that reach only
+the ECO's cells, so the four urgent pins met their flags directly. The
+round was therefore run again by make from X3's database (run X10, commit
+9992896): the same repair, four input buffers (eco_input_1 to 4), 1,256
+nets routed in 3,964 s with no marker left (3,455, 103, 47, 1, 1, 0). The
+Vt stage (run X11) swapped one driver over the slew limit. The figures
+are listed in the following table.
+
+============================= ========= ========= ========= =========
+Figure                        X3        X4        X10, X11  E7 (A)
+============================= ========= ========= ========= =========
+Setup at SS (ps)              -41.3     -0.1      +0.8      -0.0
+Setup TNS at SS (ns)          -0.197    -0.0001   0.0       0.0
+Hold at FF (ps)               -3.5      -3.5      -3.5      -3.7
+Cells added, moved            351, 0    351, 0    355, 0    n/a
+Cells resized in place        152       548       548       n/a
+Cells removed                 110       110       110       n/a
+LVT share                     n/a       21.6%     21.6%     n/a
+============================= ========= ========= ========= =========
+
+make eco_count-b passes on X11 (355 cells added or moved, against 400).
 
 Run V14: revision B, sign-off of the ingress
 ============================================

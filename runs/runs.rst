@@ -91,6 +91,9 @@ B3     fbwc_top     bench         24           n/a       n/a        n/a        n
 X1     fbwc_ingress revision B    24           not read  not read   not read   n/a      not read    56,500     0          revisions.rst
 X2     fbwc_ingress final (B)     24           -91.0     -2.26      -3.5       n/a      not read    56,500     0          revisions.rst
 X3     fbwc_ingress final (B)     24           -41.3     -0.197     -3.5       n/a      not read    56,500     0          revisions.rst
+X4     fbwc_ingress final (B)     24           -0.1      -0.0001    -3.5       n/a      51.15%      56,500     0          revisions.rst
+X10    fbwc_ingress repair (B)    24           not read  not read   not read   n/a      51.16%      56,504     0          revisions.rst
+X11    fbwc_ingress final (B)     24           +0.8      0.0        -3.5       n/a      51.16%      56,504     0          revisions.rst
 X5     fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X6     fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X7     fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
