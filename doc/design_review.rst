@@ -269,3 +269,27 @@ a quad or an early eviction is pending, and the fresh flags and prior_entry
 read the entry changed on the edge. With both new flags at 0 the slice is
 then revision B's logic. The bench passed 16 of 16 runs with run B1's
 figures.
+
+The restructured RTL was reviewed against the requirements with a paired
+bench that drives it and the first design with the same stimulus and
+compares every port in every cycle, the final memory image and the quad
+order (648 random runs, 192 with resets in traffic, 576 aimed at early
+eviction and three directed cases). The two designs matched at the ports
+in every run, and each race of an early eviction with a hit, an install
+or a flush was reached at least 1,555 times. The review found one fault,
+which both designs share. It is listed in the following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+L10  With 22 tiles resident and a quad leaving medium   None in revision C. An early eviction      not covered: needs a probe run that
+     the decide stage every cycle, a free               needs a resident oldest entry, and the     streams one quad a cycle over 22 tiles
+     entry that has become the oldest is never          skip needs a cycle without an advance.     after a fill and checks that an early
+     skipped, so no early eviction starts: the          A new tile takes the lowest free entry,    eviction starts whenever the buffer is
+     slice keeps 22 tiles, and new tiles wait           so a high-numbered free entry ages into    idle and two entries are free
+     behind demand evictions (1,979 cycles              the oldest place. Skipping on cycles
+     due in one run, 42 waiting cycles).                without an install cut the longest wait
+                                                        from 2,344 to 3 cycles in a random run,
+                                                        but leaves a stream that hits the tiles
+                                                        in recency order.
+==== ========================================= ======== ========================================== ==========================================
