@@ -20,6 +20,7 @@ set core_margin        1.08
 set macro_halo         1.0
 set pin_channel        3.0
 set tap_distance       25
+set pdn_script         fbwc_ingress/pdn.tcl
 
 # pins by edge, macro orientation by master
 set pin_sides {
@@ -33,6 +34,27 @@ set macro_orientations {
 
 # placement
 set place_density      0.60
+# Every port but the clock keeps a buffer of its own through repair
+# (electrical checks).
+set port_buffer_cell   BUFx4_ASAP7_75t_R
+
+# clock tree
+# Planned as in the slice: a BUFx12 trunk from the clock pin to the sinks'
+# centre, a clone of each clock gate for every cluster of at most 32 of its
+# registers within 50 um, a BUFx8 leaf for each such cluster of free
+# registers, median-cut levels of at most 8 loads, pads ahead of early
+# leaves, and a branch for each register file fitted to macro_clock_lead.
+set clock_trunk_buffer      BUFx12_ASAP7_75t_L
+set clock_trunk_reach       40.0
+set clock_trunk_ndr         *2
+set clock_gate_cluster_size 32
+set clock_gate_cluster_span 50.0
+set clock_gate_master       ICGx5_ASAP7_75t_L
+set clock_leaf_buffer       BUFx8_ASAP7_75t_L
+set clock_level_fanout      8
+set clock_pad_buffer        BUFx2_ASAP7_75t_L
+set clock_pad_tolerance     0.6
+set clock_min_routing_layer M3
 
 # scan: chain index and clock port, synchronizer first stages
 set scan_chains {
