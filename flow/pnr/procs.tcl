@@ -1205,6 +1205,17 @@ proc branch_macro_clocks {macro_pins root_name lead master_name reach} {
     set driver [$input getFirstOutput]
   }
 
+  # A level that names macro_clock_root_buffer starts every branch that
+  # would load the port or the trunk's first stages at one buffer of that
+  # master beside the clock port instead. On the ingress, six branches there
+  # made every flop 28 ps later once the target was set (run IC2).
+  if {[info exists ::macro_clock_root_buffer]} {
+    set port_net [lindex $sources end]
+    set start [driver_location $port_net]
+    set root_net [build_clock_chain macro_clock_root $port_net {} $start $start 1 $::macro_clock_root_buffer]
+    set sources [list [lindex $sources 0] $root_net]
+  }
+
   set groups {}
   foreach entry $macro_pins {
     dict lappend groups [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
