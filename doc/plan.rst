@@ -412,6 +412,14 @@ The static IR-drop limit of 3% is shared out as 1.0% in each partition and
 2.0% at the top, since the drops of the levels add. The macro powers used
 for it are estimates (1.2 mW a slice macro, 0.8 mW an ingress macro).
 
+An ingress register file draws about 6.4 mW in the sign-off workload (its
+Liberty's 5.5 mW and the 0.8 mW estimate) through 18 pairs of M4 bars. The
+ingress grid therefore adds four M5 pairs at 2.16 um over each register
+file, the first 1 um inside its pin edge, and starts the core's M5 pairs at
+the core's edge, so that a pair stands just inside the row ends in front of
+every pin edge. The core pairs alone dropped 1.16% at a register file
+(run V11).
+
 9.4 Clock
 ---------
 
@@ -433,7 +441,12 @@ whole block      590            100       block pin to every sink of the block
 ================ ============== ========= ==========================================
 
 A partition keeps 50 ps below the specification's 350 ps for the extracted
-routed tree, which arrives later than the tree stage estimates. The trunk
+routed tree, which arrives later than the tree stage estimates. In the
+ingress the clock pin sits on the south edge, 138 um from the centre of the
+sinks, and the farthest register file is 265 um away. Its trunk takes two
+BUFx24 stages (about 110 ps at SS), its levels two more (about 100 ps), and
+a gate clone or leaf buffer with its registers about 45 ps, which leaves
+one pad stage (25 ps) of the 300 ps for balance. The trunk
 gets the 290 ps that remain of the 590 ps. Since each partition's
 registers spread by at most 50 ps, the top lines the partitions' means and
 its own registers up within the other 50 ps of the block's 100 ps.

@@ -39,16 +39,17 @@ set place_density      0.60
 set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
-# Planned as in the slice: a BUFx12 trunk from the clock pin to the sinks'
-# centre, a clone of each clock gate for every cluster of at most 32 of its
+# Planned as in the slice: a trunk from the clock pin to the sinks' centre,
+# a clone of each clock gate for every cluster of at most 32 of its
 # registers within 50 um, a BUFx8 leaf for each such cluster of free
 # registers, median-cut levels, pads ahead of early leaves, and a branch for
-# each register file fitted to macro_clock_lead. Every BUFx12 stage costs
-# about 35 ps at SS whatever its wire, so the column's 145 um trunk takes
-# two stages of up to 75 um, and the levels take 12 loads a buffer, which
-# gives two levels over the 688 leaves (runs IC1 and IC2).
-set clock_trunk_buffer      BUFx12_ASAP7_75t_L
-set clock_trunk_reach       75.0
+# each register file fitted to macro_clock_lead. A BUFx12 stage cost 35 to
+# 60 ps at SS, most of it the buffer's own, so the column's 138 um trunk
+# takes two BUFx24 stages, the levels 12 loads a buffer (two levels over 688
+# leaves), and the branches to port 3's register files, 265 um from the
+# pin, four stages (runs IC1 to IC6).
+set clock_trunk_buffer      BUFx24_ASAP7_75t_L
+set clock_trunk_reach       90.0
 set clock_trunk_ndr         *2
 set clock_gate_cluster_size 32
 set clock_gate_cluster_span 50.0
@@ -57,6 +58,10 @@ set clock_leaf_buffer       BUFx8_ASAP7_75t_L
 set clock_level_fanout      12
 set clock_pad_buffer        BUFx2_ASAP7_75t_L
 set clock_pad_tolerance     0.6
+# Branches that would start at the clock pin or the first trunk stage hang
+# on one buffer beside the pin, since their load made every flop 28 ps
+# later once their target was set (run IC2).
+set macro_clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_min_routing_layer M3
 
 # scan: chain index and clock port, synchronizer first stages
