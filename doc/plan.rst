@@ -441,12 +441,7 @@ whole block      590            100       block pin to every sink of the block
 ================ ============== ========= ==========================================
 
 A partition keeps 50 ps below the specification's 350 ps for the extracted
-routed tree, which arrives later than the tree stage estimates. In the
-ingress the clock pin sits on the south edge, 138 um from the centre of the
-sinks, and the farthest register file is 265 um away. Its trunk takes two
-BUFx24 stages (about 110 ps at SS), its levels two more (about 100 ps), and
-a gate clone or leaf buffer with its registers about 45 ps, which leaves
-one pad stage (25 ps) of the 300 ps for balance. The trunk
+routed tree, which arrives later than the tree stage estimates. The trunk
 gets the 290 ps that remain of the 590 ps. Since each partition's
 registers spread by at most 50 ps, the top lines the partitions' means and
 its own registers up within the other 50 ps of the block's 100 ps.
@@ -459,27 +454,37 @@ block too, so the register files' advance and the registers' spread together mus
 the 100 ps. The earlier clock also gives the register file's read path the
 same time back.
 
-9.5 Slice Clock Tree
---------------------
+The ingress's clock pin is on its south edge, 138 um from the centre of its
+sinks, and its farthest register file is 265 um away. At SS its trunk of
+two BUFx24 stages takes about 115 ps, its two levels about 125 ps, and a
+gate clone or leaf buffer with its registers about 40 ps. The latest leaf
+then arrives at about 280 ps, and a leaf with one pad stage (30 ps) at
+about 310 ps, just over the 300 ps, before routing adds its share.
 
-Most slice registers sit behind one of 70 clock gates, whose registers are
-spread over the logic band. The slice's tree is therefore planned so that
-gated and free registers end at the same depth. Its stages are listed in
-the following table, from the clock pin down.
+9.5 Partition Clock Trees
+-------------------------
+
+Most partition registers sit behind clock gates (70 in a slice, 264 in the
+ingress), whose registers are spread over the logic. Each partition's tree
+is therefore planned so that gated and free registers end at the same
+depth. The stages are listed in the following table, from the clock pin
+down. The trunk buffer, its stage reach and the level fanout are set by
+each partition, as listed after the table.
 
 ============== ================================== ==========================================
 Stage          Cells                              Placement
 ============== ================================== ==========================================
-trunk          BUFx12, at most 40 um apart        clock pin to the centre of the sinks, on
+trunk          trunk buffer, at the stage reach   clock pin to the centre of the sinks, on
                                                   wires of double width and spacing
-levels         BUFx12, at most 8 loads each       centre of their loads, by median cuts
+levels         trunk buffer, at most the level    centre of their loads, by median cuts
+               fanout each
 leaves         ICGx5 clone for each cluster of    centre of the cluster
                at most 32 gated registers within
                50 um, BUFx8 for each such cluster
                of free registers
 pads           BUFx2 ahead of an early leaf       beside the leaf
-register files BUFx12 branch, stages fitted to    L path from the trunk or the clock pin to
-               the advance                        the pin edge
+register files branch of trunk buffers, stages    L path from the trunk or the clock pin to
+               fitted to the advance              the pin edge
 ============== ================================== ==========================================
 
 Every gate is cloned, and the clones drive their registers directly, as
@@ -488,6 +493,28 @@ pad stage before the latest leaf gets whole pad stages until it is within
 that band. Each register file branch starts at the latest point of the
 trunk from which it can still reach its pins by the register mean less the
 lead.
+
+The two partitions differ in the settings listed in the following table.
+The ingress column is twice as tall as a slice, and a buffer stage costs
+about the same whatever its wire, so its tree takes longer stages, more
+loads a level and a stronger buffer to keep the same depth.
+
+==================== ======================== ================================
+Setting              Slice                    Ingress
+==================== ======================== ================================
+trunk buffer         BUFx12                   BUFx24
+stage reach          40 um                    90 um
+level fanout         8                        12
+leaves               336                      688
+trunk stages, levels 2, 2                     2, 2
+branch sources       trunk, clock pin         trunk's end, root buffer
+==================== ======================== ================================
+
+In the ingress a register file branch that would start at the clock pin or
+at the trunk's first stage starts at one BUFx24 beside the pin instead (the
+root buffer). Six branches on the pin and three on the first stage slowed
+them so that every flop came 28 ps later once the branches' target was set
+(run IC2).
 
 10. Partition Budgets
 =====================
@@ -562,10 +589,11 @@ make ci                     bench, early sign-off and slice placement
 
 Each stage depends on content stamps of its inputs, so a touched file
 rebuilds nothing. The clock tree is built from LVT buffers with the
-register files off the tree. In the slice it is the planned tree of
-section 9.5. In the ingress the tool builds it, and each register file then
-gets a clock buffer of its own beside its pins, fed from a net of the
-ungated tree that arrives early enough. The SDC is read again with the tree
+register files off the tree. In both partitions it is the planned tree of
+section 9.5. At the top the tool builds it, and each register file of a
+level without a planned tree gets a clock buffer of its own beside its
+pins, fed from a net of the ungated tree that arrives early enough. The SDC
+is read again with the tree
 built before timing repair. Hold is repaired with a 10 ps margin at both corners. Partition
 views are written from the routed database, one corner a session, from
 the SDC without its drivers, each with the registers' mean latency at its

@@ -1,0 +1,220 @@
+.. ===========================================================================
+.. ingress_tree.rst : planned ingress clock tree, register file straps
+.. ===========================================================================
+
+==========================================================
+Runs IP1 to IG2: Ingress Clock Tree, Grid and Port Buffers
+==========================================================
+
+The ingress of run E7 (sign-off run V11) was built with the tool's clock
+tree. Its registers arrived 320.6 to 423.4 ps after the clock pin at SS,
+its register files 19.2 ps after the flops' mean, and hold repair added
+7,081 buffers at the tree stage. Its drop was 1.16% on VDD and 1.15% on
+VSS at the port buffers' register files, against the partition's 1.0%, and
+8 input ports had lost their buffers in repair. The ingress was placed
+again from run E7's netlist (run IP1) with its own grid and port buffers,
+given the planned tree of the slice in six tries (runs IC1 to IC6), and
+routed globally (runs IG1 and IG2). It was not routed in detail, since the
+detailed route, the ECO stage and sign-off could not end in the time left.
+The flow is that of commit 4bce5bf, at 4 threads.
+
+Cause: the tree
+===============
+
+The tool gave the 264 clock gates a tree of their own and built a tree of
+two levels below each gate, while the 1,379 free registers got a tree of
+their own::
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 264 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1379 sinks.
+
+Each register file's BUFx4 was then hung on a leaf net of the register
+tree, since no earlier net came near its pins. The leaves arrive at about
+290 ps, and the wires ran up to 75.6 um::
+
+    macro clock g_port\[3\].u_queue.u_buffer_middle.u_macro  from clknet_5_30__leaf_core_clk  294.2 ps,  75.6 um (target 314.5 ps)
+
+so the register files came 18.2 ps after the flops at the tree stage, and
+their inputs took their hold from buffers.
+
+Cause: the drop
+===============
+
+The drop of run V11 was read again with OpenROAD's analyze_power_grid on
+the layout of run E7 (scripts/ir_estimate.tcl, with the grid built again
+for each try), with V11's instance powers and 0.8 mW more on each register
+file (scripts/ir_powers.py), the platform's layer resistances and the M6
+pins as sources. It gave the same 1.16% on VDD at the same register file. Each
+register file draws about 6.4 mW, which its 18 pairs of M4 bars take from
+the one or two M5 pairs that cross it, each bar through a single via. With
+four more M5 pairs over each register file the register files dropped
+only 3.9 mV, but the worst VSS point moved to clock buffers on the row ends
+beside the east register files (1.01%). The shared strap offset of 0.3 um
+put the east macros' pairs on their halos, so those row ends were fed
+along about 5 um of M1 and M2 rail.
+
+Fix
+===
+
+The ingress has its own grid script (flow/fbwc_ingress/pdn.tcl). It adds
+four M5 pairs at 2.16 um over each register file, the first 1 um inside
+its pin edge, and starts the core's M5 pairs at the core's edge, so that a
+pair stands just inside the row ends in front of every pin edge. The
+drops on the layout of run E7 are listed in the following table.
+
+====== ================================================ ======== ========
+Try    Grid                                             VDD      VSS
+====== ================================================ ======== ========
+base   run E7's grid                                    1.16%    not read
+t1     M5 pairs at 1.08 um over each register file      0.78%    not read
+t2     M5 pairs at 2.16 um over each register file      0.78%    1.01%
+t3     t2, core M5 pairs from the core's edge           0.59%    0.54%
+====== ================================================ ======== ========
+
+Every port but the clock keeps a BUFx4 with its port net kept
+(port_buffer_cell), as in the slice: run IP1 kept 1,370 port nets.
+
+The tree is the slice's (runs/slice_tree.rst), switched on by the
+ingress's settings, with three changes that the column needed:
+
+- trunk and branch stages of up to 90 um and 12 loads a level buffer, so
+  that the trunk from the south pin to the sinks' centre (137.7 um) keeps
+  two stages and the 688 leaves two levels;
+- BUFx24 in place of BUFx12 for the trunk, the levels and the register
+  file branches;
+- register file branches that would start at the clock port or the
+  first trunk stage start at one BUFx24 beside the port instead
+  (macro_clock_root_buffer, a new setting of branch_macro_clocks that the
+  slice does not set, so its tree is unchanged).
+
+Tries
+=====
+
+Runs IC1 and IC2 ran the tree stage on the placement of run E7 (run P7),
+the others on run IP1, whose flops stand where run P7's do (both have the
+same global placement, and the port buffers came after it). The figures
+are from the tree before repair (placement estimate): the flops' latency
+and skew at SS, the register files' lead on the flops' mean, and the skew
+over every sink with the register files.
+
+====== ======================================== ============== ========= ======= ========== =========
+Run    Tree                                     Flops SS (ps)  Skew SS   Lead SS Every sink Hold bufs
+                                                                (ps)      (ps)    SS (ps)
+====== ======================================== ============== ========= ======= ========== =========
+K11    tool's tree (run E7)                     326.8-430.5    103.7     -18.2   103.7      7,081
+IC1    slice's settings: 4 trunk stages,        352.1-383.9    31.9      62.4    87.8       stopped
+       3 levels
+IC2    75 um trunk stages, 12 loads a level     312.2-344.7    32.5      68.2    100.2      stopped
+IC3    IC2 with clusters of 16 in 30 um         stopped        n/a       n/a     n/a        stopped
+IC4    IC2 on run IP1                           312.9-345.1    32.2      67.9    100.6      2,624
+IC5    IC4, BUFx24, branch root                 279.8-307.7    28.0      53.7    86.8       2,785
+IC6    IC5, 90 um stages                        279.8-307.7    28.0      57.8    86.8       2,767
+====== ======================================== ============== ========= ======= ========== =========
+
+A BUFx12 stage cost 33 to 45 ps at SS whatever its wire in run IC1, and
+the levels 50 to 64 ps, since each drove eight to nine loads spread over a
+quarter of the column::
+
+    clock_level_2_145/Y   BUFx12_ASAP7_75t_L   205.8 ps  (47.9, 71.1)  fanout 9
+    clock_trunk_4/Y       BUFx12_ASAP7_75t_L   152.3 ps  (49.3, 116.5)  fanout 8
+
+Run IC2 took the trunk to two stages and the levels to two, and its latest
+unpadded leaf came at 303.7 ps against 356.1. Its flops then moved 28 ps
+later after the register files' target was set: six branches hung on the
+clock port and three on the first trunk stage, whose input came 15 ps
+later with them. With the branches taken off the same tree, the flops
+spread over 284.9 to 317.5 ps (mean 297.9) against 312.2 to 344.7 ps
+(mean 325.9). Run IC3's clusters of 16 gave 1,133 leaves, three trunk
+stages and three levels, and a latest leaf at 335.2 ps, and it was
+stopped. Run IC5 put the branches on a root buffer and the tree on
+BUFx24, which took the latest unpadded leaf to 283.6 ps. The flops still
+moved 12.8 ps after the target (mean 278.5 to 291.3 ps), from the four
+branches on the trunk's end and the root on the port. The three register
+files of port 3 came late (252.9 to 263.9 ps against a target of 228.5
+ps), since five stages of 75 um are the fewest from the root. Run IC6 let
+the stages reach 90 um, which took them to four stages and 236.0 to 248.3
+ps, and changed nothing else. Its latest flop is reached as follows::
+
+    clock_trunk_1/Y        BUFx24_ASAP7_75t_L    45.3 ps  (68.9, 2.3)    fanout 2
+    clock_trunk_2/Y        BUFx24_ASAP7_75t_L   113.9 ps  (49.9, 116.8)  fanout 13
+    clock_level_1_65/Y     BUFx24_ASAP7_75t_L   191.2 ps  (29.6, 43.6)   fanout 9
+    clock_level_0_8/Y      BUFx24_ASAP7_75t_L   238.4 ps  (45.4, 58.5)   fanout 12
+    clock_pad_251_1/Y      BUFx2_ASAP7_75t_L    269.2 ps  (40.6, 60.1)   fanout 2
+    ...g_entry[10].u_entry_gate.u_icg/GCLK       306.7 ps  (40.9, 60.3)   fanout 13
+
+Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
+1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup
+at SS ends at -1.4 ps, on a port queue's head_single register.
+
+Global route
+============
+
+Both trees routed globally without overflow. Run IG2, on run IC6, is the
+build in the ingress's own folder. Its tree was read again on global-route
+parasitics (the nets routed afresh in a session of their own), as listed
+in the following table against the tree stage.
+
+=================== ================= =================
+Figure at SS        Tree stage (IC6)  Global route (IG2)
+=================== ================= =================
+flops (ps)          279.8 to 307.7    301.6 to 337.0
+flop mean (ps)      291.3             317.1
+flop skew (ps)      28.0              35.4
+register file lead  57.8              70.8
+every sink skew     86.8              104.1
+=================== ================= =================
+
+The routed estimate moves the flops 26 ps later and 7 ps wider, and the
+register files 12.7 ps later, so that their lead grows to 70.8 ps.
+
+Results
+=======
+
+The figures of runs IP1 to IG2 are listed in the following table against
+runs P7 to E7 and their sign-off, run V11.
+
+========================== ================== ==================
+Figure                     Runs P7 to E7, V11 Runs IP1 to IG2
+========================== ================== ==================
+cells after placement      46,596             47,959
+utilization, placed        46.75%             47.39%
+hold buffers, tree stage   7,081              2,767
+hold buffers, global route 923                599
+cells at global route      56,259             52,724
+utilization, global route  51.06%             49.79%
+global route overflow      0                  0
+setup at SS, global route  -7.3 ps            -7.1 ps (TNS -17.9 ps)
+hold at FF, global route   +7.3 ps            +6.5 ps
+flops at SS, tree stage    326.8 to 430.5 ps  279.8 to 307.7 ps
+flop skew at SS, tree      103.7 ps           28.0 ps
+register file lead, tree   -18.2 ps           +57.8 ps
+flops at SS, global route  not read           301.6 to 337.0 ps
+flops at SS, final         339.5 to 450.8 ps  not routed
+input ports without buffer 8 (V11)            none
+IR drop, VDD and VSS       1.16%, 1.15% (V11) 0.55%, 0.54% (estimate)
+========================== ================== ==================
+
+The hold buffers at the tree stage fell to 39% of run K11's. Every input
+that the logic reads has a BUFx4 on a kept net, but scan_en, which drives
+its own fanout tree, and the 36 unread quad bits and urgent pins. The drop was estimated with
+OpenROAD on run IG2's layout, with V11's instance powers where the name and
+master agree and each master's mean otherwise (3,261 instances): 0.55% on
+VDD and 0.54% on VSS, worst at the register files of ports 2 and 3. The
+sign-off's own ir check was not run on this layout.
+
+Not run
+=======
+
+- Detailed route, the ECO stage, final, the views and sign-off were not
+  run, so none of the sign-off figures above is of this layout. The
+  routed tree was not extracted: the slice's flops spread twice as wide
+  after routing as at the tree stage (runs/slice_tree.rst), and the
+  global-route reading here already puts the latest flops at 337 ps.
+- Clock slew at TT, the slew pins and the drop of sign-off were not read.
+- Setup at SS at global route misses by 7.1 ps after hold repair (repair
+  had reached +0.1 ps before it). On the nets routed afresh the worst
+  endpoints are port 0's queue ready and head_single registers (-24.3 and
+  -21.2 ps).
+- The slice's tree with the changed branch_macro_clocks was not built
+  again. The change acts only where a level sets macro_clock_root_buffer,
+  which the slice and the top do not.
