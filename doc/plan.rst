@@ -590,11 +590,8 @@ make ci                     bench, early sign-off and slice placement
 Each stage depends on content stamps of its inputs, so a touched file
 rebuilds nothing. The clock tree is built from LVT buffers with the
 register files off the tree. In both partitions it is the planned tree of
-section 9.5. At the top the tool builds it, and each register file of a
-level without a planned tree gets a clock buffer of its own beside its
-pins, fed from a net of the ungated tree that arrives early enough. The SDC
-is read again with the tree
-built before timing repair. Hold is repaired with a 10 ps margin at both corners. Partition
+section 9.5, and at the top the tool builds it. The SDC is read again with
+the tree built before timing repair. Hold is repaired with a 10 ps margin at both corners. Partition
 views are written from the routed database, one corner a session, from
 the SDC without its drivers, each with the registers' mean latency at its
 corner.
