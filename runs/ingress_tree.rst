@@ -215,6 +215,8 @@ Not run
   had reached +0.1 ps before it). On the nets routed afresh the worst
   endpoints are port 0's queue ready and head_single registers (-24.3 and
   -21.2 ps).
-- The slice's tree with the changed branch_macro_clocks was not built
-  again. The change acts only where a level sets macro_clock_root_buffer,
-  which the slice and the top do not.
+- The slice was not placed or routed again. Its tree stage on run P8's
+  placement was run with the flow of the main line and with this one up
+  to the tree report, which came out the same (flops 248.6 to 279.1 ps,
+  register files 60.6 ps ahead, as in run C4). The new branch acts only
+  where a level sets macro_clock_root_buffer.
