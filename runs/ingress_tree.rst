@@ -167,6 +167,12 @@ every sink skew     86.8              104.1
 The routed estimate moves the flops 26 ps later and 7 ps wider, and the
 register files 12.7 ps later, so that their lead grows to 70.8 ps.
 
+Clock slew at TT was read the same way, with the typical libraries alone.
+On run G6 (run E7's global route) it finds 29 clock pins over 60 ps, worst
+87.2 ps at entry_signature[1599]_reg/CLK, the pin at which run V11 failed
+with 82.6 ps. On run IG2 no clock pin is over 60 ps, and the worst is
+56.9 ps at entry_signature[2888]_reg/CLK.
+
 Results
 =======
 
@@ -190,6 +196,7 @@ flop skew at SS, tree      103.7 ps           28.0 ps
 register file lead, tree   -18.2 ps           +57.8 ps
 flops at SS, global route  not read           301.6 to 337.0 ps
 flops at SS, final         339.5 to 450.8 ps  not routed
+clock slew at TT, over 60  17 pins (V11)      none (global route)
 input ports without buffer 8 (V11)            none
 IR drop, VDD and VSS       1.16%, 1.15% (V11) 0.55%, 0.54% (estimate)
 ========================== ================== ==================
@@ -210,7 +217,8 @@ Not run
   routed tree was not extracted: the slice's flops spread twice as wide
   after routing as at the tree stage (runs/slice_tree.rst), and the
   global-route reading here already puts the latest flops at 337 ps.
-- Clock slew at TT, the slew pins and the drop of sign-off were not read.
+- The slew pins of the electrical check and sign-off's own drop were not
+  read, and clock slew at TT only on global-route parasitics.
 - Setup at SS at global route misses by 7.1 ps after hold repair (repair
   had reached +0.1 ps before it). On the nets routed afresh the worst
   endpoints are port 0's queue ready and head_single registers (-24.3 and
