@@ -39,15 +39,10 @@ set place_density      0.60
 set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
-# Planned as in the slice: a trunk from the clock pin to the sinks' centre,
-# a clone of each clock gate for every cluster of at most 32 of its
-# registers within 50 um, a BUFx8 leaf for each such cluster of free
-# registers, median-cut levels, pads ahead of early leaves, and a branch for
-# each register file fitted to macro_clock_lead. A BUFx12 stage cost 35 to
-# 60 ps at SS, most of it the buffer's own, so the column's 138 um trunk
-# takes two BUFx24 stages, the levels 12 loads a buffer (two levels over 688
-# leaves), and the branches to port 3's register files, 265 um from the
-# pin, four stages (runs IC1 to IC6).
+# Planned as in the slice, with BUFx24 stages of up to 90 um and 12 loads a
+# level buffer, so that the column's 138 um trunk keeps two stages, its 688
+# leaves two levels, and the branches to port 3's register files, 265 um
+# from the pin, four stages (runs IC1 to IC6).
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 set clock_trunk_reach       90.0
 set clock_trunk_ndr         *2
