@@ -13,7 +13,7 @@ its register files 19.2 ps after the flops' mean, and hold repair added
 VSS at the port buffers' register files, against the partition's 1.0%, and
 8 input ports had lost their buffers in repair. The ingress was placed
 again from run E7's netlist (run IP1) with its own grid and port buffers,
-given the planned tree of the slice in six tries (runs IC1 to IC6), and
+given the planned tree of the slice in seven tries (runs IC1 to IC7), and
 routed globally (runs IG1 and IG2). It was not routed in detail, since the
 detailed route, the ECO stage and sign-off could not end in the time left.
 The flow is that of commit 4bce5bf, at 4 threads.
@@ -109,6 +109,7 @@ IC3    IC2 with clusters of 16 in 30 um         stopped        n/a       n/a    
 IC4    IC2 on run IP1                           312.9-345.1    32.2      67.9    100.6      2,624
 IC5    IC4, BUFx24, branch root                 279.8-307.7    28.0      53.7    86.8       2,785
 IC6    IC5, 90 um stages                        279.8-307.7    28.0      57.8    86.8       2,767
+IC7    IC6, 50 um stages (3 trunk stages)       stopped        n/a       n/a     n/a        stopped
 ====== ======================================== ============== ========= ======= ========== =========
 
 A BUFx12 stage cost 33 to 45 ps at SS whatever its wire in run IC1, and
@@ -142,7 +143,10 @@ ps, and changed nothing else. Its latest flop is reached as follows::
     clock_pad_251_1/Y      BUFx2_ASAP7_75t_L    269.2 ps  (40.6, 60.1)   fanout 2
     ...g_entry[10].u_entry_gate.u_icg/GCLK       306.7 ps  (40.9, 60.3)   fanout 13
 
-Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
+Run IC7 gave the trunk a third stage (stages of 50 um), since the 135 um
+wire between the two trunk buffers slows the second one's input. Its latest
+unpadded leaf came at 301.5 ps against run IC6's 283.6 ps, and it was
+stopped. Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
 1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup
 at SS ends at -1.4 ps, on a port queue's head_single register.
 

@@ -106,6 +106,7 @@ IC3    fbwc_ingress clock tree    24           stopped   not read   not read   n
 IC4    fbwc_ingress clock tree    24           +0.3      0.0        +6.7       n/a      49.40%      51,978     2,624      ingress_tree.rst
 IC5    fbwc_ingress clock tree    24           -1.4      -0.0021    +9.7       n/a      49.57%      52,116     2,785      ingress_tree.rst
 IC6    fbwc_ingress clock tree    24           -1.4      -0.0021    +9.7       n/a      49.55%      52,093     2,767      ingress_tree.rst
+IC7    fbwc_ingress clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    ingress_tree.rst
 IG1    fbwc_ingress global route  24           -1.8      -0.0034    +5.7       0        49.83%      52,801     651        ingress_tree.rst
 IG2    fbwc_ingress global route  24           -7.1      -0.0179    +6.5       0        49.79%      52,724     599        ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
