@@ -143,10 +143,9 @@ ps, and changed nothing else. Its latest flop is reached as follows::
     clock_pad_251_1/Y      BUFx2_ASAP7_75t_L    269.2 ps  (40.6, 60.1)   fanout 2
     ...g_entry[10].u_entry_gate.u_icg/GCLK       306.7 ps  (40.9, 60.3)   fanout 13
 
-Run IC7 gave the trunk a third stage (stages of 50 um), since the 135 um
-wire between the two trunk buffers slows the second one's input. Its latest
-unpadded leaf came at 301.5 ps against run IC6's 283.6 ps, and it was
-stopped. Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
+Run IC7 tried a third trunk stage (stages of 50 um), to shorten the 135 um
+wire ahead of the second trunk buffer. Its latest unpadded leaf came at
+301.5 ps against run IC6's 283.6 ps, and it was stopped. Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
 1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup
 at SS ends at -1.4 ps, on a port queue's head_single register.
 
