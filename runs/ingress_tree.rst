@@ -170,6 +170,25 @@ every sink skew     86.8              104.1
 The routed estimate moves the flops 26 ps later and 7 ps wider, and the
 register files 12.7 ps later, so that their lead grows to 70.8 ps.
 
+The same reading gives the timing listed in the following table against
+run G6 (run E7's global route), read alike. Run G6's reading finds the two
+slew pins that failed in run V11 (load_slew17772/A and
+g_port[0].u_input.reset_early_reg/QN, 332.6 ps), so it stands for the
+routed checks fairly well.
+
+============================== ================= =================
+Figure                         Run G6            Run IG2
+============================== ================= =================
+setup at SS (ps)               -23.7             -24.3
+hold at FF (ps)                -10.9             +3.2
+hold at FF into register files +4.6              +13.8
+slew pins over 320 ps at SS    2 (332.6 ps)      27 (359.8 ps)
+============================== ================= =================
+
+The 27 slew pins are all loads of one net, net9976, which a BUFx6f_R
+(place9976) drives to 30 loads near (77.0, 32.1). Repair at global route
+fixed 8 slew nets, and this one was not among the misses it saw.
+
 Clock slew at TT was read the same way, with the typical libraries alone.
 On run G6 (run E7's global route) it finds 29 clock pins over 60 ps, worst
 87.2 ps at entry_signature[1599]_reg/CLK, the pin at which run V11 failed
@@ -220,8 +239,11 @@ Not run
   routed tree was not extracted: the slice's flops spread twice as wide
   after routing as at the tree stage (runs/slice_tree.rst), and the
   global-route reading here already puts the latest flops at 337 ps.
-- The slew pins of the electrical check and sign-off's own drop were not
-  read, and clock slew at TT only on global-route parasitics.
+- Sign-off's own drop was not read, and slew and clock slew only on
+  global-route parasitics. The slew of net9976 (27 pins, 359.8 ps) is
+  left to the ECO stage's repair.
+- The early sign-off run on run IP1's placement (taps, SDC, constrained
+  paths, exceptions) gave SIGNOFF PARTIAL with its 4 checks passed.
 - Setup at SS at global route misses by 7.1 ps after hold repair (repair
   had reached +0.1 ps before it). On the nets routed afresh the worst
   endpoints are port 0's queue ready and head_single registers (-24.3 and
