@@ -187,7 +187,8 @@ slew pins over 320 ps at SS    2 (332.6 ps)      27 (359.8 ps)
 
 The 27 slew pins are all loads of one net, net9976, which a BUFx6f_R
 (place9976) drives to 30 loads near (77.0, 32.1). Repair at global route
-fixed 8 slew nets, and this one was not among the misses it saw.
+fixed 8 slew nets before its setup and hold repair, and slew was not
+checked again after them.
 
 Clock slew at TT was read the same way, with the typical libraries alone.
 On run G6 (run E7's global route) it finds 29 clock pins over 60 ps, worst
