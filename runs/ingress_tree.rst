@@ -16,7 +16,7 @@ again from run E7's netlist (run IP1) with its own grid and port buffers,
 given the planned tree of the slice in seven tries (runs IC1 to IC7), and
 routed globally (runs IG1 and IG2). It was not routed in detail, since the
 detailed route, the ECO stage and sign-off could not end in the time left.
-The flow is that of commit 4bce5bf, at 4 threads.
+The flow is that of commit ce273b8, at 4 threads.
 
 Cause: the tree
 ===============
@@ -145,7 +145,7 @@ ps, and changed nothing else. Its latest flop is reached as follows::
 
 Run IC7 tried a third trunk stage (stages of 50 um), to shorten the 135 um
 wire ahead of the second trunk buffer. Its latest unpadded leaf came at
-301.5 ps against run IC6's 283.6 ps, and it was stopped. Run IC6 was taken on (commit 4bce5bf). Hold repair at the tree stage found
+301.5 ps against run IC6's 283.6 ps, and it was stopped. Run IC6 was taken on (commit ce273b8). Hold repair at the tree stage found
 1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup
 at SS ends at -1.4 ps, on a port queue's head_single register.
 
