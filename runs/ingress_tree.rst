@@ -145,9 +145,11 @@ ps, and changed nothing else. Its latest flop is reached as follows::
 
 Run IC7 tried a third trunk stage (stages of 50 um), to shorten the 135 um
 wire ahead of the second trunk buffer. Its latest unpadded leaf came at
-301.5 ps against run IC6's 283.6 ps, and it was stopped. Run IC6 was taken on (commit ce273b8). Hold repair at the tree stage found
-1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup
-at SS ends at -1.4 ps, on a port queue's head_single register.
+301.5 ps against run IC6's 283.6 ps, and it was stopped.
+
+Run IC6 was taken on (commit ce273b8). Hold repair at the tree stage found
+1,422 endpoints and added 2,767 buffers, against 7,081 in run K11. Setup at
+SS ends at -1.4 ps, on a port queue's head_single register.
 
 Global route
 ============
