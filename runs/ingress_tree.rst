@@ -227,12 +227,13 @@ IR drop, VDD and VSS       1.16%, 1.15% (V11) 0.55%, 0.54% (estimate)
 ========================== ================== ==================
 
 The hold buffers at the tree stage fell to 39% of run K11's. Every input
-that the logic reads has a BUFx4 on a kept net, but scan_en, which drives
-its own fanout tree, and the 36 unread quad bits and urgent pins. The drop was estimated with
-OpenROAD on run IG2's layout, with V11's instance powers where the name and
-master agree and each master's mean otherwise (3,261 instances): 0.55% on
-VDD and 0.54% on VSS, worst at the register files of ports 2 and 3. The
-sign-off's own ir check was not run on this layout.
+that the logic reads has a BUFx4 on a kept net, except scan_en, which
+drives its own fanout tree, and the 36 unread quad bits and urgent pins
+have none. The drop was estimated with OpenROAD on run IG2's layout, with
+V11's instance powers where the name and master agree and each master's
+mean otherwise (3,261 instances): 0.55% on VDD and 0.54% on VSS, worst at
+the register files of ports 2 and 3. The sign-off's own ir check was not
+run on this layout.
 
 Not run
 =======
