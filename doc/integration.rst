@@ -313,10 +313,9 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 8. Sign-off Status
 ==================
 
-The block is not signed off. The last whole sign-off run of each level,
-of revision A and of revision B's ingress, gave the results in the
-following table. Revision B's top and revision C have no whole run yet:
-revision C's ECO exceeds the 400-cell limit and is not built
+The block is not signed off. The last whole sign-off run of each level
+of revisions A and B gave the results in the following table. Revision C
+has no layout: its ECO exceeds the 400-cell limit and is not built
 (runs/revisions.rst).
 
 ============ ===== ============ ====== =================================================
@@ -325,7 +324,9 @@ Level        Run   Verdict      Passed Missed
 fbwc_slice   V5    SIGNOFF OPEN 22     routing, lvs, slack, clocks, electrical
 fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
 fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
-fbwc_ingress V14   SIGNOFF FAIL 24     slack, clocks, electrical, ir, record
+fbwc_ingress V20   SIGNOFF FAIL 24     slack and record on stale pending rows; open:
+(revision B)                           clocks, electrical, ir (revision A's)
+fbwc_top     V21   SIGNOFF FAIL        slack, electrical (revision A's top)
 (revision B)
 ============ ===== ============ ====== =================================================
 
@@ -354,8 +355,9 @@ fbwc_ingress clock slew, TT    17 of 8,899 clock pins over 60 ps, worst 82.6 ps 
 fbwc_ingress slew, SS          2 pins at 324.8 ps against 320 ps                  V11
 fbwc_ingress port buffers      8 inputs meet logic without a buffer               V11
 fbwc_ingress IR drop           1.16% VDD, 1.15% VSS against 1.0%                  V11
-fbwc_ingress setup, SS (B)     -41.3 ps on 14 endpoints from the urgent flags     V14
-fbwc_ingress port buffers (B)  the four urgent pins too, 12 inputs in all         V14
+fbwc_ingress revision B        revision A's misses only; setup met (+0.8 ps), the V20
+                               four urgent pins buffered
+fbwc_top     revision B        revision A's top misses                            V21
 fbwc_slice   setup, SS         -31.3 ps on 31 qbus inputs                         V5
 fbwc_slice   hold, FF          -6.4 ps on 20 scan-in pins                         V5
 fbwc_slice   routing, LVS      one short of net2241 to VDD on M4 and 3 spacing    V5

@@ -124,6 +124,39 @@ Every miss but the setup paths from the urgent flags and the four urgent
 ports is revision A's own. The top's run on revision B had not ended when
 this record was written.
 
+Runs V20 and V21: revision B, sign-off of the ingress and the top
+=================================================================
+
+`signoff run signoff/fbwc_ingress_b.toml -j4 --record` on run X11's final
+database (commit 9992896 of the flow) took 45 minutes and gave::
+
+    SIGNOFF FAIL fbwc_ingress_b (not signed off): 24 passed; failed: slack,
+    record; open: ir, clocks, electrical
+
+Setup at SS is met (+0.8 ps), and the four urgent pins now have their
+buffers. slack and record failed only on two pending rows that no longer
+matched (the flags' setup miss and the missing record), which were then
+removed, and the run wrote the revision's figures to runs/signoff.csv.
+equiv, rtl, bench (15 runs), coverage, mutants, gatesim (24 runs), frozen
+(the four flags excepted), placement, routing, drc, lvs, grid, crossings,
+power and goals passed. What stays open is revision A's own: hold -3.5 ps
+at FF on 4 endpoints, IR drop 1.16% against the 1.0% share, clock slew at
+TT on 21 pins (82.5 ps), 2 data pins at 0.3248 ns and the 8 ports whose
+buffers went in repair.
+
+make scan_shift-rev_b passes the 4 ingress chains (chain 2 with the flags)
+and the 23 chains of the top, and make handoff-b builds the revision's 27
+views (build/handoff/b/MANIFEST).
+
+`signoff run signoff/fbwc_top_b.toml -j6 --record` (run V21) on revision
+A's top with revision B's ingress views passed design, size, equiv, rtl,
+bench (16 runs), coverage, mutants, gatesim, crossings (the scan inputs
+listed as static in func mode), clocks, ir, grid, lvs, routing, power,
+macros and the constraint checks. It failed slack and electrical with
+revision A's top figures: setup -58.2 ps at SS on 26 quad inputs into the
+ingress, hold -22.3 ps at FF on 925 eviction-bus endpoints, -0.14 ps at TT
+on one, and 55 slew pins.
+
 Revision C
 ==========
 

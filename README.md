@@ -17,17 +17,19 @@ OPEN), the ingress and the top SIGNOFF FAIL (runs V11 and V12,
 runs/signoff_runs.rst), with their misses listed in
 signoff/pending. The RTL is frozen at commit f6867b7, with one change
 since, in the register file wrapper, for the ingress's gate-level runs
-(commit db5b9fa).
+(commit db5b9fa). The ingress's flow now builds it on a planned clock
+tree with straps over its register files (runs IP1 to IG2,
+runs/ingress_tree.rst), which is not yet routed and signed off.
 
 Two late changes are made as ECOs on the routed databases (Terebellum-FBWC
 Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
 grant to the ingress's allocator, and revision C adds early eviction to the
-slices. Revision B is built by make on the routed ingress of run E7 within
-the 400-cell limit and proved equivalent to its changed RTL; its sign-off
-(run V14) fails on setup from the new urgent flags (-41.3 ps) besides
+slices. Revision B is built by make on the routed ingress of run E7 with
+355 cells added (limit 400), proved equivalent to its changed RTL, and
+meets setup; its ingress and top sign-off runs (V20, V21) fail only on
 revision A's own misses (runs/revisions.rst). Revision C passes its bench,
-but its patch exceeds the limit, so it is not built. Neither revision is
-signed off.
+but no patch of it has come within the limit (best 907 cells), so it is
+not built. Neither revision is signed off.
 
 ## Targets and measured results
 
@@ -117,11 +119,19 @@ Work on the causes since then, not yet carried through a whole run:
   LVS and routing, with setup -18.1 ps and hold -13.7 ps, skew 55.6 ps,
   but clock slew on 78 pins and DRC on the trunk's double-width wires;
 - sign-off's func mode no longer times the scan ports, which the interface
-  makes don't-care there: flat func setup -67.9 -> -14.4 ps.
+  makes don't-care there: flat func setup -67.9 -> -14.4 ps;
+- the ingress is placed again on its own grid, with straps over its
+  register files and a buffer kept on every input, and given the planned
+  tree (runs IP1 to IG2, runs/ingress_tree.rst): at global route its flops
+  spread 35.4 ps over 301.6 to 337.0 ps at SS (E7 103.7 ps, up to 430.5
+  ps), the register files lead by 70.8 ps, hold buffers 7,081 -> 2,767 at
+  the tree stage, no clock pin over 60 ps at TT, and a drop of 0.55% by
+  the flow's own estimate. It is not yet routed and signed off.
 
 Open, and listed in signoff/pending with figures: the clock structure of
-the ingress and the top (insertion 423 ps inside the ingress, 662 ps at the
-top's registers, flat skew 231.8 ps), the ingress's IR share, the slice's
+the top and the routed ingress (insertion 423 ps inside the ingress of run
+E7, 662 ps at the top's registers, flat skew 231.8 ps), the ingress's IR
+share until its new grid is signed off, the slice's
 misses of run V5 until its new tree is signed off, the top's global route
 overflow (6,268 after 10 extra iterations, run G7), and the base
 allocator's lock after a legal same-key wait (run B3).
@@ -141,18 +151,21 @@ revision before it. The results are listed in the following table
 
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
-| Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs, 100% (run B1) |
+| Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs, 100% (run B1); the restructured RTL 16 of 16 (run X5) |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
-| ECO cells added or moved (limit 400) | 351 added, 0 moved, 110 removed (`make eco_count-b` passes) | over 400: every cut of the patch tool held 419 to 479 cells and left 277 registers to cone copies; not built |
-| Equivalence, final netlist against the changed RTL | pass: 8,903 registers, 678 outputs, 1,728 macro inputs (run V14) | not run |
-| Setup at SS, hold at FF | setup -41.3 ps (14 endpoints), hold -3.5 ps (5, revision A's) (run X3) | not built |
-| Scan shift, every chain | ingress 4 of 4, top 23 of 23, with the urgent flags in chain 2 | not built |
-| Sign-off | ingress SIGNOFF FAIL (run V14): slack, ir, clocks, electrical, record; the top's run had not ended | not run |
+| ECO cells added or moved (limit 400) | 355 added, 0 moved, 110 removed (`make eco_count-b` passes, run X11) | over 400 in three approaches: cuts of 419 to 479 cells leaving 277 registers to copies; 777 to 1,093 on the restructured RTL; 907 to 1,291 by the kept-net cut (runs X5 to X9); not built |
+| Equivalence, final netlist against the changed RTL | pass: 8,903 registers, 678 outputs, 1,728 macro inputs (runs V14, V20) | not run |
+| Setup at SS, hold at FF | setup +0.8 ps, hold -3.5 ps (4 endpoints, revision A's) (run X11) | not built |
+| Scan shift, every chain | ingress 4 of 4, top 23 of 23, with the urgent flags in chain 2 (run X11) | not built |
+| Sign-off | ingress (run V20) and top (run V21) SIGNOFF FAIL on revision A's own misses only | not run |
+| Hand-off views | `make handoff-b`: 27 views | not built |
 
-The hand-off views of revision A are built by `make handoff-a` (27 views,
-checked to load in OpenROAD); those of revisions B and C follow their
-builds. Release 1.0 is not made, since no level of any revision is signed
-off.
+Revision C's design review found that its early eviction never starts
+while a quad leaves the decide stage in every cycle and a free entry is
+the oldest (design review L10, listed in signoff/pending). The hand-off
+views of revision A are built by `make handoff-a` (27 views, checked to
+load in OpenROAD). Release 1.0 is not made, since no level of any revision
+is signed off and no whole `make signoff` has run from a clean checkout.
 
 ## Layout of the repository
 
