@@ -14,8 +14,11 @@ VSS at the port buffers' register files, against the partition's 1.0%, and
 8 input ports had lost their buffers in repair. The ingress was placed
 again from run E7's netlist (run IP1) with its own grid and port buffers,
 given the planned tree of the slice in seven tries (runs IC1 to IC7), and
-routed globally (runs IG1 and IG2). It was not routed in detail, since the
-detailed route, the ECO stage and sign-off could not end in the time left.
+routed globally (runs IG1 and IG2). It was not routed in detail: a
+detailed route of run IG2 at 6 threads (commit a98b180) was stopped by
+hand in its second iteration (11,749 violations after the first), since
+it could not end with the ECO stage and sign-off in the time left and a
+second router on the machine needed its memory.
 The flow is that of commit ce273b8, at 4 threads.
 
 Cause: the tree
