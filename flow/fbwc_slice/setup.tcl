@@ -44,8 +44,8 @@ set place_density      0.60
 set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
-# A trunk of BUFx12 runs from the clock pin to the sinks' centre, with wires
-# at double width and spacing. Each clock gate is cloned for every cluster
+# A trunk of BUFx12 runs from the clock pin to the sinks' centre, its wires
+# at double spacing. Each clock gate is cloned for every cluster
 # of at most 32 of its registers within 50 um, and the free registers get a
 # leaf buffer for each such cluster, so that gated and free registers end
 # one cell below the tree. The levels between trunk and leaves are built by
@@ -54,7 +54,7 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 # fitted to macro_clock_lead.
 set clock_trunk_buffer      BUFx12_ASAP7_75t_L
 set clock_trunk_reach       40.0
-set clock_trunk_ndr         *2
+set clock_trunk_spacing     *2
 set clock_gate_cluster_size 32
 set clock_gate_cluster_span 50.0
 set clock_gate_master       ICGx5_ASAP7_75t_L

@@ -58,7 +58,9 @@ if {![info exists cts_options]} {
 }
 if {[info exists clock_trunk_buffer]} {
   set tree_root [build_clock_trunk core_clk $clock_trunk_buffer $clock_trunk_reach]
-  create_ndr -name clock_trunk -width $clock_trunk_ndr -spacing $clock_trunk_ndr
+  # Double spacing at the default width: double-width trunk wires broke
+  # M4.W.3 and M5.W.3 where they turned (run V13).
+  create_ndr -name clock_trunk -width *1 -spacing $clock_trunk_spacing
   foreach net [[block] getNets] {
     if {[string match clock_trunk_* [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]

@@ -472,6 +472,9 @@ proc report_clock_tree {file_name} {
 # limit members and, if given, a bounding box of at most span um (width
 # plus height).
 proc split_groups {members limit {span ""}} {
+  if {[llength $members] == 0} {
+    return {}
+  }
   set xs [lsort -real [lmap member $members {lindex $member 1}]]
   set ys [lsort -real [lmap member $members {lindex $member 2}]]
   set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
