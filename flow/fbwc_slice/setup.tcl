@@ -45,13 +45,15 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
 # A trunk of BUFx12 runs from the clock pin to the sinks' centre, its wires
-# at double spacing. Each clock gate is cloned for every cluster
-# of at most 32 of its registers within 50 um, and the free registers get a
-# leaf buffer for each such cluster, so that gated and free registers end
-# one cell below the tree. The levels between trunk and leaves are built by
-# median cuts, at most 8 loads a buffer. Early leaves are then padded to
-# the latest, and each register file gets a branch from the trunk's end
-# fitted to macro_clock_lead.
+# at double spacing. Each clock gate is cloned for every cluster of at most
+# 32 of its registers within 50 um, and the free registers get a leaf
+# buffer for each such cluster, so that gated and free registers end one
+# cell below the tree. Two levels of buffers, at most 9 loads each, join
+# the leaves to the trunk. Early leaves are padded to the latest, and each
+# register file gets a branch fitted to macro_clock_lead. The leaves, pads
+# and branches are then fitted again at global route, where leaves over
+# clock_leaf_slew are split. Up to 729 leaves keep two levels at a fanout
+# of 9 (run C8 split 336 leaves into 514).
 set clock_trunk_buffer      BUFx12_ASAP7_75t_L
 set clock_trunk_reach       40.0
 set clock_trunk_spacing     *2
@@ -59,10 +61,30 @@ set clock_gate_cluster_size 32
 set clock_gate_cluster_span 50.0
 set clock_gate_master       ICGx5_ASAP7_75t_L
 set clock_leaf_buffer       BUFx8_ASAP7_75t_L
-set clock_level_fanout      8
+set clock_level_fanout      9
 set clock_pad_buffer        BUFx2_ASAP7_75t_L
 set clock_pad_tolerance     0.6
 set clock_min_routing_layer M3
+# Refit at global route: rounds, and the leaf slew in ps at SS over which a
+# leaf is split (leaves under 55 ps here stayed under 47 ps at TT once
+# extracted, run V13).
+set clock_global_rounds     4
+set clock_leaf_slew         55
+# Pads at global route come in these masters, whose delays (18 to 35 ps at
+# SS in the Liberty) fit a leaf's chain to within about 2 ps. Leaves within
+# clock_global_tolerance ps of their target stay as they are, since a
+# global route again moves a leaf by about that much (run C8).
+set clock_pad_buffers {
+  BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+set clock_global_tolerance  6
+
+# routing
+# The router's stubborn-tile iteration (the seventh) took 21.8 GB on this
+# slice, and the kernel stopped the flow's route in it twice while another
+# router ran. The route ends after it, as in the route of run V13.
+set route_iterations 6
 
 # scan: chain index and clock port, synchronizer first stages
 set scan_chains {

@@ -123,10 +123,27 @@ if {[info exists clock_trunk_buffer]} {
 estimate_parasitics -placement
 detailed_placement
 
+# --------------------------------------------------------------------------
+# Leaves and register file branches fitted at global route
+# --------------------------------------------------------------------------
+# A level with clock_global_rounds routes the clock nets with the rest and
+# splits, pads and refits the tree on those parasitics. The placement
+# estimate misses the routed upper levels (run V13: 30.5 ps of flop skew
+# estimated, 61 ps extracted). Its repair is left to the global-route
+# stage, on the same parasitics: the resizer stops with EST-0104 in a
+# session whose netlist was edited under them (run C8).
+set tree_parasitics placement
+if {[info exists clock_global_rounds]} {
+  fit_tree_on_global_route $tree_root $clock_global_rounds $clock_leaf_slew $clock_pad_buffer \
+    $clock_pad_buffers $clock_global_tolerance $macro_clock_lead $clock_trunk_buffer $clock_level_fanout \
+    $clock_trunk_buffer
+  set tree_parasitics global_routing
+}
+
 # The tree before repair, for the record
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+estimate_parasitics -$tree_parasitics
 report_clock_tree $stage.tree.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $stage.tree_hold_fast.rpt
 write_db [file rootname $::env(OUTPUT_DB)]_tree.odb
@@ -134,18 +151,20 @@ write_db [file rootname $::env(OUTPUT_DB)]_tree.odb
 # --------------------------------------------------------------------------
 # Timing repair with port budgets that follow the tree
 # --------------------------------------------------------------------------
-repair_design
-repair_timing -setup -verbose
-# A repair that runs out of buffers leaves its misses for the reports.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-  utl::warn FLW 30 "hold repair stopped: $message"
+if {$tree_parasitics eq "placement"} {
+  repair_design
+  repair_timing -setup -verbose
+  # A repair that runs out of buffers leaves its misses for the reports.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    utl::warn FLW 30 "hold repair stopped: $message"
+  }
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+  repair_timing -setup -verbose
+  detailed_placement
 }
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-repair_timing -setup -verbose
-detailed_placement
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -157,7 +176,7 @@ check_supplies
 
 write_db $::env(OUTPUT_DB)
 
-estimate_parasitics -placement
+estimate_parasitics -$tree_parasitics
 report_clock_tree $stage.clock.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $stage.setup_slow.rpt

@@ -490,6 +490,23 @@ proc split_groups {members limit {span ""}} {
                  [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
+# Splits a list of {iterm x y} into count groups of nearly equal size by
+# cuts across the wider side, each in proportion to the groups on either
+# side.
+proc split_even {members count} {
+  if {$count <= 1 || [llength $members] <= 1} {
+    return [list $members]
+  }
+  set xs [lsort -real [lmap member $members {lindex $member 1}]]
+  set ys [lsort -real [lmap member $members {lindex $member 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
+  set left [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $left / $count))}]
+  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+                 [split_even [lrange $sorted $cut end] [expr {$count - $left}]]]
+}
+
 # One buffer of master at the centre of a group of loads, driven from net.
 # Returns its input pin with its place, as a member of the next level up.
 proc buffer_group {master name net group {signal_type ""}} {
@@ -1275,9 +1292,11 @@ proc cluster_free_registers {port_name size span master_name} {
   puts "free registers: [llength $members] behind $count leaf buffers"
 }
 
-# A tree of master_name buffers below a net, level by level from its loads
-# by median cuts, at most limit loads a buffer and each buffer at the centre
-# of its loads. Every load ends the same number of levels below the net.
+# A tree of master_name buffers below a net, level by level from its loads,
+# at most limit loads a buffer and each buffer at the centre of its loads.
+# Every load ends the same number of levels below the net, and each level
+# takes the same share of the fanout, so that 336 leaves get 49 and 8
+# buffers rather than 64 and 8.
 proc build_clock_levels {net_name limit master_name} {
   set net [[block] findNet $net_name]
   set master [[ord::get_db] findMaster $master_name]
@@ -1289,11 +1308,17 @@ proc build_clock_levels {net_name limit master_name} {
     }
   }
   set loads [llength $members]
+  set levels 0
+  while {pow($limit, $levels + 1) < $loads} {
+    incr levels
+  }
+  set fanout [expr {pow($loads, 1.0 / ($levels + 1))}]
   set level 0
   set count 0
   while {[llength $members] > $limit} {
     set next {}
-    foreach group [split_groups $members $limit] {
+    set groups [expr {max(int(ceil($loads / pow($fanout, $level + 1) - 1e-6)), ([llength $members] + $limit - 1) / $limit)}]
+    foreach group [split_even $members $groups] {
       set name clock_level_${level}_[incr count]
       lappend next [buffer_group $master $name $net $group CLOCK]
     }
@@ -1301,4 +1326,394 @@ proc build_clock_levels {net_name limit master_name} {
     incr level
   }
   puts "clock levels: $loads loads below $net_name, $count buffers in $level levels"
+}
+
+# --------------------------------------------------------------------------
+# Partition clock tree refitted on global-route parasitics
+# --------------------------------------------------------------------------
+# The placement estimate misses the routed upper levels of the tree, so a
+# tree padded on it spread over 61 ps once extracted, against 30.5 ps
+# estimated (run V13). The leaves and the register file branches are
+# therefore fitted again once the clock nets are routed globally. Each
+# round edits the tree between global_route -start_incremental and
+# -end_incremental, so that the next one reads the edits routed.
+
+# Delay buffers named prefix_N ahead of a pin, nearest first, and the net
+# that feeds the first of them.
+proc clock_chain_above {iterm prefix} {
+  set chain {}
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match ${prefix}* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return [list $net $chain]
+}
+
+# The chain ahead of a pin replaced by one buffer of each of masters,
+# nearest the source first (none for an empty list), beside the pin.
+proc set_clock_pads {iterm masters prefix} {
+  lassign [clock_chain_above $iterm clock_pad_] source chain
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $chain [$load getInst]] < 0} {
+        $load disconnect
+        $load connect $source
+      }
+    }
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  if {[llength $masters] > 0} {
+    lassign [$iterm getAvgXY] found x y
+    build_clock_chain $prefix $source [list $iterm] [list $x $y] [list $x $y] [llength $masters] \
+      [lindex $masters 0]
+    set index 0
+    foreach master_name $masters {
+      [[block] findInst ${prefix}_[incr index]] swapMaster [[ord::get_db] findMaster $master_name]
+    }
+  }
+}
+
+proc clock_leaf_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Registers of each leaf with their latency and clock-pin slew at the slow
+# corner: driver name -> {{pin time slew} ...}.
+proc leaf_sinks {} {
+  set groups {}
+  dict for {name time} [sink_latencies slow] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend groups [[$driver getInst] getName] [list $iterm $time [get_property $pin slew_max]]
+    }
+  }
+  return $groups
+}
+
+# Leaves whose worst clock-pin slew at the slow corner exceeds limit ps are
+# split in two by a median cut. The new half gets a clone of the gate, or a
+# leaf buffer of the same master, fed from ahead of the old leaf's pads.
+proc split_slow_leaves {limit} {
+  set split 0
+  dict for {driver members} [leaf_sinks] {
+    set slews [lmap member $members {lindex $member 2}]
+    if {[tcl::mathfunc::max {*}$slews] <= $limit || [llength $members] < 2} {
+      continue
+    }
+    set inst [[block] findInst $driver]
+    set master [$inst getMaster]
+    set gate [string match ICG* [$master getName]]
+    lassign [clock_chain_above [clock_leaf_input $inst] clock_pad_] source chain
+    set points {}
+    foreach member $members {
+      set iterm [lindex $member 0]
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set groups [split_groups $points [expr {([llength $points] + 1) / 2}]]
+    set stem [expr {$gate ? "[regsub {_clone\d+$} $driver {}]_clone" : "clock_leaf_"}]
+    set index 1
+    while {[[block] findInst $stem$index] ne "NULL"} {
+      incr index
+    }
+    set name $stem$index
+    set new [odb::dbInst_create [block] $master $name]
+    set output [odb::dbNet_create [block] ${name}_net]
+    $output setSigType CLOCK
+    if {$gate} {
+      [$new findITerm CLK] connect $source
+      foreach pin {ENA SE} {
+        [$new findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$new findITerm GCLK] connect $output
+    } else {
+      [$new findITerm A] connect $source
+      [$new findITerm Y] connect $output
+    }
+    set x 0
+    set y 0
+    foreach member [lindex $groups 1] {
+      lassign $member iterm member_x member_y
+      $iterm disconnect
+      $iterm connect $output
+      incr x $member_x
+      incr y $member_y
+    }
+    $new setLocation [expr {$x / [llength [lindex $groups 1]]}] [expr {$y / [llength [lindex $groups 1]]}]
+    $new setPlacementStatus PLACED
+    # The old leaf goes to the centre of the half it keeps.
+    set x 0
+    set y 0
+    foreach member [lindex $groups 0] {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    $inst setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+    $inst setPlacementStatus PLACED
+    incr split
+  }
+  return $split
+}
+
+# Delay of each pad master at the slow corner, measured on up to 24 pads in
+# place that drive a leaf, each swapped to the master in turn: master ->
+# ps, from the pad's input to the leaf's clock pin.
+proc clock_pad_delays {masters} {
+  set pads {}
+  foreach inst [[block] getInsts] {
+    if {[string match clock_pad_* [$inst getName]] && [llength $pads] < 24} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match clock_pad_* [[$load getInst] getName]]} {
+          lappend pads [list $inst [$inst getMaster] $load]
+        }
+      }
+    }
+  }
+  set delays {}
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach pad $pads {
+      [lindex $pad 0] swapMaster $master
+    }
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pad $pads {
+      lassign $pad inst old load
+      lappend values [expr {[clock_arrival_ps [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        - [clock_arrival_ps [$inst getName]/A]}]
+    }
+    dict set delays $master_name [mean $values]
+  }
+  foreach pad $pads {
+    [lindex $pad 0] swapMaster [lindex $pad 1]
+  }
+  sta::worst_slack_cmd max
+  return $delays
+}
+
+# Pad masters whose delays (clock_pad_delays) add up nearest to need ps:
+# as few pads as reach it, all but the last of the master nearest to an
+# even share, the last fitted to the rest.
+proc clock_pad_choice {delays need} {
+  set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+  set longest  [tcl::mathfunc::max {*}[dict values $delays]]
+  if {$need < $shortest / 2} {
+    return {}
+  }
+  set count [expr {max(1, int(ceil($need / $longest)))}]
+  set chosen {}
+  set rest $need
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {$index < $count ? $need / $count : $rest}]
+    set best ""
+    dict for {master_name delay} $delays {
+      if {$best eq "" || abs($delay - $share) < abs([dict get $delays $best] - $share)} {
+        set best $master_name
+      }
+    }
+    lappend chosen $best
+    set rest [expr {$rest - [dict get $delays $best]}]
+  }
+  return $chosen
+}
+
+# One round of padding: every leaf's chain is fitted so that its registers'
+# mean arrives at target ps, by default the latest leaf as it would arrive
+# without pads. Leaves within tolerance ps stay. Returns the target and the
+# leaves changed, and puts the round's figures.
+proc pad_leaves_round {delays tolerance round {target ""}} {
+  set leaves {}
+  set latest ""
+  set flops {}
+  dict for {driver members} [leaf_sinks] {
+    set inst [[block] findInst $driver]
+    set input [clock_leaf_input $inst]
+    lassign [clock_chain_above $input clock_pad_] source chain
+    set times [lmap member $members {lindex $member 1}]
+    lappend flops {*}$times
+    set value [mean $times]
+    set chain_delay 0.0
+    if {[llength $chain] > 0} {
+      set chain_delay [expr {[clock_arrival_ps [$inst getName]/[[$input getMTerm] getName]] \
+        - [clock_arrival_ps [[lindex $chain end] getName]/A]}]
+    }
+    set masters [lreverse [lmap pad $chain {[$pad getMaster] getName}]]
+    dict set leaves $driver [list $input $masters $value $chain_delay]
+    if {$latest eq "" || $value - $chain_delay > $latest} {
+      set latest [expr {$value - $chain_delay}]
+    }
+  }
+  if {$target eq ""} {
+    set target $latest
+  }
+  set changed 0
+  set widest 0.0
+  dict for {driver entry} $leaves {
+    lassign $entry input old value chain_delay
+    set gap [expr {$target - $value}]
+    set widest [expr {max($widest, abs($gap))}]
+    set new [clock_pad_choice $delays [expr {$chain_delay + $gap}]]
+    if {abs($gap) <= $tolerance || $new eq $old} {
+      continue
+    }
+    incr changed
+    set_clock_pads $input $new clock_pad_g${round}_$changed
+  }
+  puts [format "clock tree at global route: round %d, %d leaves, flops %.1f to %.1f ps (mean %.1f),\
+    target %.1f ps, widest gap %.1f ps, %d leaves padded again" $round [dict size $leaves] \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [mean $flops] $target $widest $changed]
+  return [list $target $changed]
+}
+
+# Each register file branch given a stage more or less where its clock
+# pins miss the flops' mean less lead by over tolerance ps at the slow
+# corner. Returns the branches changed.
+proc refit_macro_branches {lead tolerance master_name} {
+  set times {}
+  set macros {}
+  dict for {name time} [sink_latencies slow] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macros [[$iterm getInst] getName] $iterm
+    } else {
+      lappend times $time
+    }
+  }
+  set target [expr {[mean $times] - $lead}]
+  set changed 0
+  dict for {macro pins} $macros {
+    set prefix "macro_clock_[regsub -all {[^A-Za-z0-9]+} $macro _]"
+    lassign [clock_chain_above [lindex $pins 0] $prefix] source chain
+    set stages [llength $chain]
+    set probe $macro/[[[lindex $pins 0] getMTerm] getName]
+    set arrival [clock_arrival_ps $probe]
+    set start [clock_arrival_ps [[lindex $chain end] getName]/A]
+    set stage_delay [expr {($arrival - $start) / $stages}]
+    set error [expr {$arrival - $target}]
+    set new [expr {max(1, $stages - int(round($error / $stage_delay)))}]
+    puts [format "macro clock %-44s %2d stages, %6.1f ps (target %.1f ps, %.1f ps a stage)%s" $macro $stages \
+      $arrival $target $stage_delay [expr {abs($error) > $tolerance && $new != $stages ? ", now $new" : ""}]]
+    if {abs($error) <= $tolerance || $new == $stages} {
+      continue
+    }
+    set start [driver_location $source]
+    set inst [[block] findInst $macro]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set offset [dbu 2.0]
+    if {[pin_edge $macro] eq "west"} {
+      set x [expr {[[$inst getBBox] xMin] - $offset}]
+    } else {
+      set x [expr {[[$inst getBBox] xMax] + $offset}]
+    }
+    remove_clock_chain $prefix $source $stages
+    build_clock_chain $prefix $source $pins $start [list $x $pin_y] $new $master_name
+    incr changed
+  }
+  return $changed
+}
+
+# Levels and pads below the tree's root taken out, and built again for the
+# leaves as they now stand. Register file branches on the root stay.
+proc rebuild_clock_levels {root_name limit master_name} {
+  set root [[block] findNet $root_name]
+  set old {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clock_(level|pad)_} [$inst getName]]} {
+      lappend old $inst
+    }
+  }
+  foreach inst $old {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![regexp {^clock_(level|pad)_} [[$load getInst] getName]]} {
+        $load disconnect
+        $load connect $root
+      }
+    }
+  }
+  foreach inst $old {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set branches {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match macro_clock_* [[$iterm getInst] getName]]} {
+      lappend branches $iterm
+      $iterm disconnect
+    }
+  }
+  build_clock_levels $root_name $limit $master_name
+  foreach iterm $branches {
+    $iterm connect $root
+  }
+}
+
+# The whole refit. The clock nets are routed with the rest, leaves whose
+# slew exceeds slew_limit are split (two rounds at most), and the levels
+# and pads are built again for them. Then rounds of padding and register
+# file branches follow until one changes nothing.
+proc fit_tree_on_global_route {root_name rounds slew_limit pad_master pad_masters tolerance lead \
+    macro_master level_fanout level_master} {
+  global route_adjustments min_routing_layer clock_min_routing_layer top_routing_layer
+  set_routing_layers -signal $min_routing_layer-$top_routing_layer \
+    -clock $clock_min_routing_layer-$top_routing_layer
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
+
+  set splits 0
+  for {set round 1} {$round <= 2} {incr round} {
+    sta::worst_slack_cmd max
+    global_route -start_incremental
+    set changed [split_slow_leaves $slew_limit]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts "clock tree at global route: $changed leaves split over $slew_limit ps of slew"
+    incr splits $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  if {$splits > 0} {
+    rebuild_clock_levels $root_name $level_fanout $level_master
+    balance_clock_leaves $pad_master $::clock_pad_tolerance
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations 10
+    estimate_parasitics -global_routing
+  }
+
+  # The target is kept from the first round: rerouted neighbours move a
+  # leaf by several ps, and a target that followed the latest leaf would
+  # pad the whole tree again.
+  set delays [clock_pad_delays $pad_masters]
+  puts "clock tree at global route: pad delays (ps) [dict map {master delay} $delays {format %.1f $delay}]"
+  set target ""
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    global_route -start_incremental
+    lassign [pad_leaves_round $delays $tolerance $round $target] target changed
+    incr changed [refit_macro_branches $lead [expr {[dict get $delays $pad_master] * 0.6}] $macro_master]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    if {$changed == 0} {
+      break
+    }
+  }
 }
