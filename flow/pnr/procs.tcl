@@ -1334,9 +1334,7 @@ proc build_clock_levels {net_name limit master_name} {
 # The placement estimate misses the routed upper levels of the tree, so a
 # tree padded on it spread over 61 ps once extracted, against 30.5 ps
 # estimated (run V13). The leaves and the register file branches are
-# therefore fitted again once the clock nets are routed globally. Each
-# round edits the tree between global_route -start_incremental and
-# -end_incremental, so that the next one reads the edits routed.
+# therefore fitted again once the clock nets are routed globally.
 
 # Delay buffers named prefix_N ahead of a pin, nearest first, and the net
 # that feeds the first of them.
@@ -1704,13 +1702,15 @@ proc fit_tree_on_global_route {root_name rounds slew_limit pad_master pad_master
   set delays [clock_pad_delays $pad_masters]
   puts "clock tree at global route: pad delays (ps) [dict map {master delay} $delays {format %.1f $delay}]"
   set target ""
+  # Each round is routed globally afresh. Rounds on incremental routes read
+  # 33.3 ps of flop skew where a fresh global route of the same tree read
+  # 65.4 ps and the routed tree 62.9 ps (runs C9, R9).
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
-    global_route -start_incremental
     lassign [pad_leaves_round $delays $tolerance $round $target] target changed
     incr changed [refit_macro_branches $lead [expr {[dict get $delays $pad_master] * 0.6}] $macro_master]
     detailed_placement
-    global_route -end_incremental -allow_congestion
+    global_route -allow_congestion -congestion_iterations 10
     estimate_parasitics -global_routing
     if {$changed == 0} {
       break
