@@ -458,23 +458,33 @@ the following table, from the clock pin down.
 Stage          Cells                              Placement
 ============== ================================== ==========================================
 trunk          BUFx12, at most 40 um apart        clock pin to the centre of the sinks, on
-                                                  wires of double width and spacing
-levels         BUFx12, at most 8 loads each       centre of their loads, by median cuts
+                                                  wires at double spacing
+levels         BUFx12, two levels, at most 9      centre of their loads, each level with an
+               loads each                         equal share of the fanout
 leaves         ICGx5 clone for each cluster of    centre of the cluster
                at most 32 gated registers within
                50 um, BUFx8 for each such cluster
-               of free registers
-pads           BUFx2 ahead of an early leaf       beside the leaf
+               of free registers, each split in
+               two while its slew exceeds 55 ps
+pads           BUFx2 to BUFx5, LVT or RVT, ahead  beside the leaf
+               of an early leaf
 register files BUFx12 branch, stages fitted to    L path from the trunk or the clock pin to
                the advance                        the pin edge
 ============== ================================== ==========================================
 
 Every gate is cloned, and the clones drive their registers directly, as
-leaf buffers would. A leaf whose registers' mean arrives more than 0.6 of a
-pad stage before the latest leaf gets whole pad stages until it is within
-that band. Each register file branch starts at the latest point of the
-trunk from which it can still reach its pins by the register mean less the
-lead.
+leaf buffers would. The tree is first built and padded on the placement
+estimate. It is then routed globally with the rest of the slice, and the
+leaves, pads and register file branches are fitted again on global-route
+parasitics, since the placement estimate misses most of the upper levels'
+wire delay. A leaf whose worst clock pin exceeds 55 ps of slew at SS there
+is split, and the levels are then built again. Each leaf then gets the
+pads that bring its registers' mean within 6 ps of the latest leaf, from
+pads of 21 to 38 ps measured in place, in rounds that are each routed
+globally afresh. Each register file branch starts at
+the latest point of the trunk from which it can still reach its pins by
+the register mean less the lead, and gains or loses a stage at global
+route where it misses that by more than 0.6 of a pad.
 
 10. Partition Budgets
 =====================

@@ -91,4 +91,12 @@ B3     fbwc_top     bench         24           n/a       n/a        n/a        n
 X1     fbwc_ingress revision B    24           not read  not read   not read   n/a      not read    56,500     0          revisions.rst
 X2     fbwc_ingress final (B)     24           -91.0     -2.26      -3.5       n/a      not read    56,500     0          revisions.rst
 X3     fbwc_ingress final (B)     24           -41.3     -0.197     -3.5       n/a      not read    56,500     0          revisions.rst
+C8     fbwc_slice   clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    slice_tree.rst
+C9     fbwc_slice   clock tree    24           -93.4     -3.76      -31.2      n/a      54.83%      18,505     0          slice_tree.rst
+C10    fbwc_slice   clock tree    24           -92.1     -3.66      -35.3      n/a      55.27%      18,683     0          slice_tree.rst
+G9     fbwc_slice   global route  24           -23.1     -0.21      -1.9       9        56.11%      20,154     1,519      slice_tree.rst
+R9     fbwc_slice   detailed      24           not read  not read   not read   n/a      56.11%      20,154     0          slice_tree.rst
+E12    fbwc_slice   final         24           +3.3      0.0        +1.5       n/a      56.14%      20,181     17         slice_tree.rst
+C11    fbwc_slice   clock tree    24           -114.8    -1.93      -42.3      n/a      54.64%      18,285     0          slice_tree.rst
+G11    fbwc_slice   global route  24           -20.2     -0.48      +2.6       7        55.76%      19,697     1,273      slice_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -305,3 +305,39 @@ exceptions and goals passed.
 
 Figures: 19,323 placed cells, 54.87%, 209,650 um of wire, 66.6 mW, clock
 latency 270.7 ps and skew 55.6 ps, port skew 21.9 ps.
+
+Run V15: the slice with its tree fitted at global route
+=======================================================
+
+`signoff run signoff/fbwc_slice.toml -j 4`, with -D build naming the
+build folder of run E12 (runs C9 to E12, slice_tree.rst, flow at commit
+93b0255), took 40 minutes and gave::
+
+    SIGNOFF FAIL fbwc_slice (not signed off): 21 passed; failed: routing, drc,
+    lvs, slack, record; open: clocks, electrical
+
+The results are listed in the following table against run V13.
+
+============= ===================================== =====================================
+Check         Run V13                               Run V15
+============= ===================================== =====================================
+slack         setup -18.1 ps (12), hold -13.7 ps at setup +3.3 ps, hold +1.5 ps at FF and
+              FF (20) and -8.1 ps at TT (4)         +5.0 ps at TT
+clocks        slew at TT 109.2 ps (78 pins)         slew at TT 75.0 ps (2 pins), skew
+                                                    75.8 ps, port skew 43.5 ps of 50
+routing, lvs  pass                                  short of wr_addr[1] to VSS on M4 at
+                                                    register file g_row[4]
+electrical    one data pin at 0.3287 ns against     19 SE pins of gate clones at up to
+              0.32 ns                               0.3835 ns
+drc           M4.W.3 (4) and M5.W.3 (6) on the      pass
+              trunk's double-width wires
+============= ===================================== =====================================
+
+slack and drc failed only on pending rows that no longer matched. record
+failed on cell area, power, setup slack and timed endpoints. design,
+size, structure, equiv, placement, grid, crossings, macros, parasitics,
+corners, exceptions, constrained, sdc, coverage, power, ir (0.86%), rtl,
+gatesim (24 runs), mutants and goals passed.
+
+Figures: 20,181 placed cells, 56.14%, 211,172 um of wire, 68.4 mW, clock
+latency 270.7 ps and skew 75.8 ps, port skew 43.5 ps.

@@ -177,3 +177,160 @@ parasitics the same tree gives 51 ps, so the next tree is to be balanced
 there, and its trunk to use double spacing at the default width (neither
 built yet). The ingress and the top keep their trees, since the new
 behaviour is switched on by the slice's own settings.
+
+Runs C8 to V15: Tree Fitted at Global Route
+===========================================
+
+Cause
+-----
+
+The tree of run C4 (4_cts_tree.odb of run V13) was read again at SS on
+global-route parasitics, leaf by leaf. The leaves' inputs spread from 225
+to 282 ps and the leaves' own delays from 25 to 68 ps, where the
+placement estimate had 201 to 243 ps and 25 to 56 ps. Every leaf came 14
+to 45 ps later than estimated, most of it in the upper levels, whose nets
+span 30 to 115 um::
+
+    level 1 outputs   placement 159.9 to 163.5 ps   global route 172.6 to 187.9 ps
+    level 0 outputs   placement 191.3 to 207.3 ps   global route 207.2 to 233.8 ps
+
+The pads had been fitted to the placement estimate, so the flops spread
+over 47.8 ps there and 61 ps once extracted. The same leaves explain the
+clock slew: 171 of the 336 leaves exceeded 55 ps at SS on global-route
+parasitics. Those under 55 ps stayed under 47 ps at TT once extracted,
+and those over it reached 60 to 109 ps, the worst on FIFO clones of 21
+registers over 40 um::
+
+    u_fifo.g_entry\[5\].u_gate.u_icg_clone7    21 sinks  40 um  55.8 -> SS 115.8 ps (global route), TT 109.2 ps (extracted)
+
+The register file branches came out at 198 to 279 ps against about
+239 ps, since each of their stages took 30 to 63 ps at global route. The
+setup miss of run V13 (qbus_valid into the FIFO entries' enable
+registers) came from the enable registers' free leaf arriving 46 ps
+before the port budget's reference register.
+
+Fix
+---
+
+The slice's tree is built and padded on the placement estimate as before,
+and then fitted again on global-route parasitics in the tree stage
+(cts.tcl, fit_tree_on_global_route in procs.tcl):
+
+- the whole slice is routed globally with the flow's layer adjustments;
+- every leaf whose worst clock pin exceeds 55 ps of slew at SS is split
+  in two by a median cut (a new gate clone or leaf buffer for the second
+  half), twice at most, and the two levels are then built again with an
+  equal share of the fanout at each level (at most 9);
+- the slice is routed globally again, and in up to four rounds each leaf
+  gets the pads that bring its registers' mean within 6 ps of the latest
+  leaf as it would arrive without pads, the register file branches gain or
+  lose a stage where they miss their target by over 15 ps, and the edits
+  are placed and routed incrementally;
+- the pads come in ten masters (BUFx2 to BUFx5, LVT and RVT) whose delays
+  are measured in place on 24 pads (21.5 to 37.6 ps at SS), so that a
+  chain can be fitted to about 2 ps rather than the 22.5 ps of a BUFx2
+  stage.
+
+The resizer stopped with EST-0104 in a session whose netlist had been
+edited under global-route parasitics (run C8), so a tree fitted at global
+route leaves the stage's repair to the global-route stage, which repairs
+on the same parasitics. The trunk's rule is double spacing at the default
+width, and the route stage ends after seven iterations (route_iterations
+6 in the slice setup), the count that the route of run V13 survived.
+
+Tries
+-----
+
+Each try built the tree stage from the placement of run P8. The figures
+are on global-route parasitics at SS (FF for the second skew), before any
+timing repair.
+
+====== ============================================ ======= =========== =========== ======= ======== ========
+Run    Tree                                         Leaves  Flops SS    Skew SS/FF  Lead SS Clock    Result
+                                                            (ps)        (ps)        (ps)    buffers
+====== ============================================ ======= =========== =========== ======= ======== ========
+C4     run V13's tree, read at global route          336    270.3-318.1 47.8/36.7   63.9    458      run V13
+C8     split, levels rebuilt, ten pad masters, the   514    291.2-326.1 34.9/38.7   48.4    1,022    stopped
+       target following the latest leaf
+C9     C8 with the target kept from the first round  514    298.9-332.1 33.3/37.0   52.0    1,042    routed
+C10    C9 with LVT pads only (BUFx2 to BUFx12)       514    298.2-321.8 23.6/32.1   51.3    1,220    probe
+C11    C9 with a fresh global route in every round   514    300.9-332.2 31.3/31.0   58.5    822      probe
+====== ============================================ ======= =========== =========== ======= ======== ========
+
+Run C8's last round re-padded 341 leaves after the latest leaf had moved
+by 8 ps, and its repair stopped with EST-0104. A fresh global route of its
+tree read 283.3 to 325.3 ps, so a leaf moves by several ps from one global
+route to the next, which the 6 ps tolerance allows for. Run C9 is the
+committed flow and was routed. Run C10, a probe outside the flow, shows
+that the RVT pads cost skew at FF, since they lose more of their delay from
+SS to FF than the LVT cells of the rest of the tree (BUFx2: 26.3 to 14.4 ps
+in RVT, 20.6 to 12.1 ps in LVT, in the Liberty). Its skew at SS came out
+lower too, for a cause not traced. Its global-route stage stopped with
+ODB-0373, the resizer connecting a new buffer to the kept port net
+qbus_valid.
+
+Route, ECO stage and sign-off
+-----------------------------
+
+Run C9's tree went through the committed flow at commit 93b0255: global
+route with the stage's repair (run G9), detailed route with seven
+iterations (run R9, 64 minutes through the route slot), the ECO stage
+(run E12), final, GDS, views and sign-off (run V15). The global-route
+stage added 1,519 hold buffers, since it now repairs hold on the clock as
+global routing sees it, where the tree stage of run C4 had added 804 on
+the placement estimate. The router left 11 markers, of which the ECO
+stage's route cleared all but two, a short of a register file's write
+address to VSS on M4 at the pin edge of g_row[4]::
+
+    Short M4 (79.2850, 26.4480) - (79.4300, 26.4720)  net:VSS net:u_storage.g_bank[0].g_row[0].u_data.wr_addr[1]
+
+The ECO stage read setup at -13.2 ps (27 endpoints) and hold at -4.6 ps
+at FF (8), and left +3.6 and +2.1 ps with 27 cells, one of them a skew
+buffer for the FIFO enable registers' leaf, and 131 Vt swaps.
+
+The refit did not survive routing. Extracted, the flops spread over
+62.9 ps at SS (257.2 to 320.1 ps), against 33.3 ps in the refit's last
+round. A fresh global route of the same tree reads 65.4 ps, and the
+extraction follows it leaf by leaf within 6 ps (standard deviation),
+the upper levels 8 to 20 ps faster. The refit's rounds had read their
+own incremental routes, whose parasitics did not show the edits as a
+fresh route does. Run C11 (a probe from a copy of the flow, with a fresh
+global route in every round) reads 31.3 ps in its last round and 31.0 ps
+on a fresh global route of its tree, at SS and at FF. The flow now routes
+every round afresh (commit 7fe0b87).
+
+The results of run V15 are listed in the following table against run V13.
+
+======================================= ======================= ==========================
+Figure                                  Run V13 (runs C4-E11)   Run V15 (runs C9-E12)
+======================================= ======================= ==========================
+flop skew SS, tree stage (ps)           30.5 (placement)        33.3 (global route)
+flop skew SS, fresh global route (ps)   47.8                    65.4
+flop skew SS, extracted route (ps)      60.9                    62.9 (82.2 with the ECO's
+                                                                skew buffer)
+sign-off clock skew (ps)                55.6                    75.8
+latest flop SS, extracted (ps)          333.8                   320.1 (339.8 with the
+                                                                skew buffer)
+register files ahead, SS/FF (ps)        75.0/49.5               47.2/28.4
+clock slew TT, pins over 60 ps          78, worst 109.2 ps      2, worst 75.0 ps
+trunk DRC (M4.W.3, M5.W.3)              4 and 6                 none
+hold buffers (tree and global route)    805                     1,519
+setup SS, sign-off (ps)                 -18.1 (12)              +3.3
+hold FF and TT, sign-off (ps)           -13.7 (20), -8.1 (4)    +1.5, +5.0
+router markers after the ECO stage      1                       2 (one short)
+port skew SS (ps)                       21.9                    43.5 (50 allowed)
+cells, final                            19,323                  20,181
+utilization, final                      54.87%                  56.14%
+wire (um)                               209,650                 211,172
+IR drop                                 0.71%                   0.86%
+======================================= ======================= ==========================
+
+Still open after run V15: the flop skew (the goal is well under 50 ps
+extracted), the latest flop over 300 ps, the hold buffers over a thousand,
+the short at g_row[4], two clock pins of write gate clone 13 at 75.0 ps at
+TT, and 18 to 19 SE pins of gate clones at up to 0.3835 ns against
+0.32 ns. A split clone's SE pin joins its original's net, so the splits
+lengthened those nets (net4898: 43 pins behind one BUFx24). Run C11's
+route (run R11) was started from its global-route stage, whose setup
+repair ran without buffering or cloning (the resizer stopped twice with
+ODB-0373, a buffer on the kept port net qbus_valid, in runs C10 and G11).
