@@ -81,9 +81,9 @@ set clock_pad_buffers {
 set clock_global_tolerance  6
 
 # routing
-# The router's stubborn-tile iteration (the seventh) took 21.8 GB on this
-# slice, and the kernel stopped the flow's route in it twice while another
-# router ran. The route ends after it, as in the route of run V13.
+# The detailed route ends after its seventh iteration (0 to 6). The
+# kernel stopped the flow's route twice in that iteration at 21 GB while
+# another router ran, and run V13's route, which ended there, survived.
 set route_iterations 6
 
 # scan: chain index and clock port, synchronizer first stages
