@@ -198,10 +198,10 @@ The pads had been fitted to the placement estimate, so the flops spread
 over 47.8 ps there and 61 ps once extracted. The same leaves explain the
 clock slew: 171 of the 336 leaves exceeded 55 ps at SS on global-route
 parasitics. Those under 55 ps stayed under 47 ps at TT once extracted,
-and those over it reached 60 to 109 ps, the worst on FIFO clones of 21
+and those over it reached up to 109 ps, the worst on FIFO clones of 21
 registers over 40 um::
 
-    u_fifo.g_entry\[5\].u_gate.u_icg_clone7    21 sinks  40 um  55.8 -> SS 115.8 ps (global route), TT 109.2 ps (extracted)
+    u_fifo.g_entry[5].u_gate.u_icg_clone7   21 sinks over 41.5 um   SS 115.8 ps (global route)   TT 109.2 ps (extracted)
 
 The register file branches came out at 198 to 279 ps against about
 239 ps, since each of their stages took 30 to 63 ps at global route. The
@@ -225,7 +225,7 @@ and then fitted again on global-route parasitics in the tree stage
   gets the pads that bring its registers' mean within 6 ps of the latest
   leaf as it would arrive without pads, the register file branches gain or
   lose a stage where they miss their target by over 15 ps, and the edits
-  are placed and routed incrementally;
+  are placed and routed incrementally (afresh since run C11, below);
 - the pads come in ten masters (BUFx2 to BUFx5, LVT and RVT) whose delays
   are measured in place on 24 pads (21.5 to 37.6 ps at SS), so that a
   chain can be fitted to about 2 ps rather than the 22.5 ps of a BUFx2
