@@ -42,10 +42,11 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 # Planned as in the slice, with BUFx24 stages of up to 90 um and 12 loads a
 # level buffer, so that the column's 138 um trunk keeps two stages, its 688
 # leaves two levels, and the branches to port 3's register files, 265 um
-# from the pin, four stages (runs IC1 to IC6).
+# from the pin, four stages (runs IC1 to IC6). The trunk keeps the default
+# width at double spacing, as in the slice (run IG2 had double width).
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 set clock_trunk_reach       90.0
-set clock_trunk_ndr         *2
+set clock_trunk_spacing     *2
 set clock_gate_cluster_size 32
 set clock_gate_cluster_span 50.0
 set clock_gate_master       ICGx5_ASAP7_75t_L
