@@ -19,7 +19,10 @@ detailed route of run IG2 at 6 threads (commit a98b180) was stopped by
 hand in its second iteration (11,749 violations after the first), since
 it could not end with the ECO stage and sign-off in the time left and a
 second router on the machine needed its memory.
-The flow is that of commit ce273b8, at 4 threads.
+The flow is that of commit ce273b8, at 4 threads. Since then the trunk
+wires have the default width at double spacing, as in the slice (run V13's
+DRC), and the slice's tree code has changed (runs C8 to C11); neither has
+been run on the ingress.
 
 Cause: the tree
 ===============
