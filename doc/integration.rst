@@ -326,8 +326,8 @@ fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
 fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
 fbwc_ingress V20   SIGNOFF FAIL 24     slack and record on stale pending rows; open:
 (revision B)                           clocks, electrical, ir (revision A's)
-fbwc_top     V21   SIGNOFF FAIL        slack, electrical (revision A's top)
-(revision B)
+fbwc_top     V21   SIGNOFF FAIL 25     slack, electrical (revision A's top), levels,
+(revision B)                           frozen (not run: the top's database is A's)
 ============ ===== ============ ====== =================================================
 
 Runs V11 and V12 also failed checks whose pending rows had gone stale

@@ -152,10 +152,20 @@ views (build/handoff/b/MANIFEST).
 A's top with revision B's ingress views passed design, size, equiv, rtl,
 bench (16 runs), coverage, mutants, gatesim, crossings (the scan inputs
 listed as static in func mode), clocks, ir, grid, lvs, routing, power,
-macros and the constraint checks. It failed slack and electrical with
-revision A's top figures: setup -58.2 ps at SS on 26 quad inputs into the
-ingress, hold -22.3 ps at FF on 925 eviction-bus endpoints, -0.14 ps at TT
-on one, and 55 slew pins.
+macros, drc (99 minutes of the run's 105), goals and the constraint
+checks, and wrote its figures to runs/signoff.csv::
+
+    SIGNOFF FAIL fbwc_top_b (not signed off): 25 passed; failed: frozen,
+    slack, electrical, levels
+
+slack and electrical failed with revision A's top figures: setup -58.2 ps
+at SS on 26 quad inputs into the ingress, hold -22.3 ps at FF on 925
+eviction-bus endpoints, -0.14 ps at TT on one, and 55 slew pins. levels
+failed on run V20's FAIL verdict (its stale rows) and the slice's OPEN run
+V5. frozen did not run: the revision's top database is revision A's file,
+copied, so the check found its start to be the final layout itself. A top
+database that reads the revision's partition abstracts would give it a
+second layout to compare; it is listed in signoff/pending.
 
 Revision C
 ==========

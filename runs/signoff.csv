@@ -100,3 +100,29 @@ fbwc_top,setup_slack_ns,-0.0585
 fbwc_top,synth_cells,11128
 fbwc_top,timed_endpoints,21982
 fbwc_top,wire_length_um,391401
+fbwc_top_b,bench_cycles,12037
+fbwc_top_b,bench_max_open_bursts,16
+fbwc_top_b,bench_resident_quads_per_cycle,4
+fbwc_top_b,bench_resident_tiles_per_slice,24
+fbwc_top_b,bench_resident_window_end_ns,3083
+fbwc_top_b,bench_resident_window_start_ns,1083
+fbwc_top_b,bench_tile_change_slice0_quads_per_cycle,0.948276
+fbwc_top_b,bench_tile_change_slice1_quads_per_cycle,0.948276
+fbwc_top_b,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_top_b,bench_tile_change_slice3_quads_per_cycle,0.943627
+fbwc_top_b,bench_uniform_quads_per_cycle,3.7786
+fbwc_top_b,bench_workload_end_ns,4922
+fbwc_top_b,bench_workload_start_ns,2754
+fbwc_top_b,cell_area_um2,3544.12
+fbwc_top_b,core_area_um2,93562.5
+fbwc_top_b,die_area_um2,94916.1
+fbwc_top_b,excepted_endpoints,368
+fbwc_top_b,exceptions,10
+fbwc_top_b,hold_slack_ns,-0.02226
+fbwc_top_b,max_delays_ns,6
+fbwc_top_b,period_ns,1
+fbwc_top_b,power_mw,365.768
+fbwc_top_b,setup_slack_ns,-0.058215
+fbwc_top_b,synth_cells,11128
+fbwc_top_b,timed_endpoints,21944
+fbwc_top_b,wire_length_um,391401
