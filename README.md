@@ -12,8 +12,8 @@ configures the block.
 
 The design is not signed off. Every level of the base (revision A) is
 routed, extracted and streamed to GDS, and each has a whole sign-off run:
-the slice SIGNOFF FAIL on its planned tree (run V13; run V5 before it was
-OPEN), the ingress and the top SIGNOFF FAIL (runs V11 and V12,
+the slice SIGNOFF FAIL on its planned tree (runs V13 and V15; run V5
+before them was OPEN), the ingress and the top SIGNOFF FAIL (runs V11 and V12,
 runs/signoff_runs.rst), with their misses listed in
 signoff/pending. The RTL is frozen at commit f6867b7, with one change
 since, in the register file wrapper, for the ingress's gate-level runs
@@ -118,7 +118,13 @@ Work on the causes since then, not yet carried through a whole run:
   supply straps off the register files' pin edges and every port buffered.
   Its sign-off (run V13, SIGNOFF FAIL, 21 passed) has no short and passes
   LVS and routing, with setup -18.1 ps and hold -13.7 ps, skew 55.6 ps,
-  but clock slew on 78 pins and DRC on the trunk's double-width wires;
+  but clock slew on 78 pins and DRC on the trunk's double-width wires.
+  Refitted at global route, with the trunk at double spacing (runs C8 to
+  E12, sign-off run V15, SIGNOFF FAIL, 21 passed): setup +3.3 ps and hold
+  +1.5 ps are met, DRC is clean and 2 clock pins are over 60 ps at TT, but
+  the flops spread over 62.9 ps extracted (the refit read 33.3 ps on its
+  incremental routes), and a short of wr_addr[1] to VSS at register file
+  g_row[4] is new;
 - sign-off's func mode no longer times the scan ports, which the interface
   makes don't-care there: flat func setup -67.9 -> -14.4 ps;
 - the ingress is placed again on its own grid, with straps over its
