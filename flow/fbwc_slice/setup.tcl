@@ -80,6 +80,11 @@ set clock_pad_buffers {
 }
 set clock_global_tolerance  6
 
+# global route
+# Gate cloning copied a port buffer and joined the copy to its kept port
+# net, which stopped the setup repair with ODB-0373 (runs C10 and G11).
+set setup_repair_options {-skip_gate_cloning}
+
 # routing
 # The detailed route ends after its seventh iteration (0 to 6). The
 # kernel stopped the flow's route twice in that iteration at 21 GB while

@@ -36,7 +36,12 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -verbose
+# A level may add options of the setup repair (setup_repair_options in its
+# setup).
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup {*}$setup_repair_options -verbose
 # A repair that runs out of buffers leaves its misses for the reports.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
   utl::warn FLW 30 "hold repair stopped: $message"
