@@ -42,10 +42,10 @@ The targets are the specification's. Each figure names the run that made it
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
 | Cells | about 112,000 placed | 126,476 placed (ingress 46,596, four slices of 16,573, top 13,588); routed: ingress 56,259, slice 23,754, top 24,629 (175,904 in all, with taps, port and hold buffers) | runs P5 (926daad), P7 (db5b9fa), T5 (713aaab); E4 (e679f45), E7, E8 (713aaab) |
-| Setup at SS, routed | met | slice -31.3 ps (31 endpoints), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V5 (d354907), V11, V12 (713aaab) |
-| Hold at FF, routed | met | slice -6.4 ps (20 scan-in pins), ingress -3.7 ps (5 endpoints), top -22.3 ps (925 endpoints) | sign-off runs V5 (d354907), V11, V12 (713aaab) |
-| DRC, LVS | clean | ingress and top clean (runs V11, V12, 713aaab; DRC on the windows the deck draws); slice: one short of net2241 to VDD on M4 and 3 router spacing misses at a register file's pins (run V5, d354907) | sign-off runs V5, V11, V12 |
-| IR drop, partition share | at most 1.0% | slice 0.81% (run V5, d354907), ingress 1.16% (VDD, run V11, 713aaab) | sign-off runs V5, V11 |
+| Setup at SS, routed | met | slice +3.3 ps (met), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V15 (93b0255), V11, V12 (713aaab) |
+| Hold at FF, routed | met | slice +1.5 ps (met), ingress -3.7 ps (5 endpoints), top -22.3 ps (925 endpoints) | sign-off runs V15 (93b0255), V11, V12 (713aaab) |
+| DRC, LVS | clean | ingress and top clean (runs V11, V12, 713aaab; DRC on the windows the deck draws); slice DRC clean, one short of wr_addr[1] to VSS on M4 at register file g_row[4] (run V15, 93b0255) | sign-off runs V15, V11, V12 |
+| IR drop, partition share | at most 1.0% | slice 0.86% (run V15, 93b0255), ingress 1.16% (VDD, run V11, 713aaab; 0.55% estimated on its new grid, run IG2) | sign-off runs V15, V11 |
 | IR drop, block | at most 2% | 1.06% on VDD, 1.11% on VSS | sign-off run V12 (713aaab) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E8 (713aaab) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 46.75%, slice 52.09% (final layouts 51.06% and 58.26%: the tree and repair add 9,663 and 7,181 cells); slice on the planned tree 52.52% placed, 54.31% at the tree stage | `make layout_targets`, runs P5/E4, P7/E7 (commit 8159dd4); runs P8, C4 |
