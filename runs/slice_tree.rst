@@ -330,7 +330,10 @@ extracted), the latest flop over 300 ps, the hold buffers over a thousand,
 the short at g_row[4], two clock pins of write gate clone 13 at 75.0 ps at
 TT, and 18 to 19 SE pins of gate clones at up to 0.3835 ns against
 0.32 ns. A split clone's SE pin joins its original's net, so the splits
-lengthened those nets (net4898: 43 pins behind one BUFx24). Run C11's
-route (run R11) was started from its global-route stage, whose setup
-repair ran without buffering or cloning (the resizer stopped twice with
-ODB-0373, a buffer on the kept port net qbus_valid, in runs C10 and G11).
+lengthened those nets (net4898: 43 pins behind one BUFx24). The global-route stage stopped twice on later trees (runs C10 and
+G11) with ODB-0373: gate cloning copied a port buffer and joined the copy
+to its kept port net qbus_valid. The slice's setup repair there now runs
+without gate cloning (commit 191a776), and on run C11's tree it left
+setup at -12.8 ps and hold at FF at -0.4 ps with 1,273 hold buffers (run
+G12). Run C11's route (run R11) was started from run G11, whose setup
+repair had run without buffering as well (-20.2 ps, 1,273 hold buffers).
