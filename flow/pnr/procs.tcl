@@ -1696,15 +1696,15 @@ proc fit_tree_on_global_route {root_name rounds slew_limit pad_master pad_master
     estimate_parasitics -global_routing
   }
 
-  # The target is kept from the first round: rerouted neighbours move a
-  # leaf by several ps, and a target that followed the latest leaf would
-  # pad the whole tree again.
+  # Each padding round is routed globally afresh: rounds on incremental
+  # routes read 33.3 ps of flop skew where a fresh global route of the same
+  # tree read 65.4 ps and the routed tree 62.9 ps (runs C9, R9). The target
+  # is kept from the first round, since a reroute moves a leaf by several
+  # ps and a target that followed the latest leaf would pad the whole tree
+  # again.
   set delays [clock_pad_delays $pad_masters]
   puts "clock tree at global route: pad delays (ps) [dict map {master delay} $delays {format %.1f $delay}]"
   set target ""
-  # Each round is routed globally afresh. Rounds on incremental routes read
-  # 33.3 ps of flop skew where a fresh global route of the same tree read
-  # 65.4 ps and the routed tree 62.9 ps (runs C9, R9).
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
     lassign [pad_leaves_round $delays $tolerance $round $target] target changed
