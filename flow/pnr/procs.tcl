@@ -131,6 +131,18 @@ proc pin_edge {name} {
   return east
 }
 
+# End of a register file's clock branch, 2 um outside its pin edge at the
+# height of its first clock pin
+proc macro_clock_end {name pins} {
+  set inst [[block] findInst $name]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set offset [dbu 2.0]
+  if {[pin_edge $name] eq "west"} {
+    return [list [expr {[[$inst getBBox] xMin] - $offset}] $pin_y]
+  }
+  return [list [expr {[[$inst getBBox] xMax] + $offset}] $pin_y]
+}
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
@@ -1243,18 +1255,11 @@ proc branch_macro_clocks {macro_pins root_name lead master_name reach} {
   set saved $::trunk_corner
   set ::trunk_corner slow
   dict for {macro pins} $groups {
-    set inst [[block] findInst $macro]
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    set offset [dbu 2.0]
-    if {[pin_edge $macro] eq "west"} {
-      set x [expr {[[$inst getBBox] xMin] - $offset}]
-    } else {
-      set x [expr {[[$inst getBBox] xMax] + $offset}]
-    }
+    set end [macro_clock_end $macro $pins]
     set prefix "macro_clock_[regsub -all {[^A-Za-z0-9]+} $macro _]"
     set probe $macro/[[[lindex $pins 0] getMTerm] getName]
     foreach source $sources {
-      lassign [fit_clock_chain $prefix $source $pins [driver_location $source] [list $x $pin_y] \
+      lassign [fit_clock_chain $prefix $source $pins [driver_location $source] $end \
         $master_name $target $probe $reach] stages arrival
       if {$arrival <= $target + 5.0 || $source eq [lindex $sources end]} {
         break
@@ -1619,16 +1624,9 @@ proc refit_macro_branches {lead tolerance master_name} {
       continue
     }
     set start [driver_location $source]
-    set inst [[block] findInst $macro]
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    set offset [dbu 2.0]
-    if {[pin_edge $macro] eq "west"} {
-      set x [expr {[[$inst getBBox] xMin] - $offset}]
-    } else {
-      set x [expr {[[$inst getBBox] xMax] + $offset}]
-    }
+    set end [macro_clock_end $macro $pins]
     remove_clock_chain $prefix $source $stages
-    build_clock_chain $prefix $source $pins $start [list $x $pin_y] $new $master_name
+    build_clock_chain $prefix $source $pins $start $end $new $master_name
     incr changed
   }
   return $changed
