@@ -324,8 +324,8 @@ Level        Run   Verdict      Passed Missed
 fbwc_slice   V5    SIGNOFF OPEN 22     routing, lvs, slack, clocks, electrical
 fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
 fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
-fbwc_ingress V20   SIGNOFF FAIL 24     slack and record on stale pending rows; open:
-(revision B)                           clocks, electrical, ir (revision A's)
+fbwc_ingress V22   SIGNOFF OPEN 25     open: slack, clocks, electrical, ir (revision
+(revision B)                           A's)
 fbwc_top     V21   SIGNOFF FAIL 25     slack, electrical (revision A's top), levels,
 (revision B)                           frozen (not run: the top's database is A's)
 ============ ===== ============ ====== =================================================
@@ -355,7 +355,7 @@ fbwc_ingress clock slew, TT    17 of 8,899 clock pins over 60 ps, worst 82.6 ps 
 fbwc_ingress slew, SS          2 pins at 324.8 ps against 320 ps                  V11
 fbwc_ingress port buffers      8 inputs meet logic without a buffer               V11
 fbwc_ingress IR drop           1.16% VDD, 1.15% VSS against 1.0%                  V11
-fbwc_ingress revision B        revision A's misses only; setup met (+0.8 ps), the V20
+fbwc_ingress revision B        revision A's misses only; setup met (+0.8 ps), the V22
                                four urgent pins buffered
 fbwc_top     revision B        revision A's top misses                            V21
 fbwc_slice   setup, SS         -31.3 ps on 31 qbus inputs                         V5

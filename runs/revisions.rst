@@ -144,6 +144,15 @@ at FF on 4 endpoints, IR drop 1.16% against the 1.0% share, clock slew at
 TT on 21 pins (82.5 ps), 2 data pins at 0.3248 ns and the 8 ports whose
 buffers went in repair.
 
+The same run with the rows removed (run V22, commit 7c63786, -j8, 40
+minutes) gave::
+
+    SIGNOFF OPEN fbwc_ingress_b (not signed off): 25 passed; open: ir, slack,
+    clocks, electrical
+
+so every miss of revision B's ingress is a listed one of revision A, and
+its figures lie within the recorded ones.
+
 make scan_shift-rev_b passes the 4 ingress chains (chain 2 with the flags)
 and the 23 chains of the top, and make handoff-b builds the revision's 27
 views (build/handoff/b/MANIFEST).
@@ -161,8 +170,8 @@ checks, and wrote its figures to runs/signoff.csv::
 slack and electrical failed with revision A's top figures: setup -58.2 ps
 at SS on 26 quad inputs into the ingress, hold -22.3 ps at FF on 925
 eviction-bus endpoints, -0.14 ps at TT on one, and 55 slew pins. levels
-failed on run V20's FAIL verdict (its stale rows) and the slice's OPEN run
-V5. frozen did not run: the revision's top database is revision A's file,
+failed on run V20's FAIL verdict (its stale rows; run V22 came later)
+and the slice's OPEN run V5. frozen did not run: the revision's top database is revision A's file,
 copied, so the check found its start to be the final layout itself. A top
 database that reads the revision's partition abstracts would give it a
 second layout to compare; it is listed in signoff/pending.
