@@ -502,7 +502,7 @@ pads that bring its registers' mean within 6 ps of the latest leaf, from
 pads of 21 to 38 ps measured in place, in rounds that are each routed
 globally afresh. Each register file branch starts at
 the latest point of the trunk from which it can still reach its pins by
-the register mean less the lead, and gains or loses a stage at global
+the register mean less the register files' lead, and gains or loses a stage at global
 route where it misses that by more than 0.6 of a pad.
 
 The two partitions differ in the settings listed in the following table.
