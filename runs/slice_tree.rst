@@ -337,3 +337,21 @@ without gate cloning (commit 191a776), and on run C11's tree it left
 setup at -12.8 ps and hold at FF at -0.4 ps with 1,273 hold buffers (run
 G12). Run C11's route (run R11) was started from run G11, whose setup
 repair had run without buffering as well (-20.2 ps, 1,273 hold buffers).
+
+Run R11 routed to the end (7 iterations at 4 threads, about 80 minutes),
+and its extraction, before any ECO stage, gave the clock figures listed in the following table against run E12.
+
+=========================== ================ ================
+Figure, extracted           Run E12          Run R11
+=========================== ================ ================
+flops at SS (ps)            257.2 to 320.1   278.5 to 304.3
+flop skew at SS (ps)        62.9             25.8
+flop skew at FF (ps)        45.7             28.6
+register file lead, SS (ps) 47.0             43.9
+skew over every sink, SS    n/a              74.3
+=========================== ================ ================
+
+The refit on a fresh global route in every round therefore holds through
+the detailed route. Run R11 was not taken through the ECO stage, final or
+sign-off, and it was made from a scratch copy of the flow with the fix
+of commit 7fe0b87 rather than by make.

@@ -124,7 +124,9 @@ Work on the causes since then, not yet carried through a whole run:
   +1.5 ps are met, DRC is clean and 2 clock pins are over 60 ps at TT, but
   the flops spread over 62.9 ps extracted (the refit read 33.3 ps on its
   incremental routes), and a short of wr_addr[1] to VSS at register file
-  g_row[4] is new;
+  g_row[4] is new. With every refit round on a fresh global route, a
+  probe route (run R11, not yet through the ECO stage and sign-off) read
+  25.8 ps of flop skew extracted at SS;
 - sign-off's func mode no longer times the scan ports, which the interface
   makes don't-care there: flat func setup -67.9 -> -14.4 ps;
 - the ingress is placed again on its own grid, with straps over its
