@@ -118,5 +118,5 @@ E12    fbwc_slice   final         24           +3.3      0.0        +1.5       n
 C11    fbwc_slice   clock tree    24           -114.8    -1.93      -42.3      n/a      54.64%      18,285     0          slice_tree.rst
 G11    fbwc_slice   global route  24           -20.2     -0.48      +2.6       7        55.76%      19,697     1,273      slice_tree.rst
 G12    fbwc_slice   global route  24           -12.8     -0.13      -0.4       7        55.77%      19,701     1,273      slice_tree.rst
-R11    fbwc_slice   detailed      24           not read  not read   not read   n/a      55.76%      19,697     1,273      slice_tree.rst
+R11    fbwc_slice   detailed      24           not read  not read   not read   n/a      55.76%      19,697     0          slice_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -338,7 +338,8 @@ setup at -12.8 ps and hold at FF at -0.4 ps with 1,273 hold buffers (run
 G12). Run C11's route (run R11) was started from run G11, whose setup
 repair had run without buffering as well (-20.2 ps, 1,273 hold buffers).
 
-Run R11 routed to the end (7 iterations at 4 threads, about 80 minutes),
+Run R11 routed to the end in 84 minutes at 4 threads, with 3 router
+markers left,
 and its extraction, before any ECO stage, gave the clock figures listed in the following table against run E12.
 
 =========================== ================ ================
