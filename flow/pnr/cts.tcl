@@ -140,6 +140,28 @@ if {[info exists clock_global_rounds]} {
   set tree_parasitics global_routing
 }
 
+# --------------------------------------------------------------------------
+# Scan enable over the gate clones
+# --------------------------------------------------------------------------
+# A gate clone joins its original's scan-enable leaf net, so that a leaf of
+# the placement's fanout tree grew to 43 loads and 19 SE pins of clones
+# read up to 383.5 ps of slew, against 320 (run V15). The tree is built
+# again over every sink now that the gates are final, below the port's
+# kept buffer.
+set scan_root [[[block] findBTerm scan_en] getNet]
+if {[$scan_root isDoNotTouch]} {
+  foreach iterm [$scan_root getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set scan_root [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+build_fanout_tree scan_en $fanout_buffer $fanout_limit [$scan_root getName]
+detailed_placement
+if {$tree_parasitics eq "global_routing"} {
+  global_route -allow_congestion -congestion_iterations 10
+}
+
 # The tree before repair, for the record
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

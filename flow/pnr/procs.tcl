@@ -548,9 +548,15 @@ proc buffer_group {master name net group {signal_type ""}} {
 
 # A placed buffer tree for a high-fanout input port, built level by level
 # from the sinks' locations. The resizer would chain buffers along the net
-# instead, which took up to 20 stages for scan_en.
-proc build_fanout_tree {port_name buffer_master limit} {
-  set net [[[block] findBTerm $port_name] getNet]
+# instead, which took up to 20 stages for scan_en. A tree built again after
+# the port's buffer is in place starts from the net that the buffer drives
+# (net_name), so that the port buffer stays.
+proc build_fanout_tree {port_name buffer_master limit {net_name ""}} {
+  if {$net_name eq ""} {
+    set net [[[block] findBTerm $port_name] getNet]
+  } else {
+    set net [[block] findNet $net_name]
+  }
   set master [[ord::get_db] findMaster $buffer_master]
 
   # Buffers already on the net are taken out, and their sinks gathered.
