@@ -198,6 +198,25 @@ proc eco_route {nets} {
       dict set touched $name $net
     }
   }
+  # The signal nets of the markers that the routed database still has are
+  # routed again with the touched ones, since a marker carried through the
+  # round reaches the sign-off (run V15: a short of a register file's
+  # wr_addr[1] to VSS, left by the route stage).
+  set carried 0
+  foreach marker [eco_route_markers [file rootname $::env(INPUT_DB)].drc.rpt] {
+    foreach source [lindex $marker 3] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [[block] findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+          && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr carried
+      }
+    }
+  }
+  utl::info FLW 91 "eco_route: $carried nets of the routed database's markers routed again"
   dict for {name net} $touched {
     eco_destroy_wire $net
   }
