@@ -327,7 +327,8 @@ fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
 fbwc_ingress V22   SIGNOFF OPEN 25     open: slack, clocks, electrical, ir (revision
 (revision B)                           A's)
 fbwc_top     V21   SIGNOFF FAIL 25     slack, electrical (revision A's top), levels,
-(revision B)                           frozen (not run: the top's database is A's)
+(revision B)                           frozen (not run: the top's database was A's;
+                                       run V23 passes it on a rebuilt database)
 ============ ===== ============ ====== =================================================
 
 Runs V11 and V12 also failed checks whose pending rows had gone stale

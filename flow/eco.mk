@@ -162,8 +162,9 @@ $$(foreach corner,SS TT FF,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL)_$$(corner).latenc
 rev_$(1)_VIEWS := $$(addprefix $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL),.gds .lef _SS.lib _TT.lib _FF.lib)
 
 # The top's own logic and layout stay revision A's, so its netlist, DEF,
-# SPEF and chain list are linked. The database is copied, since sign-off
-# refuses a [frozen] start that is the final layout itself. The GDS is
+# SPEF and chain list are linked. The database is read again from the DEF
+# over the revision's partition LEFs: a copy of revision A's file is the
+# [frozen] start itself, which sign-off refuses (run V21). The GDS is
 # merged again with the revision's partitions.
 rev_$(1)_TOP       := $$(rev_$(1)_fbwc_top_DIR)
 rev_$(1)_TOP_LEFS  := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(level)_DIR)/$$(level).lef)
@@ -171,11 +172,13 @@ rev_$(1)_TOP_GDS   := $$(foreach level,fbwc_ingress fbwc_slice,$$(rev_$(1)_$$(le
 rev_$(1)_TOP_FILES := 6_final.v 6_final.def 6_final.spef 6_final_slow.spef 6_final_typical.spef \
   6_final_fast.spef scan_chains.txt
 
-$$(rev_$(1)_TOP)/6_final.odb: $(fbwc_top_OUT)/6_final.odb
+$$(rev_$(1)_TOP)/6_final.odb: $(fbwc_top_OUT)/6_final.odb $$(rev_$(1)_TOP_LEFS) $$(call hashed,flow/pnr/rev_top.tcl)
 	mkdir -p $$(@D)
 	for file in $$(rev_$(1)_TOP_FILES); do ln -sfn $$(abspath $(fbwc_top_OUT))/$$$$file $$(@D)/$$$$file; done
 	rm -f $$@
-	cp $$< $$@
+	INGRESS_DIR=$$(rev_$(1)_fbwc_ingress_DIR) SLICE_DIR=$$(rev_$(1)_fbwc_slice_DIR) \
+	  INPUT_DEF=$(fbwc_top_OUT)/6_final.def OUTPUT_DB=$$@ \
+	  $(OPENROAD) -threads 1 -no_init -exit -log $$(basename $$@).log flow/pnr/rev_top.tcl
 
 $$(addprefix $$(rev_$(1)_TOP)/,$$(rev_$(1)_TOP_FILES)): $$(rev_$(1)_TOP)/6_final.odb ;
 

@@ -174,7 +174,26 @@ failed on run V20's FAIL verdict (its stale rows; run V22 came later)
 and the slice's OPEN run V5. frozen did not run: the revision's top database is revision A's file,
 copied, so the check found its start to be the final layout itself. A top
 database that reads the revision's partition abstracts would give it a
-second layout to compare; it is listed in signoff/pending.
+second layout to compare.
+
+Run V23: the revision's top database
+------------------------------------
+
+make now writes the revision's top database by reading revision A's top
+DEF again over the revision's partition LEFs (flow/pnr/rev_top.tcl), in
+place of the copy. The database was built so on run V21's inputs (revision
+B of run X11 and run E8's top) and judged by
+`signoff run signoff/fbwc_top_b.toml --only frozen` (run V23, 97 s). Every
+kept item passed::
+
+    pass netlist 0 changes        pass clock_tree 0 changes
+    pass placement 0 changes      pass pins 0 changes
+    pass pin_order 0 changes      pass outline 0 changes
+    pass ports 0 changes
+
+The only failure was the pending row of the check, which had nothing left
+to cover and was removed. The other checks of the revision's top were not
+run again, so run V21's verdict stands for them.
 
 Revision C
 ==========

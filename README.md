@@ -28,7 +28,8 @@ slices. Revision B is built by make on the routed ingress of run E7 with
 355 cells added (limit 400), proved equivalent to its changed RTL, and
 meets setup; its ingress is SIGNOFF OPEN on revision A's listed misses
 (run V22) and its top fails on revision A's top misses, and its frozen
-check could not run (run V21, runs/revisions.rst). Revision C passes its bench,
+check, which could not run there (run V21), passes on the rebuilt top
+database (run V23, runs/revisions.rst). Revision C passes its bench,
 but no patch of it has come within the limit (best 907 cells), so it is
 not built. Neither revision is signed off.
 
@@ -166,7 +167,7 @@ revision before it. The results are listed in the following table
 | Equivalence, final netlist against the changed RTL | pass: 8,903 registers, 678 outputs, 1,728 macro inputs (runs V14, V20) | not run |
 | Setup at SS, hold at FF | setup +0.8 ps, hold -3.5 ps (4 endpoints, revision A's) (run X11) | not built |
 | Scan shift, every chain | ingress 4 of 4, top 23 of 23, with the urgent flags in chain 2 (run X11) | not built |
-| Sign-off | ingress SIGNOFF OPEN (run V22: only revision A's listed misses); top SIGNOFF FAIL (run V21) on revision A's top misses, the ingress's earlier FAIL verdict (run V20, stale pending rows) and frozen (the top's database is revision A's file, so the check has no second layout) | not run |
+| Sign-off | ingress SIGNOFF OPEN (run V22: only revision A's listed misses); top SIGNOFF FAIL (run V21) on revision A's top misses, the ingress's earlier FAIL verdict (run V20, stale pending rows) and frozen (the top's database was revision A's file; run V23 passes frozen on the database that make now reads over revision B's views) | not run |
 | Hand-off views | `make handoff-b`: 27 views | not built |
 
 Revision C's design review found that its early eviction never starts
