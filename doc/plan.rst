@@ -561,7 +561,9 @@ sign-off holds it at the mode's value by case analysis. The flow still
 times it at the functional clock, so that the shift paths are placed and
 repaired for hold. Each partition gets 650 ps for its own scan_en tree and
 the top 350 ps from its pin to the partition pins. With no budget the
-slices' trees took 915 ps, which the top could not meet (run T1).
+slices' trees took 915 ps, which the top could not meet (run T1). The tree
+is built again once the clock gates and their clones are final, because a
+clone joins its original's leaf (run V15: 19 SE pins at up to 383.5 ps).
 
 11. Implementation
 ==================
@@ -588,9 +590,9 @@ make early-LEVEL            early sign-off of one level on its netlist
 make floorplan-LEVEL        scan swap, floorplan and power grid
 make global_place-LEVEL     global placement, scan chains (CI stops here)
 make place-LEVEL            scan_en tree, detailed placement, its picture
-make cts-LEVEL              clock tree, macro clock buffers, repair
+make cts-LEVEL              clock tree, gate clones, scan_en tree over them
 make route-LEVEL            global route and repair, detailed route, fill
-make eco-LEVEL              setup repair by Vt swaps on the routed level
+make eco-LEVEL              repair on the routed level, route of its nets
 make final-LEVEL            extraction, netlist, reports, GDS, picture
 make abstract-LEVEL         LEF, timing views and mean latency per corner
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
@@ -615,12 +617,14 @@ latency at the top registers' mean at FF, and a chain ahead of the top's
 tree delays the top's registers where the ingress cannot be reached that
 early (runs K4 to K6, T3).
 
-The ECO stage repairs setup on the routed level's own extraction by Vt
-swaps only, which keep the routing: an incremental detailed route of added
-buffers crashed (run E1), and swaps made through the resizer left nets
-without wires (run E2), so the swaps are written onto a copy of the routed
-database read apart from the session. Hold misses after routing are left
-to the reports.
+The ECO stage repairs the routed level on its own extraction. Design
+rules, setup (to a 20 ps margin) and hold (to 2 ps) are repaired by the
+resizer, which only adds and resizes cells, and a flop whose setup still
+fails gets a clock buffer of its own where its hold can spare it. Only the
+new and resized cells are legalized. Their nets, and the nets of the
+markers that the detailed route left, lose their wires and are routed
+again in fresh sessions, up to four passes. A pin without an access point
+(DRT-1231) puts its net into the next pass (runs E1 and E9 to E12).
 
 11.1 RTL freeze
 ---------------
