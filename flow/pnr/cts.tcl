@@ -58,9 +58,12 @@ if {![info exists cts_options]} {
 }
 if {[info exists clock_trunk_buffer]} {
   set tree_root [build_clock_trunk core_clk $clock_trunk_buffer $clock_trunk_reach]
-  # Double spacing at the default width: double-width trunk wires broke
-  # M4.W.3 and M5.W.3 where they turned (run V13).
-  create_ndr -name clock_trunk -width *1 -spacing $clock_trunk_spacing
+  # A trunk wider than the default takes an odd multiple of it, since M4
+  # to M7 must not be an even multiple wide (M4.W.3 and M5.W.3, run V13).
+  if {![info exists clock_trunk_width]} {
+    set clock_trunk_width *1
+  }
+  create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
   foreach net [[block] getNets] {
     if {[string match clock_trunk_* [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]
