@@ -263,3 +263,52 @@ Not run
   to the tree report, which came out the same (flops 248.6 to 279.1 ps,
   register files 60.6 ps ahead, as in run C4). The new branch acts only
   where a level sets macro_clock_root_buffer.
+
+Runs IC8 to IG4: Trunk Width
+============================
+
+The main line's flow (commit 1365899) was run by make from run IP1's
+placement (runs IC8 and IG3). Its trunk is at the default width with double
+spacing, as the slice's since run V13, and its clock levels take equal
+shares of the fanout. Read on global-route parasitics the same way as run
+IG2, its flops came out 40 to 70 ps later and much wider:
+
+=================== ================= ================= =================
+Figure at SS        IG2 (2x width)    IG3 (1x width)    IG4 (3x width)
+=================== ================= ================= =================
+flops (ps)          301.6 to 337.0    343.6 to 407.6    273.9 to 319.2
+flop mean (ps)      317.1             369.0             297.7
+flop skew (ps)      35.4              64.0              45.3
+flop skew at FF     not read          57.6              38.1
+register file lead  70.8              88.7              61.5
+hold buffers, tree  2,767             3,037             2,921
+hold buffers, GR    599               1,036             375
+setup at SS, GR     -7.1 ps           -12.5 ps          -13.4 ps
+=================== ================= ================= =================
+
+The tree stage's log shows the cause before any routing: the latest
+unpadded leaf mean is 312.3 ps with the default width (IC8) and 266.1 ps
+with three times the width (IC9), against 286.9 ps at twice the width
+(IC6). The level cuts are not the cause. Run IC8's flow with the former
+median cuts gave 325.1 ps, later still, so the equal shares stay. Twice
+the width broke M4.W.3 and M5.W.3 in the slice (run V13), because the deck
+forbids M4 to M7 wires whose width is an even multiple of the minimum. An
+odd multiple is allowed, so the ingress trunk is now three times the
+default width at double spacing (commit 030494f, run IC9 and its global
+route IG4, both in a scratch copy of that flow). No route of such a trunk
+has been checked for DRC yet.
+
+Most hold buffers of the tree stage are on the quad inputs. Before repair,
+run IC9's tree has 1,019 endpoints under 0 ps of hold at FF: 649 input
+stage registers, 303 scan inputs, 34 register file inputs and 33 others.
+The quad inputs' minimum delay is 0 ps at the reference register, whose
+early arrival launches them, while the capture register's late arrival
+with the 5% derate, the 8 ps hold uncertainty and 7.6 ps of hold time
+leaves each 29 to 38 ps short. Each needs two or three hold buffers, which
+make most of the 2,921. A minimum input delay that the top's own port
+buffer and channel wire guarantee would remove most of them. It needs the
+top's output budgets to match and flat timing to show it, and it was not
+tried.
+
+Run IG3 went on to the detailed route by make (commit 1365899, before the
+width change), so its sign-off shows the default-width tree.

@@ -119,4 +119,12 @@ C11    fbwc_slice   clock tree    24           -114.8    -1.93      -42.3      n
 G11    fbwc_slice   global route  24           -20.2     -0.48      +2.6       7        55.76%      19,697     1,273      slice_tree.rst
 G12    fbwc_slice   global route  24           -12.8     -0.13      -0.4       7        55.77%      19,701     1,273      slice_tree.rst
 R11    fbwc_slice   detailed      24           not read  not read   not read   n/a      55.76%      19,697     0          slice_tree.rst
+P9     fbwc_slice   placement     24           +0.5      0.0        -5.7       not read 52.52%      17,054     n/a        slice_tree.rst
+C12    fbwc_slice   clock tree    24           -162.4    -3.57      -31.3      n/a      55.05%      18,552     0          slice_tree.rst
+G13    fbwc_slice   global route  24           -20.5     -0.46      +2.7       4        56.06%      19,830     36         slice_tree.rst
+R12    fbwc_slice   detailed      24           not read  not read   not read   n/a      56.06%      19,830     0          slice_tree.rst
+IC8    fbwc_ingress clock tree    24           +0.1      0.0        +9.4       n/a      49.69%      52,400     3,037      ingress_tree.rst
+IG3    fbwc_ingress global route  24           -12.5     -0.02      +5.8       0        50.23%      53,872     1,036      ingress_tree.rst
+IC9    fbwc_ingress clock tree    24           +0.3      0.0        +6.1       n/a      49.59%      52,154     2,921      ingress_tree.rst
+IG4    fbwc_ingress global route  24           -13.4     -0.04      +6.3       0        49.75%      52,546     375        ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
