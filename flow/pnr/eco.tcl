@@ -154,6 +154,12 @@ foreach pin [failing_endpoints min fast 0] {
     -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
 }
 puts "eco: $index hold buffers inserted by pin, [llength $skipped] endpoints without setup room: $skipped"
+
+# Setup and hold moves can leave a slew miss behind the first repair (run
+# V24: _14441_/B at 327 ps at SS, after seven nets were repaired).
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -verbose
+}
 timing_line after
 
 # --------------------------------------------------------------------------
