@@ -592,7 +592,7 @@ make global_place-LEVEL     global placement, scan chains (CI stops here)
 make place-LEVEL            scan_en tree, detailed placement, its picture
 make cts-LEVEL              clock tree, gate clones, scan_en tree over them
 make route-LEVEL            global route and repair, detailed route, fill
-make eco-LEVEL              repair on the routed level, route of its nets
+make eco-LEVEL              repair and route on the routed level, Vt swaps
 make final-LEVEL            extraction, netlist, reports, GDS, picture
 make abstract-LEVEL         LEF, timing views and mean latency per corner
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
@@ -624,7 +624,10 @@ fails gets a clock buffer of its own where its hold can spare it. Only the
 new and resized cells are legalized. Their nets, and the nets of the
 markers that the detailed route left, lose their wires and are routed
 again in fresh sessions, up to four passes. A pin without an access point
-(DRT-1231) puts its net into the next pass (runs E1 and E9 to E12).
+(DRT-1231) puts its net into the next pass (runs E1 and E9 to E12). A last
+stage moves the drivers of any remaining slew miss, and cells on failing
+setup paths, to the faster flavour of the same cell, which keeps the
+routing.
 
 11.1 RTL freeze
 ---------------

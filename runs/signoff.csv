@@ -62,18 +62,18 @@ fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_slice,bench_uniform_quads_per_cycle,3.7786
 fbwc_slice,bench_workload_end_ns,4922
 fbwc_slice,bench_workload_start_ns,2754
-fbwc_slice,cell_area_um2,3901.14
+fbwc_slice,cell_area_um2,3658.47
 fbwc_slice,core_area_um2,11179.2
 fbwc_slice,die_area_um2,11640.7
 fbwc_slice,excepted_endpoints,0
 fbwc_slice,exceptions,1
-fbwc_slice,hold_slack_ns,-0.006351
+fbwc_slice,hold_slack_ns,0.000366
 fbwc_slice,period_ns,1
-fbwc_slice,power_mw,66.3257
-fbwc_slice,setup_slack_ns,-0.031336
+fbwc_slice,power_mw,67.8791
+fbwc_slice,setup_slack_ns,0.008531
 fbwc_slice,synth_cells,15641
-fbwc_slice,timed_endpoints,27026
-fbwc_slice,wire_length_um,215432
+fbwc_slice,timed_endpoints,27844
+fbwc_slice,wire_length_um,208197
 fbwc_top,bench_cycles,12037
 fbwc_top,bench_max_open_bursts,16
 fbwc_top,bench_resident_quads_per_cycle,4

@@ -3,7 +3,8 @@
 # ==========================================================================
 # Cells on failing paths move to a faster Vt flavour of the same cell.
 # Flavours share the footprint and pins, so the routing stays as it is and
-# the stage needs no route. A revision runs it between its routed rounds.
+# the stage needs no route. Every level runs it after its ECO stage, and a
+# revision between its routed rounds.
 
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/pnr/checks.tcl
