@@ -356,3 +356,68 @@ The refit on a fresh global route in every round therefore holds through
 the detailed route. Run R11 was not taken through the ECO stage, final or
 sign-off, and it was made from a scratch copy of the flow with the fix
 of commit 7fe0b87 rather than by make.
+
+Runs P9 to V24: The Slice by Make
+=================================
+
+The slice was built again by make from its synthesis netlist with the
+committed flow (commit e1403dd): placement P9, tree C12, global route G13,
+route R12 and ECO stage E13, signed off as run V24. Two faults of run V15
+were fixed first. The scan-enable fanout tree is built again once the gate
+clones are final (commit 1365899), since a split clone joined its
+original's leaf (net4898, 43 pins). The ECO stage routes the nets of the
+route's own remaining markers again with its touched nets (commit
+e1403dd), since run V15's short had been carried through it.
+
+Placement P9 reproduced run P8 exactly (52.52%, 17,054 cells, setup
++0.5 ps, hold -5.7 ps at FF). The tree was fitted on global-route
+parasitics in four padding rounds::
+
+    clock tree at global route: round 4, 514 leaves, flops 295.3 to 329.0 ps (mean 308.7), target 307.6 ps, widest gap 15.1 ps, 54 leaves padded again
+    fanout tree of scan_en: 274 buffers removed, 6395 sinks
+    fanout tree of scan_en: 541 buffers in 3 levels
+
+The route left 7 markers after its seven iterations (6 metal spacing, 1
+end-of-line keep-out). The ECO stage repaired 7 slew nets, set 2 clock
+buffers for skew, and routed 70 nets, 4 of them from the route's markers,
+in one pass of 50 minutes::
+
+    eco_route: 4 nets of the routed database's markers routed again
+    eco_route: pass 1, 3001 s: status routed violations 0 kept 0 iterations {652 27 18 6 6 0}
+
+The results are listed in the following table against run V15.
+
+======================================= ======================= ==========================
+Figure                                  Run V15 (runs C9-E12)   Run V24 (runs P9-E13)
+======================================= ======================= ==========================
+flops SS, tree on global route (ps)     not read fresh          299.1 to 329.9 (30.8)
+flops SS, extracted final (ps)          257.2 to 339.8          279.6 to 332.7 (53.1)
+flop skew FF, extracted final (ps)      45.7                    30.8
+register files ahead, SS (ps)           47.2                    46.0
+clock slew TT, pins over 60 ps          2, worst 75.0 ps        0, worst 49.9 ps
+port skew SS (ps)                       43.5                    41.5 (50 allowed)
+hold buffers (tree and global route)    1,519                   36
+router markers after the ECO stage      2 (one short)           0
+setup SS, sign-off (ps)                 +3.3                    +8.5
+hold SS / TT / FF, sign-off (ps)        n/a / +5.0 / +1.5       +0.4 / +5.5 / +1.0
+slew pins over 320 ps                   19 (SE pins of clones)  1 (_14441_/B, 327.1 ps)
+cells, final                            20,181                  19,853
+utilization, final                      56.14%                  56.09%
+IR drop VDD / VSS                       0.86%                   0.87% / 0.76%
+======================================= ======================= ==========================
+
+Run V24 gave SIGNOFF FAIL with 24 checks passed. routing, lvs and clocks
+failed only because their pending rows had nothing left to cover (the
+short and the clock slew are gone). electrical stayed open on one pin:
+_14441_/B, an OR5x1 input 28 um from its OAI21x1_R driver, at 327.1 ps at
+SS. The ECO's repair had fixed seven slew nets before its setup and hold
+moves, and one of those moves left this one. Every level now runs the
+Vt-swap stage after its ECO stage (commit 8fcaf11), which moves the driver
+of a net over the slew limit to its LVT twin without a route.
+
+The extracted flop skew at SS (53.1 ps) includes the registers behind the
+ECO stage's two clock buffers for setup; the flops were not read without
+them (run R11 read 25.8 ps before any ECO stage). The global route needed
+36 hold buffers, against 1,273 for the same tree settings in run G12. The
+scan-enable tree built over the clones is the only change to the tree
+stage between the two, and the drop was not examined further.
