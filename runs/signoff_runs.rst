@@ -341,3 +341,39 @@ gatesim (24 runs), mutants and goals passed.
 
 Figures: 20,181 placed cells, 56.14%, 211,172 um of wire, 68.4 mW, clock
 latency 270.7 ps and skew 75.8 ps, port skew 43.5 ps.
+
+Runs V24 and V26: the slice built by make
+=========================================
+
+`signoff run signoff/fbwc_slice.toml -j 4 --record` on the build of runs
+P9 to E13 (runs/slice_tree.rst; make at commit e1403dd) took 31 minutes and
+gave::
+
+    SIGNOFF FAIL fbwc_slice (not signed off): 24 passed; failed: routing, lvs,
+    clocks; open: electrical
+
+routing, lvs and clocks failed only on pending rows that had nothing left
+to cover. electrical stayed open on one pin, _14441_/B at 0.3271 ns at SS.
+The Vt-swap stage that every level now runs after its ECO stage (commit
+8fcaf11) moved that pin's driver, an OAI21x1, to its LVT twin, with no
+route. The stale rows were removed, and run V26 (the same command, on the
+new final database) gave::
+
+    SIGNOFF PASS fbwc_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+============= ===================================== =====================================
+Check         Run V15                               Run V26
+============= ===================================== =====================================
+slack         setup +3.3 ps, hold +1.5 ps at FF,    setup +8.5 ps, hold +0.4 ps at SS,
+              +5.0 ps at TT                         +5.5 ps at TT, +1.0 ps at FF
+clocks        slew at TT 75.0 ps (2 pins), port     slew at TT 49.9 ps (none over), port
+              skew 43.5 ps                          skew 41.5 ps
+routing, lvs  short of wr_addr[1] to VSS            pass
+electrical    19 SE pins of gate clones at up to    pass (worst 0.2406 ns at TT)
+              0.3835 ns
+ir            0.86%                                 0.87% VDD, 0.76% VSS
+============= ===================================== =====================================
+
+Figures: 19,853 placed cells, 56.09%, 208,200 um of wire, 67.9 mW, 15,641
+synthesized cells.
