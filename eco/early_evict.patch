@@ -1,7 +1,11 @@
 diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 --- a/rtl/fbwc_slice.v
 +++ b/rtl/fbwc_slice.v
-@@ -111,19 +111,25 @@
+@@ -107,23 +107,29 @@
+   // Tags and recency
+   // --------------------------------------------------------------------------
+ 
+-  wire [RESIDENT_TILES-1:0] target;
    wire [ENTRY_BITS-1:0]     target_index;
    wire                      install;
    wire                      target_evicting;
@@ -21,6 +25,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
    wire                      any_valid;
  
 +  // Kept nets, on which the patch of the routed base places the change
++  (* keep *) wire [RESIDENT_TILES-1:0] target;
 +  (* keep *) wire [RESIDENT_TILES-1:0] changed_entry;
 +  (* keep *) wire [RESIDENT_TILES-1:0] oldest;
 +  (* keep *) wire [RESIDENT_TILES-1:0] victim;
@@ -128,7 +133,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -123,7 +129,73 @@
+@@ -123,7 +129,91 @@
      end
    end
  
@@ -146,11 +151,29 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  wire                          full = &entry_valid;
 +  reg                           free_unordered;
 +
-+  assign lowest_free[0] = ~entry_valid[0];
++  // The valid bits below a slot are taken in groups of four, which the
++  // patch of the routed base builds once and shares between the slots.
++  localparam GROUPS = ENTRIES / 4;
++
++  (* keep *) wire [GROUPS-1:0] group_valid;
++  wire            [GROUPS:0]   groups_below;
++
++  assign groups_below[0] = 1'b1;
 +
 +  generate
-+    for (slot = 1; slot < ENTRIES; slot = slot + 1) begin : g_lowest_free
-+      assign lowest_free[slot] = ~entry_valid[slot] & (&entry_valid[slot-1:0]);
++    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_group_valid
++      assign group_valid[slot]    = &entry_valid[4*slot +: 4];
++      assign groups_below[slot+1] = groups_below[slot] & group_valid[slot];
++    end
++  endgenerate
++
++  generate
++    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : g_lowest_free
++      if (slot % 4 == 0) begin : g_first
++        assign lowest_free[slot] = ~entry_valid[slot] & groups_below[slot/4];
++      end else begin : g_next
++        assign lowest_free[slot] = ~entry_valid[slot] & groups_below[slot/4] & (&entry_valid[slot-1:slot-slot%4]);
++      end
 +    end
 +  endgenerate
 +
@@ -203,7 +226,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Match stage
-@@ -140,10 +212,11 @@
+@@ -140,10 +230,11 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
@@ -217,8 +240,12 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -157,10 +230,11 @@
-   wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
+@@ -154,13 +245,14 @@
+   wire changed_same = prior_change & prior_install & decide_same_tag;
+ 
+   wire               hit  = (decide_hit & ~changed_hit) | changed_same;
+-  wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
++  (* keep *) wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
  
    // A miss with every entry valid needs the eviction buffer.
 -  wire full = &entry_valid;
@@ -232,7 +259,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +243,33 @@
+@@ -169,14 +261,33 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -270,7 +297,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +281,16 @@
+@@ -188,7 +299,16 @@
      end
    end
  
@@ -288,7 +315,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +343,9 @@
+@@ -241,9 +361,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -300,7 +327,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +354,13 @@
+@@ -252,11 +372,13 @@
    end
  
    // valid bits
