@@ -34,15 +34,17 @@ rev_c_LEVEL    := fbwc_slice
 rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
 # Revision C changes the next state of every recency register, so its
-# patch is placed on the nets that its RTL keeps, in this order. The
-# recency registers are simulated as orders of the entries, and patterns
-# in which an early eviction shows are added, since random values rarely
-# raise one.
+# patch is placed on the nets that its RTL keeps, in this order, in two
+# passes. New logic is copied from the revision synthesized with those nets
+# cut. The recency registers are simulated as orders of the entries, and
+# patterns in which an early eviction starts are added, since random
+# values rarely raise one.
+rev_c_STRUCTURE   := yes
 rev_c_BIT         := (\\\[[0-9]+\\\])?$$
-rev_c_PATCH_ARGS  := --events 4096 --order 'u_recency\.g_row\[(?P<row>[0-9]+)\]\.g_column\[(?P<column>[0-9]+)\]' \
-  --cut '^evict_start$$' --cut '^u_tags\.victim_recent$$' --cut '^u_tags\.install_entry$(rev_c_BIT)' \
-  --cut '^victim$(rev_c_BIT)' --cut '^changed_entry$(rev_c_BIT)' --cut '^touch_entry$(rev_c_BIT)' \
-  --cut '^u_tags\.entry_drop$(rev_c_BIT)' \
+rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --cut-rounds 2 \
+  --order 'u_recency\.g_row\[(?P<row>[0-9]+)\]\.g_column\[(?P<column>[0-9]+)\]' \
+  --cut '^u_tags\.install_entry$(rev_c_BIT)' --cut '^changed_entry$(rev_c_BIT)' --cut '^victim$(rev_c_BIT)' \
+  --cut '^touch_entry$(rev_c_BIT)' --cut '^u_tags\.entry_drop$(rev_c_BIT)' --cut '^evict_start$$' \
   --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)'
 
 # Folders of each revision's levels. A partition that a revision leaves
@@ -98,13 +100,23 @@ $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v: $$(call hashed,$$(rev_$(1)_RTL) $(S
 	$$(rev_$(1)_SRC)/flow/synth/synth.sh $$(rev_$(1)_LEVEL) $$(@D)
 
 # functional patch against the routed base level
+rev_$(1)_STRUCTURE_V := $$(if $$(rev_$(1)_STRUCTURE),$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).structure.v)
+
 $$(rev_$(1)_OUT)/eco_edits.tcl: $$(call hashed,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v \
-    $$(rev_$(1)_BASE)/6_final.v scripts/eco_patch.py)
+    $$(rev_$(1)_BASE)/6_final.v scripts/eco_patch.py $$(rev_$(1)_STRUCTURE_V))
 	set -o pipefail; $(PYTHON) scripts/eco_patch.py --routed $$(rev_$(1)_BASE)/6_final.v \
 	  --synth $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v --liberty $(ECO_LIBERTY) \
+	  $$(addprefix --structure ,$$(rev_$(1)_STRUCTURE_V)) \
 	  --tag rev_$(1) $(ECO_PATCH_ARGS) $$(rev_$(1)_PATCH_ARGS) --edits $$@.tmp --report $$(@D)/eco_patch.rpt \
 	  --netlist $$(@D)/eco_patched.v --trace $$(@D)/eco_patch.trace | tee $$(@D)/eco_patch.log
 	mv $$@.tmp $$@
+
+# The same RTL with its kept nets cut, whose gates the patch copies in
+# place of the changed netlist's, since those reach across the kept nets.
+$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).structure.v: $$(call hashed,$$(rev_$(1)_RTL) $(SYNTH_FILES) \
+    scripts/eco_structure.tcl)
+	TMPDIR=/tmp OMP_NUM_THREADS=1 ECO_SOURCE=$$(rev_$(1)_SRC) ECO_LEVEL=$$(rev_$(1)_LEVEL) ECO_OUTPUT=$$@ \
+	  yosys -q -l $$(basename $$@).log -c scripts/eco_structure.tcl
 
 # edits, legalization and routing on a copy of the routed database
 $$(rev_$(1)_OUT)/5_3_eco.odb: $$(rev_$(1)_BASE)/6_final.odb $$(call hashed,$$(rev_$(1)_OUT)/eco_edits.tcl \

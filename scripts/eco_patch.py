@@ -781,18 +781,22 @@ class Patterns:
         for index, pattern in enumerate(self.orders):
             match = pattern.search(key)
             if match:
-                row, column = int(match.group("row")), int(match.group("column"))
-                value = 0
-                for bit, (newer, older) in enumerate(zip(self.rank(index, row), self.rank(index, column))):
-                    if newer > older:
-                        value |= 1 << bit
-                return value
+                newer = self.rank(index, int(match.group("row")))
+                older = self.rank(index, int(match.group("column")))
+                greater = 0
+                equal = (1 << 2 * self.quarter) - 1
+                for high, low in zip(newer, older):
+                    greater |= equal & high & ~low
+                    equal &= ~(high ^ low)
+                return greater
         return None
 
     def rank(self, index, entry):
+        """An entry's rank in each pattern's order, as bit planes from the
+        most significant down, so that ranks compare in whole words."""
         if (index, entry) not in self.ranks:
             generator = random.Random(f"{self.seed}:order{index}:{entry}")
-            self.ranks[(index, entry)] = [generator.random() for _ in range(2 * self.quarter)]
+            self.ranks[(index, entry)] = [generator.getrandbits(2 * self.quarter) for _ in range(24)]
         return self.ranks[(index, entry)]
 
     def port(self, name):
@@ -821,12 +825,15 @@ def inverted_state(cell):
     return (cell.compare(*values) & 1) == 0
 
 
-def simulate(design, patterns, zero=(), order=None):
+def simulate(design, patterns, zero=(), order=None, inputs=None):
     mask = patterns.mask
     values = {}
     for port, direction in design.ports.items():
         if direction == "input":
-            values[design.port_net[port]] = patterns.port(port)
+            if inputs is not None and port in inputs:
+                values[design.port_net[port]] = inputs[port] & mask
+            else:
+                values[design.port_net[port]] = patterns.port(port)
     for net, source in design.driver.items():
         if source[0] == CONST:
             values[net] = mask if source[1] else 0
@@ -983,6 +990,7 @@ class Engine:
         self.session_implemented = {}
         self.inverters = {}
         self.tie_nets = {}
+        self.structure = None
 
     # ----------------------------------------------------------------------
     # small utilities
@@ -1234,13 +1242,22 @@ class Engine:
     # implementing a node: reuse, inverter or a copied gate
     # ----------------------------------------------------------------------
     def implement(self, net, forbidden, changed):
-        memo = self.session_implemented if forbidden else self.implemented
-        if net in memo:
-            routed_net = memo[net]
-            if self.values.get(routed_net) == self.value_new[net] and routed_net in self.routed.driver:
-                return routed_net
+        # On cut nets a build from an earlier session serves while it lives
+        # and lies outside this session's forbidden fanout.
+        memos = (self.session_implemented,) if forbidden else (self.implemented,)
+        if forbidden and self.options.cut:
+            memos = (self.session_implemented, self.implemented)
+        for memo in memos:
+            if net in memo:
+                routed_net = memo[net]
+                if (memo is not self.implemented or not forbidden or routed_net not in forbidden) \
+                        and self.values.get(routed_net) == self.value_new[net] and routed_net in self.routed.driver:
+                    return routed_net
         routed_net = self.implement_node(net, forbidden, changed)
-        memo[net] = routed_net
+        if forbidden:
+            self.session_implemented[net] = routed_net
+        if not forbidden or self.options.cut:
+            self.implemented[net] = routed_net
         return routed_net
 
     def implement_node(self, net, forbidden, changed):
@@ -1263,6 +1280,8 @@ class Engine:
             result = self.resynthesize(net, forbidden, changed)
             if result is not None:
                 return result
+        if self.structure is not None and net in self.structure_nets:
+            return self.implement_structure(self.structure_nets[net], forbidden, changed)
         inputs = {}
         for input_pin in cell.inputs:
             input_net = self.new.conns[inst].get(input_pin)
@@ -1282,6 +1301,117 @@ class Engine:
         self.eval_inst(name, changed)
         if self.values.get(result) != self.value_new[net]:
             self.notes.append(f"copy of {net} is off its signature")
+        return result
+
+    # ----------------------------------------------------------------------
+    # copies from the structure netlist, cut at the kept nets
+    # ----------------------------------------------------------------------
+    def load_structure(self, structure):
+        """The changed RTL synthesized with every kept net cut into an
+        output and an input of its own (NAME.cut.i). A copy taken from it
+        reads the kept nets, where the changed netlist's gates read the
+        registers behind them."""
+        self.structure = structure
+        self.structure_nets = {}
+        self.structure_cuts = {}
+        inputs = {}
+        for port, direction in structure.ports.items():
+            if direction == "input" and port.endswith(".cut.i"):
+                name = port[:-len(".cut.i")]
+                if name.startswith("\\") and SIMPLE.match(name[1:]):
+                    name = name[1:]
+                net = self.new.find(name)
+                if net not in self.value_new:
+                    fail(f"cut net {name} of the structure netlist is not in the changed netlist")
+                self.structure_cuts[structure.port_net[port]] = net
+                inputs[port] = self.value_new[net]
+            elif direction == "output" and port not in self.new.ports:
+                net = self.new.find(port)
+                if net in self.value_new:
+                    self.structure_nets[net] = structure.port_net[port]
+        self.value_structure = simulate(structure, self.patterns, inputs=inputs)
+        wrong = [net for net, node in self.structure_nets.items()
+                 if self.value_structure.get(node) != self.value_new[net]]
+        if wrong:
+            fail(f"structure netlist differs from the changed netlist at {len(wrong)} kept nets, "
+                 f"{odb_name(wrong[0])} first")
+        self.structure_memo = {}
+        log(f"structure netlist: {len(self.structure_cuts)} cut nets, {len(self.structure_nets)} kept outputs")
+
+    def implement_structure(self, node, forbidden, changed):
+        """Routed net that carries a net of the structure netlist: a cut
+        input is its kept net, a register or port is the routed one, a net
+        whose value a routed net carries is reused, and any other net is a
+        copy of its gate."""
+        structure = self.structure
+        key = ("structure", node)
+        for memo in ((self.session_implemented, self.structure_memo) if forbidden else (self.structure_memo,)):
+            if key in memo:
+                routed_net = memo[key]
+                if routed_net not in forbidden and self.values.get(routed_net) == self.value_structure[node] \
+                        and routed_net in self.routed.driver:
+                    return routed_net
+        memo = self.structure_memo
+        if node in self.structure_cuts:
+            result = self.implement(self.structure_cuts[node], forbidden, changed)
+            memo[key] = result
+            return result
+        source = structure.driver.get(node)
+        if source is None:
+            fail(f"net {node} of the structure netlist has no driver")
+        while source[0] not in (PORT, CONST) and structure.cells[source[0]].is_buffer():
+            node = structure.conns[source[0]][structure.cells[source[0]].inputs[0]]
+            source = structure.driver.get(node)
+            if node in self.structure_cuts:
+                return self.implement_structure(node, forbidden, changed)
+        target = self.value_structure[node]
+        result = None
+        if source[0] == PORT:
+            result = self.routed.port_net[source[1]]
+        elif source[0] == CONST:
+            found = self.tie(source[1])
+            result = found[0] if found else None
+        elif not structure.comb(source[0]):
+            inst, pin = source
+            if inst in self.new_flop_outputs:
+                result = self.new_flop_outputs[inst][pin]
+            elif inst in self.routed.cells and self.routed.live(inst):
+                result = self.routed.conns[inst].get(pin)
+            if result is None:
+                fail(f"register {inst} of the structure netlist is not in the routed netlist")
+        if result is None and not self.weak(target):
+            candidates = [candidate for candidate in self.index.get(self.key(target), ())
+                          if candidate not in forbidden]
+            if candidates:
+                choice = sorted(candidates, key=lambda candidate: (
+                    self.values[candidate] != target, candidate in self.routed.new_nets and 0 or 1,
+                    self.depth(candidate), candidate))[0]
+                result = choice
+                if self.values[choice] != target:
+                    result = self.inverter(choice, forbidden, changed)
+        if result is None:
+            inst, pin = source
+            cell = structure.cells[inst]
+            inputs = {}
+            for input_pin in cell.inputs:
+                input_net = structure.conns[inst].get(input_pin)
+                if input_net is not None:
+                    inputs[input_pin] = self.implement_structure(input_net, forbidden, changed)
+            name = self.fresh("cell")
+            self.routed.add_inst(name, cell)
+            for input_pin, routed_net in inputs.items():
+                self.routed.connect(name, input_pin, routed_net)
+            for output_pin in cell.outputs:
+                output_net = self.fresh("net")
+                self.routed.add_net(output_net)
+                self.routed.connect(name, output_pin, output_net)
+                if output_pin == pin:
+                    result = output_net
+            self.eval_inst(name, changed)
+            self.stats["cells copied from the structure netlist"] += 1
+            if self.values.get(result) != target:
+                self.notes.append(f"structure copy of {node} is off its signature")
+        memo[key] = result
         return result
 
     def frontier(self, net, forbidden):
@@ -1896,6 +2026,7 @@ class Engine:
             nodes.append((group, position[net], net))
         nodes = [net for group, index, net in sorted(nodes)]
         self.cut_nodes = set(nodes)
+        self.cut_built = {}
         self.kept_nets = {net for nets in self.kept.values() for net in nets}
         original = dict(self.values)
         by_key = defaultdict(list)
@@ -1906,18 +2037,29 @@ class Engine:
                 continue
             by_key[self.key(value)].append(net)
         log(f"{len(nodes)} cut nets of the changed netlist")
-        for node in nodes:
-            twins = sorted(by_key.get(self.key(self.value_base[node]), ()),
-                           key=lambda net: (self.depth(net), net))
-            moved = 0
-            for twin in twins:
-                moved += self.substitute_twin(node, twin, original[twin] != self.value_base[node])
-            self.stats["cut nets"] += 1
-            self.stats["cut loads moved"] += moved
-            if self.trace:
-                self.trace.write(f"cut {odb_name(node)}: {len(twins)} twins, {moved} loads moved, "
-                                 f"{len(self.routed.new_insts)} cells\n")
+        # A later round moves the loads that help only once the moves of
+        # other cut nets are in place.
+        for round_number in range(self.options.cut_rounds):
+            round_moved = 0
+            for node in nodes:
+                twins = sorted(by_key.get(self.key(self.value_base[node]), ()),
+                               key=lambda net: (self.depth(net), net))
+                moved = 0
+                for twin in twins:
+                    moved += self.substitute_twin(node, twin, original[twin] != self.value_base[node])
+                if not round_number:
+                    self.stats["cut nets"] += 1
+                self.stats["cut loads moved"] += moved
+                round_moved += moved
+                if self.trace:
+                    self.trace.write(f"cut {odb_name(node)}: {len(twins)} twins, {moved} loads moved, "
+                                     f"{len(self.routed.new_insts)} cells\n")
+            if not round_moved:
+                break
         remaining = [key for key, bits in self.bad.items() if bits]
+        if self.trace:
+            for key in sorted(remaining):
+                self.trace.write(f"differs after the cut: {key} ({self.bad[key]} patterns)\n")
         log(f"cut nets placed: {len(self.routed.new_insts)} cells, {self.stats['cut loads moved']} loads moved, "
             f"{len(remaining)} anchors differ in {sum(self.bad.values())} patterns")
 
@@ -1945,10 +2087,27 @@ class Engine:
         self.session_implemented = {}
         counter = self.counter
         inverters_before = dict(self.inverters)
-        implementation = self.implement(node, forbidden, changed)
+        cells_before = len(self.routed.new_insts)
+        implementation = None
+        if node in self.cut_built:
+            # a build for an earlier twin serves where it lies outside
+            # this twin's fanout
+            built = self.cut_built[node]
+            source = self.routed.driver.get(built)
+            if built not in forbidden and source and (source[0] in (PORT, CONST) or self.routed.live(source[0])) \
+                    and self.values.get(built) == self.value_new[node]:
+                _, reached = self.routed.fanout_cone([twin])
+                if built not in reached:
+                    implementation = built
+        if implementation is None:
+            implementation = self.implement(node, forbidden, changed)
+        plain = implementation
         if inverted:
             implementation = self.inverter(implementation, forbidden, changed)
         self.routed.journal = None
+        if self.trace:
+            self.trace.write(f"  build {odb_name(node)} for {odb_name(twin)}: "
+                             f"{len(self.routed.new_insts) - cells_before} cells\n")
 
         def attempt(group):
             return self.try_move(group, implementation, node, twin)
@@ -1960,6 +2119,8 @@ class Engine:
             for entry in loads:
                 if (len(loads) > 1 and attempt([entry])) or self.split(entry, implementation, node, twin, 3):
                     moved += 1
+        if moved:
+            self.cut_built[node] = plain
         if not moved:
             self.routed.undo(build)
             for net, old in reversed(changed):
@@ -2054,6 +2215,7 @@ class Engine:
         self.copied_points = []
         for key in keys:
             changed = []
+            cells_before = len(self.routed.new_insts)
             point_new = self.points_new[key]
             point_routed = self.points_routed[key]
             inst, pins, function = point_new
@@ -2069,7 +2231,15 @@ class Engine:
                     continue
                 if net_routed is not None and self.values.get(net_routed) == self.value_new[net_new]:
                     continue
-                implementation = self.implement(net_new, set(), changed)
+                node = None
+                if self.structure is not None:
+                    node = self.structure.port_net.get(pin) if inst == PORT else \
+                        self.structure.conns.get(inst, {}).get(pin)
+                if node is not None and self.value_structure.get(node) == self.value_new[net_new] \
+                        and self.match(net_new, set()) is None:
+                    implementation = self.implement_structure(node, set(), changed)
+                else:
+                    implementation = self.implement(net_new, set(), changed)
                 if inst == PORT:
                     source = self.routed.driver.get(net_routed)
                     if source and source[0] in self.port_insts and self.routed.cells[source[0]].is_buffer():
@@ -2082,6 +2252,8 @@ class Engine:
                     self.routed.connect(inst, pin, implementation)
                 self.copied_points.append((key, pin))
             self.propagate(moved, changed)
+            if self.trace:
+                self.trace.write(f"cone copy {key}: {len(self.routed.new_insts) - cells_before} cells\n")
             bits = self.point_bits(key)
             self.bad[key] = bits
             if bits:
@@ -2426,10 +2598,34 @@ def enriched(seed, options, held, new, counterexamples=()):
     eviction needs five conditions), so few patterns could tell a right
     substitution from a wrong one."""
     extra = list(counterexamples)
+    if options.event_net:
+        pool = Patterns(seed + 7907, 64 * options.width, held, orders=options.order)
+        extra.insert(0, (pool, net_columns(new, pool, options, options.events or 1024)))
     if options.events:
         pool = Patterns(seed + 7919, 8 * options.width, held, orders=options.order)
         extra.insert(0, (pool, event_columns(new, pool, options, options.events)))
     return Patterns(seed, options.width, held, extra, options.order)
+
+
+def net_columns(new, patterns, options, limit):
+    """Columns of a pattern set in which a net that --event-net names is 1,
+    at most limit of them for each such net."""
+    values = simulate(new, patterns)
+    columns = set()
+    for expression in options.event_net:
+        pattern = re.compile(expression)
+        nets = [net for net in new.driver if pattern.search(odb_name(net))]
+        if not nets:
+            fail(f"--event-net {expression} names no net of the changed netlist")
+        for net in nets:
+            value = values.get(net, 0)
+            found = []
+            while value and len(found) < limit:
+                low = value & -value
+                found.append(low.bit_length() - 1)
+                value ^= low
+            columns.update(found)
+    return sorted(columns)
 
 
 def verify(engine, options, seed):
@@ -2486,6 +2682,10 @@ def main():
     parser.add_argument("--keep", action="append", default=[], help="cells never swept")
     parser.add_argument("--cut", action="append", default=[],
                         help="regular expression naming kept nets of the changed netlist that take the change")
+    parser.add_argument("--cut-rounds", type=int, default=1, help="passes over the cut nets")
+    parser.add_argument("--event-net", action="append", default=[],
+                        help="regular expression naming nets of the changed netlist whose rare 1s are added as patterns")
+    parser.add_argument("--structure", help="changed netlist synthesized with its kept nets cut, for copies")
     parser.add_argument("--events", type=int, default=0,
                         help="patterns added in which the new registers change an anchor")
     parser.add_argument("--order", action="append", default=[],
@@ -2511,7 +2711,9 @@ def main():
     started = time.time()
     routed_netlist = Netlist(options.routed)
     new_netlist = Netlist(options.synth)
-    wanted = {master for netlist in (routed_netlist, new_netlist) for master, _, _ in netlist.instances}
+    structure_netlist = Netlist(options.structure) if options.structure else None
+    wanted = {master for netlist in (routed_netlist, new_netlist, structure_netlist) if netlist
+              for master, _, _ in netlist.instances}
     wanted.add(options.tie_low)
     if options.inverter:
         wanted.add(options.inverter)
@@ -2532,6 +2734,8 @@ def main():
         patterns = enriched(options.seed, options, held, new, counterexamples)
         engine = Engine(routed, new, patterns, options)
         engine.inverter_cell = inverter_cell(library, new, options)
+        if structure_netlist:
+            engine.load_structure(Design(structure_netlist, library))
         log(f"{len(engine.initially_bad)} anchors differ, {len(engine.new_flops)} new registers, "
             f"{len(engine.dropped)} registers dropped")
 
@@ -2546,6 +2750,9 @@ def main():
 
         verify_seed = options.seed + 1 + attempt
         points, failing, missing_points, extra_points, verify_patterns, columns = verify(engine, options, verify_seed)
+        if engine.trace:
+            engine.trace.close()
+            engine.trace = None
         if not failing or attempt == options.refinements:
             break
         log(f"verification on seed {verify_seed}: {len(failing)} anchors fail, "
