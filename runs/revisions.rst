@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs X1 to X9, V14, V16 and V17: Revision Layouts
+Runs X1 to X14, V14, V16 and V17: Revision Layouts
 =====================================================
 
 Each revision patches its changed level's routed database: the revision's
@@ -242,8 +242,8 @@ X8     kept nets, RTL as committed    982       452       FAIL, 22 anchors   4 m
 X9     X8 with event patterns         907       392       FAIL, 14 anchors   7 min
 ====== ============================== ========= ========= ================== ========
 
-Run X9 is make eco_patch-c as committed, whose report is
-build/rev_c/fbwc_slice/eco_patch.rpt. Its cells are placed in two steps. The kept nets take 469
+Run X9 was make eco_patch-c with the tool and arguments of commit
+4c0b0f8. Its cells are placed in two steps. The kept nets take 469
 cells, given in the following table, and the copies of the 75 registers
 that they still leave wrong (tag and fresh registers of the eviction
 buffer, recency and prior-entry registers, and the new flags) take the rest.
@@ -273,6 +273,70 @@ Revision C was therefore not edited into the layout, routed, finished or
 signed off, and no eco_count, scan shift or view of it exists. The ideal
 patch (about 200 cells) needs rebuilds of wide AND-OR terms on the kept
 buses and an exact check in place of the pattern gain for rare events.
+
+Runs X12 to X14: copies from a cut synthesis
+--------------------------------------------
+
+The copies of runs X6 to X9 came from the resynthesized netlist, whose
+gates reach across the kept nets to the recency registers. The revision's
+RTL is now also synthesized with every kept net cut into an output and an
+input of its own (scripts/eco_structure.tcl, make target
+build/rev_c/fbwc_slice/fbwc_slice.structure.v), and the patch tool copies
+new logic from that netlist (--structure). A copy then reads the kept
+nets, reuses a routed net wherever one carries a net's value and is built
+once for every twin of a cut net. The tool checks that the cut netlist
+gives the changed netlist's value at every kept net before it uses it.
+
+Random register values start an early eviction in 4 of 8,192 patterns,
+so the tool now adds the patterns of a pool 64 times the pattern width in
+which early_start is 1 (several hundred, at most 4,096, --event-net). These patterns go
+into the verification as well. The RTL keeps three more groups of nets
+(group_valid, the valid bits of four entries that lowest_free is built on,
+and the decide stage's hits and target), and the resynthesized netlist
+equals run X9's at all 7,595 anchors on three sets of 32,768 random
+patterns. The cut order of run X14 places install_entry, changed_entry,
+victim, touch_entry, entry_drop and evict_start in two passes.
+victim_recent is no longer a cut net, because its twins are the
+decide_valid nets, and moves onto it reached the decide stage's advance
+terms as well as the victim selects. The results are listed
+in the following table.
+
+====== ===================================== ========= ========= ============ ========
+Run    Method                                Added     Removed   Verification Time
+====== ===================================== ========= ========= ============ ========
+X9     kept nets, event patterns             907       392       FAIL, 14     7 min
+X12    X9 with cut copies and early_start    864       453       PASS         4 min
+       patterns
+X13    X12 with builds shared between twins  918       460       PASS         5 min
+X14    X13, new cut order, two passes        908       570       PASS         4 min
+====== ===================================== ========= ========= ============ ========
+
+Run X14 is make eco_patch-c as committed::
+
+    eco_patch: cut nets placed: 433 cells, 322 loads moved, 27 anchors differ in 1971 patterns
+    eco_patch: 908 cells added, 570 removed, 1711 nets touched; verification PASS over 7595 anchors
+
+The cut nets take 433 cells (install_entry 120, changed_entry 159 with the
+early-eviction terms built on first use, touch_entry 84, entry_drop 53,
+evict_start 17), and the copies for the 27 registers that they leave wrong
+take the rest. Fourteen tag and three fresh registers of the eviction
+buffer take 351 of those cells, since each copies a 24-way select of the
+victim's tag: their cones need the new victim and the new start together,
+and each move alone changes no pattern. The counter behind early_armed
+takes about 70 cells.
+
+Three other moves did not help. Keeping load moves that change no anchor
+left 145 registers wrong after the cut (that run was stopped), moving the cut-net loads in the cone of each
+wrong register together broke the recency registers in every try, and a
+shallower gate split gave the same cut. The patch tool's result also
+varies by a few cells from run to run, since some of its choices follow
+the hash order of net names (revision B's patch on the committed tool of
+the main tree gave 328 cells added and 112 or 110 removed in two runs).
+
+Revision C is still over the limit, so no ECO stage, eco_count, scan shift
+or sign-off of it ran. A patch near the 200 cells estimated needs the
+loads of victim and evict_start moved as one step wherever the gain shows
+only for both, and a smaller free-entry counter.
 
 Runs V16 and V17: checks without a database
 -------------------------------------------
