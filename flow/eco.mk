@@ -37,11 +37,11 @@ rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evi
 # patch is placed on the nets that its RTL keeps, in this order, in two
 # passes. New logic is copied from the revision synthesized with those nets
 # cut. The recency registers are simulated as orders of the entries, and
-# patterns in which an early eviction starts are added, since random
-# values rarely raise one.
+# patterns in which an early eviction starts or an entry is dropped are
+# added, since random values rarely raise either.
 rev_c_STRUCTURE   := yes
 rev_c_BIT         := (\\\[[0-9]+\\\])?$$
-rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --cut-rounds 2 \
+rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_tags\.entry_drop' --cut-rounds 2 --collapse \
   --order 'u_recency\.g_row\[(?P<row>[0-9]+)\]\.g_column\[(?P<column>[0-9]+)\]' \
   --cut '^u_tags\.install_entry$(rev_c_BIT)' --cut '^changed_entry$(rev_c_BIT)' --cut '^victim$(rev_c_BIT)' \
   --cut '^touch_entry$(rev_c_BIT)' --cut '^u_tags\.entry_drop$(rev_c_BIT)' --cut '^evict_start$$' \

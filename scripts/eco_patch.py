@@ -1329,6 +1329,8 @@ class Engine:
                 net = self.new.find(port)
                 if net in self.value_new:
                     self.structure_nets[net] = structure.port_net[port]
+                    # the copy path looks nets up behind their buffers
+                    self.structure_nets.setdefault(self.driver_through_buffers(net)[0], structure.port_net[port])
         self.value_structure = simulate(structure, self.patterns, inputs=inputs)
         wrong = [net for net, node in self.structure_nets.items()
                  if self.value_structure.get(node) != self.value_new[net]]
@@ -1389,6 +1391,8 @@ class Engine:
                 result = choice
                 if self.values[choice] != target:
                     result = self.inverter(choice, forbidden, changed)
+        if result is None and self.options.collapse:
+            result = self.collapse(node, forbidden, changed)
         if result is None:
             inst, pin = source
             cell = structure.cells[inst]
@@ -1413,6 +1417,91 @@ class Engine:
                 self.notes.append(f"structure copy of {node} is off its signature")
         memo[key] = result
         return result
+
+    def collapse(self, node, forbidden, changed):
+        """One library cell in place of a structure gate and the gates that
+        feed it alone, where an exact truth table over at most four leaves
+        shows that one cell does their work (ABC often maps a select as an
+        AND2 and an AO21, where one AO22 and a shared inverter serve)."""
+        structure = self.structure
+        inst, pin = structure.driver[node]
+        cell = structure.cells[inst]
+        if len(cell.outputs) != 1:
+            return None
+        inputs = [structure.conns[inst].get(input_pin) for input_pin in cell.inputs]
+        if None in inputs:
+            return None
+        expandable = []
+        for net in sorted(set(inputs)):
+            source = structure.driver.get(net)
+            if net in self.structure_cuts or not source or source[0] in (PORT, CONST) \
+                    or not structure.comb(source[0]) or len(structure.cells[source[0]].outputs) != 1 \
+                    or len(structure.loads.get(net, ())) != 1:
+                continue
+            expandable.append(net)
+        if not expandable:
+            return None
+        if not hasattr(self, "collapse_cells"):
+            self.collapse_cells = sorted((choice for choice in self.routed.library.cells.values()
+                                          if choice.kind == "comb" and len(choice.outputs) == 1
+                                          and 2 <= len(choice.inputs) <= 4 and choice.constant() is None
+                                          and not choice.is_buffer() and not choice.is_inverter()
+                                          and not re.search(r"x1p|xp|_L$", choice.name)),
+                                         key=lambda choice: (len(choice.inputs), choice.name))
+        best = None
+        for subset in range(1, 1 << len(expandable)):
+            expanded = [expandable[index] for index in range(len(expandable)) if subset >> index & 1]
+            leaves = set(net for net in inputs if net not in expanded)
+            for net in expanded:
+                leaves.update(structure.input_nets(structure.driver[net][0]))
+            leaves = sorted(leaves)
+            if len(leaves) > 4 or len(leaves) < 2:
+                continue
+            rows = 1 << len(leaves)
+            mask = (1 << rows) - 1
+            table = {}
+            for index, leaf in enumerate(leaves):
+                table[leaf] = sum(1 << row for row in range(rows) if row >> index & 1)
+            for net in expanded:
+                evaluate(structure, structure.driver[net][0], table, mask)
+            evaluate(structure, inst, table, mask)
+            target = table[node]
+            for choice in self.collapse_cells:
+                if len(choice.inputs) != len(leaves):
+                    continue
+                found = None
+                for order in itertools.permutations(range(len(leaves))):
+                    for inversion in range(1 << len(leaves)):
+                        arguments = [table[leaves[index]] ^ (mask if inversion >> position & 1 else 0)
+                                     for position, index in enumerate(order)]
+                        if choice.evaluate(*arguments)[0] & mask == target:
+                            found = (bin(inversion).count("1"), order, inversion)
+                            break
+                    if found:
+                        break
+                if found and found[0] / 2 < len(expanded) and (best is None or found[0] < best[0]):
+                    best = (found[0], choice, leaves, found[1], found[2])
+        if best is None:
+            return None
+        inversions, choice, leaves, order, inversion = best
+        arguments = []
+        for position, index in enumerate(order):
+            leaf = self.implement_structure(leaves[index], forbidden, changed)
+            if inversion >> position & 1:
+                leaf = self.inverter(leaf, forbidden, changed)
+            arguments.append(leaf)
+        name = self.fresh("cell")
+        self.routed.add_inst(name, choice)
+        for input_pin, routed_net in zip(choice.inputs, arguments):
+            self.routed.connect(name, input_pin, routed_net)
+        output_net = self.fresh("net")
+        self.routed.add_net(output_net)
+        self.routed.connect(name, choice.outputs[0], output_net)
+        self.eval_inst(name, changed)
+        self.stats["structure gates collapsed"] += 1
+        if self.values.get(output_net) != self.value_structure[node]:
+            fail(f"collapsed copy of {node} is off its value")
+        return output_net
 
     def frontier(self, net, forbidden):
         """Routed nets that carry the nearest matched nodes behind a node of
@@ -2042,6 +2131,10 @@ class Engine:
         for round_number in range(self.options.cut_rounds):
             round_moved = 0
             for node in nodes:
+                # A rare value names no twin: unrelated nets that are
+                # almost always 0 share it.
+                if self.weak(self.value_base[node]):
+                    continue
                 twins = sorted(by_key.get(self.key(self.value_base[node]), ()),
                                key=lambda net: (self.depth(net), net))
                 moved = 0
@@ -2682,6 +2775,8 @@ def main():
     parser.add_argument("--keep", action="append", default=[], help="cells never swept")
     parser.add_argument("--cut", action="append", default=[],
                         help="regular expression naming kept nets of the changed netlist that take the change")
+    parser.add_argument("--collapse", action="store_true",
+                        help="copy a structure gate and its own input gates as one cell where one serves")
     parser.add_argument("--cut-rounds", type=int, default=1, help="passes over the cut nets")
     parser.add_argument("--event-net", action="append", default=[],
                         help="regular expression naming nets of the changed netlist whose rare 1s are added as patterns")

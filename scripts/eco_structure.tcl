@@ -14,14 +14,18 @@ set output $::env(ECO_OUTPUT)
 # Liberty
 # ---------------------------------------------------------------------------
 
-set liberty_dir [file dirname $output]/liberty
+# Every cell gets an area of 1, so that ABC's area recovery counts cells,
+# which is what the patch's limit counts.
+set liberty_dir [file dirname $output]/structure_liberty
 file mkdir $liberty_dir
 set cell_libs {}
 foreach lib [corner_libs slow] {
   set plain $liberty_dir/[file tail [string map {.gz ""} $lib]]
-  if {![file exists $plain]} {
-    exec gzip -dcf $lib > $plain
-  }
+  set text [exec gzip -dcf $lib]
+  regsub -all {area : [0-9.]+;} $text {area : 1;} text
+  set stream [open $plain w]
+  puts -nonewline $stream $text
+  close $stream
   lappend cell_libs $plain
 }
 set flop_lib [lsearch -inline $cell_libs *_SEQ_RVT_*]
