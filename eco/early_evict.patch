@@ -133,7 +133,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -123,7 +129,91 @@
+@@ -123,7 +129,98 @@
      end
    end
  
@@ -177,28 +177,35 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +    end
 +  endgenerate
 +
-+  // At most two free entries, registered off the decide path. The free
-+  // entries are counted in a tree of two-bit adders that saturate at 3.
++  // At most two free entries, registered off the decide path. Each group
++  // of four counts its free entries up to three (at least one, two, three),
++  // and the groups are added in turn, saturating at three.
++  (* keep *) wire [GROUPS-1:0] group_two_free;
++  (* keep *) wire [GROUPS-1:0] group_three_free;
++
++  generate
++    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_group_free
++      wire [3:0] valid = entry_valid[4*slot +: 4];
++
++      assign group_two_free[slot]   = ~((valid[0] & valid[1] & (valid[2] | valid[3])) | (valid[2] & valid[3] & (valid[0] | valid[1])));
++      assign group_three_free[slot] = ~((valid[0] & valid[1]) | (valid[2] & valid[3]) | ((valid[0] | valid[1]) & (valid[2] | valid[3])));
++    end
++  endgenerate
++
 +  function few_free;
-+    input [ENTRIES-1:0] valid;
-+    reg   [2*ENTRIES-1:0] count;
-+    reg   [1:0]           left;
-+    reg   [1:0]           right;
-+    integer position;
-+    integer width;
++    input [GROUPS-1:0] one;
++    input [GROUPS-1:0] two;
++    input [GROUPS-1:0] three;
++    reg   [2:0]        count;
++    integer group;
 +    begin
-+      for (position = 0; position < ENTRIES; position = position + 1) begin
-+        count[2*position +: 2] = {1'b0, ~valid[position]};
++      count = 3'b000;
++      for (group = 0; group < GROUPS; group = group + 1) begin
++        count = {count[2] | three[group] | (count[1] & one[group]) | (count[0] & two[group]),
++                 count[1] | two[group] | (count[0] & one[group]),
++                 count[0] | one[group]};
 +      end
-+      for (width = 1; width < ENTRIES; width = width * 2) begin
-+        for (position = 0; position + width < ENTRIES; position = position + 2 * width) begin
-+          left  = count[2*position +: 2];
-+          right = count[2*(position+width) +: 2];
-+          count[2*position+1] = left[1] | right[1] | (left[0] & right[0]);
-+          count[2*position]   = (left[0] ^ right[0]) | (left[1] & right[1]) | (left[1] & right[0]) | (left[0] & right[1]);
-+        end
-+      end
-+      few_free = ~(count[1] & count[0]);
++      few_free = ~count[2];
 +    end
 +  endfunction
 +
@@ -208,7 +215,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +    if (reset) begin
 +      early_armed <= 1'b0;
 +    end else begin
-+      early_armed <= few_free(entry_valid);
++      early_armed <= few_free(~group_valid, group_two_free, group_three_free);
 +    end
 +  end
 +
@@ -226,7 +233,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Match stage
-@@ -140,10 +230,11 @@
+@@ -140,10 +237,11 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
@@ -240,7 +247,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -154,13 +245,14 @@
+@@ -154,13 +252,14 @@
    wire changed_same = prior_change & prior_install & decide_same_tag;
  
    wire               hit  = (decide_hit & ~changed_hit) | changed_same;
@@ -259,7 +266,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +261,33 @@
+@@ -169,14 +268,33 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -297,7 +304,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +299,16 @@
+@@ -188,7 +306,16 @@
      end
    end
  
@@ -315,7 +322,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +361,9 @@
+@@ -241,9 +368,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -327,7 +334,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +372,13 @@
+@@ -252,11 +379,13 @@
    end
  
    // valid bits
