@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs X1 to X14, V14, V16 and V17: Revision Layouts
+Runs X1 to X17, V14, V16 and V17: Revision Layouts
 =====================================================
 
 Each revision patches its changed level's routed database: the revision's
@@ -274,7 +274,7 @@ signed off, and no eco_count, scan shift or view of it exists. The ideal
 patch (about 200 cells) needs rebuilds of wide AND-OR terms on the kept
 buses and an exact check in place of the pattern gain for rare events.
 
-Runs X12 to X14: copies from a cut synthesis
+Runs X12 to X17: copies from a cut synthesis
 --------------------------------------------
 
 The copies of runs X6 to X9 came from the resynthesized netlist, whose
@@ -286,19 +286,30 @@ new logic from that netlist (--structure). A copy then reads the kept
 nets, reuses a routed net wherever one carries a net's value and is built
 once for every twin of a cut net. The tool checks that the cut netlist
 gives the changed netlist's value at every kept net before it uses it.
+That synthesis gives every cell an area of 1, so that ABC's area recovery
+counts cells, and the tool replaces a copied gate and the gates that feed
+only it by one library cell where an exact truth table over at most four
+inputs allows (--collapse).
 
 Random register values start an early eviction in 4 of 8,192 patterns,
 so the tool now adds the patterns of a pool 64 times the pattern width in
-which early_start is 1 (several hundred, at most 4,096, --event-net). These patterns go
-into the verification as well. The RTL keeps three more groups of nets
-(group_valid, the valid bits of four entries that lowest_free is built on,
-and the decide stage's hits and target), and the resynthesized netlist
-equals run X9's at all 7,595 anchors on three sets of 32,768 random
-patterns. The cut order of run X14 places install_entry, changed_entry,
-victim, touch_entry, entry_drop and evict_start in two passes.
-victim_recent is no longer a cut net, because its twins are the
-decide_valid nets, and moves onto it reached the decide stage's advance
-terms as well as the victim selects. The results are listed
+which early_start or an entry_drop bit is 1 (several hundred, at most
+4,096 each, --event-net). These patterns go into the verification as
+well. A cut net whose base value is rare now has no twins, because
+unrelated nets that are almost always 0 share its value: in run X14 a
+term of the victim's tag select took the move of entry_drop[20] (a gain
+of 7 patterns) and broke the eviction buffer's tag registers.
+
+The RTL keeps more nets (group_valid, the valid bits of four entries that
+lowest_free and the free-entry count are built on, the two- and three-free
+terms of each group, and the decide stage's hits and target), and the
+free-entry count adds the groups in turn. The resynthesized netlist equals
+run X9's at all 7,595 anchors on three sets of 32,768 random patterns, and
+the new count equals the adder tree for every valid vector with up to five
+free entries. The cut order places install_entry, changed_entry, victim,
+touch_entry, entry_drop and evict_start in two passes. victim_recent is no
+longer a cut net, because its twins are the decide_valid nets and moves
+onto it reached the decide stage's advance terms. The results are listed
 in the following table.
 
 ====== ===================================== ========= ========= ============ ========
@@ -309,34 +320,42 @@ X12    X9 with cut copies and early_start    864       453       PASS         4 
        patterns
 X13    X12 with builds shared between twins  918       460       PASS         5 min
 X14    X13, new cut order, two passes        908       570       PASS         4 min
+X15    X14, no rare twins, entry_drop        697       499       PASS         5 min
+       patterns, collapse, unit areas
+X16    X15 with buffered kept nets found     606       498       PASS         4 min
+X17    X16 with the grouped free count       611       495       PASS         2 min
 ====== ===================================== ========= ========= ============ ========
 
-Run X14 is make eco_patch-c as committed::
+Run X17 is make eco_patch-c as committed::
 
-    eco_patch: cut nets placed: 433 cells, 322 loads moved, 27 anchors differ in 1971 patterns
-    eco_patch: 908 cells added, 570 removed, 1711 nets touched; verification PASS over 7595 anchors
+    eco_patch: cut nets placed: 271 cells, 326 loads moved, 20 anchors differ in 1162 patterns
+    eco_patch: 611 cells added, 495 removed, 1346 nets touched; verification PASS over 7595 anchors
 
-The cut nets take 433 cells (install_entry 120, changed_entry 159 with the
-early-eviction terms built on first use, touch_entry 84, entry_drop 53,
-evict_start 17), and the copies for the 27 registers that they leave wrong
-take the rest. Fourteen tag and three fresh registers of the eviction
-buffer take 351 of those cells, since each copies a 24-way select of the
-victim's tag: their cones need the new victim and the new start together,
-and each move alone changes no pattern. The counter behind early_armed
-takes about 70 cells.
+The cut nets take 271 cells (install_entry 90, changed_entry 82 with the
+early-eviction terms built on first use, touch_entry 59, entry_drop 35,
+evict_start 5), and the copies for the 20 registers that they leave wrong
+take about 340. Eleven tag and three fresh registers of the eviction buffer take
+239 of those. Their tag select recomputes some victim bits from
+decide_valid inside the select, so they need the new victim and the new
+start together, and each load move alone changes no pattern. The
+early_armed counter takes 48 cells (65 before the grouped count), and 153
+of the 611 cells are inverters. The result also varies by a few cells
+from run to run (X16 and X17 differ by 5 with a smaller counter), since
+some of the tool's choices follow the hash order of net names. Revision
+B's patch on the committed tool of the main tree gave 328 cells added and
+112 or 110 removed in two runs.
 
-Three other moves did not help. Keeping load moves that change no anchor
-left 145 registers wrong after the cut (that run was stopped), moving the cut-net loads in the cone of each
-wrong register together broke the recency registers in every try, and a
-shallower gate split gave the same cut. The patch tool's result also
-varies by a few cells from run to run, since some of its choices follow
-the hash order of net names (revision B's patch on the committed tool of
-the main tree gave 328 cells added and 112 or 110 removed in two runs).
+Four other moves were tried and dropped. Keeping load moves that change no
+anchor left 145 registers wrong after the cut (that run was stopped).
+Moving the cut-net loads in the cone of each wrong register together, and
+copying the gates from such loads to each wrong register, fixed none of
+them: the decide_valid pins inside the tag select were not among the pins
+that the search found, for a reason not yet traced. A shallower gate split gave the same cut.
 
 Revision C is still over the limit, so no ECO stage, eco_count, scan shift
-or sign-off of it ran. A patch near the 200 cells estimated needs the
-loads of victim and evict_start moved as one step wherever the gain shows
-only for both, and a smaller free-entry counter.
+or sign-off of it ran. A patch within it needs the eviction buffer's
+registers fixed by the moves of the decide_valid pins inside the tag
+select (about 240 cells), and fewer inverters.
 
 Runs V16 and V17: checks without a database
 -------------------------------------------

@@ -102,6 +102,9 @@ X9     fbwc_slice   patch (C)     24           n/a       n/a        n/a        n
 X12    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X13    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X14    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X15    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X16    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X17    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 IP1    fbwc_ingress placement     24           -1.5      -0.0015    -1.4       0        47.39%      47,959     n/a        ingress_tree.rst
 IC1    fbwc_ingress clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    ingress_tree.rst
 IC2    fbwc_ingress clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    ingress_tree.rst
