@@ -2241,6 +2241,9 @@ class Engine:
         after = {key: self.point_bits(key) for key in keys}
         gain = sum(self.bad.get(key, 0) for key in keys) - sum(after.values())
         broken = sum(1 for key in keys if after[key] and not self.bad.get(key, 0))
+        if self.options.cut_strict:
+            # an anchor that gets worse counts as broken too
+            broken += sum(1 for key in keys if after[key] > self.bad.get(key, 0) and self.bad.get(key, 0))
         if self.trace:
             broken_keys = [key for key in keys if after[key] and not self.bad.get(key, 0)]
             self.trace.write(f"  {odb_name(node)} on {odb_name(twin)}: {len(group)} loads, gain {gain}, "
@@ -2351,6 +2354,52 @@ class Engine:
             self.bad[key] = bits
             if bits:
                 self.notes.append(f"{key} still differs after its cone copy ({bits} patterns)")
+
+    # ----------------------------------------------------------------------
+    # inverters behind new gates
+    # ----------------------------------------------------------------------
+    def absorb_inverters(self):
+        """A new gate whose only load is a new inverter becomes its
+        complement (AO22 to AOI22, AND2 to NAND2), and the inverter goes."""
+        complements = {}
+        cells = [cell for cell in self.routed.library.cells.values()
+                 if cell.kind == "comb" and len(cell.outputs) == 1 and cell.inputs
+                 and not re.search(r"x1p|xp", cell.name)]
+        for cell in cells:
+            size = len(cell.inputs)
+            if size > 5:
+                continue
+            rows = 1 << size
+            mask = (1 << rows) - 1
+            arguments = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(size)]
+            table = cell.evaluate(*arguments)[0] & mask
+            for other in cells:
+                if other.inputs == cell.inputs and other.name[-1] == cell.name[-1] \
+                        and other.evaluate(*arguments)[0] & mask == table ^ mask:
+                    if cell.name not in complements or len(other.name) < len(complements[cell.name].name):
+                        complements[cell.name] = other
+        absorbed = 0
+        for inst in sorted(self.routed.new_insts):
+            if not self.routed.live(inst) or not self.routed.cells[inst].is_inverter():
+                continue
+            inverter = self.routed.cells[inst]
+            inner = self.routed.conns[inst].get(inverter.inputs[0])
+            outer = self.routed.conns[inst].get(inverter.outputs[0])
+            source = self.routed.driver.get(inner)
+            if inner is None or outer is None or not source or source[0] not in self.routed.new_insts \
+                    or not self.routed.live(source[0]) or len(self.routed.loads.get(inner, ())) != 1:
+                continue
+            gate, pin = source
+            complement = complements.get(self.routed.cells[gate].name)
+            if complement is None:
+                continue
+            self.routed.remove_inst(inst)
+            self.routed.cells[gate] = complement
+            self.routed.connect(gate, pin, None)
+            self.routed.connect(gate, complement.outputs[0], outer)
+            absorbed += 1
+        self.stats["inverters absorbed"] = absorbed
+        return absorbed
 
     # ----------------------------------------------------------------------
     # sweep
@@ -2775,6 +2824,10 @@ def main():
     parser.add_argument("--keep", action="append", default=[], help="cells never swept")
     parser.add_argument("--cut", action="append", default=[],
                         help="regular expression naming kept nets of the changed netlist that take the change")
+    parser.add_argument("--cut-strict", action="store_true",
+                        help="keep no move of cut-net loads that makes an anchor worse")
+    parser.add_argument("--absorb", action="store_true",
+                        help="turn a new gate and the new inverter behind it into the gate's complement")
     parser.add_argument("--collapse", action="store_true",
                         help="copy a structure gate and its own input gates as one cell where one serves")
     parser.add_argument("--cut-rounds", type=int, default=1, help="passes over the cut nets")
@@ -2840,6 +2893,8 @@ def main():
         else:
             engine.rectify()
         engine.copy_cones()
+        if options.absorb:
+            engine.absorb_inverters()
         swept = engine.sweep()
         log(f"swept {len(swept)} cells")
 
