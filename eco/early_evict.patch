@@ -8,7 +8,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 -  wire [RESIDENT_TILES-1:0] target;
    wire [ENTRY_BITS-1:0]     target_index;
    wire                      install;
-   wire                      target_evicting;
+-  wire                      target_evicting;
 -  wire [RESIDENT_TILES-1:0] oldest;
    wire                      drop;
    wire [RESIDENT_TILES-1:0] drop_entry;
@@ -17,7 +17,6 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
    wire                      evict_busy;
 -  wire                      evict_start;
 -  wire [RESIDENT_TILES-1:0] victim;
-+  wire                      early_pending;
 +  wire                      early_skip;
    wire [ENTRY_BITS-1:0]     victim_index;
    wire [17:0]               victim_tag;
@@ -31,6 +30,8 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 +  (* keep *) wire [RESIDENT_TILES-1:0] victim;
 +  (* keep *) wire                      evict_start;
 +  (* keep *) wire                      early_start;
++  (* keep *) wire                      early_pending;
++  (* keep *) wire                      target_evicting;
 +
    fbwc_slice_tags #(
      .ENTRIES    (RESIDENT_TILES),
@@ -304,7 +305,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +306,16 @@
+@@ -188,7 +306,18 @@
      end
    end
  
@@ -312,7 +313,9 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  // evicting keeps the last victim after its reads end. An early eviction
 +  // starts only then, and never on the entry being written, so a match on
 +  // its edge is stale and would stall the quad behind the new reads.
-+  assign target_evicting = (install & full) | ((|(target & evicting)) & ~early_start);
++  (* keep *) wire evicting_match = |(target & evicting);
++
++  assign target_evicting = (install & full) | (evicting_match & ~early_start);
 +
 +  // Entry changed on this edge. Any other install takes the oldest entry,
 +  // which is then the victim.
@@ -322,7 +325,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +368,9 @@
+@@ -241,9 +370,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -334,7 +337,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +379,13 @@
+@@ -252,11 +381,13 @@
    end
  
    // valid bits

@@ -34,21 +34,20 @@ rev_c_LEVEL    := fbwc_slice
 rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
 # Revision C changes the next state of every recency register, so its
-# patch is placed on the nets that its RTL keeps, in this order, in two
-# passes, and no move may make a register worse. The victim and the
-# eviction start come first, so that the eviction buffer's registers are
-# right before the install entry's moves reach the victim select. New
-# logic is copied from the revision synthesized with those nets cut. The
-# recency registers are simulated as orders of the entries, and patterns
-# in which an early eviction starts or an entry is dropped are added,
-# since random values rarely raise either.
+# patch is placed on the nets that its RTL keeps, in this order, and the
+# earlier ones are placed again after each, since a move often gains only
+# once another is in. No move may make a register differ in more patterns.
+# New logic is copied from the revision synthesized with those nets cut.
+# The recency registers are simulated as orders of the entries, and
+# patterns in which an early eviction starts or an entry is dropped are
+# added, since random values rarely raise either.
 rev_c_STRUCTURE   := yes
 rev_c_BIT         := (\\\[[0-9]+\\\])?$$
 rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_tags\.entry_drop' \
-  --cut-rounds 2 --cut-strict --collapse --absorb \
+  --cut-rounds 2 --cut-revisit --cut-strict --collapse --absorb \
   --order 'u_recency\.g_row\[(?P<row>[0-9]+)\]\.g_column\[(?P<column>[0-9]+)\]' \
-  --cut '^victim$(rev_c_BIT)' --cut '^evict_start$$' --cut '^u_tags\.victim_recent$$' \
-  --cut '^changed_entry$(rev_c_BIT)' --cut '^u_tags\.install_entry$(rev_c_BIT)' --cut '^touch_entry$(rev_c_BIT)' \
+  --cut '^changed_entry$(rev_c_BIT)' --cut '^victim$(rev_c_BIT)' --cut '^u_tags\.victim_recent$$' \
+  --cut '^evict_start$$' --cut '^u_tags\.install_entry$(rev_c_BIT)' --cut '^touch_entry$(rev_c_BIT)' \
   --cut '^u_tags\.entry_drop$(rev_c_BIT)' \
   --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)'
 

@@ -1604,6 +1604,17 @@ class Engine:
         if routed_net in self.inverters and self.inverters[routed_net] in self.routed.cells \
                 and self.routed.live(self.inverters[routed_net]):
             return self.routed.conns[self.inverters[routed_net]][self.inverter_cell.outputs[0]]
+        if self.options.absorb:
+            # a routed inverter of the net serves where it lies outside the
+            # forbidden fanout
+            for load, pin in sorted(self.routed.loads.get(routed_net, ()), key=str):
+                if load == PORT or not self.routed.live(load) or load in self.clock_insts:
+                    continue
+                cell = self.routed.cells[load]
+                if cell.is_inverter():
+                    output = self.routed.conns[load].get(cell.outputs[0])
+                    if output is not None and output not in forbidden and output not in self.clock_nets:
+                        return output
         name = self.fresh("cell")
         self.routed.add_inst(name, self.inverter_cell)
         output_net = self.fresh("net")
@@ -2113,6 +2124,7 @@ class Engine:
             if self.value_new[net] == self.value_base[net] or self.value_base[net] in (0, self.mask):
                 continue
             nodes.append((group, position[net], net))
+        groups = [group for group, index, net in sorted(nodes)]
         nodes = [net for group, index, net in sorted(nodes)]
         self.cut_nodes = set(nodes)
         self.cut_built = {}
@@ -2128,20 +2140,34 @@ class Engine:
         log(f"{len(nodes)} cut nets of the changed netlist")
         # A later round moves the loads that help only once the moves of
         # other cut nets are in place.
+        # With --cut-revisit the groups before each one are placed again
+        # after it, since their moves may gain only once its moves are in.
+        order = []
+        for index, (group, node) in enumerate(zip(groups, nodes)):
+            order.append(node)
+            last = index + 1 == len(nodes) or groups[index + 1] != group
+            if self.options.cut_revisit and last and group > groups[0]:
+                order.extend(earlier for earlier, earlier_group in zip(nodes, groups) if earlier_group < group)
         for round_number in range(self.options.cut_rounds):
             round_moved = 0
-            for node in nodes:
+            for node in order:
                 # A rare value names no twin: unrelated nets that are
                 # almost always 0 share it.
                 if self.weak(self.value_base[node]):
                     continue
-                twins = sorted(by_key.get(self.key(self.value_base[node]), ()),
-                               key=lambda net: (self.depth(net), net))
+                twins = by_key.get(self.key(self.value_base[node]), ())
+                if self.options.absorb:
+                    # An inverter between two twins follows the one that
+                    # drives it, so that its input moves before its loads
+                    # are given a new inverter.
+                    members = set(twins)
+                    twins = sorted(twins, key=lambda net: (self.inverted_twin(net, members), self.depth(net), net))
+                else:
+                    twins = sorted(twins, key=lambda net: (self.depth(net), net))
                 moved = 0
                 for twin in twins:
                     moved += self.substitute_twin(node, twin, original[twin] != self.value_base[node])
-                if not round_number:
-                    self.stats["cut nets"] += 1
+                self.stats["cut net placements"] += 1
                 self.stats["cut loads moved"] += moved
                 round_moved += moved
                 if self.trace:
@@ -2155,6 +2181,13 @@ class Engine:
                 self.trace.write(f"differs after the cut: {key} ({self.bad[key]} patterns)\n")
         log(f"cut nets placed: {len(self.routed.new_insts)} cells, {self.stats['cut loads moved']} loads moved, "
             f"{len(remaining)} anchors differ in {sum(self.bad.values())} patterns")
+
+    def inverted_twin(self, net, members):
+        source = self.routed.driver.get(net)
+        if not source or source[0] in (PORT, CONST) or not self.routed.comb(source[0]):
+            return False
+        cell = self.routed.cells[source[0]]
+        return cell.is_inverter() and self.routed.conns[source[0]].get(cell.inputs[0]) in members
 
     def substitute_twin(self, node, twin, inverted):
         loads = []
@@ -2824,6 +2857,8 @@ def main():
     parser.add_argument("--keep", action="append", default=[], help="cells never swept")
     parser.add_argument("--cut", action="append", default=[],
                         help="regular expression naming kept nets of the changed netlist that take the change")
+    parser.add_argument("--cut-revisit", action="store_true",
+                        help="place the cut nets of the earlier options again after each option's")
     parser.add_argument("--cut-strict", action="store_true",
                         help="keep no move of cut-net loads that makes an anchor worse")
     parser.add_argument("--absorb", action="store_true",
