@@ -134,7 +134,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -123,7 +129,98 @@
+@@ -123,7 +129,102 @@
      end
    end
  
@@ -181,15 +181,19 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  // At most two free entries, registered off the decide path. Each group
 +  // of four counts its free entries up to three (at least one, two, three),
 +  // and the groups are added in turn, saturating at three.
-+  (* keep *) wire [GROUPS-1:0] group_two_free;
-+  (* keep *) wire [GROUPS-1:0] group_three_free;
++  (* keep *) wire [GROUPS-1:0]   group_two_free;
++  (* keep *) wire [GROUPS-1:0]   group_three_free;
++  (* keep *) wire [2*GROUPS-1:0] pair_valid;
++  (* keep *) wire [2*GROUPS-1:0] pair_any_valid;
 +
 +  generate
++    for (slot = 0; slot < 2*GROUPS; slot = slot + 1) begin : g_pair
++      assign pair_valid[slot]     = entry_valid[2*slot] & entry_valid[2*slot+1];
++      assign pair_any_valid[slot] = entry_valid[2*slot] | entry_valid[2*slot+1];
++    end
 +    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_group_free
-+      wire [3:0] valid = entry_valid[4*slot +: 4];
-+
-+      assign group_two_free[slot]   = ~((valid[0] & valid[1] & (valid[2] | valid[3])) | (valid[2] & valid[3] & (valid[0] | valid[1])));
-+      assign group_three_free[slot] = ~((valid[0] & valid[1]) | (valid[2] & valid[3]) | ((valid[0] | valid[1]) & (valid[2] | valid[3])));
++      assign group_two_free[slot]   = ~((pair_valid[2*slot] & pair_any_valid[2*slot+1]) | (pair_valid[2*slot+1] & pair_any_valid[2*slot]));
++      assign group_three_free[slot] = ~(pair_valid[2*slot] | pair_valid[2*slot+1] | (pair_any_valid[2*slot] & pair_any_valid[2*slot+1]));
 +    end
 +  endgenerate
 +
@@ -234,7 +238,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Match stage
-@@ -140,10 +237,11 @@
+@@ -140,10 +241,11 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
@@ -248,7 +252,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -154,13 +252,14 @@
+@@ -154,13 +256,14 @@
    wire changed_same = prior_change & prior_install & decide_same_tag;
  
    wire               hit  = (decide_hit & ~changed_hit) | changed_same;
@@ -267,7 +271,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +268,33 @@
+@@ -169,14 +272,33 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -305,7 +309,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +306,18 @@
+@@ -188,7 +310,18 @@
      end
    end
  
@@ -325,7 +329,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +370,9 @@
+@@ -241,9 +374,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -337,7 +341,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +381,13 @@
+@@ -252,11 +385,13 @@
    end
  
    // valid bits

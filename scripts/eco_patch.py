@@ -2302,6 +2302,21 @@ class Engine:
         output = self.routed.conns[load][cell.outputs[0]]
         if output in self.clock_nets:
             return False
+        if cell.is_buffer() and self.options.absorb:
+            # The loads behind a buffer take the new net themselves rather
+            # than a copy of the buffer.
+            moved = 0
+            for next_load, next_pin in sorted(self.routed.loads.get(output, ()), key=str):
+                if next_load == PORT or next_load in self.routed.new_insts or not self.routed.live(next_load):
+                    continue
+                next_cell = self.routed.cells[next_load]
+                if next_pin in next_cell.clock_pins or (next_cell.kind in ("flop", "latch", "gate")
+                                                        and next_pin in SCAN_PINS):
+                    continue
+                if self.try_move([(next_load, next_pin)], implementation, node, twin) or \
+                        (depth > 1 and self.split((next_load, next_pin), implementation, node, twin, depth - 1)):
+                    moved += 1
+            return moved > 0
         journal = []
         changed = []
         counter = self.counter
