@@ -2435,16 +2435,25 @@ class Engine:
             outer = self.routed.conns[inst].get(inverter.outputs[0])
             source = self.routed.driver.get(inner)
             if inner is None or outer is None or not source or source[0] not in self.routed.new_insts \
-                    or not self.routed.live(source[0]) or len(self.routed.loads.get(inner, ())) != 1:
+                    or not self.routed.live(source[0]) or not self.routed.comb(source[0]):
                 continue
             gate, pin = source
             complement = complements.get(self.routed.cells[gate].name)
             if complement is None:
                 continue
             self.routed.remove_inst(inst)
-            self.routed.cells[gate] = complement
-            self.routed.connect(gate, pin, None)
-            self.routed.connect(gate, complement.outputs[0], outer)
+            if len(self.routed.loads.get(inner, ())) == 0:
+                self.routed.cells[gate] = complement
+                self.routed.connect(gate, pin, None)
+                self.routed.connect(gate, complement.outputs[0], outer)
+            else:
+                # A gate with other loads gets a complement beside it, which
+                # also reads nets that the placement can anchor to.
+                name = self.fresh("cell")
+                self.routed.add_inst(name, complement)
+                for input_pin in complement.inputs:
+                    self.routed.connect(name, input_pin, self.routed.conns[gate][input_pin])
+                self.routed.connect(name, complement.outputs[0], outer)
             absorbed += 1
         self.stats["inverters absorbed"] = absorbed
         return absorbed
