@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs X1 to X17, V14, V16 and V17: Revision Layouts
+Runs X1 to X21, V14, V16 and V17: Revision Layouts
 =====================================================
 
 Each revision patches its changed level's routed database: the revision's
@@ -274,7 +274,7 @@ signed off, and no eco_count, scan shift or view of it exists. The ideal
 patch (about 200 cells) needs rebuilds of wide AND-OR terms on the kept
 buses and an exact check in place of the pattern gain for rare events.
 
-Runs X12 to X17: copies from a cut synthesis
+Runs X12 to X20: copies from a cut synthesis
 --------------------------------------------
 
 The copies of runs X6 to X9 came from the resynthesized netlist, whose
@@ -295,22 +295,30 @@ Random register values start an early eviction in 4 of 8,192 patterns,
 so the tool now adds the patterns of a pool 64 times the pattern width in
 which early_start or an entry_drop bit is 1 (several hundred, at most
 4,096 each, --event-net). These patterns go into the verification as
-well. A cut net whose base value is rare now has no twins, because
-unrelated nets that are almost always 0 share its value: in run X14 a
-term of the victim's tag select took the move of entry_drop[20] (a gain
-of 7 patterns) and broke the eviction buffer's tag registers.
+well. A cut net whose base value is rare has no twins, because unrelated
+nets that are almost always 0 share its value: in run X14 a term of the
+victim's tag select took the move of entry_drop[20] (a gain of 7
+patterns) and broke the eviction buffer's tag registers.
 
-The RTL keeps more nets (group_valid, the valid bits of four entries that
-lowest_free and the free-entry count are built on, the two- and three-free
-terms of each group, and the decide stage's hits and target), and the
-free-entry count adds the groups in turn. The resynthesized netlist equals
-run X9's at all 7,595 anchors on three sets of 32,768 random patterns, and
-the new count equals the adder tree for every valid vector with up to five
-free entries. The cut order places install_entry, changed_entry, victim,
-touch_entry, entry_drop and evict_start in two passes. victim_recent is no
-longer a cut net, because its twins are the decide_valid nets and moves
-onto it reached the decide stage's advance terms. The results are listed
-in the following table.
+The placement of the loads changed in three ways. No move may make a
+register differ in more patterns than before (--cut-strict). After each
+option's cut nets, those of the earlier options are placed again
+(--cut-revisit), since a move often gains only once another is in (the
+eviction buffer's registers need the new victim and the new start
+together). A new gate whose only load is a new inverter becomes its
+complement, a routed inverter of a net is reused, and the loads behind a
+buffer take the new net themselves (--absorb). The order puts
+changed_entry first, so that the victim select keeps victim's moves.
+
+The RTL keeps more nets: group_valid (four entries' valid bits, on which
+lowest_free is built), the pair and group terms of the free-entry count,
+which adds the groups in turn, the decide stage's hits and target,
+early_pending, target_evicting and evicting_match. The resynthesized
+netlist equals run X9's at all 7,595 anchors on three sets of 32,768
+random patterns, the new count equals the adder tree for every valid
+vector with up to five free entries, and the bench passed 16 of 16 runs on
+the revision's tree (uniform workload 4.000 quads per cycle, 21 resident
+tiles per slice). The results are listed in the following table.
 
 ====== ===================================== ========= ========= ============ ========
 Run    Method                                Added     Removed   Verification Time
@@ -324,38 +332,74 @@ X15    X14, no rare twins, entry_drop        697       499       PASS         5 
        patterns, collapse, unit areas
 X16    X15 with buffered kept nets found     606       498       PASS         4 min
 X17    X16 with the grouped free count       611       495       PASS         2 min
+X18    victim and evict_start first, no      453       267       PASS         6 min
+       register made worse, inverters
+X19    changed_entry first, cut nets placed  409       238       PASS         4 min
+       again, more kept nets
+X20    X19 with pair terms, buffer loads     383       234       PASS         4 min
+X21    X20, inverters beside shared gates    382       234       PASS         4 min
 ====== ===================================== ========= ========= ============ ========
 
-Run X17 is make eco_patch-c as committed::
+Run X21 is make eco_patch-c as committed::
 
-    eco_patch: cut nets placed: 271 cells, 326 loads moved, 20 anchors differ in 1162 patterns
-    eco_patch: 611 cells added, 495 removed, 1346 nets touched; verification PASS over 7595 anchors
+    eco_patch: cut nets placed: 250 cells, 314 loads moved, 11 anchors differ in 894 patterns
+    eco_patch: 382 cells added, 234 removed, 825 nets touched; verification PASS over 7595 anchors
 
-The cut nets take 271 cells (install_entry 90, changed_entry 82 with the
-early-eviction terms built on first use, touch_entry 59, entry_drop 35,
-evict_start 5), and the copies for the 20 registers that they leave wrong
-take about 340. Eleven tag and three fresh registers of the eviction buffer take
-239 of those. Their tag select recomputes some victim bits from
-decide_valid inside the select, so they need the new victim and the new
-start together, and each load move alone changes no pattern. The
-early_armed counter takes 48 cells (65 before the grouped count), and 153
-of the 611 cells are inverters. The result also varies by a few cells
-from run to run (X16 and X17 differ by 5 with a smaller counter), since
-some of the tool's choices follow the hash order of net names. Revision
-B's patch on the committed tool of the main tree gave 328 cells added and
-112 or 110 removed in two runs.
+The cut nets take 250 cells, and the copies for the 11 registers that they
+leave wrong take the rest: four tag and one fresh register of the eviction
+buffer (about 90 cells), whose tag select still reads some victim bits
+through terms that another cut net's moves reached, the early_armed
+counter (about 50), and the eviction flag, slice_idle and two write
+address registers of the storage (about 40). The result varies by a few
+cells from run to run, since some of the tool's choices follow the hash
+order of net names (revision B's patch on the committed tool of the main
+tree gave 328 cells added and 112 or 110 removed in two runs).
 
-Four other moves were tried and dropped. Keeping load moves that change no
-anchor left 145 registers wrong after the cut (that run was stopped).
-Moving the cut-net loads in the cone of each wrong register together, and
-copying the gates from such loads to each wrong register, fixed none of
-them: the decide_valid pins inside the tag select were not among the pins
-that the search found, for a reason not yet traced. A shallower gate split gave the same cut.
+Five other changes were tried and dropped. Keeping load moves that change
+no anchor left 145 registers wrong after the cut. Moving the cut-net loads
+in the cone of each wrong register together, and copying the gates from
+such loads to each wrong register, fixed none of them. Skipping twins
+that earlier moves had changed, and counting a register as worse when it
+differs in any new pattern, blocked needed moves (758 to 1,333 cells). A
+cut of target_evicting cost more than the copy it saved (84 cells for its
+build).
 
-Revision C is still over the limit, so no ECO stage, eco_count, scan shift
-or sign-off of it ran. A patch within it needs the eviction buffer's
-registers fixed by the moves of the decide_valid pins inside the tag
-select (about 240 cells), and fewer inverters.
+Runs X20 and X21: the edit stage of the ECO
+-------------------------------------------
+
+The edit part of make eco_function-c (3 threads) ran on runs X20 and X21,
+and was to be stopped by process id when its detailed route began. Neither
+reached that point, so no edit database and no eco_count of revision C
+exist. On run X20 the placement of the new cells stopped::
+
+    [ERROR FLW-0086] eco: 2 new cells connect to no placed cell, first eco_rev_c_cell31
+
+That cell was an inverter between two new nets of 30 and 35 pins, and the
+placement anchors a new cell only on nets of at most 24 pins. The tool now
+turns such an inverter into a complement of the gate before it, which
+reads the gate's own inputs (run X21). Run X21 placed its cells, joined
+the two new flags to clock leaves and chain 1, and then read::
+
+    eco: after edits   setup -402.2 ps (TNS -94940.0 ps) at slow, hold -6.4 ps at fast
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net _07070_
+
+The worst path runs from prior_change through the decide stage's hits,
+the 24-way hit on the oldest entry (decide_clear, seven new cells),
+early_start and the new evict_start onto the routed net that the base
+evict_start drove (fanout 30 and 37 behind two buffers), and on into the
+recency registers, 1913 endpoints in all. The routed level itself reads
+-32.6 ps. The timing repair, which may clone gates in the edit round,
+then connected a new pin to the routed net _07070_, which the stage holds
+dont_touch. The slice's global-route stage met the same error and repairs
+without gate cloning since runs C10 and G11. The option was not changed
+here, since eco_function.tcl is also a dependency of revision B's built
+layout.
+
+Revision C's patch is now within the limit at 382 cells, but no ECO stage
+finished, so no database, eco_count, scan shift or sign-off of it exists.
+Two items stay open: the edit round's repair without gate cloning, and a
+decide stage whose early_start does not wait for the 24-way hit on the
+oldest entry, since no repair of new cells alone recovers 400 ps.
 
 Runs V16 and V17: checks without a database
 -------------------------------------------

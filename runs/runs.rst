@@ -105,6 +105,10 @@ X14    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n
 X15    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X16    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X17    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X18    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X19    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X20    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X21    fbwc_slice   ECO edit (C)  24           -402.2    -94.94     -6.4       n/a      not read    not read   n/a        revisions.rst
 IP1    fbwc_ingress placement     24           -1.5      -0.0015    -1.4       0        47.39%      47,959     n/a        ingress_tree.rst
 IC1    fbwc_ingress clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    ingress_tree.rst
 IC2    fbwc_ingress clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    ingress_tree.rst
