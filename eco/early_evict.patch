@@ -1,10 +1,14 @@
 diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 --- a/rtl/fbwc_slice.v
 +++ b/rtl/fbwc_slice.v
-@@ -111,19 +111,25 @@
+@@ -107,23 +107,29 @@
+   // Tags and recency
+   // --------------------------------------------------------------------------
+ 
+-  wire [RESIDENT_TILES-1:0] target;
    wire [ENTRY_BITS-1:0]     target_index;
    wire                      install;
-   wire                      target_evicting;
+-  wire                      target_evicting;
 -  wire [RESIDENT_TILES-1:0] oldest;
    wire                      drop;
    wire [RESIDENT_TILES-1:0] drop_entry;
@@ -13,7 +17,6 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
    wire                      evict_busy;
 -  wire                      evict_start;
 -  wire [RESIDENT_TILES-1:0] victim;
-+  wire                      early_pending;
 +  wire                      early_skip;
    wire [ENTRY_BITS-1:0]     victim_index;
    wire [17:0]               victim_tag;
@@ -21,11 +24,14 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
    wire                      any_valid;
  
 +  // Kept nets, on which the patch of the routed base places the change
++  (* keep *) wire [RESIDENT_TILES-1:0] target;
 +  (* keep *) wire [RESIDENT_TILES-1:0] changed_entry;
 +  (* keep *) wire [RESIDENT_TILES-1:0] oldest;
 +  (* keep *) wire [RESIDENT_TILES-1:0] victim;
 +  (* keep *) wire                      evict_start;
 +  (* keep *) wire                      early_start;
++  (* keep *) wire                      early_pending;
++  (* keep *) wire                      target_evicting;
 +
    fbwc_slice_tags #(
      .ENTRIES    (RESIDENT_TILES),
@@ -128,7 +134,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -123,7 +129,73 @@
+@@ -123,7 +129,102 @@
      end
    end
  
@@ -146,36 +152,65 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  wire                          full = &entry_valid;
 +  reg                           free_unordered;
 +
-+  assign lowest_free[0] = ~entry_valid[0];
++  // The valid bits below a slot are taken in groups of four, which the
++  // patch of the routed base builds once and shares between the slots.
++  localparam GROUPS = ENTRIES / 4;
++
++  (* keep *) wire [GROUPS-1:0] group_valid;
++  wire            [GROUPS:0]   groups_below;
++
++  assign groups_below[0] = 1'b1;
 +
 +  generate
-+    for (slot = 1; slot < ENTRIES; slot = slot + 1) begin : g_lowest_free
-+      assign lowest_free[slot] = ~entry_valid[slot] & (&entry_valid[slot-1:0]);
++    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_group_valid
++      assign group_valid[slot]    = &entry_valid[4*slot +: 4];
++      assign groups_below[slot+1] = groups_below[slot] & group_valid[slot];
 +    end
 +  endgenerate
 +
-+  // At most two free entries, registered off the decide path. The free
-+  // entries are counted in a tree of two-bit adders that saturate at 3.
++  generate
++    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : g_lowest_free
++      if (slot % 4 == 0) begin : g_first
++        assign lowest_free[slot] = ~entry_valid[slot] & groups_below[slot/4];
++      end else begin : g_next
++        assign lowest_free[slot] = ~entry_valid[slot] & groups_below[slot/4] & (&entry_valid[slot-1:slot-slot%4]);
++      end
++    end
++  endgenerate
++
++  // At most two free entries, registered off the decide path. Each group
++  // of four counts its free entries up to three (at least one, two, three),
++  // and the groups are added in turn, saturating at three.
++  (* keep *) wire [GROUPS-1:0]   group_two_free;
++  (* keep *) wire [GROUPS-1:0]   group_three_free;
++  (* keep *) wire [2*GROUPS-1:0] pair_valid;
++  (* keep *) wire [2*GROUPS-1:0] pair_any_valid;
++
++  generate
++    for (slot = 0; slot < 2*GROUPS; slot = slot + 1) begin : g_pair
++      assign pair_valid[slot]     = entry_valid[2*slot] & entry_valid[2*slot+1];
++      assign pair_any_valid[slot] = entry_valid[2*slot] | entry_valid[2*slot+1];
++    end
++    for (slot = 0; slot < GROUPS; slot = slot + 1) begin : g_group_free
++      assign group_two_free[slot]   = ~((pair_valid[2*slot] & pair_any_valid[2*slot+1]) | (pair_valid[2*slot+1] & pair_any_valid[2*slot]));
++      assign group_three_free[slot] = ~(pair_valid[2*slot] | pair_valid[2*slot+1] | (pair_any_valid[2*slot] & pair_any_valid[2*slot+1]));
++    end
++  endgenerate
++
 +  function few_free;
-+    input [ENTRIES-1:0] valid;
-+    reg   [2*ENTRIES-1:0] count;
-+    reg   [1:0]           left;
-+    reg   [1:0]           right;
-+    integer position;
-+    integer width;
++    input [GROUPS-1:0] one;
++    input [GROUPS-1:0] two;
++    input [GROUPS-1:0] three;
++    reg   [2:0]        count;
++    integer group;
 +    begin
-+      for (position = 0; position < ENTRIES; position = position + 1) begin
-+        count[2*position +: 2] = {1'b0, ~valid[position]};
++      count = 3'b000;
++      for (group = 0; group < GROUPS; group = group + 1) begin
++        count = {count[2] | three[group] | (count[1] & one[group]) | (count[0] & two[group]),
++                 count[1] | two[group] | (count[0] & one[group]),
++                 count[0] | one[group]};
 +      end
-+      for (width = 1; width < ENTRIES; width = width * 2) begin
-+        for (position = 0; position + width < ENTRIES; position = position + 2 * width) begin
-+          left  = count[2*position +: 2];
-+          right = count[2*(position+width) +: 2];
-+          count[2*position+1] = left[1] | right[1] | (left[0] & right[0]);
-+          count[2*position]   = (left[0] ^ right[0]) | (left[1] & right[1]) | (left[1] & right[0]) | (left[0] & right[1]);
-+        end
-+      end
-+      few_free = ~(count[1] & count[0]);
++      few_free = ~count[2];
 +    end
 +  endfunction
 +
@@ -185,7 +220,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +    if (reset) begin
 +      early_armed <= 1'b0;
 +    end else begin
-+      early_armed <= few_free(entry_valid);
++      early_armed <= few_free(~group_valid, group_two_free, group_three_free);
 +    end
 +  end
 +
@@ -203,7 +238,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Match stage
-@@ -140,10 +212,11 @@
+@@ -140,10 +241,11 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
@@ -217,8 +252,12 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -157,10 +230,11 @@
-   wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
+@@ -154,13 +256,14 @@
+   wire changed_same = prior_change & prior_install & decide_same_tag;
+ 
+   wire               hit  = (decide_hit & ~changed_hit) | changed_same;
+-  wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
++  (* keep *) wire [ENTRIES-1:0] hits = (decide_hits & {ENTRIES{~changed_hit}}) | (prior_entry & {ENTRIES{changed_same}});
  
    // A miss with every entry valid needs the eviction buffer.
 -  wire full = &entry_valid;
@@ -232,7 +271,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +243,33 @@
+@@ -169,14 +272,33 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -270,7 +309,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +281,16 @@
+@@ -188,7 +310,18 @@
      end
    end
  
@@ -278,7 +317,9 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  // evicting keeps the last victim after its reads end. An early eviction
 +  // starts only then, and never on the entry being written, so a match on
 +  // its edge is stale and would stall the quad behind the new reads.
-+  assign target_evicting = (install & full) | ((|(target & evicting)) & ~early_start);
++  (* keep *) wire evicting_match = |(target & evicting);
++
++  assign target_evicting = (install & full) | (evicting_match & ~early_start);
 +
 +  // Entry changed on this edge. Any other install takes the oldest entry,
 +  // which is then the victim.
@@ -288,7 +329,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +343,9 @@
+@@ -241,9 +374,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -300,7 +341,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +354,13 @@
+@@ -252,11 +385,13 @@
    end
  
    // valid bits
