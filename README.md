@@ -10,16 +10,15 @@ configures the block.
 
 ![fbwc_top routed (run R7): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
-The design is not signed off. Every level of the base (revision A) is
-routed, extracted and streamed to GDS, and each has a whole sign-off run:
-the slice SIGNOFF FAIL on its planned tree (runs V13 and V15; run V5
-before them was OPEN), the ingress and the top SIGNOFF FAIL (runs V11 and V12,
-runs/signoff_runs.rst), with their misses listed in
-signoff/pending. The RTL is frozen at commit f6867b7, with one change
+The slice partition is signed off: SIGNOFF PASS with 28 checks passed
+(run V26, runs/signoff_runs.rst), on a build made by make from its
+synthesis netlist (runs P9 to E13, runs/slice_tree.rst). The ingress and
+the top are not signed off (runs V11 and V12, SIGNOFF FAIL), and their
+misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with one change
 since, in the register file wrapper, for the ingress's gate-level runs
 (commit db5b9fa). The ingress's flow now builds it on a planned clock
-tree with straps over its register files (runs IP1 to IG2,
-runs/ingress_tree.rst), which is not yet routed and signed off.
+tree with straps over its register files (runs IP1 to IG4,
+runs/ingress_tree.rst), which is not yet signed off.
 
 Two late changes are made as ECOs on the routed databases (Terebellum-FBWC
 Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
@@ -30,8 +29,9 @@ meets setup; its ingress is SIGNOFF OPEN on revision A's listed misses
 (run V22) and its top fails on revision A's top misses, and its frozen
 check, which could not run there (run V21), passes on the rebuilt top
 database (run V23, runs/revisions.rst). Revision C passes its bench,
-but no patch of it has come within the limit (best 907 cells), so it is
-not built. Neither revision is signed off.
+and its patch now comes within the limit (382 cells added, run X21), but
+the ECO stage's edit round stops in its repair, so it is not built.
+Neither revision is signed off.
 
 ## Targets and measured results
 
@@ -42,18 +42,18 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 126,476 placed (ingress 46,596, four slices of 16,573, top 13,588); routed: ingress 56,259, slice 23,754, top 24,629 (175,904 in all, with taps, port and hold buffers) | runs P5 (926daad), P7 (db5b9fa), T5 (713aaab); E4 (e679f45), E7, E8 (713aaab) |
-| Setup at SS, routed | met | slice +3.3 ps (met), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V15 (93b0255), V11, V12 (713aaab) |
-| Hold at FF, routed | met | slice +1.5 ps (met), ingress -3.7 ps (5 endpoints), top -22.3 ps (925 endpoints) | sign-off runs V15 (93b0255), V11, V12 (713aaab) |
-| DRC, LVS | clean | ingress and top clean (runs V11, V12, 713aaab; DRC on the windows the deck draws); slice DRC clean, one short of wr_addr[1] to VSS on M4 at register file g_row[4] (run V15, 93b0255) | sign-off runs V15, V11, V12 |
-| IR drop, partition share | at most 1.0% | slice 0.86% (run V15, 93b0255), ingress 1.16% (VDD, run V11, 713aaab; 0.55% estimated on its new grid, run IG2) | sign-off runs V15, V11 |
+| Cells | about 112,000 placed | 126,476 placed (ingress 46,596, four slices of 16,573, top 13,588); routed: ingress 56,259, slice 19,853, top 24,629 (160,300 in all, with taps, port and hold buffers) | runs P5 (926daad), P7 (db5b9fa), T5 (713aaab); E13 (8fcaf11), E7, E8 (713aaab) |
+| Setup at SS, routed | met | slice +8.5 ps (met), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
+| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF (met), ingress -3.7 ps at FF (5 endpoints), top -22.3 ps at FF (925 endpoints) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
+| DRC, LVS | clean | slice, ingress and top clean (runs V26, V11, V12; DRC on the windows the deck draws) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
+| IR drop, partition share | at most 1.0% | slice 0.87% (run V26, 8fcaf11), ingress 1.16% (VDD, run V11, 713aaab; 0.55% estimated on its new grid, run IG2) | sign-off runs V26, V11 |
 | IR drop, block | at most 2% | 1.06% on VDD, 1.11% on VSS | sign-off run V12 (713aaab) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E8 (713aaab) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 46.75%, slice 52.09% (final layouts 51.06% and 58.26%: the tree and repair add 9,663 and 7,181 cells); slice on the planned tree 52.52% placed, 54.31% at the tree stage | `make layout_targets`, runs P5/E4, P7/E7 (commit 8159dd4); runs P8, C4 |
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets`, runs E4, E7, E8 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
-| Insertion delay inside a partition | at most 350 ps | slice 220.9 to 320.0 ps, ingress 320.6 to 423.4 ps at SS | `make layout_targets`, runs E4, E7 |
+| Insertion delay inside a partition | at most 350 ps | slice flops 279.6 to 332.7 ps at SS (run E13's extraction; `make layout_targets` not run on it); ingress 320.6 to 423.4 ps at SS (run E7), 273.9 to 319.2 ps on its new trunk at global route (run IG4) | `make layout_targets`, runs E4, E7; final stage of run E13; run IG4 |
 | Insertion delay, block pin to any sink | at most 590 ps | top's own registers 549.5 to 662.3 ps at SS; flat, every sink 430.5 to 662.3 ps | `make layout_targets` and `make flat_timing` on run E8 (713aaab) |
 | Skew over the whole block | at most 100 ps | slice 99.1 ps, ingress 102.8 ps; top's own registers 112.8 ps; flat, every sink 231.8 ps | `make layout_targets` (E4, E7, E8); `make flat_timing` (E8) |
 
@@ -96,54 +96,33 @@ macros), passes the twelve runs of the bench and the probe runs with 100%
 line and branch coverage, and is frozen at commit f6867b7 (Terebellum-FBWC
 Design Plan, section 11.1), with the wrapper change of commit db5b9fa.
 
-Sign-off of the base (runs/signoff_runs.rst): the ingress (run V11) misses
-setup by 0.7 ps and hold by 3.7 ps on a few endpoints, clock slew on 17
-pins, and its IR share (1.16%). The slice (run V5) misses setup by 31 ps on
-its qbus inputs, hold by 6 ps on 20 scan-in pins, the clock slew limit on 53
-leaf pins, and keeps one router short to VDD. The top (run V12) passes IR
-drop, clock slew, port skew, port buffers, grid, routing, DRC and LVS; it
-misses hold at FF by 22.3 ps on 925 endpoints and setup at SS by 58.5 ps on
-26 quad inputs, both from the root stages ahead of its tree, which came out
-54 to 66 ps slower on the extracted wires than the tree stage saw, and the
-ingress's own insertion (423 ps inside) that the top must match.
+Sign-off of the base (runs/signoff_runs.rst): the slice passes (run V26,
+28 checks: setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, port
+skew 41.5 ps, IR 0.87%, DRC and LVS clean). Its planned tree is fitted on
+global-route parasitics, its scan-enable tree is built again over the
+clock-gate clones, the ECO stage routes its touched nets and the route's
+own markers again, and a last Vt-swap stage mends the final slew misses.
+The ingress (run V11) misses setup by 0.7 ps and hold by 3.7 ps on a few
+endpoints, clock slew on 17 pins, and its IR share (1.16%). The top (run
+V12) passes IR drop, clock slew, port skew, port buffers, grid, routing,
+DRC and LVS; it misses hold at FF by 22.3 ps on 925 endpoints and setup at
+SS by 58.5 ps on 26 quad inputs, both from the root stages ahead of its
+tree, and the ingress's own insertion (423 ps inside) that the top must
+match.
 
-Work on the causes since then, not yet carried through a whole run:
-
-- the ECO stage now repairs with buffers and routes the changed nets on the
-  routed database (runs E9a to E10, runs/slice_eco.rst): on the slice, hold
-  at FF -6.4 -> +2.0 ps and setup -60.8 -> -2.2 ps (3 endpoints) in 72
-  minutes, with the net2241 short still there;
-- the slice's clock tree is planned by the flow (runs P8 to G8,
-  runs/slice_tree.rst): flop skew 61 -> 30.5 ps, register files 60.6 ps
-  ahead of the flops (design review R10), hold buffers 4,459 -> 804, the
-  supply straps off the register files' pin edges and every port buffered.
-  Its sign-off (run V13, SIGNOFF FAIL, 21 passed) has no short and passes
-  LVS and routing, with setup -18.1 ps and hold -13.7 ps, skew 55.6 ps,
-  but clock slew on 78 pins and DRC on the trunk's double-width wires.
-  Refitted at global route, with the trunk at double spacing (runs C8 to
-  E12, sign-off run V15, SIGNOFF FAIL, 21 passed): setup +3.3 ps and hold
-  +1.5 ps are met, DRC is clean and 2 clock pins are over 60 ps at TT, but
-  the flops spread over 62.9 ps extracted (the refit read 33.3 ps on its
-  incremental routes), and a short of wr_addr[1] to VSS at register file
-  g_row[4] is new. With every refit round on a fresh global route, a
-  probe route (run R11, not yet through the ECO stage and sign-off) read
-  25.8 ps of flop skew extracted at SS;
-- sign-off's func mode no longer times the scan ports, which the interface
-  makes don't-care there: flat func setup -67.9 -> -14.4 ps;
-- the ingress is placed again on its own grid, with straps over its
-  register files and a buffer kept on every input, and given the planned
-  tree (runs IP1 to IG2, runs/ingress_tree.rst): at global route its flops
-  spread 35.4 ps over 301.6 to 337.0 ps at SS (E7 103.7 ps, up to 430.5
-  ps), the register files lead by 70.8 ps, hold buffers 7,081 -> 2,767 at
-  the tree stage, no clock pin over 60 ps at TT, and a drop of 0.55% by
-  the flow's own estimate. It is not yet routed and signed off.
+The ingress is placed again on its own grid, with straps over its register
+files, a buffer kept on every input, and the planned tree (runs IP1 to
+IG4, runs/ingress_tree.rst). With its trunk at three times the default
+width its flops sit at 273.9 to 319.2 ps at SS on global-route parasitics
+(skew 45.3 ps) with 375 hold buffers at global route (run IG4). A build at
+the default width (runs IC8 to IG3) was routed, but not yet signed off.
+Most of its remaining hold buffers sit on the quad inputs, whose minimum
+input delay of 0 ps leaves each capture register 29 to 38 ps short at FF.
 
 Open, and listed in signoff/pending with figures: the clock structure of
-the top and the routed ingress (insertion 423 ps inside the ingress of run
-E7, 662 ps at the top's registers, flat skew 231.8 ps), the ingress's IR
-share until its new grid is signed off, the slice's
-misses of run V5 until its new tree is signed off, the top's global route
-overflow (6,268 after 10 extra iterations, run G7), and the base
+the top (insertion 662 ps at the top's registers, flat skew 231.8 ps, run
+E8), the ingress's sign-off on its new tree and grid, the top's global
+route overflow (6,268 after 10 extra iterations, run G7), and the base
 allocator's lock after a legal same-key wait (run B3).
 
 The project's own scripts on the final layouts: `make scan_shift` passes
@@ -163,7 +142,7 @@ revision before it. The results are listed in the following table
 |---|---|---|
 | Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs, 100% (run B1); the restructured RTL 16 of 16 (run X5) |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
-| ECO cells added or moved (limit 400) | 355 added, 0 moved, 110 removed (`make eco_count-b` passes, run X11) | over 400 in three approaches: cuts of 419 to 479 cells leaving 277 registers to copies; 777 to 1,093 on the restructured RTL; 907 to 1,291 by the kept-net cut (runs X5 to X9); not built |
+| ECO cells added or moved (limit 400) | 355 added, 0 moved, 110 removed (`make eco_count-b` passes, run X11) | the patch: 382 added and 234 removed, verification passing (run X21, after 419 to 1,291 in runs X5 to X20); the ECO stage's edit round stops in repair (setup -402.2 ps on the early-eviction path, ODB-0373), so not built |
 | Equivalence, final netlist against the changed RTL | pass: 8,903 registers, 678 outputs, 1,728 macro inputs (runs V14, V20) | not run |
 | Setup at SS, hold at FF | setup +0.8 ps, hold -3.5 ps (4 endpoints, revision A's) (run X11) | not built |
 | Scan shift, every chain | ingress 4 of 4, top 23 of 23, with the urgent flags in chain 2 (run X11) | not built |
@@ -174,7 +153,7 @@ Revision C's design review found that its early eviction never starts
 while a quad leaves the decide stage in every cycle and a free entry is
 the oldest (design review L10, listed in signoff/pending). The hand-off
 views of revision A are built by `make handoff-a` (27 views, checked to
-load in OpenROAD). Release 1.0 is not made, since no level of any revision
+load in OpenROAD). Release 1.0 is not made, since only the slice of revision A
 is signed off and no whole `make signoff` has run from a clean checkout.
 
 ## Layout of the repository
