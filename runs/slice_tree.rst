@@ -421,3 +421,5 @@ them (run R11 read 25.8 ps before any ECO stage). The global route needed
 36 hold buffers, against 1,273 for the same tree settings in run G12. The
 scan-enable tree built over the clones is the only change to the tree
 stage between the two, and the drop was not examined further.
+
+The picture runs/img/fbwc_slice_final.png is the final layout of run V26.
