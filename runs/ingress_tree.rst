@@ -312,3 +312,14 @@ tried.
 
 Run IG3 went on to the detailed route by make (commit 1365899, before the
 width change), so its sign-off shows the default-width tree.
+
+Its first ECO stage (run E14a) repaired setup from -20.6 ps (56 endpoints)
+to +20.0 ps and 55 slew nets to none, added 38 cells, resized 127, swapped
+331 to LVT, and routed its 421 nets clean in one pass of 3,020 s::
+
+    eco_route: pass 1, 3020 s: status routed violations 0 kept 0 iterations {5000 232 112 2 0}
+
+It then stopped with "invalid command name cells]" at eco.tcl line 187,
+since the script had been edited while the session was reading it, and
+make deleted its database. The stage was run again from the routed
+database (run E14) at 8 threads.
