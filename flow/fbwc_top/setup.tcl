@@ -21,6 +21,11 @@ dict for {partition folder} $partition_dirs {
 # layers
 set min_routing_layer  M2
 set top_routing_layer  M7
+# Global route counts 10% of M2 and 20% of M3. At the shared 0.25 it
+# routed both east slices' quad buses along the channel between the west
+# slices, on capacity of M2 and M3 that layer assignment then left unused,
+# so M4 and M6 overflowed there (run G7: 6,268 after its extra iterations).
+set route_adjustments {M2 0.9 M3 0.8 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # The trunk's chains and the tree span the die: on M2 and M3 their
 # global-route estimate put the top's hold 95 ps short (run T3).
 set clock_min_routing_layer M4
