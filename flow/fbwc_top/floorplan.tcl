@@ -57,13 +57,16 @@ foreach name [ports_matching [dict get $pin_sides west]] {
     -pin_size [list [expr {4 * $width}] $width] -force_to_die_boundary
 }
 
-# core_clk enters under the channel between the ingress and the west
-# slices, near the ingress's clock pin: the ingress has the longest
-# internal insertion, so its trunk must be the shortest (run K6).
-set clock_x [expr {$ingress_x + $ingress_w + $channel / 2.0}]
+# core_clk enters under the channel between the slice columns, so that no
+# partition pin is more than 190 um of channel from it. Beside the ingress
+# (run K6), slice 3's pin was 307 um away, and its chain alone took 263 ps
+# of the 590 ps at SS (run H2). The reset and scan pins stay under the
+# channel beside the ingress.
+set clock_x [expr {$west_x + $slice_w + $channel / 2.0}]
+set service_x [expr {$ingress_x + $ingress_w + $channel / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}] \
   -pin_names core_clk
-set_io_pin_constraint -region bottom:[expr {$clock_x - 30.0}]-[expr {$clock_x + 30.0}] \
+set_io_pin_constraint -region bottom:[expr {$service_x - 30.0}]-[expr {$service_x + 30.0}] \
   -pin_names {core_rst_n scan_*}
 set_io_pin_constraint -region right:* -pin_names [dict get $pin_sides east]
 set_io_pin_constraint -region top:*   -pin_names [dict get $pin_sides north]
