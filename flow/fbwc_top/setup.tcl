@@ -69,18 +69,67 @@ set place_density      0.60
 set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
-# The top's registers lie in 10 um channels between the partitions. Wider
-# leaf clusters were drawn across the partitions (run K9) or left the
-# tree's last level with long nets down the channels (run K10b).
-set cts_options           {-sink_clustering_enable -sink_clustering_max_diameter 10 -sink_clustering_size 8}
-# Clock wires over 80 um get a buffer, so that no clock pin in the channels
-# exceeds 60 ps of slew at TT.
-set clock_max_wire_length 80
-# Delay stage ahead of the clock gates' tree (balance_gated_clocks)
-set gated_clock_buffer    BUFx4_ASAP7_75t_L
-# Hold lost a further 25 ps at FF between the global-route repair and the
-# extracted routed top (runs G5 and E6), so the top repairs to 20 ps.
-set hold_margin           20
+# The tree is planned as in the partitions. A trunk of BUFx12 runs from the
+# clock pin up the channel beside the ingress and east along the channel
+# between the slice rows (clock_trunk_end). Each clock gate is cloned for
+# every cluster of at most 32 of its registers within 50 um, the free
+# registers get a leaf buffer for each such cluster, and three levels join
+# the leaves to the trunk. The levels group no leaves across a gap of 40 um,
+# so that the middle channel and the east column get branches of their
+# own, and a level buffer stands on its load nearest the group's centre. A
+# leaf with fewer than three others within 40 um (the reset registers
+# beside the partitions' pins) gets a chain of its own from the clock pin,
+# fitted with the partitions' chains. ring_clk gets leaves and levels of
+# its own, which are neither padded nor split.
+set clock_trunk_buffer      BUFx12_ASAP7_75t_L
+set clock_trunk_reach       80.0
+set clock_trunk_spacing     *2
+set clock_gate_cluster_size 32
+set clock_gate_cluster_span 50.0
+set clock_gate_master       ICGx5_ASAP7_75t_L
+set clock_leaf_buffer       BUFx8_ASAP7_75t_L
+set clock_level_fanout      4
+set clock_level_gap         40.0
+set clock_level_on_loads    1
+set clock_lone_leaf_radius  40.0
+set clock_lone_leaf_neighbours 3
+# The chains to the partitions and the lone leaves start on the trunk
+# (drive_partition_clocks).
+set partition_clock_branches 1
+set clock_other_ports       ring_clk
+set padded_clock            core_clk
+set clock_pad_buffer        BUFx2_ASAP7_75t_L
+set clock_pad_tolerance     0.6
+set clock_global_rounds     3
+set clock_leaf_slew         55
+set clock_pad_buffers {
+  BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+set clock_global_tolerance  6
+
+# The trunk ends in the channel between the slice rows, below the centre
+# of the top's sinks.
+proc clock_trunk_end {x y} {
+  set boxes [lmap name [macros_of fbwc_slice] {[[block] findInst $name] getBBox}]
+  set lowest [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set south 0
+  set north ""
+  foreach box $boxes {
+    if {[$box yMin] == $lowest} {
+      set south [expr {max($south, [$box yMax])}]
+    } else {
+      set north [expr {$north eq "" ? [$box yMin] : min($north, [$box yMin])}]
+    }
+  }
+  return [list $x [expr {($south + $north) / 2}]]
+}
+
+# The top repairs hold to the shared 10 ps. At 20 ps, set when hold lost
+# 25 ps between a placement-estimated tree and the extracted top (runs G5
+# and E6), the repair buffered over 2,000 scan-in pins of the W FIFO whose
+# slack at global route lay between 10 and 20 ps (run H2).
+set hold_margin           10
 
 # scan: the partitions hold chains 0 to 19, the top's own logic 20 to 22
 set scan_chains {

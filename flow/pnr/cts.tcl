@@ -68,6 +68,11 @@ if {[info exists clock_trunk_buffer]} {
   }
   lappend cts_options -clk_nets $tree_root
 }
+# Lone leaves get chains of their own, fitted with the partitions' (top).
+if {[info exists clock_lone_leaf_radius]} {
+  lappend partition_clock_pins {*}[detach_lone_leaves $tree_root core_clk $clock_lone_leaf_radius \
+    $clock_lone_leaf_neighbours]
+}
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -79,6 +84,16 @@ estimate_parasitics -placement
 # leaves itself, so that every leaf ends the same number of buffers down.
 if {[info exists clock_level_fanout]} {
   build_clock_levels $tree_root $clock_level_fanout $clock_trunk_buffer
+  # Further clocks (the top's ring_clk) get leaves and levels straight
+  # from their ports.
+  if {[info exists clock_other_ports]} {
+    foreach port_name $clock_other_ports {
+      cluster_free_registers $port_name $clock_gate_cluster_size $clock_gate_cluster_span $clock_leaf_buffer \
+        ${port_name}_leaf
+      build_clock_levels [[[[block] findBTerm $port_name] getNet] getName] $clock_level_fanout \
+        $clock_trunk_buffer ${port_name}_level
+    }
+  }
 } else {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets {*}$cts_options
 }
@@ -138,6 +153,11 @@ if {[info exists clock_global_rounds]} {
     $clock_pad_buffers $clock_global_tolerance $macro_clock_lead $clock_trunk_buffer $clock_level_fanout \
     $clock_trunk_buffer
   set tree_parasitics global_routing
+  # The partitions' chains follow the top's tree as routed (top).
+  if {[llength $partition_clock_pins] > 0} {
+    fit_partition_clocks_on_global_route $partition_clock_pins $block_libraries $trunk_buffer \
+      $trunk_stage_reach $clock_pad_buffer $clock_global_tolerance $clock_global_rounds
+  }
 }
 
 # --------------------------------------------------------------------------

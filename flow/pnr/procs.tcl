@@ -504,8 +504,9 @@ proc split_groups {members limit {span ""}} {
 
 # Splits a list of {iterm x y} into count groups of nearly equal size by
 # cuts across the wider side, each in proportion to the groups on either
-# side.
-proc split_even {members count} {
+# side. With gap (um), a gap wider than that between the members is cut
+# first, and the groups are shared out by the members on either side.
+proc split_even {members count {gap ""}} {
   if {$count <= 1 || [llength $members] <= 1} {
     return [list $members]
   }
@@ -515,13 +516,34 @@ proc split_even {members count} {
   set sorted [lsort -real -index $index $members]
   set left [expr {$count / 2}]
   set cut [expr {int(round(double([llength $sorted]) * $left / $count))}]
-  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $left] \
-                 [split_even [lrange $sorted $cut end] [expr {$count - $left}]]]
+  if {$gap ne ""} {
+    set widest 0
+    foreach axis {1 2} {
+      set ordered [lsort -real -index $axis $members]
+      for {set position 1} {$position < [llength $ordered]} {incr position} {
+        set width [expr {[lindex $ordered $position $axis] - [lindex $ordered [expr {$position - 1}] $axis]}]
+        if {$width > $widest} {
+          set widest $width
+          set sorted $ordered
+          set cut $position
+        }
+      }
+    }
+    if {$widest > [dbu $gap]} {
+      set left [expr {max(1, min($count - 1, int(round(double($count) * $cut / [llength $sorted]))))}]
+    } else {
+      set sorted [lsort -real -index $index $members]
+      set cut [expr {int(round(double([llength $sorted]) * $left / $count))}]
+    }
+  }
+  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $left $gap] \
+                 [split_even [lrange $sorted $cut end] [expr {$count - $left}] $gap]]
 }
 
-# One buffer of master at the centre of a group of loads, driven from net.
-# Returns its input pin with its place, as a member of the next level up.
-proc buffer_group {master name net group {signal_type ""}} {
+# One buffer of master at the centre of a group of loads, driven from net,
+# or with on_load at the load nearest that centre. Returns its input pin
+# with its place, as a member of the next level up.
+proc buffer_group {master name net group {signal_type ""} {on_load 0}} {
   set buffer [odb::dbInst_create [block] $master $name]
   set output [odb::dbNet_create [block] ${name}_net]
   if {$signal_type ne ""} {
@@ -538,6 +560,18 @@ proc buffer_group {master name net group {signal_type ""}} {
   }
   set x [expr {$x / [llength $group]}]
   set y [expr {$y / [llength $group]}]
+  if {$on_load} {
+    set nearest ""
+    foreach member $group {
+      lassign $member iterm member_x member_y
+      set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set place [list $member_x $member_y]
+      }
+    }
+    lassign $place x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $output
@@ -643,6 +677,77 @@ proc detach_partition_clocks {partitions} {
     $iterm disconnect
   }
   return $pins
+}
+
+# Leaves of the tree's root with fewer than neighbours other leaves within
+# radius um, taken off the root and returned as {iterm port_net} for
+# chains of their own from the clock port (top). The registers that drive
+# the partitions' resets stand beside the partitions' pins, up to 290 um
+# from the rest, and on the root's wire they came 145 ps later than the
+# other leaves at the placement estimate (run H1).
+proc detach_lone_leaves {root_name port_name radius neighbours} {
+  set root [[block] findNet $root_name]
+  set port_net [[[block] findBTerm $port_name] getNet]
+  set leaves {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaves [list $iterm $x $y]
+    }
+  }
+  set pins {}
+  foreach leaf $leaves {
+    lassign $leaf iterm x y
+    set near -1
+    foreach other $leaves {
+      if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= [dbu $radius]} {
+        incr near
+      }
+    }
+    if {$near < $neighbours} {
+      lappend pins [list $iterm [$port_net getName]]
+      dict set ::clock_lone_leaves [[$iterm getInst] getName] 1
+    }
+  }
+  foreach pin $pins {
+    [lindex $pin 0] disconnect
+  }
+  puts "clock tree: [llength $pins] leaves with fewer than $neighbours others within $radius um, on chains of their own"
+  return $pins
+}
+
+# Prefix of the chain to a partition pin or a lone leaf
+proc chain_prefix {inst} {
+  return trunk_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+}
+
+# Clock pin of a chain's load by its timing name
+proc chain_probe {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Nets from which a chain may start: the clock port's and those of the
+# top's trunk (clock_trunk) to the tree's root, earliest first. The root
+# chain's own nets are left out, since a refit builds that chain again.
+proc trunk_nets {port_net} {
+  set nets [list $port_net]
+  set net $port_net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [regexp {^(trunk_root|clock_trunk)_\d+$} $name]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {[string match clock_trunk_* $name]} {
+          lappend nets $next
+        }
+      }
+    }
+    if {$next eq ""} {
+      return $nets
+    }
+    set net $next
+  }
 }
 
 # Location of a net's driver in dbu: the port's pin or the driving cell.
@@ -886,7 +991,7 @@ proc remove_port_clock_buffers {port_name} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [regexp {^(clk|trunk_)} [$inst getName]]} {
+          || [regexp {^(clk|trunk_|clock_)} [$inst getName]]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -952,16 +1057,20 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set internal [partition_mean_latency [dict get $libraries $master $::trunk_corner]]
+    # A lone leaf's own delay is left to the refit at global route.
+    set internal 0.0
     lassign [$iterm getAvgXY] found pin_x pin_y
-    # The chain ends in the channel just outside the pin edge.
-    set box [$inst getBBox]
-    if {$pin_y <= [$box yMin] + [dbu 1.0]} {
-      set pin_y [expr {[$box yMin] - [dbu 1.5]}]
+    if {[[$inst getMaster] isBlock]} {
+      set internal [partition_mean_latency [dict get $libraries $master $::trunk_corner]]
+      # The chain ends in the channel just outside the pin edge.
+      set box [$inst getBBox]
+      if {$pin_y <= [$box yMin] + [dbu 1.0]} {
+        set pin_y [expr {[$box yMin] - [dbu 1.5]}]
+      }
     }
-    set prefix "trunk_[$inst getName]"
+    set prefix [chain_prefix $inst]
     lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
-      $master_name 0.0 [$inst getName]/core_clk $stage_reach] stages arrival
+      $master_name 0.0 [chain_probe $iterm] $stage_reach] stages arrival
     dict set shortest [$inst getName] [list $iterm $prefix $internal $pin_x $pin_y $stages $arrival]
   }
 
@@ -982,13 +1091,29 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
   puts [format "trunk: top registers' mean latency %.1f ps after %d root stages" $top_mean $root_stages]
 
   # Each partition's chain lengthened until its internal meets the top's.
+  # With partition_clock_branches (top), a chain starts at the latest net
+  # of the trunk from which it still reaches its target, so that the top's
+  # registers and the partition share the trunk up to there. Their paths
+  # then get back the 5% derates of that shared part (clock reconvergence
+  # pessimism), which at FF put every partition pin against the top's
+  # registers by about 10% of its latency (run H2).
+  set sources [list $source_net]
+  if {[info exists ::partition_clock_branches]} {
+    set sources [lreverse [trunk_nets $source_net]]
+  }
   dict for {name entry} $shortest {
     lassign $entry iterm prefix internal pin_x pin_y stages arrival
     set target [expr {$top_mean - $internal}]
     if {$arrival < $target - 5.0} {
       remove_clock_chain $prefix $source_net $stages
-      lassign [fit_clock_chain $prefix $source_net [list $iterm] $start [list $pin_x $pin_y] \
-        $master_name $target $name/core_clk $stage_reach] stages arrival
+      foreach source $sources {
+        lassign [fit_clock_chain $prefix $source [list $iterm] [driver_location $source] [list $pin_x $pin_y] \
+          $master_name $target [chain_probe $iterm] $stage_reach] stages arrival
+        if {$arrival <= $target + 5.0 || $source eq [lindex $sources end]} {
+          break
+        }
+        remove_clock_chain $prefix $source $stages
+      }
     }
     puts [format "trunk: %-10s pin %6.1f ps (target %6.1f), %2d stages, internal mean %6.1f ps" \
       $name $arrival $target $stages $internal]
@@ -997,7 +1122,203 @@ proc drive_partition_clocks {pins libraries master_name stage_reach} {
     set line [format "trunk: at %s, top registers' mean %.1f ps, partition pins" $corner \
       [register_latency_mean core_clk $corner]]
     dict for {name entry} $shortest {
-      append line [format " %s %.1f" $name [clock_arrival_ps $name/core_clk $corner]]
+      append line [format " %s %.1f" $name [clock_arrival_ps [chain_probe [lindex $entry 0]] $corner]]
+    }
+    puts $line
+  }
+}
+
+# --------------------------------------------------------------------------
+# Top: partition chains refitted at global route
+# --------------------------------------------------------------------------
+# The chains are fitted on the placement estimate, which put the top's
+# registers 54 to 66 ps early against the extracted route (runs R7 and
+# E8). Once the top's own tree is fitted at global route, each chain gets
+# the stages of master_name and the pads of pad_master at the pin that
+# bring its partition's mean latency nearest the top registers' mean, as
+# the mean of the errors at the slow and fast corners. A chain that
+# arrives late even at its fewest stages starts one trunk net earlier, and
+# one that already starts at the clock port makes the chain ahead of the
+# top's tree (trunk_root) gain stages. That chain loses stages where every
+# chain from the clock port could arrive a stage earlier. Returns the
+# chains changed.
+
+# Arrival at a pin, the mean of the slow and fast corners.
+proc corner_mean_arrival {pin_name} {
+  return [expr {([clock_arrival_ps $pin_name slow] + [clock_arrival_ps $pin_name fast]) / 2.0}]
+}
+
+# Buffers named prefix_1 to prefix_N
+proc chain_length {prefix} {
+  set count 0
+  while {[[block] findInst ${prefix}_[expr {$count + 1}]] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+proc refit_partition_clocks {pins libraries master_name stage_reach pad_master tolerance {max_pads 3}} {
+  sta::worst_slack_cmd max
+  set top_mean [expr {([register_latency_mean core_clk slow] + [register_latency_mean core_clk fast]) / 2.0}]
+  set port_net [[block] findNet [lindex $pins 0 1]]
+  set start [driver_location $port_net]
+  set sources [trunk_nets $port_net]
+
+  # Each chain's stage and pad delays, and the delay that meets the mean
+  set plans {}
+  set late 0.0
+  set spare ""
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name [chain_prefix $inst]
+    set pin [corner_mean_arrival [chain_probe $iterm]]
+    if {[[$inst getMaster] isBlock]} {
+      set internal [expr {([partition_mean_latency [dict get $libraries $master slow]] \
+        + [partition_mean_latency [dict get $libraries $master fast]]) / 2.0}]
+    } else {
+      # A lone leaf: its registers' mean after its input
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set times {}
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend times [corner_mean_arrival [chain_probe $load]]
+        }
+      }
+      set internal [expr {[mean $times] - $pin}]
+    }
+    set stages [chain_length $name]
+    set pads [chain_length ${name}_pad]
+    set source [[[[block] findInst ${name}_1] findITerm A] getNet]
+    set chain_start [corner_mean_arrival ${name}_1/A]
+    set chain_end [corner_mean_arrival ${name}_$stages/Y]
+    set stage_delay [expr {($chain_end - $chain_start) / $stages}]
+    # A pad at a partition pin took about 0.8 of a stage (run H2).
+    set pad_delay [expr {$pads > 0 ? ($pin - $chain_end) / $pads : 0.8 * $stage_delay}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    # A chain that misses its target even at its fewest stages starts one
+    # net earlier on the trunk.
+    set position [lsearch -exact $sources $source]
+    if {$position < 0} {
+      utl::error FLW 92 "chain $name does not start on the trunk"
+    }
+    while {1} {
+      set source [lindex $sources $position]
+      if {$source ne $port_net} {
+        set chain_start [corner_mean_arrival [[[$source getFirstOutput] getInst] getName]/Y]
+      } elseif {$stages == 0} {
+        set chain_start [corner_mean_arrival trunk_root_1/A]
+      }
+      set need [expr {$top_mean - $internal - $chain_start}]
+      lassign [driver_location $source] source_x source_y
+      set length [microns [expr {abs($pin_x - $source_x) + abs($pin_y - $source_y)}]]
+      set fewest [expr {max(1, 1 + int(ceil(($length - 4.0) / $stage_reach)))}]
+      if {$position <= 0 || $fewest * $stage_delay <= $need + $tolerance} {
+        break
+      }
+      incr position -1
+      set stages 0
+    }
+    if {$source eq $port_net} {
+      set late [expr {max($late, $fewest * $stage_delay - $need)}]
+      set room [expr {$need - $fewest * $stage_delay}]
+      set spare [expr {$spare eq "" ? $room : min($spare, $room)}]
+    }
+    dict set plans $name [list $iterm $stages $pads $stage_delay $pad_delay $need $fewest \
+      [expr {$pin + $internal - $top_mean}] $source]
+  }
+
+  # The top's tree later or earlier by whole root stages
+  set root_stages [chain_length trunk_root]
+  set root_delay [expr {([corner_mean_arrival trunk_root_${root_stages}/Y] \
+    - [corner_mean_arrival trunk_root_1/A]) / $root_stages}]
+  set root_change 0
+  if {$late > 0.3 * $root_delay} {
+    set root_change [expr {int(ceil($late / $root_delay))}]
+  } elseif {$spare ne "" && $spare > $root_delay && $root_stages > 1} {
+    set root_change [expr {-min($root_stages - 1, int(floor($spare / $root_delay)))}]
+  }
+  if {$root_change != 0} {
+    set root_loads [lmap iterm [[[block] findNet trunk_root_${root_stages}_net] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    lassign [[lindex $root_loads 0] getAvgXY] found root_x root_y
+    remove_clock_chain trunk_root $port_net $root_stages
+    build_clock_chain trunk_root $port_net $root_loads $start [list $root_x $root_y] \
+      [expr {$root_stages + $root_change}] $master_name
+    puts [format "partition clocks: %+d root stages (%.1f ps a stage), top registers' mean %.1f ps" \
+      $root_change $root_delay $top_mean]
+    return 1
+  }
+
+  # Stages and pads nearest each chain's need
+  set changed 0
+  dict for {name plan} $plans {
+    lassign $plan iterm stages pads stage_delay pad_delay need fewest error source
+    if {abs($error) <= $tolerance && $stages > 0} {
+      puts [format "partition clocks: %-10s %2d stages %d pads, mean error %+6.1f ps" $name $stages $pads $error]
+      continue
+    }
+    set best ""
+    for {set count $fewest} {$count <= max($fewest, $stages) + 12} {incr count} {
+      for {set pad_count 0} {$pad_count <= $max_pads} {incr pad_count} {
+        set miss [expr {abs($need - $count * $stage_delay - $pad_count * $pad_delay)}]
+        if {$best eq "" || $miss < [lindex $best 2] - 0.5} {
+          set best [list $count $pad_count $miss]
+        }
+      }
+    }
+    lassign $best new_stages new_pads miss
+    puts [format "partition clocks: %-10s %2d stages %d pads, mean error %+6.1f ps, now %2d stages %d pads\
+      (%.1f ps a stage, %.1f a pad)" $name $stages $pads $error $new_stages $new_pads $stage_delay $pad_delay]
+    if {$new_stages == $stages && $new_pads == $pads} {
+      continue
+    }
+    set old_stages [chain_length $name]
+    set old_source [[[[block] findInst ${name}_1] findITerm A] getNet]
+    set chain_net [[block] findNet ${name}_${old_stages}_net]
+    if {$pads > 0} {
+      remove_clock_chain ${name}_pad $chain_net $pads
+    }
+    # A partition's chain ends in the channel just outside the pin edge.
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[[$inst getMaster] isBlock] && $pin_y <= [[$inst getBBox] yMin] + [dbu 1.0]} {
+      set pin_y [expr {$pin_y - [dbu 1.5]}]
+    }
+    remove_clock_chain $name $old_source $old_stages
+    $iterm disconnect
+    set chain_net [build_clock_chain $name $source [list $iterm] [driver_location $source] [list $pin_x $pin_y] \
+      $new_stages $master_name]
+    if {$new_pads > 0} {
+      build_clock_chain ${name}_pad $chain_net [list $iterm] [list $pin_x $pin_y] [list $pin_x $pin_y] \
+        $new_pads $pad_master
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# Partition chains and root stages refitted in rounds, each on a fresh
+# global route.
+proc fit_partition_clocks_on_global_route {pins libraries master_name stage_reach pad_master tolerance rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set changed [refit_partition_clocks $pins $libraries $master_name $stage_reach $pad_master $tolerance]
+    puts "partition clocks at global route: round $round, $changed changes"
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations 10
+    estimate_parasitics -global_routing
+  }
+  foreach corner {slow fast} {
+    set line [format "partition clocks: at %s, top registers' mean %.1f ps, partition pins" $corner \
+      [register_latency_mean core_clk $corner]]
+    foreach entry $pins {
+      set iterm [lindex $entry 0]
+      append line [format " %s %.1f" [[$iterm getInst] getName] [clock_arrival_ps [chain_probe $iterm] $corner]]
     }
     puts $line
   }
@@ -1091,6 +1412,10 @@ proc build_clock_trunk {port_name master_name reach} {
     set x [expr {$x + double($load_x) / [llength $loads]}]
     set y [expr {$y + double($load_y) / [llength $loads]}]
   }
+  # A level may move the end off the centre (clock_trunk_end, top).
+  if {[llength [info procs ::clock_trunk_end]] > 0} {
+    lassign [clock_trunk_end $x $y] x y
+  }
   set start [driver_location $port_net]
   set length [microns [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]]
   set stages [expr {max(1, int(ceil($length / $reach)))}]
@@ -1100,13 +1425,35 @@ proc build_clock_trunk {port_name master_name reach} {
   return [$root getName]
 }
 
+# Whether a clock pin's leaf is padded and split: every one, or with
+# padded_clock (top) only those of that clock, so that the ring_clk
+# leaves are not padded to core_clk's latency. Lone leaves on chains of
+# their own (detach_lone_leaves) are fitted with the partitions' chains.
+proc padded_sink {name} {
+  if {![info exists ::padded_clock]} {
+    return 1
+  }
+  if {[info exists ::clock_lone_leaves]} {
+    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $::clock_lone_leaves [[$driver getInst] getName]]} {
+      return 0
+    }
+  }
+  foreach clock [get_property [get_pins $name] clocks] {
+    if {[get_name $clock] eq $::padded_clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Registers of each leaf driver (clock gate or tree buffer) with their
 # latency at a corner: driver name -> {pin time ...}.
 proc leaf_groups {corner} {
   set groups {}
   dict for {name time} [sink_latencies $corner] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![padded_sink $name]} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
@@ -1281,7 +1628,7 @@ proc branch_macro_clocks {macro_pins root_name lead master_name reach} {
 # Registers on a clock port's net without a gate, grouped as the clock
 # gates' clones are, each group behind a leaf buffer of master_name. Gated
 # and free registers then both hang one cell below the tree.
-proc cluster_free_registers {port_name size span master_name} {
+proc cluster_free_registers {port_name size span master_name {prefix clock_leaf}} {
   set master [[ord::get_db] findMaster $master_name]
   set net [[[block] findBTerm $port_name] getNet]
   set members {}
@@ -1294,8 +1641,8 @@ proc cluster_free_registers {port_name size span master_name} {
   set count 0
   foreach group [split_groups $members $size $span] {
     incr count
-    set buffer [odb::dbInst_create [block] $master clock_leaf_$count]
-    set output [odb::dbNet_create [block] clock_leaf_${count}_net]
+    set buffer [odb::dbInst_create [block] $master ${prefix}_$count]
+    set output [odb::dbNet_create [block] ${prefix}_${count}_net]
     $output setSigType CLOCK
     set x 0
     set y 0
@@ -1318,8 +1665,11 @@ proc cluster_free_registers {port_name size span master_name} {
 # at most limit loads a buffer and each buffer at the centre of its loads.
 # Every load ends the same number of levels below the net, and each level
 # takes the same share of the fanout, so that 336 leaves get 49 and 8
-# buffers rather than 64 and 8.
-proc build_clock_levels {net_name limit master_name} {
+# buffers rather than 64 and 8. A level that sets clock_level_on_loads
+# places each buffer on its load nearest the group's centre, since a centre
+# can fall inside a partition, and one with clock_level_gap groups no loads
+# across a gap of that many um (top).
+proc build_clock_levels {net_name limit master_name {prefix clock_level}} {
   set net [[block] findNet $net_name]
   set master [[ord::get_db] findMaster $master_name]
   set members {}
@@ -1340,9 +1690,9 @@ proc build_clock_levels {net_name limit master_name} {
   while {[llength $members] > $limit} {
     set next {}
     set groups [expr {max(int(ceil($loads / pow($fanout, $level + 1) - 1e-6)), ([llength $members] + $limit - 1) / $limit)}]
-    foreach group [split_even $members $groups] {
-      set name clock_level_${level}_[incr count]
-      lappend next [buffer_group $master $name $net $group CLOCK]
+    foreach group [split_even $members $groups [expr {[info exists ::clock_level_gap] ? $::clock_level_gap : ""}]] {
+      set name ${prefix}_${level}_[incr count]
+      lappend next [buffer_group $master $name $net $group CLOCK [info exists ::clock_level_on_loads]]
     }
     set members $next
     incr level
@@ -1412,7 +1762,7 @@ proc leaf_sinks {} {
   dict for {name time} [sink_latencies slow] {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![padded_sink $name]} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
@@ -1639,7 +1989,8 @@ proc refit_macro_branches {lead tolerance master_name} {
 }
 
 # Levels and pads below the tree's root taken out, and built again for the
-# leaves as they now stand. Register file branches on the root stay.
+# leaves as they now stand. Register file branches and the chains that
+# start on the root (the top's partition chains) stay.
 proc rebuild_clock_levels {root_name limit master_name} {
   set root [[block] findNet $root_name]
   set old {}
@@ -1663,7 +2014,7 @@ proc rebuild_clock_levels {root_name limit master_name} {
   }
   set branches {}
   foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [string match macro_clock_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(macro_clock|trunk)_} [[$iterm getInst] getName]]} {
       lappend branches $iterm
       $iterm disconnect
     }
