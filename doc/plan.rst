@@ -391,12 +391,21 @@ This outline is fixed at RTL freeze (section 11.1).
 The pins are placed by edge as the specification requires: the quad, urgent
 and flush pins on the west edge, each facing its ingress pin, the AXI pins
 on the east edge, the ring pins on the north edge, and the clock, reset and
-scan pins on the south edge.
+scan pins on the south edge. core_clk enters under the channel between the
+slice columns (section 9.4), and the reset and scan pins under the channel
+beside the ingress.
 
 The ingress routes M6, so the top crosses it only on M7. The slices stop at
 M5, so the quad buses to the far slices and the eviction buses from the near
 slices cross the slices on M6 and M7. These wires are 130 to 200 um long
 and get no repeater flop.
+
+Global routing at the top counts a tenth of M2 and a fifth of M3 (layer
+adjustments of 0.9 and 0.8, against 0.25 in the partitions). Layer
+assignment puts the long bus wires on M4 and above, so M2 and M3 in the
+channels carry little beyond the top's own cells. Counted at 0.25, they
+drew both east slices' quad buses (228 nets) into the channel between the
+west slices, where M4 and M6 then overflowed (run G7).
 
 9.3 Power grid
 --------------
@@ -424,9 +433,11 @@ every pin edge. The core pairs alone dropped 1.16% at a register file
 ---------
 
 core_clk enters on the south edge under the channel between the two slice
-columns, near the middle of the edge. A trunk runs up that channel to the
-centre and branches to the clock pins of the four slices, the ingress and
-the top column. The top's own registers are delayed to the mean arrival at
+columns, near the middle of the edge, so that no partition clock pin is
+more than 190 um of channel away. A trunk runs up that channel and east
+along the channel between the slice rows to the top's own tree, and the
+chains to the clock pins of the four slices and the ingress branch from it
+(section 9.6). The top's own registers are delayed to the mean arrival at
 the partitions' sinks.
 
 The specification's 590 ps of insertion and 100 ps of skew are shared
@@ -527,6 +538,59 @@ root buffer). Six branches on the pin and three on the first stage slowed
 them so that every flop came 28 ps later once the branches' target was set
 (run IC2).
 
+9.6 Top Clock Tree
+------------------
+
+The top's own registers stand in the channel between the slice columns
+(the eviction-merge registers of slices 0 and 2 and the register block),
+in the east column, and as single reset registers beside the partitions'
+pins. Their tree is planned as the partitions' are, with the stages listed
+in the following table, from the clock pin down.
+
+============== ================================== ==========================================
+Stage          Cells                              Placement
+============== ================================== ==========================================
+root chain     BUFx12, as many as the ingress     beside the clock pin
+               needs
+trunk          BUFx12, at most 80 um apart,       up the channel between the slice columns
+               wires at double spacing            and east along the channel between the
+                                                  slice rows, below the centre of the sinks
+levels         three levels of BUFx12, at most    on the load nearest the group's centre,
+               four loads each                    with no group across a gap of 40 um
+leaves         ICGx5 clone for each cluster of    centre of the cluster
+               at most 32 gated registers within
+               50 um, BUFx8 for each such cluster
+               of free registers
+pads           BUFx2 to BUFx5, LVT or RVT, ahead  beside the leaf
+               of an early leaf
+chains         BUFx12 at most 80 um apart, then   from the latest trunk net that reaches the
+               up to three BUFx2 pads             target, along the channels to the pin
+============== ================================== ==========================================
+
+A group centre can fall inside a slice, and a group that spans the middle
+channel and the east column hangs one of them on a wire of over 100 um. A
+level buffer in the middle channel fed clock gates in the east column at
+157 ps of slew before both rules were set (run H1).
+
+Each partition clock pin, and each leaf with fewer than three others within
+40 um (the reset registers beside the partitions' pins), is driven by a
+chain of its own. The chain starts at the latest net of the trunk from
+which it still reaches the top registers' mean less the partition's mean
+latency, as its view gives it. The 5% derates of a path between the top
+and the partition then apply only to the clock paths after the branch.
+The ingress, whose tree is the longest, starts at the clock pin, and the
+root chain delays the rest of the top until its mean matches the
+ingress's.
+
+The tree is routed globally with the rest of the top and fitted again on
+those parasitics. Leaves over 55 ps of slew are split, the leaves are
+padded to the latest one within 6 ps, and each chain then gets the stages
+and pads that bring its partition's mean nearest the top registers' mean,
+taken as the mean of the errors at SS and FF. The root chain gains a stage
+where the ingress cannot be reached that early and loses one where every
+chain from the clock pin has a stage to spare. ring_clk gets leaves
+and a level of its own from its pin, which are neither padded nor split.
+
 10. Partition Budgets
 =====================
 
@@ -600,8 +664,8 @@ make ci                     bench, early sign-off and slice placement
 
 Each stage depends on content stamps of its inputs, so a touched file
 rebuilds nothing. The clock tree is built from LVT buffers with the
-register files off the tree. In both partitions it is the planned tree of
-section 9.5, and at the top the tool builds it. The SDC is read again with
+register files off the tree. It is the planned tree of section 9.5 in the
+partitions and that of section 9.6 at the top. The SDC is read again with
 the tree built before timing repair. Hold is repaired with a 10 ps margin at both corners. Partition
 views are written from the routed database, one corner a session, from
 the SDC without its drivers, each with the registers' mean latency at its
@@ -609,11 +673,11 @@ corner.
 
 At the top, the partitions' clock pins are taken off the net before the
 tree, which is built for the top's own registers alone. Each partition pin
-is then driven from the core_clk port by a chain of BUFx12 buffers at most
-80 um apart, with as many stages as put the partition registers' mean
-latency at the top registers' mean at FF, and a chain ahead of the top's
-tree delays the top's registers where the ingress cannot be reached that
-early (runs K4 to K6, T3).
+is then driven by a chain of BUFx12 buffers at most 80 um apart from the
+top's trunk, first on the placement estimate at FF and then at global
+route at both corners (section 9.6). The tree stage repairs nothing on the
+placement estimate, and the global-route stage repairs setup and hold on
+the parasitics that the tree was fitted on.
 
 The ECO stage repairs setup on the routed level's own extraction by Vt
 swaps only, which keep the routing: an incremental detailed route of added
