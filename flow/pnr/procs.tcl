@@ -1196,7 +1196,12 @@ proc refit_partition_clocks {pins libraries master_name stage_reach pad_master t
     set stage_delay [expr {($chain_end - $chain_start) / $stages}]
     # A pad at a partition pin took about 0.8 of a stage (run H2).
     set pad_delay [expr {$pads > 0 ? ($pin - $chain_end) / $pads : 0.8 * $stage_delay}]
+    # A partition's chain ends in the channel just outside the pin edge,
+    # and its fewest stages count to there as drive_partition_clocks did.
     lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[[$inst getMaster] isBlock] && $pin_y <= [[$inst getBBox] yMin] + [dbu 1.0]} {
+      set pin_y [expr {$pin_y - [dbu 1.5]}]
+    }
     # A chain that misses its target even at its fewest stages starts one
     # net earlier on the trunk.
     set position [lsearch -exact $sources $source]
@@ -1226,7 +1231,7 @@ proc refit_partition_clocks {pins libraries master_name stage_reach pad_master t
       set spare [expr {$spare eq "" ? $room : min($spare, $room)}]
     }
     dict set plans $name [list $iterm $stages $pads $stage_delay $pad_delay $need $fewest \
-      [expr {$pin + $internal - $top_mean}] $source]
+      [expr {$pin + $internal - $top_mean}] $source $pin_x $pin_y]
   }
 
   # The top's tree later or earlier by whole root stages
@@ -1255,7 +1260,7 @@ proc refit_partition_clocks {pins libraries master_name stage_reach pad_master t
   # Stages and pads nearest each chain's need
   set changed 0
   dict for {name plan} $plans {
-    lassign $plan iterm stages pads stage_delay pad_delay need fewest error source
+    lassign $plan iterm stages pads stage_delay pad_delay need fewest error source pin_x pin_y
     if {abs($error) <= $tolerance && $stages > 0} {
       puts [format "partition clocks: %-10s %2d stages %d pads, mean error %+6.1f ps" $name $stages $pads $error]
       continue
@@ -1280,12 +1285,6 @@ proc refit_partition_clocks {pins libraries master_name stage_reach pad_master t
     set chain_net [[block] findNet ${name}_${old_stages}_net]
     if {$pads > 0} {
       remove_clock_chain ${name}_pad $chain_net $pads
-    }
-    # A partition's chain ends in the channel just outside the pin edge.
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {[[$inst getMaster] isBlock] && $pin_y <= [[$inst getBBox] yMin] + [dbu 1.0]} {
-      set pin_y [expr {$pin_y - [dbu 1.5]}]
     }
     remove_clock_chain $name $old_source $old_stages
     $iterm disconnect
