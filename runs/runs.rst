@@ -119,4 +119,10 @@ C11    fbwc_slice   clock tree    24           -114.8    -1.93      -42.3      n
 G11    fbwc_slice   global route  24           -20.2     -0.48      +2.6       7        55.76%      19,697     1,273      slice_tree.rst
 G12    fbwc_slice   global route  24           -12.8     -0.13      -0.4       7        55.77%      19,701     1,273      slice_tree.rst
 R11    fbwc_slice   detailed      24           not read  not read   not read   n/a      55.76%      19,697     0          slice_tree.rst
+H1     fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    top_tree.rst
+H2     fbwc_top     clock tree    24           -93.6     -0.46      -12.1      n/a      76.62%      14,459     0          top_tree.rst
+H3     fbwc_top     placement     24           -72.1     -0.19      +8.6       0        76.46%      13,507     n/a        top_tree.rst
+H4     fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    top_tree.rst
+H5     fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   not read   top_tree.rst
+H6     fbwc_top     clock tree    24           -241.3    -16.15     -32.0      n/a      76.59%      14,164     0          top_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_tree.rst : top clock tree with bounded leaf clusters
+.. top_tree.rst : top clock tree, bounded leaf clusters and planned tree
 .. ===========================================================================
 
 ====================================
@@ -90,3 +90,315 @@ Open
   partitions' registers run about 15 ps ahead of the top's. The step that
   moves the mean was not found.
 - None of the tries was routed, so the routed slew and hold are unknown.
+
+Runs H1 to H7: Planned Top Tree
+===============================
+
+Runs H1 and H2 repeated the tree stage on the placement of run T5 with the
+views of runs E7 and E4, as run K12 had. Run H3 placed the top again with
+core_clk moved, and runs H4 to H6 built the tree and the global route on
+it. From run H3 on, the partitions' views were written from the rebuilt
+partitions' tree-stage databases (ingress of 19:49, slice of 19:38), as
+listed in the following table.
+
+====== ============================= ============================================
+Runs   Views                         Register mean and range at SS (ps)
+====== ============================= ============================================
+H1, H2 final, runs E7 and E4         ingress 360.6 (299.2 to 410.5), slice 255.0
+                                     (214.1 to 314.9)
+H3, H4 tree stage, abstract.tcl on   ingress 367.7 (338.5 to 401.9), slice 261.5
+       the placement estimate        (243.4 to 277.4)
+H5, H6 tree stage on global-route    ingress 350.5 (323.8 to 389.3), slice 284.2
+       parasitics                    (275.3 to 306.1)
+====== ============================= ============================================
+
+abstract.tcl estimates a tree-stage database at placement with the
+platform's clock wire (51 ohm/um, against 19 on M5), which stretches the
+ingress's long trunk and leaves its view's SS to FF ratio at 1.39. The
+views of runs H5 and H6 were therefore written by a probe that routes the
+same database globally and writes the timing model and mean latency as
+abstract.tcl does. At FF they give the ingress 246.5 ps and the slice
+181.7 ps.
+
+Global-route overflow
+---------------------
+
+Run G7's 6,268 units of overflow are the layer assignment's. Its route
+left a single gcell over capacity in the two-dimensional grid, and the
+overflow is counted per layer after assignment::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4              703150        125483           17.85%             5 /  0 / 3777
+    M5              673108        115645           17.18%             0 /  8 / 664
+    M6              853138        118570           13.90%             3 /  0 / 1959
+
+(run K12's database routed again, 10 extra iterations). The router's
+congestion map, dumped per layer, puts 1,722 gcells of M4 and 1,446 of M6
+over capacity in the channel between slices 0 and 2 (x 104 to 232 um, y
+120 to 131 um), and 316 gcells of M5 in the channels beside the ingress
+and between the slice columns, at y 100 to 180 um. The nets on M4 and M6
+in that channel are the quad buses of slices 1 and 3 (112 and 116 nets):
+the router ran both east slices' buses along the 10 um channel rather
+than over slices 0 and 2 on M6. M2 and M3 there stood at 42% and 29%
+usage, since layer assignment puts the long bus wires on M4 and above, but
+the two-dimensional route counted their capacity at 0.75 and so saw room
+in the channel.
+
+The top now counts a tenth of M2 and a fifth of M3 (layer adjustments of
+0.9 and 0.8). The probes in the following table routed run K12's
+database again, each with 10 extra iterations.
+
+=================================== ============== ========== ================
+Adjustments                         Overflow       Wire (um)  Note
+=================================== ============== ========== ================
+M2 0.25, M3 0.25, M4 to M7 0.2      6,521          425,575    as run G7
+same, M6 0                          3,830          401,647
+M2 0.65, M3 0.5                     999            430,640
+M2 0.65, M3 0.5, M6 0.15, M7 0.1    1,062          424,582
+M2 0.8, M3 0.7                      73             440,581
+M2 0.85, M3 0.75                    110            440,031
+M2 0.9, M3 0.8                      27             439,752    taken
+M2 0.9, M3 0.8, M6 0.1              35             442,551
+M2 0.9, M3 0.8, M4 to M7 0.15       79             442,874
+M2 0.25, M3 0.25, 50 iterations     0              435,314    5 min 18 s
+=================================== ============== ========== ================
+
+More capacity on M6 changed little, and less derating above M3 nothing.
+With 0.9 and 0.8 the remaining 27 lay on M6 in the channel between the
+slice columns at y 160 to 180 um, where slice 2's eviction bus turns east
+over slice 3.
+
+The global-route stage of run H6's tree (run H7) started with 22 units
+of overflow after its extra iterations, 21 of them on M6::
+
+    M6              857296        158183           18.45%             1 /  0 / 21
+    M7             1264399        103526            8.19%             0 /  1 /  1
+    Total          3817266        647570           16.96%             1 /  1 / 22
+
+Top clock tree
+--------------
+
+Run E8's root chain of six BUFx12 stages reached the tool's tree 229 ps
+after the clock pin at FF on the extracted wires, and the tool's tree
+added about 250 ps at SS with 100 ps of skew among the top's own
+registers. The top is now built as the partitions are (plan section 9.6),
+with its own stages on the placement and a refit at global route.
+
+Run H1 grouped the leaves into levels across the middle channel and the
+east column. A level buffer placed in the middle channel at (228.9, 72.4)
+um drove clock gates in the east column at (339.7, 121.2) um, whose clock
+pins read 156.9 ps of slew at SS::
+
+    u_axi_master.u_w_fifo.g_entry[0].u_gate.u_icg/CLK  ICGx5   (339.7,121.2) arr 549.4 slew 156.9
+    clock_level_0_5/A                                  BUFx12  (228.9, 72.4) arr 448.0 slew  51.2
+
+On the placement estimate its leaves spread from 467 to 613 ps at SS, and
+the padding added 1,396 buffers to bring them to the latest. The run was
+stopped. The levels now group no leaves across a gap of 40 um, and each
+level buffer stands on the load nearest its group's centre. The five
+leaves of single reset registers beside the partitions' pins (ingress at
+(156.3, 11.4) um, slices 0 to 2) hang on chains of their own.
+
+Run H2 kept core_clk beside the ingress. At global route its flops
+spread from 467.8 to 573.8 ps at SS (mean 540.3) and 273.3 to 347.0 ps at
+FF (mean 334.6), the partitions' means within 15 ps of the top's at SS
+and 9 ps at FF. The early end was two of the lone leaves, whose chains
+the refit's search of stages could not lengthen enough (it now searches
+from the chain's own length). The padded leaves spread from 530.6 to
+549.1 ps. Slice 3's pin, 307 um of channel from the clock pin, took 263
+ps at SS in five stages on the placement estimate. The slices' pins then
+stood at 274 to 300 ps at SS, and with the slice's latest register at
+314.9 ps the block's insertion reached 614 ps.
+
+Run H3 placed the top again with core_clk under the channel between the
+slice columns (x 227.2 um). Runs H3 and H4 were stopped in the tree stage:
+with the views written on the placement estimate the top's mean followed
+the ingress's 265.1 ps at FF to 354.9 ps, and the top's stages, which
+scale from FF to SS by 1.62 where that view scales by 1.39, then put the
+top's registers at 587.6 to 615.0 ps at SS at global route (run H4).
+
+Run H5 built the tree on the views written at global route. After its
+three rounds of padding at global route the top's flops stood at 589.9 to
+614.4 ps at SS (mean 600.3). It then stopped in the chains' refit::
+
+    Error: cts.tcl, 161 Empty command name ""
+
+The leaf splits had made the level rebuild take every load of the root
+net into the new levels, the chains of the lone leaves that start there
+among them, so that those chains no longer started on the trunk. The
+rebuild now leaves chains on the root net alone, as it does the register
+files' branches, and a chain found off the trunk stops the stage with
+FLW-0092.
+
+Run H6 repeated run H5 with the fix. The tree's stages are listed in the
+following table.
+
+================================= ==================================================
+Part                              Built
+================================= ==================================================
+gate clones, leaf buffers         148 clones of 13 gates, 95 leaf buffers (1,679 free
+                                  registers), 5 lone leaves on chains of their own
+trunk and levels                  3 BUFx12 stages over 224.9 um to (325.4, 125.7) um,
+                                  84 level buffers in 3 levels
+root chain                        7 stages on the placement estimate, 5 after the
+                                  refit at global route
+pads                              295 on the placement estimate, refitted in 3 rounds
+ring_clk                          8 leaf buffers, 3 level buffers
+================================= ==================================================
+
+On the placement estimate the chains lined the partitions up at FF with
+the top's mean of 336.5 ps, the ingress at the clock pin (3 stages, 95.3
+ps) and the slices at 149.0 to 157.3 ps. At global route the padding
+put the top's flops at 589.5 to 621.0 ps at SS, and the refit then took
+two root stages out and refitted every chain::
+
+    partition clocks: -2 root stages (20.0 ps a stage), top registers' mean 482.9 ps
+    partition clocks: trunk_u_slice0  9 stages 3 pads, mean error  +49.7 ps, now  7 stages 3 pads
+    partition clocks: at slow, top registers' mean 565.2 ps, partition pins u_ingress 178.3
+                      u_slice0 285.2 u_slice1 284.5 u_slice2 279.8 u_slice3 287.6
+    partition clocks: at fast, top registers' mean 357.3 ps, partition pins u_ingress 109.2
+                      u_slice0 165.1 u_slice1 164.6 u_slice2 167.0 u_slice3 172.9
+
+Its first round had lengthened every chain instead. It counted the
+ingress's fewest stages to the pin itself, one more than to the end of the
+chain in the channel, so that the ingress seemed to have no stage to
+spare. The refit now counts to the chain's end (not yet run).
+
+The partitions' means against the top's, from those lines and the views,
+are listed in the following table.
+
+========= ============== ============== ==================================
+Partition Error at SS    Error at FF    Latest register at SS (pin + view)
+========= ============== ============== ==================================
+u_ingress -36.4 ps       -1.6 ps        567.6 ps
+u_slice0  +4.2 ps        -10.5 ps       591.3 ps
+u_slice1  +3.5 ps        -11.0 ps       590.6 ps
+u_slice2  -1.2 ps        -8.6 ps        585.9 ps
+u_slice3  +6.6 ps        -2.7 ps        593.7 ps
+========= ============== ============== ==================================
+
+The stage's last global route, after the scan-enable tree, moved the
+clock again, and its report reads::
+
+    slow   flops    4416 sinks  latency  530.1 to  590.5 ps, mean  544.0, skew  60.4 ps
+    fast   flops    4416 sinks  latency  329.7 to  370.4 ps, mean  339.7, skew  40.7 ps
+
+The same tree read 21 ps earlier at SS on that route than on the refit's
+last one, so the clock nets, which detour on M4 to M7 around the
+congestion, move by about 20 ps from one global route to the next.
+Before repair, hold at FF read -32.0 ps on scan_in[20] into
+ingress_rst_n_reg and -6.3 ps at worst between the top's own registers.
+
+The stage's database routed again (the global-route stage's own first
+pass, the same route) put the top's mean at 542.1 ps at SS and 338.0 ps
+at FF, with the chains as the refit left them. On that route the slices
+stand 23 to 27 ps after the top's mean at SS and 9 to 12 ps after it at
+FF, the ingress 13 ps before it at SS and 18 ps after it at FF, and the
+slices' latest registers (pin plus view) at 590.1 to 591.3 ps at SS,
+against the top's own at 590.5 ps. The block's insertion therefore sits
+at the 590 ps limit with the views of run H6, bound by the ingress's
+view through the top's mean.
+
+Under 10 ps of hold slack at FF that route lists 518 endpoints (78 under
+0), against 3,735 under 20 ps on run H2's tree. The eviction-merge
+registers are no longer among them, since the slices now launch after
+the top's mean at FF. The rest are scan-in pins of the W FIFO and the AXI
+registers (235), the ring node's data pins from its ports (32), and two
+quad inputs of the ingress, which stands late at FF.
+
+Run H7, the global-route stage with its repair at a hold margin of 10 ps,
+was still running when this record was written. Its figures and hold
+buffers are in its log and not in the tables here.
+
+The figures of the runs are compared in the following table. Run K12
+was the last tree stage on the placement estimate, and runs E8 and V12
+the extracted and signed-off top built on it. The figures of runs H2 and
+H6 are read at global route, from the tree stages' reports and the
+probes above.
+
+=========================== ========================== ========================== ==========================
+Figure                      Runs K12, G7, E8, V12      Run H2                     Run H6
+=========================== ========================== ========================== ==========================
+Views                       E7, E4                     E7, E4                     tree stage at global route
+core_clk pin                beside the ingress         beside the ingress         between the slice columns
+Top flops at SS             521.1 to 621.6 (K12),      467.8 to 573.8             530.1 to 590.5
+                            549.5 to 662.3 (V12)
+Top flops at FF             321.1 to 383.6 (K12)       273.3 to 347.0             329.7 to 370.4
+Top skew at SS / FF         100.5 / 62.5 (K12)         106.0 / 73.7               60.4 / 40.7
+Partition means against the not read                   within 15 / 9 ps           -36 to +7 / -11 to -2 ps
+top's at SS / FF
+Latest partition register   not read (flat 231.8 ps    614 ps                     591.3 ps
+at SS                       of skew, V12)
+Hold before repair at FF    -34.6 ps, 3,897 under 20   -12.1 ps                   -32.0 ps, 518 under 10
+Hold buffers                8,125 (K12), 1,295 (G7)    not routed                 run H7
+Overflow after 10 extra     6,268 (G7)                 not routed                 22 (H7's first pass)
+iterations
+=========================== ========================== ========================== ==========================
+
+Run H2's skew includes two lone leaves 66 ps early. Run H6's partition
+errors are the refit's, on the route before the stage's last one.
+
+Hold
+----
+
+Run E8's tree stage added 8,125 hold buffers on the placement estimate
+and its global route 1,295 more, at a margin of 20 ps. The tree stage now
+repairs nothing, and the global-route stage repairs on the parasitics that
+the tree was fitted on. Run H2's tree, routed again with the new layer
+adjustments, listed 3,735 endpoints under 20 ps of hold slack at FF: 681
+under 0, 824 under 10, and 2,230 between 10 and 20, of which 1,869 are
+scan-in pins of the W FIFO. (The tree had been fitted on the old
+adjustments, and one of its level nets took 77.4 ps on the new route
+against 35.6 ps, so the first two counts are high.) The
+margin of 20 ps was set when the tree was judged on the placement estimate
+and lost 25 ps by extraction (runs G5 and E6), so the top now repairs to
+the shared 10 ps.
+
+In run H2 the eviction-merge registers' data pins made most of the rest.
+A slice's eviction bus leaves its view 40 ps after the slice's register
+mean at FF, and the 5% derates on the unshared clock paths take back
+about 35 ps of it, so that a slice lined up exactly with the top's mean
+falls short::
+
+     150.1 ^ u_slice2/core_clk (fbwc_slice)           trunk_u_slice2, 8 stages from the pin
+     345.4 v u_slice2/ebus_data[29] (fbwc_slice)
+     341.7 ^ u_evict_merge.beat_data[541]_reg/CLK     7.3 ps after the top's mean
+     -11.9   slack (VIOLATED)
+
+In run H6 the slices stand 9 to 12 ps after the top's mean at FF, and
+none of these pins is left under the margin. A chain that starts later on
+the trunk shares more of it with the top's registers and gets that part
+of the derates back, but a slice pin near the clock pin can share only
+the root chain and the first trunk stage (about 130 ps at FF, 13 ps of
+derates).
+
+Open
+----
+
+- The corners scale apart. The ingress's view goes from 246.5 ps at FF to
+  350.5 ps at SS (1.42), its long BUFx24 stages being mostly wire, while
+  the top's tree and root chain scale by about 1.62. Lined up on the mean
+  of the two corners, the ingress stands early at SS and late at FF. A
+  refit that lines the ingress up at SS, where its quad ports' setup
+  counts from the top's mean, and the slices at FF, where their eviction
+  buses' hold is, was not tried.
+- The ingress sets the top's mean. Its view's registers reach 389.3 ps at
+  SS, against 300 to 337 ps expected of the rebuilt ingress, so the
+  block's insertion read here is bound by the ingress's view, and the
+  views are the tree stage's, not the routed partitions'.
+- The eviction buses' hold rests on the slices standing after the top's
+  mean at FF (section Hold). Lined up exactly, those paths fall about 12
+  ps short of hold at FF.
+- The clock nets move by about 20 ps from one global route to the next,
+  which is as much as the refit's tolerance allows, so the alignment
+  read after the stage's last route differs from the refit's.
+- Global route ends with 22 units of overflow on M6, where slice 2's
+  eviction bus turns east over slice 3 in the channel between the slice
+  columns, not zero.
+- The refit's chain choices still moved by 10 to 15 ps a round (the pad
+  at a partition pin takes about 0.8 of a stage, not the 0.45 first
+  assumed), and three rounds were run.
+- Nothing was routed in detail, so the extracted insertion, slew and hold,
+  and whether the hold margin of 10 ps holds after routing, are unknown.
+- The views of runs H5 and H6 come from a probe, not from abstract.tcl,
+  and the probe is not in the repository.
