@@ -125,4 +125,5 @@ H3     fbwc_top     placement     24           -72.1     -0.19      +8.6       0
 H4     fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    top_tree.rst
 H5     fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   not read   top_tree.rst
 H6     fbwc_top     clock tree    24           -241.3    -16.15     -32.0      n/a      76.59%      14,164     0          top_tree.rst
+H7     fbwc_top     global route  24           -132.2    -0.50      -4.7       22       76.70%      14,959     3          top_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -306,9 +306,18 @@ the top's mean at FF. The rest are scan-in pins of the W FIFO and the AXI
 registers (235), the ring node's data pins from its ports (32), and two
 quad inputs of the ingress, which stands late at FF.
 
-Run H7, the global-route stage with its repair at a hold margin of 10 ps,
-was still running when this record was written. Its figures and hold
-buffers are in its log and not in the tables here.
+Run H7, the global-route stage, found the 518 endpoints under the 10 ps
+margin and inserted 3 hold buffers. Its repair spent 560 iterations on
+one scan path, scan_in[20] into ingress_rst_n_reg/SI, which it could not
+bring above -32.1 ps until its last ones, and then stopped::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+
+The stage ended at -132.2 ps of setup at SS (TNS -0.50 ns; the setup
+repair had left -102.4 ps on scan_out[19]) and -4.7 ps of hold at FF,
+with 14,959 cells at 76.70%. The other endpoints under the margin were
+left between 0 and 10 ps.
 
 The figures of the runs are compared in the following table. Run K12
 was the last tree stage on the placement estimate, and runs E8 and V12
@@ -330,8 +339,8 @@ top's at SS / FF
 Latest partition register   not read (flat 231.8 ps    614 ps                     591.3 ps
 at SS                       of skew, V12)
 Hold before repair at FF    -34.6 ps, 3,897 under 20   -12.1 ps                   -32.0 ps, 518 under 10
-Hold buffers                8,125 (K12), 1,295 (G7)    not routed                 run H7
-Overflow after 10 extra     6,268 (G7)                 not routed                 22 (H7's first pass)
+Hold buffers                8,125 (K12), 1,295 (G7)    not routed                 3 (H7)
+Overflow after 10 extra     6,268 (G7)                 not routed                 22 (H7)
 iterations
 =========================== ========================== ========================== ==========================
 
@@ -398,6 +407,9 @@ Open
 - The refit's chain choices still moved by 10 to 15 ps a round (the pad
   at a partition pin takes about 0.8 of a stage, not the 0.45 first
   assumed), and three rounds were run.
+- Run H7's hold repair stopped on one scan path and left endpoints
+  between 0 and 10 ps, so the hold-buffer count of a full repair is not
+  known. Setup at SS after it reads -132.2 ps.
 - Nothing was routed in detail, so the extracted insertion, slew and hold,
   and whether the hold margin of 10 ps holds after routing, are unknown.
 - The views of runs H5 and H6 come from a probe, not from abstract.tcl,
