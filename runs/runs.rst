@@ -137,4 +137,11 @@ IC8    fbwc_ingress clock tree    24           +0.1      0.0        +9.4       n
 IG3    fbwc_ingress global route  24           -12.5     -0.02      +5.8       0        50.23%      53,872     1,036      ingress_tree.rst
 IC9    fbwc_ingress clock tree    24           +0.3      0.0        +6.1       n/a      49.59%      52,154     2,921      ingress_tree.rst
 IG4    fbwc_ingress global route  24           -13.4     -0.04      +6.3       0        49.75%      52,546     375        ingress_tree.rst
+H1     fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    top_tree.rst
+H2     fbwc_top     clock tree    24           -93.6     -0.46      -12.1      n/a      76.62%      14,459     0          top_tree.rst
+H3     fbwc_top     placement     24           -72.1     -0.19      +8.6       0        76.46%      13,507     n/a        top_tree.rst
+H4     fbwc_top     clock tree    24           stopped   not read   not read   n/a      not read    not read   stopped    top_tree.rst
+H5     fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   not read   top_tree.rst
+H6     fbwc_top     clock tree    24           -241.3    -16.15     -32.0      n/a      76.59%      14,164     0          top_tree.rst
+H7     fbwc_top     global route  24           -132.2    -0.50      -4.7       22       76.70%      14,959     3          top_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
