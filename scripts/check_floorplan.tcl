@@ -11,18 +11,10 @@ set macro_masters {}
 set block_lefs {}
 set block_libraries {}
 set platform_lef $::env(FLOW_HOME)/platforms/asap7/lef
+source $repository/flow/pnr/procs.tcl
 source $repository/flow/$level/setup.tcl
 if {[catch {
-  read_lef $platform_lef/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $platform_lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro $macro_masters {
-    read_lef $platform_lef/$macro.lef
-  }
-  foreach lef_file $block_lefs {
-    read_lef $lef_file
-  }
+  read_level_lefs $platform_lef {R L SL} $macro_masters $block_lefs
   read_db $::env(INPUT_DB)
 } message]} {
   puts "ERROR: cannot read $::env(INPUT_DB): $message"

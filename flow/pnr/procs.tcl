@@ -750,6 +750,20 @@ proc trunk_nets {port_net} {
   }
 }
 
+# Technology, cell, register file and partition LEFs of a level
+proc read_level_lefs {lef_dir flavours macro_masters block_lefs} {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+  }
+  foreach lef_file $block_lefs {
+    read_lef $lef_file
+  }
+}
+
 # Location of a net's driver in dbu: the port's pin or the driving cell.
 proc driver_location {net} {
   foreach bterm [$net getBTerms] {

@@ -12,15 +12,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/pnr/procs.tcl
 source $flow_dir/$level/setup.tcl
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach flavour $vt_flavours {
-  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $lef_dir/$macro.lef
-}
-foreach lef_file $block_lefs {
-  read_lef $lef_file
-}
+read_level_lefs $lef_dir $vt_flavours $macro_masters $block_lefs
 read_def $::env(INPUT_DEF)
 write_db $::env(OUTPUT_DB)
