@@ -144,4 +144,8 @@ H4     fbwc_top     clock tree    24           stopped   not read   not read   n
 H5     fbwc_top     clock tree    24           failed    not read   not read   n/a      not read    not read   not read   top_tree.rst
 H6     fbwc_top     clock tree    24           -241.3    -16.15     -32.0      n/a      76.59%      14,164     0          top_tree.rst
 H7     fbwc_top     global route  24           -132.2    -0.50      -4.7       22       76.70%      14,959     3          top_tree.rst
+R13    fbwc_ingress detailed      24           not read  not read   not read   n/a      50.23%      53,872     0          ingress_tree.rst
+E14a   fbwc_ingress routing ECO   24           stopped   not read   not read   n/a      not read    not read   0          ingress_tree.rst
+E14    fbwc_ingress final         24           +0.9      0.0        +5.3       n/a      50.27%      53,910     0          ingress_tree.rst
+E13    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     0          slice_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -12,18 +12,18 @@ fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_ingress,bench_uniform_quads_per_cycle,3.7786
 fbwc_ingress,bench_workload_end_ns,4922
 fbwc_ingress,bench_workload_start_ns,2754
-fbwc_ingress,cell_area_um2,8058.31
+fbwc_ingress,cell_area_um2,7889.54
 fbwc_ingress,core_area_um2,21514.5
 fbwc_ingress,die_area_um2,22210.3
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
-fbwc_ingress,hold_slack_ns,-0.003693
+fbwc_ingress,hold_slack_ns,0.005334
 fbwc_ingress,period_ns,1
-fbwc_ingress,power_mw,91.5324
-fbwc_ingress,setup_slack_ns,-0.000746
+fbwc_ingress,power_mw,93.19
+fbwc_ingress,setup_slack_ns,0.000862
 fbwc_ingress,synth_cells,43130
-fbwc_ingress,timed_endpoints,39152
-fbwc_ingress,wire_length_um,468600
+fbwc_ingress,timed_endpoints,39870
+fbwc_ingress,wire_length_um,461913
 fbwc_ingress_b,bench_cycles,12037
 fbwc_ingress_b,bench_max_open_bursts,16
 fbwc_ingress_b,bench_resident_quads_per_cycle,4
