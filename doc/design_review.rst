@@ -65,9 +65,13 @@ R10  Partition areas contradict the flop       medium   Areas from the flop inve
                                                                                                    hold -22.3 ps at FF in run V12. Slice
                                                                                                    with its planned tree (run C4, tree
                                                                                                    stage): macros 60.6 ps ahead at SS and
-                                                                                                   31.0 at FF, 804 hold buffers; its routed
-                                                                                                   and signed-off figures are not yet
-                                                                                                   measured. Ingress and top: not yet
+                                                                                                   31.0 at FF, 804 hold buffers. Slice run
+                                                                                                   E13 (sign-off V26, passed): macros 46.0
+                                                                                                   ps ahead at SS and 33.6 at FF, 36 hold
+                                                                                                   buffers. Ingress run E14 (sign-off V25):
+                                                                                                   macros 67.2 ps ahead at SS and 50.3 at
+                                                                                                   FF, 3,037 and 1,036 hold buffers, most on
+                                                                                                   the quad inputs. Top: not yet
 ==== ========================================= ======== ========================================== ==========================================
 
 2. Second Review of the Plan
