@@ -313,16 +313,17 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 8. Sign-off Status
 ==================
 
-The block is not signed off. The last whole sign-off run of each level
-of revisions A and B gave the results in the following table. Revision C
-has no layout: its ECO exceeds the 400-cell limit and is not built
-(runs/revisions.rst).
+The block is not signed off. The slice and the ingress of revision A are
+(runs V26 and V27), on layouts that the top has not yet been built on.
+The last whole sign-off run of each level of revisions A and B gave the
+results in the following table. Revision C has no layout: its patch now
+holds 382 cells, but the ECO stage's repair stops on it (runs/revisions.rst).
 
 ============ ===== ============ ====== =================================================
 Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
-fbwc_slice   V5    SIGNOFF OPEN 22     routing, lvs, slack, clocks, electrical
-fbwc_ingress V11   SIGNOFF FAIL 22     slack, clocks, electrical, ir
+fbwc_slice   V26   SIGNOFF PASS 28     none
+fbwc_ingress V27   SIGNOFF PASS 28     none
 fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
 fbwc_ingress V22   SIGNOFF OPEN 25     open: slack, clocks, electrical, ir (revision
 (revision B)                           A's)
@@ -350,30 +351,19 @@ fbwc_top     setup, SS         -58.5 ps on 26 quad inputs into the ingress      
 fbwc_top     hold, FF          -22.3 ps on 925 endpoints (eviction buses)         V12
 fbwc_top     hold, TT          -0.14 ps on one endpoint                           V12
 fbwc_top     slew, SS          55 pins over 320 ps, worst 415.7 ps                V12
-fbwc_ingress setup, SS         -0.7 ps on 2 endpoints                             V11
-fbwc_ingress hold, FF          -3.7 ps on 5 endpoints                             V11
-fbwc_ingress clock slew, TT    17 of 8,899 clock pins over 60 ps, worst 82.6 ps   V11
-fbwc_ingress slew, SS          2 pins at 324.8 ps against 320 ps                  V11
-fbwc_ingress port buffers      8 inputs meet logic without a buffer               V11
-fbwc_ingress IR drop           1.16% VDD, 1.15% VSS against 1.0%                  V11
 fbwc_ingress revision B        revision A's misses only; setup met (+0.8 ps), the V22
                                four urgent pins buffered
 fbwc_top     revision B        revision A's top misses                            V21
-fbwc_slice   setup, SS         -31.3 ps on 31 qbus inputs                         V5
-fbwc_slice   hold, FF          -6.4 ps on 20 scan-in pins                         V5
-fbwc_slice   routing, LVS      one short of net2241 to VDD on M4 and 3 spacing    V5
-                               misses at one register file
-fbwc_slice   clock slew, TT    53 of 5,916 clock pins over 60 ps, worst 101.4 ps  V5
-fbwc_slice   port buffers      qbus_valid meets logic without a buffer            V5
 block        flat timing       setup -14.4 ps at SS and hold -38.5 ps at FF in    E4, E7, E8
                                func, hold -31.3 ps at FF in shift
-block        insertion delay   662.3 ps against 590 ps, and 395.3 ps inside the   E4, E7, E8
-                               ingress against 350 ps
+block        insertion delay   662.3 ps against 590 ps (E8), and 365.5 ps inside  E8, E14
+                               the ingress against 350 ps (E14)
 block        skew              231.8 ps over every sink against 100 ps            E4, E7, E8
 ============ ================= ================================================== ============
 
 The flat figures are those of make flat_timing and make layout_targets on
-the final databases of the runs named. The top's hold and input setup both
+the final databases of the runs named, except run E14's, which is its
+final stage's own clock report. The top's hold and input setup both
 follow from the six root stages ahead of its clock tree, which the
 extracted wires made 54 to 66 ps slower than the tree stage saw (run E8).
 

@@ -365,6 +365,11 @@ utilization, final             51.06%              50.27%
 power (mW)                     not read            93.2
 ============================== =================== ===================
 
+Run V27 gave::
+
+    SIGNOFF PASS fbwc_ingress: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
 The latest flops, at 365.5 ps, miss the 350 ps that the plan allows inside
 a partition. That is the default-width trunk (run IG3); the flow now
 builds the trunk at three times the width (runs IC9 and IG4), which is not

@@ -377,3 +377,31 @@ ir            0.86%                                 0.87% VDD, 0.76% VSS
 
 Figures: 19,853 placed cells, 56.09%, 208,200 um of wire, 67.9 mW, 15,641
 synthesized cells.
+
+Runs V25 and V27: the ingress on its planned tree
+=================================================
+
+`signoff run signoff/fbwc_ingress.toml --record` on the build of runs IP1,
+IC8, IG3, R13 and E14 (runs/ingress_tree.rst) gave SIGNOFF FAIL with 24
+checks passed (run V25, 23 minutes at -j8). ir, slack, clocks and
+electrical failed only on the six pending rows of run V11, which had
+nothing left to cover. With the rows removed, the same command (run V27,
+20 minutes at -j12) gave::
+
+    SIGNOFF PASS fbwc_ingress: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+============= ===================================== =====================================
+Check         Run V11                               Run V27
+============= ===================================== =====================================
+slack         setup -0.7 ps (2), hold -3.7 ps at    setup +0.9 ps, hold +5.3 ps at FF
+              FF (5)
+clocks        slew at TT 82.6 ps (17 pins)          slew at TT 56.7 ps (none over), port
+                                                    skew 23.7 ps
+electrical    2 slew pins, 8 inputs unbuffered      pass (worst 319.6 ps at SS)
+ir            1.16% VDD, 1.15% VSS                  0.79% VDD, 0.66% VSS
+============= ===================================== =====================================
+
+Figures: 53,910 placed cells, 50.27%, 461,910 um of wire, 93.2 mW, 43,130
+synthesized cells.
+

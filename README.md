@@ -10,15 +10,16 @@ configures the block.
 
 ![fbwc_top routed (run R7): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
-The slice partition is signed off: SIGNOFF PASS with 28 checks passed
-(run V26, runs/signoff_runs.rst), on a build made by make from its
-synthesis netlist (runs P9 to E13, runs/slice_tree.rst). The ingress and
-the top are not signed off (runs V11 and V12, SIGNOFF FAIL), and their
-misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with one change
+The two partitions are signed off: the slice and the ingress each give
+SIGNOFF PASS with 28 checks passed (runs V26 and V27,
+runs/signoff_runs.rst), on builds made by make (runs P9 to E13,
+runs/slice_tree.rst; IP1 to E14, runs/ingress_tree.rst). The top is not
+signed off (run V12, SIGNOFF FAIL) and has not been built on them, so the
+block is not signed off. Its misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with one change
 since, in the register file wrapper, for the ingress's gate-level runs
-(commit db5b9fa). The ingress's flow now builds it on a planned clock
-tree with straps over its register files (runs IP1 to IG4,
-runs/ingress_tree.rst), which is not yet signed off.
+(commit db5b9fa). The ingress is built on a planned clock
+tree with straps over its register files (runs IP1 to E14,
+runs/ingress_tree.rst).
 
 Two late changes are made as ECOs on the routed databases (Terebellum-FBWC
 Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
@@ -43,17 +44,17 @@ The targets are the specification's. Each figure names the run that made it
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
 | Cells | about 112,000 placed | 126,476 placed (ingress 46,596, four slices of 16,573, top 13,588); routed: ingress 56,259, slice 19,853, top 24,629 (160,300 in all, with taps, port and hold buffers) | runs P5 (926daad), P7 (db5b9fa), T5 (713aaab); E13 (8fcaf11), E7, E8 (713aaab) |
-| Setup at SS, routed | met | slice +8.5 ps (met), ingress -0.7 ps (2 endpoints), top -58.5 ps (26 endpoints) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
-| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF (met), ingress -3.7 ps at FF (5 endpoints), top -22.3 ps at FF (925 endpoints) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
-| DRC, LVS | clean | slice, ingress and top clean (runs V26, V11, V12; DRC on the windows the deck draws) | sign-off runs V26 (8fcaf11), V11, V12 (713aaab) |
-| IR drop, partition share | at most 1.0% | slice 0.87% (run V26, 8fcaf11), ingress 1.16% (VDD, run V11, 713aaab; 0.55% estimated on its new grid, run IG2) | sign-off runs V26, V11 |
+| Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps (met), top -58.5 ps (26 endpoints) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V12 (713aaab) |
+| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF (met), top -22.3 ps at FF (925 endpoints) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V12 (713aaab) |
+| DRC, LVS | clean | slice, ingress and top clean (runs V26, V27, V12; DRC on the windows the deck draws) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V12 (713aaab) |
+| IR drop, partition share | at most 1.0% | slice 0.87%, ingress 0.79% | sign-off runs V26 (8fcaf11), V27 (6ebf1fa) |
 | IR drop, block | at most 2% | 1.06% on VDD, 1.11% on VSS | sign-off run V12 (713aaab) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E8 (713aaab) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 46.75%, slice 52.09% (final layouts 51.06% and 58.26%: the tree and repair add 9,663 and 7,181 cells); slice on the planned tree 52.52% placed, 54.31% at the tree stage | `make layout_targets`, runs P5/E4, P7/E7 (commit 8159dd4); runs P8, C4 |
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets`, runs E4, E7, E8 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
-| Insertion delay inside a partition | at most 350 ps | slice flops 279.6 to 332.7 ps at SS (run E13's extraction; `make layout_targets` not run on it); ingress 320.6 to 423.4 ps at SS (run E7), 273.9 to 319.2 ps on its new trunk at global route (run IG4) | `make layout_targets`, runs E4, E7; final stage of run E13; run IG4 |
+| Insertion delay inside a partition | at most 350 ps | slice flops 279.6 to 332.7 ps at SS (run E13's extraction; `make layout_targets` not run on it); ingress flops 306.9 to 365.5 ps at SS (run E14's extraction), 273.9 to 319.2 ps on the three-times-wide trunk at global route (run IG4, not routed) | `make layout_targets`, runs E4, E7; final stage of run E13; run IG4 |
 | Insertion delay, block pin to any sink | at most 590 ps | top's own registers 549.5 to 662.3 ps at SS; flat, every sink 430.5 to 662.3 ps | `make layout_targets` and `make flat_timing` on run E8 (713aaab) |
 | Skew over the whole block | at most 100 ps | slice 99.1 ps, ingress 102.8 ps; top's own registers 112.8 ps; flat, every sink 231.8 ps | `make layout_targets` (E4, E7, E8); `make flat_timing` (E8) |
 
@@ -102,8 +103,9 @@ skew 41.5 ps, IR 0.87%, DRC and LVS clean). Its planned tree is fitted on
 global-route parasitics, its scan-enable tree is built again over the
 clock-gate clones, the ECO stage routes its touched nets and the route's
 own markers again, and a last Vt-swap stage mends the final slew misses.
-The ingress (run V11) misses setup by 0.7 ps and hold by 3.7 ps on a few
-endpoints, clock slew on 17 pins, and its IR share (1.16%). The top (run
+The ingress passes too (run V27: setup +0.9 ps, hold +5.3 ps, clock slew
+56.7 ps at TT, IR 0.79%, every input buffered), with its flops up to
+365.5 ps at SS against the plan's 350 ps inside a partition. The top (run
 V12) passes IR drop, clock slew, port skew, port buffers, grid, routing,
 DRC and LVS; it misses hold at FF by 22.3 ps on 925 endpoints and setup at
 SS by 58.5 ps on 26 quad inputs, both from the root stages ahead of its
@@ -114,15 +116,17 @@ The ingress is placed again on its own grid, with straps over its register
 files, a buffer kept on every input, and the planned tree (runs IP1 to
 IG4, runs/ingress_tree.rst). With its trunk at three times the default
 width its flops sit at 273.9 to 319.2 ps at SS on global-route parasitics
-(skew 45.3 ps) with 375 hold buffers at global route (run IG4). A build at
-the default width (runs IC8 to IG3) was routed, but not yet signed off.
+(skew 45.3 ps) with 375 hold buffers at global route (run IG4), not yet
+routed. The signed-off build has the trunk at the default width (runs IC8
+to E14).
 Most of its remaining hold buffers sit on the quad inputs, whose minimum
 input delay of 0 ps leaves each capture register 29 to 38 ps short at FF.
 
 Open, and listed in signoff/pending with figures: the clock structure of
 the top (insertion 662 ps at the top's registers, flat skew 231.8 ps, run
-E8), the ingress's sign-off on its new tree and grid, the top's global
-route overflow (6,268 after 10 extra iterations, run G7), and the base
+E8; its planned tree reads 530.1 to 590.5 ps at global route, runs H1 to
+H7, runs/top_tree.rst), the ingress's insertion, the top's global
+route overflow (6,268 after 10 extra iterations, run G7; 22 with the channel layer adjustments, run H7), and the base
 allocator's lock after a legal same-key wait (run B3).
 
 The project's own scripts on the final layouts: `make scan_shift` passes
@@ -153,8 +157,8 @@ Revision C's design review found that its early eviction never starts
 while a quad leaves the decide stage in every cycle and a free entry is
 the oldest (design review L10, listed in signoff/pending). The hand-off
 views of revision A are built by `make handoff-a` (27 views, checked to
-load in OpenROAD). Release 1.0 is not made, since only the slice of revision A
-is signed off and no whole `make signoff` has run from a clean checkout.
+load in OpenROAD). Release 1.0 is not made, since only the partitions of
+revision A are signed off and no whole `make signoff` has run from a clean checkout.
 
 ## Layout of the repository
 
