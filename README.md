@@ -54,7 +54,7 @@ The targets are the specification's. Each figure names the run that made it
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets`, runs E4, E7, E8 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
-| Insertion delay inside a partition | at most 350 ps | slice flops 279.6 to 332.7 ps at SS (run E13's extraction; `make layout_targets` not run on it); ingress flops 306.9 to 365.5 ps at SS (run E14's extraction), 273.9 to 319.2 ps on the three-times-wide trunk at global route (run IG4, not routed) | `make layout_targets`, runs E4, E7; final stage of run E13; run IG4 |
+| Insertion delay inside a partition | at most 350 ps | slice flops 279.6 to 332.7 ps at SS (run E13's extraction; `make layout_targets` not run on it); ingress flops 306.9 to 365.5 ps at SS (run E14's extraction), 273.9 to 319.2 ps on the three-times-wide trunk at global route (run IG4, not routed) | final stages of runs E13 (8fcaf11) and E14 (6ebf1fa); run IG4 (030494f) |
 | Insertion delay, block pin to any sink | at most 590 ps | top's own registers 549.5 to 662.3 ps at SS; flat, every sink 430.5 to 662.3 ps | `make layout_targets` and `make flat_timing` on run E8 (713aaab) |
 | Skew over the whole block | at most 100 ps | slice 99.1 ps, ingress 102.8 ps; top's own registers 112.8 ps; flat, every sink 231.8 ps | `make layout_targets` (E4, E7, E8); `make flat_timing` (E8) |
 
