@@ -297,3 +297,44 @@ L10  With 22 tiles resident and a quad leaving medium   None in revision C. An e
                                                         but leaves a stream that hits the tiles
                                                         in recency order.
 ==== ========================================= ======== ========================================== ==========================================
+
+The early start was later decided one cycle ahead into a new flop
+(u_tags.early_go), the skip of a free oldest entry was allowed in any
+cycle, and the changed-entry select lost its install term, so that the
+decide stage's hit and the advance no longer reach the recency and
+eviction enables on the routed slice (runs/revisions.rst, runs X40 to
+X48). This change was reviewed against the requirements and the late
+changes' rules with a slice-level bench that checks every burst against an
+in-order reference model after a final flush, writes into freed entries,
+reads and writes of one word on one edge, and unknown control outputs
+after reset. The bench was first seen to fail on two broken copies of the
+RTL (a match clear forced high, and the early start taken out of the
+install term). Directed sweeps of 0 to 16 cycles around the decision and
+the start (102 runs: a quad of the least recently written tile, two quads
+of a new tile, a flush or a core reset in the decision cycle, two free
+entries reached as an eviction ends) and 72 random runs of 6,000 quads
+gave no error, and the memory matched revision B's in each. The cases in
+the following table failed.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+L11  The least recently written tile in the    medium   None. The decision needs both stages clear not covered by the project's bench; the
+     decide or the match stage in every cycle:          of the least recently written tile, so     review's runs: no early start in 2,000
+     no early eviction starts while two                 such a stream never decides. The skip of   cycles with that tile every cycle, in
+     entries are free and the buffer is idle,           a free oldest entry (L10) is fixed.        alternate cycles, or every other cycle
+     and 22 tiles stay resident. With that                                                         (136 starts with the earlier design)
+     tile in every other cycle the earlier
+     design started, this one does not.
+L12  The free-entry count is registered, so    low      The interface text is to say that the      review's directed runs (the install
+     the decision comes one cycle after two             count is taken from the cycle before.      ending at cycle 119 gives the start at
+     entries become free, and the start one                                                        121)
+     cycle after that.
+L13  A new tile installs into the entry that   low      None. It follows from the lowest-free      review's directed run of two quads of a
+     an early eviction has just freed, while            choice of revision B. The quad waits       new tile after an early start (two
+     other entries are free, and its write              behind the entry's reads, as after a       stall cycles)
+     waits behind that entry's reads.                   demand eviction.
+L14  Three new flops (early_armed,             low      None. With early_armed and free_unordered  review's reading of the patch
+     free_unordered, early_go) against the              at 0 the logic is revision B's whatever
+     plan's estimate of about two.                      early_go holds.
+==== ========================================= ======== ========================================== ==========================================
