@@ -148,4 +148,8 @@ R13    fbwc_ingress detailed      24           not read  not read   not read   n
 E14a   fbwc_ingress routing ECO   24           stopped   not read   not read   n/a      not read    not read   0          ingress_tree.rst
 E14    fbwc_ingress final         24           +0.9      0.0        +5.3       n/a      50.27%      53,910     0          ingress_tree.rst
 E13    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     0          slice_tree.rst
+T6     fbwc_top     placement     24           -35.8     -0.07      +10.0      not read 76.46%      13,518     n/a        top_tree.rst
+H8     fbwc_top     clock tree    24           -85.0     -7.41      -21.9      n/a      76.62%      14,443     0          top_tree.rst
+G14    fbwc_top     global route  24           -67.8     -0.25      +9.7       9        76.72%      15,166     520        top_tree.rst
+R14    fbwc_top     detailed      24           not read  not read   not read   n/a      76.72%      15,166     0          top_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -414,3 +414,79 @@ Open
   and whether the hold margin of 10 ps holds after routing, are unknown.
 - The views of runs H5 and H6 come from a probe, not from abstract.tcl,
   and the probe is not in the repository.
+
+Runs T6 to E15: the Top on the Signed-Off Partitions
+====================================================
+
+Runs T6 to E15 built the top by make (commit e0f404f) on the views that
+make writes from the signed-off partitions: run E13's slice (run V26) and
+run E14's ingress (run V27). Their mean register latency, written with the
+views, is listed in the following table.
+
+========= ================================ ================================
+Partition SS mean (min to max), ps         FF mean (min to max), ps
+========= ================================ ================================
+ingress   313.1 (288.0 to 346.6)           215.9 (195.9 to 243.9)
+slice     265.4 (256.8 to 309.9)           167.9 (156.7 to 187.5)
+========= ================================ ================================
+
+These are 37 and 19 ps earlier at SS than the global-route views of runs
+H5 and H6, so the top's mean could come down. The tree stage (run H8, 70
+minutes at 8 threads) first lined the trunk's chains up on the placement
+estimate, then padded the leaves at global route towards the latest one::
+
+    clock tree at global route: round 1, 245 leaves, flops 529.1 to 596.6 ps (mean 550.5), target 596.0 ps
+    clock tree at global route: round 2, 245 leaves, flops 585.3 to 616.0 ps (mean 600.6), target 596.0 ps
+    clock tree at global route: round 3, 245 leaves, flops 585.4 to 625.5 ps (mean 610.6), target 596.0 ps
+    partition clocks: -3 root stages (20.3 ps a stage), top registers' mean 472.9 ps
+    partition clocks: -1 root stages (22.2 ps a stage), top registers' mean 416.1 ps
+    partition clocks: at slow, top registers' mean 490.9 ps, partition pins u_ingress 191.5
+                      u_slice0 264.4 u_slice1 268.1 u_slice2 257.7 u_slice3 262.8
+
+The padding rounds raised the top's registers by about 60 ps, and the
+refit then took four root stages out, so the padding set the spread and the
+refit the mean. On the stage's last global route the top's flops stood at
+470.2 to 497.7 ps at SS (skew 27.5 ps) and 290.5 to 322.3 ps at FF.
+
+The global-route stage (run G14) ended with 9 units of overflow (7 on M6,
+2 on M7) and 520 hold buffers (run H7: 22 and 3, its repair stalled; run
+G7: 6,268 and 1,295). Its setup paths at SS were read on a probe of the
+same database: the worst were scan_out[8], [11] and [16] to [21] from slices
+1 and 3, at -53.0 to -12.6 ps against the flow's 500 ps budget on the scan
+ports in func mode, which sign-off does not time (constraints, scan
+section), then -1.4 ps at worst on four AXI address registers. Hold at FF
+was +6.7 ps at worst (scan-in pins of the eviction merge and the W FIFO).
+The detailed route (run R14, 8 threads) took 56 minutes and ended with 0
+violations.
+
+The ECO stage (run E15) read the routed level as follows::
+
+    eco: before  setup -72.3 ps at slow (9 endpoints under 0), hold 3.7 ps at fast (0 under 0), 82 slew and 0 capacitance misses
+    eco: after   setup -117.3 ps at slow (9 endpoints under 0), hold 3.7 ps at fast (0 under 0), 5 slew and 0 capacitance misses
+    eco: 68 cells added, 5 resized, 10 Vt swaps, 0 removed
+    [INFO FLW-0065] eco_route: pass 1, 3685 s: status routed violations 0 kept 0 iterations {1892 44 19 0}
+
+The 82 slew misses were long nets of the routed level, buffered where they
+run. The nine endpoints under 0 are the scan outputs above, whose budget
+the flow keeps only for hold repair. The Vt stage swapped 8 drivers over
+the slew limit. The final database's figures are listed in the following
+table, against run E8, the top on the old partitions.
+
+================================= ====================== ======================
+Figure                            Run E8                 Run E15 (final)
+================================= ====================== ======================
+Partition views                   runs E7, E4            runs E14, E13
+Cells (with taps)                 24,629                 15,234
+Utilization                       77.54%                 76.74%
+Hold buffers (tree, global route) 8,125, 1,295           0, 520
+Overflow after extra iterations   6,268                  9
+Setup at SS, flow                 -58.2 ps               -71.1 ps (scan_out
+                                                         only, not timed at
+                                                         sign-off); func
+                                                         registers met
+Hold at FF, flow                  -22.3 ps               +5.0 ps
+Top flops at SS, extracted        549.5 to 662.3 ps      437.8 to 480.6 ps
+                                                         (skew 42.9 ps)
+Top flops at FF, extracted        not read               272.7 to 299.2 ps
+                                                         (skew 26.5 ps)
+================================= ====================== ======================
