@@ -425,15 +425,17 @@ foreach inst [[block] getInsts] {
     lappend held_cells $inst
   }
 }
-# On a routed round the resizer builds its buffer trees from the global
+# A gate clone takes the original's input nets, which are held when an old
+# cell drives them, so cloning stops on ODB-0373 (revision C, run X21). On
+# a routed round the resizer builds its buffer trees from the global
 # routes, which stopped on a routed net of the ECO (RSZ-0074), so that
 # round only resizes.
 set free_nets {}
 set buffered_cells $new_cells
-set repair_options {}
+set repair_options {-skip_gate_cloning}
 if {![info exists ::env(ECO_EDITS)]} {
   set buffered_cells {}
-  set repair_options {-skip_buffering -skip_gate_cloning}
+  lappend repair_options -skip_buffering
 }
 foreach inst $buffered_cells {
   foreach iterm [$inst getITerms] {
