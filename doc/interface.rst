@@ -378,14 +378,19 @@ tile takes the lowest numbered free entry. This choice is not visible at
 the ports, except that a flush may evict the tiles of a slice in another
 order than revision B does, which 2.7 leaves free.
 
-In revision C an early eviction waits while a quad that writes the least
-recently written tile is in the slice's decide stage. Its write makes
-another tile the least recently written, which is then evicted. Free
-entries that are older than every resident tile, as after a core reset or
-a flush, are moved to the recent end of the order one per cycle in cycles
-in which no quad leaves the decide stage, so that the first early eviction
-of a fill also starts at two free entries (one or two cycles later, or later
-while quads keep arriving). Revision C otherwise evicts as revision B does.
+In revision C an early eviction is decided one cycle before it starts, in
+a cycle in which the conditions of the table hold and no tile is installed
+or starts an eviction. In that cycle the slice's decide stage must hold no
+quad or a quad that writes a resident tile other than the least recently
+written one, and its match stage must be empty or hold such a quad behind
+a quad in the decide stage. The eviction then starts in the next cycle
+unless a flush has begun. A quad that writes the least recently written
+tile makes another tile the least recently written, which is then
+evicted. Free entries that are older than every resident tile, as after a
+core reset or a flush, are moved to the recent end of the order one per
+cycle, so that the first early eviction of a fill also starts at two free
+entries, a few cycles later. Revision C otherwise evicts as revision B
+does.
 
 A quad of an early evicted tile that has already been transferred to the
 slice, or arrives later, makes the tile resident again, and the tile is

@@ -134,7 +134,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
          .scan_en (scan_en),
          .gclk    (tag_clk)
        );
-@@ -123,7 +129,102 @@
+@@ -123,7 +129,103 @@
      end
    end
  
@@ -151,6 +151,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  (* keep *) wire [ENTRIES-1:0] lowest_free;
 +  wire                          full = &entry_valid;
 +  reg                           free_unordered;
++  (* keep *) wire               install_free;
 +
 +  // The valid bits below a slot are taken in groups of four, which the
 +  // patch of the routed base builds once and shares between the slots.
@@ -238,21 +239,27 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // --------------------------------------------------------------------------
    // Match stage
-@@ -140,10 +241,11 @@
+@@ -140,10 +242,16 @@
    // The decide stage may retag or drop an entry on the same edge that this
    // quad moves on, which its match cannot see. The victim is known early
    // (recency or flush choice), so its hit and a same-tag flag are carried
 -  // along to correct the match one cycle later.
+-  wire match_hit        = |match_hits;
 +  // along to correct the match one cycle later. An install into a free
 +  // entry changes no resident tile, so it cancels no hit.
-   wire match_hit        = |match_hits;
++  (* keep *) wire match_hit = |match_hits;
    wire match_same_tag   = (match_tag == decide_tag);
 -  wire match_victim_hit = |(match_hits & victim);
-+  wire match_victim_hit = |(match_hits & victim) & ~(install & ~full & free_unordered);
++  wire match_victim_any = |(match_hits & victim);
++
++  // Revision B's victim hit, which the routed slice computes already. With
++  // a quad in the decide stage its victim is the oldest entry.
++  (* keep *) wire match_oldest_hit = |(match_hits & (decide_valid ? oldest : flush_candidate));
++  wire match_victim_hit = match_victim_any & ~install_free;
  
    // --------------------------------------------------------------------------
    // Decide stage
-@@ -154,13 +256,14 @@
+@@ -154,13 +262,14 @@
    wire changed_same = prior_change & prior_install & decide_same_tag;
  
    wire               hit  = (decide_hit & ~changed_hit) | changed_same;
@@ -271,36 +278,53 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +272,33 @@
+@@ -169,14 +278,50 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
 +  // Early eviction of the least recently written tile. The recency order
 +  // makes the freed entry the newest rather than the oldest, so that the
 +  // oldest entry stays a resident tile for the next early eviction. It is
-+  // held off while the decide stage holds a miss or a hit on that tile,
-+  // and while the oldest entry is itself free.
++  // held off while the oldest entry is itself free.
++  //
++  // The start is decided one cycle ahead and registered, because the hit on
++  // the oldest entry arrives too late for the recency and eviction enables.
++  // The decision needs a hit or no quad in both the decide and match stages,
++  // neither on the oldest entry, and no install, drop or eviction start on
++  // its edge. The oldest entry, its tile and the idle eviction buffer then
++  // stay as they are, and the quad in the decide stage on the start edge
++  // is a hit on another entry.
 +  (* keep *) wire oldest_valid = |(oldest & entry_valid);
 +  (* keep *) wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
++  wire            match_clear  = ~match_valid | (decide_valid & match_hit & ~match_oldest_hit);
++  reg             early_go;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      early_go <= 1'b0;
++    end else begin
++      early_go <= early_pending & ~early_go & oldest_valid & ~evict_busy & decide_clear & match_clear;
++    end
++  end
 +
 +  assign early_pending = early_armed & ~evict_all;
-+  assign early_start   = early_pending & oldest_valid & ~evict_busy & decide_clear;
++  assign early_start   = early_pending & early_go & (~decide_valid | (decide_hit & ~prior_change));
 +
 +  // A free entry that is the oldest, as after a reset or a flush, is made
-+  // the newest in a cycle in which no quad advances, so that the oldest
-+  // entry soon holds a tile and the early eviction starts at two free
-+  // entries there too.
-+  assign early_skip = early_pending & ~oldest_valid & ~advance;
++  // the newest, so that the oldest entry soon holds a tile and the early
++  // eviction starts at two free entries there too. An install or hit on
++  // the same edge is made newest along with it.
++  assign early_skip = early_pending & ~oldest_valid;
 +
    // target and victim
 -  assign target       = hit ? hits : oldest;
 -  assign target_index = hit ? encode(hits) : encode(oldest);
 +  assign target       = hit ? hits : install_entry;
 +  assign target_index = hit ? encode(hits) : encode(install_entry);
-+
-+  (* keep *) wire victim_recent = decide_valid | early_pending;
  
 -  assign victim        = decide_valid ? oldest : flush_candidate;
++  (* keep *) wire victim_recent = decide_valid | early_pending;
++
 +  assign victim        = victim_recent ? oldest : flush_candidate;
    assign victim_index  = encode(victim);
    assign victim_column = decide_valid ? decide_column : 2'd0;
@@ -309,7 +333,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +310,18 @@
+@@ -188,7 +333,21 @@
      end
    end
  
@@ -321,15 +345,18 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +
 +  assign target_evicting = (install & full) | (evicting_match & ~early_start);
 +
-+  // Entry changed on this edge. Any other install takes the oldest entry,
-+  // which is then the victim.
-+  (* keep *) wire install_free = install & ~full & free_unordered;
++  // Entry changed on this edge. An install takes the lowest free entry
++  // once the fill order is lost, and else the oldest entry, which is then
++  // the victim, as a drop or an early eviction is. The select leaves the
++  // install itself out, so that the late advance stays off the entry
++  // buses, and a flush drop needs an empty decide stage.
++  assign install_free = ~full & free_unordered & (decide_valid | ~evict_all) & ~early_start;
 +
 +  assign changed_entry = install_free ? lowest_free : victim;
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +374,9 @@
+@@ -241,9 +400,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -341,7 +368,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +385,13 @@
+@@ -252,11 +411,13 @@
    end
  
    // valid bits

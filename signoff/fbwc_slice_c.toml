@@ -26,5 +26,5 @@ gds   = "$build/rev_c/fbwc_slice/fbwc_slice.gds"
 [frozen]
 start  = "$build/fbwc_slice/6_final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "ports"]
-except = ["u_tags.early_armed_reg", "u_tags.free_unordered_reg"]
-reason = "the early-eviction flags are new flops on existing clock leaves"
+except = ["u_tags.early_armed_reg", "u_tags.free_unordered_reg", "u_tags.early_go_reg"]
+reason = "the early-eviction registers are new flops on existing clock leaves"
