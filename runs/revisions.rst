@@ -2,15 +2,16 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-=====================================================
-Runs X1 to X21, V14, V16 and V17: Revision Layouts
-=====================================================
+============================================================
+Runs X1 to X21, X40 to X58 and V14 to V40: Revision Layouts
+============================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
 the edits against the routed netlist, and the ECO stages apply, repair and
 route them (flow/eco.mk). Revision B changes the ingress of run E7, and
-revision C the slice of run E4. The runs used 4 threads.
+revision C the slice of run E4 and, from run X40 on, that of run E13. The
+runs used 4 threads.
 
 Run X1: revision B, edits and route
 ===================================
@@ -437,3 +438,132 @@ passed 12 of its 13 runs on the synthesized netlist of the revision. The
 top's run failed every check but design, on the missing views of the
 revision's slice (the first error of size, equiv and gatesim is the
 missing fbwc_slice_SS.lib) or on the missing database of its own.
+
+Runs X40 to X58: revision C on run E13's slice
+----------------------------------------------
+
+Revision C's base is now run E13's slice, signed off in run V26. Its final
+database, netlist, DEF, parasitics, chain list, views and synthesized
+netlist were copied into the revision's own build folder, and make ran
+with each of those files marked old, so that it planned no base stage.
+make eco_patch-c on the committed RTL (run X40) gave 326 cells added and
+122 removed, with its verification passing over 7,595 anchors.
+
+The edit round's timing repair now runs without gate cloning (commit
+02eaac8). A clone takes the input nets of its original, which the stage
+holds when an old cell drives them, and that is the ODB-0373 of run X21.
+Revision B's edit round cloned no gate in run X10, so its result does not
+change. The edit round of make eco_function-c (run X41) then read::
+
+    eco: after edits   setup -255.8 ps (TNS -45631.6 ps) at slow, hold 1.0 ps at fast
+
+The worst paths on run E13 start at the write stage's read_pending
+registers and reach advance (_07070_) at 811 ps. From there the patch's
+entry select (changed_entry, whose install_free term holds install) adds a
+NAND2, two load buffers and an AO22 in front of the routed per-entry nets
+of the recency matrix, which take another 452 ps to the registers::
+
+    811.70 ^ _17178_/Y (AND3x1_ASAP7_75t_R)
+    859.82 v eco_rev_c_cell731/Y (NAND2x1_ASAP7_75t_L)
+    953.02 v load_slew4553/Y (BUFx6f_ASAP7_75t_R)
+   1000.06 v eco_rev_c_cell263/Y (AO22x1_ASAP7_75t_R)
+   1452.17 ^ u_recency.g_row[8].g_column[23].g_stored.row_newer_reg/D
+   -255.80   slack (VIOLATED)
+
+Run X21's worst path on run E4 was of the same kind: prior_change through
+the decide stage's hits and the 24-way hit on the oldest entry
+(decide_clear) into early_start, and from there through evict_start onto
+the same routed enables. In both the late signal of the decide stage
+reaches a routed network that revision B drives only from early nets. The
+repair, which may size and buffer the new cells only, stood at -172.0 ps
+after 1,300 iterations and was stopped. The cause is therefore the
+revision's RTL, which waits on the decide stage's hit and advance in the
+same cycle as the enables that they gate.
+
+The RTL was changed in three places (eco/early_evict.patch, commit
+6f25736):
+
+* The early start is decided one cycle ahead into a new flop
+  (u_tags.early_go) from the conditions of the old start, with the decide
+  stage holding no quad or a hit on another entry and the match stage
+  empty or holding such a quad behind it. Nothing is then installed,
+  dropped or evicted on the deciding edge, so the oldest entry, its tile
+  and the idle eviction buffer are the same on the next edge, where the
+  eviction starts unless a flush has begun. The start is also gated by the
+  decide stage's registered hit, a term that always holds after a
+  decision. Without it random patterns raise an install and an early
+  start together, and the patch left 40 anchors wrong after its cut
+  instead of 6.
+* A free oldest entry is skipped in any cycle, not only in cycles without
+  an advance, so that advance stays off the early touch.
+* The entry select takes the lowest free entry without the install term
+  (on ~full, free_unordered, no early start, and a quad in the decide
+  stage or no flush), since the select matters only on an install, a drop
+  or an early start. With ~flush_start in its place the patch built the
+  select from a routed net of evict_start (_09712_), which holds install &
+  full, and the edit round read -312.3 ps on it.
+
+The change keeps the early eviction's conditions and hazard rules, and
+starts it one cycle later than the old RTL. doc/interface.rst states the
+new rule. Revision C's bench passed 16 of 16 runs on each version (runs
+X42, X43, X46 and X48, `signoff run signoff/fbwc_top_c.toml --only
+design,bench` on the revision's tree), with 4.000 quads per cycle on the
+uniform workload and 21 resident tiles per slice. The tile-change runs
+gave 0.908 to 0.992 quads per cycle per slice against 0.972 to 0.982
+before. The probe bench (the runs of tb/probes.mk, built with one thread)
+passed on revisions B and C with the figures in the following table.
+
+=========================================== =========== ===========
+Figure (probe bench)                        Revision B  Revision C
+=========================================== =========== ===========
+new-tile cycles behind eviction reads       498         0
+uniform throughput (quads per cycle)        3.7786      4.0000
+tile-change throughput per slice            0.944-0.948 0.908-0.992
+quad latency, max and mean (cycles)         9, 9.000    9, 9.000
+=========================================== =========== ===========
+
+The patch tool was run outside make on each version with make's
+arguments. The results are listed in the following table.
+
+====== ========================================================= ===== =======
+Run    RTL                                                       Added Removed
+====== ========================================================= ===== =======
+X40    committed (one-cycle start on the decide stage's hit)     326   122
+X44    early_go, skip in any cycle, select without install       466   206
+X49    X44, match check on revision B's victim hit               456   203
+X50    X49, skip only without an advance                         473   204
+X51    X49, kept match terms                                     491   198
+X52    X51, start gated by the registered hit                    361   103
+X45    X52 by make                                               361   103
+X53    X52, select on decide_valid                               402   100
+X54    X53, full from the group terms                            401   100
+X55    X54, match check at the start on registered hits          392   137
+X56    X55, select with ~flush_start                             680   138
+X57    X52, select with a quad in the decide stage or no flush   357   95
+X58    X57, full from the group terms                            357   96
+X47    X57 by make (make eco_function-c)                         357   96
+====== ========================================================= ===== =======
+
+Most of the spread comes from the copies of whole register cones where
+the cut leaves a register wrong: early_go's decision took 16 to 112 cells,
+and the decide_victim_hit register 81 cells in run X55. Run X54 also
+stopped the edit round on FLW-0086 (a new cell with no placed neighbour).
+X57 was taken. Its edit round in a scratch session read -234.5 ps, on a
+path from entry_valid[0] through the patch's own full and select chain,
+which the repair may size.
+
+Run X47: the edit round and its route
+-------------------------------------
+
+make eco_function-c (3 threads) placed the 357 cells, joined the three new
+flops to clock leaves and chain 1, and repaired::
+
+    eco: after edits   setup -235.3 ps (TNS -44993.1 ps) at slow, hold 1.0 ps at fast, 0.2 ps at slow
+    eco: after setup   setup -102.6 ps (TNS -8286.1 ps) at slow, hold 1.0 ps at fast, 0.2 ps at slow
+    eco: 19 routed cells swapped to another flavour, 0 resizes taken back
+    eco: after Vt swaps setup 13.4 ps (TNS 0.0 ps) at slow, hold 1.0 ps at fast, 0.2 ps at slow
+    eco: 377 cells added, 96 removed, 769 nets to route
+
+The repair added 20 buffers and sized 8 of the new cells up, and the Vt
+swaps of 19 routed cells on the failing paths closed the rest on the
+placement estimates of the new nets.
