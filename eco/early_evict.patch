@@ -245,17 +245,18 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
    // (recency or flush choice), so its hit and a same-tag flag are carried
 -  // along to correct the match one cycle later.
 -  wire match_hit        = |match_hits;
+-  wire match_same_tag   = (match_tag == decide_tag);
+-  wire match_victim_hit = |(match_hits & victim);
 +  // along to correct the match one cycle later. An install into a free
 +  // entry changes no resident tile, so it cancels no hit.
 +  (* keep *) wire match_hit = |match_hits;
-   wire match_same_tag   = (match_tag == decide_tag);
--  wire match_victim_hit = |(match_hits & victim);
-+  wire match_victim_any = |(match_hits & victim);
++  wire            match_same_tag   = (match_tag == decide_tag);
++  wire            match_victim_any = |(match_hits & victim);
++  wire            match_victim_hit = match_victim_any & ~install_free;
 +
 +  // Revision B's victim hit, which the routed slice computes already. With
-+  // a quad in the decide stage its victim is the oldest entry.
++  // a quad in the decide stage it is the hit on the oldest entry.
 +  (* keep *) wire match_oldest_hit = |(match_hits & (decide_valid ? oldest : flush_candidate));
-+  wire match_victim_hit = match_victim_any & ~install_free;
  
    // --------------------------------------------------------------------------
    // Decide stage
@@ -278,7 +279,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +278,50 @@
+@@ -169,14 +278,54 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -289,11 +290,12 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  //
 +  // The start is decided one cycle ahead and registered, because the hit on
 +  // the oldest entry arrives too late for the recency and eviction enables.
-+  // The decision needs a hit or no quad in both the decide and match stages,
-+  // neither on the oldest entry, and no install, drop or eviction start on
-+  // its edge. The oldest entry, its tile and the idle eviction buffer then
-+  // stay as they are, and the quad in the decide stage on the start edge
-+  // is a hit on another entry.
++  // The decision needs no quad or a hit on another entry in the decide
++  // stage, and no quad or such a hit behind a quad in the match stage, so
++  // that nothing is installed, dropped or evicted on its edge. The oldest
++  // entry, its tile and the idle eviction buffer then stay as they are, and
++  // the quad in the decide stage on the start edge is a hit on another
++  // entry.
 +  (* keep *) wire oldest_valid = |(oldest & entry_valid);
 +  (* keep *) wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
 +  wire            match_clear  = ~match_valid | (decide_valid & match_hit & ~match_oldest_hit);
@@ -307,6 +309,9 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +    end
 +  end
 +
++  // The decide stage term always holds after a decision. It keeps an
++  // install and an early start apart in the logic, which the patch of the
++  // routed base then leaves as revision B's.
 +  assign early_pending = early_armed & ~evict_all;
 +  assign early_start   = early_pending & early_go & (~decide_valid | (decide_hit & ~prior_change));
 +
@@ -333,7 +338,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +333,21 @@
+@@ -188,7 +337,21 @@
      end
    end
  
@@ -356,7 +361,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +400,9 @@
+@@ -241,9 +404,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -368,7 +373,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +411,13 @@
+@@ -252,11 +415,13 @@
    end
  
    // valid bits
