@@ -2,9 +2,9 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-============================================================
-Runs X1 to X21, X40 to X58 and V14 to V40: Revision Layouts
-============================================================
+==============================================================
+Runs X1 to X21, X40 to X58, V14, V16 and V17: Revision Layouts
+==============================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
@@ -567,3 +567,49 @@ flops to clock leaves and chain 1, and repaired::
 The repair added 20 buffers and sized 8 of the new cells up, and the Vt
 swaps of 19 routed cells on the failing paths closed the rest on the
 placement estimates of the new nets.
+
+The global route of the 769 touched nets finished with congestion
+(GRT-0115), and the detailed route's first pass left 793 markers after
+its seven iterations, mostly shorts and end-of-line keep-outs on M2 to M4.
+It took 82 minutes at 3 threads on a machine that ran two other routes::
+
+    eco_route: pass 1, 4897 s: status violations violations 793 kept 0 iterations {9808 2968 2419 1311 904 846 793}
+
+The second pass stayed at 787 markers through three iterations and was
+stopped by process id in its fourth, so the stage ended with FLW-0064 and
+wrote no database.
+
+Run E13's own ECO route took its 70 nets from 652 markers to none in one
+pass. Here 441 of the 793 markers lie in one window of 10 by 10 um (x 40
+to 50 um, y 50 to 60 um), next to the storage's register files, and 405
+of them name a net of the patch. The stage places each new cell at the
+centroid of the cells that it connects to, and 93 of the 377 new cells
+went to that window, where the legalizer packed them among 398 routed
+cells (66% of the window's area in cells). The first iteration's 9,808
+markers are the routes of the new nets into that cluster. eco_count.tcl
+on the edit database before the route counts 377 cells added, none moved,
+19 resized in place and 96 removed, which is within the limit of 400. The
+figures are listed in the following table.
+
+============================= ============ ============ ============
+Figure                        X21 (E4)     X41 (E13)    X47 (E13)
+============================= ============ ============ ============
+RTL                           committed    committed    early_go
+Cells added, removed (patch)  382, 234     326, 122     357, 96
+Setup at SS after the edits   -402.2 ps    -255.8 ps    -235.3 ps
+Setup at SS after the repair  ODB-0373     -172.0 ps    -102.6 ps
+                                           (stopped)
+Setup at SS after Vt swaps    not reached  not reached  +13.4 ps
+Cells added with the repair   n/a          n/a          377 (PASS)
+Router markers, pass 1 and 2  not reached  not reached  793, 787
+============================= ============ ============ ============
+
+Setup figures of the edit round rest on placement estimates of the new
+nets. The open item is the placement of the new cells, which needs a
+density limit or a spread around the cluster before the route. No routed
+database of revision C exists, so eco_vt-c, eco_repair-c, eco_close-c,
+the final database, GDS and views, make eco_count-c on a final database,
+the scan shift and the sign-off of the revision's slice were not run, and
+signoff/pending keeps its rows with these figures. The changed RTL was checked by the revision's bench and probe
+bench only. The paired bench of the design review, the mutants and
+coverage were not run on it, and the change has not been reviewed.
