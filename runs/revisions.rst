@@ -583,9 +583,10 @@ Run E13's own ECO route took its 70 nets from 652 markers to none in one
 pass. Here 441 of the 793 markers lie in one window of 10 by 10 um (x 40
 to 50 um, y 50 to 60 um), next to the storage's register files, and 405
 of them name a net of the patch. The stage places each new cell at the
-centroid of the cells that it connects to, and 93 of the 377 new cells
-went to that window, where the legalizer packed them among 398 routed
-cells (66% of the window's area in cells). The first iteration's 9,808
+centroid of the cells that it connects to, and 103 of the 377 new cells
+went to that window, where the legalizer packed them among 388 routed
+cells (66% of the window's area in cells), with 129 more in the window
+above it. The first iteration's 9,808
 markers are the routes of the new nets into that cluster. eco_count.tcl
 on the edit database before the route counts 377 cells added, none moved,
 19 resized in place and 96 removed, which is within the limit of 400. The
