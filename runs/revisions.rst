@@ -607,7 +607,11 @@ Router markers, pass 1 and 2  not reached  not reached  793, 787
 
 Setup figures of the edit round rest on placement estimates of the new
 nets. The open item is the placement of the new cells, which needs a
-density limit or a spread around the cluster before the route. No routed
+density limit or a spread around the cluster before the route. An edit
+round outside make with four sites of padding on each side of the new
+cells (one in the stage) left 126 and 97 of them in the two windows, so
+the legalizer's padding alone does not spread the cluster, since the
+centroids stay where they are. No routed
 database of revision C exists, so eco_vt-c, eco_repair-c, eco_close-c,
 the final database, GDS and views, make eco_count-c on a final database,
 the scan shift and the sign-off of the revision's slice were not run, and
