@@ -2,15 +2,16 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-=====================================================
-Runs X1 to X21, V14, V16 and V17: Revision Layouts
-=====================================================
+=======================================================
+Runs X1 to X26, V14, V16, V17 and V30: Revision Layouts
+=======================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
 the edits against the routed netlist, and the ECO stages apply, repair and
-route them (flow/eco.mk). Revision B changes the ingress of run E7, and
-revision C the slice of run E4. The runs used 4 threads.
+route them (flow/eco.mk). Revision B changed the ingress of run E7 and
+now changes that of run E14, and revision C the slice of run E4. The runs
+used 4 threads.
 
 Run X1: revision B, edits and route
 ===================================
@@ -194,6 +195,76 @@ kept item passed::
 The only failure was the pending row of the check, which had nothing left
 to cover and was removed. The other checks of the revision's top were not
 run again, so run V21's verdict stands for them.
+
+Revision B on the ingress of run E14
+====================================
+
+The base ingress is now run E14 (sign-off run V27), whose planned tree,
+grid and port buffers replace run E7's layout. Revision B was built again
+on it by make, in a copy whose build folder holds run E14's ingress and
+run E13's slice as the base files (make passed -o for each, so that no
+base stage was planned). The flow, patch tool and patch settings are
+those of commit e0f404f, unchanged. The runs used 4 threads.
+
+Runs X22 to X26: patch, edits and repair
+----------------------------------------
+
+The patch on run E14's routed netlist (run X22, make eco_patch-b) came out
+as on run E7::
+
+    eco_patch: 483 anchors differ, 4 new registers, 0 registers dropped
+    eco_patch: cut from depth 20: 46 twins, built 320 cells, 4 anchors left to cone copies
+    eco_patch: 328 cells added, 110 removed, 432 nets touched; verification PASS over 11549 anchors (0 failing) in 52.2 s
+
+The edit stage (run X23, make eco_function-b) joined the flags to the
+clock leaves of the nearest allocator and queue registers (10.4 to 53.7
+um away) and put them in scan chain 2. On placement estimates the new
+grant logic missed setup by 305.0 ps at SS, and the repair of the new
+cells and 206 Vt swaps of routed cells took it to +2.9 ps. Three urgent
+pins got an input buffer, and the fourth (quad1_urgent) a hold buffer
+from the same round. The 523 touched nets were routed clean in one pass::
+
+    eco: after edits   setup -305.0 ps (TNS -20201.8 ps) at slow, hold 5.3 ps at fast, 25.1 ps at slow
+    eco: after Vt swaps setup 2.9 ps (TNS 0.0 ps) at slow, hold 2.1 ps at fast, 23.0 ps at slow
+    eco_route: pass 1, 3634 s: status routed violations 0 kept 0 iterations {2414 229 110 6 0}
+
+Routed, the flags' paths read -77.1 ps at SS. The Vt stage (run X24)
+swapped 29 cells and left out the change of urgent[3] from SDFHx1 to x2,
+which needs a route. The repair round on its extraction (run X25, make
+eco_repair-b) started from -24.0 ps (TNS -72.5 ps) on the path from
+urgent[3] through the new grant terms into an accept pointer, sized the
+ECO's own cells, swapped 50 routed cells to LVT and routed the 185 nets
+of the changed cells clean::
+
+    eco: after Vt swaps setup 8.9 ps (TNS 0.0 ps) at slow, hold 2.3 ps at fast, 24.0 ps at slow
+    eco_route: pass 1, 3447 s: status routed violations 0 kept 0 iterations {678 35 11 0}
+
+The last Vt stage (run X26, make eco_close-b) found no miss, and the final
+stage read setup +4.6 ps at SS on that path and hold +2.3 ps at FF
+(qbus2_data[0]_reg/SI). The two detailed routes peaked at 19.1 and 19.4 GB.
+make eco_count-b passed::
+
+    eco_count: 351 added, 0 moved, 280 resized in place, 110 removed, 74129 fill and decap cells
+    PASS  eco_cells  351 cells added or moved (at most 400)
+
+The figures are read on the extraction of each run's database, listed in
+the following table against the base and against revision B on run E7.
+Run X26 changed nothing, so the final database reads as run X25's.
+
+============================= ========== ========= ========= ========= ===========
+Figure                        E14 (base) X23       X24       X25,      X10, X11
+                                                             final     (B on E7)
+============================= ========== ========= ========= ========= ===========
+Setup at SS (ps)              +0.9       -77.1     -24.0     +4.6      +0.8
+Setup TNS at SS (ns)          0.0        not read  -0.073    0.0       0.0
+Hold at FF (ps)               +5.3       +2.3      +2.3      +2.3      -3.5
+Cells added, moved            n/a        351, 0    351, 0    351, 0    355, 0
+Cells removed                 n/a        110       110       110       110
+Cells resized in place        n/a        not read  not read  280       548
+Nets routed                   n/a        523       none      185       1,256
+Cells                         53,910     54,151    54,151    54,151    56,504
+LVT share                     22.0%      not read  22.8%     22.8%     21.6%
+============================= ========== ========= ========= ========= ===========
 
 Revision C
 ==========
