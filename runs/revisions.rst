@@ -2,9 +2,9 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-=======================================================
-Runs X1 to X26, V14, V16, V17 and V30: Revision Layouts
-=======================================================
+============================================================
+Runs X1 to X26, V14, V16, V17, V30 and V31: Revision Layouts
+============================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
@@ -240,8 +240,8 @@ of the changed cells clean::
     eco_route: pass 1, 3447 s: status routed violations 0 kept 0 iterations {678 35 11 0}
 
 The last Vt stage (run X26, make eco_close-b) found no miss, and the final
-stage read setup +4.6 ps at SS on that path and hold +2.3 ps at FF
-(qbus2_data[0]_reg/SI). The two detailed routes peaked at 19.1 and 19.4 GB.
+stage read setup +4.6 ps at SS (urgent[2] into the same accept pointer)
+and hold +2.3 ps at FF (qbus2_data[0]_reg/SI). The two detailed routes peaked at 19.1 and 19.4 GB.
 make eco_count-b passed::
 
     eco_count: 351 added, 0 moved, 280 resized in place, 110 removed, 74129 fill and decap cells
@@ -265,6 +265,95 @@ Nets routed                   n/a        523       none      185       1,256
 Cells                         53,910     54,151    54,151    54,151    56,504
 LVT share                     22.0%      not read  22.8%     22.8%     21.6%
 ============================= ========== ========= ========= ========= ===========
+
+Run V30: sign-off of the ingress
+--------------------------------
+
+`signoff run signoff/fbwc_ingress_b.toml -j4` on run X26's final database
+took 59 minutes and gave::
+
+    SIGNOFF FAIL fbwc_ingress_b (not signed off): 24 passed; failed: ir, slack,
+    clocks, electrical, record
+
+equiv and rtl proved the layout equal to the revision's resynthesized
+netlist (scan_en = 0), frozen kept the clock tree, pins, pin order, outline
+and ports of run E14 with the four flags excepted, and bench (15 runs),
+gatesim (24 runs), coverage (100% of lines and branches), mutants (29 of
+30 caught), placement, routing, drc, lvs, grid, crossings, power and goals
+passed. Revision A's misses on run E7 are gone on the new base, so ir,
+slack and clocks failed only on their pending rows, which had nothing left
+to cover. Setup at SS is +4.6 ps, hold at FF +2.3 ps, the drop 0.79% on VDD
+and 0.66% on VSS, clock slew at TT 56.7 ps and port skew 23.6 ps.
+
+electrical found one new miss beside its two stale rows::
+
+    fail capacitance/func/FF: 1 pins over; worst eco_rev_b_cell193/Y 23.15 fF (at most 23.04)
+
+The AOI21x1 of the patch sits beside the routed BUFx5 place6414 at (59,
+128) and drives three new AO22 cells near (50, 50) and a new OA21x2 as
+well, 20.5 fF of routed wire in all (22.72 fF at SS, 23.15 fF at FF with
+the fast corner's pin capacitances). The edit round had estimated the net
+under the limit, and the repair round may neither buffer a net with a
+routed load (ODB-0370) nor upsize the driver, since AOI21x1 is the largest
+AOI21. A buffer on the branch to the AO22 cells needs a repair round that
+may split such a net, and a route of about an hour, which was not run. The
+row is now pending.
+
+record failed on the cell area, 7,911.3 um2 against the 8,080 recorded
+for revision B on run E7 (2.1% apart), since the base moved.
+
+Run V31: the rows renewed
+-------------------------
+
+The five stale rows of revision B were removed and the capacitance miss
+given a row of its own. The same command with --record (57 minutes) then
+gave::
+
+    SIGNOFF OPEN fbwc_ingress_b (not signed off): 27 passed; open: electrical
+
+and wrote the revision's figures to runs/signoff.csv. The results are
+listed in the following table against revision B on run E7 (run V22).
+
+============================== =================== ===================
+Figure                         Run V22 (B on E7)   Run V31 (B on E14)
+============================== =================== ===================
+verdict                        OPEN, 4 checks      OPEN, electrical
+setup at SS (ps)               +0.8                +4.6
+hold at FF (ps)                -3.5 (4 endpoints)  +2.3
+clock slew at TT               82.5 ps (21 pins)   56.7 ps (none over 60)
+slew pins over 320 ps at SS    2 (324.8 ps)        0 (worst 319.8 ps)
+capacitance pins over limit    0                   1 (23.15 fF at FF)
+input ports without a buffer   8                   0
+IR drop VDD / VSS              1.16% / 1.15%       0.79% / 0.66%
+cells, final                   56,504              54,151
+power (mW)                     91.6                93.3
+============================== =================== ===================
+
+Scan and views
+--------------
+
+make scan_shift-rev_b needs the revision's top, which was not built, so
+its ingress half was run by the recipe's own command. It first stopped
+with no model for ICGx5_ASAP7_75t_L, the gate that the planned trees of
+runs E13 and E14 use, so the base levels could not be shifted either. With
+that model in scripts/scan_shift/clock_gate.v the 4 ingress chains pass
+(chain 2 has 2,229 stages with the flags)::
+
+    scan_shift fbwc_ingress: 4 chains, 4 passed, 0 failed (build 113 s, simulation 3 s, total 129 s)
+
+make also wrote the revision's LEF and its SS, TT and FF timing views.
+
+Not run
+-------
+
+- The revision's top (fbwc_top_b) was not built or checked on this
+  ingress, so runs V21 and V23 stand for revision A's top with revision
+  B's ingress of run E7, and the top's half of make scan_shift-rev_b was
+  not run.
+- The capacitance miss was not repaired. Its fix is a buffer on the new
+  net eco_rev_b_net194 toward the AO22 cells, in a repair round allowed
+  to split a net whose driver is new, then a route of about an hour and a
+  sign-off run.
 
 Revision C
 ==========
