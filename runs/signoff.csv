@@ -37,18 +37,18 @@ fbwc_ingress_b,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_ingress_b,bench_uniform_quads_per_cycle,3.7786
 fbwc_ingress_b,bench_workload_end_ns,4922
 fbwc_ingress_b,bench_workload_start_ns,2754
-fbwc_ingress_b,cell_area_um2,8080.03
+fbwc_ingress_b,cell_area_um2,7911.31
 fbwc_ingress_b,core_area_um2,21514.5
 fbwc_ingress_b,die_area_um2,22210.3
 fbwc_ingress_b,excepted_endpoints,0
 fbwc_ingress_b,exceptions,1
-fbwc_ingress_b,hold_slack_ns,-0.003492
+fbwc_ingress_b,hold_slack_ns,0.002286
 fbwc_ingress_b,period_ns,1
-fbwc_ingress_b,power_mw,91.609
-fbwc_ingress_b,setup_slack_ns,0.000817
+fbwc_ingress_b,power_mw,93.2668
+fbwc_ingress_b,setup_slack_ns,0.004568
 fbwc_ingress_b,synth_cells,43581
-fbwc_ingress_b,timed_endpoints,39168
-fbwc_ingress_b,wire_length_um,471655
+fbwc_ingress_b,timed_endpoints,39886
+fbwc_ingress_b,wire_length_um,464899
 fbwc_slice,bench_cycles,12037
 fbwc_slice,bench_max_open_bursts,16
 fbwc_slice,bench_resident_quads_per_cycle,4
