@@ -2,16 +2,16 @@
 .. revisions.rst : layout ECOs of revisions B and C
 .. ===========================================================================
 
-==============================================================
-Runs X1 to X21, X40 to X58, V14, V16 and V17: Revision Layouts
-==============================================================
+=========================================================================
+Runs X1 to X26, X40 to X58, V14, V16, V17, V30 and V31: Revision Layouts
+=========================================================================
 
 Each revision patches its changed level's routed database: the revision's
 RTL is synthesized with the flow's script, scripts/eco_patch.py computes
 the edits against the routed netlist, and the ECO stages apply, repair and
-route them (flow/eco.mk). Revision B changes the ingress of run E7, and
-revision C the slice of run E4 and, from run X40 on, that of run E13. The
-runs used 4 threads.
+route them (flow/eco.mk). Revision B changed the ingress of run E7 and
+now changes that of run E14, and revision C the slice of run E4 and, from
+run X40 on, that of run E13. The runs used 3 or 4 threads.
 
 Run X1: revision B, edits and route
 ===================================
@@ -195,6 +195,165 @@ kept item passed::
 The only failure was the pending row of the check, which had nothing left
 to cover and was removed. The other checks of the revision's top were not
 run again, so run V21's verdict stands for them.
+
+Revision B on the ingress of run E14
+====================================
+
+The base ingress is now run E14 (sign-off run V27), whose planned tree,
+grid and port buffers replace run E7's layout. Revision B was built again
+on it by make, in a copy whose build folder holds run E14's ingress and
+run E13's slice as the base files (make passed -o for each, so that no
+base stage was planned). The flow, patch tool and patch settings are
+those of commit e0f404f, unchanged. The runs used 4 threads.
+
+Runs X22 to X26: patch, edits and repair
+----------------------------------------
+
+The patch on run E14's routed netlist (run X22, make eco_patch-b) came out
+as on run E7::
+
+    eco_patch: 483 anchors differ, 4 new registers, 0 registers dropped
+    eco_patch: cut from depth 20: 46 twins, built 320 cells, 4 anchors left to cone copies
+    eco_patch: 328 cells added, 110 removed, 432 nets touched; verification PASS over 11549 anchors (0 failing) in 52.2 s
+
+The edit stage (run X23, make eco_function-b) joined the flags to the
+clock leaves of the nearest allocator and queue registers (10.4 to 53.7
+um away) and put them in scan chain 2. On placement estimates the new
+grant logic missed setup by 305.0 ps at SS, and the repair of the new
+cells and 206 Vt swaps of routed cells took it to +2.9 ps. Three urgent
+pins got an input buffer, and the fourth (quad1_urgent) a hold buffer
+from the same round. The 523 touched nets were routed clean in one pass::
+
+    eco: after edits   setup -305.0 ps (TNS -20201.8 ps) at slow, hold 5.3 ps at fast, 25.1 ps at slow
+    eco: after Vt swaps setup 2.9 ps (TNS 0.0 ps) at slow, hold 2.1 ps at fast, 23.0 ps at slow
+    eco_route: pass 1, 3634 s: status routed violations 0 kept 0 iterations {2414 229 110 6 0}
+
+Routed, the flags' paths read -77.1 ps at SS. The Vt stage (run X24)
+swapped 29 cells and left out the change of urgent[3] from SDFHx1 to x2,
+which needs a route. The repair round on its extraction (run X25, make
+eco_repair-b) started from -24.0 ps (TNS -72.5 ps) on the path from
+urgent[3] through the new grant terms into an accept pointer, sized the
+ECO's own cells, swapped 50 routed cells to LVT and routed the 185 nets
+of the changed cells clean::
+
+    eco: after Vt swaps setup 8.9 ps (TNS 0.0 ps) at slow, hold 2.3 ps at fast, 24.0 ps at slow
+    eco_route: pass 1, 3447 s: status routed violations 0 kept 0 iterations {678 35 11 0}
+
+The last Vt stage (run X26, make eco_close-b) found no miss, and the final
+stage read setup +4.6 ps at SS (urgent[2] into the same accept pointer)
+and hold +2.3 ps at FF (qbus2_data[0]_reg/SI). The two detailed routes peaked at 19.1 and 19.4 GB.
+make eco_count-b passed::
+
+    eco_count: 351 added, 0 moved, 280 resized in place, 110 removed, 74129 fill and decap cells
+    PASS  eco_cells  351 cells added or moved (at most 400)
+
+The figures are read on the extraction of each run's database, listed in
+the following table against the base and against revision B on run E7.
+Run X26 changed nothing, so the final database reads as run X25's.
+
+============================= ========== ========= ========= ========= ===========
+Figure                        E14 (base) X23       X24       X25,      X10, X11
+                                                             final     (B on E7)
+============================= ========== ========= ========= ========= ===========
+Setup at SS (ps)              +0.9       -77.1     -24.0     +4.6      +0.8
+Setup TNS at SS (ns)          0.0        not read  -0.073    0.0       0.0
+Hold at FF (ps)               +5.3       +2.3      +2.3      +2.3      -3.5
+Cells added, moved            n/a        351, 0    351, 0    351, 0    355, 0
+Cells removed                 n/a        110       110       110       110
+Cells resized in place        n/a        not read  not read  280       548
+Nets routed                   n/a        523       none      185       1,256
+Cells                         53,910     54,151    54,151    54,151    56,504
+LVT share                     22.0%      not read  22.8%     22.8%     21.6%
+============================= ========== ========= ========= ========= ===========
+
+Run V30: sign-off of the ingress
+--------------------------------
+
+`signoff run signoff/fbwc_ingress_b.toml -j4` on run X26's final database
+took 59 minutes and gave::
+
+    SIGNOFF FAIL fbwc_ingress_b (not signed off): 24 passed; failed: ir, slack,
+    clocks, electrical, record
+
+equiv and rtl proved the layout equal to the revision's resynthesized
+netlist (scan_en = 0), frozen kept the clock tree, pins, pin order, outline
+and ports of run E14 with the four flags excepted, and bench (15 runs),
+gatesim (24 runs), coverage (100% of lines and branches), mutants (29 of
+30 caught), placement, routing, drc, lvs, grid, crossings, power and goals
+passed. Revision A's misses on run E7 are gone on the new base, so ir,
+slack and clocks failed only on their pending rows, which had nothing left
+to cover. Setup at SS is +4.6 ps, hold at FF +2.3 ps, the drop 0.79% on VDD
+and 0.66% on VSS, clock slew at TT 56.7 ps and port skew 23.6 ps.
+
+electrical found one new miss beside its two stale rows::
+
+    fail capacitance/func/FF: 1 pins over; worst eco_rev_b_cell193/Y 23.15 fF (at most 23.04)
+
+The AOI21x1 of the patch sits beside the routed BUFx5 place6414 at (59,
+128) and drives three new AO22 cells near (50, 50) and a new OA21x2 as
+well, 20.5 fF of routed wire in all (22.72 fF at SS, 23.15 fF at FF with
+the fast corner's pin capacitances). The edit round had estimated the net
+under the limit, and the repair round may neither buffer a net with a
+routed load (ODB-0370) nor upsize the driver, since AOI21x1 is the largest
+AOI21. A buffer on the branch to the AO22 cells needs a repair round that
+may split such a net, and a route of about an hour, which was not run. The
+row is now pending.
+
+record failed on the cell area, 7,911.3 um2 against the 8,080 recorded
+for revision B on run E7 (2.1% apart), since the base moved.
+
+Run V31: the rows renewed
+-------------------------
+
+The five stale rows of revision B were removed and the capacitance miss
+given a row of its own. The same command with --record (57 minutes) then
+gave::
+
+    SIGNOFF OPEN fbwc_ingress_b (not signed off): 27 passed; open: electrical
+
+and wrote the revision's figures to runs/signoff.csv. The results are
+listed in the following table against revision B on run E7 (run V22).
+
+============================== =================== ===================
+Figure                         Run V22 (B on E7)   Run V31 (B on E14)
+============================== =================== ===================
+verdict                        OPEN, 4 checks      OPEN, electrical
+setup at SS (ps)               +0.8                +4.6
+hold at FF (ps)                -3.5 (4 endpoints)  +2.3
+clock slew at TT               82.5 ps (21 pins)   56.7 ps (none over 60)
+slew pins over 320 ps at SS    2 (324.8 ps)        0 (worst 319.8 ps)
+capacitance pins over limit    0                   1 (23.15 fF at FF)
+input ports without a buffer   8                   0
+IR drop VDD / VSS              1.16% / 1.15%       0.79% / 0.66%
+cells, final                   56,504              54,151
+power (mW)                     91.6                93.3
+============================== =================== ===================
+
+Scan and views
+--------------
+
+make scan_shift-rev_b needs the revision's top, which was not built, so
+its ingress half was run by the recipe's own command. It first stopped
+with no model for ICGx5_ASAP7_75t_L, the gate that the planned trees of
+runs E13 and E14 use, so the base levels could not be shifted either. With
+that model in scripts/scan_shift/clock_gate.v the 4 ingress chains pass
+(chain 2 has 2,229 stages with the flags)::
+
+    scan_shift fbwc_ingress: 4 chains, 4 passed, 0 failed (build 113 s, simulation 3 s, total 129 s)
+
+make also wrote the revision's LEF and its SS, TT and FF timing views.
+
+Not run
+-------
+
+- The revision's top (fbwc_top_b) was not built or checked on this
+  ingress, so runs V21 and V23 stand for revision A's top with revision
+  B's ingress of run E7, and the top's half of make scan_shift-rev_b was
+  not run.
+- The capacitance miss was not repaired. Its fix is a buffer on the new
+  net eco_rev_b_net194 toward the AO22 cells, in a repair round allowed
+  to split a net whose driver is new, then a route of about an hour and a
+  sign-off run.
 
 Revision C
 ==========
