@@ -152,4 +152,12 @@ T6     fbwc_top     placement     24           -35.8     -0.07      +10.0      n
 H8     fbwc_top     clock tree    24           -85.0     -7.41      -21.9      n/a      76.62%      14,443     0          top_tree.rst
 G14    fbwc_top     global route  24           -67.8     -0.25      +9.7       9        76.72%      15,166     520        top_tree.rst
 R14    fbwc_top     detailed      24           not read  not read   not read   n/a      76.72%      15,166     0          top_tree.rst
+X22    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X23    fbwc_ingress ECO edit (B)  24           -77.1     not read   +2.3       n/a      not read    54,151     0          revisions.rst
+X24    fbwc_ingress ECO Vt (B)    24           -24.0     -0.07      +2.3       n/a      not read    54,151     0          revisions.rst
+X25    fbwc_ingress repair (B)    24           +4.6      0.0        +2.3       n/a      not read    54,151     0          revisions.rst
+X26    fbwc_ingress final (B)     24           +4.6      0.0        +2.3       n/a      not read    54,151     0          revisions.rst
+X40    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
+X41    fbwc_slice   ECO edit (C)  24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
+X47    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -405,3 +405,59 @@ ir            1.16% VDD, 1.15% VSS                  0.79% VDD, 0.66% VSS
 Figures: 53,910 placed cells, 50.27%, 461,910 um of wire, 93.2 mW, 43,130
 synthesized cells.
 
+
+Run V28: the top on the signed-off partitions
+=============================================
+
+`signoff run signoff/fbwc_top.toml -j 10` on the build of runs T6 to E15
+(runs/top_tree.rst, commit e0f404f) took 69 minutes at -j10, most of it
+in DRC (198 of 988 windows), and gave::
+
+    SIGNOFF FAIL fbwc_top (not signed off): 25 passed; failed: ir, slack,
+    levels, record; open: electrical; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Every timing check passed at every corner and mode (setup +20.2 ps,
+hold +5.6 ps), and slack failed only on the three rows of run V12 that
+nothing failed under::
+
+    fail pending/setup/func/SS: nothing fails under the pending row fbwc_top:slack:setup/func/SS: remove the row
+    fail pending/hold/*/FF: nothing fails under the pending row fbwc_top:slack:hold/*/FF: remove the row
+    fail pending/hold/*/TT: nothing fails under the pending row fbwc_top:slack:hold/*/TT: remove the row
+
+Two real misses remain::
+
+    fail drop/VDD: 8.1357 % (at most 2), 56.9 mV at trunk_u_slice0_6 (182.412, 11.61)
+    fail slew/func/SS: 1 pins over; worst wire4193/A 0.3232 ns (at most 0.32)
+
+The voltage report puts every instance under 0.686 V (200 of them) on row
+38 of the south channel below slice 0, at x 168 to 192 um and y 11.6 um.
+That row segment carries three BUFx12 stages of the trunk's chains
+(trunk_u_slice0_6, trunk_clock_leaf_1_6, trunk_clock_leaf_2_10), which
+switch every cycle, and its rail reaches the grid only far away. VSS
+reads 1.13%. Run V12 had no chains there and read 1.06%. The grid and the
+chains' sites come from the floorplan and the tree stage, so a fix places
+the top again, with straps over the south channel or the chains kept off
+rows without a nearby strap. It was not made in this session. The slew
+pin is the input of a repair buffer on a long net; the flow's Vt stage
+read it under the limit on its own extraction.
+
+================ ===================================== =====================================
+Check            Run V12 (old top)                     Run V28
+================ ===================================== =====================================
+slack            setup -58.5 ps (26), hold -22.3 ps    met at every corner and mode
+                 at FF (925), -0.14 ps at TT (1)
+electrical       55 slew pins, worst 415.7 ps          1 slew pin, 323.2 ps
+ir               1.06% VDD, 1.11% VSS                  8.14% VDD, 1.13% VSS
+levels           partitions' runs not passed           partitions pass (runs V26, V27); failed
+                                                       only on run V12's stale row
+drc, lvs         clean                                 clean
+================ ===================================== =====================================
+
+record failed on the figures of run V12's record, which the rebuilt top
+moved (cell area 2,790.1 against 3,544.1 um2, power 373.5 against 365.7
+mW, the slacks, and 10 exceptions against 8), since the run was made
+without --record. The stale rows were removed, the electrical row carries
+the new pin, and rows for the IR drop and the record were added. Figures:
+15,234 cells, 76.74%, 367,030 um of wire, 373.5 mW, 11,128 synthesized
+cells, 22,232 timed endpoints.

@@ -490,3 +490,28 @@ Top flops at SS, extracted        549.5 to 662.3 ps      437.8 to 480.6 ps
 Top flops at FF, extracted        not read               272.7 to 299.2 ps
                                                          (skew 26.5 ps)
 ================================= ====================== ======================
+
+The project's own scripts on the final databases of runs E13, E14 and E15
+(make at commit e0f404f with the partitions taken as built, and at
+8e9ea7c for scan shift, whose model of the x5 clock gate was missing)
+gave the following lines::
+
+    flat timing func slow:  FAIL setup worst -42.1 ps, from quad3_data[160] to u_ingress/g_port[0].other_new_signature[26]_reg/D (31 endpoints)
+                            PASS hold worst 16.7 ps
+                            PASS insertion core_clk 370.7 to 549.4 ps, mean 478.3
+                            PASS partition_insertion max u_ingress 330.8, u_slice0 300.0, u_slice1 299.8, u_slice2 299.8, u_slice3 300.2 ps
+                            FAIL skew core_clk 178.7 ps over 37075 sinks
+    flat timing func fast:  PASS setup, PASS hold worst 1.0 ps, PASS insertion 228.9 to 333.6 ps, FAIL skew 104.8 ps
+    flat timing shift:      setup, hold and insertion pass at both corners, skew as in func
+    layout_targets:         fbwc_slice passed (utilization 52.52% placed, insertion 204.7 to 307.6 ps)
+                            fbwc_ingress FAILED: utilization 47.39% placed (target 46%); insertion 232.8 to 337.6 ps passes
+                            fbwc_top passed (channels 10.01 to 10.10 um, outline 1.499:1, insertion 409.9 to 448.3 ps)
+    scan_shift:             fbwc_slice 4 of 4 chains, fbwc_ingress 4 of 4, fbwc_top 23 of 23 passed
+    reset_x:                RESULT PASS (47 control signals, none unknown)
+
+Against run E8 (flat skew 231.8 ps, insertion to 662.3 ps, hold -38.5 ps
+at FF) the block now meets insertion and hold. The skew counts every
+register file, which the partitions clock ahead of their flops by 46 to
+67 ps by design (design review R10); the flops alone were not measured
+by the script. The quad inputs' setup is met in sign-off, which times the
+ingress through its Liberty view, and missed when timed flat.
