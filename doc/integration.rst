@@ -179,10 +179,10 @@ core_rst_n and ring_rst_n are asynchronous. Each must reach its first
 flop within 1.0 ns and has no hold check. ring_rst_n also clears
 ring_out_valid without a clock edge, within 5.0 ns.
 
-The block's final layout meets the output budgets but misses the quad
-input budget. Sign-off run V12 read -58.5 ps of setup at SS on 26 quad
-inputs into the ingress (TNS -0.77 ns), with the port skew and the
-output hold met (section 8).
+The block's final layout meets the input and output budgets in sign-off
+run V28, which times the partitions by their Liberty views. Timed flat
+(make flat_timing on runs E13 to E15), 31 quad inputs into the ingress
+miss setup at SS by up to 42.1 ps (section 8).
 
 5. Resets
 =========
@@ -224,8 +224,9 @@ against its share of the specification's 3%.
 Level        Power (mW) Macro power (mW)      IR drop                  Share  Run
 ============ ========== ===================== ======================== ====== ======
 fbwc_top     365.7      52.8 (48 macros)      1.06% VDD, 1.11% VSS     2.0%   V12
-fbwc_ingress 91.5       9.6 (12 x 0.8)        1.16% VDD, 1.15% VSS     1.0%   V11
-fbwc_slice   66.3       10.8 (9 x 1.2)        0.81%                    1.0%   V5
+fbwc_top     373.5      52.8 (48 macros)      8.14% VDD, 1.13% VSS     2.0%   V28
+fbwc_ingress 93.2       9.6 (12 x 0.8)        0.79% VDD, 0.66% VSS     1.0%   V27
+fbwc_slice   67.9       10.8 (9 x 1.2)        0.87% VDD, 0.76% VSS     1.0%   V26
 ============ ========== ===================== ======================== ====== ======
 
 The block's figure holds the partitions' own figures and the top's logic.
@@ -234,8 +235,8 @@ the slices and 0.8 mW for each 64x64 in the ingress, so every power and
 drop figure here is an estimate too. The block draws about 3.9 W/mm2 (run
 V12). VDD and VSS are straps on M9, 1.6 um wide at a 6.4 um pitch (run
 I2). The drop above is computed with the supply fed over every M9 strap,
-since the bumps are placed by the chip. The ingress's drop is over its
-share (section 8).
+since the bumps are placed by the chip. The top of run V28 misses its
+share on one row of the south channel (section 8).
 
 7. Pin Order
 ============
@@ -314,58 +315,50 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 ==================
 
 The block is not signed off. The slice and the ingress of revision A are
-(runs V26 and V27), on layouts that the top has not yet been built on.
-The last whole sign-off run of each level of revisions A and B gave the
-results in the following table. Revision C has no layout: its patch now
-holds 382 cells, but the ECO stage's repair stops on it (runs/revisions.rst).
+(runs V26 and V27), and the top built on them meets timing but misses
+its IR drop share (run V28). The last whole sign-off run of each level of
+revisions A and B gave the results in the following table. Revision C has
+no layout: its ECO route did not converge (runs/revisions.rst).
 
 ============ ===== ============ ====== =================================================
 Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
 fbwc_slice   V26   SIGNOFF PASS 28     none
 fbwc_ingress V27   SIGNOFF PASS 28     none
-fbwc_top     V12   SIGNOFF FAIL 24     slack, electrical, levels
-fbwc_ingress V22   SIGNOFF OPEN 25     open: slack, clocks, electrical, ir (revision
-(revision B)                           A's)
+fbwc_top     V28   SIGNOFF FAIL 25     ir (8.14% on VDD); slack and levels on stale
+                                       rows of run V12 and record on its figures; open:
+                                       electrical (one slew pin)
+fbwc_ingress V31   SIGNOFF OPEN 27     open: electrical (one pin of the patch 0.11 fF
+(revision B,                           over its capacitance limit at FF)
+run E14)
 fbwc_top     V21   SIGNOFF FAIL 25     slack, electrical (revision A's top), levels,
-(revision B)                           frozen (not run: the top's database was A's;
-                                       run V23 passes it on a rebuilt database)
+(revision B,                           frozen
+run E8)
 ============ ===== ============ ====== =================================================
 
-Runs V11 and V12 also failed checks whose pending rows had gone stale
-(gatesim at the ingress, ir and clocks at the top) and the record of
-figures that they moved. The rows were removed and the figures recorded
-again (runs V11r and V12r).
-
-The checks that passed include, at every level, equivalence, the bench
-and its coverage, mutants, the gate-level runs, crossings, structure,
-constraints and exceptions. The top's DRC (on the windows that the deck
-draws) and LVS are clean, and its IR drop, clock slew, port skew and port
-buffers are met. The misses stand in signoff/pending with their figures,
-and are listed in the following table.
+Revision B on the signed-off ingress (run E14) is recorded in
+runs/revisions.rst. The checks that passed include, at every level,
+equivalence, the bench and its coverage, mutants, the gate-level runs,
+crossings, structure, constraints and exceptions. The misses stand in
+signoff/pending with their figures, and are listed in the following table.
 
 ============ ================= ================================================== ============
 Level        Item              Figure                                             Run
 ============ ================= ================================================== ============
-fbwc_top     setup, SS         -58.5 ps on 26 quad inputs into the ingress        V12
-fbwc_top     hold, FF          -22.3 ps on 925 endpoints (eviction buses)         V12
-fbwc_top     hold, TT          -0.14 ps on one endpoint                           V12
-fbwc_top     slew, SS          55 pins over 320 ps, worst 415.7 ps                V12
-fbwc_ingress revision B        revision A's misses only; setup met (+0.8 ps), the V22
-                               four urgent pins buffered
-fbwc_top     revision B        revision A's top misses                            V21
-block        flat timing       setup -14.4 ps at SS and hold -38.5 ps at FF in    E4, E7, E8
-                               func, hold -31.3 ps at FF in shift
-block        insertion delay   662.3 ps against 590 ps (E8), and 365.5 ps inside  E8, E14
-                               the ingress against 350 ps (E14)
-block        skew              231.8 ps over every sink against 100 ps            E4, E7, E8
+fbwc_top     IR drop, VDD      8.14% (56.9 mV) on one row of the south channel    V28
+                               below slice 0, with three trunk-chain stages
+fbwc_top     slew, SS          wire4193/A 323.2 ps against 320 ps                 V28
+block        flat timing       setup -42.1 ps at SS on 31 quad inputs into the    E13, E14,
+                               ingress (func); hold met                           E15
+block        skew              178.7 ps at SS, 104.8 ps at FF over every sink,    E13, E14,
+                               the register files included, against 100 ps        E15
+fbwc_ingress utilization       47.39% placed against 46%                          IP1
 ============ ================= ================================================== ============
 
 The flat figures are those of make flat_timing and make layout_targets on
-the final databases of the runs named, except run E14's, which is its
-final stage's own clock report. The top's hold and input setup both
-follow from the six root stages ahead of its clock tree, which the
-extracted wires made 54 to 66 ps slower than the tree stage saw (run E8).
+the final databases of the runs named. Insertion is met: 370.7 to 549.4
+ps at SS from the block pin to every sink, and at most 330.8 ps inside a
+partition.
 
 9. Building the Views
 =====================
