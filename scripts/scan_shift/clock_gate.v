@@ -42,12 +42,5 @@ module ICGx5_ASAP7_75t_L (
   input  wire SE,
   output wire GCLK
 );
-  reg enable;
-
-  always_latch begin
-    if (!CLK)
-      enable = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable;
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
