@@ -461,3 +461,16 @@ without --record. The stale rows were removed, the electrical row carries
 the new pin, and rows for the IR drop and the record were added. Figures:
 15,234 cells, 76.74%, 367,030 um of wire, 373.5 mW, 11,128 synthesized
 cells, 22,232 timed endpoints.
+
+Run V29: the top's open items after the row changes
+---------------------------------------------------
+
+`signoff run signoff/fbwc_top.toml --only slack,electrical,levels,ir,record`
+(-j 10, 10 minutes, on the same database) read the changed rows::
+
+    SIGNOFF PARTIAL fbwc_top (not signed off): 2 passed; open: ir,
+    electrical, record
+
+slack and levels pass, and ir, electrical and record fail only under their
+rows, so every miss of the top is a listed one. The other checks were not
+run again; run V28 stands for them.

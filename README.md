@@ -120,7 +120,9 @@ carries three BUFx12 stages of the trunk's chains and drops 56.9 mV
 again. One pin (wire4193/A) is 3.2 ps over the slew limit at SS. The
 verdict of V28 (SIGNOFF FAIL, 25 checks passed) also counts four pending
 rows of the old top that nothing failed under (since removed) and the
-record of the old top's figures, which this run did not write again.
+record of the old top's figures, which this run did not write again. A
+partial run of the changed checks (run V29) finds slack and levels passing
+and ir, electrical and record failing only under their rows.
 
 The project's own scripts on the final layouts (runs E13, E14, E15):
 `make scan_shift` passes all chains of the slice (4), the ingress (4) and
