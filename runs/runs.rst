@@ -11,8 +11,10 @@ ones too. Slack is at SS (setup) and FF (hold), with ideal clocks up to placemen
 and propagated clocks from the clock tree on. Overflow is the global
 router's, after placement for the estimate. No run has a DRC count of the
 GDS yet, and the detailed router's own count of run R1 is in its record. Hold
-bufs counts the hold buffers that the stage itself added. Each run has a
-record in this folder.
+bufs counts the hold buffers that the stage itself added. For a
+revision's patch run, Cells gives the cells that the patch adds, and for a
+bench run the runs passed. Sign-off runs (V) are listed in
+signoff_runs.rst and revisions.rst. Each run has a record in this folder.
 
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
 Run    Level        Stage reached RESIDENT     WNS (ps)  TNS (ns)   Hold (ps)  Overflow Util.       Cells      Hold bufs  Record
@@ -160,4 +162,20 @@ X26    fbwc_ingress final (B)     24           +4.6      0.0        +2.3       n
 X40    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X41    fbwc_slice   ECO edit (C)  24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
 X47    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
+X44    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         466 added  n/a        revisions.rst
+X49    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         456 added  n/a        revisions.rst
+X50    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         473 added  n/a        revisions.rst
+X51    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         491 added  n/a        revisions.rst
+X52    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         361 added  n/a        revisions.rst
+X45    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         361 added  n/a        revisions.rst
+X53    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         402 added  n/a        revisions.rst
+X54    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         401 added  n/a        revisions.rst
+X55    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         392 added  n/a        revisions.rst
+X56    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         680 added  n/a        revisions.rst
+X57    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         357 added  n/a        revisions.rst
+X58    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         357 added  n/a        revisions.rst
+X42    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
+X43    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
+X46    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
+X48    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

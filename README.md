@@ -52,7 +52,7 @@ The targets are the specification's. Each figure names the run that made it
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E15 (e0f404f) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 47.39%: not met (its own grid with straps over the register files, and a buffer kept on every input); slice 52.52%; final layouts 50.27% and 56.09% (+5,951 and +2,799 cells after placement) | `make layout_targets` on runs IP1/E14 and P9/E13 (e0f404f) |
 | SLVT share | at most 25% per level | 0% at every level | `make layout_targets` on runs E13, E14, E15 (e0f404f) |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines and branches | sign-off runs V5, V11 (coverage) |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines (773) and branches (312) | sign-off run V28 (e0f404f), coverage |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
 | Insertion delay inside a partition | at most 350 ps | slice 300.2 ps, ingress 330.8 ps at SS, latest sink | `make flat_timing` on runs E13, E14, E15 (e0f404f) |
 | Insertion delay, block pin to any sink | at most 590 ps | 370.7 to 549.4 ps at SS, 228.9 to 333.6 ps at FF, every sink; the top's own registers 409.9 to 448.3 ps at SS | `make flat_timing`, `make layout_targets` on runs E13, E14, E15 (e0f404f) |
