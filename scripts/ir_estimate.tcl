@@ -16,14 +16,18 @@ set tech  [ord::get_db_tech]
 # Resistances
 # --------------------------------------------------------------------------
 # The platform's per-micron figures (setRC.tcl) at each layer's minimum
-# width, and its via figures, since the technology LEF has none.
+# width, and its via figures, since the technology LEF has none. The
+# platform gives no figure for M8 and M9 (the top's mesh), so they take
+# M7's.
 foreach {layer kohm_per_um} {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02
-                             M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02} {
+                             M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02
+                             M8 1.25311E-02 M9 1.25311E-02} {
   set tech_layer [$tech findLayer $layer]
   set width [expr {[$tech_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
   $tech_layer setResistance [expr {$kohm_per_um * 1000.0 * $width}]
 }
-foreach {via kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03} {
+foreach {via kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03
+                   V7 8.20E-03 V8 6.30E-03} {
   [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
 }
 

@@ -36,6 +36,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # --------------------------------------------------------------------------
 # Partitions
 # --------------------------------------------------------------------------
+# A partition's grid takes over from the core grid within grid_halo of the
+# partition. The rows are cut at macro_halo (floorplan), so the last row
+# beside a partition keeps its outer rail there. With the grid halo equal
+# to the row cut, the core grid's M5 straps stopped short of that rail,
+# and the VDD rail of the last row below the south slices (y 11.61 um) and
+# the VSS rail of the first row above the north slices (y 239.76 um) met
+# a strap only in the channels between the partitions, 118.8 um apart:
+# run V28 read 8.14% static drop on VDD there, under three trunk buffers.
+# With 0.2 um less halo every rail segment of the top meets a strap within
+# 30 um (grid trial on run T6's floorplan), and no via stays out.
+set grid_halo [expr {$macro_halo - 0.2}]
+
 # Static IR analysis draws a partition's current from the centre of each of
 # its supply pin shapes. The straps over a partition are therefore placed
 # from its pins, with every VSS and VDD pair straddling the pins' centre
@@ -57,7 +69,7 @@ lassign [pin_centre $slice_master VSS] vss_x
 set pin_column [expr {$vdd_x - fmod($vdd_x - $vss_x, 5.4) / 2.0}]
 
 define_pdn_grid -name slices -macro -cells fbwc_slice -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -starts_with GROUND \
   -offset [expr {fmod($pin_row - (0.288 + 0.096) / 2, 5.4)}]
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -starts_with GROUND \
@@ -74,7 +86,7 @@ set ingress_master [[ord::get_db] findMaster fbwc_ingress]
 lassign [pin_centre $ingress_master VDD] pin_column
 
 define_pdn_grid -name ingress -macro -cells fbwc_ingress -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid ingress -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -starts_with GROUND \
   -offset [expr {fmod($pin_column - (0.544 + 0.128) / 2, 10.8)}]
 add_pdn_connect -grid ingress -layers {M6 M7} -cut_pitch {0.08 0.08}
