@@ -283,6 +283,64 @@ foreach net [$block getNets] {
 verdict layers $errors "signals up to $top_routing_layer, supply pins on $supply_pin_layer"
 
 # --------------------------------------------------------------------------
+# Rail reach
+# --------------------------------------------------------------------------
+# Every row rail must meet the strap grid (an M2 to M3 via of the supply)
+# within rail_reach um along its length. A rail cut off near a partition
+# edge is fed only from the channels' ends (run V28: 8.14% drop on VDD).
+set rail_reach 30.0
+set errors {}
+set segments 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    lappend errors "no net $net_name"
+    continue
+  }
+  set rails {}
+  set vias [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[string match VIA23* [[$box getBlockVia] getName]]} {
+          dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2"} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x1 y1 x2 y2
+    incr segments
+    set centre [expr {($y1 + $y2) / 2}]
+    set xs {}
+    if {[dict exists $vias $centre]} {
+      foreach x [dict get $vias $centre] {
+        if {$x >= $x1 && $x <= $x2} {
+          lappend xs $x
+        }
+      }
+    }
+    set gap 0
+    set previous $x1
+    foreach x [lsort -integer $xs] {
+      set gap [expr {max($gap, $x - $previous)}]
+      set previous $x
+    }
+    set gap [expr {max($gap, $x2 - $previous)}]
+    if {[um $gap] > $rail_reach} {
+      lappend errors [format "%s rail at y %.3f (x %.2f to %.2f): %d vias, %.1f um without one" \
+        $net_name [um $centre] [um $x1] [um $x2] [llength $xs] [um $gap]]
+    }
+  }
+}
+if {$segments == 0} {
+  lappend errors "no M2 rails found"
+}
+verdict rails $errors "$segments rail segments, each within $rail_reach um of a via"
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 # Each chain is traced from scan_in through SI and QN, across any repair
