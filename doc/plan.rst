@@ -417,6 +417,13 @@ the layer above (M6 over the slices, M7 over the ingress), because a supply
 via inside a partition's obstruction would short to its wiring (design
 review R9). The top adds
 straps on M5 to M7 in its own area and a mesh on M8 and M9, fed from bumps.
+Around each partition the top's rows are cut 1.0 um away, while the
+partition's grid takes over from the core grid only 0.8 um away, so that
+the core's M5 straps reach the outer rail of the last row beside the
+partition. With both at 1.0 um, the VDD rail below the south slices and the
+VSS rail above the north slices met a strap only in the channels, 118.8 um
+apart, and run V28 read an 8.14% drop there. make check_floorplan-LEVEL
+holds every rail within 30 um of a supply via.
 The static IR-drop limit of 3% is shared out as 1.0% in each partition and
 2.0% at the top, since the drops of the levels add. The macro powers used
 for it are estimates (1.2 mW a slice macro, 0.8 mW an ingress macro).
