@@ -154,6 +154,12 @@ T6     fbwc_top     placement     24           -35.8     -0.07      +10.0      n
 H8     fbwc_top     clock tree    24           -85.0     -7.41      -21.9      n/a      76.62%      14,443     0          top_tree.rst
 G14    fbwc_top     global route  24           -67.8     -0.25      +9.7       9        76.72%      15,166     520        top_tree.rst
 R14    fbwc_top     detailed      24           not read  not read   not read   n/a      76.72%      15,166     0          top_tree.rst
+E15    fbwc_top     final         24           -71.1     -0.24      +5.0       n/a      76.74%      15,234     0          top_tree.rst
+I3     fbwc_top     ir estimate   24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        top_tree.rst
+T7     fbwc_top     placement     24           -35.8     -0.07      +10.0      not read 76.46%      13,518     n/a        top_tree.rst
+H9     fbwc_top     clock tree    24           -145.4    -8.82      -19.3      n/a      76.64%      14,608     0          top_tree.rst
+G15    fbwc_top     global route  24           -52.8     -0.16      +6.8       34       76.74%      15,502     685        top_tree.rst
+R15    fbwc_top     detailed      24           not read  not read   not read   n/a      76.74%      15,502     0          top_tree.rst
 X22    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X23    fbwc_ingress ECO edit (B)  24           -77.1     not read   +2.3       n/a      not read    54,151     0          revisions.rst
 X24    fbwc_ingress ECO Vt (B)    24           -24.0     -0.07      +2.3       n/a      not read    54,151     0          revisions.rst
@@ -178,4 +184,10 @@ X42    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n
 X43    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
 X46    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
 X48    fbwc_slice   bench (C)     24           n/a       n/a        n/a        n/a      n/a         16 of 16   n/a        revisions.rst
+X60    fbwc_slice   ECO edit (C)  24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
+X61    fbwc_ingress ECO edit (B)  24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
+X62    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n/a      not read    not read   n/a        revisions.rst
+X63    fbwc_ingress ECO edit (B)  24           -20.3     -0.04      +1.0       n/a      not read    not read   0          revisions.rst
+X64    fbwc_ingress ECO Vt (B)    24           -101.5    not read   +1.0       n/a      not read    not read   0          revisions.rst
+X65    fbwc_ingress repair (B)    24           stopped   not read   not read   n/a      not read    not read   0          revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
