@@ -257,6 +257,7 @@ script writes it. make handoff fails when the layout no longer matches it.
 
 .. Table as written by scripts/pin_order.tcl into pin_order.rst
 
+
 =================== ===== ====== ================== ==========
 Pins                Edge  Layer  Offset (um)        Order
 =================== ===== ====== ================== ==========
@@ -278,11 +279,11 @@ quad3_data[175:0]   west  M4, M6 182.652 to 236.508 540 to 718
 quad3_ready         west  M4     196.668            707
 quad3_valid         west  M4     196.764            708
 quad3_urgent        west  M4     235.740            710
-scan_out[22:0]      south M5, M7 79.452 to 139.356  1 to 49
-scan_in[22:0]       south M5     79.548 to 139.164  2 to 45
+scan_out[22:0]      south M5, M7 79.452 to 139.356  1 to 48
+scan_in[22:0]       south M5     79.548 to 139.164  2 to 44
 scan_en             south M5     80.220             9
-core_clk            south M5     108.444            13
-core_rst_n          south M5     138.492            33
+core_rst_n          south M5     138.492            32
+core_clk            south M5     226.236            49
 axi_bid[1:0]        east  M4     0.732 to 0.828     1 to 2
 axi_bresp[1:0]      east  M4     0.924 to 122.172   3 to 174
 axi_wdata[255:0]    east  M4, M6 108.752 to 135.036 4 to 361
