@@ -474,3 +474,50 @@ Run V29: the top's open items after the row changes
 slack and levels pass, and ir, electrical and record fail only under their
 rows, so every miss of the top is a listed one. The other checks were not
 run again; run V28 stands for them.
+
+
+Runs V32 to V34: the top on the mended grid
+===========================================
+
+The top was built again from its floorplan (runs T7 to E16,
+runs/top_tree.rst, commit 63a8468), with the partitions' grids taking
+over 0.8 um from a partition instead of at the 1.0 um row cut, so that
+the rails beside the slices meet the core grid's straps.
+
+Run V33: the changed checks first
+---------------------------------
+
+`signoff run signoff/fbwc_top.toml --only ir,slack,electrical -j 3`
+(13 minutes) read::
+
+    PASS  drop/VDD: 1.0861 % (at most 2), 7.6 mV at u_slice2 (167.112, 184.752)
+    PASS  drop/VSS: 1.1334 % (at most 2), 7.93 mV at u_slice3 (284.808, 184.751)
+    PASS  slack        30 of 30 items passed
+    fail slew/func/SS: 4 pins over; worst u_evict_merge.beat_tile[18]_reg/D 0.3479 ns (at most 0.32), _14423_/B 0.3455 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst _14423_/B 0.3242 ns (at most 0.32)
+    fail pending/drop/VDD: nothing fails under the pending row fbwc_top:ir:drop/VDD: remove the row
+
+Setup is +6.5 ps and hold +2.2 ps. The IR row was removed, and the slew
+row now carries the four pins, which the flow's own final report lists as
+well (runs/top_tree.rst).
+
+Run V34: revision B's top on the new top
+----------------------------------------
+
+make built revision B's top database from run E16's DEF over revision
+B's ingress of run X26 (flow/pnr/rev_top.tcl, 40 s), and `signoff run
+signoff/fbwc_top_b.toml --only slack,electrical,clocks,ir,frozen,levels
+-j 3` read it. frozen passed (7 items: the top's layout, pins and tree
+are run E16's), slack met every corner and mode and failed only on the
+three rows of run V21's old top, and electrical found the same four slew
+pins as revision A's top::
+
+    PASS  frozen       7 of 7 items passed
+    FAIL  slack        30 of 33 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row fbwc_top_b:slack:setup/func/SS: remove the row
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst u_evict_merge.beat_tile[18]_reg/D 0.3479 ns (at most 0.32)
+    error run: macro.report: there is no file build/signoff/fbwc_ingress_b/report.json
+
+levels looks for the ingress's own sign-off run in the build folder,
+where run V31 had not been copied.

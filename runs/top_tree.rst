@@ -515,3 +515,138 @@ register file, which the partitions clock ahead of their flops by 46 to
 67 ps by design (design review R10); the flops alone were not measured
 by the script. The quad inputs' setup is met in sign-off, which times the
 ingress through its Liberty view, and missed when timed flat.
+
+Runs I3 to V32: the Grid Beside the Slices
+==========================================
+
+Run V28 read an 8.14% static drop on VDD (56.9 mV at trunk_u_slice0_6,
+182.4 um, 11.61 um), against the top's 2.0% share. Every instance under
+0.695 V (319 of them) stood on the rail at y 11.61 um, from x 48 to 328 um.
+That rail is the outer rail of the last row below the south slices. The
+rows are cut 1.0 um from a partition, and the partitions' grids took over
+from the core grid at the same 1.0 um. The core grid's M5 straps then had
+no room for a via on that rail, and pdngen trimmed them back to the rail
+below (y 11.07 um). The rail met a strap only in the channels between the
+partitions, 118.8 um apart, and three BUFx12 stages of the trunk's chains
+sat on it. The VSS rail above the north slices (y 239.76 um) was cut off
+the same way, under cells that draw little.
+
+A rail check was added to make check_floorplan-LEVEL: every M2 rail must
+meet a supply via within 30 um along its length. On run E15's placement it
+fails on exactly those two rails::
+
+    FAIL  rails          2 problems
+            VDD rail at y 11.610 (x 1.08 to 376.11): 10 vias, 118.8 um without one
+            VSS rail at y 239.760 (x 1.08 to 376.11): 29 vias, 118.8 um without one
+
+The partitions' grids at the top now take over 0.8 um from a partition,
+inside the 1.0 um row cut (flow/fbwc_top/pdn.tcl, commit 63a8468). With
+that grid on run T6's floorplan the check passes on all 3,397 rail
+segments, and pdngen leaves no via out. Run I3 built the grid again on run
+E15's routed database, with run V28's instance powers, and solved the drop
+with scripts/ir_estimate.tcl (which now takes M7's resistance for M8 and
+M9, since the platform gives none for them). The old grid reproduces run
+V28's figure, so the estimate stands for the sign-off's on this net:
+
+================== ======================= =======================
+Drop (estimate)    Grid of run E15         Grid of commit 63a8468
+================== ======================= =======================
+VDD                8.14% (57.0 mV)         0.75% (5.3 mV)
+VSS                0.65%                   0.65%
+================== ======================= =======================
+
+The estimate reads VSS at 0.65% where run V28 read 1.13%. The two use
+different layer resistances, and only the VDD figure was matched against
+the sign-off's.
+
+The grid is part of the floorplan, so make built the top again from its
+floorplan at 8 threads (runs T7 to E16), on the same partitions and
+scripts as runs T6 to E15.
+
+Runs T7 to E16
+--------------
+
+Placement (run T7) came out as run T6's, since the grid is not seen by
+the placer's estimate. The trunk's fit at global route differed from run
+H8's, because the new M5 strap ends change the routing resources in the
+channels: it took three rounds with 6 and 8 changes (run H8: 1), and the
+top's registers ended at 482.6 ps mean at SS (run E15: 465.6). Run G15
+left 34 overflow after its extra iterations (run G14: 9), 16 edges on M6
+and 17 on M7, each over by one track. The detailed route (run R15) cleared
+them, so the run went on rather than placing again, which the time left
+did not allow. Its first iteration left 6,212 markers (R14: 6,132) and
+the last none, in 77 minutes at 8 threads beside two ECO routes of the
+revisions (R14: 56 minutes).
+
+The ECO stage (run E16) buffered 87 slew misses, routed the 183 touched
+nets clean in one pass (4,619 s), and the Vt stage swapped the drivers of
+4 nets still over the slew limit::
+
+    eco: before  setup -48.4 ps at slow (9 endpoints under 0), hold -1.4 ps at fast (1 under 0), 87 slew and 0 capacitance misses
+    eco: 75 cells added, 13 resized, 24 Vt swaps, 0 removed
+    eco_route: pass 1, 4619 s: status routed violations 0 kept 0 iterations {2029 45 28 0}
+    eco: 4 drivers of nets over the slew limit swapped
+
+The flow's setup misses at the final stage are the func-mode paths from
+slice 3 to scan_out[16] to [19] (worst -48.7 ps), which the sign-off does
+not time in func mode. The figures are listed in the following table.
+
+================================= ====================== ======================
+Figure                            Runs T6 to E15         Runs T7 to E16
+================================= ====================== ======================
+Grid halo of the partitions       1.0 um                 0.8 um
+Rails over 30 um from a via       2                      0
+Trunk fit rounds, changes         3, last with 1         3, last with 8
+Hold buffers (tree, global route) 0, 520                 0, 685
+Overflow after extra iterations   9                      34
+Detailed route markers, first     6,132                  6,212
+iteration; time                   56 min                 77 min
+ECO: slew misses, nets routed     82, 146                87, 183
+Cells, final                      15,234                 15,577
+Utilization, final                76.74%                 76.76%
+Setup at SS, flow                 -71.1 ps (scan_out)    -48.7 ps (scan_out)
+Hold at FF, flow                  +5.0 ps                +2.2 ps
+Top flops at SS, extracted        437.8 to 480.6 ps      471.6 to 495.6 ps
+                                  (skew 42.9 ps)         (skew 24.0 ps)
+Top flops at FF, extracted        272.7 to 299.2 ps      286.2 to 319.3 ps
+                                  (skew 26.5 ps)         (skew 33.1 ps)
+================================= ====================== ======================
+
+The sign-off's quick run V33 (`--only ir,slack,electrical`, 13 minutes)
+on run E16 read the drop within the top's share, and slack met at every
+corner and mode::
+
+    PASS  drop/VDD: 1.0861 % (at most 2), 7.6 mV at u_slice2 (167.112, 184.752)
+    PASS  drop/VSS: 1.1334 % (at most 2), 7.93 mV at u_slice3 (284.808, 184.751)
+    PASS  slack        30 of 30 items passed
+    fail slew/func/SS: 4 pins over; worst u_evict_merge.beat_tile[18]_reg/D 0.3479 ns (at most 0.32), _14423_/B 0.3455 ns (at most 0.32)
+
+The worst VDD point moved from the south channel (8.14%) to the grid over
+slice 2 (1.09%). The slew misses are in the
+flow's own final report too (6_final.drv.rpt: the same four pins, 341.0
+to 347.9 ps). The ECO stage's second repair found three of them on nets
+with routed loads and buffered none, and the Vt stage swapped the four
+drivers without bringing them under the limit, so a repair round that
+may buffer a routed net is still missing (run V28 had one such pin,
+323.2 ps).
+
+The project's own scripts on the final databases of runs E13, E14 and E16
+(make with the partitions taken as built) gave::
+
+    flat timing func slow:  FAIL setup worst -38.5 ps, from quad3_data[150] to u_ingress/g_port[0].other_new_signature[24]_reg/D (13 endpoints)
+                            PASS hold worst 16.7 ps
+                            PASS insertion core_clk 334.7 to 545.9 ps, mean 467.9
+                            PASS partition_insertion max u_ingress 326.0, u_slice0 299.8, u_slice1 299.6, u_slice2 299.8, u_slice3 299.8 ps
+                            FAIL skew core_clk 211.2 ps over 37075 sinks
+    flat timing func fast:  PASS setup, PASS hold worst 1.0 ps, PASS insertion 208.8 to 332.8 ps, FAIL skew 124.0 ps
+    layout_targets:         fbwc_top passed (channels 10.01 to 10.10 um, outline 1.499:1, insertion 441.4 to 465.3 ps, skew 23.9 ps)
+    scan_shift:             fbwc_slice 4 of 4 chains, fbwc_ingress 4 of 4, fbwc_top 23 of 23 passed
+
+The refit trunk brings the ingress's clock pin in 36 ps earlier than run
+E15's, so the block's skew grew from 178.7 to 211.2 ps at SS. Each
+partition alone spans 102.9 to 104.9 ps inside, since its register files
+lead its flops by design (design review R10), so no trunk brings the
+block under 100 ps, and the item stays listed. make handoff-a built the
+revision's views from run E16 after the pin table of doc/integration.rst
+was brought up to date (core_clk now enters under the channel between the
+slice columns).
