@@ -97,10 +97,12 @@ fF. scan_en is held at the mode's value by case analysis, as sign-off holds
 it. Each port budget is relative to the clock arrival at one register of
 the top (the -reference_pin of set_input_delay and set_output_delay),
 chosen nearest the registers' mean latency at SS and at FF (section 4).
-In revision A it is u_axi_master.u_w_fifo.entries[1727]_reg. Read in
-sta with the top's netlist and SPEF and the partitions' Liberty views,
-the revision A files give the slack of the top's final report (run E8):
--58.2 ps of setup at SS and -22.3 ps of hold at FF.
+In revisions A and B built on run E16 it is
+u_axi_master.u_w_fifo.entries[550]_reg for core_clk and
+u_ring_node.ack_header[1]_reg for ring_clk. Read in sta with the top's
+netlist and SPEF and the partitions' Liberty views, the files give the
+slack of sign-off run V33: +6.5 ps of setup at SS and +2.2 ps of hold at
+FF.
 
 3. Clocks
 =========
@@ -114,43 +116,45 @@ core_clk    1.0 ns      10 ns        30 ps, 8 ps                asynchronous to 
 ring_clk    10 ns       10 ns        30 ps, 8 ps                asynchronous to core
 =========== =========== ============ ========================== =====================
 
-core_clk enters on the south edge at 108.444 um and ring_clk on the north
-edge at 184.272 um (section 7). Every path between the two clocks ends in a
-two-flop synchronizer or carries data held stable across one, and is bound
-by 1.0 ns without a hold check.
+core_clk enters on the south edge at 226.236 um, under the channel between
+the slice columns, and ring_clk on the north edge at 184.272 um (section
+7). Every path between the two clocks ends in a two-flop synchronizer or
+carries data held stable across one, and is bound by 1.0 ns without a
+hold check.
 
 The insertion delay of core_clk was measured flat, with every level's
 netlist and extracted parasitics, by make flat_timing on the final
-databases of runs E4 (slice), E7 (ingress) and E8 (top). It is listed in
-the following table from the block pin to the register and register file
-clock pins of each group.
+databases of runs E13 (slice), E14 (ingress) and E16 (top). It is listed
+in the following table from the block pin to the register and register
+file clock pins of each group.
 
 ============================ ====== ===================== ========= ===================== =========
 Sinks                        Count  SS (ps)               Mean (ps) FF (ps)               Mean (ps)
 ============================ ====== ===================== ========= ===================== =========
-every sink                   37,075 430.5 to 662.3        517.0     263.6 to 422.7        319.0
-top's own registers          4,416  549.5 to 662.3        594.3     352.3 to 422.7        380.4
-u_ingress                    8,923  430.5 to 533.3        484.2     263.6 to 329.7        301.1
-u_slice0                     5,934  481.4 to 580.1        517.9     285.5 to 347.5        311.2
-u_slice1                     5,934  461.3 to 560.0        497.8     275.9 to 337.9        301.6
-u_slice2                     5,934  473.5 to 572.2        510.0     284.0 to 346.0        309.7
-u_slice3                     5,934  497.8 to 596.5        534.2     308.7 to 370.7        334.4
-ring_clk, every sink         184    99.9 to 105.6         103.3     57.8 to 63.0          61.1
+every sink                   37,075 334.7 to 545.9        467.9     208.8 to 332.8        293.5
+top's own registers          4,416  441.4 to 465.3        451.1     269.4 to 300.3        282.3
+u_ingress                    8,923  334.7 to 439.6        408.5     208.8 to 299.1        273.2
+u_slice0                     5,934  427.4 to 530.3        488.7     250.9 to 314.4        295.9
+u_slice1                     5,934  433.0 to 535.9        494.3     254.9 to 318.5        300.0
+u_slice2                     5,934  424.7 to 527.6        486.0     257.6 to 321.1        302.6
+u_slice3                     5,934  443.0 to 545.9        504.3     269.2 to 332.8        314.2
+ring_clk, every sink         184    84.9 to 93.3          87.5      45.4 to 52.5          47.9
 ============================ ====== ===================== ========= ===================== =========
 
 The specification allows at most 590 ps of insertion and 100 ps of skew.
-Both are missed: core_clk reaches 662.3 ps at SS, with 231.8 ps of skew
-over the block (159.1 ps at FF), and both stand as open items (section 8).
-The partitions' clock pins are reached in 149.8 ps (u_ingress) and 258.5
-to 294.7 ps (the slices) at SS, against the plan's 240 ps (make
-layout_targets on run E8).
+Insertion is met at every sink. Skew is missed: 211.2 ps at SS and 124.0
+ps at FF over the block, since each partition alone spans 102.9 to 104.9
+ps at SS, its register files leading its flops, and stands as an open
+item (section 8). The partitions' clock pins are reached in 114.7 ps
+(u_ingress) and 230.5 to 248.8 ps (the slices) at SS, against the plan's
+240 ps (make layout_targets on run E16).
 
 4. Port Budgets
 ===============
 
 Each budget is the delay allowed outside the block. It counts from the
 clock arrival at the block's registers, at the register nearest their
-mean latency (594.3 ps at SS and 380.4 ps at FF in run E8, section 3), so
+mean latency (451.1 ps at SS and 282.3 ps at FF in run E16, section 3), so
 the neighbours' registers must be clocked at that latency. The budgets of
 the func mode are listed in the following table.
 
@@ -180,9 +184,9 @@ flop within 1.0 ns and has no hold check. ring_rst_n also clears
 ring_out_valid without a clock edge, within 5.0 ns.
 
 The block's final layout meets the input and output budgets in sign-off
-run V28, which times the partitions by their Liberty views. Timed flat
-(make flat_timing on runs E13 to E15), 31 quad inputs into the ingress
-miss setup at SS by up to 42.1 ps (section 8).
+runs V32 and V33, which time the partitions by their Liberty views. Timed
+flat (make flat_timing on runs E13, E14 and E16), 13 quad inputs into the
+ingress miss setup at SS by up to 38.5 ps (section 8).
 
 5. Resets
 =========
@@ -225,6 +229,7 @@ Level        Power (mW) Macro power (mW)      IR drop                  Share  Ru
 ============ ========== ===================== ======================== ====== ======
 fbwc_top     365.7      52.8 (48 macros)      1.06% VDD, 1.11% VSS     2.0%   V12
 fbwc_top     373.5      52.8 (48 macros)      8.14% VDD, 1.13% VSS     2.0%   V28
+fbwc_top     not read   52.8 (48 macros)      1.09% VDD, 1.13% VSS     2.0%   V33
 fbwc_ingress 93.2       9.6 (12 x 0.8)        0.79% VDD, 0.66% VSS     1.0%   V27
 fbwc_slice   67.9       10.8 (9 x 1.2)        0.87% VDD, 0.76% VSS     1.0%   V26
 ============ ========== ===================== ======================== ====== ======
@@ -235,8 +240,9 @@ the slices and 0.8 mW for each 64x64 in the ingress, so every power and
 drop figure here is an estimate too. The block draws about 3.9 W/mm2 (run
 V12). VDD and VSS are straps on M9, 1.6 um wide at a 6.4 um pitch (run
 I2). The drop above is computed with the supply fed over every M9 strap,
-since the bumps are placed by the chip. The top of run V28 misses its
-share on one row of the south channel (section 8).
+since the bumps are placed by the chip. The top of run V28 missed its
+share on one rail of the south channel, which met the grid only in the
+channels. The grid of run E16 meets its share.
 
 7. Pin Order
 ============
@@ -316,49 +322,51 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 ==================
 
 The block is not signed off. The slice and the ingress of revision A are
-(runs V26 and V27), and the top built on them meets timing but misses
-its IR drop share (run V28). The last whole sign-off run of each level of
-revisions A and B gave the results in the following table. Revision C has
-no layout: its ECO route did not converge (runs/revisions.rst).
+(runs V26 and V27). The top built on them (run E16) meets timing at every
+corner and mode and its IR drop share, and leaves four pins over the slew
+limit (runs V32 and V33). Its whole run V32 was stopped in DRC, so DRC
+and LVS of this build were not checked. The last sign-off run of each level of revisions A and B
+gave the results in the following table. Revision C has no layout, since
+its ECO route did not converge (runs/revisions.rst).
 
 ============ ===== ============ ====== =================================================
 Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
 fbwc_slice   V26   SIGNOFF PASS 28     none
 fbwc_ingress V27   SIGNOFF PASS 28     none
-fbwc_top     V28   SIGNOFF FAIL 25     ir (8.14% on VDD); slack and levels on stale
-                                       rows of run V12 and record on its figures; open:
-                                       electrical (one slew pin)
+fbwc_top     V32,  stopped      23     open: electrical (4 slew pins); ir passed in run
+(run E16)    V33                       V33; drc, lvs, levels, goals and record not reached
 fbwc_ingress V31   SIGNOFF OPEN 27     open: electrical (one pin of the patch 0.11 fF
 (revision B,                           over its capacitance limit at FF)
 run E14)
-fbwc_top     V21   SIGNOFF FAIL 25     slack, electrical (revision A's top), levels,
-(revision B,                           frozen
-run E8)
+fbwc_top     V34   PARTIAL      4 of 6 slack and electrical as revision A's top; slack
+(revision B,                    checks failed only on stale rows (since removed)
+run E16)
 ============ ===== ============ ====== =================================================
 
 Revision B on the signed-off ingress (run E14) is recorded in
-runs/revisions.rst. The checks that passed include, at every level,
-equivalence, the bench and its coverage, mutants, the gate-level runs,
-crossings, structure, constraints and exceptions. The misses stand in
-signoff/pending with their figures, and are listed in the following table.
+runs/revisions.rst, and its top on run E16 in runs/signoff_runs.rst. The
+checks that passed include, at every level run in full, equivalence, the
+bench and its coverage, mutants, the gate-level runs, crossings,
+structure, constraints and exceptions. The misses stand in
+signoff/pending with their figures, and are listed in the following
+table.
 
 ============ ================= ================================================== ============
 Level        Item              Figure                                             Run
 ============ ================= ================================================== ============
-fbwc_top     IR drop, VDD      8.14% (56.9 mV) on one row of the south channel    V28
-                               below slice 0, with three trunk-chain stages
-fbwc_top     slew, SS          wire4193/A 323.2 ps against 320 ps                 V28
-block        flat timing       setup -42.1 ps at SS on 31 quad inputs into the    E13, E14,
-                               ingress (func); hold met                           E15
-block        skew              178.7 ps at SS, 104.8 ps at FF over every sink,    E13, E14,
-                               the register files included, against 100 ps        E15
+fbwc_top     slew, SS and TT   4 pins over 320 ps at SS, worst                    V32, V33
+                               u_evict_merge.beat_tile[18]_reg/D 347.9 ps
+block        flat timing       setup -38.5 ps at SS on 13 quad inputs into the    E13, E14,
+                               ingress (func); hold met                           E16
+block        skew              211.2 ps at SS, 124.0 ps at FF over every sink,    E13, E14,
+                               the register files included, against 100 ps       E16
 fbwc_ingress utilization       47.39% placed against 46%                          IP1
 ============ ================= ================================================== ============
 
 The flat figures are those of make flat_timing and make layout_targets on
-the final databases of the runs named. Insertion is met: 370.7 to 549.4
-ps at SS from the block pin to every sink, and at most 330.8 ps inside a
+the final databases of the runs named. Insertion is met: 334.7 to 545.9
+ps at SS from the block pin to every sink, and at most 326.0 ps inside a
 partition.
 
 9. Building the Views

@@ -160,6 +160,7 @@ T7     fbwc_top     placement     24           -35.8     -0.07      +10.0      n
 H9     fbwc_top     clock tree    24           -145.4    -8.82      -19.3      n/a      76.64%      14,608     0          top_tree.rst
 G15    fbwc_top     global route  24           -52.8     -0.16      +6.8       34       76.74%      15,502     685        top_tree.rst
 R15    fbwc_top     detailed      24           not read  not read   not read   n/a      76.74%      15,502     0          top_tree.rst
+E16    fbwc_top     final         24           -48.7     -0.13      +2.2       n/a      76.76%      15,577     1          top_tree.rst
 X22    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X23    fbwc_ingress ECO edit (B)  24           -77.1     not read   +2.3       n/a      not read    54,151     0          revisions.rst
 X24    fbwc_ingress ECO Vt (B)    24           -24.0     -0.07      +2.3       n/a      not read    54,151     0          revisions.rst

@@ -521,3 +521,19 @@ pins as revision A's top::
 
 levels looks for the ingress's own sign-off run in the build folder,
 where run V31 had not been copied.
+
+Run V32: the whole run, stopped in DRC
+--------------------------------------
+
+`signoff run signoff/fbwc_top.toml -j 12 --record` on run E16 started
+beside run V33 and passed 23 checks in its first 28 minutes: lock,
+design, placement, size, structure, grid, equiv, crossings, rtl,
+parasitics, slack, corners, bench (16 runs), coverage, macros, gatesim
+(24 runs), routing, exceptions, clocks, constrained, sdc, power and
+mutants. electrical was open on the four slew pins of run V33. DRC had
+cut 15 of its windows when the run was stopped at the end of the session,
+so DRC, LVS, levels, goals and the record of this build were not checked,
+and runs/signoff.csv still holds the top's figures of run V12 (the record
+row of signoff/pending stays). Run V28 on the previous build, whose
+partitions and pins are the same and whose routing differs only in the
+top, was DRC and LVS clean.

@@ -8,18 +8,20 @@ combines quads into 24 resident 8x8 tiles that it evicts as 8-beat bursts on
 a 256-bit AXI4 write master. A register ring on its own 100 MHz clock
 configures the block.
 
-![fbwc_top final layout (run E15): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
+![fbwc_top final layout (run E16): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
 The block is not signed off. The two partitions are: the slice and the
 ingress each give SIGNOFF PASS with 28 checks passed (runs V26 and V27,
 runs/signoff_runs.rst), on builds made by make (runs P9 to E13,
 runs/slice_tree.rst; IP1 to E14, runs/ingress_tree.rst). The top is built
-by make on their views (runs T6 to E15, runs/top_tree.rst) and meets
-setup and hold at every corner in sign-off, with DRC and LVS clean, but
-its sign-off run V28 fails on static IR drop (8.14% on VDD against 2%, on
-one row of the south channel that carries three stages of the clock
-trunk's chains) and leaves one pin 3.2 ps over the slew limit. Its misses
-are listed in signoff/pending. The RTL is frozen at commit f6867b7, with
+by make on their views (runs T7 to E16, runs/top_tree.rst) and meets
+setup and hold at every corner in sign-off, with its static IR drop
+within its share (1.09% on VDD, 1.13% on VSS, run V33) since the grid
+beside the slices was mended (run V28 read 8.14% on one rail of the
+south channel). Four pins stay over the slew limit (worst 347.9 ps
+against 320 ps), so the top is not signed off, and its whole sign-off
+run V32 was stopped in DRC, so DRC and LVS of this build are unchecked.
+Its misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with
 one change since, in the register file wrapper, for the ingress's
 gate-level runs (commit db5b9fa).
 
@@ -43,20 +45,20 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 129,693 placed (ingress 47,959, four slices of 17,054, top 13,518); routed: ingress 53,910, slice 19,853, top 15,234 (148,556 in all, with taps, port and hold buffers) | runs IP1, P9, T6 (e0f404f); E14 (6ebf1fa), E13 (8fcaf11), E15 (e0f404f) |
-| Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps, top met (every timed endpoint) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f) |
-| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF, top met at SS, TT and FF | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f) |
-| DRC, LVS | clean | slice, ingress and top clean (DRC on the windows the deck draws) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f) |
+| Cells | about 112,000 placed | 129,693 placed (ingress 47,959, four slices of 17,054, top 13,518); routed: ingress 53,910, slice 19,853, top 15,577 (148,899 in all, with taps, port and hold buffers) | runs IP1, P9, T7 (63a8468); E14 (6ebf1fa), E13 (8fcaf11), E16 (63a8468) |
+| Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps, top +6.5 ps | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
+| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF, top +2.2 ps (met at SS, TT and FF) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
+| DRC, LVS | clean | slice, ingress clean (DRC on the windows the deck draws); top of run E16 not checked (run V32 stopped in DRC), the previous top clean | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f) |
 | IR drop, partition share | at most 1.0% | slice 0.87%, ingress 0.79% | sign-off runs V26 (8fcaf11), V27 (6ebf1fa) |
-| IR drop, block | at most 2% | 8.14% on VDD (56.9 mV on one row of the south channel below slice 0), 1.13% on VSS: not met | sign-off run V28 (e0f404f) |
-| Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E15 (e0f404f) |
+| IR drop, block | at most 2% | 1.09% on VDD, 1.13% on VSS (run V28 on the earlier grid: 8.14% on VDD) | sign-off run V33 (63a8468) |
+| Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E16 (63a8468) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 47.39%: not met (its own grid with straps over the register files, and a buffer kept on every input); slice 52.52%; final layouts 50.27% and 56.09% (+5,951 and +2,799 cells after placement) | `make layout_targets` on runs IP1/E14 and P9/E13 (e0f404f) |
-| SLVT share | at most 25% per level | 0% at every level | `make layout_targets` on runs E13, E14, E15 (e0f404f) |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines (773) and branches (312) | sign-off run V28 (e0f404f), coverage |
+| SLVT share | at most 25% per level | 0% at every level | `make layout_targets` on runs E13, E14 (e0f404f), E16 (63a8468) |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines (773) and branches (312) | sign-off run V28 (e0f404f), coverage; passed again in run V32 (63a8468) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
-| Insertion delay inside a partition | at most 350 ps | slice 300.2 ps, ingress 330.8 ps at SS, latest sink | `make flat_timing` on runs E13, E14, E15 (e0f404f) |
-| Insertion delay, block pin to any sink | at most 590 ps | 370.7 to 549.4 ps at SS, 228.9 to 333.6 ps at FF, every sink; the top's own registers 409.9 to 448.3 ps at SS | `make flat_timing`, `make layout_targets` on runs E13, E14, E15 (e0f404f) |
-| Skew over the whole block | at most 100 ps | 178.7 ps at SS and 104.8 ps at FF over all 37,075 sinks, the register files included, which the partitions lead by design: not met; the top's own registers 38.4 ps | `make flat_timing`, `make layout_targets` on runs E13, E14, E15 (e0f404f) |
+| Insertion delay inside a partition | at most 350 ps | slice 299.8 ps, ingress 326.0 ps at SS, latest sink | `make flat_timing` on runs E13, E14, E16 (63a8468) |
+| Insertion delay, block pin to any sink | at most 590 ps | 334.7 to 545.9 ps at SS, 208.8 to 332.8 ps at FF, every sink; the top's own registers 441.4 to 465.3 ps at SS | `make flat_timing`, `make layout_targets` on runs E13, E14, E16 (63a8468) |
+| Skew over the whole block | at most 100 ps | 211.2 ps at SS and 124.0 ps at FF over all 37,075 sinks, the register files included, which the partitions lead by design (each partition alone spans 103 to 105 ps): not met; the top's own registers 23.9 ps | `make flat_timing`, `make layout_targets` on runs E13, E14, E16 (63a8468) |
 
 ## Building and testing
 
@@ -106,42 +108,44 @@ global-route parasitics, a scan-enable tree built again over the
 clock-gate clones, an ECO stage that repairs and routes on the routed
 level, and a last Vt-swap stage.
 
-The top (runs T6 to E15, runs/top_tree.rst) was built on those
+The top (runs T7 to E16, runs/top_tree.rst) is built on those
 partitions' views with its planned trunk, the partitions' chains refitted
-at global route, and the channels' layer adjustments: 9 units of overflow
-and 520 hold buffers at global route (the old top: 6,268 and 9,420), a
-clean detailed route and a clean ECO route. Its sign-off run V28 passed
-every timing check at every corner and mode (the old top missed setup by
-58.5 ps and hold by 22.3 ps), clocks, DRC, LVS, equivalence, the bench,
-coverage, mutants and the gate-level runs. It failed on static IR drop:
-one row of the south channel below slice 0, whose rail is fed from afar,
-carries three BUFx12 stages of the trunk's chains and drops 56.9 mV
-(8.14%). A fix moves the grid or the chains, so the top must be placed
-again. One pin (wire4193/A) is 3.2 ps over the slew limit at SS. The
-verdict of V28 (SIGNOFF FAIL, 25 checks passed) also counts four pending
-rows of the old top that nothing failed under (since removed) and the
-record of the old top's figures, which this run did not write again. A
-partial run of the changed checks (run V29) finds slack and levels passing
-and ir, electrical and record failing only under their rows.
+at global route, and the channels' layer adjustments: 34 units of overflow
+and 685 hold buffers at global route (the old top of run G7: 6,268 and
+9,420), a clean detailed route and a clean ECO route. Run V28 on the
+previous build (runs T6 to E15) had found 8.14% static drop on VDD on one
+rail below the south slices, which met the grid only in the channels
+because the partitions' grids took over at the row cut. They now take
+over 0.8 um from a partition, a rail check in `make check_floorplan-LEVEL`
+holds every rail within 30 um of a supply via, and the drop is 1.09% on
+VDD and 1.13% on VSS (run V33). Slack is met at every corner and mode
+(setup +6.5 ps, hold +2.2 ps). Four pins are over the slew limit at SS
+(worst 347.9 ps), which the flow's ECO stage saw and could not buffer,
+since their nets carry routed loads. The whole run V32 (`signoff run
+signoff/fbwc_top.toml -j 12 --record`) passed 23 checks, among them
+equivalence, the bench, coverage, mutants, the gate-level runs, clocks,
+crossings, routing and the constraints, with electrical open on those
+pins, and was stopped in DRC at the end of the session, so DRC, LVS,
+levels, goals and the record of this build were not checked (run V28 on
+the previous build was DRC and LVS clean).
 
-The project's own scripts on the final layouts (runs E13, E14, E15):
+The project's own scripts on the final layouts (runs E13, E14, E16):
 `make scan_shift` passes all chains of the slice (4), the ingress (4) and
-the top (23); `make reset_x` passes; `make layout_targets` passes the
-insertion, SLVT share, channels and outline of every level and fails the
-ingress's placed utilization (47.39% against 46%); `make flat_timing`
-passes hold and insertion (370.7 to 549.4 ps from the block pin, at most
-330.8 ps inside a partition) in both modes and corners, and fails skew
-(178.7 ps at SS over every sink, the register files included) and setup
-in func at SS (-42.1 ps over 31 quad inputs into the ingress, which the
-sign-off view of the ingress meets).
+the top (23); `make reset_x` passes; `make layout_targets` passes the insertion, SLVT share, channels
+and outline of every level and fails the ingress's placed utilization
+(47.39% against 46%); `make flat_timing` passes hold and insertion (334.7
+to 545.9 ps from the block pin, at most 326.0 ps inside a partition) in
+both modes and corners, and fails skew (211.2 ps at SS over every sink,
+the register files included; each partition alone spans 103 to 105 ps)
+and setup in func at SS (-38.5 ps over 13 quad inputs into the ingress,
+which the sign-off view of the ingress meets).
 
-Open, and listed in signoff/pending with figures: the top's IR drop and
-slew pin, the flat skew and quad-input setup, the ingress's placed
-utilization, the register files' lead in the ingress (67.2 ps against the
-plan's 50 ps), the base allocator's lock after a legal same-key wait (run
-B3), and early eviction's starvation (design review L10 and L11). No
-whole `make signoff` has run from a clean checkout, and release 1.0 is
-not made.
+Open, and listed in signoff/pending with figures: the top's slew pins,
+the flat skew and quad-input setup, the ingress's placed utilization, the
+register files' lead in the ingress (67.2 ps against the plan's 50 ps),
+the base allocator's lock after a legal same-key wait (run B3), and early
+eviction's starvation (design review L10 and L11). No whole `make
+signoff` has run from a clean checkout, and release 1.0 is not made.
 
 ## Revisions
 
@@ -156,7 +160,7 @@ revision before it. The results are listed in the following table
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
 | ECO cells added or moved (limit 400) | 351 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X26) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
 | Setup at SS, hold at FF | setup +4.6 ps, hold +2.3 ps (run X26) | +13.4 ps on the edit round's placement estimate (run X47); the ECO's detailed route left 787 markers around a cluster of 103 new cells and was stopped |
-| Sign-off | ingress on run E14: SIGNOFF OPEN, 27 checks passed, open: one pin of the patch's own logic 0.11 fF over its capacitance limit at FF (run V31); the revision's top not run on the new top | not run |
+| Sign-off | ingress on run E14: SIGNOFF OPEN, 27 checks passed, open: one pin of the patch's own logic 0.11 fF over its capacitance limit at FF (run V31); the revision's top on run E16: frozen passes, slack met, the base top's 4 slew pins (run V34, part of the checks only) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
 ahead (a new flop) and the decide stage's hit and the advance stay off the
@@ -164,8 +168,11 @@ routed recency enables. The review of that change found no data fault in
 174 runs and four weaknesses (design review L11 to L14), among them that
 early eviction is still held off while the least recently written tile
 keeps passing the decide or match stage. `make handoff-a` and `make
-handoff-b` build the hand-off views. They were last run on the earlier
-layouts (runs E8 and X11), not on the builds above.
+handoff-b` build the hand-off views, 27 files each, and were run on the
+builds above (run E16, and run E16 with revision B's ingress of run X26).
+A trial ECO stage that spreads the new cells under a density limit and
+may split the nets of ECO cells did not make revision C routable (runs
+X60 to X65) and was not kept.
 
 ## Layout of the repository
 
