@@ -334,14 +334,15 @@ Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
 fbwc_slice   V26   SIGNOFF PASS 28     none
 fbwc_ingress V27   SIGNOFF PASS 28     none
-fbwc_top     V32,  stopped      23     open: electrical (4 slew pins); ir passed in run
-(run E16)    V33                       V33; drc, lvs, levels, goals and record not reached
+fbwc_top     V32,  stopped      23     open: electrical (4 slew pins); ir met (1.09%),
+(run E16)    V33                       failed only on a row removed since; drc, lvs,
+                                       levels, goals and record not reached
 fbwc_ingress V31   SIGNOFF OPEN 27     open: electrical (one pin of the patch 0.11 fF
 (revision B,                           over its capacitance limit at FF)
 run E14)
-fbwc_top     V34   PARTIAL      4 of 6 slack and electrical as revision A's top; slack
-(revision B,                    checks failed only on stale rows (since removed)
-run E16)
+fbwc_top     V34,  PARTIAL      3 of 6 frozen, clocks, ir pass; slack met, failed only on
+(revision B, V35                checks stale rows (since removed); electrical as
+run E16)                               revision A's top; levels open on run V31
 ============ ===== ============ ====== =================================================
 
 Revision B on the signed-off ingress (run E14) is recorded in

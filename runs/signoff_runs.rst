@@ -519,8 +519,21 @@ pins as revision A's top::
             fail slew/func/SS: 4 pins over; worst u_evict_merge.beat_tile[18]_reg/D 0.3479 ns (at most 0.32)
     error run: macro.report: there is no file build/signoff/fbwc_ingress_b/report.json
 
-levels looks for the ingress's own sign-off run in the build folder,
-where run V31 had not been copied.
+levels and ir look for the ingress's own sign-off run in the build
+folder, where run V31 had not been copied, and stopped on that error.
+With run V31's folder in place, run V35 (`--only ir,levels`, 12 minutes)
+read::
+
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.0861 % (at most 2), 7.6 mV at u_slice0 (167.112, 66.672)
+            drop/VSS 1.1334 % (at most 2), 7.93 mV at u_slice1 (284.808, 66.671)
+    OPEN  levels       1 of 2 items passed
+            fail fbwc_ingress: build/signoff/fbwc_ingress_b/report.json says OPEN
+
+The three slack rows of the old top were removed, the slew row now names
+the four pins, and the levels row names run V31's open capacitance pin.
+Revision B's top was not run through the other checks (bench, equiv,
+DRC, LVS and the rest) on run E16.
 
 Run V32: the whole run, stopped in DRC
 --------------------------------------
@@ -530,8 +543,15 @@ beside run V33 and passed 23 checks in its first 28 minutes: lock,
 design, placement, size, structure, grid, equiv, crossings, rtl,
 parasitics, slack, corners, bench (16 runs), coverage, macros, gatesim
 (24 runs), routing, exceptions, clocks, constrained, sdc, power and
-mutants. electrical was open on the four slew pins of run V33. DRC had
-cut 15 of its windows when the run was stopped at the end of the session,
+mutants. electrical was open on the four slew pins of run V33, and ir
+read the drops of run V33 and failed only on the IR row, which the run
+had read before it was removed::
+
+    FAIL  ir           2 of 3 items passed, 1780 s
+            fail pending/drop/VDD: nothing fails under the pending row fbwc_top:ir:drop/VDD: remove the row
+
+DRC had
+written 29 of its 198 windows' results when the run was stopped at the end of the session,
 so DRC, LVS, levels, goals and the record of this build were not checked,
 and runs/signoff.csv still holds the top's figures of run V12 (the record
 row of signoff/pending stays). Run V28 on the previous build, whose
