@@ -324,8 +324,8 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 The block is not signed off. The slice and the ingress of revision A are
 (runs V26 and V27). The top built on them (run E16) meets timing at every
 corner and mode and its IR drop share, and leaves four pins over the slew
-limit (runs V32 and V33). Its whole run V32 was stopped in DRC, so DRC
-and LVS of this build were not checked. The last sign-off run of each level of revisions A and B
+limit (runs V32 and V33). Its whole run V32 was stopped in DRC, after
+LVS had passed, so DRC of this build was not checked. The last sign-off run of each level of revisions A and B
 gave the results in the following table. Revision C has no layout, since
 its ECO route did not converge (runs/revisions.rst).
 
@@ -334,9 +334,9 @@ Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
 fbwc_slice   V26   SIGNOFF PASS 28     none
 fbwc_ingress V27   SIGNOFF PASS 28     none
-fbwc_top     V32,  stopped      23     open: electrical (4 slew pins); ir met (1.09%),
-(run E16)    V33                       failed only on a row removed since; drc, lvs,
-                                       levels, goals and record not reached
+fbwc_top     V32,  stopped      24     open: electrical (4 slew pins); ir met (1.09%),
+(run E16)    V33                       failed only on a row removed since; drc (74 of
+                                       198 windows), levels, goals and record not run
 fbwc_ingress V31   SIGNOFF OPEN 27     open: electrical (one pin of the patch 0.11 fF
 (revision B,                           over its capacitance limit at FF)
 run E14)

@@ -539,21 +539,21 @@ Run V32: the whole run, stopped in DRC
 --------------------------------------
 
 `signoff run signoff/fbwc_top.toml -j 12 --record` on run E16 started
-beside run V33 and passed 23 checks in its first 28 minutes: lock,
+beside run V33 and passed 24 checks before it was stopped: lock,
 design, placement, size, structure, grid, equiv, crossings, rtl,
 parasitics, slack, corners, bench (16 runs), coverage, macros, gatesim
-(24 runs), routing, exceptions, clocks, constrained, sdc, power and
-mutants. electrical was open on the four slew pins of run V33, and ir
+(24 runs), routing, exceptions, clocks, constrained, sdc, power,
+mutants and lvs. electrical was open on the four slew pins of run V33, and ir
 read the drops of run V33 and failed only on the IR row, which the run
 had read before it was removed::
 
     FAIL  ir           2 of 3 items passed, 1780 s
             fail pending/drop/VDD: nothing fails under the pending row fbwc_top:ir:drop/VDD: remove the row
 
-DRC had
-written 29 of its 198 windows' results when the run was stopped at the end of the session,
-so DRC, LVS, levels, goals and the record of this build were not checked,
-and runs/signoff.csv still holds the top's figures of run V12 (the record
-row of signoff/pending stays). Run V28 on the previous build, whose
-partitions and pins are the same and whose routing differs only in the
-top, was DRC and LVS clean.
+lvs passed (7 items, the GDS's metal and vias traced to the cells'
+pins). DRC had written the results of 74 of its 198 windows when the run
+was stopped at the end of the session, so DRC, levels, goals and the
+record of this build were not checked, and runs/signoff.csv still holds
+the top's figures of run V12 (the record row of signoff/pending stays).
+Run V28 on the previous build, whose partitions and pins are the same and
+whose routing differs only in the top, was DRC clean.

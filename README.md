@@ -20,7 +20,8 @@ within its share (1.09% on VDD, 1.13% on VSS, run V33) since the grid
 beside the slices was mended (run V28 read 8.14% on one rail of the
 south channel). Four pins stay over the slew limit (worst 347.9 ps
 against 320 ps), so the top is not signed off, and its whole sign-off
-run V32 was stopped in DRC, so DRC and LVS of this build are unchecked.
+run V32 was stopped in DRC (LVS passed), so DRC of this build is
+unchecked.
 Its misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with
 one change since, in the register file wrapper, for the ingress's
 gate-level runs (commit db5b9fa).
@@ -48,7 +49,7 @@ The targets are the specification's. Each figure names the run that made it
 | Cells | about 112,000 placed | 129,693 placed (ingress 47,959, four slices of 17,054, top 13,518); routed: ingress 53,910, slice 19,853, top 15,577 (148,899 in all, with taps, port and hold buffers) | runs IP1, P9, T7 (63a8468); E14 (6ebf1fa), E13 (8fcaf11), E16 (63a8468) |
 | Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps, top +6.5 ps | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
 | Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF, top +2.2 ps (met at SS, TT and FF) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
-| DRC, LVS | clean | slice, ingress clean (DRC on the windows the deck draws); top of run E16 not checked (run V32 stopped in DRC), the previous top clean | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f) |
+| DRC, LVS | clean | slice, ingress clean (DRC on the windows the deck draws); top of run E16: LVS clean, DRC not checked (run V32 stopped in DRC), the previous top (run E15) clean | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f), V32 (63a8468) |
 | IR drop, partition share | at most 1.0% | slice 0.87%, ingress 0.79% | sign-off runs V26 (8fcaf11), V27 (6ebf1fa) |
 | IR drop, block | at most 2% | 1.09% on VDD, 1.13% on VSS (run V28 on the earlier grid: 8.14% on VDD) | sign-off run V33 (63a8468) |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E16 (63a8468) |
@@ -122,12 +123,12 @@ VDD and 1.13% on VSS (run V33). Slack is met at every corner and mode
 (setup +6.5 ps, hold +2.2 ps). Four pins are over the slew limit at SS
 (worst 347.9 ps), which the flow's ECO stage saw and could not buffer,
 since their nets carry routed loads. The whole run V32 (`signoff run
-signoff/fbwc_top.toml -j 12 --record`) passed 23 checks, among them
-equivalence, the bench, coverage, mutants, the gate-level runs, clocks,
-crossings, routing and the constraints, with electrical open on those
-pins, and was stopped in DRC at the end of the session, so DRC, LVS,
-levels, goals and the record of this build were not checked (run V28 on
-the previous build was DRC and LVS clean).
+signoff/fbwc_top.toml -j 12 --record`) passed 24 checks, among them
+equivalence, LVS, the bench, coverage, mutants, the gate-level runs,
+clocks, crossings, routing and the constraints, with electrical open on
+those pins, and was stopped in DRC at the end of the session (74 of 198
+windows), so DRC, levels, goals and the record of this build were not
+checked (run V28 on the previous build was DRC clean).
 
 The project's own scripts on the final layouts (runs E13, E14, E16):
 `make scan_shift` passes all chains of the slice (4), the ingress (4) and
