@@ -14,6 +14,7 @@
 #   make eco_vt-X         build/rev_X/LEVEL/5_4_eco.odb, Vt swaps on the routed edits
 #   make eco_repair-X     build/rev_X/LEVEL/5_5_eco.odb, a repair round on the extraction
 #   make eco_close-X      build/rev_X/LEVEL/5_6_eco.odb, Vt swaps on the repaired route
+#   make eco_wire-X       build/rev_X/LEVEL/5_7_wire.odb, buffers on routed nets over a limit
 #   make revision-X       the level's final database, GDS and views, and the top
 #   make revisions        every revision
 #   make eco_count-X      cells added or moved against the base level
@@ -152,8 +153,17 @@ $$(rev_$(1)_OUT)/5_6_eco.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_vt.tcl flow/pnr/checks.tcl)
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco_vt.tcl)
 
+# Routed nets still over the slew or capacitance limit get a buffer along
+# their route (run V31: a patch cell's AOI21x1 over its capacitance limit
+# at FF), and the repair round's markers are the input's.
+$$(rev_$(1)_OUT)/5_7_wire.odb: $$(rev_$(1)_OUT)/5_6_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_wire.tcl flow/pnr/eco_route.tcl flow/pnr/extract.tcl \
+    flow/pnr/checks.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
+	  MARKERS_DB=$$(@D)/5_5_eco.odb,eco_wire.tcl)
+
 # final database, netlist, DEF and SPEF
-$$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_6_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
+$$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_7_wire.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/final.tcl flow/pnr/checks.tcl)
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,final.tcl)
 
@@ -231,10 +241,11 @@ eco_function-$(1): $$(rev_$(1)_OUT)/5_3_eco.odb
 eco_vt-$(1): $$(rev_$(1)_OUT)/5_4_eco.odb
 eco_repair-$(1): $$(rev_$(1)_OUT)/5_5_eco.odb
 eco_close-$(1): $$(rev_$(1)_OUT)/5_6_eco.odb
+eco_wire-$(1): $$(rev_$(1)_OUT)/5_7_wire.odb
 final-rev_$(1): $$(rev_$(1)_OUT)/6_final.odb $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).gds
 
 .PHONY: eco_src-$(1) eco_synth-$(1) eco_patch-$(1) eco_function-$(1) eco_vt-$(1) eco_repair-$(1) eco_close-$(1) \
-  final-rev_$(1) revision-$(1) eco_count-$(1) scan_shift-rev_$(1)
+  eco_wire-$(1) final-rev_$(1) revision-$(1) eco_count-$(1) scan_shift-rev_$(1)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
