@@ -46,11 +46,19 @@ read_sdc $::env(SDC)
 # --------------------------------------------------------------------------
 # Nets over a limit
 # --------------------------------------------------------------------------
-# Pins that report_check_types lists as violators of the slew or the
-# capacitance limit, at any loaded corner, by net.
+# Pins over the slew or the capacitance limit at any loaded corner, by
+# net. The violator list of report_check_types left out a pin that its
+# list of the worst pins gives as violated (run V31's AOI21x1 at 23.15 fF
+# against 23.04 at FF), so the worst pins are read as well.
+set worst_pins 200
+
 proc limit_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
+  array set keys {}
+  set scenes [sta::parse_scenes_or_all keys]
+  sta::report_slew_checks NULL $::worst_pins 0 0 $scenes max
+  sta::report_capacitance_checks NULL $::worst_pins 0 0 $scenes max
   set text [utl::teeStringEnd]
   set nets {}
   foreach line [split $text "\n"] {
@@ -68,7 +76,10 @@ proc limit_violators {} {
     if {$net eq ""} {
       utl::error FLW 93 "eco_wire: violator $pin_name has no net"
     }
-    dict lappend nets [get_full_name $net] $pin
+    set net_name [get_full_name $net]
+    if {![dict exists $nets $net_name] || [get_full_name $pin] ni [lmap known [dict get $nets $net_name] {get_full_name $known}]} {
+      dict lappend nets $net_name $pin
+    }
   }
   return $nets
 }
@@ -104,23 +115,29 @@ dict for {net_name pins} $violators {
     utl::error FLW 95 "eco_wire: net $net_name has [llength $drivers] drivers"
   }
   set driver [lindex $drivers 0]
-  # The loads over the limit move to the buffer; a miss at the driver
-  # itself (capacitance, or slew at its output) moves every load.
+  # The loads over the limit move to the buffer. A miss at the driver
+  # itself (capacitance, or slew at its output) moves the far loads, those
+  # beyond half the distance to the farthest one.
+  lassign [pin_xy $driver] driver_x driver_y
   set loads {}
-  foreach pin $pins {
-    if {[get_full_name $pin] eq [get_full_name $driver]} {
-      set loads {}
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend loads $load
-      }
-      break
+  if {[get_full_name $driver] in [lmap pin $pins {get_full_name $pin}]} {
+    set distances {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lassign [pin_xy $load] x y
+      lappend distances [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
-    lappend loads $pin
+    set farthest [tcl::mathfunc::max 0 {*}[lmap entry $distances {lindex $entry 1}]]
+    foreach entry $distances {
+      if {[lindex $entry 1] > $farthest / 2} {
+        lappend loads [lindex $entry 0]
+      }
+    }
+  } else {
+    set loads $pins
   }
   if {[llength $loads] == 0} {
     utl::error FLW 96 "eco_wire: net $net_name has no load pins to move"
   }
-  lassign [pin_xy $driver] driver_x driver_y
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -133,7 +150,7 @@ dict for {net_name pins} $violators {
   incr index
   insert_buffer -buffer_cell $wire_buffer -load_pins $loads -location [list [microns $x] [microns $y]] \
     -buffer_name eco_wire_$index -net_name eco_wire_${index}_net
-  puts [format "eco_wire: %s (%s) drives %d loads over the limit through eco_wire_%d at (%.1f, %.1f)" \
+  puts [format "eco_wire: %s (%s) gives %d loads to eco_wire_%d at (%.1f, %.1f)" \
     $net_name [get_full_name $driver] [llength $loads] $index [microns $x] [microns $y]]
 }
 
@@ -141,6 +158,7 @@ if {$index == 0} {
   # Nothing to repair: the routed database passes through.
   unset ::eco_route_open
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  file mtime $::env(OUTPUT_DB) [clock seconds]
   exit
 }
 
