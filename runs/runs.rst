@@ -161,6 +161,8 @@ H9     fbwc_top     clock tree    24           -145.4    -8.82      -19.3      n
 G15    fbwc_top     global route  24           -52.8     -0.16      +6.8       34       76.74%      15,502     685        top_tree.rst
 R15    fbwc_top     detailed      24           not read  not read   not read   n/a      76.74%      15,502     0          top_tree.rst
 E16    fbwc_top     final         24           -48.7     -0.13      +2.2       n/a      76.76%      15,577     1          top_tree.rst
+E17    fbwc_top     wire stage    24           stopped   not read   not read   n/a      not read    15,581     0          top_tree.rst
+E18    fbwc_top     final         24           -49.4     -0.13      +2.4       n/a      76.77%      15,581     0          top_tree.rst
 X22    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X23    fbwc_ingress ECO edit (B)  24           -77.1     not read   +2.3       n/a      not read    54,151     0          revisions.rst
 X24    fbwc_ingress ECO Vt (B)    24           -24.0     -0.07      +2.3       n/a      not read    54,151     0          revisions.rst
@@ -191,4 +193,5 @@ X62    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 X63    fbwc_ingress ECO edit (B)  24           -20.3     -0.04      +1.0       n/a      not read    not read   0          revisions.rst
 X64    fbwc_ingress ECO Vt (B)    24           -101.5    not read   +1.0       n/a      not read    not read   0          revisions.rst
 X65    fbwc_ingress repair (B)    24           stopped   not read   not read   n/a      not read    not read   0          revisions.rst
+X66    fbwc_ingress final (B)     24           +12.1     0.0        +2.3       n/a      50.37%      54,152     0          revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

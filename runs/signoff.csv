@@ -37,15 +37,15 @@ fbwc_ingress_b,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_ingress_b,bench_uniform_quads_per_cycle,3.7786
 fbwc_ingress_b,bench_workload_end_ns,4922
 fbwc_ingress_b,bench_workload_start_ns,2754
-fbwc_ingress_b,cell_area_um2,7911.31
+fbwc_ingress_b,cell_area_um2,7911.41
 fbwc_ingress_b,core_area_um2,21514.5
 fbwc_ingress_b,die_area_um2,22210.3
 fbwc_ingress_b,excepted_endpoints,0
 fbwc_ingress_b,exceptions,1
-fbwc_ingress_b,hold_slack_ns,0.002286
+fbwc_ingress_b,hold_slack_ns,0.002274
 fbwc_ingress_b,period_ns,1
-fbwc_ingress_b,power_mw,93.2668
-fbwc_ingress_b,setup_slack_ns,0.004568
+fbwc_ingress_b,power_mw,93.267
+fbwc_ingress_b,setup_slack_ns,0.012143
 fbwc_ingress_b,synth_cells,43581
 fbwc_ingress_b,timed_endpoints,39886
 fbwc_ingress_b,wire_length_um,464899

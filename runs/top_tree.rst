@@ -650,3 +650,66 @@ block under 100 ps, and the item stays listed. make handoff-a built the
 revision's views from run E16 after the pin table of doc/integration.rst
 was brought up to date (core_clk now enters under the channel between the
 slice columns).
+
+Runs E17 and E18: Buffers on the Long Routes
+============================================
+
+Run E16 left four pins over the 320 ps slew limit at SS (run V33), all at
+the far end of nets of 116 to 118 um that cross the channel between the
+slice columns near x 282 to 286 um::
+
+    u_evict_merge.beat_tile[18]_reg/D     320.00  347.94  -27.94 (VIOLATED)
+    _14423_/B                             320.00  345.50  -25.50 (VIOLATED)
+    wire4193/A                            320.00  341.99  -21.99 (VIOLATED)
+    _13627_/A2                            320.00  340.96  -20.96 (VIOLATED)
+
+Their drivers switch at 78 to 230 ps (ebus_tile[18] leaves slice 1's
+port at 229.6 ps with 53.7 fF, 52.6 fF of it wire), and the rest is the
+resistance of the routed wire, which the ECO stage's repair estimated
+from placement and left alone. The wire stage (flow/pnr/eco_wire.tcl,
+the top's ROUTED_DB in flow/Makefile.inc) now follows the Vt stage at the
+top. It read the four nets on a fresh extraction, put a BUFx4 (LVT)
+halfway along each, and routed the eight touched nets::
+
+    eco_wire: ebus_tile[18] (u_slice1/ebus_tile[0]) gives 1 loads to eco_wire_1 at (281.8, 79.7)
+    eco_wire: net1867 (place1867/Y) gives 1 loads to eco_wire_2 at (284.7, 192.0)
+    eco_wire: net4190 (wire4194/Y) gives 1 loads to eco_wire_3 at (286.0, 191.2)
+    eco_wire: net2899 (place2899/Y) gives 1 loads to eco_wire_4 at (285.9, 48.6)
+    eco_route: pass 1, 3969 s: status routed violations 0 kept 0 iterations {126 9 9 0}
+
+The legalizer placed the four cells with 176.5 um of displacement in all
+(48.6 um at most), since the channel at the midpoints is full. The
+route of eight nets took 66 minutes at 8 threads, nearly all of it in
+the router's first iteration over the whole top.
+
+Run E17 was the same stage. Its route finished clean (4,846 s, the same
+iterations), but the stage's script was changed on disk while its session
+was still reading it, the session stopped on the changed text after the
+route, and make deleted the routed database. Run E18 is make's second
+run of the stage with the committed script, which found the same four
+nets at the same places.
+
+The figures of run E18 are listed in the following table against run E16.
+
+================================= ================== ==================
+Figure                            Run E16            Run E18
+================================= ================== ==================
+cells, final                      15,577             15,581
+utilization, final                76.76%             76.77%
+slew and capacitance misses, flow 4 (6_final.drv.rpt) none
+setup at SS, flow SDC             -48.7 ps           -49.4 ps
+                                  (scan_out only)    (scan_out only)
+hold at FF, flow                  +2.2 ps            +2.4 ps
+================================= ================== ==================
+
+The project's own scripts on run E18 (with the partitions of runs E13
+and E14) read as on run E16, since the wire stage touched no clock net::
+
+    flat timing func slow:  FAIL setup worst -38.5 ps, from quad3_data[150] to u_ingress/g_port[0].other_new_signature[24]_reg/D (13 endpoints)
+                            PASS hold worst 16.7 ps
+                            PASS insertion core_clk 334.7 to 545.9 ps, mean 467.8
+                            FAIL skew core_clk 211.2 ps over 37075 sinks
+    flat timing func fast:  PASS setup, PASS hold worst 1.0 ps, PASS insertion 208.8 to 332.8 ps, FAIL skew 124.0 ps
+    flat timing shift:      setup, hold and insertion pass at both corners, skew as in func
+    layout_targets:         fbwc_top passed (channels 10.01 to 10.10 um, outline 1.499:1, insertion 440.8 to 464.7 ps, skew 24.0 ps)
+                            fbwc_ingress FAILED: utilization 47.39% placed (target 46%)
