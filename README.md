@@ -8,34 +8,32 @@ combines quads into 24 resident 8x8 tiles that it evicts as 8-beat bursts on
 a 256-bit AXI4 write master. A register ring on its own 100 MHz clock
 configures the block.
 
-![fbwc_top final layout (run E16): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
+![fbwc_top final layout (run E18): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
-The block is not signed off. The two partitions are: the slice and the
-ingress each give SIGNOFF PASS with 28 checks passed (runs V26 and V27,
-runs/signoff_runs.rst), on builds made by make (runs P9 to E13,
-runs/slice_tree.rst; IP1 to E14, runs/ingress_tree.rst). The top is built
-by make on their views (runs T7 to E16, runs/top_tree.rst) and meets
-setup and hold at every corner in sign-off, with its static IR drop
-within its share (1.09% on VDD, 1.13% on VSS, run V33) since the grid
-beside the slices was mended (run V28 read 8.14% on one rail of the
-south channel). Four pins stay over the slew limit (worst 347.9 ps
-against 320 ps), so the top is not signed off, and its whole sign-off
-run V32 was stopped in DRC (LVS passed), so DRC of this build is
-unchecked.
-Its misses are listed in signoff/pending. The RTL is frozen at commit f6867b7, with
-one change since, in the register file wrapper, for the ingress's
-gate-level runs (commit db5b9fa).
+Revision A, the base, gives SIGNOFF PASS at every level: the slice and
+the ingress (runs V26 and V27, runs/signoff_runs.rst), built by make
+(runs P9 to E13, runs/slice_tree.rst; IP1 to E14, runs/ingress_tree.rst),
+and the top built by make on their views (runs T7 to E18,
+runs/top_tree.rst; sign-off run V38). The top's last four slew misses
+were long routes across the channel between the slice columns, which a
+wire stage on the routed database now buffers (run E18). The project's
+own scripts still fail on three items, listed in signoff/pending: the
+block's flat skew (211.2 ps at SS against 100 ps), 13 quad inputs timed
+flat (-38.5 ps at SS) and the ingress's placed utilization (47.39%
+against 46%). The RTL is frozen at commit f6867b7, with one change
+since, in the register file wrapper, for the ingress's gate-level runs
+(commit db5b9fa).
 
 Two late changes are made as ECOs on the routed databases (Terebellum-FBWC
 Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
 grant to the ingress's allocator, and revision C adds early eviction to the
 slices. Revision B is built by make on the signed-off ingress (run E14)
-with 351 cells added (limit 400), meets setup and hold (runs X22 to
-X26), and is SIGNOFF OPEN on one capacitance pin of its own logic (run
-V31). Revision C's patch holds 357 cells and its edit round meets setup on
-the placement estimate (run X47), but the ECO's detailed route did not
-converge around a cluster of its new cells, so it is not built. Neither
-revision is signed off (runs/revisions.rst).
+with 352 cells added (limit 400) and gives SIGNOFF PASS on its ingress
+(runs X66 and V36); its top passes every check that was run on it, and
+its DRC was not run (run V39). Revision C's patch holds 357 cells and its
+edit round meets setup on the placement estimate (run X47), but three
+attempts at its ECO route have not given a routed database, so it is not
+built. Revisions B and C are not signed off (runs/revisions.rst).
 
 ## Targets and measured results
 
@@ -109,43 +107,41 @@ global-route parasitics, a scan-enable tree built again over the
 clock-gate clones, an ECO stage that repairs and routes on the routed
 level, and a last Vt-swap stage.
 
-The top (runs T7 to E16, runs/top_tree.rst) is built on those
+The top (runs T7 to E18, runs/top_tree.rst) is built on those
 partitions' views with its planned trunk, the partitions' chains refitted
 at global route, and the channels' layer adjustments: 34 units of overflow
 and 685 hold buffers at global route (the old top of run G7: 6,268 and
-9,420), a clean detailed route and a clean ECO route. Run V28 on the
-previous build (runs T6 to E15) had found 8.14% static drop on VDD on one
-rail below the south slices, which met the grid only in the channels
-because the partitions' grids took over at the row cut. They now take
-over 0.8 um from a partition, a rail check in `make check_floorplan-LEVEL`
-holds every rail within 30 um of a supply via, and the drop is 1.09% on
-VDD and 1.13% on VSS (run V33). Slack is met at every corner and mode
-(setup +6.5 ps, hold +2.2 ps). Four pins are over the slew limit at SS
-(worst 347.9 ps), which the flow's ECO stage saw and could not buffer,
-since their nets carry routed loads. The whole run V32 (`signoff run
-signoff/fbwc_top.toml -j 12 --record`) passed 24 checks, among them
-equivalence, LVS, the bench, coverage, mutants, the gate-level runs,
-clocks, crossings, routing and the constraints, with electrical open on
-those pins, and was stopped in DRC at the end of the session (74 of 198
-windows), so DRC, levels, goals and the record of this build were not
-checked (run V28 on the previous build was DRC clean).
+9,420), a clean detailed route and a clean ECO route. Run V28 on an
+earlier build had found 8.14% static drop on VDD on one rail below the
+south slices, which met the grid only in the channels because the
+partitions' grids took over at the row cut. They now take over 0.8 um
+from a partition, and a rail check in `make check_floorplan-LEVEL` holds
+every rail within 30 um of a supply via. Four pins were then still over
+the slew limit at SS (worst 347.9 ps, run V33), at the far ends of
+routes of 116 to 118 um, which the ECO stage had estimated from
+placement. A wire stage after the Vt stage (flow/pnr/eco_wire.tcl) reads
+the routed extraction, puts a buffer halfway along each net over a slew
+or capacitance limit and routes it again (run E18: four buffers, eight
+nets routed clean). The whole run V38 (`signoff run
+signoff/fbwc_top.toml -j 8 --record`) then gives SIGNOFF PASS.
 
-The project's own scripts on the final layouts (runs E13, E14, E16):
+The project's own scripts on the final layouts (runs E13, E14, E18):
 `make scan_shift` passes all chains of the slice (4), the ingress (4) and
-the top (23); `make reset_x` passes; `make layout_targets` passes the insertion, SLVT share, channels
-and outline of every level and fails the ingress's placed utilization
-(47.39% against 46%); `make flat_timing` passes hold and insertion (334.7
-to 545.9 ps from the block pin, at most 326.0 ps inside a partition) in
-both modes and corners, and fails skew (211.2 ps at SS over every sink,
-the register files included; each partition alone spans 103 to 105 ps)
-and setup in func at SS (-38.5 ps over 13 quad inputs into the ingress,
-which the sign-off view of the ingress meets).
+the top (23); `make reset_x` passes; `make layout_targets` passes the
+insertion, SLVT share, channels and outline of every level and fails the
+ingress's placed utilization (47.39% against 46%); `make flat_timing`
+passes hold and insertion (334.7 to 545.9 ps from the block pin, at most
+326.0 ps inside a partition) in both modes and corners, and fails skew
+(211.2 ps at SS over every sink, the register files included; each
+partition alone spans 103 to 105 ps) and setup in func at SS (-38.5 ps
+over 13 quad inputs into the ingress, which the sign-off view of the
+ingress meets).
 
-Open, and listed in signoff/pending with figures: the top's slew pins,
-the flat skew and quad-input setup, the ingress's placed utilization, the
-register files' lead in the ingress (67.2 ps against the plan's 50 ps),
-the base allocator's lock after a legal same-key wait (run B3), and early
-eviction's starvation (design review L10 and L11). No whole `make
+Open, and listed in signoff/pending with figures: the flat skew and
+quad-input setup, the ingress's placed utilization, the register files'
+lead in the ingress (67.2 ps against the plan's 50 ps), the base
+allocator's lock after a legal same-key wait (run B3), early eviction's
+starvation (design review L10 and L11), and revision C. No whole `make
 signoff` has run from a clean checkout, and release 1.0 is not made.
 
 ## Revisions
@@ -159,9 +155,9 @@ revision before it. The results are listed in the following table
 |---|---|---|
 | Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs with the early start decided one cycle ahead (run X48); coverage and mutants not run on that RTL |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
-| ECO cells added or moved (limit 400) | 351 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X26) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
-| Setup at SS, hold at FF | setup +4.6 ps, hold +2.3 ps (run X26) | +13.4 ps on the edit round's placement estimate (run X47); the ECO's detailed route left 787 markers around a cluster of 103 new cells and was stopped |
-| Sign-off | ingress on run E14: SIGNOFF OPEN, 27 checks passed, open: one pin of the patch's own logic 0.11 fF over its capacitance limit at FF (run V31); the revision's top on run E16: frozen passes, slack met, the base top's 4 slew pins (run V34, part of the checks only) | not run |
+| ECO cells added or moved (limit 400) | 352 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X66) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
+| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); the ECO's detailed route left 787 markers around a cluster of 103 new cells and was stopped |
+| Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: every check run passes, DRC not run (run V39) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
 ahead (a new flop) and the decide stage's hit and the advance stay off the
@@ -170,7 +166,7 @@ routed recency enables. The review of that change found no data fault in
 early eviction is still held off while the least recently written tile
 keeps passing the decide or match stage. `make handoff-a` and `make
 handoff-b` build the hand-off views, 27 files each, and were run on the
-builds above (run E16, and run E16 with revision B's ingress of run X26).
+builds above (run E18, and run E18 with revision B's ingress of run X66).
 A trial ECO stage that spreads the new cells under a density limit and
 may split the nets of ECO cells did not make revision C routable (runs
 X60 to X65) and was not kept.
