@@ -1,11 +1,11 @@
 # ==========================================================================
 # eco_room.tcl : ECO route of every signal net from a fresh plan
 # ==========================================================================
-# Sourced by an ECO stage after eco_route.tcl, in place of its incremental
-# window. The base route leaves the incremental router too little room for
-# a large patch (revision C, runs X47 and X62), so every signal net loses
-# its wire and the global and detailed routes start again. Clock nets keep
-# their wires unless their pins changed.
+# The base route leaves the incremental router too little room for a
+# large patch (revision C, runs X47 and X62), so every signal net of the
+# edit database loses its wire and the global and detailed routes start
+# again, in the passes of eco_route.tcl. Clock nets keep their wires
+# unless their pins changed, and no cell moves.
 #
 # Run as a script with INPUT_DB an edit database and ECO_ROOM_BASE its
 # routed base level, the file routes that database into OUTPUT_DB.
@@ -36,7 +36,7 @@ proc eco_room_route {touched} {
     eco_destroy_wire $net
     lappend nets [$net getName]
   }
-  utl::info FLW 92 "eco_room: [llength $nets] nets to route, $clock_kept clock nets keep their wires"
+  utl::info FLW 100 "eco_room: [llength $nets] nets to route, $clock_kept clock nets keep their wires"
 
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $stage.congestion.rpt -verbose
 
@@ -53,9 +53,9 @@ proc eco_room_route {touched} {
     incr outside [llength [eco_unguided_pins $net]]
   }
   if {[llength $unguided] > 0} {
-    utl::error FLW 93 "[llength $unguided] nets without guides, first: [lrange $unguided 0 4]"
+    utl::error FLW 101 "[llength $unguided] nets without guides, first: [lrange $unguided 0 4]"
   }
-  utl::info FLW 94 "eco_room: $outside pins outside their guides"
+  utl::info FLW 102 "eco_room: $outside pins outside their guides"
   set stream [open ${stage}_route.nets w]
   puts $stream [join $nets "\n"]
   close $stream
@@ -80,18 +80,18 @@ proc eco_room_route {touched} {
     set ::env(INPUT_DB) $input_db
     unset ::env(ECO_ROUTE_PASS) ::env(ECO_ROUTE_BASELINE)
     if {$failed || ![file exists $status_file]} {
-      utl::error FLW 95 "eco_room: pass $pass failed ([file tail ${stage}_route$pass.log]): $message"
+      utl::error FLW 103 "eco_room: pass $pass failed ([file tail ${stage}_route$pass.log]): $message"
     }
     set stream [open $status_file r]
     set result [read $stream]
     close $stream
-    utl::info FLW 96 [format "eco_room: pass %d, %d s: %s" $pass [expr {[clock seconds] - $start}] \
+    utl::info FLW 104 [format "eco_room: pass %d, %d s: %s" $pass [expr {[clock seconds] - $start}] \
       [string map {"\n" "; "} [string trim $result]]]
     if {[dict get $result status] eq "routed"} {
       return $result
     }
   }
-  utl::error FLW 97 "eco_room: [dict get $result violations] router violations left after $eco_route_passes passes"
+  utl::error FLW 105 "eco_room: [dict get $result violations] router violations left after $eco_route_passes passes"
 }
 
 # --------------------------------------------------------------------------
@@ -118,7 +118,7 @@ if {[info exists ::env(ECO_ROOM_BASE)]} {
     }
   }
   odb::dbDatabase_destroy $base
-  utl::info FLW 98 "eco_room: clock nets with new pins: $touched"
+  utl::info FLW 106 "eco_room: clock nets with new pins: $touched"
 
   remove_fillers
   eco_room_start
