@@ -97,11 +97,11 @@ fF. scan_en is held at the mode's value by case analysis, as sign-off holds
 it. Each port budget is relative to the clock arrival at one register of
 the top (the -reference_pin of set_input_delay and set_output_delay),
 chosen nearest the registers' mean latency at SS and at FF (section 4).
-In revisions A and B built on run E16 it is
+In revisions A and B built on run E18 it is
 u_axi_master.u_w_fifo.entries[550]_reg for core_clk and
 u_ring_node.ack_header[1]_reg for ring_clk. Read in sta with the top's
 netlist and SPEF and the partitions' Liberty views, the files give the
-slack of sign-off run V33: +6.5 ps of setup at SS and +2.2 ps of hold at
+slack of sign-off run V38: +6.7 ps of setup at SS and +2.4 ps of hold at
 FF.
 
 3. Clocks
@@ -124,20 +124,20 @@ hold check.
 
 The insertion delay of core_clk was measured flat, with every level's
 netlist and extracted parasitics, by make flat_timing on the final
-databases of runs E13 (slice), E14 (ingress) and E16 (top). It is listed
+databases of runs E13 (slice), E14 (ingress) and E18 (top). It is listed
 in the following table from the block pin to the register and register
 file clock pins of each group.
 
 ============================ ====== ===================== ========= ===================== =========
 Sinks                        Count  SS (ps)               Mean (ps) FF (ps)               Mean (ps)
 ============================ ====== ===================== ========= ===================== =========
-every sink                   37,075 334.7 to 545.9        467.9     208.8 to 332.8        293.5
-top's own registers          4,416  441.4 to 465.3        451.1     269.4 to 300.3        282.3
+every sink                   37,075 334.7 to 545.9        467.8     208.8 to 332.8        293.4
+top's own registers          4,416  440.8 to 464.7        450.4     268.9 to 299.6        281.8
 u_ingress                    8,923  334.7 to 439.6        408.5     208.8 to 299.1        273.2
 u_slice0                     5,934  427.4 to 530.3        488.7     250.9 to 314.4        295.9
 u_slice1                     5,934  433.0 to 535.9        494.3     254.9 to 318.5        300.0
-u_slice2                     5,934  424.7 to 527.6        486.0     257.6 to 321.1        302.6
-u_slice3                     5,934  443.0 to 545.9        504.3     269.2 to 332.8        314.2
+u_slice2                     5,934  424.7 to 527.7        486.1     257.6 to 321.1        302.6
+u_slice3                     5,934  443.0 to 545.9        504.3     269.2 to 332.8        314.3
 ring_clk, every sink         184    84.9 to 93.3          87.5      45.4 to 52.5          47.9
 ============================ ====== ===================== ========= ===================== =========
 
@@ -147,14 +147,14 @@ ps at FF over the block, since each partition alone spans 102.9 to 104.9
 ps at SS, its register files leading its flops, and stands as an open
 item (section 8). The partitions' clock pins are reached in 114.7 ps
 (u_ingress) and 230.5 to 248.8 ps (the slices) at SS, against the plan's
-240 ps (make layout_targets on run E16).
+240 ps (make layout_targets on run E18).
 
 4. Port Budgets
 ===============
 
 Each budget is the delay allowed outside the block. It counts from the
 clock arrival at the block's registers, at the register nearest their
-mean latency (451.1 ps at SS and 282.3 ps at FF in run E16, section 3), so
+mean latency (450.4 ps at SS and 281.8 ps at FF in run E18, section 3), so
 the neighbours' registers must be clocked at that latency. The budgets of
 the func mode are listed in the following table.
 
@@ -184,8 +184,8 @@ flop within 1.0 ns and has no hold check. ring_rst_n also clears
 ring_out_valid without a clock edge, within 5.0 ns.
 
 The block's final layout meets the input and output budgets in sign-off
-runs V32 and V33, which time the partitions by their Liberty views. Timed
-flat (make flat_timing on runs E13, E14 and E16), 13 quad inputs into the
+run V38, which times the partitions by their Liberty views. Timed
+flat (make flat_timing on runs E13, E14 and E18), 13 quad inputs into the
 ingress miss setup at SS by up to 38.5 ps (section 8).
 
 5. Resets
@@ -230,6 +230,7 @@ Level        Power (mW) Macro power (mW)      IR drop                  Share  Ru
 fbwc_top     365.7      52.8 (48 macros)      1.06% VDD, 1.11% VSS     2.0%   V12
 fbwc_top     373.5      52.8 (48 macros)      8.14% VDD, 1.13% VSS     2.0%   V28
 fbwc_top     not read   52.8 (48 macros)      1.09% VDD, 1.13% VSS     2.0%   V33
+fbwc_top     373.8      52.8 (48 macros)      1.09% VDD, 1.13% VSS     2.0%   V38
 fbwc_ingress 93.2       9.6 (12 x 0.8)        0.79% VDD, 0.66% VSS     1.0%   V27
 fbwc_slice   67.9       10.8 (9 x 1.2)        0.87% VDD, 0.76% VSS     1.0%   V26
 ============ ========== ===================== ======================== ====== ======
@@ -242,7 +243,7 @@ V12). VDD and VSS are straps on M9, 1.6 um wide at a 6.4 um pitch (run
 I2). The drop above is computed with the supply fed over every M9 strap,
 since the bumps are placed by the chip. The top of run V28 missed its
 share on one rail of the south channel, which met the grid only in the
-channels. The grid of run E16 meets its share.
+channels. The grid of runs E16 and E18 meets its share.
 
 7. Pin Order
 ============
@@ -321,47 +322,42 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 8. Sign-off Status
 ==================
 
-The block is not signed off. The slice and the ingress of revision A are
-(runs V26 and V27). The top built on them (run E16) meets timing at every
-corner and mode and its IR drop share, and leaves four pins over the slew
-limit (runs V32 and V33). Its whole run V32 was stopped in DRC, after
-LVS had passed, so DRC of this build was not checked. The last sign-off run of each level of revisions A and B
-gave the results in the following table. Revision C has no layout, since
-its ECO route did not converge (runs/revisions.rst).
+Revision A is signed off at every level: the slice and the ingress (runs
+V26 and V27) and the top built on them (run E18, sign-off run V38).
+Revision B's ingress is signed off (run V36), and its top passes every
+check that was run on it (run V39). Revision C has no layout, since three
+attempts at its ECO route did not converge (runs/revisions.rst). The last
+sign-off run of each level gave the results in the following table.
 
 ============ ===== ============ ====== =================================================
 Level        Run   Verdict      Passed Missed
 ============ ===== ============ ====== =================================================
 fbwc_slice   V26   SIGNOFF PASS 28     none
 fbwc_ingress V27   SIGNOFF PASS 28     none
-fbwc_top     V32,  stopped      24     open: electrical (4 slew pins); ir met (1.09%),
-(run E16)    V33                       failed only on a row removed since; drc (74 of
-                                       198 windows), levels, goals and record not run
-fbwc_ingress V31   SIGNOFF OPEN 27     open: electrical (one pin of the patch 0.11 fF
-(revision B,                           over its capacitance limit at FF)
-run E14)
-fbwc_top     V34,  PARTIAL      3 of 6 frozen, clocks, ir pass; slack met, failed only on
-(revision B, V35                checks stale rows (since removed); electrical as
-run E16)                               revision A's top; levels open on run V31
+fbwc_top     V38   SIGNOFF PASS 29     none
+(run E18)
+fbwc_ingress V36   SIGNOFF PASS 29     none
+(revision B,
+run X66)
+fbwc_top     V39,  PARTIAL      29     none; drc run apart in run V40
+(revision B, V40
+run E18)
 ============ ===== ============ ====== =================================================
 
-Revision B on the signed-off ingress (run E14) is recorded in
-runs/revisions.rst, and its top on run E16 in runs/signoff_runs.rst. The
-checks that passed include, at every level run in full, equivalence, the
-bench and its coverage, mutants, the gate-level runs, crossings,
-structure, constraints and exceptions. The misses stand in
-signoff/pending with their figures, and are listed in the following
-table.
+Revision B's ingress is recorded in runs/revisions.rst, and the tops in
+runs/signoff_runs.rst. The checks that passed include, at every level
+run in full, equivalence, the bench and its coverage, mutants, the
+gate-level runs, crossings, structure, constraints and exceptions. The
+project's own scripts miss the items in the following table, which stand
+in signoff/pending with their figures.
 
 ============ ================= ================================================== ============
 Level        Item              Figure                                             Run
 ============ ================= ================================================== ============
-fbwc_top     slew, SS and TT   4 pins over 320 ps at SS, worst                    V32, V33
-                               u_evict_merge.beat_tile[18]_reg/D 347.9 ps
 block        flat timing       setup -38.5 ps at SS on 13 quad inputs into the    E13, E14,
-                               ingress (func); hold met                           E16
+                               ingress (func); hold met                           E18
 block        skew              211.2 ps at SS, 124.0 ps at FF over every sink,    E13, E14,
-                               the register files included, against 100 ps       E16
+                               the register files included, against 100 ps       E18
 fbwc_ingress utilization       47.39% placed against 46%                          IP1
 ============ ================= ================================================== ============
 

@@ -87,19 +87,19 @@ fbwc_top,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_top,bench_uniform_quads_per_cycle,3.7786
 fbwc_top,bench_workload_end_ns,4922
 fbwc_top,bench_workload_start_ns,2754
-fbwc_top,cell_area_um2,3544.12
+fbwc_top,cell_area_um2,2817.59
 fbwc_top,core_area_um2,93562.5
 fbwc_top,die_area_um2,94916.1
-fbwc_top,excepted_endpoints,322
-fbwc_top,exceptions,8
-fbwc_top,hold_slack_ns,-0.02226
+fbwc_top,excepted_endpoints,368
+fbwc_top,exceptions,10
+fbwc_top,hold_slack_ns,0.002414
 fbwc_top,max_delays_ns,6
 fbwc_top,period_ns,1
-fbwc_top,power_mw,365.693
-fbwc_top,setup_slack_ns,-0.0585
+fbwc_top,power_mw,373.825
+fbwc_top,setup_slack_ns,0.006699
 fbwc_top,synth_cells,11128
-fbwc_top,timed_endpoints,21982
-fbwc_top,wire_length_um,391401
+fbwc_top,timed_endpoints,22230
+fbwc_top,wire_length_um,366447
 fbwc_top_b,bench_cycles,12037
 fbwc_top_b,bench_max_open_bursts,16
 fbwc_top_b,bench_resident_quads_per_cycle,4

@@ -557,3 +557,73 @@ record of this build were not checked, and runs/signoff.csv still holds
 the top's figures of run V12 (the record row of signoff/pending stays).
 Run V28 on the previous build, whose partitions and pins are the same and
 whose routing differs only in the top, was DRC clean.
+
+Runs V37 and V38: the top with its long routes buffered
+=======================================================
+
+The top of run E18 (runs/top_tree.rst) carries four buffers of the wire
+stage on the routes that run V33 had found over the slew limit. Run V37,
+`signoff run signoff/fbwc_top.toml -j 8 --record`, was started while
+signoff/pending still held the top's slew and record rows, and was
+stopped after 18 minutes, since those rows would have failed once
+nothing fell under them. With the rows removed, the same command (run
+V38, 72 minutes, beside revision B's top) gave::
+
+    PASS  electrical   13 of 13 items passed, 514 s
+    PASS  slack        30 of 30 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 1572 s
+    PASS  lvs          7 of 7 items passed, 2274 s
+    PASS  drc          3 of 3 items passed, 4310 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS fbwc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote the top's figures to runs/signoff.csv. The figures against
+runs V32 and V33 on run E16 are listed in the following table.
+
+============================= ======================== ========================
+Figure                        Runs V32, V33 (E16)      Run V38 (E18)
+============================= ======================== ========================
+slew, worst at SS             347.9 ps (4 pins over)   318.5 ps (_13930_/B2)
+setup at SS                   +6.5 ps                  +6.7 ps (quad3_data[160])
+hold at FF                    +2.2 ps                  +2.4 ps
+IR drop VDD / VSS             1.09% / 1.13%            1.09% / 1.13%
+power (mW)                    not read                 373.8
+DRC                           74 of 198 windows        clean (258 rules)
+LVS                           clean                    clean
+levels                        not run                  slice V26, ingress V27
+verdict                       stopped                  SIGNOFF PASS
+============================= ======================== ========================
+
+Revision A is signed off at every level by the command: the slice (run
+V26), the ingress (run V27) and the top (run V38). The project's own
+scripts on these layouts still fail on the flat skew, the quad inputs
+timed flat and the ingress's placed utilization (signoff/pending).
+
+Runs V39 and V40: revision B's top on run E18
+=============================================
+
+make built revision B's top from run E18's DEF over revision B's ingress
+of run X66 (flow/pnr/rev_top.tcl). Its whole run, started beside run
+V38 at 4 jobs, would not have finished DRC within the session, so it
+was stopped after 9 minutes and split: run V39 (`signoff run
+signoff/fbwc_top_b.toml -j 3 --only` every check but drc, 37 minutes)
+and, once run V38 had ended, run V40 (`--only drc -j 8`). Run V39 gave::
+
+    PASS  frozen       7 of 7 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  electrical   13 of 13 items passed, 1512 s
+    PASS  slack        30 of 30 items passed, 1514 s
+    PASS  ir           2 of 2 items passed, 1689 s
+    PASS  lvs          7 of 7 items passed, 1981 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PARTIAL fbwc_top_b (not signed off): 29 passed; not run: antenna, drc, rebuilt, faults, record
+
+frozen finds no change of the top's netlist, tree, placement, pins, pin
+order, outline or ports against run E18, levels reads runs V36 (revision
+B's ingress) and V26 (the slice) as passed, setup is +6.3 ps at SS and
+hold +2.4 ps at FF, and the slew and drop figures are those of run V38.
+make scan_shift-rev_b passed the 4 chains of revision B's ingress and
+the 23 of its top. Being split, the two runs give no single verdict and
+write no record, so revision B's top is not signed off in the command's
+sense.

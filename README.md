@@ -44,20 +44,20 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000, with one false signature match between two resident tiles | bench run test=resident alias=1, `make test`, commit 1e64d77 |
 | Uniform throughput | at least 3.5 quads/cycle | 3.779 | bench run test=workload, `make test`, commit 1e64d77 |
-| Cells | about 112,000 placed | 129,693 placed (ingress 47,959, four slices of 17,054, top 13,518); routed: ingress 53,910, slice 19,853, top 15,577 (148,899 in all, with taps, port and hold buffers) | runs IP1, P9, T7 (63a8468); E14 (6ebf1fa), E13 (8fcaf11), E16 (63a8468) |
-| Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps, top +6.5 ps | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
-| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF, top +2.2 ps (met at SS, TT and FF) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V33 and V32 (63a8468) |
-| DRC, LVS | clean | slice, ingress clean (DRC on the windows the deck draws); top of run E16: LVS clean, DRC not checked (run V32 stopped in DRC), the previous top (run E15) clean | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V28 (e0f404f), V32 (63a8468) |
+| Cells | about 112,000 placed | 129,693 placed (ingress 47,959, four slices of 17,054, top 13,518); routed: ingress 53,910, slice 19,853, top 15,581 (148,903 in all, with taps, port and hold buffers) | runs IP1, P9, T7 (63a8468); E14 (6ebf1fa), E13 (8fcaf11), E18 (5b29ca4) |
+| Setup at SS, routed | met | slice +8.5 ps, ingress +0.9 ps, top +6.7 ps | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V38 (5b29ca4) |
+| Hold, routed, every corner | met | slice +0.4 ps at SS, +1.0 ps at FF, ingress +5.3 ps at FF, top +2.4 ps at FF (met at SS, TT and FF) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V38 (5b29ca4) |
+| DRC, LVS | clean | slice, ingress and top clean (DRC on the windows the deck draws, 258 rules at the top) | sign-off runs V26 (8fcaf11), V27 (6ebf1fa), V38 (5b29ca4) |
 | IR drop, partition share | at most 1.0% | slice 0.87%, ingress 0.79% | sign-off runs V26 (8fcaf11), V27 (6ebf1fa) |
-| IR drop, block | at most 2% | 1.09% on VDD, 1.13% on VSS (run V28 on the earlier grid: 8.14% on VDD) | sign-off run V33 (63a8468) |
-| Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E16 (63a8468) |
+| IR drop, block | at most 2% | 1.09% on VDD, 1.13% on VSS (run V28 on an earlier grid: 8.14% on VDD) | sign-off runs V33 (63a8468), V38 (5b29ca4) |
+| Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1); 377.136 um wide at RTL freeze, one site wider with the wrapper change | `make layout_targets` on run E18 (5b29ca4) |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 47.39%: not met (its own grid with straps over the register files, and a buffer kept on every input); slice 52.52%; final layouts 50.27% and 56.09% (+5,951 and +2,799 cells after placement) | `make layout_targets` on runs IP1/E14 and P9/E13 (e0f404f) |
-| SLVT share | at most 25% per level | 0% at every level | `make layout_targets` on runs E13, E14 (e0f404f), E16 (63a8468) |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines (773) and branches (312) | sign-off run V28 (e0f404f), coverage; passed again in run V32 (63a8468) |
+| SLVT share | at most 25% per level | 0% at every level | `make layout_targets` on runs E13, E14 (e0f404f), E18 (5b29ca4) |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | 100% of lines (773) and branches (312) | sign-off run V28 (e0f404f), coverage; passed again in run V38 (5b29ca4) |
 | Latency, transfer to tile storage | at most 12 cycles | 9 cycles, maximum and mean, uncontended | probe bench run test=latency (run B1), commit c86326e |
-| Insertion delay inside a partition | at most 350 ps | slice 299.8 ps, ingress 326.0 ps at SS, latest sink | `make flat_timing` on runs E13, E14, E16 (63a8468) |
-| Insertion delay, block pin to any sink | at most 590 ps | 334.7 to 545.9 ps at SS, 208.8 to 332.8 ps at FF, every sink; the top's own registers 441.4 to 465.3 ps at SS | `make flat_timing`, `make layout_targets` on runs E13, E14, E16 (63a8468) |
-| Skew over the whole block | at most 100 ps | 211.2 ps at SS and 124.0 ps at FF over all 37,075 sinks, the register files included, which the partitions lead by design (each partition alone spans 103 to 105 ps): not met; the top's own registers 23.9 ps | `make flat_timing`, `make layout_targets` on runs E13, E14, E16 (63a8468) |
+| Insertion delay inside a partition | at most 350 ps | slice 299.8 ps, ingress 326.0 ps at SS, latest sink | `make flat_timing` on runs E13, E14, E18 (5b29ca4) |
+| Insertion delay, block pin to any sink | at most 590 ps | 334.7 to 545.9 ps at SS, 208.8 to 332.8 ps at FF, every sink; the top's own registers 440.8 to 464.7 ps at SS | `make flat_timing`, `make layout_targets` on runs E13, E14, E18 (5b29ca4) |
+| Skew over the whole block | at most 100 ps | 211.2 ps at SS and 124.0 ps at FF over all 37,075 sinks, the register files included, which the partitions lead by design (each partition alone spans 103 to 105 ps): not met; the top's own registers 24.0 ps | `make flat_timing`, `make layout_targets` on runs E13, E14, E18 (5b29ca4) |
 
 ## Building and testing
 
@@ -166,7 +166,9 @@ routed recency enables. The review of that change found no data fault in
 early eviction is still held off while the least recently written tile
 keeps passing the decide or match stage. `make handoff-a` and `make
 handoff-b` build the hand-off views, 27 files each, and were run on the
-builds above (run E18, and run E18 with revision B's ingress of run X66).
+builds above (run E18, and run E18 with revision B's ingress of run X66),
+and `make scan_shift-rev_b` passes the 4 chains of revision B's ingress
+and the 23 of its top.
 A trial ECO stage that spreads the new cells under a density limit and
 may split the nets of ECO cells did not make revision C routable (runs
 X60 to X65) and was not kept.
