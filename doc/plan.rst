@@ -663,7 +663,8 @@ make global_place-LEVEL     global placement, scan chains (CI stops here)
 make place-LEVEL            scan_en tree, detailed placement, its picture
 make cts-LEVEL              clock tree, gate clones, scan_en tree over them
 make route-LEVEL            global route and repair, detailed route, fill
-make eco-LEVEL              repair and route on the routed level, Vt swaps
+make eco-LEVEL              repair and route on the routed level, Vt swaps,
+                            and at the top the wire stage
 make final-LEVEL            extraction, netlist, reports, GDS, picture
 make abstract-LEVEL         LEF, timing views and mean latency per corner
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
@@ -698,7 +699,13 @@ again in fresh sessions, up to four passes. A pin without an access point
 (DRT-1231) puts its net into the next pass (runs E1 and E9 to E12). A last
 stage moves the drivers of any remaining slew miss, and cells on failing
 setup paths, to the faster flavour of the same cell, which keeps the
-routing.
+routing. At the top and in the revisions a wire stage follows. It reads
+the routed extraction and puts a buffer halfway along each net that is
+still over a slew or capacitance limit, since a long route on the lower
+layers can exceed the limit at its far loads while the placement
+estimate meets it (run E16: four nets of 116 to 118 um). The new cells
+and their nets are placed and routed as in the ECO stage (runs E18 and
+X66).
 
 11.1 RTL freeze
 ---------------

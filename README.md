@@ -81,7 +81,7 @@ design for the latency, stall and allocator measurements, runs apart with
 | `make synth` | Yosys synthesis of every level |
 | `make early` | `signoff run --early` on every synthesized level |
 | `make place-LEVEL` | floorplan, power grid, scan, placement of one level |
-| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, the ECO stage (repair and route on the routed level), extraction, GDS and the partition views |
+| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, the ECO stage (repair and route on the routed level), the Vt stage, at the top the wire stage (buffers on routed nets over a slew or capacitance limit), extraction, GDS and the partition views |
 | `make revision-b`, `make revision-c` | a revision's patched tree, its changed level patched into the routed database, routed, finished, its views and its top |
 | `make eco_count-b`, `make eco_count-c` | cells the revision's ECO added or moved, against the 400-cell limit |
 | `make handoff` | the views for chip integration of each revision in build/handoff/REVISION: GDS, LEF, Liberty per corner of the block and each partition, netlists, SPEF per corner, SDC per mode and the pin order (doc/integration.rst) |
