@@ -194,4 +194,7 @@ X63    fbwc_ingress ECO edit (B)  24           -20.3     -0.04      +1.0       n
 X64    fbwc_ingress ECO Vt (B)    24           -101.5    not read   +1.0       n/a      not read    not read   0          revisions.rst
 X65    fbwc_ingress repair (B)    24           stopped   not read   not read   n/a      not read    not read   0          revisions.rst
 X66    fbwc_ingress final (B)     24           +12.1     0.0        +2.3       n/a      50.37%      54,152     0          revisions.rst
+X70    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
+X71    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
+X72    fbwc_slice   ECO route (C) 24           stopped   not read   not read   267      not read    not read   n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
