@@ -325,7 +325,7 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 Revision A is signed off at every level: the slice and the ingress (runs
 V26 and V27) and the top built on them (run E18, sign-off run V38).
 Revision B's ingress is signed off (run V36), and its top passes every
-check that was run on it (run V39). Revision C has no layout, since three
+check in two runs, DRC apart (runs V39 and V40), with no single whole run. Revision C has no layout, since three
 attempts at its ECO route did not converge (runs/revisions.rst). The last
 sign-off run of each level gave the results in the following table.
 
@@ -339,7 +339,7 @@ fbwc_top     V38   SIGNOFF PASS 29     none
 fbwc_ingress V36   SIGNOFF PASS 29     none
 (revision B,
 run X66)
-fbwc_top     V39,  PARTIAL      29     none; drc run apart in run V40
+fbwc_top     V39,  PARTIAL      29, 1  none; drc passed apart in run V40
 (revision B, V40
 run E18)
 ============ ===== ============ ====== =================================================

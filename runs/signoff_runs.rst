@@ -627,3 +627,13 @@ make scan_shift-rev_b passed the 4 chains of revision B's ingress and
 the 23 of its top. Being split, the two runs give no single verdict and
 write no record, so revision B's top is not signed off in the command's
 sense.
+
+Run V40 (`signoff run signoff/fbwc_top_b.toml -j 8 --only drc`, 58
+minutes, beside the CI run) gave::
+
+    PASS  drc          3 of 3 items passed, 3449 s
+    SIGNOFF PARTIAL fbwc_top_b (not signed off): 1 passed; not run: lock, design, ...
+
+on the same 198 windows as run V38. Between them, runs V39 and V40 pass
+every check of revision B's top, but no single run of the command has
+given its verdict.
