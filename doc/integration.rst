@@ -324,8 +324,8 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 
 Revision A is signed off at every level: the slice and the ingress (runs
 V26 and V27) and the top built on them (run E18, sign-off run V38).
-Revision B's ingress is signed off (run V36), and its top passes every
-check in two runs, DRC apart (runs V39 and V40), with no single whole run. Revision C has no layout, since three
+Revision B is signed off at every level: its ingress (run V36), the
+unchanged slice (run V26) and its top (run V41). Revision C has no layout, since three
 attempts at its ECO route did not converge (runs/revisions.rst). The last
 sign-off run of each level gave the results in the following table.
 
@@ -339,8 +339,8 @@ fbwc_top     V38   SIGNOFF PASS 29     none
 fbwc_ingress V36   SIGNOFF PASS 29     none
 (revision B,
 run X66)
-fbwc_top     V39,  PARTIAL      29, 1  none; drc passed apart in run V40
-(revision B, V40
+fbwc_top     V41   SIGNOFF PASS 30     none
+(revision B,
 run E18)
 ============ ===== ============ ====== =================================================
 

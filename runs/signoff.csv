@@ -113,16 +113,16 @@ fbwc_top_b,bench_tile_change_slice3_quads_per_cycle,0.943627
 fbwc_top_b,bench_uniform_quads_per_cycle,3.7786
 fbwc_top_b,bench_workload_end_ns,4922
 fbwc_top_b,bench_workload_start_ns,2754
-fbwc_top_b,cell_area_um2,3544.12
+fbwc_top_b,cell_area_um2,2817.59
 fbwc_top_b,core_area_um2,93562.5
 fbwc_top_b,die_area_um2,94916.1
 fbwc_top_b,excepted_endpoints,368
 fbwc_top_b,exceptions,10
-fbwc_top_b,hold_slack_ns,-0.02226
+fbwc_top_b,hold_slack_ns,0.002414
 fbwc_top_b,max_delays_ns,6
 fbwc_top_b,period_ns,1
-fbwc_top_b,power_mw,365.768
-fbwc_top_b,setup_slack_ns,-0.058215
+fbwc_top_b,power_mw,373.9
+fbwc_top_b,setup_slack_ns,0.00633
 fbwc_top_b,synth_cells,11128
-fbwc_top_b,timed_endpoints,21944
-fbwc_top_b,wire_length_um,391401
+fbwc_top_b,timed_endpoints,22238
+fbwc_top_b,wire_length_um,366447

@@ -637,3 +637,37 @@ minutes, beside the CI run) gave::
 on the same 198 windows as run V38. Between them, runs V39 and V40 pass
 every check of revision B's top, but no single run of the command has
 given its verdict.
+
+Run V41: revision B's top signed off
+====================================
+
+`signoff run signoff/fbwc_top_b.toml -j 8 --record` on the same build as
+runs V39 and V40 (revision B's top, made from run E18's DEF over revision
+B's ingress of run X66), beside revision C's edit stage at 6 threads, 78
+minutes::
+
+    PASS  frozen       7 of 7 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  electrical   13 of 13 items passed, 440 s
+    PASS  slack        30 of 30 items passed, 443 s
+    PASS  ir           2 of 2 items passed, 1444 s
+    PASS  lvs          7 of 7 items passed, 2120 s
+    PASS  drc          3 of 3 items passed, 4683 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS fbwc_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ==================================================
+Figure                           Run V41
+================================ ==================================================
+setup, SS (func)                 +6.3 ps, quad3_data[160] to u_ingress/quad3_data[160]
+hold, FF (func)                  +2.4 ps, u_evict_merge.beat_data[593]_reg/QN to .../SI
+worst slew, SS                   318.5 ps at _13930_/B2 (at most 320)
+IR drop, VDD and VSS             1.09% and 1.13% (at most 2%)
+DRC                              258 rules, no marker
+power                            373.9 mW
+levels                           runs V36 (revision B's ingress), V26 (slice) PASS
+================================ ==================================================
+
+The figures equal those of runs V39 and V40. Revision B therefore passes
+sign-off at every level: its ingress in run V36, the slice (unchanged) in
+run V26 and its top here. The run wrote its 26 figures to runs/signoff.csv.

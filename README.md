@@ -29,11 +29,12 @@ Interface Specification, sections 2.5 and 3.1): revision B adds the urgent
 grant to the ingress's allocator, and revision C adds early eviction to the
 slices. Revision B is built by make on the signed-off ingress (run E14)
 with 352 cells added (limit 400) and gives SIGNOFF PASS on its ingress
-(runs X66 and V36); its top passes every check in two runs, DRC apart
-(runs V39 and V40), but no single whole run has given its verdict. Revision C's patch holds 357 cells and its
+(runs X66 and V36), and its top gives SIGNOFF PASS with 30 checks (run
+V41, commit c0efb96), so revision B is signed off at every level, the
+unchanged slice by run V26. Revision C's patch holds 357 cells and its
 edit round meets setup on the placement estimate (run X47), but three
 attempts at its ECO route have not given a routed database, so it is not
-built. Revisions B and C are not signed off (runs/revisions.rst).
+built and not signed off (runs/revisions.rst).
 
 ## Targets and measured results
 
@@ -157,7 +158,7 @@ revision before it. The results are listed in the following table
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
 | ECO cells added or moved (limit 400) | 352 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X66) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
 | Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); the ECO's detailed route left 787 markers around a cluster of 103 new cells and was stopped |
-| Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: every check passes, DRC in a run of its own (runs V39 and V40), no single whole run | not run |
+| Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: SIGNOFF PASS, 30 checks, setup +6.3 ps, hold +2.4 ps (run V41) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
 ahead (a new flop) and the decide stage's hit and the advance stay off the
