@@ -707,6 +707,17 @@ estimate meets it (run E16: four nets of 116 to 118 um). The new cells
 and their nets are placed and routed as in the ECO stage (runs E18 and
 X66).
 
+A revision's edit stage routes its touched nets in the same way, except
+where its configuration (flow/eco.mk) names the room mode, as revision C
+does. Its new nets cross the column between the tag pipeline and the
+recency matrix, where the base route leaves too few free tracks (runs X47
+and X62). In that mode every signal net loses its wire and the level is
+routed again from a fresh global route (flow/pnr/eco_room.tcl), while the
+clock nets keep their wires unless their pins changed and no cell moves.
+Each detailed route pass there runs the router's whole schedule of
+iterations, since passes that ended after the level's seven iterations
+and began the schedule again stood at 161 to 168 markers (run X72).
+
 11.1 RTL freeze
 ---------------
 

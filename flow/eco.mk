@@ -52,6 +52,11 @@ rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_
   --cut '^u_tags\.entry_drop$(rev_c_BIT)' \
   --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)'
 
+# Revision C's new nets did not fit the tracks that the base route leaves
+# free (runs X47 and X62), so its edit stage takes the wires off every
+# signal net and routes them again from a fresh global route (run X70).
+rev_c_ROUTE_MODE  := room
+
 # Folders of each revision's levels. A partition that a revision leaves
 # as it is comes from the revision before, and every revision has a top
 # of its own, whose layout is revision A's merged with its partitions.
@@ -126,9 +131,9 @@ $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).structure.v: $$(call hashed,$$(rev_$(1)_RTL)
 # edits, legalization and routing on a copy of the routed database
 $$(rev_$(1)_OUT)/5_3_eco.odb: $$(rev_$(1)_BASE)/6_final.odb $$(call hashed,$$(rev_$(1)_OUT)/eco_edits.tcl \
     $$($$(rev_$(1)_LEVEL)_SDC) $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_function.tcl \
-    $$(wildcard flow/pnr/eco_route.tcl))
+    $$(wildcard flow/pnr/eco_route.tcl) $$(if $$(rev_$(1)_ROUTE_MODE),flow/pnr/eco_room.tcl))
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
-	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl,eco_function.tcl)
+	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl $$(if $$(rev_$(1)_ROUTE_MODE),ECO_ROUTE_MODE=$$(rev_$(1)_ROUTE_MODE)),eco_function.tcl)
 
 # The new flops join the base level's chains in the same stage.
 $$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;

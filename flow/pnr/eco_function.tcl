@@ -334,6 +334,19 @@ if {![file exists $flow_dir/pnr/eco_route.tcl]} {
 source $flow_dir/pnr/eco_route.tcl
 source $flow_dir/pnr/scan.tcl
 
+# With ECO_ROUTE_MODE=room the edit round routes every signal net again
+# from a fresh global route (eco_room.tcl), since revision C's new nets
+# did not fit the tracks that the base route leaves (runs X47 and X62).
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE_MODE)]} {
+  set route_mode $::env(ECO_ROUTE_MODE)
+}
+if {$route_mode eq "room"} {
+  source $flow_dir/pnr/eco_room.tcl
+} elseif {$route_mode ne "incremental"} {
+  utl::error FLW 107 "eco: unknown route mode $route_mode"
+}
+
 # The fill goes before the snapshot and the parasitics. The route places
 # it again.
 remove_fillers
@@ -361,7 +374,11 @@ report_eco_timing "routed level"
 # --------------------------------------------------------------------------
 # Edits
 # --------------------------------------------------------------------------
-eco_route_start
+if {$route_mode eq "room"} {
+  eco_room_start
+} else {
+  eco_route_start
+}
 if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
   puts "eco: [dict size $::eco_cells] cells added, $::eco_removed removed, [dict size $::eco_nets] nets touched"
@@ -583,6 +600,8 @@ if {[llength $routed_nets] == 0} {
   filler_placement $filler_cells
   global_connect
   write_db $::env(OUTPUT_DB)
+} elseif {$route_mode eq "room"} {
+  eco_room_route $routed_nets
 } else {
   eco_route $routed_nets
 }

@@ -4,11 +4,21 @@
 # The base route leaves the incremental router too little room for a
 # large patch (revision C, runs X47 and X62), so every signal net of the
 # edit database loses its wire and the global and detailed routes start
-# again, in the passes of eco_route.tcl. Clock nets keep their wires
-# unless their pins changed, and no cell moves.
+# again, in passes like those of eco_route.tcl. Clock nets keep their
+# wires unless their pins changed, and no cell moves.
 #
 # Run as a script with INPUT_DB an edit database and ECO_ROOM_BASE its
-# routed base level, the file routes that database into OUTPUT_DB.
+# routed base level, the file routes that database into OUTPUT_DB. With
+# ECO_ROOM_PASS set, it is one detailed route pass of that route.
+
+# Each pass runs the router's whole schedule of iterations (its default
+# end of 64, and it stops once no marker is left). eco_route.tcl ends a
+# pass after the level's route_iterations, and each later pass begins the
+# schedule again: run X72's passes of seven iterations stood at 161 to
+# 168 markers, while the last three iterations of its first pass had still
+# removed 183, 53 and 20, and the later iterations of the schedule were
+# never reached.
+set eco_room_iterations 64
 
 proc eco_room_start {} {
   global min_routing_layer top_routing_layer clock_min_routing_layer route_adjustments
@@ -60,7 +70,7 @@ proc eco_room_route {touched} {
   puts $stream [join $nets "\n"]
   close $stream
 
-  # Route passes, each a session of eco_route.tcl
+  # Route passes, each a session of this file
   set edit_db ${stage}_edit.odb
   write_db $edit_db
   set input_db $::env(INPUT_DB)
@@ -70,15 +80,15 @@ proc eco_room_route {touched} {
   for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
     set start [clock seconds]
     file delete $status_file
-    set ::env(ECO_ROUTE_PASS) $pass
+    set ::env(ECO_ROOM_PASS) $pass
     set ::env(ECO_ROUTE_BASELINE) $baseline
     set ::env(INPUT_DB) $edit_db
     set failed [catch {
       exec [auto_execok openroad] -threads [thread_count] -no_init -exit -log ${stage}_route$pass.log \
-        [file join $::flow_dir pnr eco_route.tcl] >@ stdout 2>@ stderr
+        [file join $::flow_dir pnr eco_room.tcl] >@ stdout 2>@ stderr
     } message]
     set ::env(INPUT_DB) $input_db
-    unset ::env(ECO_ROUTE_PASS) ::env(ECO_ROUTE_BASELINE)
+    unset ::env(ECO_ROOM_PASS) ::env(ECO_ROUTE_BASELINE)
     if {$failed || ![file exists $status_file]} {
       utl::error FLW 103 "eco_room: pass $pass failed ([file tail ${stage}_route$pass.log]): $message"
     }
@@ -92,6 +102,20 @@ proc eco_room_route {touched} {
     }
   }
   utl::error FLW 105 "eco_room: [dict get $result violations] router violations left after $eco_route_passes passes"
+}
+
+# --------------------------------------------------------------------------
+# One pass: eco_route.tcl's pass with the whole schedule
+# --------------------------------------------------------------------------
+if {[info exists ::env(ECO_ROOM_PASS)]} {
+  source [file join [file dirname [info script]] open.tcl]
+  source $flow_dir/pnr/checks.tcl
+  source $flow_dir/pnr/eco_route.tcl
+  set stage [file rootname $::env(OUTPUT_DB)]
+  set route_iterations $eco_room_iterations
+  set ::env(ECO_ROUTE_PASS) $::env(ECO_ROOM_PASS)
+  eco_route_pass
+  exit
 }
 
 # --------------------------------------------------------------------------
