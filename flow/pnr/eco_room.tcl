@@ -4,8 +4,9 @@
 # The base route leaves the incremental router too little room for a
 # large patch (revision C, runs X47 and X62), so every signal net of the
 # edit database loses its wire and the global and detailed routes start
-# again, in passes like those of eco_route.tcl. Clock nets keep their
-# wires unless their pins changed, and no cell moves.
+# again, in passes like those of eco_route.tcl. Clock nets, and nets with
+# a pin on a register file, keep their wires unless the edits touched
+# them, and no cell moves.
 #
 # Run as a script with INPUT_DB an edit database and ECO_ROOM_BASE its
 # routed base level, the file routes that database into OUTPUT_DB. With
@@ -19,6 +20,20 @@
 # removed 183, 53 and 20, and the later iterations of the schedule were
 # never reached.
 set eco_room_iterations 64
+
+# A net on a register file's pin keeps its routed wire. The pins are 24 nm
+# squares on M4 at the file's left edge, beside its M4 obstruction and
+# supply rails, and with those nets routed again run X73's first pass
+# left all its 14 markers on three write-data nets, drawn on M4 across a
+# register file's obstruction and rails.
+proc eco_room_macro_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc eco_room_start {} {
   global min_routing_layer top_routing_layer clock_min_routing_layer route_adjustments
@@ -34,19 +49,26 @@ proc eco_room_route {touched} {
 
   # Wires taken off
   set clock_kept 0
+  set macro_kept 0
   set nets {}
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $touched} {
-      incr clock_kept
-      continue
+    if {[$net getName] ni $touched && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock_kept
+        continue
+      }
+      if {[eco_room_macro_net $net]} {
+        incr macro_kept
+        continue
+      }
     }
     eco_destroy_wire $net
     lappend nets [$net getName]
   }
-  utl::info FLW 100 "eco_room: [llength $nets] nets to route, $clock_kept clock nets keep their wires"
+  utl::info FLW 100 "eco_room: [llength $nets] nets to route, $clock_kept clock nets and $macro_kept register file nets keep their wires"
 
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $stage.congestion.rpt -verbose
 
