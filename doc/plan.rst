@@ -713,7 +713,10 @@ does. Its new nets cross the column between the tag pipeline and the
 recency matrix, where the base route leaves too few free tracks (runs X47
 and X62). In that mode every signal net loses its wire and the level is
 routed again from a fresh global route (flow/pnr/eco_room.tcl), while the
-clock nets keep their wires unless their pins changed and no cell moves.
+clock nets and the nets on the register files' pins keep their wires
+unless the edits touched them, and no cell moves. Routed again, three of
+the register files' write-data nets were drawn across a register file on
+M4 and held every marker left (run X73).
 Each detailed route pass there runs the router's whole schedule of
 iterations, since passes that ended after the level's seven iterations
 and began the schedule again stood at 161 to 168 markers (run X72).

@@ -32,9 +32,15 @@ with 352 cells added (limit 400) and gives SIGNOFF PASS on its ingress
 (runs X66 and V36), and its top gives SIGNOFF PASS with 30 checks (run
 V41, commit c0efb96), so revision B is signed off at every level, the
 unchanged slice by run V26. Revision C's patch holds 357 cells and its
-edit round meets setup on the placement estimate (run X47), but three
-attempts at its ECO route have not given a routed database, so it is not
-built and not signed off (runs/revisions.rst).
+edit round meets setup on the placement estimate (run X47). Its route
+through the column beside the slice's register files has not given a
+routed database by make: the room route of every signal net, now a make
+stage, left 14 markers, all on three write-data nets drawn across a
+register file (run X73). A scratch session that gave those nets their
+base wires back routed clean (run X75, setup +0.3 ps at SS after Vt swaps),
+and make's room mode now keeps the register files' nets (run X74, not
+ended). Revision C is therefore not built and not signed off
+(runs/revisions.rst).
 
 ## Targets and measured results
 
@@ -157,7 +163,7 @@ revision before it. The results are listed in the following table
 | Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs with the early start decided one cycle ahead (run X48); coverage and mutants not run on that RTL |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
 | ECO cells added or moved (limit 400) | 352 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X66) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
-| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); the ECO's detailed route left 787 markers around a cluster of 103 new cells and was stopped |
+| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); routed outside make only: +0.3 ps at SS and +0.6 ps at FF after Vt swaps, 35 patch pins over the slew limit (run X75) |
 | Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: SIGNOFF PASS, 30 checks, setup +6.3 ps, hold +2.4 ps (run V41) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
@@ -172,7 +178,9 @@ and `make scan_shift-rev_b` passes the 4 chains of revision B's ingress
 and the 23 of its top.
 A trial ECO stage that spreads the new cells under a density limit and
 may split the nets of ECO cells did not make revision C routable (runs
-X60 to X65) and was not kept.
+X60 to X65) and was not kept. The room mode's route of every signal net
+(runs X72 and X73) came down to the three nets of run X73, and neither
+the incremental route nor the spread cells did (runs X47 and X62).
 
 ## Layout of the repository
 
