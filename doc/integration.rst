@@ -325,10 +325,11 @@ VDD and VSS are not in the table. Their straps cross the die on M9.
 Revision A is signed off at every level: the slice and the ingress (runs
 V26 and V27) and the top built on them (run E18, sign-off run V38).
 Revision B is signed off at every level: its ingress (run V36), the
-unchanged slice (run V26) and its top (run V41). Revision C has no layout
-made by make: its route attempts left router markers, the last of them (run
-X73) 14 on three nets at a register file, and only a scratch session outside
-make has routed it clean (run X75, runs/revisions.rst). The last
+unchanged slice (run V26) and its top (run V41). Revision C has no final
+layout: its route attempts left router markers, the last of them (run
+X73) 14 on three nets at a register file. With those nets' wires kept, make
+routed it clean (run X74), and its later stages and views have not been run
+(runs/revisions.rst). The last
 sign-off run of each level gave the results in the following table.
 
 ============ ===== ============ ====== =================================================

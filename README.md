@@ -38,8 +38,9 @@ routed database by make: the room route of every signal net, now a make
 stage, left 14 markers, all on three write-data nets drawn across a
 register file (run X73). A scratch session that gave those nets their
 base wires back routed clean (run X75, setup +0.3 ps at SS after Vt swaps),
-and make's room mode now keeps the register files' nets (run X74, not
-ended). Revision C is therefore not built and not signed off
+and make's room mode, which now keeps the register files' nets, routed
+it clean (run X74, 10,278 s). Its later stages, final database and views
+have not been run, so revision C is not built and not signed off
 (runs/revisions.rst).
 
 ## Targets and measured results
