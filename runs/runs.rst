@@ -198,6 +198,6 @@ X70    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 X71    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
 X72    fbwc_slice   ECO route (C) 24           stopped   not read   not read   267      not read    not read   n/a        revisions.rst
 X73    fbwc_slice   ECO route (C) 24           stopped   not read   not read   293      not read    378        n/a        revisions.rst
-X74    fbwc_slice   ECO route (C) 24           not read  not read   not read   127      not read    378        n/a        revisions.rst
+X74    fbwc_slice   ECO route (C) 24           +0.3      not read   +1.3       127      not read    378        n/a        revisions.rst
 X75    fbwc_slice   ECO route (C) 24           +0.3      not read   +0.6       n/a      not read    378        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
