@@ -36,10 +36,11 @@ edit round meets setup on the placement estimate (run X47). Its route
 through the column beside the slice's register files has not given a
 routed database by make: the room route of every signal net, now a make
 stage, left 14 markers, all on three write-data nets drawn across a
-register file (run X73). A scratch session that gave those nets their
+register file (run X73, commit 6aca06c). A scratch session that gave those nets their
 base wires back routed clean (run X75, setup +0.3 ps at SS after Vt swaps),
 and make's room mode, which now keeps the register files' nets, routed
-it clean (run X74, 10,278 s). Its later stages, final database and views
+it clean (run X74, commit c0321a5, 10,278 s; setup +0.3 ps at SS and hold
++1.3 ps at FF after its Vt stage). Its later stages, final database and views
 have not been run, so revision C is not built and not signed off
 (runs/revisions.rst).
 
@@ -164,7 +165,7 @@ revision before it. The results are listed in the following table
 | Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs with the early start decided one cycle ahead (run X48); coverage and mutants not run on that RTL |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
 | ECO cells added or moved (limit 400) | 352 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X66) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
-| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); routed outside make only: +0.3 ps at SS and +0.6 ps at FF after Vt swaps, 35 patch pins over the slew limit (run X75) |
+| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); routed by make: +0.3 ps at SS and +1.3 ps at FF after the Vt stage, 16 pins over the slew limit before its swaps, repair round not run (run X74, commit c0321a5) |
 | Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: SIGNOFF PASS, 30 checks, setup +6.3 ps, hold +2.4 ps (run V41) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
