@@ -33,9 +33,9 @@ with 352 cells added (limit 400) and gives SIGNOFF PASS on its ingress
 V41, commit c0efb96), so revision B is signed off at every level, the
 unchanged slice by run V26. Revision C's patch holds 357 cells and its
 edit round meets setup on the placement estimate (run X47). Its route
-through the column beside the slice's register files has not given a
-routed database by make: the room route of every signal net, now a make
-stage, left 14 markers, all on three write-data nets drawn across a
+through the column beside the slice's register files took several
+attempts: the room route of every signal net, now a make stage, left 14
+markers, all on three write-data nets drawn across a
 register file (run X73, commit 6aca06c). A scratch session that gave those nets their
 base wires back routed clean (run X75, setup +0.3 ps at SS after Vt swaps),
 and make's room mode, which now keeps the register files' nets, routed
