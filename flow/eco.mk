@@ -57,6 +57,12 @@ rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_
 # signal net and routes them again from a fresh global route (run X70).
 rev_c_ROUTE_MODE  := room
 
+# Its repair and wire rounds route in passes of the router's whole
+# schedule: run X76's first pass of six iterations on the repair round
+# ended at 160 markers while still falling, and its second began again at
+# 162.
+rev_c_ROUTE_ITERATIONS := 64
+
 # Folders of each revision's levels. A partition that a revision leaves
 # as it is comes from the revision before, and every revision has a top
 # of its own, whose layout is revision A's merged with its partitions.
@@ -90,6 +96,7 @@ rev_$(1)_DIR   := $(BUILD_DIR)/rev_$(1)
 rev_$(1)_SRC   := $$(rev_$(1)_DIR)/src
 rev_$(1)_OUT   := $$(rev_$(1)_DIR)/$$(rev_$(1)_LEVEL)
 rev_$(1)_BASE  := $$($$(rev_$(1)_LEVEL)_OUT)
+rev_$(1)_ITERATIONS_ARG := $$(if $$(rev_$(1)_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$$(rev_$(1)_ROUTE_ITERATIONS))
 rev_$(1)_RTL   := $$(sort $$(addprefix $$(rev_$(1)_SRC)/,$(SYNTH_RTL)) $$(wildcard $$(rev_$(1)_SRC)/rtl/*.v))
 
 # patched tree
@@ -151,7 +158,7 @@ $$(rev_$(1)_OUT)/5_4_eco.odb: $$(rev_$(1)_OUT)/5_3_eco.odb $$(call hashed,$$($$(
 $$(rev_$(1)_OUT)/5_5_eco.odb: $$(rev_$(1)_OUT)/5_4_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_function.tcl $$(wildcard flow/pnr/eco_route.tcl))
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
-	  BASE_DB=$$(rev_$(1)_BASE)/6_final.odb,eco_function.tcl)
+	  BASE_DB=$$(rev_$(1)_BASE)/6_final.odb $$(rev_$(1)_ITERATIONS_ARG),eco_function.tcl)
 
 # Vt swaps once more on the new extraction, which keep the route
 $$(rev_$(1)_OUT)/5_6_eco.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
@@ -165,7 +172,7 @@ $$(rev_$(1)_OUT)/5_7_wire.odb: $$(rev_$(1)_OUT)/5_6_eco.odb $$(call hashed,$$($$
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_wire.tcl flow/pnr/eco_route.tcl flow/pnr/extract.tcl \
     flow/pnr/checks.tcl)
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
-	  MARKERS_DB=$$(@D)/5_5_eco.odb,eco_wire.tcl)
+	  MARKERS_DB=$$(@D)/5_5_eco.odb $$(rev_$(1)_ITERATIONS_ARG),eco_wire.tcl)
 
 # final database, netlist, DEF and SPEF
 $$(rev_$(1)_OUT)/6_final.odb: $$(rev_$(1)_OUT)/5_7_wire.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \

@@ -342,8 +342,15 @@ proc eco_route_pass {} {
   set_routing_layers -signal $::min_routing_layer-$::top_routing_layer \
     -clock $::clock_min_routing_layer-$::top_routing_layer
 
+  # A revision may give its passes a longer schedule than the level's own
+  # (ECO_ROUTE_ITERATIONS), since a pass that restarts the router's
+  # schedule after few iterations leaves the same markers behind.
+  set iterations $route_iterations
+  if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+    set iterations $::env(ECO_ROUTE_ITERATIONS)
+  }
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $stage.drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $stage.drc.rpt -droute_end_iter $iterations -verbose 1} message]
   set route_log [utl::teeStringEnd]
   set counts [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set count}]
 
