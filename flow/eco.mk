@@ -63,6 +63,11 @@ rev_c_ROUTE_MODE  := room
 # 162.
 rev_c_ROUTE_ITERATIONS := 64
 
+# Its Vt rounds hold the drive strength of every cell, since the swaps to
+# another one that the routed copy leaves out took run X74's database to
+# -34.6 ps at SS from the +0.3 ps that its session read.
+rev_c_VT_KEEP_SIZES := yes
+
 # Folders of each revision's levels. A partition that a revision leaves
 # as it is comes from the revision before, and every revision has a top
 # of its own, whose layout is revision A's merged with its partitions.
@@ -97,6 +102,7 @@ rev_$(1)_SRC   := $$(rev_$(1)_DIR)/src
 rev_$(1)_OUT   := $$(rev_$(1)_DIR)/$$(rev_$(1)_LEVEL)
 rev_$(1)_BASE  := $$($$(rev_$(1)_LEVEL)_OUT)
 rev_$(1)_ITERATIONS_ARG := $$(if $$(rev_$(1)_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$$(rev_$(1)_ROUTE_ITERATIONS))
+rev_$(1)_VT_ARG := $$(if $$(rev_$(1)_VT_KEEP_SIZES),ECO_VT_KEEP_SIZES=1)
 rev_$(1)_RTL   := $$(sort $$(addprefix $$(rev_$(1)_SRC)/,$(SYNTH_RTL)) $$(wildcard $$(rev_$(1)_SRC)/rtl/*.v))
 
 # patched tree
@@ -150,7 +156,7 @@ $$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;
 # its extracted parasitics follow, since they keep the routing.
 $$(rev_$(1)_OUT)/5_4_eco.odb: $$(rev_$(1)_OUT)/5_3_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_vt.tcl flow/pnr/checks.tcl)
-	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco_vt.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ $$(rev_$(1)_VT_ARG),eco_vt.tcl)
 
 # A second round on that extraction sizes and buffers the ECO's own cells
 # and swaps the Vt of routed ones, and routes again what it changed. A
@@ -163,7 +169,7 @@ $$(rev_$(1)_OUT)/5_5_eco.odb: $$(rev_$(1)_OUT)/5_4_eco.odb $$(call hashed,$$($$(
 # Vt swaps once more on the new extraction, which keep the route
 $$(rev_$(1)_OUT)/5_6_eco.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
     $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_vt.tcl flow/pnr/checks.tcl)
-	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@,eco_vt.tcl)
+	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ $$(rev_$(1)_VT_ARG),eco_vt.tcl)
 
 # Routed nets still over the slew or capacitance limit get a buffer along
 # their route (run V31: a patch cell's AOI21x1 over its capacitance limit

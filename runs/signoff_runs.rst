@@ -671,3 +671,51 @@ levels                           runs V36 (revision B's ingress), V26 (slice) PA
 The figures equal those of runs V39 and V40. Revision B therefore passes
 sign-off at every level: its ingress in run V36, the slice (unchanged) in
 run V26 and its top here. The run wrote its 26 figures to runs/signoff.csv.
+
+Runs V42 and V43: revision C's benches, coverage and mutants
+============================================================
+
+`signoff run signoff/fbwc_slice_c.toml --only design,bench,coverage,mutants
+-j 4` on revision C's patched tree, before (run V42, commit 761d9ba) and
+after (run V43, commit ff66cf0) the bench gained three directed phases of
+early eviction in the axi runs. The slice is tested through the top's
+bench, as fbwc_tb.dut.u_slice0 to u_slice3.
+
+================== ===================== =====================
+Figure             Run V42               Run V43
+================== ===================== =====================
+design             14 of 14              14 of 14
+bench              15 of 15              15 of 15
+coverage           3 of 3                3 of 3
+mutants (all)      29 of 30              29 of 30
+mutants (control)  17 of 20              19 of 20
+bench_cycles       11607                 11607
+uniform quads      4.0 a cycle           4.0 a cycle
+================== ===================== =====================
+
+Run V42 left four survivors, two of them in the early-eviction logic::
+
+    survivor 13 (all): fbwc_slice_evict.v:139: bit 0 of a constant inverted in 'if (reset) begin', in the logic of u_evict.beat_last
+    survivor 93 (control): fbwc_slice_tags.v:183: u_tags.entry_valid[15] inverted in ..., in the logic of u_tags.pair_any_valid
+    survivor 101 (control): fbwc_slice_tags.v:311: u_tags.prior_change stuck at 0 in '~prior_change', in the logic of u_tags.early_start
+    survivor 102 (control): fbwc_slice_tags.v:295: '~|(hits & oldest)' stuck at 0, in the logic of u_tags.decide_clear
+
+The new phases are a stream that writes every tile but the least recently
+written one while a 22nd tile joins (that tile must leave during the
+stream, and no other), a stream that always writes the least recently
+written tile (no tile may leave until it ends), and three new tiles in a
+row into 21 resident ones (exactly the three least recently written must
+leave, oldest first). test=axi,seed=2 now catches survivors 93 and 102.
+
+Two survivors stay, and neither changes the block's ports:
+
+- 101: early_go can be set only when the decide stage was empty or held a
+  hit on another entry than the oldest, so in the cycle it is set the
+  decide stage holds no quad with prior_change set, and the stuck term
+  equals the original one.
+- 13: beat_last is read at the top only as beat_valid & beat_last, and
+  beat_valid is low in reset. A bench of the slice alone could catch it;
+  the slice has none.
+
+The uniform and resident figures did not move, and in run V43 the twelve
+runs took 16.8 s of simulation together (rtl_simulation_s).

@@ -48,6 +48,31 @@ global_route -start_incremental
 # resizer otherwise prefers on a short miss, are turned off.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
 
+# The resizer's Vt move also picks other drive strengths, which the routed
+# copy below leaves out, so the session's closing figure was not the
+# database's (run X74: +0.3 ps in the session, -34.6 ps read from its
+# database). With ECO_VT_KEEP_SIZES those cells get their own master back
+# and are held, and the move runs again.
+if {[info exists ::env(ECO_VT_KEEP_SIZES)]} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set restored 0
+    foreach inst [[block] getInsts] {
+      set master_name [dict get $masters [$inst getName]]
+      set now [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_[A-Z]+$} $now {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]} {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        $inst setDoNotTouch 1
+        incr restored
+      }
+    }
+    if {$restored == 0} {
+      break
+    }
+    puts "eco: $restored swaps to another drive strength taken back (round $round)"
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
+  }
+}
+
 # Drivers of nets over the slew limit move to the faster flavour too.
 proc slew_violator_drivers {} {
   set drivers {}
