@@ -52,9 +52,10 @@ repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
 # copy below leaves out, so the session's closing figure was not the
 # database's (run X74: +0.3 ps in the session, -34.6 ps read from its
 # database). With ECO_VT_KEEP_SIZES those cells get their own master back
-# and are held, and the move runs again.
+# and are held, and the move runs again, three times at most. The last
+# round only takes them back.
 if {[info exists ::env(ECO_VT_KEEP_SIZES)]} {
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set restored 0
     foreach inst [[block] getInsts] {
       set master_name [dict get $masters [$inst getName]]
@@ -69,7 +70,9 @@ if {[info exists ::env(ECO_VT_KEEP_SIZES)]} {
       break
     }
     puts "eco: $restored swaps to another drive strength taken back (round $round)"
-    repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
+    if {$round < 4} {
+      repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
+    }
   }
 }
 
