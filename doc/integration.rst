@@ -328,8 +328,10 @@ Revision B is signed off at every level: its ingress (run V36), the
 unchanged slice (run V26) and its top (run V41). Revision C has no final
 layout: its route attempts left router markers, the last of them (run
 X73) 14 on three nets at a register file. With those nets' wires kept, make
-routed it clean (run X74), and its later stages and views have not been run
-(runs/revisions.rst). The last
+routed it clean (run X74), at -34.6 ps of setup at SS after its Vt stage;
+the repair round's route left four markers after 39 iterations (run X77),
+so its final database and views have not been made (runs/revisions.rst).
+The last
 sign-off run of each level gave the results in the following table.
 
 ============ ===== ============ ====== =================================================

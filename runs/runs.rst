@@ -15,6 +15,9 @@ bufs counts the hold buffers that the stage itself added. For a
 revision's patch run, Cells gives the cells that the patch adds, and for a
 bench run the runs passed. Sign-off runs (V) are listed in
 signoff_runs.rst and revisions.rst. Each run has a record in this folder.
+Run X74's setup was read from its written database by a later session (its
+Vt session's own figure, +0.3 ps, held drive-strength swaps that the
+database leaves out); run X75's is its session's own.
 
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
 Run    Level        Stage reached RESIDENT     WNS (ps)  TNS (ns)   Hold (ps)  Overflow Util.       Cells      Hold bufs  Record
@@ -198,6 +201,8 @@ X70    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 X71    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
 X72    fbwc_slice   ECO route (C) 24           stopped   not read   not read   267      not read    not read   n/a        revisions.rst
 X73    fbwc_slice   ECO route (C) 24           stopped   not read   not read   293      not read    378        n/a        revisions.rst
-X74    fbwc_slice   ECO route (C) 24           +0.3      not read   +1.3       127      not read    378        n/a        revisions.rst
+X74    fbwc_slice   ECO route (C) 24           -34.6     -1.68      +1.3       127      not read    378        n/a        revisions.rst
 X75    fbwc_slice   ECO route (C) 24           +0.3      not read   +0.6       n/a      not read    378        n/a        revisions.rst
+X76    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
+X77    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -37,12 +37,15 @@ through the column beside the slice's register files took several
 attempts: the room route of every signal net, now a make stage, left 14
 markers, all on three write-data nets drawn across a
 register file (run X73, commit 6aca06c). A scratch session that gave those nets their
-base wires back routed clean (run X75, setup +0.3 ps at SS after Vt swaps),
-and make's room mode, which now keeps the register files' nets, routed
-it clean (run X74, commit c0321a5, 10,278 s; setup +0.3 ps at SS and hold
-+1.3 ps at FF after its Vt stage). Its later stages, final database and views
-have not been run, so revision C is not built and not signed off
-(runs/revisions.rst).
+base wires back routed clean (run X75), and make's room mode, which now
+keeps the register files' nets, routed it clean (run X74, commit c0321a5,
+10,278 s). Its Vt stage's own figure (+0.3 ps at SS) held drive-strength
+swaps that its database leaves out: read from the database, setup is
+-34.6 ps at SS. The repair round's route did not finish (runs X76 and X77:
+four M2 shorts left after 39 iterations), so revision C has no final
+database, no views and no sign-off (runs/revisions.rst). The machine that
+held those databases was replaced, and they are rebuilt by make from the
+base on.
 
 ## Targets and measured results
 
@@ -162,10 +165,10 @@ revision before it. The results are listed in the following table
 
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
-| Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs with the early start decided one cycle ahead (run X48); coverage and mutants not run on that RTL |
+| Bench and coverage of the changed RTL | 16 of 16 runs, 100% (run B1) | 16 of 16 runs with the early start decided one cycle ahead (run X48); sign-off's design, bench, coverage and mutant checks pass, 29 of 30 mutants and 19 of 20 control mutants caught (run V43, commit ff66cf0) |
 | Service | urgent wait 9.0 mean, 9 max cycles under contention; normal 117.4 and 739 | uniform 4.000 quads/cycle (B 3.7786), new-tile stalls behind eviction reads 0 (B 498) |
 | ECO cells added or moved (limit 400) | 352 added, 0 moved (`make eco_count-b` passes on run E14's ingress, run X66) | 357 in the patch, 377 added after the edit round's repair (eco_count on the edit database, run X47); not built |
-| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); routed by make: +0.3 ps at SS and +1.3 ps at FF after the Vt stage, 16 pins over the slew limit before its swaps, repair round not run (run X74, commit c0321a5) |
+| Setup at SS, hold at FF | setup +12.1 ps, hold +2.3 ps (run V36) | +13.4 ps on the edit round's placement estimate (run X47); routed by make: -34.6 ps at SS read from the Vt stage's database (its session read +0.3 ps with swaps that the database leaves out; run X74, commit c0321a5); the repair round's route left 4 markers after 39 iterations (run X77) |
 | Sign-off | ingress on run E14: SIGNOFF PASS, 29 checks (run V36, after the wire stage buffered the patch's one pin over its capacitance limit, run X66); the revision's top on run E18: SIGNOFF PASS, 30 checks, setup +6.3 ps, hold +2.4 ps (run V41) | not run |
 
 Revision C's RTL was changed so that its early start is decided one cycle
