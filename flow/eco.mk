@@ -57,11 +57,13 @@ rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_
 # signal net and routes them again from a fresh global route (run X70).
 rev_c_ROUTE_MODE  := room
 
-# Its repair and wire rounds route in passes of the router's whole
-# schedule: run X76's first pass of six iterations on the repair round
-# ended at 160 markers while still falling, and its second began again at
-# 162.
-rev_c_ROUTE_ITERATIONS := 64
+# Its repair and wire rounds route in passes of 24 iterations, and the
+# nets of a pass's markers lose their wires for the next: run X76's first
+# pass of seven iterations on the repair round ended at 160 markers while
+# still falling, and its second began again at 162; run X77's pass of 64
+# reached 4 M2 shorts at iteration 22 and kept them to iteration 39.
+rev_c_ROUTE_ITERATIONS := 24
+rev_c_ROUTE_RIPUP      := yes
 
 # Its Vt rounds hold the drive strength of every cell, since the swaps to
 # another one that the routed copy leaves out took run X74's database to
@@ -101,7 +103,8 @@ rev_$(1)_DIR   := $(BUILD_DIR)/rev_$(1)
 rev_$(1)_SRC   := $$(rev_$(1)_DIR)/src
 rev_$(1)_OUT   := $$(rev_$(1)_DIR)/$$(rev_$(1)_LEVEL)
 rev_$(1)_BASE  := $$($$(rev_$(1)_LEVEL)_OUT)
-rev_$(1)_ITERATIONS_ARG := $$(if $$(rev_$(1)_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$$(rev_$(1)_ROUTE_ITERATIONS))
+rev_$(1)_ITERATIONS_ARG := $$(if $$(rev_$(1)_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$$(rev_$(1)_ROUTE_ITERATIONS)) \
+  $$(if $$(rev_$(1)_ROUTE_RIPUP),ECO_ROUTE_RIPUP=1)
 rev_$(1)_VT_ARG := $$(if $$(rev_$(1)_VT_KEEP_SIZES),ECO_VT_KEEP_SIZES=1)
 rev_$(1)_RTL   := $$(sort $$(addprefix $$(rev_$(1)_SRC)/,$(SYNTH_RTL)) $$(wildcard $$(rev_$(1)_SRC)/rtl/*.v))
 

@@ -402,6 +402,36 @@ proc eco_route_pass {} {
   }
   set summary "violations $new kept [llength $kept] iterations {$counts}"
   if {$new > 0} {
+    # A revision may have the signal nets of the markers that a pass leaves
+    # lose their wires (ECO_ROUTE_RIPUP), so that the next pass routes them
+    # from their guides: in run X77 four M2 shorts stood through the last
+    # 17 iterations of a pass, where the router only reroutes near them.
+    if {[info exists ::env(ECO_ROUTE_RIPUP)]} {
+      set ripped {}
+      foreach marker [eco_route_markers $stage.drc.rpt] {
+        if {[eco_marker_carried $marker $baseline]} {
+          continue
+        }
+        foreach source [lindex $marker 3] {
+          if {![string match net:* $source]} {
+            continue
+          }
+          set net [[block] findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
+              && [llength [$net getGuides]] > 0} {
+            dict set ripped [$net getName] $net
+          }
+        }
+      }
+      set stream [open ${stage}_route.nets a]
+      dict for {name net} $ripped {
+        eco_destroy_wire $net
+        puts $stream $name
+      }
+      close $stream
+      utl::info FLW 71 "eco_route: [dict size $ripped] nets of the pass's markers lose their wires"
+      append summary " ripped [dict size $ripped]"
+    }
     write_db $::env(INPUT_DB)
     set stream [open $status_file w]
     puts $stream "status violations $summary"
