@@ -719,3 +719,21 @@ Two survivors stay, and neither changes the block's ports:
 
 The uniform and resident figures did not move, and in run V43 the twelve
 runs took 16.8 s of simulation together (rtl_simulation_s).
+
+Run V44: the slice rebuilt by make on a new machine
+===================================================
+
+The machine that held every build was replaced, and its build folder with
+it. `make PNR_THREADS=8 final-fbwc_slice abstract-fbwc_slice` rebuilt the
+slice from synthesis in 60 minutes (commit 69b9d51, run E19; the ingress
+was built beside it at 6 threads). Placement gave run P9's 52.52% and
+17,054 cells again, the global route needed 36 hold buffers as in run
+G13, and the final database has run E13's 19,853 cells, 56.09%, setup
++8.3 ps at SS and hold +1.0 ps at FF (6_final.figures). `signoff run
+signoff/fbwc_slice.toml -j 2` on it (run V44, 35 minutes) gave::
+
+    SIGNOFF PASS fbwc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.008531 hold_slack_ns=0.000366 bench_uniform_quads_per_cycle=3.7786
+
+with the mutant survivors 10, 106 and 109 of run V8, so the rebuilt slice
+gives run V26's figures. Each figure was read from the run's own report.
