@@ -42,13 +42,16 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 # Planned as in the slice, with BUFx24 stages of up to 90 um and 12 loads a
 # level buffer, so that the column's 138 um trunk keeps two stages, its 688
 # leaves two levels, and the branches to port 3's register files, 265 um
-# from the pin, four stages (runs IC1 to IC6). The trunk is three times
-# the default width, at double spacing: at the default width the flops sat
-# at up to 407.6 ps on global-route parasitics, against 319.2 ps (runs IG3
-# and IG4).
+# from the pin, four stages (runs IC1 to IC6). The trunk is at the default
+# width, at double spacing, as in the signed-off ingress (runs IG3, R13,
+# E14). Three times the width put the flops at up to 319.2 ps on
+# global-route parasitics, against 407.6 ps (runs IG3 and IG4), but its
+# routed level failed the ECO stage: 17 router markers on the untouched
+# trunk wires (spacing to the M1 and M2 rails, non-rectangular M4) stood
+# through four passes (run E20).
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 set clock_trunk_reach       90.0
-set clock_trunk_width       *3
+set clock_trunk_width       *1
 set clock_trunk_spacing     *2
 set clock_gate_cluster_size 32
 set clock_gate_cluster_span 50.0
