@@ -374,3 +374,35 @@ The latest flops, at 365.5 ps, miss the 350 ps that the plan allows inside
 a partition. That is the default-width trunk (run IG3); the flow now
 builds the trunk at three times the width (runs IC9 and IG4), which is not
 yet routed.
+
+Run E20: the ingress rebuilt by make with the wide trunk
+========================================================
+
+On a new machine with an empty build folder, `make PNR_THREADS=6
+final-fbwc_ingress abstract-fbwc_ingress` (commit 69b9d51) built the
+ingress with the committed flow, whose trunk was then three times the
+default width (run IG4's setting, commit 030494f). The signed-off
+ingress (runs R13, E14, V27) had been routed from run IG3's tree at the
+default width, so this was the first route of the wide trunk. Placement
+gave run IP1's 47.39% and 47,959 cells again, the global route -13.4 ps of
+setup at SS and +6.3 ps of hold at FF (run IG4's figures), and the
+detailed route ended with no marker in 48 minutes.
+
+The ECO stage read setup -51.9 ps at SS over 71 endpoints, hold -18.2 ps
+at FF over 260 and 59 slew misses, and repaired them to +20.0 ps and
++2.0 ps with 405 cells added, 157 resized and 470 Vt swaps (run E14: 38,
+127 and 331). Its route of 1,235 nets failed::
+
+    eco_route: pass 1: status access violations none iterations {6454 290} (DRT-1231 at entry_signature[183]_reg/D)
+    eco_route: pass 2, 1953 s: status access violations none iterations {6472 285} nets {_03017_}
+    eco_route: pass 3, 2157 s: status violations violations 17 kept 0 iterations {6468 286 171 19 17 17 17 17}
+    eco_route: pass 4, 1762 s: status violations violations 17 kept 0 iterations {17 17 17 17 17 17}
+    eco_route: 17 router violations left after 4 passes
+
+Every one of the 17 markers lies on the trunk nets clock_trunk_1_net and
+clock_trunk_2_net, which the stage did not touch: 14 metal spacing
+markers to the VDD and VSS rails on M1 and M2, and 3 non-rectangular
+shapes on M4. The route stage's own report had none on them. The cause
+inside the router was not found. The trunk is set back to the default
+width (commit 6058a87), the setting of the signed-off ingress, and the
+ingress is built again from its floorplan with it.
