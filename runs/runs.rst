@@ -167,7 +167,7 @@ E16    fbwc_top     final         24           -48.7     -0.13      +2.2       n
 E17    fbwc_top     wire stage    24           stopped   not read   not read   n/a      not read    15,581     0          top_tree.rst
 E18    fbwc_top     final         24           -49.4     -0.13      +2.4       n/a      76.77%      15,581     0          top_tree.rst
 E19    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     0          signoff_runs.rst
-E20    fbwc_ingress routing ECO   24           stopped   not read   not read   n/a      49.93%      52,951     0          ingress_tree.rst
+E20    fbwc_ingress routing ECO   24           stopped   not read   not read   n/a      49.93%      52,951     not read   ingress_tree.rst
 X22    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        revisions.rst
 X23    fbwc_ingress ECO edit (B)  24           -77.1     not read   +2.3       n/a      not read    54,151     0          revisions.rst
 X24    fbwc_ingress ECO Vt (B)    24           -24.0     -0.07      +2.3       n/a      not read    54,151     0          revisions.rst
