@@ -16,7 +16,18 @@ the ingress (runs V26 and V27, runs/signoff_runs.rst), built by make
 and the top built by make on their views (runs T7 to E18,
 runs/top_tree.rst; sign-off run V38). The top's last four slew misses
 were long routes across the channel between the slice columns, which a
-wire stage on the routed database now buffers (run E18). The project's
+wire stage on the routed database now buffers (run E18). On a new
+machine with an empty build folder, make rebuilt the slice to run E13's
+database exactly (run E19, commit 69b9d51: 19,853 cells, setup +8.3 ps),
+and sign-off passed it again with run V26's figures (run V44). The
+ingress did not rebuild: the committed flow had set its clock trunk to
+three times the default width (commit 030494f), while the signed-off
+ingress was routed from the default-width tree (run IG3), and that wide
+trunk's first route failed the ECO stage with 17 router markers on the
+trunk wires (run E20). The trunk is back at the default width (commit
+6058a87); the ingress, the top and revision B have not yet been rebuilt
+and signed off at that commit, so the ingress, top and revision B sign-offs
+above stand on the databases of the earlier machine. The project's
 own scripts still fail on three items, listed in signoff/pending: the
 block's flat skew (211.2 ps at SS against 100 ps), 13 quad inputs timed
 flat (-38.5 ps at SS) and the ingress's placed utilization (47.39%
