@@ -331,6 +331,9 @@ X73) 14 on three nets at a register file. With those nets' wires kept, make
 routed it clean (run X74), at -34.6 ps of setup at SS after its Vt stage;
 the repair round's route left four markers after 39 iterations (run X77),
 so its final database and views have not been made (runs/revisions.rst).
+On a new machine, make rebuilt the slice to the signed-off database (run
+E19, sign-off run V44); the ingress, top and revision B were not yet
+rebuilt there, so their results below are those of the earlier builds.
 The last
 sign-off run of each level gave the results in the following table.
 

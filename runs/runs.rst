@@ -207,4 +207,5 @@ X74    fbwc_slice   ECO route (C) 24           -34.6     -1.68      +1.3       1
 X75    fbwc_slice   ECO route (C) 24           +0.3      not read   +0.6       n/a      not read    378        n/a        revisions.rst
 X76    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
 X77    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
+X78    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

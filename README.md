@@ -55,8 +55,9 @@ swaps that its database leaves out: read from the database, setup is
 -34.6 ps at SS. The repair round's route did not finish (runs X76 and X77:
 four M2 shorts left after 39 iterations), so revision C has no final
 database, no views and no sign-off (runs/revisions.rst). The machine that
-held those databases was replaced, and they are rebuilt by make from the
-base on.
+held those databases was replaced; on the rebuilt slice make repeated the
+patch and the edit round exactly, and its room route stood at one marker
+after 50 iterations (run X78), with the later stages not yet run.
 
 ## Targets and measured results
 
