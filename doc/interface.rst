@@ -216,15 +216,15 @@ flush_done     out   1      flush complete
 The flush is a four-phase handshake:
 
 1. The requester raises flush_req and holds it high until flush_done is 1.
-2. Every quadN_ready is 0 from the second rising edge after the first edge
-   that samples flush_req high. Quads transferred up to then belong to the
-   flush.
+2. No quad is transferred at or after the second rising edge after the
+   first edge that samples flush_req high. Quads transferred before it
+   belong to the flush.
 3. The block writes every quad that it has accepted into its tiles, then
    evicts every resident tile, and waits for the B response of every burst.
    It then raises flush_done.
-4. The requester lowers flush_req. flush_done falls once the block has
-   returned to normal operation, and only then do the ports accept quads
-   again. A new flush may be requested as soon as flush_done is 0.
+4. The requester lowers flush_req. flush_done falls on the edge after the
+   first edge that samples flush_req low, and only then do the ports accept
+   quads again. A new flush may be requested as soon as flush_done is 0.
 
 When flush_done rises, every byte of every accepted quad has been written to
 memory and acknowledged, and no tile is resident. A flush with no resident
@@ -232,7 +232,8 @@ tile completes without any burst. While a flush is in progress flush_req
 must not fall.
 
 A flush may also be started by software (CTRL.FLUSH, section 4). It behaves
-the same, except that it does not drive flush_done.
+the same, except that it does not drive flush_done. A pin flush requested
+during a software flush completes with it and raises flush_done.
 
 2.7 AXI4 write master
 ---------------------
@@ -269,13 +270,16 @@ axi_wstrb marks the bytes written by any quad since the tile became resident.
 A beat may have a zero strobe.
 
 The data of a strobed byte is the byte of the last quad transferred for that
-pixel key before the eviction. Bursts of one tile are issued in the order of
-their evictions. All bursts of one tile carry the same AXI ID, so the
+pixel key whose byte_mask enables it, before the eviction. A burst takes
+FB_BASE when its first beat is queued for the W channel, and AXI_ATTR when
+its AW is issued. Bursts of one tile are issued in the order of their
+evictions. All bursts of one tile carry the same AXI ID, so the
 subordinate keeps their order. The order of bursts of different tiles is
 free. W bursts follow the order of their AW transfers.
 
-axi_bready is 1 at all times outside reset. A response with an error code
-sets STATUS.AXI_ERROR, and the burst is not repeated. The block sends at most
+axi_bready falls within 6 core_clk edges after core_rst_n falls, rises 12
+or 13 edges after core_rst_n rises, and is 1 at all other times. A response
+with an error code sets STATUS.AXI_ERROR, and the burst is not repeated. The block sends at most
 16 bursts without a response, counting a burst from its AW transfer or its
 first W beat, whichever comes first. W beats of a burst may be presented
 before its AW transfer.
@@ -317,9 +321,9 @@ The node handles each frame as follows:
   for a write it is forwarded unchanged. An address with no register reads
   as 0 and ignores writes.
 
-A forwarded frame leaves the node no sooner than two ring_clk cycles after
-it arrived, as two words on consecutive cycles. An executed frame takes at
-most 16 ring_clk cycles from its header's arrival to its header's departure.
+A forwarded frame leaves the node two ring_clk cycles after it arrived, as
+two words on consecutive cycles. An executed frame takes at most 16
+ring_clk cycles from its header's arrival to its header's departure.
 The ring master must not send a frame until the previous one has returned,
 so at most one frame is on the ring. A frame whose words arrive on
 non-consecutive cycles is discarded.
@@ -328,10 +332,14 @@ non-consecutive cycles is discarded.
 =========================
 
 With every target tile resident, and quads spread evenly over the four
-slices, the block accepts four quads per cycle without a stall. On uniform
-traffic in which every tile takes 32 quads before it is evicted and the AXI
-subordinate is always ready, it accepts at least 3.5 quads per cycle. A quad
-accepted without contention reaches its tile storage within 12 cycles.
+slices (in every cycle the four ports present quads for four different
+slices), the block accepts four quads per cycle without a stall. On uniform
+traffic (every port presents a quad in every cycle, for a slice drawn
+uniformly at random, and a tile's 32 quads, each position twice, arrive on
+any ports) in which every tile takes 32 quads before it is evicted and the
+AXI subordinate is always ready, it accepts at least 3.5 quads per cycle.
+A quad accepted without contention reaches its tile storage within 12
+cycles.
 
 These figures hold while every urgent flag is 0. In revision B a slice that
 an urgent port requests grants only urgent ports, and a port accepts one
@@ -352,7 +360,8 @@ slice, and an eviction ends its residency and writes it to memory as one
 burst (2.7). The next quad of an evicted tile makes it resident again, and
 its next burst strobes only the bytes written since then. The slice orders
 its resident tiles by the last quad written to each, and the least recently
-written tile is the one whose last write is the oldest. The evictions are
+written tile is the one whose last write is the oldest. A zero-mask quad
+counts as a write to its tile in this order. The evictions are
 listed in the following table.
 
 ========= ======== ==========================================================
@@ -419,7 +428,7 @@ Address Name            Access Reset       Description
                                            bits 7:0 read 0
 0x08    FB_BASE_HI      rw     0           FB_BASE[39:32] in bits 7:0
 0x0C    AXI_ATTR        rw     0x003       bits 3:0 CACHE, bits 6:4 PROT
-0x10    STATUS          see    0           bit 0 AXI_ERROR (write 1 to clear),
+0x10    STATUS          see    0x4         bit 0 AXI_ERROR (write 1 to clear),
                         text               bit 1 FLUSH_BUSY (ro), bit 2 IDLE (ro)
 0x14    QUAD_COUNT      rw     0           quads accepted; a write clears it
 0x18    BURST_COUNT     rw     0           B responses received; a write clears
@@ -430,11 +439,19 @@ Address Name            Access Reset       Description
   software must set it before any quad is accepted.
 - CTRL.FLUSH: writing 1 starts a software flush, unless a flush is already
   in progress. The bit reads 1 until the flush completes. Writing 0 has no
-  effect.
-- STATUS.FLUSH_BUSY is 1 while a flush from either source is in progress.
+  effect. A write of 1 while a flush is in progress is ignored, and the bit
+  stays 0.
+- STATUS.AXI_ERROR: an error response in the cycle of the clearing write
+  leaves the bit set.
+- STATUS.FLUSH_BUSY is 1 from the start of a flush until two core_clk cycles
+  after flush_done falls (a pin flush) or until CTRL.FLUSH reads 0 (a
+  software flush).
 - STATUS.IDLE is 1 when no quad is held anywhere in the block, no tile is
   being evicted and no burst awaits a response. Resident tiles may remain.
-- The counters wrap at 2^32.
+- The counters wrap at 2^32. A quad is counted on the third core_clk edge
+  after its transfer, and a response on the edge after its handshake. An
+  event that reaches a counter on the edge of a clearing write is not
+  counted.
 
 Unused bits read 0 and ignore writes.
 
@@ -448,8 +465,9 @@ core_rst_n may be asserted at any time, with or without ring_rst_n. Its
 assertion and release are both synchronized to core_clk. After it is
 asserted, every quadN_ready and axi_bready falls on a core_clk edge, at most
 6 edges later, and before any logic behind them is reset. A quad transferred
-in those cycles is discarded by the reset. quadN_ready and axi_bready stay 0
-while core_rst_n is low and for at least 8 cycles after it rises.
+in those cycles is discarded by the reset. quadN_ready stays 0 while
+core_rst_n is low and for at least 8 cycles after it rises, and axi_bready
+rises 12 or 13 edges after core_rst_n rises (2.7).
 
 axi_awvalid and axi_wvalid are 0 whenever core_rst_n is low, because the
 AXI subordinate is reset by the same pin (see 5.3) and the AXI protocol
@@ -462,10 +480,14 @@ section 4 to their reset values, so ENABLE is 0 and the ports stay not
 ready until software sets it again. flush_done is 0, and a flush in
 progress is abandoned; the requester must lower flush_req.
 
-A ring frame that is being executed when the core reset arrives is
-discarded: it never leaves the node. Frames that arrive while the core is in
-reset and are addressed to this node are discarded too. Frames for other
-nodes are forwarded as usual.
+The node sees the core reset only through synchronizers. A frame whose
+execution ends within 4 ring_clk cycles after core_rst_n falls may still
+leave the node, with ACK and the register value from before the reset. A
+frame executed later is discarded and never leaves the node. Frames that
+arrive while the core is in reset and are addressed to this node are
+discarded too, and a frame for this node that arrives within 3 ring_clk
+cycles after core_rst_n rises may also be discarded. Frames for other nodes
+are forwarded as usual.
 
 5.2 Ring reset
 --------------
@@ -507,6 +529,7 @@ in effect.
 Every partition port is driven by a flop and captured by a flop on the other
 side. Each partition has core_clk, rst_n (a registered copy of the
 synchronized core reset), scan_en, scan_in[3:0] and scan_out[3:0].
+qbus_valid must be 0 until the third core_clk edge after rst_n rises.
 
 6.1 fbwc_ingress
 ----------------
@@ -552,7 +575,9 @@ ebus_data          out   256    pixel row of the evicted tile
 ebus_strb          out   32     byte strobes of that row
 ebus_tile          out   18     tile[19:2] of the evicted tile
 ebus_last          out   1      last beat of the tile
-evict_all          in    1      evict every resident tile (flush)
+evict_all          in    1      evict every resident tile (flush); quads
+                                that arrive while it is 1 are written, and
+                                their tiles evicted, before slice_idle
 slice_idle         out   1      input FIFO, pipeline and eviction buffer empty,
                                 no tile resident while evict_all is 1, and no
                                 early eviction due (revision C)
