@@ -1,20 +1,22 @@
 diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
 --- a/rtl/fbwc_allocator.v
 +++ b/rtl/fbwc_allocator.v
-@@ -6,6 +6,7 @@
+@@ -5,6 +5,7 @@
+   input  wire        clk,
    input  wire        reset,
    input  wire [15:0] request,
-   input  wire [3:0]  port_single,
 +  input  wire [3:0]  port_urgent,
    output wire [15:0] accept
  );
  
-@@ -36,8 +37,18 @@
+@@ -35,10 +36,20 @@
    reg  [7:0]  untaken;
    reg  [3:0]  hold;
    reg  [15:0] accept_pointer;
 +  reg  [3:0]  urgent;
    wire [15:0] grant;
+   wire [15:0] pointed;
+   wire [15:0] first;
  
 +  // urgent flags
 +  always @(posedge clk) begin
@@ -28,25 +30,28 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
    genvar p;
    genvar s;
  
-@@ -56,15 +67,23 @@
-     // place. Once the choice has gone untaken for HOLD_LIMIT cycles, the
-     // slice grants only the round-robin choice until it is taken, which
-     // bounds the wait of every request.
+@@ -79,6 +90,10 @@
+     // passes a requesting port. Once the choice has gone untaken for
+     // HOLD_LIMIT cycles, the slice grants only the choice until it is taken,
+     // which bounds the wait of every request.
 +    //
-+    // A requesting urgent port overrides both classes and the hold, and its
++    // A requesting urgent port overrides the classes and the hold, and its
 +    // grant is then the round-robin choice. The urgent select is placed last
 +    // because it comes from flops and requests, ahead of the class result.
      for (s = 0; s < 4; s = s + 1) begin : g_grant
        wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
-       wire [3:0] slice_single  = slice_request & port_single;
-+      wire [3:0] slice_urgent  = slice_request & urgent;
-       wire [3:0] single_grant  = round_robin(slice_single, grant_pointer[4*s +: 4]);
+       wire [3:0] claimed       = (s != 0 ? first[3:0]   : 4'd0)
+@@ -88,11 +103,15 @@
+       wire [3:0] free_request  = slice_request & ~claimed;
        wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
+       wire [3:0] free_grant    = round_robin(free_request, grant_pointer[4*s +: 4]);
++      wire [3:0] slice_urgent  = slice_request & urgent;
 +      wire [3:0] urgent_grant  = round_robin(slice_urgent, grant_pointer[4*s +: 4]);
-       wire       class_grant   = (|slice_single) & ~hold[s];
--      wire [3:0] slice_grant   = class_grant ? single_grant : any_grant;
 +      wire       urgent_active = |slice_urgent;
-+      wire [3:0] normal_grant  = class_grant ? single_grant : any_grant;
+       wire [3:0] other_grant   = (|free_request) ? free_grant : any_grant;
+       wire [3:0] class_grant   = (|first[4*s +: 4]) ? first[4*s +: 4] : other_grant;
+-      wire [3:0] slice_grant   = hold[s] ? any_grant : class_grant;
++      wire [3:0] normal_grant  = hold[s] ? any_grant : class_grant;
 +      wire [3:0] slice_grant   = urgent_active ? urgent_grant : normal_grant;
        wire [3:0] slice_accept  = {accept[12+s], accept[8+s], accept[4+s], accept[s]};
 -      wire       choice_taken  = |(slice_accept & any_grant);
@@ -85,10 +90,10 @@ diff -ruN a/rtl/fbwc_ingress.v b/rtl/fbwc_ingress.v
  
    input  wire         flush_req,
    output wire         flush_done,
-@@ -238,6 +230,7 @@
+@@ -230,6 +222,7 @@
+     .clk         (core_clk),
      .reset       (reset),
      .request     (request),
-     .port_single (head_single),
 +    .port_urgent ({quad3_urgent, quad2_urgent, quad1_urgent, quad0_urgent}),
      .accept      (accept)
    );

@@ -5,14 +5,13 @@ module fbwc_allocator (
   input  wire        clk,
   input  wire        reset,
   input  wire [15:0] request,
-  input  wire [3:0]  port_single,
   output wire [15:0] accept
 );
 
   // request and accept are indexed 4 * port + slice.
   // Request, grant and accept follow the one-iteration iSLIP scheme of
   // "Research on Scheduling Algorithms Based on Priority Input Queuing",
-  // section 2.
+  // section 2, with the grant step in three priority classes.
 
   // first requester at or after the one-hot pointer
   function [3:0] round_robin;
@@ -37,6 +36,8 @@ module fbwc_allocator (
   reg  [3:0]  hold;
   reg  [15:0] accept_pointer;
   wire [15:0] grant;
+  wire [15:0] pointed;
+  wire [15:0] first;
 
   genvar p;
   genvar s;
@@ -44,25 +45,52 @@ module fbwc_allocator (
   generate
 
     // ------------------------------------------------------------------------
+    // First choices
+    // ------------------------------------------------------------------------
+
+    // A slice's first choice is the port at its pointer, when that port
+    // requests it. Two slices that point at one port would lose a grant
+    // between them, so the higher slice gives way.
+    for (s = 0; s < 4; s = s + 1) begin : g_first
+      assign pointed[4*s +: 4] = grant_pointer[4*s +: 4]
+                               & {request[12+s], request[8+s], request[4+s], request[s]};
+
+      if (s == 0) begin : g_lowest
+        assign first[3:0] = pointed[3:0];
+      end else begin : g_higher
+        wire [3:0] lower_pointed = pointed[3:0]
+                                 | (s > 1 ? pointed[7:4]  : 4'd0)
+                                 | (s > 2 ? pointed[11:8] : 4'd0);
+
+        assign first[4*s +: 4] = pointed[4*s +: 4] & ~lower_pointed;
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Grant, one per slice
     // ------------------------------------------------------------------------
 
-    // A port with a single eligible head is granted first, so a slice with a
-    // backlog at every port goes to the port that no other slice can serve.
-    // Both round robins run in parallel, which keeps the class to one
-    // multiplexer.
+    // Without a first choice, a slice grants the first requester at or after
+    // its pointer that is no other slice's first choice, and only if there
+    // is none, its plain round-robin choice.
     //
-    // A grant that passes over the round-robin choice leaves the pointer in
-    // place. Once the choice has gone untaken for HOLD_LIMIT cycles, the
-    // slice grants only the round-robin choice until it is taken, which
-    // bounds the wait of every request.
+    // The pointer moves one past the round-robin choice when that choice is
+    // granted and accepted, and otherwise onto the choice, so it never
+    // passes a requesting port. Once the choice has gone untaken for
+    // HOLD_LIMIT cycles, the slice grants only the choice until it is taken,
+    // which bounds the wait of every request.
     for (s = 0; s < 4; s = s + 1) begin : g_grant
       wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
-      wire [3:0] slice_single  = slice_request & port_single;
-      wire [3:0] single_grant  = round_robin(slice_single, grant_pointer[4*s +: 4]);
+      wire [3:0] claimed       = (s != 0 ? first[3:0]   : 4'd0)
+                               | (s != 1 ? first[7:4]   : 4'd0)
+                               | (s != 2 ? first[11:8]  : 4'd0)
+                               | (s != 3 ? first[15:12] : 4'd0);
+      wire [3:0] free_request  = slice_request & ~claimed;
       wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
-      wire       class_grant   = (|slice_single) & ~hold[s];
-      wire [3:0] slice_grant   = class_grant ? single_grant : any_grant;
+      wire [3:0] free_grant    = round_robin(free_request, grant_pointer[4*s +: 4]);
+      wire [3:0] other_grant   = (|free_request) ? free_grant : any_grant;
+      wire [3:0] class_grant   = (|first[4*s +: 4]) ? first[4*s +: 4] : other_grant;
+      wire [3:0] slice_grant   = hold[s] ? any_grant : class_grant;
       wire [3:0] slice_accept  = {accept[12+s], accept[8+s], accept[4+s], accept[s]};
       wire       choice_taken  = |(slice_accept & any_grant);
 
@@ -76,6 +104,8 @@ module fbwc_allocator (
           grant_pointer[4*s +: 4] <= 4'b0001;
         end else if (choice_taken) begin
           grant_pointer[4*s +: 4] <= {slice_accept[2:0], slice_accept[3]};
+        end else if (|slice_request) begin
+          grant_pointer[4*s +: 4] <= any_grant;
         end
       end
 

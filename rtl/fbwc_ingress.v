@@ -100,15 +100,13 @@ module fbwc_ingress (
   wire [7:0]    stage_slice;
   wire [15:0]   stage_slice_select;
   wire [663:0]  stage_quad;
-  wire [47:0]   stage_signature;
+  wire [87:0]   stage_key;
 
-  wire [3071:0] entry_signature;
+  wire [5631:0] entry_key;
   wire [255:0]  entry_valid;
   wire [63:0]   queue_tail;
-  wire [63:0]   queue_newest;
   wire [63:0]   queue_count;
   wire [15:0]   head_ready;
-  wire [3:0]    head_single;
 
   wire [15:0]   read_select;
   wire [15:0]   read_slot;
@@ -137,11 +135,10 @@ module fbwc_ingress (
 
       wire [2:0]    other_new_valid;
       wire [11:0]   other_new_slice_select;
-      wire [35:0]   other_new_signature;
-      wire [2303:0] other_entry_signature;
+      wire [65:0]   other_new_key;
+      wire [4223:0] other_entry_key;
       wire [191:0]  other_entry_valid;
       wire [47:0]   other_tail;
-      wire [47:0]   other_newest;
       wire [11:0]   other_read_select;
       wire [11:0]   other_read_slot;
 
@@ -150,11 +147,10 @@ module fbwc_ingress (
 
         assign other_new_valid[j]                  = stage_valid[OTHER];
         assign other_new_slice_select[4*j +: 4]    = stage_slice_select[4*OTHER +: 4];
-        assign other_new_signature[12*j +: 12]     = stage_signature[12*OTHER +: 12];
-        assign other_entry_signature[768*j +: 768] = entry_signature[768*OTHER +: 768];
+        assign other_new_key[22*j +: 22]        = stage_key[22*OTHER +: 22];
+        assign other_entry_key[1408*j +: 1408] = entry_key[1408*OTHER +: 1408];
         assign other_entry_valid[64*j +: 64]       = entry_valid[64*OTHER +: 64];
         assign other_tail[16*j +: 16]              = queue_tail[16*OTHER +: 16];
-        assign other_newest[16*j +: 16]            = queue_newest[16*OTHER +: 16];
         assign other_read_select[4*j +: 4]         = read_select[4*OTHER +: 4];
         assign other_read_slot[4*j +: 4]           = read_slot[4*OTHER +: 4];
       end
@@ -180,21 +176,20 @@ module fbwc_ingress (
         .stage_slice        (stage_slice[2*p +: 2]),
         .stage_slice_select (stage_slice_select[4*p +: 4]),
         .stage_quad         (stage_quad[166*p +: 166]),
-        .stage_signature    (stage_signature[12*p +: 12])
+        .stage_key          (stage_key[22*p +: 22])
       );
 
       fbwc_arrival_compare #(
         .PORT (p)
       ) u_compare (
         .new_slice_select       (stage_slice_select[4*p +: 4]),
-        .new_signature          (stage_signature[12*p +: 12]),
+        .new_key                (stage_key[22*p +: 22]),
         .other_new_valid        (other_new_valid),
         .other_new_slice_select (other_new_slice_select),
-        .other_new_signature    (other_new_signature),
-        .other_entry_signature  (other_entry_signature),
+        .other_new_key          (other_new_key),
+        .other_entry_key        (other_entry_key),
         .other_entry_valid      (other_entry_valid),
         .other_tail             (other_tail),
-        .other_newest           (other_newest),
         .wait_match             (wait_match),
         .wait_slot              (wait_slot)
       );
@@ -207,18 +202,16 @@ module fbwc_ingress (
         .append_slice        (stage_slice[2*p +: 2]),
         .append_slice_select (stage_slice_select[4*p +: 4]),
         .append_quad         (stage_quad[166*p +: 166]),
-        .append_signature    (stage_signature[12*p +: 12]),
+        .append_key          (stage_key[22*p +: 22]),
         .append_wait         (wait_match),
         .append_wait_slot    (wait_slot),
         .other_read_select   (other_read_select),
         .other_read_slot     (other_read_slot),
         .accept              (accept[4*p +: 4]),
         .head_ready          (head_ready[4*p +: 4]),
-        .head_single         (head_single[p]),
-        .entry_signature     (entry_signature[768*p +: 768]),
+        .entry_key           (entry_key[1408*p +: 1408]),
         .entry_valid         (entry_valid[64*p +: 64]),
         .queue_tail          (queue_tail[16*p +: 16]),
-        .queue_newest        (queue_newest[16*p +: 16]),
         .queue_count         (queue_count[16*p +: 16]),
         .read_select         (read_select[4*p +: 4]),
         .read_slot           (read_slot[4*p +: 4]),
@@ -237,7 +230,6 @@ module fbwc_ingress (
     .clk         (core_clk),
     .reset       (reset),
     .request     (request),
-    .port_single (head_single),
     .accept      (accept)
   );
 

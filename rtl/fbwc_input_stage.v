@@ -20,7 +20,7 @@ module fbwc_input_stage (
   output wire [1:0]   stage_slice,
   output wire [3:0]   stage_slice_select,
   output wire [165:0] stage_quad,
-  output wire [11:0]  stage_signature
+  output wire [21:0]  stage_key
 );
 
   // --------------------------------------------------------------------------
@@ -38,12 +38,11 @@ module fbwc_input_stage (
   end
 
   // The stamp (bits 175:168) has no consumer inside the block, so it is not
-  // captured. The slice is held one-hot and the tile is folded before the
-  // flops, which takes a decoder and two XOR levels out of the compare cycle.
+  // captured. The slice is held one-hot, which takes a decoder out of the
+  // compare cycle.
   wire        capture_clock;
   reg [165:0] stage_data;
   reg [3:0]   slice_select;
-  reg [7:0]   folded_tile;
 
   fbwc_clock_gate u_capture_gate (
     .clk     (clk),
@@ -55,15 +54,14 @@ module fbwc_input_stage (
   always @(posedge capture_clock) begin
     stage_data   <= {quad_data[167:150], quad_data[147:0]};
     slice_select <= 4'd1 << quad_data[149:148];
-    folded_tile  <= quad_data[157:150] ^ quad_data[165:158] ^ {6'd0, quad_data[167:166]};
   end
 
   assign stage_slice_select = slice_select;
   assign stage_slice        = {slice_select[3] | slice_select[2], slice_select[3] | slice_select[1]};
   assign stage_quad         = stage_data;
 
-  // signature {qy, qx, folded tile}
-  assign stage_signature = {stage_data[147:146], stage_data[145:144], folded_tile};
+  // pixel key {qy, qx, tile[19:2]}
+  assign stage_key = {stage_data[147:144], stage_data[165:148]};
 
   // --------------------------------------------------------------------------
   // Ready

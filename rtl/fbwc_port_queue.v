@@ -10,7 +10,7 @@ module fbwc_port_queue (
   input  wire [1:0]    append_slice,
   input  wire [3:0]    append_slice_select,
   input  wire [165:0]  append_quad,
-  input  wire [11:0]   append_signature,
+  input  wire [21:0]   append_key,
   input  wire [2:0]    append_wait,
   input  wire [11:0]   append_wait_slot,
 
@@ -19,12 +19,10 @@ module fbwc_port_queue (
 
   input  wire [3:0]    accept,
   output wire [3:0]    head_ready,
-  output reg           head_single,
 
-  output wire [767:0]  entry_signature,
+  output wire [1407:0] entry_key,
   output wire [63:0]   entry_valid,
   output wire [15:0]   queue_tail,
-  output wire [15:0]   queue_newest,
   output wire [15:0]   queue_count,
 
   output reg  [3:0]    read_select,
@@ -68,7 +66,7 @@ module fbwc_port_queue (
 
       for (k = 0; k < 16; k = k + 1) begin : g_entry
 
-        reg  [11:0] signature;
+        reg  [21:0] key;
         reg  [11:0] wait_slot;
         reg  [2:0]  wait_flag;
         wire [2:0]  released;
@@ -83,7 +81,7 @@ module fbwc_port_queue (
         );
 
         always @(posedge entry_clock) begin
-          signature <= append_signature;
+          key       <= append_key;
           wait_slot <= append_wait_slot;
         end
 
@@ -101,7 +99,7 @@ module fbwc_port_queue (
         end
 
         assign entry_free[k] = ~|(wait_flag & ~released);
-        assign entry_signature[(16*s+k)*12 +: 12] = signature;
+        assign entry_key[(16*s+k)*22 +: 22] = key;
       end
 
       // ----------------------------------------------------------------------
@@ -143,24 +141,9 @@ module fbwc_port_queue (
       assign entry_valid[16*s +: 16] = valid;
       assign queue_head[4*s +: 4]    = head;
       assign queue_tail[4*s +: 4]    = tail;
-      assign queue_newest[4*s +: 4]  = tail - 4'd1;
       assign queue_count[4*s +: 4]   = count;
     end
   endgenerate
-
-  // --------------------------------------------------------------------------
-  // Single eligible head
-  // --------------------------------------------------------------------------
-
-  // Credits are left out, so the flag is a flop ahead of the allocator.
-  always @(posedge clk) begin
-    if (reset) begin
-      head_single <= 1'b0;
-    end else begin
-      head_single <= (ready_next == 4'b0001) | (ready_next == 4'b0010)
-                   | (ready_next == 4'b0100) | (ready_next == 4'b1000);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Read address of the accepted head
