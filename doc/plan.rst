@@ -104,26 +104,27 @@ not two.
 
 A port requests a slice when its queue for that slice is not empty, the head
 is eligible and the slice has a credit. Each slice grants one requesting
-port and each port accepts one granting slice, in a single iteration. The
-grant pointer moves one past the granted port only when the grant is
-accepted, and the accept pointer moves one past the accepted slice, as in
+port and each port accepts one granting slice, in a single iteration, as in
 "Research on Scheduling Algorithms Based on Priority Input Queuing",
-section 2.
+section 2. The accept pointer moves one past the accepted slice.
 
-Following the idea of the two-level priority in the same paper, requests
-fall into two classes. A port whose queues hold exactly one eligible head
-is in the high class, and a slice grants among high-class requests first.
-The flag is registered from the next-cycle head readiness and ignores
-credits, so the allocator path gains one multiplexer level.
+Following the priority levels of the same paper, the grant step has three
+classes. A slice's first choice is the port at its grant pointer when that
+port requests it. Two slices whose pointers name one requesting port would
+lose a grant between them, so the higher-numbered slice has no first choice
+then. A slice without a first choice grants the first requesting port at or
+after its pointer that is no other slice's first choice, and only if every
+requesting port is one, its round-robin choice (the first requesting port at
+or after the pointer). First choices never meet at a port, so grants meet
+only in the other two classes.
 
-A grant to a high-class port that passes over the slice's round-robin
-choice (the first requesting port at or after the grant pointer) leaves the
-grant pointer in place. The pointer moves one past the choice only when the
-choice is granted and accepted. When the choice has gone untaken in 2
-cycles with requests (K = 2), the slice grants nothing but its round-robin
-choice until that choice is accepted. The class flag alone can starve a
-port with two or more heads forever, because two high-class ports may hold
-two slices in every cycle.
+The grant pointer moves one past the round-robin choice when the choice is
+granted and accepted. Otherwise it moves onto the choice, which skips only
+ports that do not request. When the choice has gone untaken in 2 cycles with
+requests (K = 2), the slice grants nothing but its choice until that choice
+is accepted. The classes alone can starve a port, because a port that is
+another slice's first choice in every cycle is never granted by the free
+class.
 
 The rule bounds the wait. While slice s has a credit in every cycle, a
 waiting eligible head at slice s is accepted within 4K + 24 = 32 cycles.
@@ -136,18 +137,24 @@ pointer and the choice replaces the choice, which happens at most three
 times and costs at most 3 cycles each. A slice without credit grants
 nothing, and its wait is then set by the slice.
 
-The class is needed once one slice holds a backlog at every port, which
-happens after a head has waited on a false signature match. The traffic that
-keeps four slices busy then reaches each slice from the ports in descending
-order, while the grant pointer steps upward. Plain round robin grants the
-backlogged slice to a port that is also granted by its only other slice, so
-one slice idles in some cycles and the backlog grows until the ports' ready
-rule throttles them, and the resident workload with one shared fold settles
-at 3.2 quads per cycle. With the high class, the backlogged slice is granted
-to the one port that can use no other slice, and the ingress keeps 4.0
-quads per cycle after losing one slot. With K = 1 the round-robin phase
-comes too often and the same workload falls to between 3.2 and 3.95 quads
-per cycle.
+Plain one-iteration round robin lost about a sixth of the slots on uniform
+traffic. Its pointers stay apart only while every port requests every slice,
+and with about 13 of the 16 requests present, grants from two slices met
+at one port in most cycles. An ingress simulation with credits returned two
+cycles after each quad gives the figures of the following table (runs A1
+to A3, runs/allocator.rst).
+
+=============================== ============ =========== ===================
+Traffic                         Round robin  Classes     Maximum matching
+=============================== ============ =========== ===================
+Uniform, random slices          3.28 to 3.31 3.55 to 3.57 3.86 to 3.89
+Resident, legal same-key pairs  3.56 to 3.60 3.78 to 3.80 4.00
+Resident, four slices a cycle   4.00         4.00        4.00
+=============================== ============ =========== ===================
+
+The maximum matching column is an allocator that finds a maximum matching
+of the request matrix in every cycle, which the single iteration cannot.
+The longest wait of an eligible head in those runs was 11 cycles.
 
 4. Ordering
 ===========
@@ -157,16 +164,20 @@ transferred on an earlier edge, or on the same edge at a lower-numbered
 port. The sender's rule in the interface specification makes the transfer
 order of one pixel key agree with stamp order.
 
-Each queue entry keeps a 12-bit signature of its pixel key in flops. On
-append, the new quad is compared with the entries of the same slice queue at
-the other three ports and with the quads that lower-numbered ports append on
-the same edge. For each port with a match, the entry sets a wait bit and
-saves the slot of that queue's newest entry. The bit clears when that slot is
-popped. A head is eligible only when all its wait bits are clear.
+Each queue entry keeps its whole 22-bit pixel key (qy, qx and tile[19:2])
+in flops. On append, the new quad is compared with the entries of the same
+slice queue at the other three ports and with the quads that lower-numbered
+ports append on the same edge. For each port with a match, the entry sets a
+wait bit and saves a slot of that port's queue: the slot of the matching
+entry, or the newest slot when several entries match (repeats of one key on
+that port), or the slot being appended when the match is a lower port's
+append on the same edge. The bit clears when that slot is popped. A head is
+eligible only when all its wait bits are clear.
 
 The wait holds for as long as it takes, because it names a slot and not an
-age. A false signature match only delays a quad. The oldest entry of each
-slice queue set never waits on a younger one, so some head is always
+age. Every older entry with the same key at that port lies at or before the
+saved slot, so it has left the queue when the bit clears. The oldest entry
+of each slice queue set never waits on a younger one, so some head is always
 eligible and the queues cannot deadlock.
 
 5. Slice
