@@ -12,11 +12,16 @@ set supply_pin_layer   M6
 
 # floorplan
 # The die is as tall as the two slices and the channel between them (2 x
-# 108.0 + 10 um), so that the ingress column ends level with the slices.
+# 108.0 + 10 um), so that the ingress column ends level with the slices. Its
+# width is the one fixed with the block's outline at RTL freeze, so the core
+# no longer follows the cell area (the whole-key compare added a third).
 set target_utilization 0.46
-set placement_growth   1.06
-set core_height        223.83
 set core_margin        1.08
+
+proc core_size {areas} {
+  return {96.066 223.83}
+}
+
 set macro_halo         1.0
 set pin_channel        3.0
 set tap_distance       25
