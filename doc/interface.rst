@@ -122,7 +122,7 @@ loaded at edge k makes port N urgent in the allocation cycle that ends at
 edge k+1, and it then applies to every head that port N holds in its slice
 queues, whatever the pin was when those quads were transferred. A quad
 transferred at edge k first takes part in the allocation cycle that ends at
-edge k+2, so quadN_urgent must be 1 at edge k+1 for the quad to be urgent
+edge k+3, so quadN_urgent must be 1 at edge k+2 for the quad to be urgent
 from its first allocation.
 
 The flag changes nothing that the sender sees directly. quadN_ready and the

@@ -65,9 +65,9 @@ Latency                 12 cycles from transfer to tile storage
 
 A quad that meets no contention passes the stages in the following table,
 one register stage a cycle. Cycle 1 ends with the edge on which the quad is
-transferred, and the write lands in the tile storage at the end of cycle 10.
-The quad therefore takes 10 cycles from its transfer to its tile storage, 2
-cycles inside the limit of 12.
+transferred, and the write lands in the tile storage at the end of cycle 11.
+The quad therefore takes 11 cycles from its transfer to its tile storage, 1
+cycle inside the limit of 12.
 
 ===== ===================== =================================================
 Cycle Unit                  Work
@@ -76,24 +76,26 @@ Cycle Unit                  Work
                             a flop
 2     ingress queue         write the port buffer, append to the slice
                             queue, arrival compare
-3     allocator             request, grant and accept, take a credit
-4     ingress queue         read the accepted head from the port buffer
-5     ingress crossbar      select one port per slice and register it onto
+3     ingress queue         write the compare result into the entry as its
+                            wait bits and slots
+4     allocator             request, grant and accept, take a credit
+5     ingress queue         read the accepted head from the port buffer
+6     ingress crossbar      select one port per slice and register it onto
                             the quad bus
-6     slice input           capture the quad in the 12-entry input FIFO
-7     slice match stage     register the head's tag
-8     slice compare stage   compare it with the resident tags
-9     slice decide stage    hit, allocate or evict, pop the FIFO and free
+7     slice input           capture the quad in the 12-entry input FIFO
+8     slice match stage     register the head's tag
+9     slice compare stage   compare it with the resident tags
+10    slice decide stage    hit, allocate or evict, pop the FIFO and free
                             its credit
-10    slice storage         write two data macros and the mask macro
+11    slice storage         write two data macros and the mask macro
 ===== ===================== =================================================
 
 3.1 Credit loop
 ---------------
 
 The ingress holds 12 credits for each slice input FIFO. A credit is taken on
-accept (cycle 3) and freed when the decide stage pops the quad from the FIFO
-(cycle 9). The credit pulse is registered out of the slice and again in the
+accept (cycle 4) and freed when the decide stage pops the quad from the FIFO
+(cycle 10). The credit pulse is registered out of the slice and again in the
 ingress, so the loop from an accept to the next use of its credit is 9
 cycles. That is 2 cycles longer than first planned. The 12 credits
 therefore cover one further register stage in each direction (11 cycles),
@@ -167,12 +169,15 @@ order of one pixel key agree with stamp order.
 Each queue entry keeps its whole 22-bit pixel key (qy, qx and tile[19:2])
 in flops. On append, the new quad is compared with the entries of the same
 slice queue at the other three ports and with the quads that lower-numbered
-ports append on the same edge. For each port with a match, the entry sets a
-wait bit and saves a slot of that port's queue: the slot of the matching
-entry, or the newest slot when several entries match (repeats of one key on
-that port), or the slot being appended when the match is a lower port's
-append on the same edge. The bit clears when that slot is popped. A head is
-eligible only when all its wait bits are clear.
+ports append on the same edge. The compare result is registered, and one
+edge after its append the entry takes, for each port with a match, a wait
+bit and a slot of that port's queue: the slot of the matching entry, or the
+newest slot when several entries match (repeats of one key on that port), or
+the slot appended when the match is a lower port's append on the same edge.
+A pop of that slot on the append edge clears the bit at once, and a later
+pop clears it when it is seen, one edge late. The entry is not eligible in
+the cycle between, and a head is eligible only when all its wait bits are
+clear.
 
 The wait holds for as long as it takes, because it names a slot and not an
 age. Every older entry with the same key at that port lies at or before the

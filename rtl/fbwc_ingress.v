@@ -159,8 +159,9 @@ module fbwc_ingress (
       // Capture, compare and queue
       // ----------------------------------------------------------------------
 
-      wire [2:0]  wait_match;
-      wire [11:0] wait_slot;
+      wire [47:0] match_entry;
+      wire [2:0]  match_append;
+      wire [11:0] match_tail;
 
       fbwc_input_stage u_input (
         .clk                (core_clk),
@@ -190,8 +191,9 @@ module fbwc_ingress (
         .other_entry_key        (other_entry_key),
         .other_entry_valid      (other_entry_valid),
         .other_tail             (other_tail),
-        .wait_match             (wait_match),
-        .wait_slot              (wait_slot)
+        .match_entry            (match_entry),
+        .match_append           (match_append),
+        .match_tail             (match_tail)
       );
 
       fbwc_port_queue u_queue (
@@ -203,8 +205,9 @@ module fbwc_ingress (
         .append_slice_select (stage_slice_select[4*p +: 4]),
         .append_quad         (stage_quad[166*p +: 166]),
         .append_key          (stage_key[22*p +: 22]),
-        .append_wait         (wait_match),
-        .append_wait_slot    (wait_slot),
+        .match_entry         (match_entry),
+        .match_append        (match_append),
+        .match_tail          (match_tail),
         .other_read_select   (other_read_select),
         .other_read_slot     (other_read_slot),
         .accept              (accept[4*p +: 4]),

@@ -11,8 +11,9 @@ module fbwc_port_queue (
   input  wire [3:0]    append_slice_select,
   input  wire [165:0]  append_quad,
   input  wire [21:0]   append_key,
-  input  wire [2:0]    append_wait,
-  input  wire [11:0]   append_wait_slot,
+  input  wire [47:0]   match_entry,
+  input  wire [2:0]    match_append,
+  input  wire [11:0]   match_tail,
 
   input  wire [11:0]   other_read_select,
   input  wire [11:0]   other_read_slot,
@@ -33,14 +34,85 @@ module fbwc_port_queue (
   wire [15:0] queue_head;
   wire [3:0]  ready_next;
 
-  // Without a wait bit the new entry may be granted on the next cycle.
-  wire append_free = ~|append_wait;
+  // at least two bits set
+  function at_least_two;
+    input [15:0] bits;
+    reg   [3:0]  group_any;
+    reg   [3:0]  group_two;
+    integer g;
+    begin
+      for (g = 0; g < 4; g = g + 1) begin
+        group_any[g] = |bits[4*g +: 4];
+        group_two[g] = (bits[4*g] & (bits[4*g+1] | bits[4*g+2] | bits[4*g+3]))
+                     | (bits[4*g+1] & (bits[4*g+2] | bits[4*g+3]))
+                     | (bits[4*g+2] & bits[4*g+3]);
+      end
+      at_least_two = (|group_two)
+                   | (group_any[0] & (group_any[1] | group_any[2] | group_any[3]))
+                   | (group_any[1] & (group_any[2] | group_any[3]))
+                   | (group_any[2] & group_any[3]);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Wait of the last appended entry
+  // --------------------------------------------------------------------------
+
+  // The compare result is registered, and the appended entry takes its wait
+  // bits and slots one edge after its key, so that neither the compare nor
+  // the fanout to the 64 entries shares a cycle with the other. The entry is
+  // not eligible in that first cycle.
+  reg  [3:0]  fresh_select;
+  reg  [3:0]  fresh_index;
+  reg  [47:0] fresh_entry;
+  reg  [2:0]  fresh_append;
+  reg  [11:0] fresh_tail;
+  wire [2:0]  fresh_wait;
+  wire [11:0] fresh_slot;
+  wire [2:0]  fresh_released;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fresh_select <= 4'd0;
+    end else begin
+      fresh_select <= append_slice_select & {4{append_valid}};
+    end
+  end
+
+  always @(posedge clk) begin
+    fresh_index  <= queue_tail[4*append_slice +: 4];
+    fresh_entry  <= match_entry;
+    fresh_append <= match_append;
+    fresh_tail   <= match_tail;
+  end
 
   genvar s;
   genvar k;
   genvar j;
 
   generate
+
+    // A single match names its own slot. Two or more, which only repeats of
+    // one key on the other port give, wait for the newest slot, younger than
+    // all of them. A lower port's append on the same edge took the tail.
+    for (j = 0; j < 3; j = j + 1) begin : g_fresh
+      wire [15:0] hit = fresh_entry[16*j +: 16];
+      wire [3:0]  hit_slot;
+      wire [3:0]  tail = fresh_tail[4*j +: 4];
+
+      assign hit_slot[0] = |(hit & 16'hAAAA);
+      assign hit_slot[1] = |(hit & 16'hCCCC);
+      assign hit_slot[2] = |(hit & 16'hF0F0);
+      assign hit_slot[3] = |(hit & 16'hFF00);
+
+      assign fresh_wait[j]       = (|hit) | fresh_append[j];
+      assign fresh_slot[4*j +: 4] = fresh_append[j] ? tail : at_least_two(hit) ? tail - 4'd1 : hit_slot;
+
+      // a pop of the waited slot on the edge that appended the entry
+      assign fresh_released[j] = (|(fresh_select & other_read_select[4*j +: 4]))
+                               & (fresh_slot[4*j +: 4] == other_read_slot[4*j +: 4]);
+    end
+
     for (s = 0; s < 4; s = s + 1) begin : g_queue
 
       reg  [3:0]  head;
@@ -71,18 +143,30 @@ module fbwc_port_queue (
         reg  [2:0]  wait_flag;
         wire [2:0]  released;
         wire        write = push & tail_select[k];
-        wire        entry_clock;
+        wire        fresh = fresh_select[s] & (fresh_index == k);
+        wire        key_clock;
+        wire        slot_clock;
 
-        fbwc_clock_gate u_entry_gate (
+        fbwc_clock_gate u_key_gate (
           .clk     (clk),
           .enable  (write),
           .scan_en (scan_en),
-          .gclk    (entry_clock)
+          .gclk    (key_clock)
         );
 
-        always @(posedge entry_clock) begin
-          key       <= append_key;
-          wait_slot <= append_wait_slot;
+        fbwc_clock_gate u_slot_gate (
+          .clk     (clk),
+          .enable  (fresh),
+          .scan_en (scan_en),
+          .gclk    (slot_clock)
+        );
+
+        always @(posedge key_clock) begin
+          key <= append_key;
+        end
+
+        always @(posedge slot_clock) begin
+          wait_slot <= fresh_slot;
         end
 
         // release when the waited slot leaves its queue, one edge late
@@ -91,14 +175,14 @@ module fbwc_port_queue (
         end
 
         always @(posedge clk) begin
-          if (write) begin
-            wait_flag <= append_wait;
+          if (fresh) begin
+            wait_flag <= fresh_wait & ~fresh_released;
           end else begin
             wait_flag <= wait_flag & ~released;
           end
         end
 
-        assign entry_free[k] = ~|(wait_flag & ~released);
+        assign entry_free[k] = fresh ? ~|(fresh_wait & ~fresh_released) : ~|(wait_flag & ~released);
         assign entry_key[(16*s+k)*22 +: 22] = key;
       end
 
@@ -112,8 +196,8 @@ module fbwc_port_queue (
       wire head_free     = |(head_select & valid & entry_free);
       wire next_valid    = |(next_select & valid);
       wire next_free     = |(next_select & valid & entry_free);
-      wire stay_ready    = head_valid ? head_free : (push & append_free);
-      wire advance_ready = next_valid ? next_free : (push & append_free);
+      wire stay_ready    = head_valid & head_free;
+      wire advance_ready = next_valid & next_free;
 
       assign ready_next[s] = pop ? advance_ready : stay_ready;
 
