@@ -203,24 +203,15 @@ if {$no_spef} {
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
-# SIGNOFF_MODE holds scan_en by case analysis. clock_tree_built lets the
-# port budgets count from the propagated clock.
+# SIGNOFF_MODE takes the sign-off form of each mode: scan_en held at 0 in
+# func and timed as an input in shift. clock_tree_built lets the port
+# budgets count from the propagated clock.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 foreach line [captured [list read_sdc $sdc]] {
   problem "[file tail $sdc]: $line"
 }
 set_propagated_clock [all_clocks]
-
-# OpenSTA disables a clock gate's CLK to GCLK arcs as constant when its SE
-# pin is held at 1, so in shift mode most sinks saw no clock. scan_en is
-# freed again there, and paths from it are not timed since it stays at 1
-# through the shift: the scan and the functional paths are both timed at
-# the shift period, a superset of the shift paths.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 
 # The top's SDC sees no macro. Their views are typical only, so they get
 # the 10% of the partition SDCs.

@@ -43,6 +43,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_en is held at 0 in func and timed in shift, with the top's 350 ps
+# to the partition pin.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 0.35]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"

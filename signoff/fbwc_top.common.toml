@@ -47,8 +47,10 @@ modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# scan_en is held at 0 in func. In shift it has the scan ports' budget
+# against each clock.
 [[timing.port]]
-name      = ["scan_in", "scan_out"]
+name      = ["scan_in", "scan_out", "scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
@@ -98,25 +100,25 @@ reason = "every burst is 8 beats of 32 bytes (INCR) to a 256-byte aligned tile"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each reset pin enters a two-flop synchronizer of its own clock, which synchronizes assertion and release"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_ready_rst_n_reg", "ring_link_rst_n_reg"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the synchronized core reset is taken into ring_clk, and the ring half's link reset back into core_clk, each by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ring_request_reg", "core_acknowledge_reg"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "request and acknowledge toggles of the register handshake between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["ring_write_reg", "ring_address[*]_reg", "ring_data[*]_reg", "core_acknowledge_data[*]_reg"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "held data of the register handshake, stable from before its toggle until the other side has taken it"
 
 # The func mode's SDC leaves the scan inputs untimed, which makes them
