@@ -93,8 +93,8 @@ Liberty views.
 
 The SDC files are written by the timer from constraints/fbwc_top_func.sdc
 and constraints/fbwc_top_shift.sdc on the top's final database, in ps and
-fF. scan_en is held at the mode's value by case analysis, as sign-off holds
-it. Each port budget is relative to the clock arrival at one register of
+fF. scan_en is held at 0 by case analysis in func and is a timed input in
+shift, as sign-off has it. Each port budget is relative to the clock arrival at one register of
 the top (the -reference_pin of set_input_delay and set_output_delay),
 chosen nearest the registers' mean latency at SS and at FF (section 4).
 In revisions A and B built on run E18 it is
@@ -172,10 +172,11 @@ scan_in[21:0], scan_out[21:0]                      core_clk 0 to 500 ps 0 to 500
 scan_in[22], scan_out[22]                          ring_clk 0 to 4.0 ns 0 to 4.0 ns
 ================================================== ======== =========== ============
 
-In the shift mode core_clk runs at 10 ns and scan_en is 1. The scan
-budgets of chains 0 to 21 grow to 4.0 ns, and the other budgets stay as
-written. scan_en changes only while the clocks run at the shift period,
-and each mode holds it at its value. Every input, the clock pins
+In the shift mode core_clk runs at 10 ns. The scan budgets of chains 0 to
+21 grow to 4.0 ns, and the other budgets stay as written. scan_en changes
+only while the clocks run at the shift period. In shift it has 0 to 4.0 ns
+against core_clk and against ring_clk, and is timed to every SE pin, with
+one shift period between the clocks through it. Every input, the clock pins
 included, is driven by a BUFx4_ASAP7_75t_R, and every output carries
 10 fF. Cells and nets are derated by 5% early and late.
 

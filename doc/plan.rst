@@ -259,8 +259,9 @@ core_rst_n  core                            synchronized assertion and release
 ring_rst_n  ring                            synchronized assertion and release
 =========== ====== =========== ============ ===================================
 
-There are two sign-off modes. In func, scan_en is 0. In shift, scan_en is 1
-and both clocks run at 100 MHz. Capture uses the functional clocks and is
+There are two sign-off modes. In func, scan_en is 0. In shift, both clocks
+run at 100 MHz and scan_en is a timed input, so that its paths to the SE
+pins of the scan flops and clock gates are checked for setup and hold. Capture uses the functional clocks and is
 timed by func. The scan ports carry no function in func, so sign-off times
 them in shift only, with 4.0 ns budgets at the block's pins. The flow keeps
 a 500 ps budget on them in func as well, so that the chains' first and last
@@ -628,7 +629,7 @@ quad buses, eviction buses,     720         250 ps left inside the partition
 flush and status
 ingress quad and flush pins     540         520 ps at the block and 20 ps of
                                             top route
-scan_en                         350         flow only, constant in sign-off
+scan_en                         350         shift, and func in the flow only
 =============================== =========== ===================================
 
 A partition port keeps 250 ps inside the partition (1,000 ps less 720 ps
@@ -643,10 +644,10 @@ block's outputs carry 10 fF at the top. Cells and nets are derated by 5%,
 and the macros by 10%, because their Liberty views are typical only.
 Figures that rest on those views are estimates.
 
-scan_en only changes while the clocks run at the shift period, and
-sign-off holds it at the mode's value by case analysis. The flow still
-times it at the functional clock, so that the shift paths are placed and
-repaired for hold. Each partition gets 650 ps for its own scan_en tree and
+scan_en only changes while the clocks run at the shift period. Sign-off
+holds it at 0 in func and times it in shift with the budgets of the table
+(4.0 ns at the block's pin). The flow times it at the functional clock, so
+that its tree and the shift paths are placed and repaired for hold. Each partition gets 650 ps for its own scan_en tree and
 the top 350 ps from its pin to the partition pins. With no budget the
 slices' trees took 915 ps, which the top could not meet (run T1). The tree
 is built again once the clock gates and their clones are final, because a
