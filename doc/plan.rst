@@ -174,10 +174,10 @@ edge after its append the entry takes, for each port with a match, a wait
 bit and a slot of that port's queue: the slot of the matching entry, or the
 newest slot when several entries match (repeats of one key on that port), or
 the slot appended when the match is a lower port's append on the same edge.
-A pop of that slot on the append edge clears the bit at once, and a later
-pop clears it when it is seen, one edge late. The entry is not eligible in
-the cycle between, and a head is eligible only when all its wait bits are
-clear.
+A pop of that slot on the append edge is found in the cycle between and
+clears the bit one edge later, and a later pop clears it when it is seen,
+one edge late. In the cycle between the entry is eligible only without any
+match, and a head is eligible only when all its wait bits are clear.
 
 The wait holds for as long as it takes, because it names a slot and not an
 age. Every older entry with the same key at that port lies at or before the

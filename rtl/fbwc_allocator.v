@@ -72,7 +72,10 @@ module fbwc_allocator (
 
     // Without a first choice, a slice grants the first requester at or after
     // its pointer that is no other slice's first choice, and only if there
-    // is none, its plain round-robin choice.
+    // is none, its plain round-robin choice. A port that another slice points
+    // at and that lost the tie is the first choice of a lower slice, so the
+    // pointed ports of the other slices serve as their first choices here,
+    // one gate level shorter.
     //
     // The pointer moves one past the round-robin choice when that choice is
     // granted and accepted, and otherwise onto the choice, so it never
@@ -81,10 +84,10 @@ module fbwc_allocator (
     // which bounds the wait of every request.
     for (s = 0; s < 4; s = s + 1) begin : g_grant
       wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
-      wire [3:0] claimed       = (s != 0 ? first[3:0]   : 4'd0)
-                               | (s != 1 ? first[7:4]   : 4'd0)
-                               | (s != 2 ? first[11:8]  : 4'd0)
-                               | (s != 3 ? first[15:12] : 4'd0);
+      wire [3:0] claimed       = (s != 0 ? pointed[3:0]   : 4'd0)
+                               | (s != 1 ? pointed[7:4]   : 4'd0)
+                               | (s != 2 ? pointed[11:8]  : 4'd0)
+                               | (s != 3 ? pointed[15:12] : 4'd0);
       wire [3:0] free_request  = slice_request & ~claimed;
       wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
       wire [3:0] free_grant    = round_robin(free_request, grant_pointer[4*s +: 4]);

@@ -5,6 +5,7 @@ module fbwc_arrival_compare #(
   parameter PORT = 0
 ) (
   input  wire [3:0]     new_slice_select,
+  input  wire [23:0]    compare_select,
   input  wire [21:0]    new_key,
 
   input  wire [2:0]     other_new_valid,
@@ -34,14 +35,15 @@ module fbwc_arrival_compare #(
       // and released one edge later, together with every other pop.
 
       for (k = 0; k < 16; k = k + 1) begin : g_entry
-        wire [21:0] key   = ({22{new_slice_select[0]}} & other_entry_key[j*1408 + ( 0+k)*22 +: 22])
-                          | ({22{new_slice_select[1]}} & other_entry_key[j*1408 + (16+k)*22 +: 22])
-                          | ({22{new_slice_select[2]}} & other_entry_key[j*1408 + (32+k)*22 +: 22])
-                          | ({22{new_slice_select[3]}} & other_entry_key[j*1408 + (48+k)*22 +: 22]);
-        wire        valid = (new_slice_select[0] & other_entry_valid[j*64 +  0 + k])
-                          | (new_slice_select[1] & other_entry_valid[j*64 + 16 + k])
-                          | (new_slice_select[2] & other_entry_valid[j*64 + 32 + k])
-                          | (new_slice_select[3] & other_entry_valid[j*64 + 48 + k]);
+        wire [3:0]  select = compare_select[4*(2*j + k/8) +: 4];
+        wire [21:0] key    = ({22{select[0]}} & other_entry_key[j*1408 + ( 0+k)*22 +: 22])
+                           | ({22{select[1]}} & other_entry_key[j*1408 + (16+k)*22 +: 22])
+                           | ({22{select[2]}} & other_entry_key[j*1408 + (32+k)*22 +: 22])
+                           | ({22{select[3]}} & other_entry_key[j*1408 + (48+k)*22 +: 22]);
+        wire        valid  = (select[0] & other_entry_valid[j*64 +  0 + k])
+                           | (select[1] & other_entry_valid[j*64 + 16 + k])
+                           | (select[2] & other_entry_valid[j*64 + 32 + k])
+                           | (select[3] & other_entry_valid[j*64 + 48 + k]);
         assign match_entry[16*j + k] = valid & (key == new_key);
       end
 

@@ -99,6 +99,7 @@ module fbwc_ingress (
 
   wire [7:0]    stage_slice;
   wire [15:0]   stage_slice_select;
+  wire [95:0]   compare_select;
   wire [663:0]  stage_quad;
   wire [87:0]   stage_key;
 
@@ -176,6 +177,7 @@ module fbwc_ingress (
         .stage_valid        (stage_valid[p]),
         .stage_slice        (stage_slice[2*p +: 2]),
         .stage_slice_select (stage_slice_select[4*p +: 4]),
+        .compare_select     (compare_select[24*p +: 24]),
         .stage_quad         (stage_quad[166*p +: 166]),
         .stage_key          (stage_key[22*p +: 22])
       );
@@ -184,6 +186,7 @@ module fbwc_ingress (
         .PORT (p)
       ) u_compare (
         .new_slice_select       (stage_slice_select[4*p +: 4]),
+        .compare_select         (compare_select[24*p +: 24]),
         .new_key                (stage_key[22*p +: 22]),
         .other_new_valid        (other_new_valid),
         .other_new_slice_select (other_new_slice_select),

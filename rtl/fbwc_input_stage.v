@@ -19,6 +19,7 @@ module fbwc_input_stage (
   output reg          stage_valid,
   output wire [1:0]   stage_slice,
   output wire [3:0]   stage_slice_select,
+  output wire [23:0]  compare_select,
   output wire [165:0] stage_quad,
   output wire [21:0]  stage_key
 );
@@ -55,6 +56,17 @@ module fbwc_input_stage (
     stage_data   <= {quad_data[167:150], quad_data[147:0]};
     slice_select <= 4'd1 << quad_data[149:148];
   end
+
+  // Six copies of the slice select steer the key multiplexers of the
+  // compare, each 22 x 4 x 8 of them, which one flop drives only through
+  // four buffer levels.
+  (* keep *) reg [23:0] select_copy;
+
+  always @(posedge capture_clock) begin
+    select_copy <= {6{4'd1 << quad_data[149:148]}};
+  end
+
+  assign compare_select = select_copy;
 
   assign stage_slice_select = slice_select;
   assign stage_slice        = {slice_select[3] | slice_select[2], slice_select[3] | slice_select[1]};

@@ -60,8 +60,9 @@ module fbwc_port_queue (
 
   // The compare result is registered, and the appended entry takes its wait
   // bits and slots one edge after its key, so that neither the compare nor
-  // the fanout to the 64 entries shares a cycle with the other. The entry is
-  // not eligible in that first cycle.
+  // the fanout to the 64 entries shares a cycle with the other. A pop of the
+  // waited slot on the append edge is found in that cycle and released in
+  // the next. The entry is eligible in its first cycle only without a wait.
   reg  [3:0]  fresh_select;
   reg  [3:0]  fresh_index;
   reg  [47:0] fresh_entry;
@@ -69,21 +70,28 @@ module fbwc_port_queue (
   reg  [11:0] fresh_tail;
   wire [2:0]  fresh_wait;
   wire [11:0] fresh_slot;
-  wire [2:0]  fresh_released;
+  wire [2:0]  fresh_popped;
+  reg  [3:0]  settled_select;
+  reg  [3:0]  settled_index;
+  reg  [2:0]  settled_popped;
 
   always @(posedge clk) begin
     if (reset) begin
-      fresh_select <= 4'd0;
+      fresh_select   <= 4'd0;
+      settled_select <= 4'd0;
     end else begin
-      fresh_select <= append_slice_select & {4{append_valid}};
+      fresh_select   <= append_slice_select & {4{append_valid}};
+      settled_select <= fresh_select;
     end
   end
 
   always @(posedge clk) begin
-    fresh_index  <= queue_tail[4*append_slice +: 4];
-    fresh_entry  <= match_entry;
-    fresh_append <= match_append;
-    fresh_tail   <= match_tail;
+    fresh_index    <= queue_tail[4*append_slice +: 4];
+    fresh_entry    <= match_entry;
+    fresh_append   <= match_append;
+    fresh_tail     <= match_tail;
+    settled_index  <= fresh_index;
+    settled_popped <= fresh_popped;
   end
 
   genvar s;
@@ -109,8 +117,8 @@ module fbwc_port_queue (
       assign fresh_slot[4*j +: 4] = fresh_append[j] ? tail : at_least_two(hit) ? tail - 4'd1 : hit_slot;
 
       // a pop of the waited slot on the edge that appended the entry
-      assign fresh_released[j] = (|(fresh_select & other_read_select[4*j +: 4]))
-                               & (fresh_slot[4*j +: 4] == other_read_slot[4*j +: 4]);
+      assign fresh_popped[j] = (|(fresh_select & other_read_select[4*j +: 4]))
+                             & (fresh_slot[4*j +: 4] == other_read_slot[4*j +: 4]);
     end
 
     for (s = 0; s < 4; s = s + 1) begin : g_queue
@@ -143,7 +151,8 @@ module fbwc_port_queue (
         reg  [2:0]  wait_flag;
         wire [2:0]  released;
         wire        write = push & tail_select[k];
-        wire        fresh = fresh_select[s] & (fresh_index == k);
+        wire        fresh   = fresh_select[s] & (fresh_index == k);
+        wire        settled = settled_select[s] & (settled_index == k);
         wire        key_clock;
         wire        slot_clock;
 
@@ -171,18 +180,19 @@ module fbwc_port_queue (
 
         // release when the waited slot leaves its queue, one edge late
         for (j = 0; j < 3; j = j + 1) begin : g_release
-          assign released[j] = slice_read[j] & (wait_slot[4*j +: 4] == other_read_slot[4*j +: 4]);
+          assign released[j] = (slice_read[j] & (wait_slot[4*j +: 4] == other_read_slot[4*j +: 4]))
+                             | (settled & settled_popped[j]);
         end
 
         always @(posedge clk) begin
           if (fresh) begin
-            wait_flag <= fresh_wait & ~fresh_released;
+            wait_flag <= fresh_wait;
           end else begin
             wait_flag <= wait_flag & ~released;
           end
         end
 
-        assign entry_free[k] = fresh ? ~|(fresh_wait & ~fresh_released) : ~|(wait_flag & ~released);
+        assign entry_free[k] = fresh ? ~|fresh_wait : ~|(wait_flag & ~released);
         assign entry_key[(16*s+k)*22 +: 22] = key;
       end
 
