@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=resident +alias=1",
+      "+test=resident +seed=3",
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",

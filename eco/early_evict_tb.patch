@@ -1,6 +1,6 @@
 --- a/tb/fbwc_tb.sv
 +++ b/tb/fbwc_tb.sv
-@@ -683,6 +683,10 @@
+@@ -707,12 +707,16 @@
    // ==========================================================================
    // Resident tiles: four quads a cycle
    // ==========================================================================
@@ -8,62 +8,67 @@
 +  // free, so only 21 tiles stay resident without being evicted.
 +  localparam int RESIDENT_LIMIT = 21;
 +
+   // Every port writes tiles of its own, so no pixel key is shared between
+   // ports and no quad may wait. With +shared=1, 0.4% of the quads repeat the
+   // pixel key that another port transferred at the previous edge, which is
+   // legal but makes the quad wait. The rate is then printed with no limit.
    task automatic run_resident();
-     int tiles [4][$];
-     int keys [4][$];
-@@ -692,7 +696,7 @@
-     longint quads_end;
-     real rate;
-     int alias_pair;
 -    localparam int TILES_PER_SLICE = 24;
 +    localparam int TILES_PER_SLICE = RESIDENT_LIMIT;
-     localparam int WARMUP = 300;
-     localparam int WINDOW = 2000;
- 
-@@ -808,6 +812,8 @@
-     real rate;
+     localparam int WARMUP = 1000;
+     localparam int SEGMENT = 1000;
+     fbwc_resident_feed feed;
+@@ -819,6 +823,8 @@
      longint beats;
      longint stalls;
+     int window;
 +    int first_burst;
 +    int evictions [int];
  
      configure();
-     axi_always_ready(4, 20);
-@@ -815,6 +821,7 @@
-     u_source.urgent_random = 1'b0;
+     axi_always_ready(5, 30);
+@@ -827,6 +833,7 @@
+     window = uniform_window;
  
-     base = int'(rng.range(20'hFFFFF - 4 * GROUPS)) & ~3;
+     feed = new(rng.split(), maker);
 +    first_burst = u_scoreboard.burst_tiles.size();
-     // Groups of four tiles, one per slice. Quad i of a group goes to slice
-     // i mod 4, and consecutive quads of a slice go to different ports.
-     for (int group = 0; group < GROUPS; group++) begin
-@@ -863,6 +870,25 @@
+     @(negedge core_clk);
+     u_source.feed = feed;
+     repeat (WARMUP) @(negedge core_clk);
+@@ -868,6 +875,32 @@
      pin_flush();
      check_counters("after flush");
  
-+    // A tile takes all its quads before the next tile of its slice starts
-+    // and is never written again, so the least recently written tile is
-+    // always a finished one and every tile leaves in exactly one burst.
++    // A finished tile is never written again, and the open tiles of a slice
++    // are written far more recently than any finished one, so the least
++    // recently written tile is always a finished one and every tile leaves
++    // in exactly one burst.
++    foreach (feed.tiles[i]) evictions[feed.tiles[i]] = 0;
 +    for (int i = first_burst; i < u_scoreboard.burst_tiles.size(); i++) begin
 +      int tile;
 +      tile = u_scoreboard.burst_tiles[i];
-+      if (tile >= base && tile < base + 4 * GROUPS) evictions[tile] = evictions.exists(tile) ? evictions[tile] + 1 : 1;
++      if (evictions.exists(tile)) evictions[tile]++;
 +    end
 +    begin
++      int once;
 +      int repeated;
++      once = 0;
 +      repeated = 0;
-+      foreach (evictions[tile]) if (evictions[tile] != 1) repeated++;
-+      $display("uniform tiles: %0d evicted, %0d of them more than once", evictions.size(), repeated);
-+      if (evictions.size() != 4 * GROUPS || repeated != 0) begin
-+        fail($sformatf("uniform workload: %0d of %0d tiles evicted, %0d more than once; each must leave in one burst",
-+                       evictions.size(), 4 * GROUPS, repeated));
++      foreach (evictions[tile]) begin
++        if (evictions[tile] == 1) once++;
++        if (evictions[tile] > 1) repeated++;
++      end
++      $display("uniform tiles: %0d of %0d evicted once, %0d more than once", once, evictions.size(), repeated);
++      if (once != evictions.size()) begin
++        fail($sformatf("uniform workload: %0d of %0d tiles evicted once, %0d more than once; each must leave in one burst",
++                       once, evictions.size(), repeated));
 +      end
 +    end
 +
      axi_always_ready(1, 6);
      for (int slice = 0; slice < 4; slice++) tile_changes(slice);
      cycles(100);
-@@ -1576,7 +1602,7 @@
+@@ -1635,7 +1668,7 @@
      clear_counters();
      axi_always_ready(1, 6);
      for (int slice = 0; slice < 4; slice++) begin
@@ -72,17 +77,17 @@
        foreach (tiles[slice][i]) begin
          send((slice + i) % 4, make_quad(tiles[slice][i], 0, 0, 16'hFFFF));
          for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
-@@ -1872,6 +1898,9 @@
+@@ -1931,6 +1964,9 @@
  
      attribute_change();
      lrw_order(3);
-+    early_stream(1'b0);
-+    early_stream(1'b1);
++    early_stream();
++    early_lrw_start(int'(rng.range(3)), int'(rng.range(3)));
 +    early_after_fill();
      check_counters("axi");
    endtask
  
-@@ -1955,6 +1984,177 @@
+@@ -2014,6 +2050,256 @@
        steps++;
      end
      if (capacity < 0) fail("no eviction after 140 tiles written to one slice");
@@ -135,24 +140,16 @@
 +  endfunction
 +
 +  // Every slice holds 21 tiles, and a 22nd opens a stream of one quad a
-+  // cycle into each. An early eviction is decided only in a cycle in which
-+  // the decide stage holds no quad that writes the least recently written
-+  // tile. With oldest_first 0 the stream writes every tile but the oldest,
-+  // which must then leave while the stream still runs, and no other tile
-+  // may leave. With oldest_first 1 every quad writes the least recently
-+  // written tile, so no tile may leave until the stream ends, and then only
-+  // the one written longest ago.
-+  task automatic early_stream(input bit oldest_first);
++  // cycle into each that writes every tile but the oldest. The oldest must
++  // then leave while the stream still runs, and no other tile may leave.
++  task automatic early_stream();
 +    localparam int ROUNDS_LEFT = 100;
 +    int tiles [4][$];
 +    int stream [4][$];
-+    int during [4][$];
-+    int after [4][$];
++    int expected [4][$];
 +    int mark;
 +    bit urgent_random;
-+    string what;
 +
-+    what = oldest_first ? "stream of oldest tiles" : "stream beside the oldest tile";
 +    axi_always_ready(1, 4);
 +    urgent_random = u_source.urgent_random;
 +    u_source.urgent_random = 1'b0;
@@ -170,28 +167,13 @@
 +
 +    // Keys of the stream, each once. The 22nd tile comes first.
 +    for (int slice = 0; slice < 4; slice++) begin
-+      int keys [$];
-+      int order [$];
-+      order = tiles[slice];
-+      order.push_front(order.pop_back());
-+      keys.push_back(order[0] << 4);
-+      if (oldest_first) begin
-+        for (int position = 1; position < 16; position++) begin
-+          foreach (order[i]) keys.push_back((order[i] << 4) | position);
-+        end
-+        during[slice] = '{};
-+        after[slice] = '{order[0]};
-+      end else begin
-+        int others [$];
-+        for (int i = 1; i < RESIDENT_LIMIT; i++) begin
-+          for (int position = 0; position < 16; position++) others.push_back((tiles[slice][i] << 4) | position);
-+        end
-+        rng.shuffle(others);
-+        keys = {keys, others};
-+        during[slice] = '{tiles[slice][0]};
-+        after[slice] = during[slice];
++      int others [$];
++      for (int i = 1; i < RESIDENT_LIMIT; i++) begin
++        for (int position = 0; position < 16; position++) others.push_back((tiles[slice][i] << 4) | position);
 +      end
-+      stream[slice] = keys;
++      rng.shuffle(others);
++      stream[slice] = {tiles[slice][RESIDENT_LIMIT] << 4, others};
++      expected[slice] = '{tiles[slice][0]};
 +    end
 +
 +    // Each port feeds its own slice, which keeps the order of the stream.
@@ -204,13 +186,115 @@
 +    end
 +
 +    while (u_source.total_depth() > 4 * ROUNDS_LEFT) @(negedge core_clk);
-+    expect_evictions(mark, during, {what, ", while it runs"});
++    expect_evictions(mark, expected, "stream beside the oldest tile, while it runs");
 +
 +    wait_sent();
 +    cycles(100);
-+    expect_evictions(mark, after, {what, ", once it ends"});
++    expect_evictions(mark, expected, "stream beside the oldest tile, once it ends");
 +    pin_flush();
 +    u_source.urgent_random = urgent_random;
++  endtask
++
++  // One slice holds 21 tiles, and the first quad of a stream on one port
++  // installs a 22nd, which leaves two entries free with the eviction buffer
++  // idle. The early eviction is decided in the next cycle in which no tile
++  // is installed and starts one cycle later, so its first AW or W beat
++  // follows the install by the same number of cycles whatever the stream
++  // writes. The reference stream never writes the least recently written
++  // tile, and the stream under test writes it with every quad. EARLY_SLACK
++  // gives the few cycles in which a quad of that tile may hold the start
++  // while the match and decide stages drain.
++  localparam int EARLY_SLACK = 4;
++  localparam int EARLY_WAIT = 400;
++
++  task automatic early_lrw_start(input int slice, input int port);
++    int lag;
++    bit urgent_random;
++    urgent_random = u_source.urgent_random;
++    u_source.urgent_random = 1'b0;
++    u_source.urgent_fixed = '0;
++    lag = 0;
++    for (int spacing = 1; spacing <= 2; spacing++) begin
++      int reference;
++      int delay;
++      int bursts;
++      early_start_delay(slice, port, 1'b0, spacing, reference, bursts);
++      early_start_delay(slice, port, 1'b1, spacing, delay, bursts);
++      $display("early start at slice %0d, a quad every %0d cycles: first beat %0d cycles after the install beside the oldest tile, %0d on the oldest tiles (%0d bursts)",
++               slice, spacing, reference, delay, bursts);
++      if (reference < 0) begin
++        fail($sformatf("slice %0d: no early eviction within %0d cycles of the 22nd tile", slice, EARLY_WAIT));
++      end else if (delay < 0) begin
++        fail($sformatf("slice %0d: no early eviction within %0d cycles under a stream of the least recently written tile, a quad every %0d cycles",
++                       slice, EARLY_WAIT, spacing));
++        lag = EARLY_WAIT;
++      end else begin
++        if (delay > reference + EARLY_SLACK) begin
++          fail($sformatf("slice %0d: a stream of the least recently written tile, a quad every %0d cycles, delays the early eviction to %0d cycles, against %0d",
++                         slice, spacing, delay, reference));
++        end
++        if (delay - reference > lag) lag = delay - reference;
++      end
++    end
++    $display("FIGURE early_start_lag_cycles %0d", lag);
++    u_source.urgent_random = urgent_random;
++  endtask
++
++  // Cycles from the edge that transfers the 22nd tile's first quad to the
++  // first AW or W handshake, or -1 for none in EARLY_WAIT cycles. The
++  // stream runs four times over the working set, and then the slice must
++  // keep three entries free.
++  task automatic early_start_delay(input int slice, input int port, input bit oldest, input int spacing, output int delay,
++                                   output int bursts);
++    int tiles [$];
++    int keys [$];
++    int mark;
++    axi_always_ready(1, 4);
++    pin_flush();
++    tiles = distinct_folds(slice, RESIDENT_LIMIT + 1);
++    for (int i = 0; i < RESIDENT_LIMIT; i++) send(port, make_quad(tiles[i], 0, 0, random_mask()));
++    wait_sent();
++    cycles(50);
++    mark = u_scoreboard.burst_tiles.size();
++
++    keys.push_back(tiles[RESIDENT_LIMIT] << 4);
++    for (int round = 0; round < 4; round++) begin
++      for (int i = 0; i <= RESIDENT_LIMIT; i++) begin
++        int index;
++        index = oldest ? i : 1 + int'(rng.range(RESIDENT_LIMIT - 1));
++        keys.push_back((tiles[index] << 4) | int'(rng.range(15)));
++      end
++    end
++
++    delay = -1;
++    fork
++      foreach (keys[i]) begin
++        send(port, make_quad(keys[i] >> 4, keys[i] & 3, (keys[i] >> 2) & 3, random_mask()));
++        repeat (spacing) @(posedge core_clk);
++      end
++      begin
++        int waited;
++        do @(posedge core_clk);
++        while (!(quad_valid[port] && quad_ready[port] && int'(quad_data[port][167:148]) == tiles[RESIDENT_LIMIT]));
++        waited = 0;
++        while (waited < EARLY_WAIT && delay < 0) begin
++          @(posedge core_clk);
++          waited++;
++          if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) delay = waited;
++        end
++      end
++    join
++    wait_sent();
++    cycles(100);
++    bursts = u_scoreboard.burst_tiles.size() - mark;
++
++    // A slice with two entries free and nothing to do evicts once more.
++    mark = u_scoreboard.burst_tiles.size();
++    pin_flush();
++    if (u_scoreboard.burst_tiles.size() - mark > RESIDENT_LIMIT) begin
++      fail($sformatf("slice %0d flushed %0d tiles after a stream, more than %0d", slice, u_scoreboard.burst_tiles.size() - mark,
++                     RESIDENT_LIMIT));
++    end
 +  endtask
 +
 +  // Three new tiles in a row fill all 24 entries of every slice, since a

@@ -1,6 +1,6 @@
 --- a/tb/fbwc_tb.sv
 +++ b/tb/fbwc_tb.sv
-@@ -665,6 +665,7 @@
+@@ -689,6 +689,7 @@
        "resident": run_resident();
        "workload": run_workload();
        "latency":  run_latency();
@@ -8,79 +8,40 @@
        "ordering": run_ordering();
        "wrap":     run_wrap();
        "flush":    run_flush();
-@@ -699,6 +700,10 @@
+@@ -728,6 +729,10 @@
+     configure();
      axi_always_ready(2, 6);
      clear_counters();
- 
++
 +    // A slice that an urgent port requests serves urgent ports alone, so
 +    // the throughput runs hold every urgent pin low.
 +    u_source.urgent_random = 1'b0;
-+
-     // Resident tiles of one slice differ in their folded tag, because two
-     // that share it make the arrival compare delay quads on false matches,
-     // and the ingress does not recover four quads a cycle after such a
-@@ -807,6 +812,7 @@
+     shared = 0;
+     void'($value$plusargs("shared=%d", shared));
+     window = resident_window;
+@@ -818,6 +823,7 @@
      configure();
-     axi_always_ready(4, 20);
+     axi_always_ready(5, 30);
      clear_counters();
 +    u_source.urgent_random = 1'b0;
+     window = uniform_window;
  
-     base = int'(rng.range(20'hFFFFF - 4 * GROUPS)) & ~3;
-     // Groups of four tiles, one per slice. Quad i of a group goes to slice
-@@ -1350,26 +1356,34 @@
-     cycles(50);
+     feed = new(rng.split(), maker);
+@@ -1372,7 +1378,13 @@
+     end
    endtask
  
--  task automatic allocator_classes(input int low);
--    axi_always_ready(1, 6);
--    for (int slice = low; slice < low + 2; slice++) begin
--      bit folds [int];
--      for (int port = 0; port < 4; port++) begin
--        int tiles;
--        tiles = 0;
--        while (tiles < 4) begin
--          int tile;
--          tile = new_tile(slice);
--          if (folds.exists(maker.signature(tile))) continue;
--          folds[maker.signature(tile)] = 1'b1;
--          send(port, make_quad(tile, 0, 0, 16'hFFFF));
--          for (int position = 0; position < 16; position++) allocator_keys[port][slice].push_back((tile << 4) | position);
--          tiles++;
--        end
--        rng.shuffle(allocator_keys[port][slice]);
--        allocator_next[port][slice] = 0;
-+  task automatic allocator_tiles(input int slice);
-+    bit folds [int];
-+    for (int port = 0; port < 4; port++) begin
-+      int tiles;
-+      tiles = 0;
-+      while (tiles < 4) begin
-+        int tile;
-+        tile = new_tile(slice);
-+        if (folds.exists(maker.signature(tile))) continue;
-+        folds[maker.signature(tile)] = 1'b1;
-+        send(port, make_quad(tile, 0, 0, 16'hFFFF));
-+        for (int position = 0; position < 16; position++) allocator_keys[port][slice].push_back((tile << 4) | position);
-+        tiles++;
-       end
-+      rng.shuffle(allocator_keys[port][slice]);
-+      allocator_next[port][slice] = 0;
-     end
-+  endtask
-+
 +  // The base bounds hold only while no urgent port requests, so the
 +  // patterns run with every urgent pin low.
-+  task automatic allocator_classes(input int low);
+   task automatic allocator_classes(input int low);
 +    bit urgent_random;
 +    urgent_random = u_source.urgent_random;
 +    u_source.urgent_random = 1'b0;
 +    u_source.urgent_fixed = '0;
-+    axi_always_ready(1, 6);
-+    for (int slice = low; slice < low + 2; slice++) allocator_tiles(slice);
-     wait_sent();
-     cycles(50);
- 
-@@ -1392,6 +1406,163 @@
+     axi_always_ready(1, 6);
+     for (int slice = low; slice < low + 2; slice++) allocator_tiles(slice);
+     $display("allocator tiles: pairs on different ports with a common folded tag %0d in slice %0d, %0d in slice %0d",
+@@ -1418,6 +1430,198 @@
      // No high-class request: both ports spread over the two slices.
      allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);
      pin_flush();
@@ -90,33 +51,61 @@
 +  // ==========================================================================
 +  // Urgent ports
 +  // ==========================================================================
-+  // The slices under test hold the allocator tiles, four per port with no
-+  // folded tag shared in a slice, so every head is eligible and requests.
-+  // The wait figures run from a quad's transfer at its port to the write of
-+  // its tile storage, and need the probe build.
++  // The slices hold the allocator tiles, five of its own for each port, so
++  // no head waits for an older quad of its pixel key and every head
++  // requests. The wait figures run from a quad's transfer at its port to the
++  // write of its tile storage, and need the probe build.
++  localparam int URGENT_BOUND = 25;
 +  longint      urgent_wait_count [2] = '{0, 0};
 +  longint      urgent_wait_total [2] = '{0, 0};
 +  int          urgent_wait_longest [2] = '{0, 0};
 +
++  // An urgent port with a full queue for its slice is accepted there within
++  // the urgent bound, so its ready is low for at most that bound and the
++  // two flops from the pop to ready.
++  logic [3:0]  urgent_bound_ports = '0;
++  int          urgent_ready_low [4] = '{0, 0, 0, 0};
++  int          urgent_ready_low_longest = 0;
++
++  always @(negedge core_clk) begin
++    for (int port = 0; port < 4; port++) begin
++      if (!urgent_bound_ports[port] || quad_ready[port] === 1'b1) begin
++        urgent_ready_low[port] = 0;
++      end else begin
++        urgent_ready_low[port]++;
++        if (urgent_ready_low[port] > urgent_ready_low_longest) urgent_ready_low_longest = urgent_ready_low[port];
++        if (urgent_ready_low[port] == URGENT_BOUND + 3) begin
++          fail($sformatf("urgent wait bound: urgent port %0d ready low for over %0d cycles", port, URGENT_BOUND + 2));
++        end
++      end
++    end
++  end
++
 +  task automatic run_urgent();
++    int slices [$];
++    int port;
++    int other;
 +    configure();
 +    clear_counters();
 +    axi_always_ready(1, 6);
 +    for (int slice = 0; slice < 4; slice++) allocator_tiles(slice);
++    $display("urgent tiles: pairs on different ports with a common folded tag %0d %0d %0d %0d by slice",
++             common_folds(allocator_tiles_of, 0), common_folds(allocator_tiles_of, 1),
++             common_folds(allocator_tiles_of, 2), common_folds(allocator_tiles_of, 3));
 +    wait_sent();
 +    cycles(50);
 +    u_source.urgent_random = 1'b0;
 +
-+    // One urgent port against three normal ones at one slice, twice with
-+    // other slices and ports
-+    begin
-+      int slice;
-+      int port;
-+      slice = int'(rng.range(3));
-+      port = int'(rng.range(3));
-+      urgent_contention(slice, port);
-+      urgent_contention((slice + 2) % 4, (port + 1 + int'(rng.range(2))) % 4);
-+    end
++    // One, two and three urgent ports against normal ones, each time at
++    // another slice
++    slices = '{0, 1, 2, 3};
++    rng.shuffle(slices);
++    port = int'(rng.range(3));
++    other = (port + 1 + int'(rng.range(2))) % 4;
++    urgent_contention(slices[0], 4'b0001 << port);
++    urgent_contention(slices[1], (4'b0001 << port) | (4'b0001 << other));
++    urgent_contention(slices[2], 4'hF ^ (4'b0001 << other));
++    urgent_contention(slices[3], 4'hF ^ (4'b0001 << port) ^ (4'b0001 << other));
 +    for (int urgent = 0; urgent < 2; urgent++) begin
 +      string name;
 +      name = urgent == 1 ? "urgent" : "normal";
@@ -160,21 +149,24 @@
 +`endif
 +  endtask
 +
-+  // All four ports stream to one slice, one of them urgent. Once the
-+  // normal ports' buffers have filled, the urgent port takes the slice.
-+  task automatic urgent_contention(input int slice, input int urgent_port);
-+    localparam int URGENT_QUADS = 700;
-+    localparam int NORMAL_QUADS = 150;
-+    localparam int FILL = 150;
-+    localparam int WINDOW = 300;
++  // All four ports fill their queues for one slice. The ports in
++  // urgent_ports then raise their pins and hold them for HOLD cycles while
++  // every port keeps sending. The slice then serves the urgent ports alone,
++  // so no normal port takes a quad once the flags have reached the
++  // allocator and the accepted heads have left the ports.
++  task automatic urgent_contention(input int slice, input logic [3:0] urgent_ports);
++    localparam int FILL = 100;
++    localparam int SETTLE = 10;
++    localparam int HOLD = 2000;
++    localparam int SPARE = 80;
 +    longint start [4];
 +    longint taken [4];
-+    longint total;
-+    real share;
-+    u_source.urgent_fixed = 4'b0001 << urgent_port;
++    int urgent_count;
++    urgent_count = $countones(urgent_ports);
++    u_source.urgent_fixed = '0;
 +    u_source.hold = 4'hF;
 +    for (int port = 0; port < 4; port++) begin
-+      repeat (port == urgent_port ? URGENT_QUADS : NORMAL_QUADS) send(port, allocator_quad(port, slice));
++      repeat (urgent_ports[port] ? (SETTLE + HOLD) / urgent_count + SPARE : SPARE) send(port, allocator_quad(port, slice));
 +    end
 +    @(negedge core_clk);
 +`ifdef FBWC_TB_PROBES
@@ -183,28 +175,33 @@
 +`endif
 +    u_source.hold = '0;
 +    repeat (FILL) @(negedge core_clk);
++    u_source.urgent_fixed = urgent_ports;
++    repeat (SETTLE) @(negedge core_clk);
 +    for (int port = 0; port < 4; port++) start[port] = u_scoreboard.quads_by_port[port];
-+    repeat (WINDOW) @(negedge core_clk);
-+    total = 0;
++    urgent_ready_low_longest = 0;
++    urgent_bound_ports = urgent_ports;
++    repeat (HOLD) @(negedge core_clk);
++    urgent_bound_ports = '0;
++    for (int port = 0; port < 4; port++) taken[port] = u_scoreboard.quads_by_port[port] - start[port];
++    $display("urgent ports %b at slice %0d: %0d %0d %0d %0d quads by port in %0d cycles, urgent ready low for at most %0d cycles",
++             urgent_ports, slice, taken[0], taken[1], taken[2], taken[3], HOLD, urgent_ready_low_longest);
 +    for (int port = 0; port < 4; port++) begin
-+      taken[port] = u_scoreboard.quads_by_port[port] - start[port];
-+      total += taken[port];
++      if (urgent_ports[port] && u_source.depth(port) == 0) begin
++        fail($sformatf("urgent port %0d ran dry at slice %0d", port, slice));
++      end
++      if (!urgent_ports[port] && taken[port] != 0) begin
++        fail($sformatf("normal port %0d took %0d quads at slice %0d while urgent ports %b requested it", port,
++                       taken[port], slice, urgent_ports));
++      end
 +    end
-+    if (u_source.depth(urgent_port) == 0) fail($sformatf("urgent port %0d ran dry in the window", urgent_port));
-+    share = total > 0 ? real'(taken[urgent_port]) / total : 0.0;
-+    $display("urgent port %0d at slice %0d: %0d of %0d quads in %0d cycles (%0d %0d %0d %0d by port)", urgent_port,
-+             slice, taken[urgent_port], total, WINDOW, taken[0], taken[1], taken[2], taken[3]);
-+    if (share < 0.9) begin
-+      fail($sformatf("urgent port %0d took %.3f of slice %0d's quads against three normal ports, below 0.9",
-+                     urgent_port, share, slice));
-+    end
++    u_source.urgent_fixed = '0;
 +    wait_sent();
 +    cycles(50);
 +`ifdef FBWC_TB_PROBES
 +    u_probes.measure_on = 1'b0;
 +    for (int port = 0; port < 4; port++) begin
 +      int urgent;
-+      urgent = port == urgent_port;
++      urgent = urgent_ports[port];
 +      urgent_wait_count[urgent] += u_probes.latency_count[port];
 +      urgent_wait_total[urgent] += u_probes.latency_total[port];
 +      if (u_probes.latency_longest[port] > urgent_wait_longest[urgent]) begin
@@ -212,7 +209,6 @@
 +      end
 +    end
 +`endif
-+    u_source.urgent_fixed = '0;
 +  endtask
 +
 +  // All four ports urgent at one slice take it in turn.
@@ -406,7 +402,7 @@
    int          errors = 0;
    bit [3:0]    presenting = '0;
  
-@@ -118,7 +119,7 @@
+@@ -129,7 +130,7 @@
        valid[port] = presenting[port];
        if (presenting[port]) data[port] = queue_by_port[port][0].bits;
      end

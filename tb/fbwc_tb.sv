@@ -216,6 +216,10 @@ module fbwc_tb;
   int          first_frames_discarded = 0;
   fbwc_random  rng = new(64'h1);
 
+  // Throughput windows in cycles, +window=N for either run
+  int          resident_window = 6000;
+  int          uniform_window = 8000;
+
   // Background traffic
   bit          traffic_on = 1'b0;
   int          traffic_generation = 0;
@@ -253,6 +257,7 @@ module fbwc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    if ($value$plusargs("window=%d", resident_window)) uniform_window = resident_window;
     rng = new(longint'(seed));
     u_source.rng = rng.split();
     u_axi.rng = rng.split();
@@ -276,8 +281,9 @@ module fbwc_tb;
     #0.1;
     if (watchdog_ns == 0) begin
       case (test_name)
-        "resident":    watchdog_ns = 30_000;
-        "workload":    watchdog_ns = 40_000;
+        "resident":    watchdog_ns = 3 * (resident_window + 5_000);
+        "workload":    watchdog_ns = 3 * (uniform_window + 12_000);
+        "ordering":    watchdog_ns = 130_000;
         "resets":      watchdog_ns = 250_000;
         "resets_ring": watchdog_ns = 120_000;
         default:       watchdog_ns = 100_000;
@@ -322,6 +328,24 @@ module fbwc_tb;
 
   function automatic int new_tile(input int slice);
     return maker.new_tile(rng, slice);
+  endfunction
+
+  // Pairs of tiles of one slice, on different ports, whose 8-bit folds of
+  // tile[19:2] are equal. A compare on the folded tag matches such a pair
+  // at one position, so the rate runs print the count.
+  function automatic int common_folds(input int tiles [4][4][$], input int slice);
+    int pairs;
+    pairs = 0;
+    for (int port = 0; port < 4; port++) begin
+      for (int other = port + 1; other < 4; other++) begin
+        foreach (tiles[port][slice][i]) begin
+          foreach (tiles[other][slice][j]) begin
+            if (maker.signature(tiles[port][slice][i]) == maker.signature(tiles[other][slice][j])) pairs++;
+          end
+        end
+      end
+    end
+    return pairs;
   endfunction
 
   function automatic void send(input int port, input logic [175:0] bits);
@@ -554,7 +578,7 @@ module fbwc_tb;
   // ==========================================================================
   // Credits and head eligibility are not seen at the pins, so the bound is
   // checked only while a test sets wait_bound_on. The test must keep every
-  // target tile resident and give no two ports a common signature, so that
+  // target tile resident and give no two ports a common pixel key, so that
   // every slice keeps a credit and every head is eligible. A slice queue
   // that holds ready low needs one pop to release it, so ready may stay low
   // for the 32-cycle bound plus the two flops from the pop to ready.
@@ -682,101 +706,87 @@ module fbwc_tb;
   // ==========================================================================
   // Resident tiles: four quads a cycle
   // ==========================================================================
+  // Every port writes tiles of its own, so no pixel key is shared between
+  // ports and no quad may wait. With +shared=1, 0.4% of the quads repeat the
+  // pixel key that another port transferred at the previous edge, which is
+  // legal but makes the quad wait. The rate is then printed with no limit.
   task automatic run_resident();
-    int tiles [4][$];
-    int keys [4][$];
-    int next_key [4];
+    localparam int TILES_PER_SLICE = 24;
+    localparam int WARMUP = 1000;
+    localparam int SEGMENT = 1000;
+    fbwc_resident_feed feed;
     longint bursts_before;
     longint quads_start;
-    longint quads_end;
+    longint segment_start;
     real rate;
-    int alias_pair;
-    localparam int TILES_PER_SLICE = 24;
-    localparam int WARMUP = 300;
-    localparam int WINDOW = 2000;
+    real lowest;
+    int shared;
+    int window;
+    int ready_low;
+    string figure;
 
     configure();
     axi_always_ready(2, 6);
     clear_counters();
+    shared = 0;
+    void'($value$plusargs("shared=%d", shared));
+    window = resident_window;
 
-    // Resident tiles of one slice differ in their folded tag, because two
-    // that share it make the arrival compare delay quads on false matches,
-    // and the ingress does not recover four quads a cycle after such a
-    // delay. +alias=1 gives slice 1 one such pair.
-    alias_pair = 0;
-    void'($value$plusargs("alias=%d", alias_pair));
+    // Tiles at random, tile i of a slice on port i mod 4, each made
+    // resident by one quad
+    feed = new(rng.split(), maker);
+    feed.repeat_rate = shared != 0 ? 400 : 0;
     for (int slice = 0; slice < 4; slice++) begin
-      bit folds [int];
-      while (tiles[slice].size() < TILES_PER_SLICE) begin
+      for (int i = 0; i < TILES_PER_SLICE; i++) begin
         int tile;
-        bit pair;
-        pair = alias_pair != 0 && slice == 1 && tiles[slice].size() == 1;
-        tile = pair ? maker.same_signature_tile(rng, tiles[slice][0]) : new_tile(slice);
-        if (folds.exists(maker.signature(tile)) && !pair) continue;
-        folds[maker.signature(tile)] = 1'b1;
-        tiles[slice].push_back(tile);
+        tile = new_tile(slice);
+        feed.tiles[i % 4][slice].push_back(tile);
+        send(i % 4, make_quad(tile, rng.range(3), rng.range(3), 16'hFFFF));
       end
     end
-    $display("resident tiles: %0d per slice, %0s", TILES_PER_SLICE, alias_pair != 0 ? "one pair with a shared fold in slice 1" : "no shared fold");
-
-    // Preload
-    for (int i = 0; i < TILES_PER_SLICE; i++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        send((i + slice) % 4, make_quad(tiles[slice][i], rng.range(3), rng.range(3), random_mask()));
-      end
-    end
+    $display("resident tiles: %0d per slice, pairs on different ports with a common folded tag %0d %0d %0d %0d by slice",
+             TILES_PER_SLICE, common_folds(feed.tiles, 0), common_folds(feed.tiles, 1), common_folds(feed.tiles, 2),
+             common_folds(feed.tiles, 3));
     wait_sent();
     cycles(100);
     bursts_before = u_scoreboard.bursts;
 
-    // Keys of each slice in a shuffled order; a key comes back only after
-    // all others of its slice, so no two quads of one key are in flight.
-    for (int slice = 0; slice < 4; slice++) begin
-      foreach (tiles[slice][i]) begin
-        for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
-      end
-      rng.shuffle(keys[slice]);
-      next_key[slice] = 0;
-    end
-
-    // With the pair, two keys of one position in the pair's tiles follow
-    // each other early in slice 1's order, so one false match is certain.
-    if (alias_pair != 0) begin
-      int first [$];
-      int second [$];
-      first = keys[1].find_first_index(key) with (key == (tiles[1][0] << 4 | 5));
-      keys[1].insert(50, keys[1][first[0]]);
-      keys[1].delete(first[0] < 50 ? first[0] : first[0] + 1);
-      second = keys[1].find_first_index(key) with (key == (tiles[1][1] << 4 | 5));
-      keys[1].insert(50, keys[1][second[0]]);
-      keys[1].delete(second[0] < 50 ? second[0] : second[0] + 1);
-    end
-
-    // Port p sends its k-th quad to slice (p + k) mod 4.
-    for (int k = 0; k < WARMUP + WINDOW + 200; k++) begin
-      for (int port = 0; port < 4; port++) begin
-        int slice;
-        int key;
-        slice = (port + k) % 4;
-        key = keys[slice][next_key[slice] % keys[slice].size()];
-        next_key[slice]++;
-        send(port, make_quad(key >> 4, key & 3, (key >> 2) & 3, random_mask()));
-      end
-    end
+    @(negedge core_clk);
+    u_source.feed = feed;
+    repeat (WARMUP) @(negedge core_clk);
 
     // The window is counted between falling edges, away from the edges at
     // which the scoreboard counts.
-    do @(negedge core_clk); while (u_scoreboard.quads == quads_at_clear + 4 * TILES_PER_SLICE);
-    repeat (WARMUP) @(negedge core_clk);
     quads_start = u_scoreboard.quads;
+    segment_start = quads_start;
+    lowest = 4.0;
+    ready_low = 0;
     $display("FIGURE resident_window_start_ns %0d", longint'($realtime));
-    repeat (WINDOW) @(negedge core_clk);
-    quads_end = u_scoreboard.quads;
+    for (int cycle = 1; cycle <= window; cycle++) begin
+      @(negedge core_clk);
+      for (int port = 0; port < 4; port++) if (quad_ready[port] !== 1'b1) ready_low++;
+      if (cycle % SEGMENT == 0) begin
+        rate = real'(u_scoreboard.quads - segment_start) / SEGMENT;
+        if (rate < lowest) lowest = rate;
+        segment_start = u_scoreboard.quads;
+      end
+    end
     $display("FIGURE resident_window_end_ns %0d", longint'($realtime));
-    rate = real'(quads_end - quads_start) / WINDOW;
-    $display("FIGURE resident_quads_per_cycle %.6f", rate);
-    $display("resident window: %0d quads in %0d cycles", quads_end - quads_start, WINDOW);
-    if (rate < 4.0) fail($sformatf("resident throughput %.6f quads per cycle, below 4.0", rate));
+    rate = real'(u_scoreboard.quads - quads_start) / window;
+    @(negedge core_clk);
+    u_source.feed = null;
+
+    figure = "resident_quads_per_cycle";
+    if (shared != 0) figure = "resident_shared_key_quads_per_cycle";
+    $display("FIGURE %s %.6f", figure, rate);
+    $display("resident window: %0d quads in %0d cycles, lowest %.3f per %0d cycles, %0d port cycles with ready low",
+             u_scoreboard.quads - quads_start, window, lowest, SEGMENT, ready_low);
+    if (shared != 0) begin
+      $display("resident window: %0d of %0d quads drawn repeat a key of another port", feed.repeats, feed.quads);
+    end else begin
+      if (rate < 4.0) fail($sformatf("resident throughput %.6f quads per cycle, below 4.0", rate));
+      if (ready_low > 0) fail($sformatf("resident traffic: ready low in %0d port cycles of the window", ready_low));
+    end
 
     wait_sent();
     cycles(50);
@@ -791,11 +801,11 @@ module fbwc_tb;
   // ==========================================================================
   // Uniform workload: every tile takes 32 quads before it is left
   // ==========================================================================
+  // Every port presents a quad in every cycle, to a slice drawn at random.
   task automatic run_workload();
-    localparam int GROUPS = 160;
-    localparam longint WINDOW_FIRST = 256 * 32;
-    localparam longint WINDOW_LAST = 512 * 32;
-    int base;
+    localparam int WARMUP = 2000;
+    fbwc_uniform_feed feed;
+    longint quads_start;
     longint start_cycle;
     longint end_cycle;
     real start_ns;
@@ -803,28 +813,19 @@ module fbwc_tb;
     real rate;
     longint beats;
     longint stalls;
+    int window;
 
     configure();
-    axi_always_ready(4, 20);
+    axi_always_ready(5, 30);
     clear_counters();
+    window = uniform_window;
 
-    base = int'(rng.range(20'hFFFFF - 4 * GROUPS)) & ~3;
-    // Groups of four tiles, one per slice. Quad i of a group goes to slice
-    // i mod 4, and consecutive quads of a slice go to different ports.
-    for (int group = 0; group < GROUPS; group++) begin
-      int positions [$];
-      for (int position = 0; position < 16; position++) positions.push_back(position);
-      rng.shuffle(positions);
-      for (int i = 0; i < 128; i++) begin
-        int slice;
-        int position;
-        slice = i % 4;
-        position = positions[(i / 4) % 16];
-        send((i + i / 4 + group) % 4, make_quad(base + 4 * group + slice, position & 3, position >> 2, random_mask()));
-      end
-    end
+    feed = new(rng.split(), maker);
+    @(negedge core_clk);
+    u_source.feed = feed;
+    repeat (WARMUP) @(negedge core_clk);
 
-    do @(negedge core_clk); while (u_scoreboard.quads - quads_at_clear < WINDOW_FIRST);
+    quads_start = u_scoreboard.quads;
     start_cycle = core_cycle;
     start_ns = $realtime;
     beats = u_scoreboard.w_beats;
@@ -833,9 +834,10 @@ module fbwc_tb;
     u_probes.stall_clear();
     u_probes.stall_count_on = 1'b1;
 `endif
-    do @(negedge core_clk); while (u_scoreboard.quads - quads_at_clear < WINDOW_LAST);
+    repeat (window) @(negedge core_clk);
     end_cycle = core_cycle;
     end_ns = $realtime;
+    rate = real'(u_scoreboard.quads - quads_start) / real'(end_cycle - start_cycle);
 `ifdef FBWC_TB_PROBES
     u_probes.stall_count_on = 1'b0;
     $display("FIGURE uniform_new_tile_stall_cycles %0d", u_probes.stall_total());
@@ -844,11 +846,14 @@ module fbwc_tb;
 `endif
     $display("uniform window: %0d W beats, %0d port cycles with a quad waiting", u_scoreboard.w_beats - beats,
              u_scoreboard.port_stalls - stalls);
-    rate = real'(u_scoreboard.quads - quads_at_clear - WINDOW_FIRST) / real'(end_cycle - start_cycle);
+    @(negedge core_clk);
+    u_source.feed = null;
+
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'(end_ns));
     $display("FIGURE uniform_quads_per_cycle %.6f", rate);
-    $display("uniform window: tiles 256 to 511, %0d cycles", end_cycle - start_cycle);
+    $display("uniform window: %0d quads in %0d cycles, %0d tiles written in all, %0d quads drawn on another slice",
+             u_scoreboard.quads - quads_start, end_cycle - start_cycle, feed.tiles.size(), feed.redraws);
     if (rate < 3.5) fail($sformatf("uniform throughput %.6f quads per cycle, below 3.5", rate));
 
     wait_sent();
@@ -1301,11 +1306,12 @@ module fbwc_tb;
   // ==========================================================================
   // The patterns run on slices 0 and 1 and again on slices 2 and 3, since
   // every slice keeps its own pointer and hold state. Every port writes
-  // tiles of its own, four in each of the two slices, with no folded tag
-  // shared in a slice, so no head waits on a match and the wait bound can
-  // be checked throughout.
+  // five tiles of its own in each of the two slices, drawn at random, so no
+  // head has an older quad of its pixel key on another port and the wait
+  // bound can be checked throughout.
   int          allocator_keys [4][4][$];
   int          allocator_next [4][4];
+  int          allocator_tiles_of [4][4][$];
 
   function automatic logic [175:0] allocator_quad(input int port, input int slice);
     int key;
@@ -1350,26 +1356,27 @@ module fbwc_tb;
     cycles(50);
   endtask
 
+  task automatic allocator_tiles(input int slice);
+    for (int port = 0; port < 4; port++) begin
+      allocator_tiles_of[port][slice].delete();
+      allocator_keys[port][slice].delete();
+      for (int i = 0; i < 5; i++) begin
+        int tile;
+        tile = new_tile(slice);
+        allocator_tiles_of[port][slice].push_back(tile);
+        send(port, make_quad(tile, 0, 0, 16'hFFFF));
+        for (int position = 0; position < 16; position++) allocator_keys[port][slice].push_back((tile << 4) | position);
+      end
+      rng.shuffle(allocator_keys[port][slice]);
+      allocator_next[port][slice] = 0;
+    end
+  endtask
+
   task automatic allocator_classes(input int low);
     axi_always_ready(1, 6);
-    for (int slice = low; slice < low + 2; slice++) begin
-      bit folds [int];
-      for (int port = 0; port < 4; port++) begin
-        int tiles;
-        tiles = 0;
-        while (tiles < 4) begin
-          int tile;
-          tile = new_tile(slice);
-          if (folds.exists(maker.signature(tile))) continue;
-          folds[maker.signature(tile)] = 1'b1;
-          send(port, make_quad(tile, 0, 0, 16'hFFFF));
-          for (int position = 0; position < 16; position++) allocator_keys[port][slice].push_back((tile << 4) | position);
-          tiles++;
-        end
-        rng.shuffle(allocator_keys[port][slice]);
-        allocator_next[port][slice] = 0;
-      end
-    end
+    for (int slice = low; slice < low + 2; slice++) allocator_tiles(slice);
+    $display("allocator tiles: pairs on different ports with a common folded tag %0d in slice %0d, %0d in slice %0d",
+             common_folds(allocator_tiles_of, low), low, common_folds(allocator_tiles_of, low + 1), low + 1);
     wait_sent();
     cycles(50);
 
@@ -1388,6 +1395,25 @@ module fbwc_tb;
     // not 2. Without the fallback the class grant starves port 3 here and
     // its ready stays low for hundreds of cycles.
     allocator_pattern("three streams", low, '{'{1, 1}, '{0, 0}, '{0, 0}, '{0, 1}}, 1.75);
+
+    // The same with the port roles moved up and the slices exchanged, so
+    // that every pair of a high-class port and the low-class port meets in
+    // each oversubscribed slice. Only the bound is checked, since the rate
+    // above rests on the order of the ports.
+    for (int exchange = 0; exchange < 2; exchange++) begin
+      for (int shift = exchange == 0 ? 1 : 0; shift < 4; shift++) begin
+        int targets [4][2];
+        int roles [4][2];
+        string name;
+        roles = '{'{1, 1}, '{0, 0}, '{0, 0}, '{0, 1}};
+        for (int port = 0; port < 4; port++) begin
+          for (int k = 0; k < 2; k++) targets[(port + shift) % 4][k] = exchange == 0 ? roles[port][k] : 1 - roles[port][k];
+        end
+        name = $sformatf("three streams, ports moved up by %0d", shift);
+        if (exchange != 0) name = {name, ", slices exchanged"};
+        allocator_pattern(name, low, targets, 0.0);
+      end
+    end
 
     // No high-class request: both ports spread over the two slices.
     allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);

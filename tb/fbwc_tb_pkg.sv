@@ -145,4 +145,175 @@ package fbwc_tb_pkg;
 
   endclass
 
+  // ==========================================================================
+  // Quad feeds
+  // ==========================================================================
+  // A feed draws quads while a run goes, one for each port that has none
+  // queued. The source reports the transfers of an edge before it asks for
+  // the quads of the next one, so a quad may repeat the pixel key of a quad
+  // transferred at the previous edge without waiting.
+  virtual class fbwc_quad_feed;
+    pure virtual function void taken(input int port, input logic [175:0] bits);
+    pure virtual function void start_cycle();
+    pure virtual function logic [175:0] next(input int port);
+  endclass
+
+  // Resident tiles, each owned by one port. In every cycle the ports are
+  // given the four slices in a new random order, and each writes a random
+  // position of one of its own tiles there. A port may instead repeat the
+  // pixel key that another port transferred at the previous edge, with the
+  // probability repeat_rate in 100,000; it then takes that key's slice from
+  // whichever port held it.
+  class fbwc_resident_feed extends fbwc_quad_feed;
+
+    fbwc_random     rng;
+    fbwc_quad_maker maker;
+    int             tiles [4][4][$];
+    int             repeat_rate = 0;
+    int             slice_of_port [4];
+    int             repeat_key [4];
+    int             edge_key [4] = '{-1, -1, -1, -1};
+    longint         quads = 0;
+    longint         repeats = 0;
+
+    function new(input fbwc_random rng, input fbwc_quad_maker maker);
+      this.rng = rng;
+      this.maker = maker;
+    endfunction
+
+    function void taken(input int port, input logic [175:0] bits);
+      edge_key[port] = int'(bits[167:144]);
+    endfunction
+
+    function void start_cycle();
+      int slices [$];
+      int previous_key [4];
+      slices = '{0, 1, 2, 3};
+      rng.shuffle(slices);
+      previous_key = edge_key;
+      edge_key = '{-1, -1, -1, -1};
+      for (int port = 0; port < 4; port++) begin
+        slice_of_port[port] = slices[port];
+        repeat_key[port] = -1;
+      end
+      if (repeat_rate == 0) return;
+
+      for (int port = 0; port < 4; port++) begin
+        int others [$];
+        int key;
+        int holder;
+        if (rng.range(99_999) >= repeat_rate) continue;
+        for (int other = 0; other < 4; other++) begin
+          if (other != port && previous_key[other] >= 0) others.push_back(other);
+        end
+        if (others.size() == 0) continue;
+        key = previous_key[others[rng.range(others.size() - 1)]];
+        holder = port;
+        for (int other = 0; other < 4; other++) begin
+          if (slice_of_port[other] == ((key >> 4) & 3)) holder = other;
+        end
+        if (holder != port && repeat_key[holder] >= 0) continue;
+        slice_of_port[holder] = slice_of_port[port];
+        slice_of_port[port] = (key >> 4) & 3;
+        repeat_key[port] = key;
+      end
+    endfunction
+
+    function logic [175:0] next(input int port);
+      int key;
+      quads++;
+      if (repeat_key[port] >= 0) begin
+        key = repeat_key[port];
+        repeats++;
+      end else begin
+        int slice;
+        slice = slice_of_port[port];
+        key = (tiles[port][slice][rng.range(tiles[port][slice].size() - 1)] << 4) | int'(rng.range(15));
+      end
+      return maker.make(rng, key >> 4, key & 3, (key >> 2) & 3, 16'hFFFF);
+    endfunction
+
+  endclass
+
+  // Uniform traffic. Each quad goes to a slice drawn at random and to one of
+  // the three open tiles there. A tile takes each of its 16 positions twice
+  // in random order and is then replaced by a new tile. A position whose
+  // other quad is drawn but not yet transferred is passed over for now, so
+  // that no port waits on the ordering rule.
+  class fbwc_uniform_feed extends fbwc_quad_feed;
+
+    localparam int OPEN_TILES = 3;
+
+    fbwc_random     rng;
+    fbwc_quad_maker maker;
+    int             open [4][OPEN_TILES];
+    int             positions [int][$];
+    bit             pending [int];
+    int             tiles [$];
+    longint         quads = 0;
+    longint         redraws = 0;
+
+    function new(input fbwc_random rng, input fbwc_quad_maker maker);
+      this.rng = rng;
+      this.maker = maker;
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < OPEN_TILES; index++) open_tile(slice, index);
+      end
+    endfunction
+
+    function void open_tile(input int slice, input int index);
+      int tile;
+      int order [$];
+      tile = maker.new_tile(rng, slice);
+      for (int i = 0; i < 32; i++) order.push_back(i % 16);
+      rng.shuffle(order);
+      positions[tile] = order;
+      open[slice][index] = tile;
+    endfunction
+
+    function void taken(input int port, input logic [175:0] bits);
+      pending.delete(int'(bits[167:144]));
+    endfunction
+
+    function void start_cycle();
+    endfunction
+
+    // With four quads at most drawn and not yet transferred, some open tile
+    // of the other slices always has a free position.
+    function logic [175:0] next(input int port);
+      int slice;
+      slice = int'(rng.range(3));
+      forever begin
+        int order [$];
+        for (int index = 0; index < OPEN_TILES; index++) order.push_back(index);
+        rng.shuffle(order);
+        foreach (order[i]) begin
+          int tile;
+          int left [$];
+          tile = open[slice][order[i]];
+          left = positions[tile];
+          foreach (left[j]) begin
+            int key;
+            key = (tile << 4) | left[j];
+            if (pending.exists(key)) continue;
+            left.delete(j);
+            if (left.size() == 31) tiles.push_back(tile);
+            if (left.size() > 0) begin
+              positions[tile] = left;
+            end else begin
+              positions.delete(tile);
+              open_tile(slice, order[i]);
+            end
+            pending[key] = 1'b1;
+            quads++;
+            return maker.make(rng, key >> 4, key & 3, (key >> 2) & 3, 16'hFFFF);
+          end
+        end
+        redraws++;
+        slice = (slice + 1) % 4;
+      end
+    endfunction
+
+  endclass
+
 endpackage

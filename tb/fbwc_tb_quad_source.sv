@@ -26,6 +26,9 @@ module fbwc_tb_quad_source (
   int          errors = 0;
   bit [3:0]    presenting = '0;
 
+  // Draws a quad for each port whose queue is empty, while it is set
+  fbwc_tb_pkg::fbwc_quad_feed feed = null;
+
   // Last quads transferred on each port
   logic [175:0] recent [4][$];
 
@@ -97,6 +100,7 @@ module fbwc_tb_quad_source (
   always @(negedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (transferred[port]) begin
+        if (feed != null) feed.taken(port, queue_by_port[port][0].bits);
         retire(queue_by_port[port][0]);
         recent[port].push_back(queue_by_port[port][0].bits);
         if (recent[port].size() > 16) void'(recent[port].pop_front());
@@ -105,6 +109,13 @@ module fbwc_tb_quad_source (
       end
     end
     transferred = '0;
+
+    if (feed != null) begin
+      feed.start_cycle();
+      for (int port = 0; port < 4; port++) begin
+        if (!hold[port] && queue_by_port[port].size() == 0) push(port, feed.next(port));
+      end
+    end
 
     for (int port = 0; port < 4; port++) begin
       if (!presenting[port] && !hold[port] && queue_by_port[port].size() > 0) begin

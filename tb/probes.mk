@@ -12,7 +12,8 @@ PROBE_DIR    ?= $(BUILD_DIR)/probes
 PROBE_TB     := model/fbwc_ref.sv tb/fbwc_tb_pkg.sv tb/fbwc_tb_quad_source.sv tb/fbwc_tb_axi_subordinate.sv \
 	tb/fbwc_tb_ring_master.sv tb/fbwc_tb_scoreboard.sv tb/fbwc_tb_protocol_checker.sv tb/fbwc_tb_probes.sv tb/fbwc_tb.sv
 probe_tree    = $(if $(filter a,$(1)),.,$(BUILD_DIR)/rev_$(1)/src)
-probe_runs    = +test=latency,+seed=1 +test=workload $(if $(filter a,$(1)),,+test=urgent,+seed=1 +test=urgent,+seed=2)
+probe_runs    = +test=latency,+seed=1 +test=workload +test=resident,+shared=1,+seed=3 \
+	$(if $(filter a,$(1)),,+test=urgent,+seed=1 +test=urgent,+seed=2)
 
 $(addprefix probes-,a b c): probes-%:
 	$(if $(filter a,$*),,$(MAKE) --no-print-directory eco_src-$*)
