@@ -47,3 +47,48 @@ Before the tree, the same netlist missed setup by 127.6 ps on a chain of 20
 buffers from scan_en. With it, setup at SS is -0.6 ps on one path into a
 wait flag, hold at FF -8.4 ps before the tree, utilization 46.73%, 46,300
 cells, and global routing shows no overflow.
+
+Runs IG4 to IG6: the whole-key compare
+======================================
+
+The whole 22-bit pixel key in every queue entry (runs A1 to A3,
+runs/allocator.rst) took the ingress from 43,130 to 58,728 synthesized
+cells (6,038 to 8,156 um2). Sized from that area at 46%, the floorplan gave
+a die of 121.986 x 225.990 um, wider than the block's outline allows, so
+the ingress core is now fixed at the 96.066 x 223.830 um of RTL freeze
+(commit 0186f61).
+
+Run IG4 (commit 8f7dc36) stopped in placement's repair at -216 ps over
+4,345 endpoints, all wait slots and wait flags. At global placement the
+worst path ran from a port's slice select through four buffer levels into
+the key multiplexers, the 22-bit compare, the match OR and a fanout of 40
+into a wait flag:
+
+    place20167/Y (BUFx2_ASAP7_75t_R)      472.8
+    _081837_/Y (NAND3x1_ASAP7_75t_R)      691.5   (end of the compare)
+    place14797/Y (BUFx6f_ASAP7_75t_R)    1132.1   (fanout 40)
+    ...wait_flag[0]_reg/D                1186.2   -257.7 slack
+
+The compare result is now registered and written into the entry one edge
+later (commit c9f433a). Run IG5 then missed by 106.9 ps after repair, on
+the allocator into the credit counters (-173.4 ps at global placement),
+on the release compare of the newest entry into the wait flags (-164.9
+ps), and on the slice select's fanout (-55.5 ps). Commit 6f68e41 masks
+the free grant class with the other slices' pointed ports, applies a pop
+on the append edge one cycle later, and keeps six copies of the slice
+select. Run IG6 then met setup after placement, as listed in the
+following table.
+
+======================= ================ ================ ==========
+Figure                  IG4              IG5              IG6
+======================= ================ ================ ==========
+Commit                  8f7dc36          c9f433a          6f68e41
+WNS at SS (ps)          -216 (stopped)   -106.9 (stopped) +0.6
+Hold at FF (ps)         not read         not read         +0.6
+Utilization             not read         not read         57.03%
+Cells (with taps)       not read         not read         59,311
+Global route overflow   not read         not read         0
+======================= ================ ================ ==========
+
+Utilization stays above the specification's 46% (signoff/pending), since
+the outline is fixed.

@@ -208,4 +208,11 @@ X75    fbwc_slice   ECO route (C) 24           +0.3      not read   +0.6       n
 X76    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
 X77    fbwc_slice   repair (C)    24           stopped   not read   not read   n/a      not read    378        n/a        revisions.rst
 X78    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    not read   n/a        revisions.rst
+E21    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     0          signoff_runs.rst
+A1     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
+A2     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
+A3     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
+IG4    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
+IG5    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
+IG6    fbwc_ingress placement     24           +0.6      0.0        +0.6       0        57.03%      59,311     n/a        ingress_place.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

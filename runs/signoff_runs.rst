@@ -737,3 +737,13 @@ signoff/fbwc_slice.toml -j 2` on it (run V44, 35 minutes) gave::
 
 with the mutant survivors 10, 106 and 109 of run V8, so the rebuilt slice
 gives run V26's figures. Each figure was read from the run's own report.
+
+Run E21: the slice rebuilt again
+================================
+
+The machine was replaced once more. `make PNR_THREADS=8 final-fbwc_slice
+abstract-fbwc_slice` at commit 081ca7e rebuilt the slice in about 60
+minutes with run E13's figures again: 19,853 cells, 56.09%, setup +8.3 ps
+at SS and hold +1.0 ps at FF (6_final.figures). The slice's RTL and flow
+are unchanged by the later ingress and constraint changes, so its database
+stands for them.
