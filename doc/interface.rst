@@ -396,9 +396,12 @@ a cycle in which the conditions of the table hold and no tile is installed
 or starts an eviction. In that cycle the slice's decide stage must hold no
 quad or a quad that writes a resident tile other than the least recently
 written one, and its match stage must be empty or hold such a quad behind
-a quad in the decide stage. The eviction then starts in the next cycle
-unless a flush has begun. A quad that writes the least recently written
-tile makes another tile the least recently written, which is then
+a quad in the decide stage. After a cycle in which the conditions of the
+table hold and those of the stages do not, the slice takes no quad into
+its match stage, so the stages drain and no stream of quads delays the
+decision by more than three cycles. The eviction then starts in the next
+cycle unless a flush has begun. A quad that writes the least recently
+written tile makes another tile the least recently written, which is then
 evicted. Free entries that are older than every resident tile, as after a
 core reset or a flush, are moved to the recent end of the order one per
 cycle, so that the first early eviction of a fill also starts at two free

@@ -1,7 +1,17 @@
 diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
 --- a/rtl/fbwc_slice.v
 +++ b/rtl/fbwc_slice.v
-@@ -107,23 +107,29 @@
+@@ -74,7 +74,8 @@
+   // Input FIFO
+   // --------------------------------------------------------------------------
+ 
+-  wire         take;
++  // take is kept for the patch of the routed base
++  (* keep *) wire take;
+   wire         advance;
+   wire         next_valid;
+   wire [17:0]  next_tag;
+@@ -107,23 +108,29 @@
    // Tags and recency
    // --------------------------------------------------------------------------
  
@@ -36,7 +46,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
    fbwc_slice_tags #(
      .ENTRIES    (RESIDENT_TILES),
      .ENTRY_BITS (ENTRY_BITS)
-@@ -139,6 +145,7 @@
+@@ -139,6 +146,7 @@
      .target          (target),
      .target_index    (target_index),
      .install         (install),
@@ -44,7 +54,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
      .target_evicting (target_evicting),
      .oldest          (oldest),
      .drop            (drop),
-@@ -148,6 +155,9 @@
+@@ -148,6 +156,9 @@
      .evict_busy      (evict_busy),
      .evict_all       (evict_all_in),
      .evict_start     (evict_start),
@@ -54,7 +64,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
      .victim          (victim),
      .victim_index    (victim_index),
      .victim_tag      (victim_tag),
-@@ -155,13 +165,20 @@
+@@ -155,13 +166,20 @@
      .any_valid       (any_valid)
    );
  
@@ -77,7 +87,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
      .drop        (drop),
      .drop_entry  (drop_entry),
      .oldest      (oldest)
-@@ -197,7 +214,7 @@
+@@ -197,7 +215,7 @@
      .stall          (write_stall),
      .write_valid    (write_valid),
      .install        (install),
@@ -86,7 +96,7 @@ diff -ruN a/rtl/fbwc_slice.v b/rtl/fbwc_slice.v
      .victim         (victim),
      .victim_fresh   (victim_fresh),
      .read_enable    (read_enable),
-@@ -252,7 +269,7 @@
+@@ -252,7 +270,7 @@
        slice_idle  <= 1'b0;
      end else begin
        qbus_credit <= advance;
@@ -279,7 +289,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Flush evictions wait for empty decide and write stages, so that no
    // quad moves to or writes the flushed entry on the same edge.
-@@ -169,14 +278,54 @@
+@@ -169,14 +278,60 @@
    assign drop       = flush_start;
    assign drop_entry = flush_candidate;
  
@@ -300,12 +310,18 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
 +  (* keep *) wire decide_clear = ~decide_valid | (hit & ~|(hits & oldest));
 +  wire            match_clear  = ~match_valid | (decide_valid & match_hit & ~match_oldest_hit);
 +  reg             early_go;
++  reg             early_hold;
 +
++  // A cycle in which the stages block the decision stops the match stage
++  // from taking a quad in the next one. Both stages then drain, so that no
++  // stream of quads can hold the eviction off for more than three cycles.
 +  always @(posedge clk) begin
 +    if (reset) begin
-+      early_go <= 1'b0;
++      early_go   <= 1'b0;
++      early_hold <= 1'b0;
 +    end else begin
-+      early_go <= early_pending & ~early_go & oldest_valid & ~evict_busy & decide_clear & match_clear;
++      early_go   <= early_pending & ~early_go & oldest_valid & ~evict_busy & decide_clear & match_clear;
++      early_hold <= early_pending & ~early_go & oldest_valid & ~evict_busy & ~(decide_clear & match_clear);
 +    end
 +  end
 +
@@ -338,7 +354,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    // Entry under eviction, for the write stage scoreboard. A retag makes
    // the target itself the entry under eviction.
-@@ -188,7 +337,21 @@
+@@ -188,7 +343,21 @@
      end
    end
  
@@ -361,7 +377,25 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
  
    always @(*) begin
      victim_tag = 18'd0;
-@@ -241,9 +404,9 @@
+@@ -203,14 +372,15 @@
+ 
+   wire match_advance = match_valid & (~decide_valid | advance);
+   wire match_load    = ~match_valid | match_advance;
++  wire next_open     = next_valid & ~early_hold;
+ 
+-  assign take = match_load & next_valid;
++  assign take = match_load & next_open;
+ 
+   always @(posedge clk) begin
+     if (reset) begin
+       match_valid <= 1'b0;
+     end else if (match_load) begin
+-      match_valid <= next_valid;
++      match_valid <= next_open;
+     end
+   end
+ 
+@@ -241,9 +411,9 @@
        decide_hit        <= match_hit;
        decide_same_tag   <= match_same_tag;
        decide_victim_hit <= match_victim_hit;
@@ -373,7 +407,7 @@ diff -ruN a/rtl/fbwc_slice_tags.v b/rtl/fbwc_slice_tags.v
      end else if (decide_valid) begin
        decide_hits       <= hits;
        decide_hit        <= hit;
-@@ -252,11 +415,13 @@
+@@ -252,11 +422,13 @@
    end
  
    // valid bits

@@ -30,7 +30,7 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
    genvar p;
    genvar s;
  
-@@ -79,6 +90,10 @@
+@@ -82,6 +93,10 @@
      // passes a requesting port. Once the choice has gone untaken for
      // HOLD_LIMIT cycles, the slice grants only the choice until it is taken,
      // which bounds the wait of every request.
@@ -40,8 +40,8 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
 +    // because it comes from flops and requests, ahead of the class result.
      for (s = 0; s < 4; s = s + 1) begin : g_grant
        wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
-       wire [3:0] claimed       = (s != 0 ? first[3:0]   : 4'd0)
-@@ -88,11 +103,15 @@
+       wire [3:0] claimed       = (s != 0 ? pointed[3:0]   : 4'd0)
+@@ -91,11 +106,15 @@
        wire [3:0] free_request  = slice_request & ~claimed;
        wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
        wire [3:0] free_grant    = round_robin(free_request, grant_pointer[4*s +: 4]);
@@ -90,7 +90,7 @@ diff -ruN a/rtl/fbwc_ingress.v b/rtl/fbwc_ingress.v
  
    input  wire         flush_req,
    output wire         flush_done,
-@@ -230,6 +222,7 @@
+@@ -236,6 +228,7 @@
      .clk         (core_clk),
      .reset       (reset),
      .request     (request),

@@ -41,7 +41,9 @@ rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evi
 # New logic is copied from the revision synthesized with those nets cut.
 # The recency registers are simulated as orders of the entries, and
 # patterns in which an early eviction starts or an entry is dropped are
-# added, since random values rarely raise either.
+# added, since random values rarely raise either. The FIFO's take is cut
+# too, so that the intake hold moves its 16 loads instead of copying their
+# logic (403 cells without the cut, 366 with it).
 rev_c_STRUCTURE   := yes
 rev_c_BIT         := (\\\[[0-9]+\\\])?$$
 rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_tags\.entry_drop' \
@@ -50,7 +52,8 @@ rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_
   --cut '^changed_entry$(rev_c_BIT)' --cut '^victim$(rev_c_BIT)' --cut '^u_tags\.victim_recent$$' \
   --cut '^evict_start$$' --cut '^u_tags\.install_entry$(rev_c_BIT)' --cut '^touch_entry$(rev_c_BIT)' \
   --cut '^u_tags\.entry_drop$(rev_c_BIT)' \
-  --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)'
+  --cut '^(oldest|u_tags\.(lowest_free|flush_candidate|install_oldest|install_free|oldest_valid|decide_clear)|early_start|early_touch)$(rev_c_BIT)' \
+  --cut '^take$$'
 
 # Revision C's new nets did not fit the tracks that the base route leaves
 # free (runs X47 and X62), so its edit stage takes the wires off every
