@@ -122,22 +122,27 @@ only in the other two classes.
 
 The grant pointer moves one past the round-robin choice when the choice is
 granted and accepted. Otherwise it moves onto the choice, which skips only
-ports that do not request. When the choice has gone untaken in 2 cycles with
+ports that do not request. A pointer therefore passes a port only when that
+port's grant is accepted, which is how this design keeps the rule that
+pointers advance only on accepted grants. Keeping the pointer in place
+instead lowered the uniform rate to 3.49 to 3.50 in the simulation below. When the choice has gone untaken in 2 cycles with
 requests (K = 2), the slice grants nothing but its choice until that choice
 is accepted. The classes alone can starve a port, because a port that is
 another slice's first choice in every cycle is never granted by the free
 class.
 
 The rule bounds the wait. While slice s has a credit in every cycle, a
-waiting eligible head at slice s is accepted within 4K + 24 = 32 cycles.
-The pointer never moves past a requesting port without serving it, so at
-most three other ports are served first. Each service takes at most K class
-cycles and then, in the round-robin phase, at most 4 cycles for the chosen
-port to accept, because its accept pointer moves towards slice s each
-cycle it accepts another slice. A port that starts requesting between the
-pointer and the choice replaces the choice, which happens at most three
-times and costs at most 3 cycles each. A slice without credit grants
-nothing, and its wait is then set by the slice.
+waiting eligible head at slice s is accepted within 4(K + 4) = 24 cycles,
+inside the 32 that the interface specification states. The pointer never
+moves past a requesting port without serving it, so at most three other
+ports are served first. Each service takes at most K class cycles and then,
+in the round-robin phase, at most 4 cycles for the chosen port to accept,
+because its accept pointer moves towards slice s each cycle it accepts
+another slice. A port that starts requesting between the pointer and the
+choice can replace the choice only in the first cycle after a take, since
+the pointer stands on the choice from the next cycle, and the untaken count
+runs on through it. A slice without credit grants nothing, and its wait is
+then set by the slice.
 
 Plain one-iteration round robin lost about a sixth of the slots on uniform
 traffic. Its pointers stay apart only while every port requests every slice,
@@ -173,7 +178,8 @@ ports append on the same edge. The compare result is registered, and one
 edge after its append the entry takes, for each port with a match, a wait
 bit and a slot of that port's queue: the slot of the matching entry, or the
 newest slot when several entries match (repeats of one key on that port), or
-the slot appended when the match is a lower port's append on the same edge.
+the slot appended when the match is a lower port's append on the same edge,
+which is younger than every queued entry and so takes precedence.
 A pop of that slot on the append edge is found in the cycle between and
 clears the bit one edge later, and a later pop clears it when it is seen,
 one edge late. In the cycle between the entry is eligible only without any
@@ -327,6 +333,12 @@ only an inverted output, which brings about 8,500 inverters and buffers.
 The compare, wait slots and queue bookkeeping of each port take about 7,000
 cells.
 
+The whole-key compare of section 4 later raised the ingress to 55,748 cells
+and 7,998 um2 (commit 6f68e41), against 43,130 cells and 6,038 um2 with the
+folded signature: 2,560 key flops with their inverters, and a key
+multiplexer and compare twice as wide. The block then synthesizes to about
+130,000 cells. The outline is not changed for it (section 9.1).
+
 9. Floorplan
 ============
 
@@ -361,7 +373,8 @@ slices. Each port owns a quarter of the column, with its quad pins on the
 west edge and its three buffer macros in one row. The quad buses leave on
 the east edge, those of slices 0 and 1 in the south half. The column is
 96.2 um wide, against 68 um in the first estimate, because its cell area
-doubled (section 8).
+doubled (section 8). It keeps that width for the whole-key compare, so it
+places at 57.0% (run IG6) instead of the 46% that the specification gives.
 
 9.2 Outline
 -----------
