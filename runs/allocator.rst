@@ -47,7 +47,10 @@ schedule (3.15 to 3.18), a class for ports that other heads wait on (3.53
 to 3.55, no gain), a hold of 3 cycles (3.57 to 3.58, but the wait bound of
 the interface specification then becomes 36 cycles) and a pointer that
 moves past any accepted grant (3.53 to 3.56, with waits of up to 27 cycles
-and no bound). Shallower queues (ready at 10 or 6 entries instead of 14)
+and no bound). On the RTL of commit 6f68e41, a pointer that stays in place
+unless its choice is taken gave 3.49 to 3.50, and one that moves onto the
+choice only in a cycle in which some grant of its slice is accepted 3.51 to
+3.53, against 3.54 to 3.56 for the rule kept. Shallower queues (ready at 10 or 6 entries instead of 14)
 lowered the uniform rate to 3.51 and 3.39.
 
 With waits for other ports' same-key quads taken out (which breaks the
