@@ -338,3 +338,48 @@ L14  Three new flops (early_armed,             low      None. With early_armed a
      free_unordered, early_go) against the              at 0 the logic is revision B's whatever
      plan's estimate of about two.                      early_go holds.
 ==== ========================================= ======== ========================================== ==========================================
+
+6. Review of the Design Repairs
+===============================
+
+The ingress's arrival compare matched a 12-bit signature with a folded
+tile, so resident tiles of one slice could match falsely, and a quad that
+waited for another port waited for that port's newest slot. Both held the
+block below its throughput figures on legal traffic, and the allocator's
+single-head class locked after one legal wait. The repair compares the
+whole pixel key, waits for the matching slot and grants in three classes
+(plan 3.2 and 4, runs A1 to A3). A reviewer who had no part in it received
+the requirements and the change (commits 8f7dc36 and 9d0d127), worked the
+cases, and ran an ingress driver with an ordering scoreboard: 864 runs of
+revision A and 648 of revision B, 200,000 cycles each, with key pools of 0
+to 64 keys, same-edge same-key transfers, credit stalls, resets, flushes
+and urgent flags held, changing slowly or every cycle. No quad overtook an
+older quad with its key, no queue stalled, and the longest wait of an
+eligible head was 15 cycles in revision A and 10 for an urgent head in
+revision B. The scoreboard was seen to fail on three broken copies (no
+wait, no multiple-match case, no same-edge case). The findings are listed
+in the following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+D1   The compare result feeds the wait slots   high     The compare result is registered and the   runs IG4 to IG6 (placement +0.6 ps at SS)
+     of 64 entries in the compare cycle:                entry takes its wait bits one edge after
+     setup -192.8 ps at SS after placement.             its key (commits c9f433a, 6f68e41).
+D2   Ingress utilization 60% placed against    high     None. Any key narrower than tile[19:2]     run IG6 (57.03%); signoff/pending
+     46%, cells up by 36%. A 16-bit key (a              with the position lets some pair of        (utilization)
+     12-bit fold) gave the same rates.                  resident tiles of one slice match, and
+                                                        that tile set then misses 4.0 per cycle.
+D3   The grant pointer moves onto the choice   medium   None. The pointer passes a port only when  plan 3.2; runs/allocator.rst (3.49 to
+     without an accepted grant, where the               that port's grant is accepted. Keeping it  3.50 with the pointer kept in place)
+     requirements say that pointers advance             in place lowers uniform traffic to 3.49
+     only on accepted grants.                           to 3.50.
+D4   Uniform traffic at the block is 3.22      medium   None in revision A: a new tile waits       bench run test=workload; signoff/pending
+     against 3.5.                                       behind demand eviction reads, which        (revision A's uniform goal)
+                                                        revision C's early eviction removes.
+D5   The plan's wait bound summed to 4K + 25,  low      Recounted as 4(K + 4) = 24 cycles, since   plan 3.2; bench runs test=ordering (the
+     not 4K + 24.                                       the pointer stands on the choice.          32-cycle patterns)
+D6   The plan did not say that a lower port's  low      Stated in plan 4; sizes updated in plan 8  the reviewer's mutant of that case (1,736
+     same-edge match takes precedence over a            and 9.1.                                   to 16,136 misorders caught)
+     queued match; old sizes in plan 8 and 9.1.
+==== ========================================= ======== ========================================== ==========================================
