@@ -374,8 +374,8 @@ D3   The grant pointer moves onto the choice   medium   None. The pointer passes
      without an accepted grant, where the               that port's grant is accepted. Keeping it  3.50 with the pointer kept in place)
      requirements say that pointers advance             in place lowers uniform traffic to 3.49
      only on accepted grants.                           to 3.50.
-D4   Uniform traffic at the block is 3.22      medium   None in revision A: a new tile waits       bench run test=workload; signoff/pending
-     against 3.5.                                       behind demand eviction reads, which        (revision A's uniform goal)
+D4   Uniform traffic at the block is 3.22      medium   None in revisions A and B: a new tile      bench run test=workload; signoff/pending
+     against 3.5.                                       waits behind demand eviction reads, which  (the uniform goal of revisions A and B)
                                                         revision C's early eviction removes.
 D5   The plan's wait bound summed to 4K + 25,  low      Recounted as 4(K + 4) = 24 cycles, since   plan 3.2; bench runs test=ordering (the
      not 4K + 24.                                       the pointer stands on the choice.          32-cycle patterns)
