@@ -58,7 +58,7 @@
     "inc": [],
     "instance": "dut.u_ingress",
     "plusargs": [
-      "+test=resident +alias=1",
+      "+test=resident +seed=3",
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",

@@ -1,6 +1,6 @@
 --- a/tb/fbwc_tb.sv
 +++ b/tb/fbwc_tb.sv
-@@ -707,12 +707,16 @@
+@@ -713,12 +713,16 @@
    // ==========================================================================
    // Resident tiles: four quads a cycle
    // ==========================================================================
@@ -18,7 +18,7 @@
      localparam int WARMUP = 1000;
      localparam int SEGMENT = 1000;
      fbwc_resident_feed feed;
-@@ -819,6 +823,8 @@
+@@ -825,6 +829,8 @@
      longint beats;
      longint stalls;
      int window;
@@ -27,7 +27,7 @@
  
      configure();
      axi_always_ready(5, 30);
-@@ -827,6 +833,7 @@
+@@ -833,6 +839,7 @@
      window = uniform_window;
  
      feed = new(rng.split(), maker);
@@ -35,7 +35,7 @@
      @(negedge core_clk);
      u_source.feed = feed;
      repeat (WARMUP) @(negedge core_clk);
-@@ -868,6 +875,32 @@
+@@ -878,6 +885,32 @@
      pin_flush();
      check_counters("after flush");
  
@@ -68,7 +68,7 @@
      axi_always_ready(1, 6);
      for (int slice = 0; slice < 4; slice++) tile_changes(slice);
      cycles(100);
-@@ -1635,7 +1668,7 @@
+@@ -1643,7 +1676,7 @@
      clear_counters();
      axi_always_ready(1, 6);
      for (int slice = 0; slice < 4; slice++) begin
@@ -77,7 +77,7 @@
        foreach (tiles[slice][i]) begin
          send((slice + i) % 4, make_quad(tiles[slice][i], 0, 0, 16'hFFFF));
          for (int position = 0; position < 16; position++) keys[slice].push_back((tiles[slice][i] << 4) | position);
-@@ -1931,6 +1964,9 @@
+@@ -1939,6 +1972,9 @@
  
      attribute_change();
      lrw_order(3);
@@ -87,7 +87,7 @@
      check_counters("axi");
    endtask
  
-@@ -2014,6 +2050,256 @@
+@@ -2022,6 +2058,256 @@
        steps++;
      end
      if (capacity < 0) fail("no eviction after 140 tiles written to one slice");

@@ -1,6 +1,18 @@
 --- a/tb/fbwc_tb.sv
 +++ b/tb/fbwc_tb.sv
-@@ -689,6 +689,7 @@
+@@ -304,9 +304,9 @@
+   task automatic finish_run();
+     int errors;
+ `ifdef FBWC_TB_PROBES
+-    $display("allocator model: %0d cycles compared; grants in hold %0d, to first choices %0d, to free ports %0d, to other choices %0d",
++    $display("allocator model: %0d cycles compared; grants in hold %0d, to first choices %0d, to free ports %0d, to other choices %0d, to urgent ports %0d",
+              u_probes.allocator_cycles, u_probes.class_grants[0], u_probes.class_grants[1], u_probes.class_grants[2],
+-             u_probes.class_grants[3]);
++             u_probes.class_grants[3], u_probes.class_grants[4]);
+     if (u_probes.allocator_cycles == 0) fail("allocator model: no cycle compared");
+ `endif
+     errors = total_errors();
+@@ -695,6 +695,7 @@
        "resident": run_resident();
        "workload": run_workload();
        "latency":  run_latency();
@@ -8,7 +20,7 @@
        "ordering": run_ordering();
        "wrap":     run_wrap();
        "flush":    run_flush();
-@@ -728,6 +729,10 @@
+@@ -734,6 +735,10 @@
      configure();
      axi_always_ready(2, 6);
      clear_counters();
@@ -19,7 +31,7 @@
      shared = 0;
      void'($value$plusargs("shared=%d", shared));
      window = resident_window;
-@@ -818,6 +823,7 @@
+@@ -824,6 +829,7 @@
      configure();
      axi_always_ready(5, 30);
      clear_counters();
@@ -27,7 +39,7 @@
      window = uniform_window;
  
      feed = new(rng.split(), maker);
-@@ -1372,7 +1378,13 @@
+@@ -1382,7 +1388,13 @@
      end
    endtask
  
@@ -41,7 +53,7 @@
      axi_always_ready(1, 6);
      for (int slice = low; slice < low + 2; slice++) allocator_tiles(slice);
      $display("allocator tiles: pairs on different ports with a common folded tag %0d in slice %0d, %0d in slice %0d",
-@@ -1418,6 +1430,198 @@
+@@ -1428,6 +1440,196 @@
      // No high-class request: both ports spread over the two slices.
      allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);
      pin_flush();
@@ -143,9 +155,7 @@
 +    pin_flush();
 +    check_counters("urgent");
 +`ifdef FBWC_TB_PROBES
-+    $display("allocator model: %0d cycles compared, %0d slice grants to urgent ports", u_probes.allocator_cycles,
-+             u_probes.urgent_grants);
-+    if (u_probes.urgent_grants == 0) fail("no slice granted an urgent port");
++    if (u_probes.class_grants[u_probes.URGENT_CLASS] == 0) fail("allocator model: no slice granted an urgent port");
 +`endif
 +  endtask
 +
@@ -242,156 +252,88 @@
    // ==========================================================================
 --- a/tb/fbwc_tb_probes.sv
 +++ b/tb/fbwc_tb_probes.sv
-@@ -1,5 +1,5 @@
- // ==========================================================================
--// fbwc_tb_probes.sv : white-box probes of the slice pipelines
-+// fbwc_tb_probes.sv : white-box probes of allocator and slices
- // ==========================================================================
- `timescale 1ns/1ps
+@@ -183,12 +183,14 @@
+   // Its accepts are compared with the allocator's at every edge, and its
+   // pointers and holds, which it moves on the accepts seen, with the
+   // allocator's registers at the next edge. After a mismatch the model takes
+-  // the allocator's state, so one fault is reported once.
++  // the allocator's state, so one fault is reported once. The urgent flags
++  // are modeled as flops on the allocator's urgent inputs.
+   logic [15:0] allocator_request;
+   logic [15:0] allocator_accept;
+   logic [15:0] allocator_grant_pointer;
+   logic [15:0] allocator_accept_pointer;
+   logic [3:0]  allocator_hold;
++  logic [3:0]  allocator_urgent;
+   logic        allocator_reset;
  
-@@ -8,6 +8,7 @@
- // the RTL bench that defines FBWC_TB_PROBES, never into the gate-level runs.
- `define FBWC_TB_STORAGE(slice) fbwc_tb.dut.u_slice``slice``.u_storage.g_bank[0]
- `define FBWC_TB_TAGS(slice) fbwc_tb.dut.u_slice``slice``.u_tags
-+`define FBWC_TB_ALLOCATOR fbwc_tb.dut.u_ingress.u_allocator
+   assign allocator_request        = `FBWC_TB_ALLOCATOR.request;
+@@ -196,21 +198,24 @@
+   assign allocator_grant_pointer  = `FBWC_TB_ALLOCATOR.grant_pointer;
+   assign allocator_accept_pointer = `FBWC_TB_ALLOCATOR.accept_pointer;
+   assign allocator_hold           = `FBWC_TB_ALLOCATOR.hold;
++  assign allocator_urgent         = `FBWC_TB_ALLOCATOR.port_urgent;
+   assign allocator_reset          = `FBWC_TB_ALLOCATOR.reset;
  
- module fbwc_tb_probes;
- 
-@@ -175,9 +176,134 @@
-     return stall_cycles[0] + stall_cycles[1] + stall_cycles[2] + stall_cycles[3];
-   endfunction
- 
-+  // ==========================================================================
-+  // Allocator grant, accept and pointers
-+  // ==========================================================================
-+  // Every cycle the accepts are predicted from the requests, the urgent
-+  // flags, the class inputs and the pointers, and each pointer's next value
-+  // from the accepts. The urgent flags are the pins as sampled at the
-+  // previous edge, cleared while the allocator is in reset. The hold state
-+  // is read, not modeled, because only the base rule defines it.
-+  logic [15:0] allocator_request;
-+  logic [15:0] allocator_accept;
-+  logic [15:0] grant_pointer;
-+  logic [15:0] accept_pointer;
-+  logic [3:0]  port_single;
-+  logic [3:0]  slice_hold;
-+  logic        allocator_reset;
-+
-+  assign allocator_request = `FBWC_TB_ALLOCATOR.request;
-+  assign allocator_accept  = `FBWC_TB_ALLOCATOR.accept;
-+  assign grant_pointer     = `FBWC_TB_ALLOCATOR.grant_pointer;
-+  assign accept_pointer    = `FBWC_TB_ALLOCATOR.accept_pointer;
-+  assign port_single       = `FBWC_TB_ALLOCATOR.port_single;
-+  assign slice_hold        = `FBWC_TB_ALLOCATOR.hold;
-+  assign allocator_reset   = `FBWC_TB_ALLOCATOR.reset;
-+
+   int          grant_pointer [4];
+   int          accept_pointer [4];
+   int          untaken [4];
+   bit [3:0]    hold;
 +  logic [3:0]  urgent_flag = '0;
-+  logic [15:0] grant_pointer_next;
-+  logic [15:0] accept_pointer_next;
-+  logic [15:0] previous_request;
-+  logic [15:0] previous_accept;
-+  bit          pointers_known = 1'b0;
-+  longint      urgent_grants = 0;
-+  longint      allocator_cycles = 0;
-+
-+  function automatic logic [3:0] round_robin(input logic [3:0] candidate, input logic [3:0] pointer);
-+    int start;
-+    start = 0;
-+    for (int i = 0; i < 4; i++) if (pointer[i]) start = i;
-+    for (int step = 0; step < 4; step++) begin
-+      int index;
-+      index = (start + step) % 4;
-+      if (candidate[index]) return 4'b0001 << index;
-+    end
-+    return 4'b0000;
-+  endfunction
-+
-+  function automatic logic [3:0] after(input logic [3:0] chosen);
-+    return {chosen[2:0], chosen[3]};
-+  endfunction
-+
-+  // Nothing is checked before the first reset has reached the allocator.
-+  bit          allocator_started = 1'b0;
-+
-+  always @(posedge fbwc_tb.core_clk) begin
-+    if (allocator_reset !== 1'b0) begin
-+      pointers_known = 1'b0;
-+      allocator_started = allocator_reset === 1'b1;
-+    end else if (allocator_started) begin
-+      logic [3:0] grants [4];
-+      logic [15:0] expected_accept;
-+
-+      // pointers moved as predicted at the previous edge
-+      if (pointers_known) begin
-+        if (grant_pointer !== grant_pointer_next) begin
-+          fail($sformatf("grant pointers %04h, expected %04h (requests %04h, accepts %04h one cycle earlier)",
-+                         grant_pointer, grant_pointer_next, previous_request, previous_accept));
-+        end
-+        if (accept_pointer !== accept_pointer_next) begin
-+          fail($sformatf("accept pointers %04h, expected %04h", accept_pointer, accept_pointer_next));
-+        end
-+      end else if (grant_pointer !== 16'h1111 || accept_pointer !== 16'h1111) begin
-+        fail($sformatf("pointers %04h and %04h after reset, expected 1111", grant_pointer, accept_pointer));
-+      end
-+
-+      // grants
-+      grant_pointer_next = grant_pointer;
-+      for (int slice = 0; slice < 4; slice++) begin
-+        logic [3:0] requesting;
-+        logic [3:0] urgent;
-+        logic [3:0] single;
-+        logic [3:0] choice;
-+        logic [3:0] granted;
-+        requesting = {allocator_request[12+slice], allocator_request[8+slice], allocator_request[4+slice],
-+                      allocator_request[slice]};
-+        urgent = requesting & urgent_flag;
-+        single = requesting & port_single;
-+        if (|urgent) begin
-+          choice = round_robin(urgent, grant_pointer[4*slice +: 4]);
-+          granted = choice;
-+          urgent_grants++;
-+        end else begin
-+          choice = round_robin(requesting, grant_pointer[4*slice +: 4]);
-+          granted = (|single && !slice_hold[slice]) ? round_robin(single, grant_pointer[4*slice +: 4]) : choice;
-+        end
-+        for (int port = 0; port < 4; port++) grants[port][slice] = granted[port];
-+
-+        // The pointer moves past the round-robin choice once it is accepted.
-+        for (int port = 0; port < 4; port++) begin
-+          if (choice[port] && allocator_accept[4*port+slice]) grant_pointer_next[4*slice +: 4] = after(choice);
-+        end
-+      end
-+
-+      // accepts
-+      accept_pointer_next = accept_pointer;
-+      for (int port = 0; port < 4; port++) begin
-+        logic [3:0] taken;
-+        taken = round_robin(grants[port], accept_pointer[4*port +: 4]);
-+        expected_accept[4*port +: 4] = taken;
-+        if (|allocator_accept[4*port +: 4]) accept_pointer_next[4*port +: 4] = after(allocator_accept[4*port +: 4]);
-+      end
-+      if (allocator_accept !== expected_accept) begin
-+        fail($sformatf("accepts %04h, expected %04h (requests %04h, urgent flags %b, single %b, hold %b, pointers %04h %04h)",
-+                       allocator_accept, expected_accept, allocator_request, urgent_flag, port_single, slice_hold,
-+                       grant_pointer, accept_pointer));
-+      end
-+      previous_request = allocator_request;
-+      previous_accept = allocator_accept;
-+      pointers_known = 1'b1;
-+      allocator_cycles++;
-+    end
-+
-+    // flags for the next cycle
-+    urgent_flag = (allocator_reset !== 1'b0) ? 4'b0000 : fbwc_tb.quad_urgent;
-+  end
-+
- endmodule
+   bit          allocator_started = 1'b0;
+   longint      allocator_cycles = 0;
+-  longint      class_grants [4] = '{0, 0, 0, 0};
++  longint      class_grants [5] = '{0, 0, 0, 0, 0};
  
- `undef FBWC_TB_STORE_PINS
- `undef FBWC_TB_EVICTION_WAIT
- `undef FBWC_TB_STORAGE
- `undef FBWC_TB_TAGS
-+`undef FBWC_TB_ALLOCATOR
+   // grant classes, as counted in class_grants
+   localparam int HOLD_CLASS   = 0;
+   localparam int FIRST_CLASS  = 1;
+   localparam int FREE_CLASS   = 2;
+   localparam int OTHER_CLASS  = 3;
++  localparam int URGENT_CLASS = 4;
+ 
+   // first candidate at or after the pointer, or -1
+   function automatic int first_at(input logic [3:0] candidate, input int pointer);
+@@ -295,13 +300,18 @@
+     for (int slice = 0; slice < 4; slice++) begin
+       logic [3:0] others;
+       logic [3:0] free;
++      logic [3:0] urgent;
+       others = '0;
+       for (int other = 0; other < 4; other++) begin
+         if (other != slice && first_choice[other] >= 0) others[first_choice[other]] = 1'b1;
+       end
+       free = requests[slice] & ~others;
+-      choice[slice] = first_at(requests[slice], grant_pointer[slice]);
+-      if (hold[slice]) begin
++      urgent = requests[slice] & urgent_flag;
++      choice[slice] = first_at(|urgent ? urgent : requests[slice], grant_pointer[slice]);
++      if (|urgent) begin
++        granted[slice] = choice[slice];
++        grant_class[slice] = URGENT_CLASS;
++      end else if (hold[slice]) begin
+         granted[slice] = choice[slice];
+         grant_class[slice] = HOLD_CLASS;
+       end else if (first_choice[slice] >= 0) begin
+@@ -328,8 +338,8 @@
+       if (taken >= 0) expected[4*port+taken] = 1'b1;
+     end
+     if (allocator_accept !== expected) begin
+-      fail($sformatf("allocator edge %0d: accepts %04h, expected %04h (requests %04h, grant pointers %s, accept pointers %s, holds %b; grants by slice %0d %0d %0d %0d)",
+-                     edge_count, allocator_accept, expected, allocator_request, pointer_list(grant_pointer),
++      fail($sformatf("allocator edge %0d: accepts %04h, expected %04h (requests %04h, urgent flags %b, grant pointers %s, accept pointers %s, holds %b; grants by slice %0d %0d %0d %0d)",
++                     edge_count, allocator_accept, expected, allocator_request, urgent_flag, pointer_list(grant_pointer),
+                      pointer_list(accept_pointer), hold, granted[0], granted[1], granted[2], granted[3]));
+     end
+ 
+@@ -364,6 +374,7 @@
+       allocator_state_check();
+       allocator_step();
+     end
++    urgent_flag = (allocator_reset !== 1'b0) ? 4'b0000 : allocator_urgent;
+   end
+ 
+ endmodule
 --- a/tb/fbwc_tb_quad_source.sv
 +++ b/tb/fbwc_tb_quad_source.sv
 @@ -23,6 +23,7 @@

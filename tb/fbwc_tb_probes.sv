@@ -1,5 +1,5 @@
 // ==========================================================================
-// fbwc_tb_probes.sv : white-box probes of the slice pipelines
+// fbwc_tb_probes.sv : white-box probes of allocator and slices
 // ==========================================================================
 `timescale 1ns/1ps
 
@@ -8,6 +8,7 @@
 // the RTL bench that defines FBWC_TB_PROBES, never into the gate-level runs.
 `define FBWC_TB_STORAGE(slice) fbwc_tb.dut.u_slice``slice``.u_storage.g_bank[0]
 `define FBWC_TB_TAGS(slice) fbwc_tb.dut.u_slice``slice``.u_tags
+`define FBWC_TB_ALLOCATOR fbwc_tb.dut.u_ingress.u_allocator
 
 module fbwc_tb_probes;
 
@@ -175,9 +176,200 @@ module fbwc_tb_probes;
     return stall_cycles[0] + stall_cycles[1] + stall_cycles[2] + stall_cycles[3];
   endfunction
 
+  // ==========================================================================
+  // Allocator
+  // ==========================================================================
+  // A cycle model of the allocation rules runs on the allocator's requests.
+  // Its accepts are compared with the allocator's at every edge, and its
+  // pointers and holds, which it moves on the accepts seen, with the
+  // allocator's registers at the next edge. After a mismatch the model takes
+  // the allocator's state, so one fault is reported once.
+  logic [15:0] allocator_request;
+  logic [15:0] allocator_accept;
+  logic [15:0] allocator_grant_pointer;
+  logic [15:0] allocator_accept_pointer;
+  logic [3:0]  allocator_hold;
+  logic        allocator_reset;
+
+  assign allocator_request        = `FBWC_TB_ALLOCATOR.request;
+  assign allocator_accept         = `FBWC_TB_ALLOCATOR.accept;
+  assign allocator_grant_pointer  = `FBWC_TB_ALLOCATOR.grant_pointer;
+  assign allocator_accept_pointer = `FBWC_TB_ALLOCATOR.accept_pointer;
+  assign allocator_hold           = `FBWC_TB_ALLOCATOR.hold;
+  assign allocator_reset          = `FBWC_TB_ALLOCATOR.reset;
+
+  int          grant_pointer [4];
+  int          accept_pointer [4];
+  int          untaken [4];
+  bit [3:0]    hold;
+  bit          allocator_started = 1'b0;
+  longint      allocator_cycles = 0;
+  longint      class_grants [4] = '{0, 0, 0, 0};
+
+  // grant classes, as counted in class_grants
+  localparam int HOLD_CLASS   = 0;
+  localparam int FIRST_CLASS  = 1;
+  localparam int FREE_CLASS   = 2;
+  localparam int OTHER_CLASS  = 3;
+
+  // first candidate at or after the pointer, or -1
+  function automatic int first_at(input logic [3:0] candidate, input int pointer);
+    for (int step = 0; step < 4; step++) begin
+      if (candidate[(pointer + step) % 4]) return (pointer + step) % 4;
+    end
+    return -1;
+  endfunction
+
+  // index of a one-hot pointer, or -1
+  function automatic int pointer_index(input logic [3:0] pointer);
+    case (pointer)
+      4'b0001: return 0;
+      4'b0010: return 1;
+      4'b0100: return 2;
+      4'b1000: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string pointer_list(input int pointer [4]);
+    return $sformatf("%0d %0d %0d %0d", pointer[0], pointer[1], pointer[2], pointer[3]);
+  endfunction
+
+  function automatic void allocator_model_reset();
+    for (int index = 0; index < 4; index++) begin
+      grant_pointer[index] = 0;
+      accept_pointer[index] = 0;
+      untaken[index] = 0;
+    end
+    hold = '0;
+  endfunction
+
+  // registers against the model
+  function automatic void allocator_state_check();
+    int seen_grant [4];
+    int seen_accept [4];
+    bit same;
+    same = allocator_hold === hold;
+    for (int index = 0; index < 4; index++) begin
+      seen_grant[index] = pointer_index(allocator_grant_pointer[4*index +: 4]);
+      seen_accept[index] = pointer_index(allocator_accept_pointer[4*index +: 4]);
+      if (seen_grant[index] != grant_pointer[index] || seen_accept[index] != accept_pointer[index]) same = 1'b0;
+    end
+    if (same) return;
+    fail($sformatf("allocator edge %0d: grant pointers %s, accept pointers %s, holds %b; expected %s, %s, %b",
+                   edge_count, pointer_list(seen_grant), pointer_list(seen_accept), allocator_hold,
+                   pointer_list(grant_pointer), pointer_list(accept_pointer), hold));
+    for (int index = 0; index < 4; index++) begin
+      if (seen_grant[index] >= 0) grant_pointer[index] = seen_grant[index];
+      if (seen_accept[index] >= 0) accept_pointer[index] = seen_accept[index];
+    end
+    hold = allocator_hold;
+  endfunction
+
+  function automatic void allocator_step();
+    logic [3:0]  requests [4];
+    logic [3:0]  grants [4];
+    logic [3:0]  pointed;
+    int          first_choice [4];
+    int          choice [4];
+    int          granted [4];
+    int          grant_class [4];
+    logic [15:0] expected;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int port = 0; port < 4; port++) requests[slice][port] = allocator_request[4*port+slice];
+      grants[slice] = '0;
+    end
+
+    // First choices. Of two slices that point at one port, the lower keeps it.
+    pointed = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      int port;
+      port = grant_pointer[slice];
+      first_choice[slice] = -1;
+      if (requests[slice][port] && !pointed[port]) first_choice[slice] = port;
+      if (requests[slice][port]) pointed[port] = 1'b1;
+    end
+
+    // Choices and grants
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [3:0] others;
+      logic [3:0] free;
+      others = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != slice && first_choice[other] >= 0) others[first_choice[other]] = 1'b1;
+      end
+      free = requests[slice] & ~others;
+      choice[slice] = first_at(requests[slice], grant_pointer[slice]);
+      if (hold[slice]) begin
+        granted[slice] = choice[slice];
+        grant_class[slice] = HOLD_CLASS;
+      end else if (first_choice[slice] >= 0) begin
+        granted[slice] = first_choice[slice];
+        grant_class[slice] = FIRST_CLASS;
+      end else if (|free) begin
+        granted[slice] = first_at(free, grant_pointer[slice]);
+        grant_class[slice] = FREE_CLASS;
+      end else begin
+        granted[slice] = choice[slice];
+        grant_class[slice] = OTHER_CLASS;
+      end
+      if (granted[slice] >= 0) begin
+        grants[granted[slice]][slice] = 1'b1;
+        class_grants[grant_class[slice]]++;
+      end
+    end
+
+    // Accepts
+    expected = '0;
+    for (int port = 0; port < 4; port++) begin
+      int taken;
+      taken = first_at(grants[port], accept_pointer[port]);
+      if (taken >= 0) expected[4*port+taken] = 1'b1;
+    end
+    if (allocator_accept !== expected) begin
+      fail($sformatf("allocator edge %0d: accepts %04h, expected %04h (requests %04h, grant pointers %s, accept pointers %s, holds %b; grants by slice %0d %0d %0d %0d)",
+                     edge_count, allocator_accept, expected, allocator_request, pointer_list(grant_pointer),
+                     pointer_list(accept_pointer), hold, granted[0], granted[1], granted[2], granted[3]));
+    end
+
+    // Pointers and holds, moved on the accepts seen
+    for (int slice = 0; slice < 4; slice++) begin
+      if (choice[slice] >= 0 && allocator_accept[4*choice[slice]+slice]) begin
+        grant_pointer[slice] = (choice[slice] + 1) % 4;
+        untaken[slice] = 0;
+        hold[slice] = 1'b0;
+      end else if (|requests[slice]) begin
+        grant_pointer[slice] = first_at(requests[slice], grant_pointer[slice]);
+        if (!hold[slice]) begin
+          untaken[slice]++;
+          if (untaken[slice] == 2) hold[slice] = 1'b1;
+        end
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      int taken;
+      taken = first_at(allocator_accept[4*port +: 4], 0);
+      if (taken >= 0) accept_pointer[port] = (taken + 1) % 4;
+    end
+    allocator_cycles++;
+  endfunction
+
+  // Nothing is compared before the first reset has reached the allocator.
+  always @(posedge fbwc_tb.core_clk) begin
+    if (allocator_reset !== 1'b0) begin
+      allocator_started = allocator_reset === 1'b1;
+      allocator_model_reset();
+    end else if (allocator_started) begin
+      allocator_state_check();
+      allocator_step();
+    end
+  end
+
 endmodule
 
 `undef FBWC_TB_STORE_PINS
 `undef FBWC_TB_EVICTION_WAIT
 `undef FBWC_TB_STORAGE
 `undef FBWC_TB_TAGS
+`undef FBWC_TB_ALLOCATOR

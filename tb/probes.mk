@@ -20,7 +20,7 @@ $(addprefix probes-,a b c): probes-%:
 	rm -rf $(PROBE_DIR)/$* && mkdir -p $(PROBE_DIR)/$*
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFBWC_TB_PROBES --top-module fbwc_tb -j 4 \
-	  --Mdir $(PROBE_DIR)/$*/obj -o bench $(wildcard $(call probe_tree,$*)/rtl/*.v) rtl/macros/*.v \
+	  --Mdir $(PROBE_DIR)/$*/obj -o bench $(call probe_tree,$*)/rtl/*.v rtl/macros/*.v \
 	  $(addprefix $(call probe_tree,$*)/,$(PROBE_TB)) > $(PROBE_DIR)/$*/build.log 2>&1 \
 	  || { tail -n 5 $(PROBE_DIR)/$*/build.log; exit 1; }
 	status=0; \
@@ -29,7 +29,7 @@ $(addprefix probes-,a b c): probes-%:
 	  $(PROBE_DIR)/$*/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=1 > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; else echo "FAIL  $$run ($$log)"; status=1; fi; \
-	  grep '^FIGURE' $$log | grep -v 'cycles [0-9]*$$' | sed 's/^/      /'; \
+	  grep '^FIGURE' $$log | grep -v '^FIGURE cycles ' | sed 's/^/      /'; \
 	done; \
 	exit $$status
 
