@@ -319,12 +319,12 @@ the following table failed.
 ==== ========================================= ======== ========================================== ==========================================
 ID   Failing case                              Severity Fix                                        Covered by
 ==== ========================================= ======== ========================================== ==========================================
-L11  The least recently written tile in the    medium   None. The decision needs both stages clear not covered by the project's bench; the
-     decide or the match stage in every cycle:          of the least recently written tile, so     review's runs: no early start in 2,000
-     no early eviction starts while two                 such a stream never decides. The skip of   cycles with that tile every cycle, in
-     entries are free and the buffer is idle,           a free oldest entry (L10) is fixed.        alternate cycles, or every other cycle
-     and 22 tiles stay resident. With that                                                         (136 starts with the earlier design)
-     tile in every other cycle the earlier
+L11  The least recently written tile in the    medium   A cycle in which an early start is due but bench run test=axi of revision C (start 3
+     decide or the match stage in every cycle:          blocked sets early_hold, and in the next   cycles after it is due); the second
+     no early eviction starts while two                 cycle the match stage takes no quad, so    review's slice bench (section 7)
+     entries are free and the buffer is idle,           the stages drain and the start is decided
+     and 22 tiles stay resident. With that              within three cycles (commit c0f02c1,
+     tile in every other cycle the earlier              interface 3.1).
      design started, this one does not.
 L12  The free-entry count is registered, so    low      The interface text is to say that the      review's directed runs (the install
      the decision comes one cycle after two             count is taken from the cycle before.      ending at cycle 119 gives the start at
@@ -363,10 +363,10 @@ in the following table.
 ==== ========================================= ======== ========================================== ==========================================
 ID   Failing case                              Severity Fix                                        Covered by
 ==== ========================================= ======== ========================================== ==========================================
-D1   The compare result feeds the wait slots   high     The compare result is registered and the   runs IG4 to IG6 (placement +0.6 ps at SS)
+D1   The compare result feeds the wait slots   high     The compare result is registered and the   runs IP2 to IP4 (placement +0.6 ps at SS)
      of 64 entries in the compare cycle:                entry takes its wait bits one edge after
      setup -192.8 ps at SS after placement.             its key (commits c9f433a, 6f68e41).
-D2   Ingress utilization 60% placed against    high     None. Any key narrower than tile[19:2]     run IG6 (57.03%); signoff/pending
+D2   Ingress utilization 60% placed against    high     None. Any key narrower than tile[19:2]     run IP4 (57.03%); signoff/pending
      46%, cells up by 36%. A 16-bit key (a              with the position lets some pair of        (utilization)
      12-bit fold) gave the same rates.                  resident tiles of one slice match, and
                                                         that tile set then misses 4.0 per cycle.
@@ -382,4 +382,39 @@ D5   The plan's wait bound summed to 4K + 25,  low      Recounted as 4(K + 4) = 
 D6   The plan did not say that a lower port's  low      Stated in plan 4; sizes updated in plan 8  the reviewer's mutant of that case (1,736
      same-edge match takes precedence over a            and 9.1.                                   to 16,136 misorders caught)
      queued match; old sizes in plan 8 and 9.1.
+==== ========================================= ======== ========================================== ==========================================
+
+7. Review of the Intake Hold and the Registered Compare
+=======================================================
+
+Two later changes were reviewed together: the ingress's registered compare
+with the pointed-port form of the free class and the delayed pop (commits
+c9f433a and 6f68e41), and revision C's intake hold (commit c0f02c1). A
+reviewer who had no part in them received the requirements and the two
+changes. An ingress driver with an ordering check per pixel key (key pools
+of 1, 4 and 16 keys, random credit return, full queues, about 30 flushes
+and 5 to 9 core resets a run) ran four runs of 200,000 to 300,000 cycles
+on revision A and four on revision B with urgent pins held at random, with
+no error. Model checking of the allocator (SymbiYosys, abc pdr) proved
+that an eligible head at a slice with a credit in every cycle is accepted
+within 32 cycles in revision A, an urgent head within 25 cycles in
+revision B, and a normal head at a slice that no urgent port requests
+within 32 cycles. A slice driver that compares the memory image byte by
+byte after every flush streamed the least recently written tile every
+cycle, every other and every third cycle over 22 and 23 tiles, with a
+slow eviction bus and full input FIFOs: no quad was lost, repeated or
+reordered, nothing hung, and an early eviction that was due started
+within 4 cycles. Reset in the middle of a slice stream was traced by
+hand only, and the netlist side (the ECO patch and its cell count) was
+not part of the review. The findings are listed in the following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+D7   Uniform traffic at the block is 3.2536 in medium   None in revisions A and B (D4): 4,006      bench run test=workload; signoff/pending
+     revisions A and B against 3.5; revision            cycles of new tiles waiting behind demand  (the uniform goal of revisions A and B)
+     C gives 3.5698.                                    eviction reads over the window, which
+                                                        revision C's early eviction removes.
+D8   Plan section 3 gave the latency as 11     low      Corrected to 10 cycles, 2 inside the       probe run test=latency (10 cycles, mean
+     cycles, 1 inside the limit of 12.                  limit.                                     and longest)
 ==== ========================================= ======== ========================================== ==========================================

@@ -66,8 +66,8 @@ Latency                 12 cycles from transfer to tile storage
 A quad that meets no contention passes the stages in the following table,
 one register stage a cycle. Cycle 1 ends with the edge on which the quad is
 transferred, and the write lands in the tile storage at the end of cycle 11.
-The quad therefore takes 11 cycles from its transfer to its tile storage, 1
-cycle inside the limit of 12.
+The quad therefore takes 10 cycles from its transfer to its tile storage, 2
+cycles inside the limit of 12.
 
 ===== ===================== =================================================
 Cycle Unit                  Work
@@ -374,7 +374,7 @@ west edge and its three buffer macros in one row. The quad buses leave on
 the east edge, those of slices 0 and 1 in the south half. The column is
 96.2 um wide, against 68 um in the first estimate, because its cell area
 doubled (section 8). It keeps that width for the whole-key compare, so it
-places at 57.0% (run IG6) instead of the 46% that the specification gives.
+places at 57.0% (run IP4) instead of the 46% that the specification gives.
 
 9.2 Outline
 -----------

@@ -48,7 +48,7 @@ buffers from scan_en. With it, setup at SS is -0.6 ps on one path into a
 wait flag, hold at FF -8.4 ps before the tree, utilization 46.73%, 46,300
 cells, and global routing shows no overflow.
 
-Runs IG4 to IG6: the whole-key compare
+Runs IP2 to IP4: the whole-key compare
 ======================================
 
 The whole 22-bit pixel key in every queue entry (runs A1 to A3,
@@ -58,7 +58,7 @@ a die of 121.986 x 225.990 um, wider than the block's outline allows, so
 the ingress core is now fixed at the 96.066 x 223.830 um of RTL freeze
 (commit 0186f61).
 
-Run IG4 (commit 8f7dc36) stopped in placement's repair at -216 ps over
+Run IP2 (commit 8f7dc36) stopped in placement's repair at -216 ps over
 4,345 endpoints, all wait slots and wait flags. At global placement the
 worst path ran from a port's slice select through four buffer levels into
 the key multiplexers, the 22-bit compare, the match OR and a fanout of 40
@@ -70,17 +70,17 @@ into a wait flag:
     ...wait_flag[0]_reg/D                1186.2   -257.7 slack
 
 The compare result is now registered and written into the entry one edge
-later (commit c9f433a). Run IG5 then missed by 106.9 ps after repair, on
+later (commit c9f433a). Run IP3 then missed by 106.9 ps after repair, on
 the allocator into the credit counters (-173.4 ps at global placement),
 on the release compare of the newest entry into the wait flags (-164.9
 ps), and on the slice select's fanout (-55.5 ps). Commit 6f68e41 masks
 the free grant class with the other slices' pointed ports, applies a pop
 on the append edge one cycle later, and keeps six copies of the slice
-select. Run IG6 then met setup after placement, as listed in the
+select. Run IP4 then met setup after placement, as listed in the
 following table.
 
 ======================= ================ ================ ==========
-Figure                  IG4              IG5              IG6
+Figure                  IP2              IP3              IP4
 ======================= ================ ================ ==========
 Commit                  8f7dc36          c9f433a          6f68e41
 WNS at SS (ps)          -216 (stopped)   -106.9 (stopped) +0.6

@@ -406,3 +406,41 @@ shapes on M4. The route stage's own report had none on them. The cause
 inside the router was not found. The trunk is set back to the default
 width (commit 6058a87), the setting of the signed-off ingress, and the
 ingress is built again from its floorplan with it.
+
+Run E22: the ingress of the whole-key compare routed
+====================================================
+
+`make PNR_THREADS=6 final-fbwc_ingress abstract-fbwc_ingress` built the
+ingress of commit 6f68e41 (whole pixel key in every queue entry, compare
+result registered, the three grant classes) from its floorplan, in the
+core fixed at 96.066 x 223.830 um and with the trunk at the default
+width. Placement is run IP4 (runs/ingress_place.rst). The detailed route
+took 64 minutes and left no marker::
+
+    [INFO DRT-0199]   Number of violations = 0.   (30653 8740 7481 574 81 7 7 0)
+
+The ECO stage read setup -41.4 ps at SS over 32 endpoints and 57 slew
+misses on the extraction, and repaired them with 8 cells added, 38
+resized and 278 Vt swaps. Its route of 116 nets ended clean::
+
+    eco_route: pass 1, 1850 s: status routed violations 0 kept 0 iterations {4220 359 159 23 6 6 0}
+
+The stages are listed in the following table.
+
+======================= ========== ========== ========== ========== ==========
+Figure                  Placement  Tree       Global     ECO stage  Final
+                        (IP4)                 route
+======================= ========== ========== ========== ========== ==========
+Setup at SS (ps)        +0.6       -0.8       -21.1      +19.6      +5.6
+Hold at FF (ps)         +0.6       +7.0       -7.8       +2.3       +2.9
+Hold at SS (ps)         +30.7      +15.9      +25.1      +11.5      +13.0
+Utilization             57.03%     59.57%     60.19%     60.20%     60.20%
+Cells                   59,311     65,041     66,820     66,828     66,828
+======================= ========== ========== ========== ========== ==========
+
+The global route added 1,509 hold buffers and had no overflow. The final
+ingress has 11,745 flops and 4,012 taps, 24.5% of its cells in LVT and
+none in SLVT, and setup at FF of +121.3 ps. Its layout picture is
+runs/img/fbwc_ingress_final.png. The LEF and the three corner views were
+written, each corner in a session of its own. The sign-off of this
+database is run V46 (runs/signoff_runs.rst).

@@ -212,7 +212,8 @@ E21    fbwc_slice   final         24           +8.3      0.0        +1.0       n
 A1     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
 A2     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
 A3     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
-IG4    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
-IG5    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
-IG6    fbwc_ingress placement     24           +0.6      0.0        +0.6       0        57.03%      59,311     n/a        ingress_place.rst
+IP2    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
+IP3    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
+IP4    fbwc_ingress placement     24           +0.6      0.0        +0.6       0        57.03%      59,311     n/a        ingress_place.rst
+E22    fbwc_ingress final         24           +5.6      0.0        +2.9       0        60.20%      66,828     1,509      ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
