@@ -41,9 +41,12 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
      for (s = 0; s < 4; s = s + 1) begin : g_grant
        wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
        wire [3:0] claimed       = (s != 0 ? pointed[3:0]   : 4'd0)
-@@ -91,11 +106,15 @@
+@@ -89,13 +104,17 @@
+                                | (s != 2 ? pointed[11:8]  : 4'd0)
+                                | (s != 3 ? pointed[15:12] : 4'd0);
        wire [3:0] free_request  = slice_request & ~claimed;
-       wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
+-      wire [3:0] any_grant     = round_robin(slice_request, grant_pointer[4*s +: 4]);
++      (* keep *) wire [3:0] any_grant = round_robin(slice_request, grant_pointer[4*s +: 4]);
        wire [3:0] free_grant    = round_robin(free_request, grant_pointer[4*s +: 4]);
 +      wire [3:0] slice_urgent  = slice_request & urgent;
 +      wire [3:0] urgent_grant  = round_robin(slice_urgent, grant_pointer[4*s +: 4]);
@@ -51,11 +54,11 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
        wire [3:0] other_grant   = (|free_request) ? free_grant : any_grant;
        wire [3:0] class_grant   = (|first[4*s +: 4]) ? first[4*s +: 4] : other_grant;
 -      wire [3:0] slice_grant   = hold[s] ? any_grant : class_grant;
-+      wire [3:0] normal_grant  = hold[s] ? any_grant : class_grant;
-+      wire [3:0] slice_grant   = urgent_active ? urgent_grant : normal_grant;
++      (* keep *) wire [3:0] normal_grant = hold[s] ? any_grant : class_grant;
++      (* keep *) wire [3:0] slice_grant = urgent_active ? urgent_grant : normal_grant;
        wire [3:0] slice_accept  = {accept[12+s], accept[8+s], accept[4+s], accept[s]};
 -      wire       choice_taken  = |(slice_accept & any_grant);
-+      wire       choice_taken  = |(slice_accept & (any_grant | {4{urgent_active}}));
++      (* keep *) wire choice_taken = |(slice_accept & (any_grant | {4{urgent_active}}));
  
        assign grant[s]    = slice_grant[0];
        assign grant[4+s]  = slice_grant[1];

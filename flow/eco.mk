@@ -34,6 +34,13 @@ rev_b_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch
 rev_c_LEVEL    := fbwc_slice
 rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evict.patch eco/early_evict_tb.patch
 
+# Revision B's urgent select sits behind the allocator's grant. Its RTL
+# keeps the base grant, the round-robin choice, the new grant and the
+# pointer enable of each slice as nets, so that the changed netlist has
+# twins of the routed grant logic. The patch then adds 306 cells, against
+# 554 from the RTL without the kept nets.
+rev_b_PATCH_ARGS  := --collapse --absorb
+
 # Revision C changes the next state of every recency register, so its
 # patch is placed on the nets that its RTL keeps, in this order, and the
 # earlier ones are placed again after each, since a move often gains only
@@ -96,6 +103,12 @@ ECO_LIBERTY    := $(foreach group,SEQ INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_D
 ECO_PATCH_ARGS ?= --hold scan_en=0 --ignore-port 'scan_out*'
 ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/* tb/* designs/*)) $(SYNTH_FILES) scripts/eco_designs.py
 ECO_LIMIT      ?= 400
+
+# The patch search visits sets in Python's hash order, so its result
+# depends on the hash seed (revision B: 569, 306 and 467 cells added at
+# seeds 0, 1 and 2). It runs at each of these seeds side by side, and the
+# smallest verified patch is kept. Each run repeats exactly at its seed.
+ECO_PATCH_SEEDS ?= 0 1 2 3
 ECO_COPIED     := rtl model tb designs flow/synth flow/common
 
 # The routed netlist is written with the final database.
@@ -133,12 +146,24 @@ rev_$(1)_STRUCTURE_V := $$(if $$(rev_$(1)_STRUCTURE),$$(rev_$(1)_OUT)/$$(rev_$(1
 
 $$(rev_$(1)_OUT)/eco_edits.tcl: $$(call hashed,$$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v \
     $$(rev_$(1)_BASE)/6_final.v scripts/eco_patch.py $$(rev_$(1)_STRUCTURE_V))
-	set -o pipefail; $(PYTHON) scripts/eco_patch.py --routed $$(rev_$(1)_BASE)/6_final.v \
-	  --synth $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v --liberty $(ECO_LIBERTY) \
-	  $$(addprefix --structure ,$$(rev_$(1)_STRUCTURE_V)) \
-	  --tag rev_$(1) $(ECO_PATCH_ARGS) $$(rev_$(1)_PATCH_ARGS) --edits $$@.tmp --report $$(@D)/eco_patch.rpt \
-	  --netlist $$(@D)/eco_patched.v --trace $$(@D)/eco_patch.trace | tee $$(@D)/eco_patch.log
-	mv $$@.tmp $$@
+	rm -rf $$(@D)/patch_seeds && mkdir -p $$(@D)/patch_seeds
+	for seed in $(ECO_PATCH_SEEDS); do \
+	  PYTHONHASHSEED=$$$$seed $(PYTHON) scripts/eco_patch.py --routed $$(rev_$(1)_BASE)/6_final.v \
+	    --synth $$(rev_$(1)_OUT)/$$(rev_$(1)_LEVEL).synth.v --liberty $(ECO_LIBERTY) \
+	    $$(addprefix --structure ,$$(rev_$(1)_STRUCTURE_V)) \
+	    --tag rev_$(1) $(ECO_PATCH_ARGS) $$(rev_$(1)_PATCH_ARGS) --edits $$(@D)/patch_seeds/$$$$seed.tcl \
+	    --report $$(@D)/patch_seeds/$$$$seed.rpt --netlist $$(@D)/patch_seeds/$$$$seed.v \
+	    --trace $$(@D)/patch_seeds/$$$$seed.trace > $$(@D)/patch_seeds/$$$$seed.log 2>&1 & \
+	done; wait
+	for seed in $(ECO_PATCH_SEEDS); do \
+	  sed -n -E "s/^eco_patch: ([0-9]+) cells added.*verification PASS.*/\1 $$$$seed/p" $$(@D)/patch_seeds/$$$$seed.log; \
+	done | sort -n | head -n 1 > $$(@D)/patch_seeds/kept
+	test -s $$(@D)/patch_seeds/kept || { tail -n 3 $$(@D)/patch_seeds/*.log; echo "eco_patch: no verified patch"; exit 1; }
+	seed=$$$$(cut -d' ' -f2 $$(@D)/patch_seeds/kept); \
+	for kind in rpt v trace log; do cp $$(@D)/patch_seeds/$$$$seed.$$$$kind $$(@D)/eco_patch.$$$$kind; done; \
+	mv $$(@D)/eco_patch.v $$(@D)/eco_patched.v; \
+	grep -h "cells added" $$(@D)/patch_seeds/*.log; echo "eco_patch: hash seed $$$$seed kept"; \
+	cp $$(@D)/patch_seeds/$$$$seed.tcl $$@
 
 # The same RTL with its kept nets cut, whose gates the patch copies in
 # place of the changed netlist's, since those reach across the kept nets.
