@@ -694,7 +694,7 @@ make place-LEVEL            scan_en tree, detailed placement, its picture
 make cts-LEVEL              clock tree, gate clones, scan_en tree over them
 make route-LEVEL            global route and repair, detailed route, fill
 make eco-LEVEL              repair and route on the routed level, Vt swaps,
-                            and at the top the wire stage
+                            and at the top and the ingress the wire stage
 make final-LEVEL            extraction, netlist, reports, GDS, picture
 make abstract-LEVEL         LEF, timing views and mean latency per corner
 make check_floorplan-LEVEL  floorplan and scan checks on the placement
@@ -729,13 +729,16 @@ again in fresh sessions, up to four passes. A pin without an access point
 (DRT-1231) puts its net into the next pass (runs E1 and E9 to E12). A last
 stage moves the drivers of any remaining slew miss, and cells on failing
 setup paths, to the faster flavour of the same cell, which keeps the
-routing. At the top and in the revisions a wire stage follows. It reads
-the routed extraction and puts a buffer halfway along each net that is
-still over a slew or capacitance limit, since a long route on the lower
-layers can exceed the limit at its far loads while the placement
-estimate meets it (run E16: four nets of 116 to 118 um). The new cells
-and their nets are placed and routed as in the ECO stage (runs E18 and
-X66).
+routing. At the top, in the ingress and in the revisions a wire stage
+follows. It reads the routed extraction and puts a buffer halfway along
+each net that is still over a slew or capacitance limit, since a long
+route on the lower layers can exceed the limit at its far loads while the
+placement estimate meets it (run E16: four nets of 116 to 118 um). A clock
+gate whose registers read over 55 ps of clock slew at TT gives the half of
+them away from it to a clone beside that half, since the ingress's key
+registers of one entry can spread over 21 by 26 um (run V46: up to 79.2
+ps against the 60 ps that sign-off allows). The new cells and their nets
+are placed and routed as in the ECO stage (runs E18, X66 and E24).
 
 A revision's edit stage routes its touched nets in the same way, except
 where its configuration (flow/eco.mk) names the room mode, as revision C

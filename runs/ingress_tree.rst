@@ -444,3 +444,39 @@ none in SLVT, and setup at FF of +121.3 ps. Its layout picture is
 runs/img/fbwc_ingress_final.png. The LEF and the three corner views were
 written, each corner in a session of its own. The sign-off of this
 database is run V46 (runs/signoff_runs.rst).
+
+Run E24: clones of the key register gates
+=========================================
+
+Sign-off of run E22 failed only on clock slew at TT (run V46: 44 key
+register clock pins at up to 79.2 ps against 60). An entry's 22 key
+registers hang on one clock gate clone, and some entries were placed over
+up to 21 by 26 um. The ingress now takes the wire stage after its Vt stage
+(flow/Makefile.inc). The stage reads the clock pins at TT in a session of
+its own (flow/pnr/clock_slew.tcl) and gives every gate with a pin over 55
+ps the half of its registers away from it, through a clone placed at
+their centre. `make PNR_THREADS=6 final-fbwc_ingress
+abstract-fbwc_ingress` ran it on run E22's Vt-stage database::
+
+    eco_wire: clock gate g_port\[3\].u_queue.g_queue\[1\].g_entry\[3\].u_key_gate.u_icg (79.2 ps at TT)
+      gives 11 of 22 registers to a clone at (51.9, 141.1)
+    eco_wire: 0 nets over the slew or capacitance limit
+    eco_wire: 14 cells added
+    eco_route: pass 1, 1720 s: status routed violations 0 kept 0 iterations {758 46 37 0}
+
+The 14 gates read 55.2 to 79.2 ps at TT before the stage. The final
+figures are listed in the following table.
+
+================== ============ ============
+Figure             Run E22      Run E24
+================== ============ ============
+Setup at SS        +5.6 ps      +5.5 ps
+Hold at FF         +2.9 ps      +0.9 ps
+Hold at SS         +13.0 ps     +13.0 ps
+Cells              66,828       66,842
+Utilization        60.20%       60.22%
+================== ============ ============
+
+The stage repairs no hold. The worst hold path at FF now starts at one of
+the moved registers (entry_key[5361] into entry_key[4305], +0.9 ps). The
+sign-off of this database is run V47.

@@ -216,4 +216,7 @@ IP2    fbwc_ingress placement     24           stopped   not read   not read   n
 IP3    fbwc_ingress placement     24           stopped   not read   not read   not read not read    not read   n/a        ingress_place.rst
 IP4    fbwc_ingress placement     24           +0.6      0.0        +0.6       0        57.03%      59,311     n/a        ingress_place.rst
 E22    fbwc_ingress final         24           +5.6      0.0        +2.9       0        60.20%      66,828     1,509      ingress_tree.rst
+X79    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    389        n/a        revisions.rst
+X80    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         306        n/a        revisions.rst
+E24    fbwc_ingress wire stage    24           +5.5      0.0        +0.9       n/a      60.22%      66,842     0          ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

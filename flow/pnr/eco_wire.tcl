@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_wire.tcl : buffers on routed nets over the slew or capacitance limit
+# eco_wire.tcl : buffers and gate clones on routed nets over a limit
 # ==========================================================================
 # The ECO stage's repair estimates the nets that it edits from placement,
 # and it leaves a net whose loads are already routed as it is: a long route
@@ -42,6 +42,82 @@ foreach corner $corners {
   read_spef -corner $corner $stage.spef
 }
 read_sdc $::env(SDC)
+
+# --------------------------------------------------------------------------
+# Clock gates over the clock slew limit
+# --------------------------------------------------------------------------
+# A clock gate drives its registers directly. The 22 key registers of an
+# ingress queue entry spread over up to 21 by 26 um, and their far clock
+# pins read up to 79.2 ps of slew at TT against sign-off's 60 (run V46).
+# The gates over the limit of clock_slew.tcl, read at TT in a session of
+# its own, each give the half of their registers away from them to a
+# clone beside that half.
+set ::env(SPEF) $stage.spef
+set ::env(OUTPUT_LIST) ${stage}_clock_gates.txt
+set ::env(CORNER) typical
+exec [auto_execok openroad] -threads [thread_count] -no_init -exit -log ${stage}_clock_slew.log \
+  $flow_dir/pnr/clock_slew.tcl >@ stdout 2>@ stderr
+unset ::env(SPEF) ::env(OUTPUT_LIST) ::env(CORNER)
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach member $group {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set stream [open ${stage}_clock_gates.txt]
+set gate_lines [split [string trim [read $stream]] "\n"]
+close $stream
+set gate_clones 0
+foreach line $gate_lines {
+  # The names keep their escaped brackets, so the line is not read as a list.
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> gate_name slew]} {
+    continue
+  }
+  set gate [[block] findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 98 "eco_wire: no clock gate $gate_name"
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  lassign [split_even $members 2] near far
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [group_centre $near] near_x near_y
+  lassign [group_centre $far] far_x far_y
+  if {abs($near_x - $gate_x) + abs($near_y - $gate_y) > abs($far_x - $gate_x) + abs($far_y - $gate_y)} {
+    lassign [list $far $near $far_x $far_y $near_x $near_y] near far near_x near_y far_x far_y
+  }
+  set clone [odb::dbInst_create [block] [$gate getMaster] "${gate_name}_split"]
+  set net [odb::dbNet_create [block] "[$output getName]_split"]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $net
+  foreach member $far {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation $far_x $far_y
+  $clone setPlacementStatus PLACED
+  incr gate_clones
+  puts [format "eco_wire: clock gate %s (%s ps at TT) gives %d of %d registers to a clone at (%.1f, %.1f)" \
+    $gate_name $slew [llength $far] [llength $members] [microns $far_x] [microns $far_y]]
+}
+if {$gate_clones > 0} {
+  global_connect
+}
 
 # --------------------------------------------------------------------------
 # Nets over a limit
@@ -154,7 +230,7 @@ dict for {net_name pins} $violators {
     $net_name [get_full_name $driver] [llength $loads] $index [microns $x] [microns $y]]
 }
 
-if {$index == 0} {
+if {$index == 0 && $gate_clones == 0} {
   # Nothing to repair: the routed database passes through.
   unset ::eco_route_open
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
