@@ -1,29 +1,29 @@
 name,figure,value
-fbwc_ingress,bench_cycles,12037
+fbwc_ingress,bench_cycles,16692
 fbwc_ingress,bench_max_open_bursts,16
 fbwc_ingress,bench_resident_quads_per_cycle,4
 fbwc_ingress,bench_resident_tiles_per_slice,24
-fbwc_ingress,bench_resident_window_end_ns,3083
-fbwc_ingress,bench_resident_window_start_ns,1083
+fbwc_ingress,bench_resident_window_end_ns,7773
+fbwc_ingress,bench_resident_window_start_ns,1773
 fbwc_ingress,bench_tile_change_slice0_quads_per_cycle,0.948276
-fbwc_ingress,bench_tile_change_slice1_quads_per_cycle,0.948276
-fbwc_ingress,bench_tile_change_slice2_quads_per_cycle,0.945946
-fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.943627
-fbwc_ingress,bench_uniform_quads_per_cycle,3.7786
-fbwc_ingress,bench_workload_end_ns,4922
-fbwc_ingress,bench_workload_start_ns,2754
-fbwc_ingress,cell_area_um2,7889.54
-fbwc_ingress,core_area_um2,21514.5
-fbwc_ingress,die_area_um2,22210.3
+fbwc_ingress,bench_tile_change_slice1_quads_per_cycle,0.945946
+fbwc_ingress,bench_tile_change_slice2_quads_per_cycle,0.948276
+fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.948276
+fbwc_ingress,bench_uniform_quads_per_cycle,3.25362
+fbwc_ingress,bench_workload_end_ns,10658
+fbwc_ingress,bench_workload_start_ns,2658
+fbwc_ingress,cell_area_um2,10023
+fbwc_ingress,core_area_um2,21502.5
+fbwc_ingress,die_area_um2,22198.1
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
-fbwc_ingress,hold_slack_ns,0.005334
+fbwc_ingress,hold_slack_ns,0.000868
 fbwc_ingress,period_ns,1
-fbwc_ingress,power_mw,93.19
-fbwc_ingress,setup_slack_ns,0.000862
-fbwc_ingress,synth_cells,43130
-fbwc_ingress,timed_endpoints,39870
-fbwc_ingress,wire_length_um,461913
+fbwc_ingress,power_mw,99.5508
+fbwc_ingress,setup_slack_ns,0.005474
+fbwc_ingress,synth_cells,55748
+fbwc_ingress,timed_endpoints,63631
+fbwc_ingress,wire_length_um,585619
 fbwc_ingress_b,bench_cycles,12037
 fbwc_ingress_b,bench_max_open_bursts,16
 fbwc_ingress_b,bench_resident_quads_per_cycle,4
@@ -49,19 +49,19 @@ fbwc_ingress_b,setup_slack_ns,0.012143
 fbwc_ingress_b,synth_cells,43581
 fbwc_ingress_b,timed_endpoints,39886
 fbwc_ingress_b,wire_length_um,464899
-fbwc_slice,bench_cycles,12037
+fbwc_slice,bench_cycles,16692
 fbwc_slice,bench_max_open_bursts,16
 fbwc_slice,bench_resident_quads_per_cycle,4
 fbwc_slice,bench_resident_tiles_per_slice,24
-fbwc_slice,bench_resident_window_end_ns,3083
-fbwc_slice,bench_resident_window_start_ns,1083
+fbwc_slice,bench_resident_window_end_ns,7773
+fbwc_slice,bench_resident_window_start_ns,1773
 fbwc_slice,bench_tile_change_slice0_quads_per_cycle,0.948276
-fbwc_slice,bench_tile_change_slice1_quads_per_cycle,0.948276
-fbwc_slice,bench_tile_change_slice2_quads_per_cycle,0.945946
-fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.943627
-fbwc_slice,bench_uniform_quads_per_cycle,3.7786
-fbwc_slice,bench_workload_end_ns,4922
-fbwc_slice,bench_workload_start_ns,2754
+fbwc_slice,bench_tile_change_slice1_quads_per_cycle,0.945946
+fbwc_slice,bench_tile_change_slice2_quads_per_cycle,0.948276
+fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.948276
+fbwc_slice,bench_uniform_quads_per_cycle,3.25362
+fbwc_slice,bench_workload_end_ns,10658
+fbwc_slice,bench_workload_start_ns,2658
 fbwc_slice,cell_area_um2,3658.47
 fbwc_slice,core_area_um2,11179.2
 fbwc_slice,die_area_um2,11640.7
@@ -69,10 +69,10 @@ fbwc_slice,excepted_endpoints,0
 fbwc_slice,exceptions,1
 fbwc_slice,hold_slack_ns,0.000366
 fbwc_slice,period_ns,1
-fbwc_slice,power_mw,67.8791
+fbwc_slice,power_mw,68.3443
 fbwc_slice,setup_slack_ns,0.008531
 fbwc_slice,synth_cells,15641
-fbwc_slice,timed_endpoints,27844
+fbwc_slice,timed_endpoints,34239
 fbwc_slice,wire_length_um,208197
 fbwc_top,bench_cycles,12037
 fbwc_top,bench_max_open_bursts,16

@@ -747,3 +747,82 @@ minutes with run E13's figures again: 19,853 cells, 56.09%, setup +8.3 ps
 at SS and hold +1.0 ps at FF (6_final.figures). The slice's RTL and flow
 are unchanged by the later ingress and constraint changes, so its database
 stands for them.
+
+Run V45: the slice with scan_en timed in shift
+==============================================
+
+The shift constraints of every level now leave scan_en free as a timed
+input at the shift period (commit e28a302), so the slice of run E21 was
+signed off again at commit 5d7fb97, with the bench of random resident
+tiles and uniform traffic (`signoff run signoff/fbwc_slice.toml -j 3
+--record`, 28 minutes)::
+
+    SIGNOFF PASS fbwc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.008531 hold_slack_ns=0.000366 power_mw=68.344
+
+Setup and hold are run V44's. The mutant survivors are run V8's (10, 106
+and 109).
+
+Run V46: the whole-key ingress
+==============================
+
+`signoff run signoff/fbwc_ingress.toml -j 4 --record` on run E22's ingress
+at commit 5d7fb97 (35 minutes) passed every check but one::
+
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 79.151 ps (at most 60), entry_key[4661]_reg/CLK; 44 of 11745 pins over
+    SIGNOFF FAIL fbwc_ingress (not signed off): 27 passed; failed: clocks
+
+The 44 pins are key registers of queue entries. Each entry's 22 key
+registers hang directly on one clock gate clone (ICGx5), and the placement
+spread some entries over up to 21 by 26 um, so the far pins of 14 gates
+read over 55 ps at TT. The other figures are listed in the following
+table.
+
+========================= ====================
+Figure                    Run V46 (run E22)
+========================= ====================
+setup at SS               +5.6 ps
+hold at FF                +2.9 ps
+clock slew at TT          79.2 ps (44 pins)
+port skew at SS           43.8 ps (50 allowed)
+mean register latency SS  339.6 ps (latest port register 383.5 ps)
+IR drop                   0.90%
+power                     99.5 mW
+cells, final              66,828 (synthesis 55,748)
+utilization, final        60.20%
+========================= ====================
+
+The wire stage now clones such gates on the routed database (run E24).
+
+Run V47: the ingress signed off
+===============================
+
+`signoff run signoff/fbwc_ingress.toml -j 4 --record` on run E24's
+ingress at commit 1470291 (42 minutes) gave::
+
+    SIGNOFF PASS fbwc_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures of the two runs are listed in the following table.
+
+========================= ==================== ====================
+Figure                    Run V46 (run E22)    Run V47 (run E24)
+========================= ==================== ====================
+setup at SS               +5.6 ps              +5.5 ps
+hold at FF                +2.9 ps              +0.9 ps
+clock slew at TT          79.2 ps (44 pins)    54.9 ps (none over)
+port skew at SS           43.8 ps              43.9 ps
+mean register latency SS  339.6 ps             336.7 ps
+latest port register SS   383.5 ps             380.6 ps
+IR drop                   0.90%                0.90%
+power                     99.5 mW              99.6 mW
+cells, final              66,828               66,842
+========================= ==================== ====================
+
+Four mutants of the draw survived: 2 (the lower-slice tie rule of slice
+3 for port 2 stuck at 0 in the allocator), 6 (a bit of the warm-up count),
+15 (a term of the queue's group select) and 97 (a hold counter bit, a
+control mutant). The first changes only which slice a contested port is
+granted to, which the bench sees as a rate, and the probe bench's
+allocator model would catch it but is not part of the sign-off's bench.
+No better test was written for them in this run.
