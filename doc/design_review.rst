@@ -349,7 +349,7 @@ block below its throughput figures on legal traffic, and the allocator's
 single-head class locked after one legal wait. The repair compares the
 whole pixel key, waits for the matching slot and grants in three classes
 (plan 3.2 and 4, runs A1 to A3). A reviewer who had no part in it received
-the requirements and the change (commits 8f7dc36 and 9d0d127), worked the
+the requirements and the change (commits 11954b5 and 9d0d127), worked the
 cases, and ran an ingress driver with an ordering scoreboard: 864 runs of
 revision A and 648 of revision B, 200,000 cycles each, with key pools of 0
 to 64 keys, same-edge same-key transfers, credit stalls, resets, flushes

@@ -58,7 +58,7 @@ a die of 121.986 x 225.990 um, wider than the block's outline allows, so
 the ingress core is now fixed at the 96.066 x 223.830 um of RTL freeze
 (commit 0186f61).
 
-Run IP2 (commit 8f7dc36) stopped in placement's repair at -216 ps over
+Run IP2 (commit 11954b5) stopped in placement's repair at -216 ps over
 4,345 endpoints, all wait slots and wait flags. At global placement the
 worst path ran from a port's slice select through four buffer levels into
 the key multiplexers, the 22-bit compare, the match OR and a fanout of 40
@@ -82,7 +82,7 @@ following table.
 ======================= ================ ================ ==========
 Figure                  IP2              IP3              IP4
 ======================= ================ ================ ==========
-Commit                  8f7dc36          c9f433a          6f68e41
+Commit                  11954b5          c9f433a          6f68e41
 WNS at SS (ps)          -216 (stopped)   -106.9 (stopped) +0.6
 Hold at FF (ps)         not read         not read         +0.6
 Utilization             not read         not read         57.03%
