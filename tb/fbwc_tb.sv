@@ -1042,7 +1042,7 @@ module fbwc_tb;
 
   // ==========================================================================
   // Ordering: same-key quads across ports, full buffer, equal signatures,
-  // compare sweep, allocator bound
+  // compare sweep, allocator bound and rate
   // ==========================================================================
   task automatic run_ordering();
     configure();
@@ -1083,6 +1083,7 @@ module fbwc_tb;
     compare_sweep();
     allocator_classes(0);
     allocator_classes(2);
+    allocator_spread();
 
     wait_sent();
     cycles(100);
@@ -1428,6 +1429,54 @@ module fbwc_tb;
     // No high-class request: both ports spread over the two slices.
     allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);
     pin_flush();
+  endtask
+
+  // Ports 0 to 2 spread over all four slices with mixes of their own, and
+  // port 3 stays idle. The first choices keep two slices from granting one
+  // port, so every port accepts in every cycle and the rate is 3. A higher
+  // slice that keeps a first choice already held by a lower slice, or a
+  // hold after one untaken cycle, loses grants and the rate falls to 2.33.
+  task automatic allocator_spread();
+    localparam int LENGTH = 500;
+    localparam int FILL = 100;
+    localparam int WINDOW = 300;
+    int targets [3][$];
+    longint quads_start;
+    real rate;
+    bit urgent_random;
+
+    // Urgent flags stay low, since an urgent port overrides the classes.
+    urgent_random = u_source.urgent_random;
+    u_source.urgent_random = 1'b0;
+    axi_always_ready(1, 6);
+    for (int slice = 0; slice < 4; slice++) allocator_tiles(slice);
+    wait_sent();
+    cycles(50);
+
+    targets[0] = '{1, 3};
+    targets[1] = '{0, 2};
+    targets[2] = '{0, 1, 3};
+    for (int k = 0; k < LENGTH; k++) begin
+      for (int port = 0; port < 3; port++) send(port, allocator_quad(port, targets[port][k % targets[port].size()]));
+    end
+    ready_low_longest = 0;
+    @(negedge core_clk);
+    wait_bound_on = 1'b1;
+    repeat (FILL) @(negedge core_clk);
+    quads_start = u_scoreboard.quads;
+    repeat (WINDOW) @(negedge core_clk);
+    rate = real'(u_scoreboard.quads - quads_start) / WINDOW;
+    for (int port = 0; port < 3; port++) begin
+      if (u_source.depth(port) == 0) fail($sformatf("allocator spread: port %0d ran dry in the window", port));
+    end
+    wait_sent();
+    wait_bound_on = 1'b0;
+    $display("allocator spread over four slices: %.3f quads per cycle, ready low for at most %0d cycles", rate,
+             ready_low_longest);
+    if (rate < 2.90) fail($sformatf("allocator spread over four slices: %.3f quads per cycle, below 2.90", rate));
+    cycles(50);
+    pin_flush();
+    u_source.urgent_random = urgent_random;
   endtask
 
   // ==========================================================================
