@@ -20,10 +20,8 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
   set_input_delay {*}$ring -min 0    -add_delay [get_ports scan_en]
-
-  # Each SE pin is timed against its own clock. From the other clock scan_en
-  # gets one shift period in place of the 1.0 ns bound of the crossings,
-  # which its 4.0 ns budget would exceed.
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  # Each SE pin gets one shift period from scan_en, against whichever
+  # clock the budget is given: a bound from the port outranks the 1.0 ns
+  # bound of the crossings, which the 4.0 ns budget would exceed.
+  set_max_delay $core_period -from [get_ports scan_en]
 }

@@ -219,4 +219,5 @@ E22    fbwc_ingress final         24           +5.6      0.0        +2.9       0
 X79    fbwc_slice   ECO route (C) 24           stopped   not read   not read   not read not read    389        n/a        revisions.rst
 X80    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         306        n/a        revisions.rst
 E24    fbwc_ingress wire stage    24           +5.5      0.0        +0.9       n/a      60.22%      66,842     0          ingress_tree.rst
+E23    fbwc_top     final         24           -44.3     -0.10      +3.5       n/a      76.81%      16,197     not read   top_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

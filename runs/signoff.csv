@@ -74,32 +74,32 @@ fbwc_slice,setup_slack_ns,0.008531
 fbwc_slice,synth_cells,15641
 fbwc_slice,timed_endpoints,34239
 fbwc_slice,wire_length_um,208197
-fbwc_top,bench_cycles,12037
+fbwc_top,bench_cycles,16692
 fbwc_top,bench_max_open_bursts,16
 fbwc_top,bench_resident_quads_per_cycle,4
 fbwc_top,bench_resident_tiles_per_slice,24
-fbwc_top,bench_resident_window_end_ns,3083
-fbwc_top,bench_resident_window_start_ns,1083
+fbwc_top,bench_resident_window_end_ns,7773
+fbwc_top,bench_resident_window_start_ns,1773
 fbwc_top,bench_tile_change_slice0_quads_per_cycle,0.948276
-fbwc_top,bench_tile_change_slice1_quads_per_cycle,0.948276
-fbwc_top,bench_tile_change_slice2_quads_per_cycle,0.945946
-fbwc_top,bench_tile_change_slice3_quads_per_cycle,0.943627
-fbwc_top,bench_uniform_quads_per_cycle,3.7786
-fbwc_top,bench_workload_end_ns,4922
-fbwc_top,bench_workload_start_ns,2754
-fbwc_top,cell_area_um2,2817.59
-fbwc_top,core_area_um2,93562.5
-fbwc_top,die_area_um2,94916.1
-fbwc_top,excepted_endpoints,368
-fbwc_top,exceptions,10
-fbwc_top,hold_slack_ns,0.002414
-fbwc_top,max_delays_ns,6
+fbwc_top,bench_tile_change_slice1_quads_per_cycle,0.945946
+fbwc_top,bench_tile_change_slice2_quads_per_cycle,0.948276
+fbwc_top,bench_tile_change_slice3_quads_per_cycle,0.948276
+fbwc_top,bench_uniform_quads_per_cycle,3.25362
+fbwc_top,bench_workload_end_ns,10658
+fbwc_top,bench_workload_start_ns,2658
+fbwc_top,cell_area_um2,2861.92
+fbwc_top,core_area_um2,93549
+fbwc_top,die_area_um2,94902.5
+fbwc_top,excepted_endpoints,9892
+fbwc_top,exceptions,12
+fbwc_top,hold_slack_ns,0.003502
+fbwc_top,max_delays_ns,16
 fbwc_top,period_ns,1
-fbwc_top,power_mw,373.825
-fbwc_top,setup_slack_ns,0.006699
+fbwc_top,power_mw,381.676
+fbwc_top,setup_slack_ns,0.018968
 fbwc_top,synth_cells,11128
-fbwc_top,timed_endpoints,22230
-fbwc_top,wire_length_um,366447
+fbwc_top,timed_endpoints,26986
+fbwc_top,wire_length_um,373630
 fbwc_top_b,bench_cycles,12037
 fbwc_top_b,bench_max_open_bursts,16
 fbwc_top_b,bench_resident_quads_per_cycle,4

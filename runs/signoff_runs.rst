@@ -823,6 +823,44 @@ Four mutants of the draw survived: 2 (the lower-slice tie rule of slice
 3 for port 2 stuck at 0 in the allocator), 6 (a bit of the warm-up count),
 15 (a term of the queue's group select) and 97 (a hold counter bit, a
 control mutant). The first changes only which slice a contested port is
-granted to, which the bench sees as a rate, and the probe bench's
-allocator model would catch it but is not part of the sign-off's bench.
-No better test was written for them in this run.
+granted to, which the bench sees as a rate. The ordering runs have since
+gained a phase that checks the allocator's rate with three ports spread
+over four slices (commit 6d676bf), which mutants 2 and 97 fail at 2.333
+quads per cycle against 3.000. Mutant 6 cannot be told apart at the ports,
+since the ring cannot enable the ports before the warm-up ends, and
+mutant 15 lengthens a wait by less than the 32-cycle bound lets a test
+tell at the ports; no test catches it yet. The draw was not run again on
+the new bench.
+
+Run V48: the top on the whole-key ingress
+=========================================
+
+`signoff run signoff/fbwc_top.toml -j 6 --record` on the top of run E23
+(placed and routed on the views of run E22) with the ingress views of run
+E24, at commit 6d676bf with the pending rows of the earlier top, gave::
+
+    SIGNOFF FAIL fbwc_top (not signed off): 5 passed; ... open: exceptions, goals
+
+Every check of the layout passed its limits. The failures were the stale
+pending rows of the earlier top, under which nothing failed, and two real
+items. The goals check read the uniform rate of revision A (3.2536 against
+3.5), and the exceptions check found that the two shift-mode bounds of
+scan_en between the clocks, written with -through on the port, match no
+path. Without them, shift mode fails setup from scan_en by 4.04 ns at SS,
+since the 1.0 ns bound of the crossings applies (a run of slack,
+constrained and sdc alone). A bound from the port (set_max_delay 10000
+-from scan_en) passes slack, constrained and sdc in a run of those checks
+alone. The figures of run V48 are listed in the following table.
+
+========================= ====================
+Figure                    Run V48 (run E23)
+========================= ====================
+setup at SS               +19.0 ps
+hold at FF                +3.5 ps
+power                     381.7 mW
+die                       94,902.5 um2
+uniform rate, revision A  3.2536 (goal 3.5)
+========================= ====================
+
+The top must be built again on the final ingress, so run V48 signs off
+nothing.

@@ -713,3 +713,24 @@ and E14) read as on run E16, since the wire stage touched no clock net::
     flat timing shift:      setup, hold and insertion pass at both corners, skew as in func
     layout_targets:         fbwc_top passed (channels 10.01 to 10.10 um, outline 1.499:1, insertion 440.8 to 464.7 ps, skew 24.0 ps)
                             fbwc_ingress FAILED: utilization 47.39% placed (target 46%)
+
+Run E23: the Top on the Whole-Key Ingress
+=========================================
+
+`make final-fbwc_top` on the views of run E22 placed 13,546 cells and
+finished at 16,197 (76.81%). The flow's setup figure at SS, -44.3 ps, is
+again only on the scan_out ports, which sign-off's func mode does not
+time, and hold at FF read +3.5 ps. Sign-off read +19.0 ps of setup (run
+V48). The project's own scripts on run E23 with the ingress of run E24
+read as follows::
+
+    flat timing func slow:   FAIL setup worst -29.1 ps, from quad2_data[148] to u_ingress/g_port[2].u_input.select_copy[0]_reg/D
+                             PASS hold 13.0 ps, PASS insertion 429.7 to 566.5 ps
+                             FAIL partition_insertion u_ingress 373.8 ps
+                             FAIL skew core_clk 136.8 ps over 39921 sinks
+    flat timing func fast:   PASS setup, FAIL hold -5.8 ps (u_slice2/ebus_data[62]_reg to u_evict_merge.beat_data[574]_reg), FAIL skew 105.6 ps
+    flat timing shift:       FAIL setup -4128.8 ps from scan_en (the crossings' 1.0 ns bound, before the bound from the port)
+    layout_targets:          fbwc_slice passed; fbwc_ingress FAILED utilization 57.03% and insertion 380.6 ps
+
+The ingress views changed after this run (run E24), so make builds the
+top again.

@@ -124,12 +124,13 @@ TT a clone beside half of its registers (flow/pnr/eco_wire.tcl). The top
 is placed in the channels between the partitions' views, with its planned
 trunk and the channels' layer adjustments (runs/top_tree.rst).
 
-The project's own scripts (`make scan_shift`, `make reset_x`, `make
-flat_timing`, `make layout_targets`) last ran on the final layouts before
-the ingress change (runs E13, E14, E18): scan shift and reset passed, and
-the flat skew (211.2 ps at SS over every sink), 13 quad inputs timed flat
-(-38.5 ps at SS) and the ingress's placed utilization failed. They have
-not run on the current ingress. No whole `make signoff` has run from a
+`make scan_shift-fbwc_ingress scan_shift-fbwc_slice` passes the 4 chains
+of each partition on runs E24 and E21. The project's other scripts (`make
+reset_x`, `make flat_timing`, `make layout_targets`) need the top and last
+ran on the final layouts before the ingress change (runs E13, E14, E18):
+reset passed, and the flat skew (211.2 ps at SS over every sink), 13 quad
+inputs timed flat (-38.5 ps at SS) and the ingress's placed utilization
+failed. No whole `make signoff` has run from a
 clean checkout, and release 1.0 is not made.
 
 ## Revisions
