@@ -418,3 +418,40 @@ D7   Uniform traffic at the block is 3.2536 in medium   None in revisions A and 
 D8   Plan section 3 gave the latency as 11     low      Corrected to 10 cycles, 2 inside the       probe run test=latency (10 cycles, mean
      cycles, 1 inside the limit of 12.                  limit.                                     and longest)
 ==== ========================================= ======== ========================================== ==========================================
+
+8. Review of the Pointer Rule
+=============================
+
+The allocator's grant pointer moved onto its round-robin choice when the
+choice did not accept (D3), where the requirements let pointers advance
+only on accepted grants. The first change took the reference's rule (the
+pointer one past any accepted grant) with the round-robin choice as the
+first choice. A reviewer who had no part in it received the requirements
+and the change, compared a C model of the allocator with the RTL over 2
+million random cycles of each revision without a mismatch, searched every
+constant request matrix from every legal state, and ran bounded model
+checks of changing requests on the RTL. A later form that owed a grant to
+every port that the pointer passed was checked the same way. Every fault
+was replayed from reset in Icarus. The findings are listed in the
+following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+D9   Request word 0x0223 held from reset: port high     The pointer moves only when the round-     run A4 (uniform 3.56 to 3.60 in revision
+     0 is never accepted by slice 1 (0 of 1,000         robin choice accepts, so it passes no      C); the proof of the wait bounds below
+     cycles). Slice 1 loses its choice to slice         requesting port, and the hold bounds the
+     0, its free grant to port 1 is accepted,           wait.
+     and the pointer jumps past port 0 while
+     the untaken count restarts. 26,309 of the
+     65,535 constant matrices starve a port.
+D10  With a grant owed to passed ports, a head high     As D9.                                     run A4
+     at slice 3 waited 33 cycles from reset
+     (one request word a cycle, 34 words).
+==== ========================================= ======== ========================================== ==========================================
+
+The reviewer found the urgent bound of revision B held in every case (22
+cycles at most, against 25), and every pointer move one past an accepted
+grant, as the requirements and the reference state. Traffic around the
+allocator (queues, credits, slice stalls) was not modelled, and urgent
+flags that change during a wait are outside the stated bound.

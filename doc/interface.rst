@@ -135,11 +135,12 @@ s when the head of its queue for s is eligible (it waits for no older quad
 with the same pixel key on another port) and slice s has a credit. Each
 slice has a grant pointer to one port and each port an accept pointer to one
 slice, and the core reset sets both to 0. The first requester at or after a
-pointer p is searched in the order p, p+1, p+2, p+3 modulo 4. Slice s has a
-first choice when the port at its grant pointer requests s and no
-lower-numbered slice has its grant pointer at that port with a request from
-it. The rules of one allocation cycle are listed in the following table,
-with the revision that each belongs to.
+pointer p is searched in the order p, p+1, p+2, p+3 modulo 4. The
+round-robin choice of slice s is the first requesting port at or after its
+grant pointer, and it is the first choice of s unless a lower-numbered
+slice has the same round-robin choice. The rules of one allocation cycle
+are listed in the following table, with the revision that each belongs
+to.
 
 ======== ======== ===========================================================
 Rule     Revision Definition
@@ -147,22 +148,21 @@ Rule     Revision Definition
 Choice   B        When a port with its urgent flag set requests slice s, the
                   choice of s is the first such urgent port at or after the
                   grant pointer of s.
-Choice   A        Otherwise the choice of s is the first requesting port at
-                  or after the grant pointer of s.
+Choice   A        Otherwise the choice of s is its round-robin choice.
 Grant    B        When a port with its urgent flag set requests slice s, s
                   grants its choice, in hold or not.
 Grant    A        Otherwise, when s is in hold, s grants its choice. When s
                   has a first choice, s grants it. Otherwise s grants the
                   first requesting port at or after its grant pointer that
-                  is no other slice's first choice, or its choice if every
-                  requesting port is one.
+                  is no other slice's round-robin choice, or its choice if
+                  every requesting port is one.
 Accept   A        A port that has grants accepts the first granting slice at
                   or after its accept pointer.
-Pointers A        The grant pointer of s moves to the port after the choice
-                  when the choice accepts s. Otherwise, when some port
-                  requests s, it moves to the first requesting port at or
-                  after it. The accept pointer moves to the slice after the
-                  accepted slice on every accept.
+Pointers A        When the choice of s accepts s, the grant pointer of s
+                  moves to the port after the choice. Otherwise it stays,
+                  also when another port accepts s. The accept pointer
+                  moves to the slice after the accepted slice on every
+                  accept.
 Hold     A        Slice s counts the cycles in which it is not in hold, some
                   port requests it and its choice does not accept it. The
                   second such cycle puts s in hold. An accepted choice clears

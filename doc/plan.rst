@@ -111,45 +111,41 @@ port and each port accepts one granting slice, in a single iteration, as in
 section 2. The accept pointer moves one past the accepted slice.
 
 Following the priority levels of the same paper, the grant step has three
-classes. A slice's first choice is the port at its grant pointer when that
-port requests it. Two slices whose pointers name one requesting port would
-lose a grant between them, so the higher-numbered slice has no first choice
-then. A slice without a first choice grants the first requesting port at or
-after its pointer that is no other slice's first choice, and only if every
-requesting port is one, its round-robin choice (the first requesting port at
-or after the pointer). First choices never meet at a port, so grants meet
-only in the other two classes.
+classes. A slice's round-robin choice is the first requesting port at or
+after its grant pointer, and it is the slice's first choice unless a
+lower-numbered slice has the same choice. A slice without a first choice
+grants the first requesting port at or after its pointer that is no other
+slice's choice, and only if every requesting port is one, its choice. First
+choices never meet at a port, so grants meet only in the other two classes.
 
-The grant pointer moves one past the round-robin choice when the choice is
-granted and accepted. Otherwise it moves onto the choice, which skips only
-ports that do not request. A pointer therefore passes a port only when that
-port's grant is accepted, which is how this design keeps the rule that
-pointers advance only on accepted grants. Keeping the pointer in place
-instead lowered the uniform rate to 3.49 to 3.50 in the simulation below. When the choice has gone untaken in 2 cycles with
-requests (K = 2), the slice grants nothing but its choice until that choice
-is accepted. The classes alone can starve a port, because a port that is
-another slice's first choice in every cycle is never granted by the free
+The grant pointer moves one past the choice when the choice accepts, and
+stays where it is otherwise, so pointers advance only on accepted grants.
+A grant of the other classes that is accepted leaves the pointer in
+place, since moving it one past that port would pass the choice and other
+requesting ports. When the choice has gone untaken in 2 cycles with
+requests (K = 2), the slice grants nothing but its choice until that
+choice is accepted. The classes alone can starve a port, because a port
+that is another slice's choice in every cycle is never granted by the free
 class.
 
-The rule bounds the wait. While slice s has a credit in every cycle, a
-waiting eligible head at slice s is accepted within 4(K + 4) = 24 cycles,
-inside the 32 that the interface specification states. The pointer never
-moves past a requesting port without serving it, so at most three other
-ports are served first. Each service takes at most K class cycles and then,
-in the round-robin phase, at most 4 cycles for the chosen port to accept,
-because its accept pointer moves towards slice s each cycle it accepts
-another slice. A port that starts requesting between the pointer and the
-choice can replace the choice only in the first cycle after a take, since
-the pointer stands on the choice from the next cycle, and the untaken count
-runs on through it. A slice without credit grants nothing, and its wait is
-then set by the slice.
+The rule bounds the wait. The pointer never moves past a requesting port
+without serving it, so at most three other ports are served first. Each
+service takes at most K class cycles and then, in the round-robin phase,
+at most 4 cycles for the chosen port to accept, because its accept pointer
+moves towards slice s each cycle it accepts another slice. A port that
+starts requesting between the pointer and the choice can replace the
+choice, and the untaken count runs on through it. While slice s has a
+credit in every cycle, a waiting eligible head at slice s is accepted
+within the 32 cycles that the interface specification states. A slice
+without credit grants nothing, and its wait is then set by the slice.
 
 Plain one-iteration round robin lost about a sixth of the slots on uniform
 traffic. Its pointers stay apart only while every port requests every slice,
 and with about 13 of the 16 requests present, grants from two slices met
 at one port in most cycles. An ingress simulation with credits returned two
-cycles after each quad gives the figures of the following table (runs A1
-to A3, runs/allocator.rst).
+cycles after each quad, and a pointer that moved onto an untaken choice,
+gives the figures of the following table (runs A1 to A3,
+runs/allocator.rst).
 
 =============================== ============ =========== ===================
 Traffic                         Round robin  Classes     Maximum matching
@@ -161,7 +157,10 @@ Resident, four slices a cycle   4.00         4.00        4.00
 
 The maximum matching column is an allocator that finds a maximum matching
 of the request matrix in every cycle, which the single iteration cannot.
-The longest wait of an eligible head in those runs was 11 cycles.
+The longest wait of an eligible head in those runs was 11 cycles. With the
+pointer rule above, the bench's uniform traffic in revision C runs at 3.26
+to 3.29 with plain round robin and at 3.56 to 3.60 with the classes (run
+A4).
 
 4. Ordering
 ===========

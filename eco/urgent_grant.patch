@@ -31,9 +31,9 @@ diff -ruN a/rtl/fbwc_allocator.v b/rtl/fbwc_allocator.v
    genvar s;
  
 @@ -82,6 +93,10 @@
-     // passes a requesting port. Once the choice has gone untaken for
-     // HOLD_LIMIT cycles, the slice grants only the choice until it is taken,
-     // which bounds the wait of every request.
+     // Once the choice has gone untaken for HOLD_LIMIT cycles, the slice
+     // grants only the choice until it is taken, which bounds the wait of
+     // every request.
 +    //
 +    // A requesting urgent port overrides the classes and the hold, and its
 +    // grant is then the round-robin choice. The urgent select is placed last

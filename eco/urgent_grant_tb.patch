@@ -10,9 +10,9 @@
 -             u_probes.class_grants[3]);
 +             u_probes.class_grants[3], u_probes.class_grants[4]);
      if (u_probes.allocator_cycles == 0) fail("allocator model: no cycle compared");
- `endif
-     errors = total_errors();
-@@ -695,6 +695,7 @@
+     $display("grant pointers: %0d moves checked against the accepts", u_probes.pointer_moves);
+     if (u_probes.pointer_moves == 0) fail("grant pointers: no move checked");
+@@ -697,6 +697,7 @@
        "resident": run_resident();
        "workload": run_workload();
        "latency":  run_latency();
@@ -20,7 +20,7 @@
        "ordering": run_ordering();
        "wrap":     run_wrap();
        "flush":    run_flush();
-@@ -734,6 +735,10 @@
+@@ -736,6 +737,10 @@
      configure();
      axi_always_ready(2, 6);
      clear_counters();
@@ -31,7 +31,7 @@
      shared = 0;
      void'($value$plusargs("shared=%d", shared));
      window = resident_window;
-@@ -824,6 +829,7 @@
+@@ -826,6 +831,7 @@
      configure();
      axi_always_ready(5, 30);
      clear_counters();
@@ -39,7 +39,7 @@
      window = uniform_window;
  
      feed = new(rng.split(), maker);
-@@ -1382,7 +1388,13 @@
+@@ -1385,7 +1391,13 @@
      end
    endtask
  
@@ -53,7 +53,7 @@
      axi_always_ready(1, 6);
      for (int slice = low; slice < low + 2; slice++) allocator_tiles(slice);
      $display("allocator tiles: pairs on different ports with a common folded tag %0d in slice %0d, %0d in slice %0d",
-@@ -1428,6 +1440,196 @@
+@@ -1431,6 +1443,196 @@
      // No high-class request: both ports spread over the two slices.
      allocator_pattern("low class", low, '{'{-1, -1}, '{0, 1}, '{-1, -1}, '{1, 0}}, 1.90);
      pin_flush();
@@ -249,7 +249,7 @@
 +    cycles(50);
    endtask
  
-   // ==========================================================================
+   // Ports 0 to 2 spread over all four slices with mixes of their own, and
 --- a/tb/fbwc_tb_probes.sv
 +++ b/tb/fbwc_tb_probes.sv
 @@ -183,12 +183,14 @@
@@ -294,28 +294,35 @@
  
    // first candidate at or after the pointer, or -1
    function automatic int first_at(input logic [3:0] candidate, input int pointer);
-@@ -295,13 +300,18 @@
+@@ -272,6 +277,7 @@
+     logic [3:0]  chosen;
+     int          first_choice [4];
+     int          choice [4];
++    int          urgent_choice [4];
+     int          granted [4];
+     int          grant_class [4];
+     logic [15:0] expected;
+@@ -295,12 +301,18 @@
      for (int slice = 0; slice < 4; slice++) begin
        logic [3:0] others;
        logic [3:0] free;
 +      logic [3:0] urgent;
        others = '0;
        for (int other = 0; other < 4; other++) begin
-         if (other != slice && first_choice[other] >= 0) others[first_choice[other]] = 1'b1;
+         if (other != slice && choice[other] >= 0) others[choice[other]] = 1'b1;
        end
        free = requests[slice] & ~others;
--      choice[slice] = first_at(requests[slice], grant_pointer[slice]);
 -      if (hold[slice]) begin
 +      urgent = requests[slice] & urgent_flag;
-+      choice[slice] = first_at(|urgent ? urgent : requests[slice], grant_pointer[slice]);
++      urgent_choice[slice] = first_at(urgent, grant_pointer[slice]);
 +      if (|urgent) begin
-+        granted[slice] = choice[slice];
++        granted[slice] = urgent_choice[slice];
 +        grant_class[slice] = URGENT_CLASS;
 +      end else if (hold[slice]) begin
          granted[slice] = choice[slice];
          grant_class[slice] = HOLD_CLASS;
        end else if (first_choice[slice] >= 0) begin
-@@ -328,8 +338,8 @@
+@@ -327,11 +339,17 @@
        if (taken >= 0) expected[4*port+taken] = 1'b1;
      end
      if (allocator_accept !== expected) begin
@@ -326,14 +333,23 @@
                       pointer_list(accept_pointer), hold, granted[0], granted[1], granted[2], granted[3]));
      end
  
-@@ -364,6 +374,7 @@
++    // The first choices and the free class take the choices without the
++    // urgent flags, and the hold takes the urgent choice.
++    for (int slice = 0; slice < 4; slice++) begin
++      if (urgent_choice[slice] >= 0) choice[slice] = urgent_choice[slice];
++    end
++
+     // Pointers and holds, moved on the accepts seen
+     for (int slice = 0; slice < 4; slice++) begin
+       if (choice[slice] >= 0 && allocator_accept[4*choice[slice]+slice]) begin
+@@ -360,6 +378,7 @@
        allocator_state_check();
        allocator_step();
      end
 +    urgent_flag = (allocator_reset !== 1'b0) ? 4'b0000 : allocator_urgent;
    end
  
- endmodule
+   // ==========================================================================
 --- a/tb/fbwc_tb_quad_source.sv
 +++ b/tb/fbwc_tb_quad_source.sv
 @@ -23,6 +23,7 @@

@@ -48,12 +48,12 @@ module fbwc_allocator (
     // First choices
     // ------------------------------------------------------------------------
 
-    // A slice's first choice is the port at its pointer, when that port
-    // requests it. Two slices that point at one port would lose a grant
-    // between them, so the higher slice gives way.
+    // A slice's first choice is its round-robin choice, the first requester
+    // at or after its pointer. Two slices with one first choice would lose a
+    // grant between them, so the higher slice gives way.
     for (s = 0; s < 4; s = s + 1) begin : g_first
-      assign pointed[4*s +: 4] = grant_pointer[4*s +: 4]
-                               & {request[12+s], request[8+s], request[4+s], request[s]};
+      assign pointed[4*s +: 4] = round_robin({request[12+s], request[8+s], request[4+s], request[s]},
+                                             grant_pointer[4*s +: 4]);
 
       if (s == 0) begin : g_lowest
         assign first[3:0] = pointed[3:0];
@@ -71,17 +71,17 @@ module fbwc_allocator (
     // ------------------------------------------------------------------------
 
     // Without a first choice, a slice grants the first requester at or after
-    // its pointer that is no other slice's first choice, and only if there
-    // is none, its plain round-robin choice. A port that another slice points
-    // at and that lost the tie is the first choice of a lower slice, so the
-    // pointed ports of the other slices serve as their first choices here,
-    // one gate level shorter.
+    // its pointer that is no other slice's round-robin choice, and only if
+    // there is none, its plain round-robin choice. A choice that lost the tie
+    // is the first choice of a lower slice, so the other slices' round-robin
+    // choices serve as their first choices here.
     //
-    // The pointer moves one past the round-robin choice when that choice is
-    // granted and accepted, and otherwise onto the choice, so it never
-    // passes a requesting port. Once the choice has gone untaken for
-    // HOLD_LIMIT cycles, the slice grants only the choice until it is taken,
-    // which bounds the wait of every request.
+    // The pointer moves one past the round-robin choice when the choice
+    // accepts, and stays where it is otherwise, also when a grant of another
+    // class is accepted, since that would move it past requesting ports.
+    // Once the choice has gone untaken for HOLD_LIMIT cycles, the slice
+    // grants only the choice until it is taken, which bounds the wait of
+    // every request.
     for (s = 0; s < 4; s = s + 1) begin : g_grant
       wire [3:0] slice_request = {request[12+s], request[8+s], request[4+s], request[s]};
       wire [3:0] claimed       = (s != 0 ? pointed[3:0]   : 4'd0)
@@ -107,8 +107,6 @@ module fbwc_allocator (
           grant_pointer[4*s +: 4] <= 4'b0001;
         end else if (choice_taken) begin
           grant_pointer[4*s +: 4] <= {slice_accept[2:0], slice_accept[3]};
-        end else if (|slice_request) begin
-          grant_pointer[4*s +: 4] <= any_grant;
         end
       end
 

@@ -58,3 +58,48 @@ ordering rule, so only as a measure), the grant classes reached about 3.70
 on uniform traffic (seed 1): the
 16% of uniform quads that wait for an older quad on another port cost
 about 0.15 quads per cycle.
+
+Run A4: the Pointer Rule of the Reference
+=========================================
+
+The grant pointer of the allocator above moved onto the round-robin choice
+in every cycle in which the choice did not accept, which the requirements
+do not allow: a pointer may advance only on an accepted grant, and the
+reference moves it one past the granted input only if that grant is
+accepted ("Research on Scheduling Algorithms Based on Priority Input
+Queuing", section 2). Run A4 measured variants on the sign-off bench's
+uniform traffic (test=workload, seeds 0 to 3) in revision C, whose early
+eviction leaves the allocator as the limit, and on the allocator phase of
+the ordering runs (three ports spread over four slices). The figures are
+listed in the following table.
+
+========================================================= ============ =======
+Variant                                                   Uniform (C)  Spread
+========================================================= ============ =======
+first choice at the pointer, pointer past any accept      3.48 to 3.49 2.333
+the same, hold of 3 cycles                                3.50 to 3.52 2.333
+plain round robin, no classes                             3.26 to 3.29 2.333
+first choice the choice, pointer past any accept          3.62 to 3.67 2.333
+the same, with ports passed by the pointer owed a grant   3.53 to 3.57 2.333
+first choice the choice, pointer moved by the choice only 3.56 to 3.60 2.333
+========================================================= ============ =======
+
+With the first choice at the pointer, a pointer that no longer moves onto
+the choice points at a port that does not request in most cycles, so few
+slices have a first choice and grants meet at ports. Taking the
+round-robin choice as the first choice restores the classes. A review of
+that variant with the pointer moved one past any accepted port found a
+port that is never accepted (request word 0x0223 held from reset: slice 1
+loses its choice, port 0, to slice 0, grants port 1 in the free class, and
+its pointer jumps past port 0 every other cycle, so the hold never
+starts). Owing a grant to the ports that the pointer passes still let a
+head wait 33 cycles in a model check from reset. The design moves the
+pointer only when the choice accepts, so that it passes no requesting
+port, and the hold bounds the wait as before. The design runs revision
+A's uniform traffic at 3.20 to 3.23, where new tiles wait behind demand
+eviction, and resident traffic at 4.000 in every revision.
+
+On the spread phase each variant settles into a cycle of 7 transfers in 3
+cycles. For example, slices 0 and 1 both choose port 2, port 0 is then
+granted by slice 3 alone, and port 1 gets no grant, although a matching of
+3 exists. The old pointer rule reached 3.000 there.

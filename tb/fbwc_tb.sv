@@ -308,6 +308,8 @@ module fbwc_tb;
              u_probes.allocator_cycles, u_probes.class_grants[0], u_probes.class_grants[1], u_probes.class_grants[2],
              u_probes.class_grants[3]);
     if (u_probes.allocator_cycles == 0) fail("allocator model: no cycle compared");
+    $display("grant pointers: %0d moves checked against the accepts", u_probes.pointer_moves);
+    if (u_probes.pointer_moves == 0) fail("grant pointers: no move checked");
 `endif
     errors = total_errors();
     $display("FIGURE cycles %0d", core_cycle);
@@ -1432,10 +1434,8 @@ module fbwc_tb;
   endtask
 
   // Ports 0 to 2 spread over all four slices with mixes of their own, and
-  // port 3 stays idle. The first choices keep two slices from granting one
-  // port, so every port accepts in every cycle and the rate is 3. A higher
-  // slice that keeps a first choice already held by a lower slice, or a
-  // hold after one untaken cycle, loses grants and the rate falls to 2.33.
+  // port 3 stays idle. No rule of the specification gives a rate for this
+  // pattern, so the rate is printed and only the wait bound is checked.
   task automatic allocator_spread();
     localparam int LENGTH = 500;
     localparam int FILL = 100;
@@ -1473,7 +1473,7 @@ module fbwc_tb;
     wait_bound_on = 1'b0;
     $display("allocator spread over four slices: %.3f quads per cycle, ready low for at most %0d cycles", rate,
              ready_low_longest);
-    if (rate < 2.90) fail($sformatf("allocator spread over four slices: %.3f quads per cycle, below 2.90", rate));
+    $display("FIGURE allocator_spread_quads_per_cycle %.6f", rate);
     cycles(50);
     pin_flush();
     u_source.urgent_random = urgent_random;

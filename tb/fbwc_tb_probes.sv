@@ -269,7 +269,7 @@ module fbwc_tb_probes;
   function automatic void allocator_step();
     logic [3:0]  requests [4];
     logic [3:0]  grants [4];
-    logic [3:0]  pointed;
+    logic [3:0]  chosen;
     int          first_choice [4];
     int          choice [4];
     int          granted [4];
@@ -281,26 +281,25 @@ module fbwc_tb_probes;
       grants[slice] = '0;
     end
 
-    // First choices. Of two slices that point at one port, the lower keeps it.
-    pointed = '0;
+    // Choices and first choices. Of two slices with one choice, the lower
+    // keeps it as its first choice.
+    chosen = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      int port;
-      port = grant_pointer[slice];
+      choice[slice] = first_at(requests[slice], grant_pointer[slice]);
       first_choice[slice] = -1;
-      if (requests[slice][port] && !pointed[port]) first_choice[slice] = port;
-      if (requests[slice][port]) pointed[port] = 1'b1;
+      if (choice[slice] >= 0 && !chosen[choice[slice]]) first_choice[slice] = choice[slice];
+      if (choice[slice] >= 0) chosen[choice[slice]] = 1'b1;
     end
 
-    // Choices and grants
+    // Grants
     for (int slice = 0; slice < 4; slice++) begin
       logic [3:0] others;
       logic [3:0] free;
       others = '0;
       for (int other = 0; other < 4; other++) begin
-        if (other != slice && first_choice[other] >= 0) others[first_choice[other]] = 1'b1;
+        if (other != slice && choice[other] >= 0) others[choice[other]] = 1'b1;
       end
       free = requests[slice] & ~others;
-      choice[slice] = first_at(requests[slice], grant_pointer[slice]);
       if (hold[slice]) begin
         granted[slice] = choice[slice];
         grant_class[slice] = HOLD_CLASS;
@@ -339,12 +338,9 @@ module fbwc_tb_probes;
         grant_pointer[slice] = (choice[slice] + 1) % 4;
         untaken[slice] = 0;
         hold[slice] = 1'b0;
-      end else if (|requests[slice]) begin
-        grant_pointer[slice] = first_at(requests[slice], grant_pointer[slice]);
-        if (!hold[slice]) begin
-          untaken[slice]++;
-          if (untaken[slice] == 2) hold[slice] = 1'b1;
-        end
+      end else if (|requests[slice] && !hold[slice]) begin
+        untaken[slice]++;
+        if (untaken[slice] == 2) hold[slice] = 1'b1;
       end
     end
     for (int port = 0; port < 4; port++) begin
@@ -364,6 +360,48 @@ module fbwc_tb_probes;
       allocator_state_check();
       allocator_step();
     end
+  end
+
+  // ==========================================================================
+  // Grant pointer moves
+  // ==========================================================================
+  // Apart from the model, every grant pointer is held to its own rule. It
+  // changes only at an edge at which a port accepts a grant of its slice,
+  // and then to the port after that port.
+  logic [15:0] pointer_before;
+  logic [15:0] accept_before;
+  bit          pointer_armed = 1'b0;
+  longint      pointer_moves = 0;
+
+  function automatic void pointer_move_check();
+    for (int slice = 0; slice < 4; slice++) begin
+      int taker;
+      logic [3:0] expected;
+      taker = -1;
+      for (int port = 0; port < 4; port++) begin
+        if (accept_before[4*port+slice]) taker = port;
+      end
+      expected = taker < 0 ? pointer_before[4*slice +: 4] : 4'b0001 << ((taker + 1) % 4);
+      if (allocator_grant_pointer[4*slice +: 4] === pointer_before[4*slice +: 4]) continue;
+      pointer_moves++;
+      if (allocator_grant_pointer[4*slice +: 4] !== expected) begin
+        fail($sformatf("grant pointer of slice %0d moved from %b to %b at the last edge, at which %s",
+                       slice, pointer_before[4*slice +: 4], allocator_grant_pointer[4*slice +: 4],
+                       taker < 0 ? "no port accepted a grant of the slice"
+                                 : $sformatf("port %0d accepted its grant, so %b was expected", taker, expected)));
+      end
+    end
+  endfunction
+
+  always @(posedge fbwc_tb.core_clk) begin
+    if (allocator_reset !== 1'b0) begin
+      pointer_armed = 1'b0;
+    end else begin
+      if (pointer_armed) pointer_move_check();
+      pointer_armed = 1'b1;
+    end
+    pointer_before = allocator_grant_pointer;
+    accept_before = allocator_accept;
   end
 
 endmodule
