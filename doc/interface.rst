@@ -446,8 +446,7 @@ Address Name            Access Reset       Description
   software must set it before any quad is accepted.
 - CTRL.FLUSH: writing 1 starts a software flush, unless a flush is already
   in progress. The bit reads 1 until the flush completes. Writing 0 has no
-  effect. A write of 1 while a flush is in progress is ignored, and the bit
-  stays 0.
+  effect. A write of 1 during a pin flush is ignored, and the bit stays 0.
 - STATUS.AXI_ERROR: an error response in the cycle of the clearing write
   leaves the bit set.
 - STATUS.FLUSH_BUSY is 1 from the start of a flush until two core_clk cycles
