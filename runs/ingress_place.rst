@@ -92,3 +92,14 @@ Global route overflow   not read         not read         0
 
 Utilization stays above the specification's 46% (signoff/pending), since
 the outline is fixed.
+
+Run IP5: the Allocator with the Reference's Pointer Rule
+========================================================
+
+Placement of the ingress with the allocator of run A4 (first choice at the
+round-robin choice, the pointer one past the accepted port, passed ports
+owed), still with the clock pin on the south edge, gave setup +0.2 ps and
+hold +4.6 ps at FF (ideal clocks), 59,231 cells and 56.99%, against +0.6
+ps, 59,311 and 57.03% for run IP4. The worst paths are the qbus output
+registers, as before, and no allocator path is among the five worst, so
+the longer first-choice logic costs no slack at placement.

@@ -480,3 +480,39 @@ Utilization        60.20%       60.22%
 The stage repairs no hold. The worst hold path at FF now starts at one of
 the moved registers (entry_key[5361] into entry_key[4305], +0.9 ps). The
 sign-off of this database is run V47.
+
+Run IC10: the Clock Pin on the East Edge
+========================================
+
+The whole-key ingress clocked its latest flop 380.6 ps after the clock pin
+at SS (run V47), against the 350 ps that the specification allows inside a
+partition. On the tree of run E22, the path to the latest flop spent 133 ps
+before the output of the second trunk stage: the 138 um wire from the
+south pin cost 31 ps and left 95 ps of slew at that stage, which then took
+57 ps into a 226 um net with 14 loads. The levels, the pad buffers (up to
+three, 75 ps) and the clock gate follow. Larger gates and leaf buffers
+gained 1 to 2 ps, and one or three levels instead of two were slower.
+
+Run IC10 ran the tree stage on run E22's placement with core_clk moved to
+the middle of the east edge, 59 um from the sinks' centre, so that the
+trunk is one stage. The figures of the two runs are listed in the
+following table.
+
+=============================== ===================== =====================
+Figure                          Run E22 (south pin)   Run IC10 (east pin)
+=============================== ===================== =====================
+flops at SS                     343.5 to 383.2 ps     272.5 to 325.3 ps
+flop spread at SS and FF        39.7 and 31.9 ps      52.9 and 44.7 ps
+register file lead at SS        59.8 ps               48.7 ps
+clock buffers (pad buffers)     1,443 (1,209)         1,017 (799)
+setup at SS, hold at FF         -0.8 and +7.0 ps      -3.1 and +7.4 ps
+TT slew at flop clock pins      50.3 ps               50.2 ps
+SS slew at level buffer inputs  124.6 ps              201.0 ps
+=============================== ===================== =====================
+
+The flops spread 13 ps more, since nine of the twelve register file
+branches start on the trunk's end and are hung after the pad buffers,
+and the trunk's single net (18 loads over 242 um) gives the farthest level
+buffers slow edges. Neither breaks a limit of the level. The floorplan of
+the level now puts core_clk among the status pins in the middle of the east
+edge (run E25). The top must be built again for the moved pin.

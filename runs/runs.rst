@@ -220,4 +220,7 @@ X79    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 X80    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         306        n/a        revisions.rst
 E24    fbwc_ingress wire stage    24           +5.5      0.0        +0.9       n/a      60.22%      66,842     0          ingress_tree.rst
 E23    fbwc_top     final         24           -44.3     -0.10      +3.5       n/a      76.81%      16,197     not read   top_tree.rst
+IC10   fbwc_ingress clock tree    24           -3.1      not read   +7.4       n/a      not read    not read   4,246      ingress_tree.rst
+A4     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
+IP5    fbwc_ingress placement     24           +0.2      0.0        +4.6       not read 56.99%      59,231     n/a        ingress_place.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -65,11 +65,13 @@ set_io_pin_constraint -region left:[expr {$middle - 4.0}]-[expr {$middle + 4.0}]
   -pin_names {flush_req flush_done}
 set_io_pin_constraint -region right:$core_y1-$middle -pin_names {qbus0_* qbus1_*}
 set_io_pin_constraint -region right:$middle-$core_y2 -pin_names {qbus2_* qbus3_*}
+# The clock joins the status pins in the middle, level with the channel
+# between the slice rows, along which the top's trunk turns east.
 set_io_pin_constraint -region right:[expr {$middle - 6.0}]-[expr {$middle + 6.0}] \
-  -pin_names {accept_enable flush_pending flush_complete ingress_idle quad_count*}
+  -pin_names {accept_enable flush_pending flush_complete ingress_idle quad_count* core_clk}
 
-# Clock, reset and scan on M5 in the channel west of the last south macro,
-# nearest the die centre.
+# Reset and scan on M5 in the channel west of the last south macro, nearest
+# the die centre.
 set south_x1 [expr {$core_x1 + 2 * $pitch + $macro_halo + 1.0}]
 set south_x2 [expr {$core_x1 + 3 * $pitch - $macro_width - $macro_halo - $pin_channel}]
 set_io_pin_constraint -region bottom:$south_x1-$south_x2 -pin_names [dict get $pin_sides south]

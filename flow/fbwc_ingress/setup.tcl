@@ -28,10 +28,15 @@ set tap_distance       25
 set pdn_script         fbwc_ingress/pdn.tcl
 
 # pins by edge, macro orientation by master
+# core_clk enters in the middle of the east edge, 59 um from the sinks'
+# centre, so that the trunk is a single stage. From the south edge the
+# trunk's 138 um wire and second stage put the latest flop at 383.2 ps at
+# SS on the tree stage (run E22), against 325.3 ps from the east edge (run
+# IC10, on run E22's placement).
 set pin_sides {
   west  {quad?_* flush_req flush_done}
-  east  {qbus* accept_enable flush_pending flush_complete ingress_idle quad_count*}
-  south {core_clk rst_n scan_*}
+  east  {qbus* accept_enable flush_pending flush_complete ingress_idle quad_count* core_clk}
+  south {rst_n scan_*}
 }
 set macro_orientations {
   fakeregfile_64x64 R0
@@ -45,15 +50,16 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # clock tree
 # Planned as in the slice, with BUFx24 stages of up to 90 um and 12 loads a
-# level buffer, so that the column's 138 um trunk keeps two stages, its 688
-# leaves two levels, and the branches to port 3's register files, 265 um
-# from the pin, four stages (runs IC1 to IC6). The trunk is at the default
-# width, at double spacing, as in the signed-off ingress (runs IG3, R13,
-# E14). Three times the width put the flops at up to 319.2 ps on
-# global-route parasitics, against 407.6 ps (runs IG3 and IG4), but its
-# routed level failed the ECO stage: 17 router markers on the untouched
-# trunk wires (spacing to the M1 and M2 rails, non-rectangular M4) stood
-# through four passes (run E20).
+# level buffer, so that the leaves keep two levels (runs IC1 to IC6). From
+# the east pin the trunk is one stage, and nine of the twelve register file
+# branches start on its end. Its net then has 18 loads over 242 um, and the
+# farthest level buffers see up to 201 ps of input slew at SS (run IC10).
+# The trunk is at the default width, at double spacing, as in the
+# signed-off ingress (runs IG3, R13, E14). Three times the width put the
+# flops at up to 319.2 ps on global-route parasitics, against 407.6 ps
+# (runs IG3 and IG4), but its routed level failed the ECO stage: 17 router
+# markers on the untouched trunk wires (spacing to the M1 and M2 rails,
+# non-rectangular M4) stood through four passes (run E20).
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 set clock_trunk_reach       90.0
 set clock_trunk_width       *1
