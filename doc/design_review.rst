@@ -455,3 +455,33 @@ cycles at most, against 25), and every pointer move one past an accepted
 grant, as the requirements and the reference state. Traffic around the
 allocator (queues, credits, slice stalls) was not modelled, and urgent
 flags that change during a wait are outside the stated bound.
+
+The design then moves the pointer only when the round-robin choice (or
+revision B's urgent grant) accepts. A second reviewer who had no part in
+it received the requirements and that change and checked the allocator
+with SymbiYosys. The pointer rule was proved (abc pdr) in both revisions:
+a grant pointer changes only at an edge at which the choice or the urgent
+grant accepts, and then to one past it. The checker failed on the earlier
+allocator (step 2) and on a revision B copy whose urgent grant leaves the
+pointer. The wait bounds were not decided: abc pdr ran 1 hour 38 minutes
+on revision A at 32 cycles and 1 hour 3 minutes on revision B's urgent
+head at 25 without an answer. Bounded model checks found waits of 31
+cycles for a normal head (a head at slice 3 behind three ports ahead of it
+in round-robin order, about 10 cycles each) and 22 for an urgent head,
+and each harness gave a counterexample on a copy without the hold or with
+its limit set below those waits (30 and 21). The harness of revision B's
+normal head leaves the urgent pins free and only keeps urgent ports off
+the watched slice. The findings are listed in the following table.
+
+==== ========================================= ======== ========================================== ==========================================
+ID   Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==========================================
+D11  Reset, then port 0 requests slices 0 and  low      None. The grant classes depart from the    plan 3.2
+     1 and port 1 slice 1: slice 1 gives way            reference's grant step, in which every
+     on port 0 and grants port 1, which the             slice grants its round-robin choice; the
+     reference's grant step would not.                  plan states it.
+D12  The 32-cycle bound of a normal head has   medium   None. The proofs did not finish, so the    bounded model checks (31 and 22 cycles);
+     a margin of at most one cycle (waits of            bounds stand unproved; the bench checks    the bench's wait checks; signoff/pending
+     31 cycles found), and neither bound is             the waits of its traffic.                  (allocator_bounds)
+     proved.
+==== ========================================= ======== ========================================== ==========================================

@@ -117,6 +117,8 @@ lower-numbered slice has the same choice. A slice without a first choice
 grants the first requesting port at or after its pointer that is no other
 slice's choice, and only if every requesting port is one, its choice. First
 choices never meet at a port, so grants meet only in the other two classes.
+The classes depart from the reference's grant step, in which every slice
+grants its round-robin choice.
 
 The grant pointer moves one past the choice when the choice accepts, and
 stays where it is otherwise, so pointers advance only on accepted grants.
@@ -128,16 +130,18 @@ choice is accepted. The classes alone can starve a port, because a port
 that is another slice's choice in every cycle is never granted by the free
 class.
 
-The rule bounds the wait. The pointer never moves past a requesting port
-without serving it, so at most three other ports are served first. Each
-service takes at most K class cycles and then, in the round-robin phase,
-at most 4 cycles for the chosen port to accept, because its accept pointer
+The hold bounds the wait. The pointer never moves past a requesting port
+without serving it, so at most three other ports are served first, and a
+chosen port in hold accepts within 4 cycles, because its accept pointer
 moves towards slice s each cycle it accepts another slice. A port that
 starts requesting between the pointer and the choice can replace the
 choice, and the untaken count runs on through it. While slice s has a
-credit in every cycle, a waiting eligible head at slice s is accepted
-within the 32 cycles that the interface specification states. A slice
-without credit grants nothing, and its wait is then set by the slice.
+credit in every cycle, a waiting eligible head at slice s is to be
+accepted within the 32 cycles that the interface specification states.
+Bounded model checks found waits of up to 31 cycles, a head behind three
+ports that took about 10 cycles each, and the proof of the bound did not
+finish (design review D12). A slice without credit grants nothing, and its
+wait is then set by the slice.
 
 Plain one-iteration round robin lost about a sixth of the slots on uniform
 traffic. Its pointers stay apart only while every port requests every slice,

@@ -223,4 +223,5 @@ E23    fbwc_top     final         24           -44.3     -0.10      +3.5       n
 IC10   fbwc_ingress clock tree    24           -3.1      not read   +7.4       n/a      not read    not read   4,246      ingress_tree.rst
 A4     fbwc_ingress simulation    24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        allocator.rst
 IP5    fbwc_ingress placement     24           +0.2      0.0        +4.6       not read 56.99%      59,231     n/a        ingress_place.rst
+X81    fbwc_ingress final (B)     24           -15.5     not read   +0.9       n/a      60.29%      66,969     not read   revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -10,32 +10,38 @@ configures the block.
 
 ![fbwc_top final layout (run E18, on the ingress before the whole-key change): the ingress on the west, four slices, the top's own logic in the east column and the channels, under the M8 and M9 supply mesh](runs/img/fbwc_top_final.png)
 
-The block breaks none of its stated rules on legal input as far as the
-bench and the reviews reach (doc/design_review.rst). Four faults found
-late were mended in the RTL and the constraints: a false pixel-key match
-in the ingress's arrival compare, which stalled resident traffic and
-could starve an urgent port; uniform traffic below 3.5 quads per cycle in
-revision C; early eviction held off by a stream that writes the least
-recently written tile; and scan_en untimed in sign-off. The ingress now
-compares the whole pixel key, waits for the matching slot and grants in
-three classes (commits 11954b5, c9f433a and 6f68e41), revision C holds the
-slice's intake for a cycle so that a due early eviction always starts
-(commit c0f02c1), and every level times scan_en in shift mode (commit
-e28a302). The bench draws its goal runs on random tiles and on uniform
-traffic as the allocator's reference defines it ("Research on Scheduling
-Algorithms Based on Priority Input Queuing", section 4.1).
+The block meets its stated rules on legal input as far as the bench, the
+probe bench and the reviews reach (doc/design_review.rst), with these
+exceptions, each with its row in signoff/pending:
 
-The layout is being redone for these changes, and the sign-offs below are
-those of the current databases. The slice is unchanged (run E21) and gives
-SIGNOFF PASS with scan_en timed (run V45). The ingress was rebuilt from its
-floorplan (run E22, 66,828 cells, setup +5.6 ps at SS, hold +2.9 ps at FF)
-and its sign-off failed one check, the clock slew at TT (run V46: 44 key
-register clock pins at up to 79.2 ps against 60). The wire stage now gives
-each clock gate over the limit a clone beside half of its registers (run
-E24), and the ingress gives SIGNOFF PASS (run V47). The top and revision B were built and signed off only on the ingress
-before the change (runs E18, V38 and V41), so they are not signed off for
-the current RTL, and revision C has no routed database (runs/revisions.rst).
-signoff/pending lists each open item with its figure.
+- Uniform traffic runs at 3.2060 quads per cycle in revisions A and B
+  against 3.5, since a new tile waits behind demand eviction reads;
+  revision C runs it at 3.5954 (fbwc_top goals row).
+- Resident traffic in which 0.4% of the quads repeat a pixel key that
+  another port transferred one edge before runs at 3.842 in revisions A
+  and B and 3.8253 in C against 4.0 (same_key_wait).
+- The skew over all sinks of the block is 136.8 ps at SS against 100, and
+  flat timing misses setup by 29.1 ps on quad inputs and hold by 5.8 ps on
+  a slice-to-top path (flat_timing, on the last top and ingress).
+- The ingress places at 56.96% against the 46% that the plan aims at
+  (utilization), and its register files lead its flops by more than the
+  planned 50 ps (macro_clock_lead).
+- The ingress's latest register was clocked 380.6 ps after its pin on its
+  last signed-off layout, against 350 ps; the layout now being built reads
+  318.5 ps at its clock-tree stage (insertion).
+- The allocator's wait bounds of 32 and 25 cycles are not proved: the
+  proofs did not finish, and bounded model checks found waits of 31 and 22
+  cycles (allocator_bounds).
+
+With three ports on fixed overlapping slice sets the allocator settles at
+2.333 quads per cycle where a matching of 3 exists (bench figure
+allocator_spread_quads_per_cycle); the specification states no rate for
+such traffic.
+
+The slice gives SIGNOFF PASS (run V45). The ingress is being built for the
+current RTL (run E25), so it, the top and revisions B and C have no
+signed-off database of the current RTL; their last layouts and sign-offs
+are listed below and in runs/signoff_runs.rst.
 
 ## Targets and measured results
 
@@ -44,22 +50,22 @@ The targets are the specification's. Each figure names the run that made it
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.7577 in A and B and 3.7413 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 5d7fb97 |
-| Uniform throughput | at least 3.5 quads/cycle | revision C 3.5698; revisions A and B 3.2536, not met: a new tile waits behind demand eviction reads (4,006 cycles in the window), which revision C's early eviction removes | bench run test=workload, `make test` and `make probes-c`, commit 5d7fb97 |
-| Cells | about 112,000 placed | 141,073 placed (ingress 59,311, four slices of 17,054, top 13,546), over the estimate since every queue entry holds the whole pixel key; routed: ingress 66,842, slice 19,853 | runs IP4 (6f68e41), P9, E23 (top placement on the run E22 views); E24, E21 |
-| Setup at SS, routed | met | slice +8.5 ps, ingress +5.5 ps; the top is not signed off on the current ingress | sign-off runs V45 (5d7fb97), V47 (1470291) |
-| Hold, routed, every corner | met | slice +0.4 ps, ingress +0.9 ps at FF | sign-off runs V45, V47 |
-| Clock slew at TT | at most 60 ps | slice 49.9 ps, ingress 54.9 ps (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
-| DRC, LVS | clean | slice and ingress clean (DRC on the windows the deck draws) | sign-off runs V45, V47 |
-| IR drop, partition share | at most 1.0% | slice 0.87%, ingress 0.90% | sign-off runs V45, V47 |
-| IR drop, block | at most 2% | not measured on the current ingress; 1.09% on VDD and 1.13% on VSS before the change | sign-off run V38 (5b29ca4) |
+| Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
+| Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
+| Cells | about 112,000 placed | 140,910 placed (ingress 59,148, four slices of 17,054, top 13,546), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853 | runs E25 (placement, commit cf9fcf0), P9, E23 (top placement on the run E22 views); E21 |
+| Setup at SS, routed | met | slice +8.5 ps; the ingress +5.5 ps and the top +19.0 ps on the layouts before the current allocator | sign-off runs V45 (5d7fb97), V47 (1470291), V48 |
+| Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
+| Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
+| DRC, LVS | clean | slice clean, and the ingress's last signed-off layout (DRC on the windows the deck draws) | sign-off runs V45, V47 |
+| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 0.90% on its last signed-off layout | sign-off runs V45, V47 |
+| IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24 | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1) at the last top build, with the ingress core fixed at that build's size | `make layout_targets` on run E18 (5b29ca4); commit 0186f61 |
-| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 57.03%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%; final layouts 60.20% and 56.09% | runs IP4 (6f68e41), P9; E22, E21 |
-| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 24.5% LVT) | runs E21, E22 |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V45, V47; `make test` (5d7fb97) |
-| Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 5d7fb97 |
-| Insertion delay inside a partition | at most 350 ps | mean register latency at SS from the partition's clock pin: slice 266.1 ps, ingress 336.7 ps; the ingress's latest port register at 380.6 ps, not met | sign-off runs V45, V47 (clocks) |
-| Skew over the whole block | at most 100 ps | not measured on the current ingress; 211.2 ps at SS before the change, not met | `make flat_timing` on runs E13, E14, E18 (5b29ca4) |
+| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | runs E25, P9, E21 |
+| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E21, E25 |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V45, V47; `make test` (7f7f0b0) |
+| Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 7f7f0b0 |
+| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 380.6 ps on its last signed-off layout, not met, and 285.6 to 318.5 ps at the clock-tree stage of the layout being built, with its clock pin on the east edge | `make layout_targets` on run E21; sign-off run V47; run E25 (4_cts.tree.rpt) |
+| Skew over the whole block | at most 100 ps | 136.8 ps at SS and 105.6 ps at FF, not met | `make flat_timing` on runs E23 and E24 |
 
 ## Building and testing
 
@@ -98,21 +104,24 @@ design for the latency, stall and allocator measurements, runs apart with
 The RTL of every level is written at full size (RESIDENT_TILES = 24, 48
 macros) and was frozen at commit f6867b7 (Terebellum-FBWC Design Plan,
 section 11.1). Since then it has changed for a wrapper fault found by the
-ingress's gate-level runs (commit db5b9fa) and for the ingress repairs of
-commits 11954b5, c9f433a and 6f68e41, each with its reason in its commit.
-`make test` passes the locked limits, the design description, the 16 bench
-runs, coverage and the mutant draw (commit 5d7fb97), and the probe runs of
+ingress's gate-level runs (commit db5b9fa), for the ingress repairs of
+commits 11954b5, c9f433a and 6f68e41, and for the allocator's pointer rule
+(commit 7f7f0b0), each with its reason in its commit. `make test` passes
+the locked limits, the design description, the 16 bench runs, coverage and
+the mutant draw (50 of 50 caught, commit 7f7f0b0), and the probe runs of
 every revision pass (`make probes-a`, `-b`, `-c`). The probe bench models
 the allocation rules of the Terebellum-FBWC Interface Specification,
-section 2.5, and compares the allocator with the model at every edge.
+section 2.5, compares the allocator with the model at every edge, and
+checks that a grant pointer moves only at an edge at which a grant of its
+slice is accepted.
 
-Sign-off of the current databases (runs/signoff_runs.rst):
+Sign-off of the last databases (runs/signoff_runs.rst):
 
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
-| fbwc_ingress | run E24 (commit 1470291) | SIGNOFF PASS, 28 checks (run V47) | setup +5.5 ps, hold +0.9 ps, clock slew 54.9 ps at TT, IR 0.90% |
-| fbwc_top | not built on the current ingress | not signed off | the last top (run E18) passed on the earlier ingress (run V38) |
+| fbwc_ingress | run E24 (commit 1470291), before the current allocator and clock pin | SIGNOFF PASS, 28 checks (run V47) | setup +5.5 ps, hold +0.9 ps, clock slew 54.9 ps at TT, IR 0.90%; run E25 is being built for the current RTL |
+| fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
 their registers, leaves and a trunk fitted on global-route parasitics), a
@@ -125,13 +134,14 @@ is placed in the channels between the partitions' views, with its planned
 trunk and the channels' layer adjustments (runs/top_tree.rst).
 
 `make scan_shift-fbwc_ingress scan_shift-fbwc_slice` passes the 4 chains
-of each partition on runs E24 and E21. The project's other scripts (`make
-reset_x`, `make flat_timing`, `make layout_targets`) need the top and last
-ran on the final layouts before the ingress change (runs E13, E14, E18):
-reset passed, and the flat skew (211.2 ps at SS over every sink), 13 quad
-inputs timed flat (-38.5 ps at SS) and the ingress's placed utilization
-failed. No whole `make signoff` has run from a
-clean checkout, and release 1.0 is not made.
+of each partition on runs E24 and E21. `make flat_timing` and `make
+layout_targets` last ran on the top of run E23 with the ingress of run
+E24: the slice passed its layout targets, and the flat skew, flat setup
+and hold, the ingress's insertion and its placed utilization failed
+(signoff/pending, flat_timing). `make reset_x` last ran on the layouts of
+runs E13, E14 and E18 and passed. None of them has run on run E25. No whole
+`make signoff` has run from a clean checkout, and release 1.0 is not
+made.
 
 ## Revisions
 
@@ -144,9 +154,9 @@ at four hash seeds side by side, and the smallest verified patch is kept
 
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
-| Bench of the changed RTL | the probe runs test=urgent (`make probes-b`): every urgent port's ready low for at most the 25-cycle bound and two cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5698 |
-| ECO cells added (limit 400) | 306 added, 212 removed on run E22's ingress (patch, run X80) | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
-| Routed database | being built on the ingress with gate clones (run X81) | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
+| Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
+| ECO cells added (limit 400) | 306 added, 212 removed on run E22's ingress (patch, run X80, before the current allocator); not computed on run E25 | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
+| Routed database | none on the current ingress | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
 | Sign-off | the ingress and the top of revision B passed on the earlier ingress (runs V36, V41); not signed off on the current one | not run |
 
 A trial ECO stage that spread the new cells under a density limit did not
