@@ -516,3 +516,35 @@ and the trunk's single net (18 loads over 242 um) gives the farthest level
 buffers slow edges. Neither breaks a limit of the level. The floorplan of
 the level now puts core_clk among the status pins in the middle of the east
 edge (run E25). The top must be built again for the moved pin.
+
+Run E25: the Ingress with the Pointer Rule and the East Clock Pin
+=================================================================
+
+`make PNR_THREADS=8 final-fbwc_ingress abstract-fbwc_ingress` at commit
+7f7f0b0's RTL with core_clk on the east edge rebuilt the ingress from
+synthesis (2 hours 40 minutes). The edit route of the ECO stage (249 nets)
+and of the wire stage (74 nets, 16 more gate clones) were clean in one
+pass each. `make layout_targets-fbwc_ingress` on the final layout reads::
+
+    PASS  insertion            core_clk 219.9 to 321.9 ps, mean 285.4, skew 102.0 over 11766 sinks
+    FAIL  utilization          56.96% placed (target 46%)
+
+The figures are listed in the following table against run E24.
+
+============================== ==================== ====================
+Figure                         Run E24              Run E25
+============================== ==================== ====================
+placement setup at SS          +0.6 ps (run IP4)    -1.0 ps
+tree stage, flops at SS        343.5 to 383.2 ps    285.6 to 318.5 ps
+setup at SS, final (flow)      +5.5 ps              +2.1 ps
+hold at FF, final (flow)       +0.9 ps              +1.2 ps
+latest sink, layout_targets    380.6 ps             321.9 ps
+flops at SS, flow clock report not read             290.2 to 348.3 ps
+cells, final                   66,842               66,889
+utilization, final             60.22%               60.32%
+============================== ==================== ====================
+
+The flow's own clock report reads the latest flop at 348.3 ps, 26 ps later
+than layout_targets, so the margin against 350 ps depends on which reading
+sign-off takes. Its sign-off (run V49) was started on this database and
+had not finished when this record was written.

@@ -26,9 +26,6 @@ exceptions, each with its row in signoff/pending:
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
-- The ingress's latest register was clocked 380.6 ps after its pin on its
-  last signed-off layout, against 350 ps; the layout now being built reads
-  318.5 ps at its clock-tree stage (insertion).
 - The allocator's wait bounds of 32 and 25 cycles are not proved: the
   proofs did not finish, and bounded model checks found waits of 31 and 22
   cycles (allocator_bounds).
@@ -38,9 +35,12 @@ With three ports on fixed overlapping slice sets the allocator settles at
 allocator_spread_quads_per_cycle); the specification states no rate for
 such traffic.
 
-The slice gives SIGNOFF PASS (run V45). The ingress is being built for the
-current RTL (run E25), so it, the top and revisions B and C have no
-signed-off database of the current RTL; their last layouts and sign-offs
+The slice gives SIGNOFF PASS (run V45). The ingress is built for the
+current RTL (run E25, setup +2.1 ps and hold +1.2 ps in the flow, latest
+register 321.9 ps after its pin at SS against 350), but its sign-off (run
+V49) has not finished, and the top and revisions B and C are not built on
+it, so no level but the slice has a signed-off database of the current
+RTL; their last layouts and sign-offs
 are listed below and in runs/signoff_runs.rst.
 
 ## Targets and measured results
@@ -52,7 +52,7 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
-| Cells | about 112,000 placed | 140,910 placed (ingress 59,148, four slices of 17,054, top 13,546), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853 | runs E25 (placement, commit cf9fcf0), P9, E23 (top placement on the run E22 views); E21 |
+| Cells | about 112,000 placed | 140,910 placed (ingress 59,148, four slices of 17,054, top 13,546), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,889 | runs E25 (placement, commit cf9fcf0), P9, E23 (top placement on the run E22 views); E21 |
 | Setup at SS, routed | met | slice +8.5 ps; the ingress +5.5 ps and the top +19.0 ps on the layouts before the current allocator | sign-off runs V45 (5d7fb97), V47 (1470291), V48 |
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
@@ -64,7 +64,7 @@ The targets are the specification's. Each figure names the run that made it
 | SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E21, E25 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V45, V47; `make test` (7f7f0b0) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 7f7f0b0 |
-| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 380.6 ps on its last signed-off layout, not met, and 285.6 to 318.5 ps at the clock-tree stage of the layout being built, with its clock pin on the east edge | `make layout_targets` on run E21; sign-off run V47; run E25 (4_cts.tree.rpt) |
+| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 219.9 to 321.9 ps with its clock pin on the east edge (the flow's clock report reads 348.3 ps), 380.6 ps on its last signed-off layout | `make layout_targets` on runs E21 and E25; sign-off run V47 |
 | Skew over the whole block | at most 100 ps | 136.8 ps at SS and 105.6 ps at FF, not met | `make flat_timing` on runs E23 and E24 |
 
 ## Building and testing
@@ -120,7 +120,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
-| fbwc_ingress | run E24 (commit 1470291), before the current allocator and clock pin | SIGNOFF PASS, 28 checks (run V47) | setup +5.5 ps, hold +0.9 ps, clock slew 54.9 ps at TT, IR 0.90%; run E25 is being built for the current RTL |
+| fbwc_ingress | run E24 (commit 1470291), before the current allocator and clock pin | SIGNOFF PASS, 28 checks (run V47) | setup +5.5 ps, hold +0.9 ps, clock slew 54.9 ps at TT, IR 0.90%; run E25 is built for the current RTL, its sign-off not finished |
 | fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
@@ -139,7 +139,9 @@ layout_targets` last ran on the top of run E23 with the ingress of run
 E24: the slice passed its layout targets, and the flat skew, flat setup
 and hold, the ingress's insertion and its placed utilization failed
 (signoff/pending, flat_timing). `make reset_x` last ran on the layouts of
-runs E13, E14 and E18 and passed. None of them has run on run E25. No whole
+runs E13, E14 and E18 and passed. On run E25, `make
+layout_targets-fbwc_ingress` passes insertion and fails the placed
+utilization; the other scripts have not run on it. No whole
 `make signoff` has run from a clean checkout, and release 1.0 is not
 made.
 
