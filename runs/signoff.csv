@@ -1,5 +1,6 @@
 name,figure,value
-fbwc_ingress,bench_cycles,16692
+fbwc_ingress,bench_allocator_spread_quads_per_cycle,2.33333
+fbwc_ingress,bench_cycles,16682
 fbwc_ingress,bench_max_open_bursts,16
 fbwc_ingress,bench_resident_quads_per_cycle,4
 fbwc_ingress,bench_resident_tiles_per_slice,24
@@ -7,23 +8,23 @@ fbwc_ingress,bench_resident_window_end_ns,7773
 fbwc_ingress,bench_resident_window_start_ns,1773
 fbwc_ingress,bench_tile_change_slice0_quads_per_cycle,0.948276
 fbwc_ingress,bench_tile_change_slice1_quads_per_cycle,0.945946
-fbwc_ingress,bench_tile_change_slice2_quads_per_cycle,0.948276
-fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.948276
-fbwc_ingress,bench_uniform_quads_per_cycle,3.25362
+fbwc_ingress,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.945813
+fbwc_ingress,bench_uniform_quads_per_cycle,3.206
 fbwc_ingress,bench_workload_end_ns,10658
 fbwc_ingress,bench_workload_start_ns,2658
-fbwc_ingress,cell_area_um2,10023
+fbwc_ingress,cell_area_um2,10045.2
 fbwc_ingress,core_area_um2,21502.5
 fbwc_ingress,die_area_um2,22198.1
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
-fbwc_ingress,hold_slack_ns,0.000868
+fbwc_ingress,hold_slack_ns,0.001186
 fbwc_ingress,period_ns,1
-fbwc_ingress,power_mw,99.5508
-fbwc_ingress,setup_slack_ns,0.005474
-fbwc_ingress,synth_cells,55748
-fbwc_ingress,timed_endpoints,63631
-fbwc_ingress,wire_length_um,585619
+fbwc_ingress,power_mw,99.5596
+fbwc_ingress,setup_slack_ns,0.00248
+fbwc_ingress,synth_cells,55523
+fbwc_ingress,timed_endpoints,63796
+fbwc_ingress,wire_length_um,597885
 fbwc_ingress_b,bench_cycles,12037
 fbwc_ingress_b,bench_max_open_bursts,16
 fbwc_ingress_b,bench_resident_quads_per_cycle,4

@@ -864,3 +864,23 @@ uniform rate, revision A  3.2536 (goal 3.5)
 
 The top must be built again on the final ingress, so run V48 signs off
 nothing.
+
+Run V49: the ingress of the current RTL
+=======================================
+
+`signoff run signoff/fbwc_ingress.toml -j 8 --record` on run E25 (RTL of
+commit 7f7f0b0, core_clk on the east edge) took 20 minutes. Its pending
+rows were still those of a level without a database, so every check that
+passed also failed on a row under which nothing failed. Two checks had
+real misses::
+
+    OPEN  electrical   slew/func/SS and slew/shift/SS: 4 pins over; worst g_port[1].u_queue.g_queue[1].g_entry[8].u_key_gate.u_icg/ENA 0.3427 ns (at most 0.32)
+    OPEN  ir           drop/VDD: 1.768 % (at most 1), 12.4 mV at macro_clock_g_port_3_u_queue_u_buffer_low_u_macro_1 (96.228, 109.35)
+                       drop/VSS: 1.5289 % (at most 1)
+
+The wire stage's clone of that key gate shares the gate's enable net, and
+the drop peaks at the register files' clock branch buffers beside the
+moved clock pin, where the trunk's end and nine branch buffers now sit.
+Every other check passed, among them slack (setup +2.5 ps, hold +1.2 ps),
+clocks, drc, lvs, gatesim, equiv and the mutant draw. Power read 99.6 mW.
+Both misses stand in signoff/pending.

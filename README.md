@@ -36,11 +36,12 @@ allocator_spread_quads_per_cycle); the specification states no rate for
 such traffic.
 
 The slice gives SIGNOFF PASS (run V45). The ingress is built for the
-current RTL (run E25, setup +2.1 ps and hold +1.2 ps in the flow, latest
-register 321.9 ps after its pin at SS against 350), but its sign-off (run
-V49) has not finished, and the top and revisions B and C are not built on
-it, so no level but the slice has a signed-off database of the current
-RTL; their last layouts and sign-offs
+current RTL (run E25, latest register 321.9 ps after its pin at SS against
+350), and its sign-off (run V49) passes every check but two: 4 clock-gate
+enable pins at 342.7 ps of slew against 320 at SS, and an IR drop of
+1.768% against 1.0% beside the moved clock pin (signoff/pending). The top
+and revisions B and C are not built on it, so no level but the slice has a
+signed-off database of the current RTL; their last layouts and sign-offs
 are listed below and in runs/signoff_runs.rst.
 
 ## Targets and measured results
@@ -120,7 +121,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
-| fbwc_ingress | run E24 (commit 1470291), before the current allocator and clock pin | SIGNOFF PASS, 28 checks (run V47) | setup +5.5 ps, hold +0.9 ps, clock slew 54.9 ps at TT, IR 0.90%; run E25 is built for the current RTL, its sign-off not finished |
+| fbwc_ingress | run E25 (commit 8ea800e) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
 | fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
