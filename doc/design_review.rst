@@ -465,7 +465,9 @@ grant accepts, and then to one past it. The checker failed on the earlier
 allocator (step 2) and on a revision B copy whose urgent grant leaves the
 pointer. The wait bounds were not decided: abc pdr ran 1 hour 38 minutes
 on revision A at 32 cycles and 1 hour 3 minutes on revision B's urgent
-head at 25 without an answer. Bounded model checks found waits of 31
+head at 25 without an answer, and second runs of about 2 hours each
+(revision A at 32, revision B's urgent head at 25 and its normal head at
+32) were stopped undecided too. Bounded model checks found waits of 31
 cycles for a normal head (a head at slice 3 behind three ports ahead of it
 in round-robin order, about 10 cycles each) and 22 for an urgent head,
 and each harness gave a counterexample on a copy without the hold or with

@@ -58,7 +58,7 @@ The targets are the specification's. Each figure names the run that made it
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
 | DRC, LVS | clean | slice clean, and the ingress's last signed-off layout (DRC on the windows the deck draws) | sign-off runs V45, V47 |
-| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 0.90% on its last signed-off layout | sign-off runs V45, V47 |
+| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24) | sign-off runs V45, V49, V47 |
 | IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24 | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1) at the last top build, with the ingress core fixed at that build's size | `make layout_targets` on run E18 (5b29ca4); commit 0186f61 |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | runs E25, P9, E21 |
