@@ -548,3 +548,49 @@ The flow's own clock report reads the latest flop at 348.3 ps, 26 ps later
 than layout_targets, so the margin against 350 ps depends on which reading
 sign-off takes. Its sign-off (run V49) was started on this database and
 had not finished when this record was written.
+
+Run E26: Clock Buffers Moved onto the Supply Straps (rejected)
+==============================================================
+
+Sign-off V49 on run E25 read 1.77% of drop on VDD and 1.53% on VSS
+against 1.0%, at the register file branches' first BUFx24 stages beside
+the east clock pin (x 95.4 um, where the logic strip's last strap pair
+stands at x 93.0 um) and at branch stages at x 86.0 um in the macro rows,
+where the register files' halos cut the VDD strap at x 87.6 um (the next
+one stands at x 82.2 um). Two clock gate enable nets that the wire stage's
+clones share read 342.7 ps of slew at SS against 320.
+
+Two stages were added after the wire stage and run on run E25's routed
+database (`make PNR_THREADS=8 final-fbwc_ingress abstract-fbwc_ingress`
+with fbwc_ingress_ROUTED_DB set to 5_7_wire.odb):
+
+* eco_power.tcl (5_6_power.odb): the flow's grid analysis at SS read the
+  same spots as sign-off (strong buffers 1.57%; its worst cell, _95837_ at
+  2.56%, draws almost nothing in sign-off's activity). The 38 clock
+  buffers of drive 12 or more over 0.6% moved onto their nearest strap
+  pair, with 2,255 logic cells around the new spots free to make room.
+  The same analysis then read 0.74% at the worst strong buffer. The
+  incremental global route finished with congestion and took the trunk
+  rule off clock_trunk_1_net (GRT-0273); 805 nets routed clean in one pass
+  (1,321 s).
+* eco_wire.tcl again (5_7_wire.odb): 15 nets over a limit on the routed
+  extraction, among them both shared enable nets (each given a buffer)
+  and clock_trunk_1_net, which got a BUFx4 for 4 of its loads; 15 cells
+  added, routed clean in one pass (1,341 s).
+
+The final database read setup -242.6 ps at SS and hold -27.8 ps at FF
+(flow), with the flops at 261.4 to 411.9 ps at SS against 290.2 to 348.3
+ps in run E25: the moved trunk lost its rule and its buffer in the trunk
+delays part of the tree. The run was rejected and the ingress's route
+stage is run E25's again (its final database and views were written once
+more from the same wire stage). Both stages stay in flow/Makefile.inc,
+used by no level. What the run shows:
+
+* the second wire pass mends the shared enable nets;
+* moving the branch stages lowers the flow's reading of the drop below
+  the limit, but packing 14 BUFx24 into the east logic strip congests it
+  and disturbs the trunk. The drop has its cause in the grid: no strap
+  pair between x 93.1 um and the east edge in the logic strips, and the
+  VDD strap at x 87.6 um cut by the halos. A strap pair at the east edge
+  of each strip and VDD straps clear of the halos need a new floorplan
+  and a rebuild of the level, which this run did not make.

@@ -225,4 +225,5 @@ A4     fbwc_ingress simulation    24           n/a       n/a        n/a        n
 IP5    fbwc_ingress placement     24           +0.2      0.0        +4.6       not read 56.99%      59,231     n/a        ingress_place.rst
 X81    fbwc_ingress final (B)     24           -15.5     not read   +0.9       n/a      60.29%      66,969     not read   revisions.rst
 E25    fbwc_ingress final         24           +2.1      0.0        +1.2       n/a      60.32%      66,889     not read   ingress_tree.rst
+E26    fbwc_ingress final         24           -242.6    -6.16      -27.8      n/a      60.33%      66,904     not read   ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
