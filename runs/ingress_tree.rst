@@ -594,3 +594,35 @@ used by no level. What the run shows:
   VDD strap at x 87.6 um cut by the halos. A strap pair at the east edge
   of each strip and VDD straps clear of the halos need a new floorplan
   and a rebuild of the level, which this run did not make.
+
+Run IC11: Two More Strap Pairs in the Ingress Grid
+==================================================
+
+The ingress's grid (flow/fbwc_ingress/pdn.tcl) now has one more M5 pair
+at x 85.2 um, 2.1 um west of the east register files' halos, which cut
+the VDD strap at x 87.6 um in front of them, and one at x 95.5 um, at the
+east edge of the logic strips, where the register file branches start
+beside the clock pin. In the macro rows the second pair falls over the
+register files, and the grid leaves it out there.
+
+Run E25's netlist was taken through floorplan, placement and the clock
+tree with the new grid, outside make, at 6 threads. Placement and the
+tree came out as in run E25 (setup -1.0 ps after placement, +0.1 ps after
+the tree, flops at 285.6 to 324.6 ps at SS in both), since M5 straps do
+not enter placement. The flow's grid analysis (analyze_power_grid at SS,
+placement estimate, the flow's default activity) on both tree databases
+reads:
+
+=========================== ============================== ==============================
+Figure                      Run E25 grid                   Run IC11 grid
+=========================== ============================== ==============================
+worst clock buffer          1.57% (clock_trunk_1)          0.97% (clock_level_0_57)
+instances over 1.0%         41                             8
+clock buffers over 1.0%     11                             0
+=========================== ============================== ==============================
+
+The 8 instances still over 1.0% stand around _95837_ at (35.4, 220.6) um,
+which draws power in the flow's default activity and almost none in the
+sign-off's (run V49 read 0.03% there). The routed level and its sign-off
+with the new grid were not run: the next build of the ingress starts from
+its floorplan.

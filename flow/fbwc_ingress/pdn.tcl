@@ -20,6 +20,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.0
+# One more pair 2.1 um west of the east macros' halos, since the halos
+# cut the VDD strap in front of them, and one at the east edge of the
+# logic strips, where the register file branches start beside the clock
+# pin (run V49: 1.77% of drop there, 2.4 to 4 um from the last pair).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.3 -offset 84.2 \
+  -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -39,10 +39,15 @@ The slice gives SIGNOFF PASS (run V45). The ingress is built for the
 current RTL (run E25, latest register 321.9 ps after its pin at SS against
 350), and its sign-off (run V49) passes every check but two: 4 clock-gate
 enable pins at 342.7 ps of slew against 320 at SS, and an IR drop of
-1.768% against 1.0% beside the moved clock pin (signoff/pending). The top
-and revisions B and C are not built on it, so no level but the slice has a
-signed-off database of the current RTL; their last layouts and sign-offs
-are listed below and in runs/signoff_runs.rst.
+1.768% against 1.0% beside the moved clock pin (signoff/pending). Moving
+the clock buffers onto the straps on the routed database (run E26) broke
+timing and was rejected. The ingress's grid now has two more strap pairs,
+which take the flow's reading of the worst clock buffer from 1.57% to
+0.97% on the same tree (run IC11), but the level has not been routed with
+them. The top and revisions B and C are not built on the current ingress,
+so no level but the slice has a signed-off database of the current RTL;
+their last layouts and sign-offs are listed below and in
+runs/signoff_runs.rst.
 
 ## Targets and measured results
 
@@ -58,7 +63,7 @@ The targets are the specification's. Each figure names the run that made it
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
 | DRC, LVS | clean | slice clean, and the ingress's last signed-off layout (DRC on the windows the deck draws) | sign-off runs V45, V47 |
-| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24) | sign-off runs V45, V49, V47 |
+| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24); the current grid, with two more strap pairs, reads 0.97% at its worst clock buffer in the flow's analysis at the tree stage and is not yet routed | sign-off runs V45, V49, V47; run IC11 |
 | IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24 | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1) at the last top build, with the ingress core fixed at that build's size | `make layout_targets` on run E18 (5b29ca4); commit 0186f61 |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | runs E25, P9, E21 |
@@ -121,7 +126,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
-| fbwc_ingress | run E25 (commit 8ea800e) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
+| fbwc_ingress | run E25 (commit 8ea800e, before the grid's two extra strap pairs) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
 | fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
