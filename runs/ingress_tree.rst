@@ -583,8 +583,9 @@ The final database read setup -242.6 ps at SS and hold -27.8 ps at FF
 ps in run E25: the moved trunk lost its rule and its buffer in the trunk
 delays part of the tree. The run was rejected and the ingress's route
 stage is run E25's again (its final database and views were written once
-more from the same wire stage). Both stages stay in flow/Makefile.inc,
-used by no level. What the run shows:
+more from the same wire stage). eco_power.tcl stays in flow/Makefile.inc
+as a stage that no level takes, and the second wire pass is now the
+ingress's 5_6_wire stage, on the first wire stage's output. What the run shows:
 
 * the second wire pass mends the shared enable nets;
 * moving the branch stages lowers the flow's reading of the drop below

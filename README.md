@@ -135,7 +135,9 @@ scan-enable tree over the gate clones, an ECO stage that repairs and
 routes on the routed level, and a Vt-swap stage. The top and the ingress
 take a wire stage after it, which buffers routed nets over a slew or
 capacitance limit and gives each clock gate over the clock slew limit at
-TT a clone beside half of its registers (flow/pnr/eco_wire.tcl). The top
+TT a clone beside half of its registers (flow/pnr/eco_wire.tcl). The
+ingress runs the wire stage a second time on its own result, for nets
+that the first one's clones left over a limit. The top
 is placed in the channels between the partitions' views, with its planned
 trunk and the channels' layer adjustments (runs/top_tree.rst).
 
