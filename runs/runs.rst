@@ -227,4 +227,5 @@ X81    fbwc_ingress final (B)     24           -15.5     not read   +0.9       n
 E25    fbwc_ingress final         24           +2.1      0.0        +1.2       n/a      60.32%      66,889     not read   ingress_tree.rst
 E26    fbwc_ingress final         24           -242.6    -6.16      -27.8      n/a      60.33%      66,904     not read   ingress_tree.rst
 IC11   fbwc_ingress clock tree    24           +0.1      not read   +5.6       n/a      not read    not read   not read   ingress_tree.rst
+X82    fbwc_ingress final (B)     24           -31.7     -0.58      +1.2       n/a      60.34%      66,872     not read   revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

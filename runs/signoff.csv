@@ -25,31 +25,32 @@ fbwc_ingress,setup_slack_ns,0.00248
 fbwc_ingress,synth_cells,55523
 fbwc_ingress,timed_endpoints,63796
 fbwc_ingress,wire_length_um,597885
-fbwc_ingress_b,bench_cycles,12037
+fbwc_ingress_b,bench_allocator_spread_quads_per_cycle,2.33333
+fbwc_ingress_b,bench_cycles,16682
 fbwc_ingress_b,bench_max_open_bursts,16
 fbwc_ingress_b,bench_resident_quads_per_cycle,4
 fbwc_ingress_b,bench_resident_tiles_per_slice,24
-fbwc_ingress_b,bench_resident_window_end_ns,3083
-fbwc_ingress_b,bench_resident_window_start_ns,1083
+fbwc_ingress_b,bench_resident_window_end_ns,7773
+fbwc_ingress_b,bench_resident_window_start_ns,1773
 fbwc_ingress_b,bench_tile_change_slice0_quads_per_cycle,0.948276
-fbwc_ingress_b,bench_tile_change_slice1_quads_per_cycle,0.948276
+fbwc_ingress_b,bench_tile_change_slice1_quads_per_cycle,0.945946
 fbwc_ingress_b,bench_tile_change_slice2_quads_per_cycle,0.945946
-fbwc_ingress_b,bench_tile_change_slice3_quads_per_cycle,0.943627
-fbwc_ingress_b,bench_uniform_quads_per_cycle,3.7786
-fbwc_ingress_b,bench_workload_end_ns,4922
-fbwc_ingress_b,bench_workload_start_ns,2754
-fbwc_ingress_b,cell_area_um2,7911.41
-fbwc_ingress_b,core_area_um2,21514.5
-fbwc_ingress_b,die_area_um2,22210.3
+fbwc_ingress_b,bench_tile_change_slice3_quads_per_cycle,0.945813
+fbwc_ingress_b,bench_uniform_quads_per_cycle,3.206
+fbwc_ingress_b,bench_workload_end_ns,10658
+fbwc_ingress_b,bench_workload_start_ns,2658
+fbwc_ingress_b,cell_area_um2,10048.8
+fbwc_ingress_b,core_area_um2,21502.5
+fbwc_ingress_b,die_area_um2,22198.1
 fbwc_ingress_b,excepted_endpoints,0
 fbwc_ingress_b,exceptions,1
-fbwc_ingress_b,hold_slack_ns,0.002274
+fbwc_ingress_b,hold_slack_ns,0.001183
 fbwc_ingress_b,period_ns,1
-fbwc_ingress_b,power_mw,93.267
-fbwc_ingress_b,setup_slack_ns,0.012143
-fbwc_ingress_b,synth_cells,43581
-fbwc_ingress_b,timed_endpoints,39886
-fbwc_ingress_b,wire_length_um,464899
+fbwc_ingress_b,power_mw,99.6039
+fbwc_ingress_b,setup_slack_ns,-0.031651
+fbwc_ingress_b,synth_cells,55611
+fbwc_ingress_b,timed_endpoints,63816
+fbwc_ingress_b,wire_length_um,601459
 fbwc_slice,bench_cycles,16692
 fbwc_slice,bench_max_open_bursts,16
 fbwc_slice,bench_resident_quads_per_cycle,4

@@ -884,3 +884,27 @@ moved clock pin, where the trunk's end and nine branch buffers now sit.
 Every other check passed, among them slack (setup +2.5 ps, hold +1.2 ps),
 clocks, drc, lvs, gatesim, equiv and the mutant draw. Power read 99.6 mW.
 Both misses stand in signoff/pending.
+
+Run V50: revision B's ingress on run E25
+========================================
+
+`signoff run signoff/fbwc_ingress_b.toml -j 10 --record` on run X82 took
+16 minutes. Its pending rows were still those of a level without a
+database, so every check that passed also failed on a row under which
+nothing failed. Five checks had real misses::
+
+    equiv   registers: 6 of 11746 registers' next states differ from the synthesised netlist: u_allocator.grant_pointer[4]_reg, [5], [6], u_allocator.hold[1]_reg, u_allocator.untaken[2]_reg and 1 more
+    rtl     registers: 6 of 11847 registers' next states differ from the RTL (the same registers)
+    ir      drop/VDD 1.7726 % (at most 1) at macro_clock_g_port_3_u_queue_u_buffer_low_u_macro_1 (96.228, 109.35); drop/VSS 1.5313 %
+    slack   setup/func/SS -0.031651 ns, u_credit.g_slice[1].available_reg/QN to g_port[0].u_queue.g_queue[2].head[3]_reg/D; 46 of 25010 endpoints miss
+    clocks  slew/func/TT and slew/shift/TT 69.117 ps (at most 60), u_allocator.urgent[3]_reg/CLK; 2 of 11746 pins over
+
+The equivalence miss is the serious one. The patch's own check
+(scripts/eco_patch.py) simulated 8,192 patterns and passed over 14,648
+anchors, but the sign-off's proof finds six allocator registers whose
+next state differs, so the routed revision does not implement revision
+B's RTL. The clock gate enable nets that failed electrical in run V49
+pass here, since revision B's own wire stage buffered them. The drop is
+the base ingress's. Every other check passed, among them hold, drc, lvs,
+gatesim, crossings and frozen. The rows in signoff/pending now give these
+figures.

@@ -26,6 +26,9 @@ exceptions, each with its row in signoff/pending:
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
+- Revision B's ECO adds 505 cells to the ingress against the 400 allowed
+  (eco_cells_b), and its routed netlist differs from its RTL in six
+  allocator registers (run V50).
 - The allocator's wait bounds of 32 and 25 cycles are not proved: the
   proofs did not finish, and bounded model checks found waits of 31 and 22
   cycles (allocator_bounds).
@@ -44,8 +47,10 @@ the clock buffers onto the straps on the routed database (run E26) broke
 timing and was rejected. The ingress's grid now has two more strap pairs,
 which take the flow's reading of the worst clock buffer from 1.57% to
 0.97% on the same tree (run IC11), but the level has not been routed with
-them. The top and revisions B and C are not built on the current ingress,
-so no level but the slice has a signed-off database of the current RTL;
+them. Revision B's ingress is built on run E25 (run X82) and fails its
+sign-off (run V50), most gravely its equivalence proof. The top and
+revision C are not built on the current ingress, so no level but the
+slice has a signed-off database of the current RTL;
 their last layouts and sign-offs are listed below and in
 runs/signoff_runs.rst.
 
@@ -127,6 +132,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
 | fbwc_ingress | run E25 (commit 8ea800e, before the grid's two extra strap pairs) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
+| fbwc_ingress, revision B | run X82 on run E25 | not signed off (run V50): equiv and rtl (6 allocator registers differ), slack, clocks and IR miss | setup -31.7 ps, hold +1.2 ps, clock slew 69.1 ps at TT, IR 1.77%, 505 ECO cells |
 | fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
@@ -165,9 +171,9 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 306 added, 212 removed on run E22's ingress (patch, run X80, before the current allocator); not computed on run E25 | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
-| Routed database | none on the current ingress | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
-| Sign-off | the ingress and the top of revision B passed on the earlier ingress (runs V36, V41); not signed off on the current one | not run |
+| ECO cells added (limit 400) | 505 added on run E25's ingress (`eco_count`, run X82; the patch adds 452 and removes 522), not met | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
+| Routed database | run X82 on run E25: setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
+| Sign-off | the ingress of run X82 fails (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; its top is not built | not run |
 
 A trial ECO stage that spread the new cells under a density limit did not
 make revision C routable (runs X60 to X65). The room mode's route of every
