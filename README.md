@@ -68,7 +68,7 @@ The targets are the specification's. Each figure names the run that made it
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
 | DRC, LVS | clean | slice clean, and the ingress's last signed-off layout (DRC on the windows the deck draws) | sign-off runs V45, V47 |
-| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24); the current grid, with two more strap pairs, reads 0.97% at its worst clock buffer in the flow's analysis at the tree stage and is not yet routed | sign-off runs V45, V49, V47; run IC11 |
+| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24); the current grid, with two more strap pairs, reads 0.97% at its worst clock buffer in the flow's analysis at the tree stage and is not yet routed | sign-off runs V45, V49, V47; run IC11 (commit d9fd39e) |
 | IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24 | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1) at the last top build, with the ingress core fixed at that build's size | `make layout_targets` on run E18 (5b29ca4); commit 0186f61 |
 | Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | runs E25, P9, E21 |
@@ -132,7 +132,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 |---|---|---|---|
 | fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
 | fbwc_ingress | run E25 (commit 8ea800e, before the grid's two extra strap pairs) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
-| fbwc_ingress, revision B | run X82 on run E25 | not signed off (run V50): equiv and rtl (6 allocator registers differ), slack, clocks and IR miss | setup -31.7 ps, hold +1.2 ps, clock slew 69.1 ps at TT, IR 1.77%, 505 ECO cells |
+| fbwc_ingress, revision B | run X82 on run E25 (commit 499f484) | not signed off (run V50): equiv and rtl (6 allocator registers differ), slack, clocks and IR miss | setup -31.7 ps, hold +1.2 ps, clock slew 69.1 ps at TT, IR 1.77%, 505 ECO cells |
 | fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
 
 The flow builds each partition with a planned tree (gate clones beside
@@ -171,7 +171,7 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 505 added on run E25's ingress (`eco_count`, run X82; the patch adds 452 and removes 522), not met | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
+| ECO cells added (limit 400) | 505 added on run E25's ingress (`eco_count`, run X82 at commit 499f484; the patch adds 452 and removes 522), not met | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
 | Routed database | run X82 on run E25: setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
 | Sign-off | the ingress of run X82 fails (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; its top is not built | not run |
 
