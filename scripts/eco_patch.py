@@ -723,29 +723,42 @@ class Design:
 # ==========================================================================
 
 class Patterns:
-    """Bit-parallel patterns: uniform, biased, sparse and common-value words,
-    then the columns of earlier counterexamples."""
+    """Bit-parallel patterns in five parts: uniform, biased, sparse,
+    common-value and graded words, then the columns of earlier
+    counterexamples. In the graded part each column has a density of its own,
+    from 1/2 down to 1/4096 (a quarter of the columns inverted), since a
+    patch can be wrong only where nearly every input of a cone is 0: run
+    V50 found revision B's allocator patch wrong in such a state, which one
+    graded column of 8192 reached and none of the other parts did."""
+
+    parts = 5
+    grades = 12
 
     def __init__(self, seed, width, held, counterexamples=(), orders=()):
         self.seed = seed
         self.orders = [re.compile(pattern) for pattern in orders]
         self.ranks = {}
-        self.base_width = width - width % 4
-        self.quarter = self.base_width // 4
+        self.base_width = width - width % self.parts
+        self.part = self.base_width // self.parts
         self.counterexamples = list(counterexamples)
         self.width = self.base_width + sum(len(columns) for source, columns in self.counterexamples)
         self.mask = (1 << self.width) - 1
         self.held = held
         self.cache = {}
         generator = random.Random(f"{seed}:common")
-        self.common = generator.getrandbits(self.quarter)
+        self.common = generator.getrandbits(self.part)
+        generator = random.Random(f"{seed}:graded")
+        levels = [generator.randint(1, self.grades) for _ in range(self.part)]
+        self.grade_masks = [sum(1 << column for column, level in enumerate(levels) if level < grade)
+                            for grade in range(self.grades + 1)]
+        self.grade_flip = sum(1 << column for column in range(self.part) if generator.random() < 0.25)
 
     def value(self, key):
         if key in self.cache:
             return self.cache[key]
         digest = hashlib.blake2b(f"{self.seed}:{key}".encode(), digest_size=16).digest()
         generator = random.Random(int.from_bytes(digest, "little"))
-        q = self.quarter
+        q = self.part
         draw = generator.getrandbits
         uniform = draw(q)
         biased = (draw(q) & draw(q)) if generator.random() < 0.5 else (draw(q) | draw(q))
@@ -754,7 +767,12 @@ class Patterns:
             sparse ^= (1 << q) - 1
         noise = draw(q) & draw(q) & draw(q) & draw(q) & draw(q)
         common = self.common ^ noise
-        value = uniform | (biased << q) | (sparse << 2 * q) | (common << 3 * q)
+        # A column of grade g is the AND of g draws.
+        graded = draw(q)
+        for grade in range(2, self.grades + 1):
+            graded &= draw(q) | self.grade_masks[grade]
+        graded ^= self.grade_flip
+        value = uniform | (biased << q) | (sparse << 2 * q) | (common << 3 * q) | (graded << 4 * q)
         ordered = self.order_value(key)
         if ordered is not None:
             half = (1 << 2 * q) - 1
@@ -784,7 +802,7 @@ class Patterns:
                 newer = self.rank(index, int(match.group("row")))
                 older = self.rank(index, int(match.group("column")))
                 greater = 0
-                equal = (1 << 2 * self.quarter) - 1
+                equal = (1 << 2 * self.part) - 1
                 for high, low in zip(newer, older):
                     greater |= equal & high & ~low
                     equal &= ~(high ^ low)
@@ -796,7 +814,7 @@ class Patterns:
         most significant down, so that ranks compare in whole words."""
         if (index, entry) not in self.ranks:
             generator = random.Random(f"{self.seed}:order{index}:{entry}")
-            self.ranks[(index, entry)] = [generator.getrandbits(2 * self.quarter) for _ in range(24)]
+            self.ranks[(index, entry)] = [generator.getrandbits(2 * self.part) for _ in range(24)]
         return self.ranks[(index, entry)]
 
     def port(self, name):
@@ -2791,7 +2809,7 @@ def event_columns(new, patterns, options, limit):
     return columns[:limit]
 
 
-def enriched(seed, options, held, new, counterexamples=()):
+def enriched(seed, options, held, new, counterexamples=(), width=None):
     """A pattern set with --events columns added in which the change shows.
     Random values rarely raise the new logic's events at once (an early
     eviction needs five conditions), so few patterns could tell a right
@@ -2803,7 +2821,7 @@ def enriched(seed, options, held, new, counterexamples=()):
     if options.events:
         pool = Patterns(seed + 7919, 8 * options.width, held, orders=options.order)
         extra.insert(0, (pool, event_columns(new, pool, options, options.events)))
-    return Patterns(seed, options.width, held, extra, options.order)
+    return Patterns(seed, width or options.width, held, extra, options.order)
 
 
 def net_columns(new, patterns, options, limit):
@@ -2828,8 +2846,9 @@ def net_columns(new, patterns, options, limit):
 
 
 def verify(engine, options, seed):
-    """Fresh patterns over every anchor of the patched and the new netlist."""
-    patterns = enriched(seed, options, engine.patterns.held, engine.new)
+    """Fresh patterns over every anchor of the patched and the new netlist,
+    more of them than the search's."""
+    patterns = enriched(seed, options, engine.patterns.held, engine.new, width=options.verify_width)
     routed_values = simulate(engine.routed, patterns)
     new_values = simulate(engine.new, patterns)
     points_routed = compare_points(engine.routed, options.ignore_port)
@@ -2902,6 +2921,7 @@ def main():
     parser.add_argument("--inverter", default=None)
     parser.add_argument("--neighbours", type=int, default=8)
     parser.add_argument("--width", type=int, default=8192)
+    parser.add_argument("--verify-width", type=int, default=32768, help="patterns of the final check")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--refinements", type=int, default=4)
     parser.add_argument("--rounds", type=int, default=3)
