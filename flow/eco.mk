@@ -67,11 +67,13 @@ rev_c_PATCH_ARGS  := --events 4096 --event-net '^early_start$$' --event-net '^u_
 # signal net and routes them again from a fresh global route (run X70).
 rev_c_ROUTE_MODE  := room
 
-# Its repair and wire rounds route in passes of 24 iterations, and the
-# nets of a pass's markers lose their wires for the next: run X76's first
-# pass of seven iterations on the repair round ended at 160 markers while
-# still falling, and its second began again at 162; run X77's pass of 64
-# reached 4 M2 shorts at iteration 22 and kept them to iteration 39.
+# Its edit, repair and wire rounds route in passes of 24 iterations, and
+# the nets of a pass's markers lose their wires for the next: run X76's
+# first pass of seven iterations on the repair round ended at 160 markers
+# while still falling, and its second began again at 162; run X77's pass of
+# 64 reached 4 M2 shorts at iteration 22 and kept them to iteration 39; run
+# X79's room route of the edit round held 8 markers from its 30th to its
+# 44th iteration, over 4 hours, in a pass of 64.
 rev_c_ROUTE_ITERATIONS := 24
 rev_c_ROUTE_RIPUP      := yes
 
@@ -177,7 +179,8 @@ $$(rev_$(1)_OUT)/5_3_eco.odb: $$(rev_$(1)_BASE)/6_final.odb $$(call hashed,$$(re
     $$($$(rev_$(1)_LEVEL)_SDC) $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_function.tcl \
     $$(wildcard flow/pnr/eco_route.tcl) $$(if $$(rev_$(1)_ROUTE_MODE),flow/pnr/eco_room.tcl))
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
-	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl $$(if $$(rev_$(1)_ROUTE_MODE),ECO_ROUTE_MODE=$$(rev_$(1)_ROUTE_MODE)),eco_function.tcl)
+	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl $$(if $$(rev_$(1)_ROUTE_MODE),ECO_ROUTE_MODE=$$(rev_$(1)_ROUTE_MODE)) \
+	  $$(rev_$(1)_ITERATIONS_ARG),eco_function.tcl)
 
 # The new flops join the base level's chains in the same stage.
 $$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;

@@ -13,7 +13,9 @@
 # ECO_ROOM_PASS set, it is one detailed route pass of that route.
 
 # Each pass runs the router's whole schedule of iterations (its default
-# end of 64, and it stops once no marker is left). eco_route.tcl ends a
+# end of 64, and it stops once no marker is left), unless the revision
+# gives its passes a schedule of their own (ECO_ROUTE_ITERATIONS, with
+# ECO_ROUTE_RIPUP for the nets of a pass's markers). eco_route.tcl ends a
 # pass after the level's route_iterations, and each later pass begins the
 # schedule again: run X72's passes of seven iterations stood at 161 to
 # 168 markers, while the last three iterations of its first pass had still
