@@ -627,3 +627,46 @@ which draws power in the flow's default activity and almost none in the
 sign-off's (run V49 read 0.03% there). The routed level and its sign-off
 with the new grid were not run: the next build of the ingress starts from
 its floorplan.
+
+Run E27: the Ingress with the New Grid and the Second Wire Pass
+===============================================================
+
+`make PNR_THREADS=8 final-fbwc_ingress abstract-fbwc_ingress` at commit
+59e0fcf built the ingress from its floorplan with the two more strap pairs
+of run IC11 and the second wire pass (5_6_wire). Placement and the tree
+came out as in runs E25 and IC11 (59,148 cells at 56.96%, setup +0.1 ps
+after the tree). The stages read (flow, SS setup and FF hold):
+
+=================== ========= ========= ======== ================================
+Stage               Setup     Hold FF   Cells    Route
+=================== ========= ========= ======== ================================
+global route        -4.5 ps   +1.1 ps   66,661   no overflow
+detailed route      n/a       n/a       66,661   0 violations, 47 minutes, 24.1 GB
+repair stage        +20.0 ps  +2.1 ps   66,671   clean in one pass
+Vt stage            +3.9 ps   +2.4 ps   66,671   routing kept
+wire stage          +3.9 ps   -10.1 ps  66,687   16 gate clones, clean in one pass
+second wire pass    +3.7 ps   -0.9 ps   66,689   2 enable nets buffered, clean in one pass
+final               +3.3 ps   -0.9 ps   66,689   60.26%
+=================== ========= ========= ======== ================================
+
+The second wire pass buffered the two enable nets that a gate and its
+clone share (g_port[1].u_queue.g_queue[3].g_entry[2] and
+g_queue[2].g_entry[3]). Its LEF is the same as run E25's, line for line.
+Its sign-off is run V51: every check passed but hold, which one scan path
+missed by 0.93 ps at FF, with the drop at 0.834% (1.768% in run V49) and
+no pin over its slew limit.
+
+Run E29: the Repair Stage after the Wire Passes
+===============================================
+
+The wire passes' clones and buffers had moved hold at FF after the
+repair stage had run, so the ingress now ends with the repair stage again
+(eco.tcl on 5_6_wire, the new 5_7_eco stage).
+`make PNR_THREADS=8 final-fbwc_ingress abstract-fbwc_ingress` on run E27
+read setup +3.3 ps and hold -0.9 ps at FF (1 endpoint) on the extraction,
+and +20.0 ps and +2.4 ps after its repair: 2 cells added, 31 resized and
+120 Vt swaps. The route of 462 nets was clean in one pass. The final
+database reads setup +17.4 ps at SS and hold +1.8 ps at FF (flow), 66,691
+cells at 60.27%. `make layout_targets-fbwc_ingress` on run E27 read the
+insertion at 224.8 to 314.3 ps at SS (mean 290.5, skew 89.5 ps over 11,766
+sinks), within 350. Its sign-off is run V53.

@@ -228,4 +228,9 @@ E25    fbwc_ingress final         24           +2.1      0.0        +1.2       n
 E26    fbwc_ingress final         24           -242.6    -6.16      -27.8      n/a      60.33%      66,904     not read   ingress_tree.rst
 IC11   fbwc_ingress clock tree    24           +0.1      not read   +5.6       n/a      not read    not read   not read   ingress_tree.rst
 X82    fbwc_ingress final (B)     24           -31.7     -0.58      +1.2       n/a      60.34%      66,872     not read   revisions.rst
+E27    fbwc_ingress final         24           +3.3      0.0        -0.9       0        60.26%      66,689     not read   ingress_tree.rst
+E28    fbwc_top     final         24           -52.7     not read   +2.0       38       76.83%      16,236     269        top_tree.rst
+E29    fbwc_ingress final         24           +17.4     0.0        +1.8       n/a      60.27%      66,691     2          ingress_tree.rst
+X83    fbwc_ingress patch (B)     24           stopped   not read   not read   n/a      n/a         453        n/a        revisions.rst
+X84    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n/a      not read    411        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

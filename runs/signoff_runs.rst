@@ -908,3 +908,56 @@ pass here, since revision B's own wire stage buffered them. The drop is
 the base ingress's. Every other check passed, among them hold, drc, lvs,
 gatesim, crossings and frozen. The rows in signoff/pending now give these
 figures.
+
+Run V51: the ingress of run E27
+===============================
+
+`signoff run signoff/fbwc_ingress.toml -j 8 --record` on run E27 (the
+grid of run IC11 and the second wire pass) gave a real miss in one check
+only::
+
+    slack   hold/func/FF and hold/shift/FF -0.93 ps, entry_key[3763]_reg/QN to entry_key[3143]_reg/SI
+
+Drop fell to 0.834% (1.768% in run V49), no pin was over its slew limit
+(the two enable nets that the wire stage's clones share are buffered),
+clock slew read 54.8 ps against 60, setup +3.3 ps at SS and power
+99.5 mW. The checks ir and electrical failed only on the pending rows of
+run V49, under which nothing failed any more. The mutant draw caught 90%
+(the control 95%); its survivors were 6 (fbwc_ingress_control.v line 45,
+warm_count), 16 (fbwc_port_queue.v line 51, group_any), 23
+(fbwc_allocator.v line 61, lower_pointed[2]) and 97 (fbwc_allocator.v
+line 114, untaken[6]), which the README lists as weaknesses of the bench.
+The scan path's miss came from the wire passes' edits after the repair
+stage, which the ingress now runs again (run E29).
+
+Run V52: the top on the views of run E27
+========================================
+
+`signoff run signoff/fbwc_top.toml` on the top of run E28 before its
+second repair stage, with the views of run E27, was stopped after its
+timing checks. Setup passed; hold missed by 7.8 ps at FF at 189 of 10,717
+endpoints, every one an ingress input such as u_ingress/quad1_data[124],
+since the ingress's register latency in run E27's views is 4.8 ps later
+at FF than in the views that the top was built on. Every other failure
+that it printed came from pending rows of a top without a database. The
+top now ends with the repair stage again (5_6_eco).
+
+Run V53: the ingress of run E29, cut off
+========================================
+
+`signoff run signoff/fbwc_ingress.toml -j 6 --record` on run E29 had
+passed every check that had finished, among them slack (36 of 36
+figures), equiv, lvs, rtl, corners and power, when the session that ran
+it ended; gatesim, drc, ir and the mutant draw had not finished, and no
+summary line was written. Its build folder was lost with the machine, so
+run V53 signs off nothing.
+
+Run V54: the top of run E28, cut off
+====================================
+
+`signoff run signoff/fbwc_top.toml -j 8 --record` on run E28 (with run
+E29's ingress merged into its GDS) had passed slack and the bench when
+the session ended, with every other failure printed so far from the
+pending rows of a top without a database; drc, lvs, ir and gatesim had
+not finished. Its build folder was lost with the machine, so run V54
+signs off nothing.

@@ -734,3 +734,39 @@ read as follows::
 
 The ingress views changed after this run (run E24), so make builds the
 top again.
+
+Run E28: the Top on the Ingress of Runs E27 and E29
+===================================================
+
+The top's stages up to the wire stage ran while the ingress of run E27
+was being built, in a second checkout of commit 59e0fcf whose build tree
+held run E25's views of the ingress (`make PNR_THREADS=7 final-fbwc_top`,
+with those views taken as up to date). Run E27's LEF of the ingress came
+out the same as run E25's line for line, so the placement and routes fit
+it; its mean register latency is 5.3 ps later at SS and 4.8 ps at FF. The
+results were copied into the build tree, and the new repair stage
+(5_6_eco) and the final stage ran there on run E27's views, with the
+commands of their make rules; the GDS was merged with run E29's ingress.
+A make of the top from the committed files builds every stage on the
+current views instead.
+
+=================== ========= ========= ======== ===================================
+Stage               Setup     Hold FF   Cells    Note
+=================== ========= ========= ======== ===================================
+placement           -39.2 ps  +9.9 ps   13,527   76.45%
+clock tree          -60.3 ps  -25.8 ps  14,718
+global route        -68.0 ps  +8.8 ps   15,882   38 overflow left
+detailed route      n/a       n/a       15,882   0 violations, 33 minutes, 12.7 GB
+repair stage        -109.9 ps +2.1 ps   15,966   84 cells; clean in one pass
+Vt stage            -52.7 ps  -6.6 ps   15,966   3 swaps
+wire stage          -52.7 ps  -6.6 ps   15,967   1 net buffered
+repair stage again  -52.9 ps  +2.0 ps   16,236   on run E27's views: 269 hold cells, 551 nets clean in one pass
+final               -52.7 ps  +2.0 ps   16,236   76.83%
+=================== ========= ========= ======== ===================================
+
+The flow's setup misses are on the scan_out ports, which sign-off's func
+mode does not time. On run E27's views, before the second repair stage,
+sign-off's timing read hold -7.8 ps at FF at 189 of 10,717 endpoints,
+all ingress inputs such as u_ingress/quad1_data[124] (run V52, stopped
+after its timing checks); the flow read -8.0 ps at 200. Its sign-off is
+run V54.
