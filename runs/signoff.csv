@@ -51,7 +51,8 @@ fbwc_ingress_b,setup_slack_ns,-0.031651
 fbwc_ingress_b,synth_cells,55611
 fbwc_ingress_b,timed_endpoints,63816
 fbwc_ingress_b,wire_length_um,601459
-fbwc_slice,bench_cycles,16692
+fbwc_slice,bench_allocator_spread_quads_per_cycle,2.33333
+fbwc_slice,bench_cycles,16682
 fbwc_slice,bench_max_open_bursts,16
 fbwc_slice,bench_resident_quads_per_cycle,4
 fbwc_slice,bench_resident_tiles_per_slice,24
@@ -59,9 +60,9 @@ fbwc_slice,bench_resident_window_end_ns,7773
 fbwc_slice,bench_resident_window_start_ns,1773
 fbwc_slice,bench_tile_change_slice0_quads_per_cycle,0.948276
 fbwc_slice,bench_tile_change_slice1_quads_per_cycle,0.945946
-fbwc_slice,bench_tile_change_slice2_quads_per_cycle,0.948276
-fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.948276
-fbwc_slice,bench_uniform_quads_per_cycle,3.25362
+fbwc_slice,bench_tile_change_slice2_quads_per_cycle,0.945946
+fbwc_slice,bench_tile_change_slice3_quads_per_cycle,0.945813
+fbwc_slice,bench_uniform_quads_per_cycle,3.206
 fbwc_slice,bench_workload_end_ns,10658
 fbwc_slice,bench_workload_start_ns,2658
 fbwc_slice,cell_area_um2,3658.47
@@ -71,7 +72,7 @@ fbwc_slice,excepted_endpoints,0
 fbwc_slice,exceptions,1
 fbwc_slice,hold_slack_ns,0.000366
 fbwc_slice,period_ns,1
-fbwc_slice,power_mw,68.3443
+fbwc_slice,power_mw,68.293
 fbwc_slice,setup_slack_ns,0.008531
 fbwc_slice,synth_cells,15641
 fbwc_slice,timed_endpoints,34239
