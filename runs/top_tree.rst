@@ -770,3 +770,17 @@ sign-off's timing read hold -7.8 ps at FF at 189 of 10,717 endpoints,
 all ingress inputs such as u_ingress/quad1_data[124] (run V52, stopped
 after its timing checks); the flow read -8.0 ps at 200. Its sign-off is
 run V54.
+
+The project's scripts ran on run E28 with the ingress of run E29 before
+the build folder was lost. `make flat_timing` failed: core_clk skew
+139.3 ps at SS and 101.3 ps at FF over all 39,918 sinks against 100, and
+setup -12.8 ps at SS at 3 endpoints (quad3_data[149] into
+u_ingress/g_port[3].u_input.select_copy[1]_reg); hold (+1.0 ps at FF),
+the shift mode, the insertion from the block pin (418.3 to 557.6 ps at
+SS) and inside each partition (at most 301.8 ps) passed. `make
+layout_targets` passed the top (377.1 x 251.6 um, 1.499:1, insertion
+433.4 to 487.5 ps at SS; u_slice2 and u_slice3 noted at 260.5 and
+250.8 ps of partition clock against the plan's 240) and the slice, and
+failed the ingress only on its placed utilization (56.96%). `make
+scan_shift-fbwc_top` passed its 23 chains. The result of `make reset_x`
+was not read before the folder was lost.
