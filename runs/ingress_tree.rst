@@ -670,3 +670,46 @@ database reads setup +17.4 ps at SS and hold +1.8 ps at FF (flow), 66,691
 cells at 60.27%. `make layout_targets-fbwc_ingress` on run E27 read the
 insertion at 224.8 to 314.3 ps at SS (mean 290.5, skew 89.5 ps over 11,766
 sinks), within 350. Its sign-off is run V53.
+
+Run E31: the Ingress Rebuilt on a New Machine
+=============================================
+
+The machine that held every build was replaced, and its build folder with
+it. `make PNR_THREADS=8 final-fbwc_ingress abstract-fbwc_ingress` at
+commit 4479a46 rebuilt the ingress from synthesis beside the slice (run
+E30) and revision C's patch (run X85, 4 threads). Synthesis, placement
+and the tree gave run E27's figures again (55,523 cells from synthesis;
+59,148 at 56.96% placed; 65,330 cells, setup +0.1 ps and hold +5.6 ps at
+FF after the tree), but the global-route stage did not repeat: from the
+same tree it read setup -26.3 ps at SS, hold -2.6 ps at FF and 66,903
+cells, where run E27's record reads -4.5 ps, +1.1 ps and 66,661, with no
+overflow in either. The stages' times on this machine were:
+
+=================== =========== ===========================================
+Stage               Wall time   Result
+=================== =========== ===========================================
+global placement    14 minutes
+placement           4 minutes   59,148 cells, 56.96%
+clock tree          46 minutes  65,330 cells, setup +0.1 ps, hold +5.6 ps
+global route        14 minutes  66,903 cells, no overflow, setup -26.3 ps
+detailed route      107 minutes 0 violations after 8 iterations, 24.0 GB
+repair stage        127 minutes 66,914 cells, setup +20.0 ps, hold +2.4 ps (placement-free repair; 3 route passes)
+Vt stage            4 minutes   setup +2.7 ps, hold +3.3 ps on its extraction
+=================== =========== ===========================================
+
+The repair stage read setup -55.0 ps at SS (51 endpoints) and hold
++7.0 ps at FF on the extraction, and +20.0 ps and +2.4 ps after its
+repair (11 cells added, 82 resized, 315 Vt swaps). Its first route pass
+stopped at 40% on DRT-1231 (no access point at
+g_port[1].u_queue.g_queue[0].g_entry[15].wait_slot[0]_reg/SE), and
+eco_route.tcl took that net's wires off and routed again; the second pass
+stopped on DRT-1231 at g_port[3].u_input.stage_data[130]_reg/SE, and the
+third routed clean. The wire stage (5_5_wire) was routing when the work
+was landed, so run E31 has no final database, views or sign-off.
+
+Views written from the tree stage (abstract.tcl on 4_cts.odb, with the
+placement's wire estimates) give the registers a mean core_clk latency of
+350.9 ps at SS, 290.1 ps at TT and 257.0 ps at FF, where `make
+layout_targets` read a mean of 290.5 ps at SS on the routed run E27: a
+top built on such views would line its trunk up about 60 ps off, so the
+top waits for the ingress's final views.

@@ -20,15 +20,17 @@ exceptions, each with its row in signoff/pending:
 - Resident traffic in which 0.4% of the quads repeat a pixel key that
   another port transferred one edge before runs at 3.842 in revisions A
   and B and 3.8253 in C against 4.0 (same_key_wait).
-- The skew over all sinks of the block is 136.8 ps at SS against 100, and
-  flat timing misses setup by 29.1 ps on quad inputs and hold by 5.8 ps on
-  a slice-to-top path (flat_timing, on the last top and ingress).
+- The skew over all sinks of the block is 139.3 ps at SS against 100, and
+  flat timing misses setup by 12.8 ps on quad inputs (flat_timing, on the
+  top of run E28 with the ingress of run E29, whose build folder is lost).
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
-- Revision B's ECO adds 505 cells to the ingress against the 400 allowed
-  (eco_cells_b), and its routed netlist differs from its RTL in six
-  allocator registers (run V50).
+- Revision B's patch adds 453 cells to the ingress before any repair
+  against the 400 allowed (run X83), and 505 with its repairs on the
+  earlier ingress (run X82), whose routed netlist differed from its RTL in
+  six allocator registers (run V50); revision B has no database on the
+  current ingress (eco_cells_b and the fbwc_ingress_b rows).
 - The allocator's wait bounds of 32 and 25 cycles are not proved: the
   proofs did not finish, and bounded model checks found waits of 31 and 22
   cycles (allocator_bounds).
@@ -38,21 +40,23 @@ With three ports on fixed overlapping slice sets the allocator settles at
 allocator_spread_quads_per_cycle); the specification states no rate for
 such traffic.
 
-The slice gives SIGNOFF PASS (run V45). The ingress is built for the
-current RTL (run E25, latest register 321.9 ps after its pin at SS against
-350), and its sign-off (run V49) passes every check but two: 4 clock-gate
-enable pins at 342.7 ps of slew against 320 at SS, and an IR drop of
-1.768% against 1.0% beside the moved clock pin (signoff/pending). Moving
-the clock buffers onto the straps on the routed database (run E26) broke
-timing and was rejected. The ingress's grid now has two more strap pairs,
-which take the flow's reading of the worst clock buffer from 1.57% to
-0.97% on the same tree (run IC11), but the level has not been routed with
-them. Revision B's ingress is built on run E25 (run X82) and fails its
-sign-off (run V50), most gravely its equivalence proof. The top and
-revision C are not built on the current ingress, so no level but the
-slice has a signed-off database of the current RTL;
-their last layouts and sign-offs are listed below and in
-runs/signoff_runs.rst.
+The slice gives SIGNOFF PASS on its rebuild (runs E30 and V55). The
+machine that held every build was replaced, and its builds were lost
+with it, so the other levels have no database now. The ingress's rebuild
+by make from the committed files (run E31) had passed its repair and
+Vt stages and was routing its wire stage when this work was landed. A rebuild from an empty build
+folder takes about 47 minutes for the slice and over 4 hours for the
+ingress (its detailed route alone took 1 hour 47 minutes in run E31),
+and the top builds on the ingress's final views for about 2.5 hours more,
+so one such session does not reach a signed-off top. The last finished
+layouts, whose figures the table below gives, are the ingress of run E29
+(commit 4479a46), whose sign-off (run V53) had passed every check that
+had finished when it was cut off, and the top of run E28, whose sign-off
+(run V54) had passed slack and the bench when it was cut off; run E27,
+the ingress before its last repair stage, passed every check but hold,
+0.93 ps short at FF (run V51). Neither revision has a database on the
+current ingress. signoff/pending lists each level and check that is not
+signed off, and runs/signoff_runs.rst the sign-off runs.
 
 ## Targets and measured results
 
@@ -63,20 +67,20 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
-| Cells | about 112,000 placed | 140,910 placed (ingress 59,148, four slices of 17,054, top 13,546), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,889 | runs E25 (placement, commit cf9fcf0), P9, E23 (top placement on the run E22 views); E21 |
-| Setup at SS, routed | met | slice +8.5 ps; the ingress +5.5 ps and the top +19.0 ps on the layouts before the current allocator | sign-off runs V45 (5d7fb97), V47 (1470291), V48 |
-| Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +0.9 ps and top +3.5 ps on the earlier layouts | sign-off runs V45, V47, V48 |
-| Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.9 ps on its last signed-off layout (79.2 ps before the wire stage's gate clones, run V46) | sign-off runs V45, V47 |
-| DRC, LVS | clean | slice clean, and the ingress's last signed-off layout (DRC on the windows the deck draws) | sign-off runs V45, V47 |
-| IR drop, partition share | at most 1.0% | slice 0.87%; ingress 1.768% on run E25, not met, at the clock branch buffers beside its moved clock pin (0.90% on run E24); the current grid, with two more strap pairs, reads 0.97% at its worst clock buffer in the flow's analysis at the tree stage and is not yet routed | sign-off runs V45, V49, V47; run IC11 (commit d9fd39e) |
-| IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24 | sign-off run V48 |
-| Outline | 1.5:1 rectangle | 377.190 x 251.640 um (1.499:1) at the last top build, with the ingress core fixed at that build's size | `make layout_targets` on run E18 (5b29ca4); commit 0186f61 |
-| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | runs E25, P9, E21 |
-| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E21, E25 |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V45, V47; `make test` (7f7f0b0) |
+| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E31 (ingress placement), E30 (slice), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
+| Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit c5efe86), V53, V54 |
+| Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +1.8 ps on run E29; the top's slack check passed on run E28 | sign-off runs V55, V53, V54 |
+| Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.8 ps on run E27 | sign-off runs V55, V51 |
+| DRC, LVS | clean | slice clean; the ingress of run E27 clean (DRC on the windows the deck draws) | sign-off runs V55, V51 |
+| IR drop, partition share | at most 1.0% | slice 0.866%; ingress 0.834% on run E27, with the grid's two more strap pairs (1.768% on run E25 without them) | sign-off runs V55, V51, V49 |
+| IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24; not read on run E28 (run V54 was cut off before it) | sign-off run V48 |
+| Outline | 1.5:1 rectangle | 377.1 x 251.6 um (1.499:1) | `make layout_targets` on run E28 |
+| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | `make layout_targets` on run E30; the placement figures of run E31 (the same as run E27's, on which `make layout_targets` read it) |
+| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E30, E31 |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V55, V51; `make test` (commit ade2dba) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 7f7f0b0 |
-| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 219.9 to 321.9 ps with its clock pin on the east edge (the flow's clock report reads 348.3 ps), 380.6 ps on its last signed-off layout | `make layout_targets` on runs E21 and E25; sign-off run V47 |
-| Skew over the whole block | at most 100 ps | 136.8 ps at SS and 105.6 ps at FF, not met | `make flat_timing` on runs E23 and E24 |
+| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 224.8 to 314.3 ps; block 418.3 to 557.6 ps from its pin, against 590 | `make layout_targets` on runs E30 and E27; `make flat_timing` on runs E28 and E29 |
+| Skew over the whole block | at most 100 ps | 139.3 ps at SS and 101.3 ps at FF, not met | `make flat_timing` on runs E28 and E29 |
 
 ## Building and testing
 
@@ -130,10 +134,11 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
-| fbwc_slice | run E21 (commit 081ca7e) | SIGNOFF PASS, 28 checks (run V45) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.87% |
-| fbwc_ingress | run E25 (commit 8ea800e, before the grid's two extra strap pairs) | not signed off (run V49): electrical (4 enable pins at 342.7 ps of slew, 320 allowed) and IR (1.768%, 1.0 allowed) miss | setup +2.5 ps, hold +1.2 ps, power 99.6 mW; run E24 of the earlier allocator passed (run V47) |
-| fbwc_ingress, revision B | run X82 on run E25 (commit 499f484) | not signed off (run V50): equiv and rtl (6 allocator registers differ), slack, clocks and IR miss | setup -31.7 ps, hold +1.2 ps, clock slew 69.1 ps at TT, IR 1.77%, 505 ECO cells |
-| fbwc_top | run E23 on the views of run E22 | not signed off (run V48): every layout check passed (setup +19.0 ps, hold +3.5 ps, IR 1.14%); the uniform goal missed and two shift-mode exceptions matched no path, since replaced | must be built again on run E25 |
+| fbwc_slice | run E30 (make at commit 4479a46, run E21's figures again) | SIGNOFF PASS, 28 checks (run V55) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.866%, power 68.3 mW |
+| fbwc_ingress | none on this machine; rebuild run E31 unfinished (in its wire stage); last finished layout run E29 (commit 4479a46), lost with the machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
+| fbwc_ingress, revision B | none on the current ingress; its patch on run E27 adds 453 cells before repair (run X83, stopped) | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
+| fbwc_top | none on this machine; last layout run E28 (commit 4479a46 for its last stages; its earlier stages at commit 59e0fcf on run E25's ingress views, finished on run E27's), lost with the machine | run V54 cut off: slack and the bench passed | flow: hold +2.0 ps at FF; setup -52.7 ps only on scan_out ports, which sign-off's func mode does not time |
+| fbwc_slice, revision C | none: its room route (run X85) had not finished | not run | patch 391 cells, 411 after the edit round's repair (runs X84, X85) |
 
 The flow builds each partition with a planned tree (gate clones beside
 their registers, leaves and a trunk fitted on global-route parasitics), a
@@ -143,21 +148,24 @@ take a wire stage after it, which buffers routed nets over a slew or
 capacitance limit and gives each clock gate over the clock slew limit at
 TT a clone beside half of its registers (flow/pnr/eco_wire.tcl). The
 ingress runs the wire stage a second time on its own result, for nets
-that the first one's clones left over a limit. The top
+that the first one's clones left over a limit, and both the ingress and
+the top end with the repair stage again after their wire passes. The top
 is placed in the channels between the partitions' views, with its planned
-trunk and the channels' layer adjustments (runs/top_tree.rst).
+trunk and the channels' layer adjustments (runs/top_tree.rst). The stage of
+flow/pnr/eco_power.tcl, which moves strong clock buffers onto the supply
+straps, stays in the tree but no level takes it; it ran at commit 9909f7d
+(run E26, rejected).
 
-`make scan_shift-fbwc_ingress scan_shift-fbwc_slice` passes the 4 chains
-of each partition on runs E24 and E21. `make flat_timing` and `make
-layout_targets` last ran on the top of run E23 with the ingress of run
-E24: the slice passed its layout targets, and the flat skew, flat setup
-and hold, the ingress's insertion and its placed utilization failed
-(signoff/pending, flat_timing). `make reset_x` last ran on the layouts of
-runs E13, E14 and E18 and passed. On run E25, `make
-layout_targets-fbwc_ingress` passes insertion and fails the placed
-utilization; the other scripts have not run on it. No whole
-`make signoff` has run from a clean checkout, and release 1.0 is not
-made.
+`make scan_shift-fbwc_slice` and `make layout_targets-fbwc_slice` pass
+on run E30 (4 chains of 1,479 flops; 52.52% placed, insertion 204.7 to
+307.6 ps at SS). On the top of run E28 with the ingress of run E29, `make
+scan_shift-fbwc_top` passed its 23 chains, `make layout_targets` passed
+the top and failed the ingress only on its placed utilization, and `make
+flat_timing` failed the block's skew (139.3 ps at SS) and setup at 3 quad
+inputs (-12.8 ps), with hold, shift, and insertion passing
+(runs/top_tree.rst). `make reset_x` last passed on the layouts of runs
+E13, E14 and E18. No whole `make signoff` has run from a clean checkout,
+and release 1.0 is not made.
 
 ## Revisions
 
@@ -171,9 +179,9 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 505 added on run E25's ingress (`eco_count`, run X82 at commit 499f484; the patch adds 452 and removes 522), not met | 366 added in the patch on run E21's slice, 389 after the edit round's repair (run X79) |
-| Routed database | run X82 on run E25: setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route of every signal net stood at 8 markers from its 30th to its 44th iteration over 4 hours (run X79) |
-| Sign-off | the ingress of run X82 fails (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; its top is not built | not run |
+| ECO cells added (limit 400) | 453 added before any repair by the patch on run E27's ingress (run X83, the smallest of 453 to 485 at four seeds), not met; 505 with the repairs on run E25's (`eco_count`, run X82) | 391 added in the patch on the slice of runs E21 and E30, 411 after the edit round's repair (runs X84, X85) |
+| Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished |
+| Sign-off | the ingress of run X82 failed (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; the patch's own check now finds those registers (commit 425396b); its top is not built | not run |
 
 A trial ECO stage that spread the new cells under a density limit did not
 make revision C routable (runs X60 to X65). The room mode's route of every
