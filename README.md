@@ -68,7 +68,7 @@ The targets are the specification's. Each figure names the run that made it
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
 | Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E31 (ingress placement), E30 (slice), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
-| Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit c5efe86), V53, V54 |
+| Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit 4fbdcda), V53, V54 |
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +1.8 ps on run E29; the top's slack check passed on run E28 | sign-off runs V55, V53, V54 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.8 ps on run E27 | sign-off runs V55, V51 |
 | DRC, LVS | clean | slice clean; the ingress of run E27 clean (DRC on the windows the deck draws) | sign-off runs V55, V51 |
