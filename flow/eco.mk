@@ -77,6 +77,12 @@ rev_c_ROUTE_MODE  := room
 rev_c_ROUTE_ITERATIONS := 24
 rev_c_ROUTE_RIPUP      := yes
 
+# The setup repair of its edit round resizes and swaps Vt but adds no
+# buffers, since its buffers took the patch over the cell limit: run X47's
+# repair added 20 buffers, run X62's 22 of its 30, and runs X84 and X85
+# went from 391 cells in the patch to 411.
+rev_c_REPAIR_SIZES_ONLY := yes
+
 # Its Vt rounds hold the drive strength of every cell, since the swaps to
 # another one that the routed copy leaves out took run X74's database to
 # -34.6 ps at SS from the +0.3 ps that its session read.
@@ -123,6 +129,7 @@ rev_$(1)_OUT   := $$(rev_$(1)_DIR)/$$(rev_$(1)_LEVEL)
 rev_$(1)_BASE  := $$($$(rev_$(1)_LEVEL)_OUT)
 rev_$(1)_ITERATIONS_ARG := $$(if $$(rev_$(1)_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$$(rev_$(1)_ROUTE_ITERATIONS)) \
   $$(if $$(rev_$(1)_ROUTE_RIPUP),ECO_ROUTE_RIPUP=1)
+rev_$(1)_REPAIR_ARG := $$(if $$(rev_$(1)_REPAIR_SIZES_ONLY),ECO_REPAIR_SIZES_ONLY=1)
 rev_$(1)_VT_ARG := $$(if $$(rev_$(1)_VT_KEEP_SIZES),ECO_VT_KEEP_SIZES=1)
 rev_$(1)_RTL   := $$(sort $$(addprefix $$(rev_$(1)_SRC)/,$(SYNTH_RTL)) $$(wildcard $$(rev_$(1)_SRC)/rtl/*.v))
 
@@ -180,7 +187,7 @@ $$(rev_$(1)_OUT)/5_3_eco.odb: $$(rev_$(1)_BASE)/6_final.odb $$(call hashed,$$(re
     $$(wildcard flow/pnr/eco_route.tcl) $$(if $$(rev_$(1)_ROUTE_MODE),flow/pnr/eco_room.tcl))
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
 	  ECO_EDITS=$$(rev_$(1)_OUT)/eco_edits.tcl $$(if $$(rev_$(1)_ROUTE_MODE),ECO_ROUTE_MODE=$$(rev_$(1)_ROUTE_MODE)) \
-	  $$(rev_$(1)_ITERATIONS_ARG),eco_function.tcl)
+	  $$(rev_$(1)_ITERATIONS_ARG) $$(rev_$(1)_REPAIR_ARG),eco_function.tcl)
 
 # The new flops join the base level's chains in the same stage.
 $$(rev_$(1)_OUT)/scan_chains.txt: $$(rev_$(1)_OUT)/5_3_eco.odb ;

@@ -446,12 +446,17 @@ foreach inst [[block] getInsts] {
 # cell drives them, so cloning stops on ODB-0373 (revision C, run X21). On
 # a routed round the resizer builds its buffer trees from the global
 # routes, which stopped on a routed net of the ECO (RSZ-0074), so that
-# round only resizes.
+# round only resizes. A revision may have the setup repair of its edit
+# round only resize and swap Vt too (ECO_REPAIR_SIZES_ONLY), since its
+# buffers count against the ECO's cell limit. The design repair still
+# buffers the new nets over a slew or capacitance limit.
 set free_nets {}
 set buffered_cells $new_cells
 set repair_options {-skip_gate_cloning}
 if {![info exists ::env(ECO_EDITS)]} {
   set buffered_cells {}
+  lappend repair_options -skip_buffering
+} elseif {[info exists ::env(ECO_REPAIR_SIZES_ONLY)]} {
   lappend repair_options -skip_buffering
 }
 foreach inst $buffered_cells {
