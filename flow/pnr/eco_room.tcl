@@ -52,7 +52,6 @@ proc eco_room_route {touched} {
   # Wires taken off
   set clock_kept 0
   set macro_kept 0
-  set kept {}
   set nets {}
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -61,12 +60,10 @@ proc eco_room_route {touched} {
     if {[$net getName] ni $touched && [$net getWire] ne "NULL"} {
       if {[$net getSigType] eq "CLOCK"} {
         incr clock_kept
-        lappend kept $net
         continue
       }
       if {[eco_room_macro_net $net]} {
         incr macro_kept
-        lappend kept $net
         continue
       }
     }
@@ -75,21 +72,7 @@ proc eco_room_route {touched} {
   }
   utl::info FLW 100 "eco_room: [llength $nets] nets to route, $clock_kept clock nets and $macro_kept register file nets keep their wires"
 
-  # The kept wires are detached for the global route and attached again
-  # after it. Left on their nets, they block the gcells that they cross
-  # and their nets get no route of their own. On the unchanged slice (run
-  # X90) the route then had 838,346 resources and an overflow of 42,
-  # against 1,006,724 and 15 with the wires detached.
-  set detached {}
-  foreach net $kept {
-    set wire [$net getWire]
-    $wire detach
-    lappend detached $net $wire
-  }
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $stage.congestion.rpt -verbose
-  foreach {net wire} $detached {
-    $wire attach $net
-  }
 
   set unguided {}
   set outside 0
