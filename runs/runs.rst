@@ -236,4 +236,7 @@ X84    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 E30    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     not read   signoff_runs.rst
 E31    fbwc_ingress ECO route     24           +20.0     0.0        +2.4       0        60.32%      66,914     2          ingress_tree.rst
 X85    fbwc_slice   ECO route (C) 24           +12.6     0.0        +1.0       n/a      not read    411        n/a        revisions.rst
+X90    fbwc_slice   global route  24           n/a       n/a        n/a        42, 15   n/a         n/a        n/a        revisions.rst
+X91    fbwc_slice   ECO route (C) 24           -56.8     -4.37      -1.1       141      not read    396        0          revisions.rst
+X92    fbwc_slice   ECO route (C) 24           stopped   not read   not read   141      not read    396        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
