@@ -941,7 +941,7 @@ class Engine:
         self.counter = 0
         self.stats = defaultdict(int)
         self.notes = []
-        self.trace = open(options.trace, "w") if options.trace else None
+        self.trace = open(options.trace, "a") if options.trace else None
 
         # anchors by name
         self.new_flops = sorted(inst for inst in new.anchors()
@@ -2016,6 +2016,10 @@ class Engine:
             if best is None or (wrong, cost) < best[0]:
                 best = ((wrong, cost), entries, len(model.members))
         self.stats["twins in the cut"] = best[2]
+        if self.trace:
+            for node, roots, loads in best[1]:
+                self.trace.write(f"  twin {odb_name(roots[0])} of {odb_name(node)}: {len(loads)} loads, "
+                                 f"copy cone {len(self.copy_cone(node))}\n")
         gain, cost, kept = self.joint_trial(best[1], True)
         remaining = [key for key, bits in self.bad.items() if bits]
         log(f"cut built: {cost} cells, {len(remaining)} anchors differ in {sum(self.bad.values())} patterns")
@@ -2954,6 +2958,8 @@ def main():
     # Matches rest on signatures, so a patch that fails on fresh patterns
     # is computed again with the failing columns added to the patterns.
     counterexamples = []
+    if options.trace:
+        open(options.trace, "w").close()
     for attempt in range(options.refinements + 1):
         routed = Design(routed_netlist, library)
         new = Design(new_netlist, library)
@@ -2961,6 +2967,8 @@ def main():
         patterns = enriched(options.seed, options, held, new, counterexamples)
         engine = Engine(routed, new, patterns, options)
         engine.inverter_cell = inverter_cell(library, new, options)
+        if engine.trace:
+            engine.trace.write(f"attempt {attempt + 1}: {patterns.width} patterns\n")
         if structure_netlist:
             engine.load_structure(Design(structure_netlist, library))
         log(f"{len(engine.initially_bad)} anchors differ, {len(engine.new_flops)} new registers, "
@@ -2980,6 +2988,10 @@ def main():
         verify_seed = options.seed + 1 + attempt
         points, failing, missing_points, extra_points, verify_patterns, columns = verify(engine, options, verify_seed)
         if engine.trace:
+            engine.trace.write(f"verification on seed {verify_seed}: {len(failing)} anchors fail "
+                               f"in {len(columns)} patterns\n")
+            for key in failing:
+                engine.trace.write(f"  fails {key}\n")
             engine.trace.close()
             engine.trace = None
         if not failing or attempt == options.refinements:
