@@ -1834,13 +1834,17 @@ class Engine:
         self.routed.journal = journal
         inverters_before = dict(self.inverters)
         cells_before = len(self.routed.new_insts)
-        all_roots = {root for net, roots, loads in entries for root in roots}
-        # A root downstream of another root is forbidden too, or the new
-        # logic could read a net that its own moved loads drive.
-        forbidden = {None}
-        for root in all_roots:
-            _, reached = self.routed.fanout_cone([root])
-            forbidden |= reached - {root}
+        # Only the nets behind the moved loads change value, so only they are
+        # forbidden to the new logic. The rest of a root's fanout stays
+        # reusable, such as the other slices' grants behind slice 0's grant,
+        # which is one routed net with slice 0's round-robin choice.
+        moved_outputs = set()
+        for net, roots, loads in entries:
+            for root, load, pin in loads:
+                if load != PORT and self.routed.comb(load):
+                    moved_outputs.update(self.routed.output_nets(load))
+        _, reached = self.routed.fanout_cone(sorted(moved_outputs))
+        forbidden = {None} | reached
         self.session_match = {}
         self.session_implemented = {}
         counter = self.counter
