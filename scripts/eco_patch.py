@@ -1057,6 +1057,23 @@ class Engine:
             return True
         return self.routed.live(source[0])
 
+    def register_copy(self, net):
+        """True when a net is a register output or port behind buffers and
+        inverters only."""
+        for _ in range(64):
+            source = self.routed.driver.get(net)
+            if not source or source[0] == CONST:
+                return False
+            if source[0] == PORT:
+                return True
+            cell = self.routed.cells[source[0]]
+            if cell.kind in ("flop", "latch"):
+                return True
+            if not (cell.is_buffer() or cell.is_inverter()):
+                return False
+            net = self.routed.conns[source[0]].get(cell.inputs[0])
+        return False
+
     def depth(self, net):
         """Buffers between a net and the logic that drives it."""
         if net in self.buffer_depth:
@@ -1926,6 +1943,11 @@ class Engine:
             for net in self.routed.output_nets(inst):
                 key = self.key(self.values.get(net, 0))
                 if net in self.clock_nets or key not in changed_by_key:
+                    continue
+                # A register's output is never a twin, even where a changed
+                # node reduces to it with the new registers at 0: moving its
+                # loads changes what every reader of the register sees.
+                if self.register_copy(net):
                     continue
                 loads = self.movable_loads(net)
                 if not loads:
