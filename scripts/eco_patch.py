@@ -2033,7 +2033,8 @@ class Engine:
         best = None
         for score, limit, members in chosen:
             model = self.lift(set(members), twins, limit)
-            entries = [(twins[net][0], [net], [(net, load, pin) for load, pin in twins[net][2]])
+            entries = [(twins[net][0], [net], [(net, load, pin) for load, pin in twins[net][2]
+                                               if model.override.get((load, pin)) == net])
                        for net in sorted(model.members)]
             gain, cost, kept = self.joint_trial(entries, False)
             wrong = len(model.accepted_wrong)
@@ -2086,6 +2087,10 @@ class Engine:
                                  f"{len(model.members)} twins, estimated copy {model.cost()}\n")
             if not lifted:
                 break
+        kept, released = model.prune()
+        if self.trace:
+            self.trace.write(f"prune from depth {limit}: {kept} loads stay, {released} twins released, "
+                             f"{len(model.members)} twins, estimated copy {model.cost()}\n")
         return model
 
     def point_nets(self, keys):
@@ -2641,6 +2646,33 @@ class ValueModel:
             keys = [key for key in engine.points_routed if key in engine.points_new]
         overlay = overlay or {}
         return [key for key in keys if key in engine.points_new and self.point(key, overlay) != self.target(key)]
+
+    def prune(self):
+        """Leave a moved load on its routed net where every anchor stays
+        right without the move, the largest copies first, and release the
+        twins left without loads. A load that the lift moved only because
+        the anchors behind it are fixed further on still reads the twin
+        (slice 0's round-robin choice, which the other slices' grants
+        read), and its fanout would be forbidden to the copies."""
+        kept = 0
+        members = sorted(self.members, key=lambda net: (-len(self.engine.copy_cone(self.twins[net][0])), net))
+        for member in members:
+            for load, pin in sorted(self.twins[member][2], key=str):
+                if load == PORT or self.override.get((load, pin)) != member:
+                    continue
+                del self.override[(load, pin)]
+                overlay, _ = self.evaluate({load})
+                keys = self.points_of(set(overlay), {load})
+                if set(self.wrong_points(keys, overlay)) - self.accepted_wrong:
+                    self.override[(load, pin)] = member
+                    continue
+                self.values.update(overlay)
+                kept += 1
+        released = [member for member in self.members
+                    if not any(owner == member for owner in self.override.values())]
+        for member in released:
+            self.release(member)
+        return kept, len(released)
 
     def try_lift(self, nets):
         """Force more twins, drop the members that they make redundant, and
