@@ -39,6 +39,14 @@ rev_c_PATCHES  := eco/urgent_grant.patch eco/urgent_grant_tb.patch eco/early_evi
 # pointer enable of each slice as nets, so that the changed netlist has
 # twins of the routed grant logic. The patch then adds 306 cells, against
 # 554 from the RTL without the kept nets.
+#
+# New logic is copied from the revision synthesized with those nets cut, so
+# that a copy reads the routed grant nets instead of rebuilding them from
+# the pointers and requests. With the cut search's own fixes, the patch
+# moves the loads of the 16 accept nets and adds 292 cells at every seed on
+# the placed ingress, against 304 at seed 0 without the structure netlist
+# (run X87).
+rev_b_STRUCTURE   := yes
 rev_b_PATCH_ARGS  := --collapse --absorb
 
 # Revision C changes the next state of every recency register, so its
