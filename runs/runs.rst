@@ -236,4 +236,6 @@ X84    fbwc_slice   ECO route (C) 24           stopped   not read   not read   n
 E30    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     not read   signoff_runs.rst
 E31    fbwc_ingress ECO route     24           +20.0     0.0        +2.4       0        60.32%      66,914     2          ingress_tree.rst
 X85    fbwc_slice   ECO route (C) 24           +12.6     0.0        +1.0       n/a      not read    411        n/a        revisions.rst
+X86    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         453        n/a        revisions.rst
+X87    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         292        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
