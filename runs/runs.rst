@@ -238,4 +238,5 @@ E31    fbwc_ingress ECO route     24           +20.0     0.0        +2.4       0
 X85    fbwc_slice   ECO route (C) 24           +12.6     0.0        +1.0       n/a      not read    411        n/a        revisions.rst
 X86    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         453        n/a        revisions.rst
 X87    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         292        n/a        revisions.rst
+X88    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         292        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
