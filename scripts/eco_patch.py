@@ -1944,9 +1944,10 @@ class Engine:
                 key = self.key(self.values.get(net, 0))
                 if net in self.clock_nets or key not in changed_by_key:
                     continue
-                # A register's output is never a twin, even where a changed
-                # node reduces to it with the new registers at 0: moving its
-                # loads changes what every reader of the register sees.
+                # A register output or input port is never a twin, even
+                # where a changed node reduces to it with the new registers
+                # at 0, since moving its loads changes what every reader of
+                # the register or port sees.
                 if self.register_copy(net):
                     continue
                 loads = self.movable_loads(net)
