@@ -941,7 +941,7 @@ class Engine:
         self.counter = 0
         self.stats = defaultdict(int)
         self.notes = []
-        self.trace = open(options.trace, "w") if options.trace else None
+        self.trace = open(options.trace, "a") if options.trace else None
 
         # anchors by name
         self.new_flops = sorted(inst for inst in new.anchors()
@@ -1056,6 +1056,23 @@ class Engine:
         if source[0] == PORT:
             return True
         return self.routed.live(source[0])
+
+    def register_copy(self, net):
+        """True when a net is a register output or port behind buffers and
+        inverters only."""
+        for _ in range(64):
+            source = self.routed.driver.get(net)
+            if not source or source[0] == CONST:
+                return False
+            if source[0] == PORT:
+                return True
+            cell = self.routed.cells[source[0]]
+            if cell.kind in ("flop", "latch"):
+                return True
+            if not (cell.is_buffer() or cell.is_inverter()):
+                return False
+            net = self.routed.conns[source[0]].get(cell.inputs[0])
+        return False
 
     def depth(self, net):
         """Buffers between a net and the logic that drives it."""
@@ -1834,13 +1851,17 @@ class Engine:
         self.routed.journal = journal
         inverters_before = dict(self.inverters)
         cells_before = len(self.routed.new_insts)
-        all_roots = {root for net, roots, loads in entries for root in roots}
-        # A root downstream of another root is forbidden too, or the new
-        # logic could read a net that its own moved loads drive.
-        forbidden = {None}
-        for root in all_roots:
-            _, reached = self.routed.fanout_cone([root])
-            forbidden |= reached - {root}
+        # Only the nets behind the moved loads change value, so only they are
+        # forbidden to the new logic. The rest of a root's fanout stays
+        # reusable, such as the other slices' grants behind slice 0's grant,
+        # which is one routed net with slice 0's round-robin choice.
+        moved_outputs = set()
+        for net, roots, loads in entries:
+            for root, load, pin in loads:
+                if load != PORT and self.routed.comb(load):
+                    moved_outputs.update(self.routed.output_nets(load))
+        _, reached = self.routed.fanout_cone(sorted(moved_outputs))
+        forbidden = {None} | reached
         self.session_match = {}
         self.session_implemented = {}
         counter = self.counter
@@ -1922,6 +1943,12 @@ class Engine:
             for net in self.routed.output_nets(inst):
                 key = self.key(self.values.get(net, 0))
                 if net in self.clock_nets or key not in changed_by_key:
+                    continue
+                # A register output or input port is never a twin, even
+                # where a changed node reduces to it with the new registers
+                # at 0, since moving its loads changes what every reader of
+                # the register or port sees.
+                if self.register_copy(net):
                     continue
                 loads = self.movable_loads(net)
                 if not loads:
@@ -2007,7 +2034,8 @@ class Engine:
         best = None
         for score, limit, members in chosen:
             model = self.lift(set(members), twins, limit)
-            entries = [(twins[net][0], [net], [(net, load, pin) for load, pin in twins[net][2]])
+            entries = [(twins[net][0], [net], [(net, load, pin) for load, pin in twins[net][2]
+                                               if model.override.get((load, pin)) == net])
                        for net in sorted(model.members)]
             gain, cost, kept = self.joint_trial(entries, False)
             wrong = len(model.accepted_wrong)
@@ -2016,6 +2044,10 @@ class Engine:
             if best is None or (wrong, cost) < best[0]:
                 best = ((wrong, cost), entries, len(model.members))
         self.stats["twins in the cut"] = best[2]
+        if self.trace:
+            for node, roots, loads in best[1]:
+                self.trace.write(f"  twin {odb_name(roots[0])} of {odb_name(node)}: {len(loads)} loads, "
+                                 f"copy cone {len(self.copy_cone(node))}\n")
         gain, cost, kept = self.joint_trial(best[1], True)
         remaining = [key for key, bits in self.bad.items() if bits]
         log(f"cut built: {cost} cells, {len(remaining)} anchors differ in {sum(self.bad.values())} patterns")
@@ -2056,6 +2088,10 @@ class Engine:
                                  f"{len(model.members)} twins, estimated copy {model.cost()}\n")
             if not lifted:
                 break
+        kept, released = model.prune()
+        if self.trace:
+            self.trace.write(f"prune from depth {limit}: {kept} loads stay, {released} twins released, "
+                             f"{len(model.members)} twins, estimated copy {model.cost()}\n")
         return model
 
     def point_nets(self, keys):
@@ -2612,6 +2648,33 @@ class ValueModel:
         overlay = overlay or {}
         return [key for key in keys if key in engine.points_new and self.point(key, overlay) != self.target(key)]
 
+    def prune(self):
+        """Leave a moved load on its routed net where every anchor stays
+        right without the move, the largest copies first, and release the
+        twins left without loads. A load that the lift moved only because
+        the anchors behind it are fixed further on still reads the twin
+        (slice 0's round-robin choice, which the other slices' grants
+        read), and its fanout would be forbidden to the copies."""
+        kept = 0
+        members = sorted(self.members, key=lambda net: (-len(self.engine.copy_cone(self.twins[net][0])), net))
+        for member in members:
+            for load, pin in sorted(self.twins[member][2], key=str):
+                if load == PORT or self.override.get((load, pin)) != member:
+                    continue
+                del self.override[(load, pin)]
+                overlay, _ = self.evaluate({load})
+                keys = self.points_of(set(overlay), {load})
+                if set(self.wrong_points(keys, overlay)) - self.accepted_wrong:
+                    self.override[(load, pin)] = member
+                    continue
+                self.values.update(overlay)
+                kept += 1
+        released = [member for member in self.members
+                    if not any(owner == member for owner in self.override.values())]
+        for member in released:
+            self.release(member)
+        return kept, len(released)
+
     def try_lift(self, nets):
         """Force more twins, drop the members that they make redundant, and
         keep the change when every anchor stays right and the copy shrinks."""
@@ -2954,6 +3017,8 @@ def main():
     # Matches rest on signatures, so a patch that fails on fresh patterns
     # is computed again with the failing columns added to the patterns.
     counterexamples = []
+    if options.trace:
+        open(options.trace, "w").close()
     for attempt in range(options.refinements + 1):
         routed = Design(routed_netlist, library)
         new = Design(new_netlist, library)
@@ -2961,6 +3026,8 @@ def main():
         patterns = enriched(options.seed, options, held, new, counterexamples)
         engine = Engine(routed, new, patterns, options)
         engine.inverter_cell = inverter_cell(library, new, options)
+        if engine.trace:
+            engine.trace.write(f"attempt {attempt + 1}: {patterns.width} patterns\n")
         if structure_netlist:
             engine.load_structure(Design(structure_netlist, library))
         log(f"{len(engine.initially_bad)} anchors differ, {len(engine.new_flops)} new registers, "
@@ -2980,6 +3047,10 @@ def main():
         verify_seed = options.seed + 1 + attempt
         points, failing, missing_points, extra_points, verify_patterns, columns = verify(engine, options, verify_seed)
         if engine.trace:
+            engine.trace.write(f"verification on seed {verify_seed}: {len(failing)} anchors fail "
+                               f"in {len(columns)} patterns\n")
+            for key in failing:
+                engine.trace.write(f"  fails {key}\n")
             engine.trace.close()
             engine.trace = None
         if not failing or attempt == options.refinements:
