@@ -713,3 +713,36 @@ placement's wire estimates) give the registers a mean core_clk latency of
 layout_targets` read a mean of 290.5 ps at SS on the routed run E27: a
 top built on such views would line its trunk up about 60 ps off, so the
 top waits for the ingress's final views.
+
+Run E33: the Ingress Rebuilt at 12 Threads
+==========================================
+
+The machine was replaced again, with its build folder.
+`make PNR_THREADS=12 final-fbwc_ingress abstract-fbwc_ingress` at commit
+1cb13aa rebuilt the ingress from synthesis, beside the slice (run E32, 8
+threads) and revision C's and B's patch runs (X86 to X92). Every stage
+that finished gave run E27's figures again, the global route included,
+which run E31 at 8 threads had not repeated. The stages' wall times and
+figures (flow, SS setup and FF hold) are listed in the following table.
+
+=================== =========== ======== ========= ========= ==================================
+Stage               Wall time   Cells    Setup     Hold FF   Note
+=================== =========== ======== ========= ========= ==================================
+synthesis, plan     7 minutes   55,523
+global placement    16 minutes
+placement           3 minutes   59,148                       56.96%
+clock tree          43 minutes  65,330   +0.1 ps   +5.9 ps
+global route        12 minutes  66,661   -4.5 ps   +1.1 ps   no overflow
+detailed route      84 minutes  66,661   n/a       n/a       0 violations after 8 iterations, 25.3 GB
+repair stage        47 minutes  66,671   +20.0 ps  +2.1 ps   10 added, 126 resized, 445 Vt swaps; clean in one pass
+Vt stage            3 minutes   66,671   +3.9 ps   +2.4 ps   routing kept
+=================== =========== ======== ========= ========= ==================================
+
+The detailed route's first iterations read 29,750, 7,871 and 7,110
+markers. The repair stage's route pass took 34 minutes, 25 of them in
+its first two iterations, which the router runs over the whole level
+(6,818 and 505 markers) however few nets the stage changed. The wire
+stage (5_5_wire) gave 16 clock gates over 55 ps at TT a clone each, as in
+run E27, and was routing when the work was landed: from an empty build
+folder the ingress reached its wire stage 3 hours 40 minutes after its
+start, so its final database, views and sign-off were not made.

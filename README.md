@@ -26,11 +26,16 @@ exceptions, each with its row in signoff/pending:
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
-- Revision B's patch adds 453 cells to the ingress before any repair
-  against the 400 allowed (run X83), and 505 with its repairs on the
-  earlier ingress (run X82), whose routed netlist differed from its RTL in
-  six allocator registers (run V50); revision B has no database on the
-  current ingress (eco_cells_b and the fbwc_ingress_b rows).
+- Revision B's patch now adds 292 cells at every hash seed on netlists
+  of the ingress's current rebuild (runs X87, X88), against 453 to 485
+  before (run X83), but it has not been computed on a final netlist,
+  routed or proved equivalent: revision B has no database on the current
+  ingress (eco_cells_b and the fbwc_ingress_b rows).
+- Revision C's patch adds 391 cells and its edit round 396 with the setup
+  repair limited to sizing and Vt swaps, which leaves setup at -56.8 ps
+  at SS on placement estimates (run X91); its room route does not
+  converge, since the patch's wiring overflows a column beside a register
+  file (runs X85, X92), so revision C has no routed database.
 - The allocator's wait bounds of 32 and 25 cycles are not proved: the
   proofs did not finish, and bounded model checks found waits of 31 and 22
   cycles (allocator_bounds).
@@ -40,23 +45,22 @@ With three ports on fixed overlapping slice sets the allocator settles at
 allocator_spread_quads_per_cycle); the specification states no rate for
 such traffic.
 
-The slice gives SIGNOFF PASS on its rebuild (runs E30 and V55). The
-machine that held every build was replaced, and its builds were lost
-with it, so the other levels have no database now. The ingress's rebuild
-by make from the committed files (run E31) had passed its repair and
-Vt stages and was routing its wire stage when this work was landed. A rebuild from an empty build
-folder takes about 47 minutes for the slice and over 4 hours for the
-ingress (its detailed route alone took 1 hour 47 minutes in run E31),
-and the top builds on the ingress's final views for about 2.5 hours more,
-so one such session does not reach a signed-off top. The last finished
-layouts, whose figures the table below gives, are the ingress of run E29
-(commit 4479a46), whose sign-off (run V53) had passed every check that
-had finished when it was cut off, and the top of run E28, whose sign-off
-(run V54) had passed slack and the bench when it was cut off; run E27,
-the ingress before its last repair stage, passed every check but hold,
-0.93 ps short at FF (run V51). Neither revision has a database on the
-current ingress. signoff/pending lists each level and check that is not
-signed off, and runs/signoff_runs.rst the sign-off runs.
+The slice gives SIGNOFF PASS (run V55 on run E30, whose figures its
+rebuild at commit 1cb13aa, run E32, gives again). Every build is lost
+when the machine is replaced, and a rebuild from an empty build folder
+does not reach a signed-off ingress in one working session: run E33 at
+12 threads reached the ingress's wire stage 3 hours 40 minutes after its
+start, with run E27's figures at every stage, and its wire passes, last
+repair stage, views and sign-off take about 3 hours more. The top builds
+on the ingress's final views for about 2.5 hours after that. The last
+finished layouts, whose figures the table below gives, are the ingress
+of run E29 (commit 4479a46), whose sign-off (run V53) had passed every
+check that had finished when it was cut off, and the top of run E28,
+whose sign-off (run V54) had passed slack and the bench when it was cut
+off; run E27, the ingress before its last repair stage, passed every
+check but hold, 0.93 ps short at FF (run V51). Neither revision has a
+routed database on the current ingress or slice. signoff/pending lists
+each level and check that is not signed off, and runs/signoff_runs.rst the sign-off runs.
 
 ## Targets and measured results
 
@@ -67,7 +71,7 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
-| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E31 (ingress placement), E30 (slice), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
+| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E33 (ingress placement), E32 (slice), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
 | Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit 4fbdcda), V53, V54 |
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +1.8 ps on run E29; the top's slack check passed on run E28 | sign-off runs V55, V53, V54 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.8 ps on run E27 | sign-off runs V55, V51 |
@@ -75,8 +79,8 @@ The targets are the specification's. Each figure names the run that made it
 | IR drop, partition share | at most 1.0% | slice 0.866%; ingress 0.834% on run E27, with the grid's two more strap pairs (1.768% on run E25 without them) | sign-off runs V55, V51, V49 |
 | IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24; not read on run E28 (run V54 was cut off before it) | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.1 x 251.6 um (1.499:1) | `make layout_targets` on run E28 |
-| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | `make layout_targets` on run E30; the placement figures of run E31 (the same as run E27's, on which `make layout_targets` read it) |
-| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E30, E31 |
+| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | `make layout_targets` on run E30; the placement figures of runs E31 and E33 (the same as run E27's, on which `make layout_targets` read it) |
+| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E32, E33 |
 | Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V55, V51; `make test` (commit ade2dba) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 7f7f0b0 |
 | Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 224.8 to 314.3 ps; block 418.3 to 557.6 ps from its pin, against 590 | `make layout_targets` on runs E30 and E27; `make flat_timing` on runs E28 and E29 |
@@ -135,10 +139,10 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E30 (make at commit 4479a46, run E21's figures again) | SIGNOFF PASS, 28 checks (run V55) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.866%, power 68.3 mW |
-| fbwc_ingress | none on this machine; rebuild run E31 unfinished (in its wire stage); last finished layout run E29 (commit 4479a46), lost with the machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
-| fbwc_ingress, revision B | none on the current ingress; its patch on run E27 adds 453 cells before repair (run X83, stopped) | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
+| fbwc_ingress | none on this machine; rebuild run E33 (commit 1cb13aa) unfinished (in its wire stage); last finished layout run E29 (commit 4479a46), lost with an earlier machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
+| fbwc_ingress, revision B | none on the current ingress; its patch adds 292 cells on the rebuild's repair-stage netlist (run X88), not routed | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
 | fbwc_top | none on this machine; last layout run E28 (commit 4479a46 for its last stages; its earlier stages at commit 59e0fcf on run E25's ingress views, finished on run E27's), lost with the machine | run V54 cut off: slack and the bench passed | flow: hold +2.0 ps at FF; setup -52.7 ps only on scan_out ports, which sign-off's func mode does not time |
-| fbwc_slice, revision C | none: its room route (run X85) had not finished | not run | patch 391 cells, 411 after the edit round's repair (runs X84, X85) |
+| fbwc_slice, revision C | none: its room route does not converge (runs X85, X92) | not run | patch 391 cells; edit round 396 cells with setup -56.8 ps on placement estimates (run X91) |
 
 The flow builds each partition with a planned tree (gate clones beside
 their registers, leaves and a trunk fitted on global-route parasitics), a
@@ -179,8 +183,8 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 453 added before any repair by the patch on run E27's ingress (run X83, the smallest of 453 to 485 at four seeds), not met; 505 with the repairs on run E25's (`eco_count`, run X82) | 391 added in the patch on the slice of runs E21 and E30, 411 after the edit round's repair (runs X84, X85) |
-| Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished |
+| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88), against 453 on run E27's (run X83); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, setup -56.8 ps on placement estimates) |
+| Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished; its global route overflows by 141, 107 of it in the column at x 40 to 50 um beside a register file's pin edge (run X91) |
 | Sign-off | the ingress of run X82 failed (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; the patch's own check now finds those registers (commit 425396b); its top is not built | not run |
 
 A trial ECO stage that spread the new cells under a density limit did not
