@@ -742,7 +742,17 @@ The detailed route's first iterations read 29,750, 7,871 and 7,110
 markers. The repair stage's route pass took 34 minutes, 25 of them in
 its first two iterations, which the router runs over the whole level
 (6,818 and 505 markers) however few nets the stage changed. The wire
-stage (5_5_wire) gave 16 clock gates over 55 ps at TT a clone each, as in
-run E27, and was routing when the work was landed: from an empty build
-folder the ingress reached its wire stage 3 hours 40 minutes after its
-start, so its final database, views and sign-off were not made.
+stages then gave run E27's figures as well:
+
+=================== =========== ======== ========= ========= ==================================
+Stage               Wall time   Cells    Setup     Hold FF   Note
+=================== =========== ======== ========= ========= ==================================
+wire stage          35 minutes  66,687   +3.9 ps   -10.1 ps  16 gate clones; 939, 50, 41, 0 markers
+second wire pass    routing     66,689   +3.7 ps   -0.9 ps   2 enable nets buffered
+=================== =========== ======== ========= ========= ==================================
+
+The second wire pass was routing when the work was landed, 4 hours 20
+minutes after the start, with the last repair stage (5_7_eco), the final
+stage, the views and the sign-off still to run. So one session from an
+empty build folder does not reach a signed-off ingress, and run E33 has
+no final database, views or sign-off.

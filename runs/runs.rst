@@ -243,5 +243,6 @@ X90    fbwc_slice   global route  24           n/a       n/a        n/a        4
 X91    fbwc_slice   ECO route (C) 24           -56.8     -4.37      -1.1       141      not read    396        0          revisions.rst
 X92    fbwc_slice   ECO route (C) 24           stopped   not read   not read   141      not read    396        n/a        revisions.rst
 E32    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     not read   signoff_runs.rst
-E33    fbwc_ingress Vt stage      24           +3.9      0.0        +2.4       0        60.23%      66,671     not read   ingress_tree.rst
+E33    fbwc_ingress wire stage    24           +3.7      0.0        -0.9       0        60.26%      66,689     not read   ingress_tree.rst
+X93    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         391        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
