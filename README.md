@@ -183,7 +183,7 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88), against 453 on run E27's (run X83); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, setup -56.8 ps on placement estimates) |
+| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88), against 453 on run E27's (run X83); 332 after the edit round's repair on run E33's wire stage, with setup +20.1 ps and hold -14.1 ps at FF on placement estimates (run X94); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, setup -56.8 ps on placement estimates) |
 | Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished; its global route overflows by 141, 107 of it in the column at x 40 to 50 um beside a register file's pin edge (run X91) |
 | Sign-off | the ingress of run X82 failed (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; the patch's own check now finds those registers (commit 425396b); its top is not built | not run |
 
