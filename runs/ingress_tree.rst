@@ -748,11 +748,11 @@ stages then gave run E27's figures as well:
 Stage               Wall time   Cells    Setup     Hold FF   Note
 =================== =========== ======== ========= ========= ==================================
 wire stage          35 minutes  66,687   +3.9 ps   -10.1 ps  16 gate clones; 939, 50, 41, 0 markers
-second wire pass    routing     66,689   +3.7 ps   -0.9 ps   2 enable nets buffered
+second wire pass    31 minutes  66,689   +3.7 ps   -0.9 ps   2 enable nets buffered; 68, 1, 1, 0 markers
 =================== =========== ======== ========= ========= ==================================
 
-The second wire pass was routing when the work was landed, 4 hours 20
-minutes after the start, with the last repair stage (5_7_eco), the final
-stage, the views and the sign-off still to run. So one session from an
+The last repair stage (5_7_eco) was running when the work was landed,
+4 hours 50 minutes after the start, with the final stage, the views and
+the sign-off still to run. So one session from an
 empty build folder does not reach a signed-off ingress, and run E33 has
 no final database, views or sign-off.

@@ -243,7 +243,7 @@ X90    fbwc_slice   global route  24           n/a       n/a        n/a        4
 X91    fbwc_slice   ECO route (C) 24           -56.8     -4.37      -1.1       141      not read    396        0          revisions.rst
 X92    fbwc_slice   ECO route (C) 24           stopped   not read   not read   141      not read    396        n/a        revisions.rst
 E32    fbwc_slice   final         24           +8.3      0.0        +1.0       n/a      56.09%      19,853     not read   signoff_runs.rst
-E33    fbwc_ingress wire stage    24           +3.7      0.0        -0.9       0        60.26%      66,689     not read   ingress_tree.rst
+E33    fbwc_ingress wire pass 2   24           +3.7      0.0        -0.9       0        60.26%      66,689     not read   ingress_tree.rst
 X93    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         391        n/a        revisions.rst
 X94    fbwc_ingress ECO edit (B)  24           +20.1     0.0        -14.1      n/a      n/a         332        3          revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -49,7 +49,7 @@ The slice gives SIGNOFF PASS (run V55 on run E30, and run V56 on its
 rebuild at commit 1cb13aa, run E32, with the same figures). Every build is lost
 when the machine is replaced, and a rebuild from an empty build folder
 does not reach a signed-off ingress in one working session: run E33 at
-12 threads reached the ingress's second wire pass 4 hours 20 minutes
+12 threads finished the ingress's second wire pass 4 hours 50 minutes
 after its start, with run E27's figures at every stage, and its last
 repair stage, final stage, views and sign-off take about 2 hours more. The top builds
 on the ingress's final views for about 2.5 hours after that. The last
@@ -139,7 +139,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E32 (make at commit 1cb13aa, run E21's figures again) | SIGNOFF PASS, 28 checks (runs V55 on run E30, V56 on run E32) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.866%, power 68.3 mW |
-| fbwc_ingress | none on this machine; rebuild run E33 (commit 1cb13aa) unfinished (in its second wire pass); last finished layout run E29 (commit 4479a46), lost with an earlier machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
+| fbwc_ingress | none on this machine; rebuild run E33 (commit 1cb13aa) unfinished (in its last repair stage); last finished layout run E29 (commit 4479a46), lost with an earlier machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
 | fbwc_ingress, revision B | none on the current ingress; its patch adds 292 cells on the rebuild's repair-stage netlist (run X88), not routed | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
 | fbwc_top | none on this machine; last layout run E28 (commit 4479a46 for its last stages; its earlier stages at commit 59e0fcf on run E25's ingress views, finished on run E27's), lost with the machine | run V54 cut off: slack and the bench passed | flow: hold +2.0 ps at FF; setup -52.7 ps only on scan_out ports, which sign-off's func mode does not time |
 | fbwc_slice, revision C | none: its room route does not converge (runs X85, X92) | not run | patch 391 cells; edit round 396 cells with setup -56.8 ps on placement estimates (run X91) |
