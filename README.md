@@ -71,7 +71,7 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
-| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E33 (ingress placement), E32 (slice), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
+| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E33 (ingress placement, commit 1cb13aa), E32 (slice, commit 1cb13aa), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
 | Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit 4fbdcda), V53, V54 |
 | Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +1.8 ps on run E29; the top's slack check passed on run E28 | sign-off runs V55, V53, V54 |
 | Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.8 ps on run E27 | sign-off runs V55, V51 |
@@ -183,7 +183,7 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88), against 453 on run E27's (run X83); 332 after the edit round's repair on run E33's wire stage, with setup +20.1 ps and hold -14.1 ps at FF on placement estimates (run X94); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, setup -56.8 ps on placement estimates) |
+| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88, commit e4cf0e2), against 453 on run E27's (run X83); 332 after the edit round's repair on run E33's wire stage, with setup +20.1 ps and hold -14.1 ps at FF on placement estimates (run X94, commit 9a8022b); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, commit 2684770, setup -56.8 ps on placement estimates) |
 | Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished; its global route overflows by 141, 107 of it in the column at x 40 to 50 um beside a register file's pin edge (run X91) |
 | Sign-off | the ingress of run X82 failed (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; the patch's own check now finds those registers (commit 425396b); its top is not built | not run |
 
