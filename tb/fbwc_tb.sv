@@ -2169,6 +2169,8 @@ module fbwc_tb;
     join
     core_after_reset("core reset with ring frames");
     $display("first frames after a core reset discarded: %0d", first_frames_discarded);
+
+    allocator_pointer_resets();
   endtask
 
   task automatic run_resets_ring();
@@ -2303,6 +2305,94 @@ module fbwc_tb;
     end
     repeat (5) @(posedge ring_clk);
     reg_expect(AXI_ATTR, 32'h3, $sformatf("core reset %0d ps into a %s: AXI_ATTR", offset_ps, read ? "read" : "write"));
+  endtask
+
+  // Waits until frames reach the core again after a core reset, then
+  // checks the reset values.
+  task automatic reset_values_after_release(input string what);
+    realtime released;
+    released = $realtime;
+    while ($realtime - released < 4 * ring_period) @(posedge ring_clk);
+    check_reset_values(what);
+  endtask
+
+  // ==========================================================================
+  // Allocator pointers across a core reset
+  // ==========================================================================
+  // A quad alone in the allocator moves the grant pointer of its slice past
+  // its port and the accept pointer of its port past the slice.
+  task automatic lone_quad(input int port, input int tile);
+    send(port, make_quad(tile, rng.range(3), rng.range(3), random_mask()));
+    wait_sent();
+    cycles(4);
+  endtask
+
+  // One quad per port, all for one slice
+  function automatic void slice_contention(input int tile);
+    for (int port = 0; port < 4; port++) send(port, make_quad(tile, port, rng.range(3), random_mask()));
+  endfunction
+
+  // Every grant pointer is left at port k and every accept pointer at slice
+  // k, and the core reset must return them all to 0. All four ports then
+  // request one slice in the same cycle, slice by slice, so that a slice
+  // whose pointer kept the bit of port k would grant two ports at once. The
+  // first four quads wait at the ports while ENABLE is 0 and are transferred
+  // on the edge at which ready rises.
+  task automatic allocator_pointer_resets();
+    bit urgent_random;
+    urgent_random = u_source.urgent_random;
+    u_source.urgent_random = 1'b0;
+    axi_always_ready(1, 6);
+    for (int k = 0; k < 4; k++) begin
+      int tiles [4];
+      int previous;
+      string what;
+      what = $sformatf("allocator pointers at %0d before a core reset", k);
+      $display("%s", what);
+      previous = (k + 3) % 4;
+      foreach (tiles[slice]) tiles[slice] = new_tile(slice);
+
+      // Pointers to position k
+      for (int port = 0; port < 4; port++) begin
+        if (port != previous) lone_quad(port, tiles[previous]);
+      end
+      for (int i = 0; i < 4; i++) lone_quad(previous, tiles[(k + i) % 4]);
+
+      // Core reset, first contention held by ENABLE
+      core_reset_pulse(40.0, 0.5);
+      slice_contention(tiles[k]);
+      reset_values_after_release(what);
+      set_base({8'(rng.range(8'hEF)), 24'(rng.next()), 8'h00}, 7'(rng.next()));
+      set_enable(1'b1);
+
+      // Other slices
+      for (int i = 1; i < 4; i++) begin
+        wait_sent();
+        cycles(4);
+        slice_contention(tiles[(k + i) % 4]);
+      end
+      wait_sent();
+      cycles(4);
+
+      // Each port last in every slice's order. All ports then send to
+      // slices 0 to 3 in step, and in the fourth cycle the last port
+      // requests all four slices at once.
+      for (int last = 0; last < 4; last++) begin
+        foreach (tiles[slice]) lone_quad(last, tiles[slice]);
+        for (int port = 0; port < 4; port++) begin
+          foreach (tiles[slice]) send(port, make_quad(tiles[slice], port, rng.range(3), random_mask()));
+        end
+        wait_sent();
+        cycles(4);
+      end
+
+      // Drain and counters
+      cycles(20);
+      pin_flush();
+      check_counters(what);
+      reg_expect(STATUS, 32'h4, {what, ": STATUS"});
+    end
+    u_source.urgent_random = urgent_random;
   endtask
 
 endmodule
