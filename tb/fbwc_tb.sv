@@ -2171,6 +2171,7 @@ module fbwc_tb;
     $display("first frames after a core reset discarded: %0d", first_frames_discarded);
 
     allocator_pointer_resets();
+    eviction_resets();
   endtask
 
   task automatic run_resets_ring();
@@ -2393,6 +2394,90 @@ module fbwc_tb;
       reg_expect(STATUS, 32'h4, {what, ": STATUS"});
     end
     u_source.urgent_random = urgent_random;
+  endtask
+
+  // ==========================================================================
+  // Core reset during an eviction
+  // ==========================================================================
+  // One tile is resident in each slice when flush_req rises. The core reset
+  // is asserted a quarter cycle after edge n of the flush, where edge 0 is
+  // the first to sample flush_req, for every n up to the sweep length. The
+  // sweep must run from before the first eviction starts until its first
+  // beats have reached the W channel, which the end of the task checks.
+  // flush_req falls only once the reset has reached the logic, since the
+  // flush is in progress until then.
+  localparam int EVICTION_RESET_EDGES = 40;
+
+  task automatic eviction_resets();
+    longint beats_before_reset [EVICTION_RESET_EDGES];
+    int first_beat;
+    axi_always_ready(1, 6);
+    for (int offset = 0; offset < EVICTION_RESET_EDGES; offset++) begin
+      string what;
+      longint beats;
+      longint addresses;
+      what = $sformatf("core reset %0d edges into a flush", offset);
+
+      // Resident tiles
+      for (int slice = 0; slice < 4; slice++) begin
+        send((slice + offset) % 4, make_quad(new_tile(slice), rng.range(3), rng.range(3), random_mask()));
+      end
+      wait_sent();
+      cycles(20);
+
+      // Flush and core reset at edge n
+      beats = u_scoreboard.w_beats;
+      drive_flush(1'b1);
+      @(posedge core_clk);
+      repeat (offset) @(posedge core_clk);
+      fork
+        core_reset_pulse(40.0, 0.25);
+        begin
+          wait (!core_rst_n);
+          beats_before_reset[offset] = u_scoreboard.w_beats - beats;
+          #20.0;
+          drive_flush(1'b0);
+        end
+      join
+
+      // No burst without quads
+      beats = u_scoreboard.w_beats;
+      addresses = u_scoreboard.aw_count;
+      reset_values_after_release(what);
+      if (u_scoreboard.w_beats != beats || u_scoreboard.aw_count != addresses) begin
+        fail($sformatf("%s: %0d W beats and %0d AW transfers with no quad accepted since the reset", what,
+                       u_scoreboard.w_beats - beats, u_scoreboard.aw_count - addresses));
+      end
+
+      // Quads and a flush, FB_BASE left at its reset value
+      set_enable(1'b1);
+      for (int slice = 0; slice < 4; slice++) begin
+        send(rng.range(3), make_quad(new_tile(slice), rng.range(3), rng.range(3), random_mask()));
+      end
+      wait_sent();
+      pin_flush(2000);
+      check_counters(what);
+    end
+
+    // Sweep window
+    first_beat = -1;
+    foreach (beats_before_reset[offset]) begin
+      if (first_beat < 0 && beats_before_reset[offset] > 0) first_beat = offset;
+    end
+    $display("core reset during an eviction: first W beat before the reset at edge %0d of %0d", first_beat,
+             EVICTION_RESET_EDGES);
+    if (beats_before_reset[0] != 0 || beats_before_reset[EVICTION_RESET_EDGES-1] < 2) begin
+      fail($sformatf("core reset during an eviction: %0d W beats before a reset at edge 0, %0d at edge %0d",
+                     beats_before_reset[0], beats_before_reset[EVICTION_RESET_EDGES-1], EVICTION_RESET_EDGES - 1));
+    end
+
+    // Recovery with traffic
+    configure();
+    traffic_start();
+    cycles(200);
+    traffic_stop();
+    pin_flush();
+    check_counters("core reset during an eviction: traffic");
   endtask
 
 endmodule
