@@ -2308,13 +2308,12 @@ module fbwc_tb;
     reg_expect(AXI_ATTR, 32'h3, $sformatf("core reset %0d ps into a %s: AXI_ATTR", offset_ps, read ? "read" : "write"));
   endtask
 
-  // Waits until frames reach the core again after a core reset, then
-  // checks the reset values.
-  task automatic reset_values_after_release(input string what);
+  // Waits 4 ring cycles after a core reset, since a frame sent within 3 of
+  // them may be discarded.
+  task automatic frames_after_release();
     realtime released;
     released = $realtime;
     while ($realtime - released < 4 * ring_period) @(posedge ring_clk);
-    check_reset_values(what);
   endtask
 
   // ==========================================================================
@@ -2326,6 +2325,17 @@ module fbwc_tb;
     send(port, make_quad(tile, rng.range(3), rng.range(3), random_mask()));
     wait_sent();
     cycles(4);
+  endtask
+
+  // Every grant pointer to port k and every accept pointer to slice k. The
+  // other ports take slice k-1 first, then port k-1 takes slices k to k-1.
+  task automatic point_to(input int k, input int tiles [4]);
+    int previous;
+    previous = (k + 3) % 4;
+    for (int port = 0; port < 4; port++) begin
+      if (port != previous) lone_quad(port, tiles[previous]);
+    end
+    for (int i = 0; i < 4; i++) lone_quad(previous, tiles[(k + i) % 4]);
   endtask
 
   // One quad per port, all for one slice
@@ -2346,23 +2356,17 @@ module fbwc_tb;
     axi_always_ready(1, 6);
     for (int k = 0; k < 4; k++) begin
       int tiles [4];
-      int previous;
       string what;
       what = $sformatf("allocator pointers at %0d before a core reset", k);
       $display("%s", what);
-      previous = (k + 3) % 4;
       foreach (tiles[slice]) tiles[slice] = new_tile(slice);
 
-      // Pointers to position k
-      for (int port = 0; port < 4; port++) begin
-        if (port != previous) lone_quad(port, tiles[previous]);
-      end
-      for (int i = 0; i < 4; i++) lone_quad(previous, tiles[(k + i) % 4]);
-
       // Core reset, first contention held by ENABLE
+      point_to(k, tiles);
       core_reset_pulse(40.0, 0.5);
       slice_contention(tiles[k]);
-      reset_values_after_release(what);
+      frames_after_release();
+      check_reset_values(what);
       set_base({8'(rng.range(8'hEF)), 24'(rng.next()), 8'h00}, 7'(rng.next()));
       set_enable(1'b1);
 
@@ -2392,6 +2396,25 @@ module fbwc_tb;
       pin_flush();
       check_counters(what);
       reg_expect(STATUS, 32'h4, {what, ": STATUS"});
+
+      // Port 3 granted by all four slices after a second reset. Ports 0, 1
+      // and 2 send to three, two and one of the slices from k on, ahead of
+      // port 3 in every order, so all four slices grant port 3 in its fourth
+      // cycle and it must accept slice 0 alone.
+      point_to(k, tiles);
+      core_reset_pulse(40.0, 0.5);
+      for (int port = 0; port < 4; port++) begin
+        for (int i = 0; i < (port == 3 ? 4 : 3 - port); i++) begin
+          send(port, make_quad(tiles[(k + i) % 4], port, rng.range(3), random_mask()));
+        end
+      end
+      frames_after_release();
+      set_enable(1'b1);
+      wait_sent();
+      cycles(20);
+      pin_flush();
+      check_counters({what, ", four grants"});
+      reg_expect(STATUS, 32'h4, {what, ", four grants: STATUS"});
     end
     u_source.urgent_random = urgent_random;
   endtask
@@ -2443,7 +2466,8 @@ module fbwc_tb;
       // No burst without quads
       beats = u_scoreboard.w_beats;
       addresses = u_scoreboard.aw_count;
-      reset_values_after_release(what);
+      frames_after_release();
+      check_reset_values(what);
       if (u_scoreboard.w_beats != beats || u_scoreboard.aw_count != addresses) begin
         fail($sformatf("%s: %0d W beats and %0d AW transfers with no quad accepted since the reset", what,
                        u_scoreboard.w_beats - beats, u_scoreboard.aw_count - addresses));
