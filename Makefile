@@ -14,6 +14,7 @@ include flow/Makefile.inc
 include flow/eco.mk
 include flow/handoff.mk
 include tb/probes.mk
+include tb/faults.mk
 include scripts/scan_shift.mk
 include scripts/reset_x.mk
 include scripts/flat_timing.mk
