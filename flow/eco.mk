@@ -117,7 +117,7 @@ ECO_LIBERTY    := $(foreach group,SEQ INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_D
 # Scan is compared in functional mode, and the scan outputs are rewired by
 # the flow, so they are no compare points.
 ECO_PATCH_ARGS ?= --hold scan_en=0 --ignore-port 'scan_out*'
-ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/* tb/* designs/*)) $(SYNTH_FILES) scripts/eco_designs.py
+ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/* tb/*.sv tb/*.mk designs/*)) $(SYNTH_FILES) scripts/eco_designs.py
 ECO_LIMIT      ?= 400
 
 # The patch search visits sets in Python's hash order, so its result
