@@ -93,6 +93,7 @@ E10    fbwc_slice   final         24           -2.2      -0.004     +2.0       n
 B1     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
 B2     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
 B3     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         n/a        n/a        late_changes.rst
+B4     fbwc_top     bench         24           n/a       n/a        n/a        n/a      n/a         12 of 12   n/a        reset_faults.rst
 X1     fbwc_ingress revision B    24           not read  not read   not read   n/a      not read    56,500     0          revisions.rst
 X2     fbwc_ingress final (B)     24           -91.0     -2.26      -3.5       n/a      not read    56,500     0          revisions.rst
 X3     fbwc_ingress final (B)     24           -41.3     -0.197     -3.5       n/a      not read    56,500     0          revisions.rst

@@ -115,6 +115,7 @@ design for the latency, stall and allocator measurements, runs apart with
 | `make signoff` | every level of every revision from a clean checkout to GDS, the sign-off command at each level, the ECO counts, then the project's own scripts |
 | `make modules-LEVEL` | cells by module from a hierarchical synthesis |
 | `make scan_shift`, `make reset_x`, `make flat_timing`, `make layout_targets` | the project's own checks on the final netlists and layouts (each has a `-selftest` target) |
+| `make bench_faults` | the bench run test=resets on RTL with each reset fault of tb/faults, which must fail, and without, which must pass |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 
@@ -126,9 +127,15 @@ section 11.1). Since then it has changed for a wrapper fault found by the
 ingress's gate-level runs (commit db5b9fa), for the ingress repairs of
 commits 11954b5, c9f433a and 6f68e41, and for the allocator's pointer rule
 (commit 7f7f0b0), each with its reason in its commit. `make test` passes
-the locked limits, the design description, the 16 bench runs, coverage and
-the mutant draw (50 of 50 caught, commit 7f7f0b0), and the probe runs of
-every revision pass (`make probes-a`, `-b`, `-c`). The probe bench models
+the locked limits, the design description, the twelve bench runs (16
+items), coverage and the mutant draw (50 of 50 caught, run B4 at commit
+de32fe9), and the probe runs of every revision pass (`make probes-a`,
+`-b`, `-c`). Run test=resets also resets the core with every allocator
+pointer at each position and at every edge of an eviction's start, and
+`make bench_faults` shows that it fails on two RTL patches that each leave
+one register out of the core reset (run B4, runs/reset_faults.rst). The
+bench does not reach a reset fault in the accept pointer of ports 0 to 2,
+and the new phases have not run at gate level. The probe bench models
 the allocation rules of the Terebellum-FBWC Interface Specification,
 section 2.5, compares the allocator with the model at every edge, and
 checks that a grant pointer moves only at an edge at which a grant of its
