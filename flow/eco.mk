@@ -224,8 +224,8 @@ $$(rev_$(1)_OUT)/5_6_eco.odb: $$(rev_$(1)_OUT)/5_5_eco.odb $$(call hashed,$$($$(
 # their route (run V31: a patch cell's AOI21x1 over its capacitance limit
 # at FF), and the repair round's markers are the input's.
 $$(rev_$(1)_OUT)/5_7_wire.odb: $$(rev_$(1)_OUT)/5_6_eco.odb $$(call hashed,$$($$(rev_$(1)_LEVEL)_SDC) \
-    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_wire.tcl flow/pnr/eco_route.tcl flow/pnr/extract.tcl \
-    flow/pnr/checks.tcl)
+    $$($$(rev_$(1)_LEVEL)_FILES) flow/pnr/eco_wire.tcl flow/pnr/wire_edits.tcl flow/pnr/spef_without.py flow/pnr/clock_slew.tcl \
+    flow/pnr/eco_route.tcl flow/pnr/extract.tcl flow/pnr/checks.tcl)
 	$$(call pnr_run,$$(rev_$(1)_LEVEL),$$(basename $$@),INPUT_DB=$$< OUTPUT_DB=$$@ \
 	  MARKERS_DB=$$(@D)/5_5_eco.odb $$(rev_$(1)_ITERATIONS_ARG),eco_wire.tcl)
 

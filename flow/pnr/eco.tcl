@@ -29,11 +29,29 @@ remove_fillers
 set snapshot [eco_snapshot]
 eco_route_start
 
+# A level may set eco_wire_edits in flow/LEVEL/eco_stage.tcl. Its clock gates
+# over the clock slew limit then get their clones, and its routed nets over a
+# limit their buffers (wire_edits.tcl), here on the routed extraction, so
+# that the repair below sees them and one route takes both. Each wire stage
+# run after a repair stage costs the level a route pass (30 to 35 minutes on
+# the ingress, run E33) and can move hold after the repair (run V51).
+set eco_stage_file [file join $flow_dir $::env(LEVEL) eco_stage.tcl]
+if {[file exists $eco_stage_file]} {
+  source $eco_stage_file
+}
+set wire_edits [expr {[info exists eco_wire_edits] && $eco_wire_edits}]
+set spef $stage.spef
+if {$wire_edits} {
+  source $flow_dir/pnr/wire_edits.tcl
+  set gate_clones [wire_gate_clones $stage $eco_enable_buffer]
+  set spef [wire_kept_spef $stage $snapshot]
+}
+
 # Nets that the repair edits are estimated from placement, and the rest
 # keep their extraction.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $stage.spef
+  read_spef -corner $corner $spef
 }
 # The port budgets count from the register nearest the mean latency, which
 # is chosen when the SDC is read: read it again on the extracted parasitics,
@@ -79,6 +97,11 @@ proc pins_centre {pins} {
 }
 
 timing_line before
+if {$wire_edits} {
+  set wire_buffers [wire_limit_buffers $eco_wire_buffer eco_limit]
+  puts "eco: $gate_clones clock gate clones and $wire_buffers wire buffers ahead of the repair"
+  timing_line wire
+}
 
 # --------------------------------------------------------------------------
 # Repair
