@@ -756,3 +756,71 @@ The last repair stage (5_7_eco) was running when the work was landed,
 the sign-off still to run. So one session from an
 empty build folder does not reach a signed-off ingress, and run E33 has
 no final database, views or sign-off.
+
+Run E34: the Wire Edits in the Ingress's ECO Stage
+==================================================
+
+Run E33's stage times put the ingress's rebuild from an empty build
+folder past one working session: its four route passes after the
+detailed route (repair, two wire passes, the repair again) took 30 to
+35 minutes each. At commit b8f624d the ingress's first ECO stage makes
+the wire stage's edits ahead of its repair (flow/fbwc_ingress/eco_stage.tcl,
+flow/pnr/wire_edits.tcl): the clock gates over the clock slew limit at TT
+on the routed extraction get their clones before any parasitics are set,
+each clone's enable pin a buffer beside the gate, and the routed nets over
+a slew or capacitance limit their buffers; the repair then runs on the
+routed extraction without the nets that the clones touched, which keep
+the placement estimate. The wire stage follows the Vt stage and ends the
+chain. `make PNR_THREADS=12 final-fbwc_ingress abstract-fbwc_ingress`
+rebuilt the ingress from its floorplan, with the synthesized netlist of
+the same RTL already in the build folder. The stages read (flow, SS setup
+and FF hold):
+
+=================== =========== ======== ========= ========= ==================================
+Stage               Wall time   Cells    Setup     Hold FF   Note
+=================== =========== ======== ========= ========= ==================================
+floorplan           2 minutes   55,523
+global placement    14 minutes
+placement           3 minutes   59,148   -1.0 ps   +0.1 ps   56.96%
+clock tree          40 minutes  65,330   +0.1 ps   +5.9 ps
+global route        11 minutes  66,661   -4.5 ps   +1.1 ps   no overflow
+detailed route      72 minutes  66,661   n/a       n/a       0 violations after 8 iterations
+ECO stage           59 minutes  66,769   +20.0 ps  +2.0 ps   17 gate clones, 4 wire buffers, 126 resized, 438 Vt swaps; 108 added
+Vt stage            4 minutes   66,769   +1.8 ps   +2.3 ps   routing kept, 2 swaps
+wire stage          40 minutes  66,771   +1.8 ps   +2.3 ps   2 enable nets buffered
+final               4 minutes   66,771   +1.8 ps   +2.3 ps   60.28%
+=================== =========== ======== ========= ========= ==================================
+
+Every stage up to the detailed route gave run E33's figures again. On
+the routed extraction the ECO stage read setup -39.4 ps at SS (77
+endpoints), hold -10.6 ps at FF (43 endpoints) and 36 slew misses on 4
+nets after the clones; the 4 wire buffers cleared the slew misses, and
+the repair put setup at +20.0 ps and hold at +2.0 ps on its estimates.
+Its edits took 8 minutes and its one route pass 51 minutes, clean after
+9 iterations (8,091, 593, 392, 79, 16, 8, 6, 6, 0 markers for 575
+nets). The stage's own log was overwritten by a later make that was
+stopped at once (a stamp of a file added to the stage's inputs after the
+run had started); these figures come from that log as it was read
+during the run, its route log and its figures file.
+
+The enable buffers did not do what they were for. Once routed again,
+the enable nets of two of port 1's key gates read 354.2 and 320.45 ps of
+slew at SS against 320 (g_port[1].u_queue.g_queue[1].g_entry[2] and
+g_queue[3].g_entry[8]), and the wire stage buffered both, with a route
+pass of 34 minutes (46, 3, 3, 0 markers); setup and hold stayed at
++1.8 ps and +2.3 ps. Since that pass came after the repair, its edits
+have no repair of their own, and the final figures above are those of
+the extraction after them.
+
+The final stage ended 4 hours 8 minutes after the start, against 4 hours
+50 minutes for run E33 to its second wire pass, and three route passes
+fewer ran. `make layout_targets-fbwc_ingress` on the final layout read::
+
+    FAIL  utilization          56.96% placed (target 46%)
+    NOTE  final_utilization    60.28% final, +7623 cells and +3.33 points after placement
+    PASS  slvt_share           RVT 75.1%, LVT 24.9%, SLVT 0.0% of 66771 cells
+    PASS  insertion            core_clk 228.0 to 317.7 ps, mean 293.3, skew 89.7 over 11766 sinks
+
+so every sink is within 350 ps of the partition's clock pin at SS. The
+layout picture is runs/img/fbwc_ingress_e34_final.png, and the sign-off
+of run E34 is run V57 (runs/signoff_runs.rst).

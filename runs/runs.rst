@@ -247,4 +247,6 @@ E32    fbwc_slice   final         24           +8.3      0.0        +1.0       n
 E33    fbwc_ingress wire pass 2   24           +3.7      0.0        -0.9       0        60.26%      66,689     not read   ingress_tree.rst
 X93    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n/a      n/a         391        n/a        revisions.rst
 X94    fbwc_ingress ECO edit (B)  24           +20.1     0.0        -14.1      n/a      n/a         332        3          revisions.rst
+E34    fbwc_ingress final         24           +1.8      0.0        +2.3       0        60.28%      66,771     not read   ingress_tree.rst
+X95    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         292        n/a        revisions.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================

@@ -23,7 +23,10 @@
 # beside the gate, so that the enable net keeps its routed length and load.
 # Shared with the clone up to 20 um away, two such nets read over the slew
 # limit once routed (run E33's second wire pass buffered them), while the
-# placement estimate of the stage that made the clones met it.
+# placement estimate of the stage that made the clones met it. In run E34
+# the buffers did not keep two enable nets of port 1's key gates under the
+# limit: routed again with their buffers, they read 354.2 and 320.5 ps at
+# SS against 320, and the wire stage after the Vt stage buffered them.
 
 proc group_centre {group} {
   set x 0

@@ -26,11 +26,14 @@ exceptions, each with its row in signoff/pending:
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
-- Revision B's patch now adds 292 cells at every hash seed on netlists
-  of the ingress's current rebuild (runs X87, X88), against 453 to 485
-  before (run X83), but it has not been computed on a final netlist,
-  routed or proved equivalent: revision B has no database on the current
-  ingress (eco_cells_b and the fbwc_ingress_b rows).
+- The ingress of run E34 misses one sign-off check: one enable net of
+  port 1's key gates reads 323.3 ps of slew at SS against 320 (run V57,
+  fbwc_ingress electrical rows).
+- Revision B's patch adds 292 cells at every hash seed on the final
+  netlist of run E34 (run X95), against 453 to 485 before (run X83), but
+  its edit round has not been routed, counted or proved equivalent:
+  revision B has no database on the current ingress (eco_cells_b and the
+  fbwc_ingress_b rows).
 - Revision C's patch adds 391 cells and its edit round 396 with the setup
   repair limited to sizing and Vt swaps, which leaves setup at -56.8 ps
   at SS on placement estimates (run X91); its room route does not
@@ -46,21 +49,23 @@ allocator_spread_quads_per_cycle); the specification states no rate for
 such traffic.
 
 The slice gives SIGNOFF PASS (run V55 on run E30, and run V56 on its
-rebuild at commit 1cb13aa, run E32, with the same figures). Every build is lost
-when the machine is replaced, and a rebuild from an empty build folder
-does not reach a signed-off ingress in one working session: run E33 at
-12 threads finished the ingress's second wire pass 4 hours 50 minutes
-after its start, with run E27's figures at every stage, and its last
-repair stage, final stage, views and sign-off take about 2 hours more. The top builds
-on the ingress's final views for about 2.5 hours after that. The last
-finished layouts, whose figures the table below gives, are the ingress
-of run E29 (commit 4479a46), whose sign-off (run V53) had passed every
-check that had finished when it was cut off, and the top of run E28,
-whose sign-off (run V54) had passed slack and the bench when it was cut
-off; run E27, the ingress before its last repair stage, passed every
-check but hold, 0.93 ps short at FF (run V51). Neither revision has a
-routed database on the current ingress or slice. signoff/pending lists
-each level and check that is not signed off, and runs/signoff_runs.rst the sign-off runs.
+rebuild at commit 1cb13aa, run E32, with the same figures). Every build is
+lost when the machine is replaced. The ingress now makes the wire stage's
+clones and buffers in its ECO stage, ahead of the repair, and its rebuild
+by make at commit b8f624d (run E34, 12 threads) reached its final stage
+4 hours 8 minutes after the start, where run E33 had needed 4 hours 50
+minutes to reach its second wire pass. Its sign-off (run V57, 38 minutes)
+passed 27 checks and failed electrical alone: the route of the wire
+stage's buffers on two enable nets put a third at 323.3 ps at SS, which
+no later stage read. Run E34 is the last finished layout of the ingress.
+The ingress now ends with a second wire pass (5_6_wire), which buffered
+that net when run by hand on run E34's wire stage (run E35, not finished
+or signed off when the work was landed). The top builds on the ingress's
+final views for about 2.5 hours and was not built; its last layout, run
+E28, had passed slack and the bench when its sign-off (run V54) was cut
+off. Neither revision has a routed database on the current ingress or
+slice. signoff/pending lists each level and check that is not signed
+off, and runs/signoff_runs.rst the sign-off runs.
 
 ## Targets and measured results
 
@@ -71,19 +76,19 @@ The targets are the specification's. Each figure names the run that made it
 |---|---|---|---|
 | Resident throughput | at least 4.0 quads/cycle | 4.000 on 24 random tiles per slice in revisions A, B and C; 3.842 in A and B and 3.8253 in C when 0.4% of the quads repeat a pixel key that another port transferred one edge before, not met | bench run test=resident seed=3 (`make test`); probe run test=resident shared=1 (`make probes-a`, `-b`, `-c`); commit 7f7f0b0 |
 | Uniform throughput | at least 3.5 quads/cycle | revision C 3.5954; revisions A and B 3.2060, not met: a new tile waits behind demand eviction reads, which revision C's early eviction removes | bench run test=workload, `make test` and the bench of revision C, commit 7f7f0b0 |
-| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,691, top 16,236 | runs E33 (ingress placement, commit 1cb13aa), E32 (slice, commit 1cb13aa), E28 (top, on the ingress views of runs E25 and E27); routed E30, E29, E28 |
-| Setup at SS, routed | met | slice +8.5 ps; ingress +18.5 ps on run E29 (its sign-off cut off after its timing checks); the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit 4fbdcda), V53, V54 |
-| Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +1.8 ps on run E29; the top's slack check passed on run E28 | sign-off runs V55, V53, V54 |
-| Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.8 ps on run E27 | sign-off runs V55, V51 |
-| DRC, LVS | clean | slice clean; the ingress of run E27 clean (DRC on the windows the deck draws) | sign-off runs V55, V51 |
-| IR drop, partition share | at most 1.0% | slice 0.866%; ingress 0.834% on run E27, with the grid's two more strap pairs (1.768% on run E25 without them) | sign-off runs V55, V51, V49 |
+| Cells | about 112,000 placed | 140,891 placed (ingress 59,148, four slices of 17,054, top 13,527), over the estimate since every queue entry holds the whole pixel key; routed: slice 19,853, ingress 66,771, top 16,236 | runs E34 (ingress, commit b8f624d), E32 (slice, commit 1cb13aa), E28 (top, on the ingress views of runs E25 and E27); routed E30, E34, E28 |
+| Setup at SS, routed | met | slice +8.5 ps; ingress +1.8 ps on run E34; the top's slack check passed on run E28 (run V54, cut off) | sign-off runs V55 (commit 4fbdcda), V57 (commit b8f624d), V54 |
+| Hold, routed, every corner | met | slice +0.4 ps at FF; ingress +2.3 ps at FF on run E34; the top's slack check passed on run E28 | sign-off runs V55, V57, V54 |
+| Clock slew at TT | at most 60 ps | slice 49.9 ps; ingress 54.3 ps on run E34 | sign-off runs V55, V57 |
+| DRC, LVS | clean | slice clean; the ingress of run E34 clean (DRC on the windows the deck draws) | sign-off runs V55, V57 |
+| IR drop, partition share | at most 1.0% | slice 0.866%; ingress 0.834% on run E34, with the grid's two more strap pairs (1.768% on run E25 without them) | sign-off runs V55, V57, V49 |
 | IR drop, block | at most 2% | 1.14% on the top of run E23 with the ingress of run E24; not read on run E28 (run V54 was cut off before it) | sign-off run V48 |
 | Outline | 1.5:1 rectangle | 377.1 x 251.6 um (1.499:1) | `make layout_targets` on run E28 |
-| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | `make layout_targets` on run E30; the placement figures of runs E31 and E33 (the same as run E27's, on which `make layout_targets` read it) |
-| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 22.6% LVT at placement) | runs E32, E33 |
-| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress and the block's RTL | sign-off runs V55, V51; `make test` (commit ade2dba) |
+| Utilization, placed (plan 9.1) | ingress 46%, slices 52% | ingress 56.96%, final 60.28%, not met: the whole pixel key in every queue entry in the outline of RTL freeze (design review D2); slice 52.52%, final 56.09% | `make layout_targets` on runs E30 and E34 |
+| SLVT share | at most 25% per level | 0% in the slice and the ingress (ingress 24.9% LVT, final) | runs E32, E34 (`make layout_targets`) |
+| Coverage of the RTL by the bench | at least 90% of lines and branches | the sign-off's coverage check passes for the slice, the ingress (100% of lines and branches) and the block's RTL | sign-off runs V55, V57; `make test` (commit ade2dba) |
 | Latency, transfer to tile storage | at most 12 cycles | 10 cycles, maximum and mean, uncontended | probe run test=latency, `make probes-a`, commit 7f7f0b0 |
-| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 224.8 to 314.3 ps; block 418.3 to 557.6 ps from its pin, against 590 | `make layout_targets` on runs E30 and E27; `make flat_timing` on runs E28 and E29 |
+| Insertion delay inside a partition | at most 350 ps | slice 204.7 to 307.6 ps at SS; ingress 228.0 to 317.7 ps; block 418.3 to 557.6 ps from its pin (on the ingress of run E29), against 590 | `make layout_targets` on runs E30 and E34; `make flat_timing` on runs E28 and E29 |
 | Skew over the whole block | at most 100 ps | 139.3 ps at SS and 101.3 ps at FF, not met | `make flat_timing` on runs E28 and E29 |
 
 ## Building and testing
@@ -108,7 +113,7 @@ design for the latency, stall and allocator measurements, runs apart with
 | `make synth` | Yosys synthesis of every level |
 | `make early` | `signoff run --early` on every synthesized level |
 | `make place-LEVEL` | floorplan, power grid, scan, placement of one level |
-| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, the ECO stage (repair and route on the routed level), the Vt stage, at the top the wire stage (buffers on routed nets over a slew or capacitance limit), extraction, GDS and the partition views |
+| `make final-LEVEL`, `make abstract-LEVEL` | clock tree, routing, the ECO stage (repair and route on the routed level; on the ingress the wire edits first), the Vt stage, at the top and the ingress the wire stage (buffers on routed nets over a slew or capacitance limit, clones of clock gates over the clock slew limit), extraction, GDS and the partition views |
 | `make revision-b`, `make revision-c` | a revision's patched tree, its changed level patched into the routed database, routed, finished, its views and its top |
 | `make eco_count-b`, `make eco_count-c` | cells the revision's ECO added or moved, against the 400-cell limit |
 | `make handoff` | the views for chip integration of each revision in build/handoff/REVISION: GDS, LEF, Liberty per corner of the block and each partition, netlists, SPEF per corner, SDC per mode and the pin order (doc/integration.rst) |
@@ -146,21 +151,26 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E32 (make at commit 1cb13aa, run E21's figures again) | SIGNOFF PASS, 28 checks (runs V55 on run E30, V56 on run E32) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.866%, power 68.3 mW |
-| fbwc_ingress | none on this machine; rebuild run E33 (commit 1cb13aa) unfinished (in its last repair stage); last finished layout run E29 (commit 4479a46), lost with an earlier machine | run V53 on run E29 cut off: every finished check passed; run V51 on run E27 passed all but hold (-0.93 ps at FF) | E29: setup +18.5 ps, hold +1.8 ps, power 99.5 mW (V53); E27: IR 0.834%, clock slew 54.8 ps (V51) |
-| fbwc_ingress, revision B | none on the current ingress; its patch adds 292 cells on the rebuild's repair-stage netlist (run X88), not routed | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
+| fbwc_ingress | run E34 (make at commit b8f624d) | SIGNOFF FAIL on electrical alone, 27 checks passed (run V57): one enable net at 323.3 ps of slew at SS against 320 | setup +1.8 ps, hold +2.3 ps, clock slew 54.3 ps at TT, IR 0.834%, power 99.5 mW |
+| fbwc_ingress, revision B | none on the current ingress; its patch adds 292 cells on run E34's final netlist (run X95), not routed | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
 | fbwc_top | none on this machine; last layout run E28 (commit 4479a46 for its last stages; its earlier stages at commit 59e0fcf on run E25's ingress views, finished on run E27's), lost with the machine | run V54 cut off: slack and the bench passed | flow: hold +2.0 ps at FF; setup -52.7 ps only on scan_out ports, which sign-off's func mode does not time |
 | fbwc_slice, revision C | none: its room route does not converge (runs X85, X92) | not run | patch 391 cells; edit round 396 cells with setup -56.8 ps on placement estimates (run X91) |
 
 The flow builds each partition with a planned tree (gate clones beside
 their registers, leaves and a trunk fitted on global-route parasitics), a
 scan-enable tree over the gate clones, an ECO stage that repairs and
-routes on the routed level, and a Vt-swap stage. The top and the ingress
-take a wire stage after it, which buffers routed nets over a slew or
-capacitance limit and gives each clock gate over the clock slew limit at
-TT a clone beside half of its registers (flow/pnr/eco_wire.tcl). The
-ingress runs the wire stage a second time on its own result, for nets
-that the first one's clones left over a limit, and both the ingress and
-the top end with the repair stage again after their wire passes. The top
+routes on the routed level, and a Vt-swap stage. The wire edits buffer
+routed nets over a slew or capacitance limit and give each clock gate over
+the clock slew limit at TT a clone beside half of its registers
+(flow/pnr/wire_edits.tcl). The top takes them in a wire stage after its
+Vt stage (flow/pnr/eco_wire.tcl) and ends with the repair stage again.
+The ingress makes them in its ECO stage, ahead of the repair, so that one
+route pass takes both, and each clone's enable pin gets a buffer beside
+the gate (flow/fbwc_ingress/eco_stage.tcl); the wire stage then follows
+its Vt stage twice, and each pass passes the database through when
+nothing is over a limit. The ingress's earlier chain, two wire passes and the repair stage
+again, four route passes in all, stays in flow/Makefile.inc (5_6_wire,
+5_7_eco) and ran at commit eb74ec7 (runs E27 to E33). The top
 is placed in the channels between the partitions' views, with its planned
 trunk and the channels' layer adjustments (runs/top_tree.rst). The stage of
 flow/pnr/eco_power.tcl, which moves strong clock buffers onto the supply
@@ -190,7 +200,7 @@ at four hash seeds side by side, and the smallest verified patch is kept
 | Figure | Revision B (urgent grant, ingress) | Revision C (early eviction, slice) |
 |---|---|---|
 | Bench of the changed RTL | the probe runs test=urgent (`make probes-b`, commit 7f7f0b0): every urgent port's ready low for at most 3 cycles, and no normal port served while urgent ports request its slice | the bench run test=axi: an early eviction that is due starts within 3 cycles under a stream of the least recently written tile; uniform 3.5954 (commit 7f7f0b0) |
-| ECO cells added (limit 400) | 292 added by the patch at every seed on netlists of run E33's placement, global route and repair stage (runs X87, X88, commit e4cf0e2), against 453 on run E27's (run X83); 332 after the edit round's repair on run E33's wire stage, with setup +20.1 ps and hold -14.1 ps at FF on placement estimates (run X94, commit 9a8022b); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, commit 2684770, setup -56.8 ps on placement estimates) |
+| ECO cells added (limit 400) | 292 added by the patch at every seed on the final netlist of run E34 (run X95, commit b8f624d), as on netlists of run E33's placement, global route and repair stage (runs X87, X88, commit e4cf0e2), against 453 on run E27's (run X83); 332 after the edit round's repair on run E33's wire stage, with setup +20.1 ps and hold -14.1 ps at FF on placement estimates (run X94, commit 9a8022b); not yet counted by `eco_count` on a routed revision | 391 added in the patch on the slice of runs E21, E30 and E32; 411 after the edit round's repair with buffers (run X85), 396 with sizing and Vt swaps only (run X91, commit 2684770, setup -56.8 ps on placement estimates) |
 | Routed database | none on the current ingress; run X82 on run E25 read setup -31.7 ps at SS, hold +1.2 ps at FF (flow) | none: the room route in passes of 24 iterations read 18,240, 2,622, 1,844, 756 and then down to 109 markers after 21 iterations of its first pass (run X85), unfinished; its global route overflows by 141, 107 of it in the column at x 40 to 50 um beside a register file's pin edge (run X91) |
 | Sign-off | the ingress of run X82 failed (run V50): six allocator registers differ from the RTL in the equivalence proof, setup -31.7 ps, clock slew 69.1 ps at TT, IR 1.77%; the patch's own check now finds those registers (commit 425396b); its top is not built | not run |
 
