@@ -1346,6 +1346,25 @@ proc fit_partition_clocks_on_global_route {pins libraries master_name stage_reac
 # clones each gate for every cluster of its registers, and the clones drive
 # their registers directly, as leaf buffers would.
 
+# A clone of a clock gate, of master, named clone_name, on the gate's clock,
+# enable and test enable, driving a new clock net net_name, to which the
+# register pins of members (each {iterm x y}) move.
+proc clock_gate_clone {gate master clone_name net_name members} {
+  set clone [odb::dbInst_create [block] $master $clone_name]
+  set net [odb::dbNet_create [block] $net_name]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $net
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $clone
+}
+
 # Each clock gate split into clones of master_name, one beside each group of
 # at most size registers within span um. The first group keeps the original
 # gate.
@@ -1370,18 +1389,8 @@ proc clone_clock_gates {size span master_name} {
         set clone $gate
         set net $output
       } else {
-        set clone [odb::dbInst_create [block] $master "[$gate getName]_clone$index"]
-        set net [odb::dbNet_create [block] "[$output getName]_clone$index"]
-        $net setSigType CLOCK
-        foreach pin {CLK ENA SE} {
-          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$clone findITerm GCLK] connect $net
-        foreach member $group {
-          set iterm [lindex $member 0]
-          $iterm disconnect
-          $iterm connect $net
-        }
+        set clone [clock_gate_clone $gate $master "[$gate getName]_clone$index" "[$output getName]_clone$index" \
+          $group]
         incr clones
       }
       set x 0

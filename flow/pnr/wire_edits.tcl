@@ -87,18 +87,7 @@ proc wire_gate_clones {stage {enable_buffer ""}} {
       lassign [list $far $near $far_x $far_y $near_x $near_y] near far near_x near_y far_x far_y
     }
     set clone_name [wire_free_name ${gate_name}_split]
-    set clone [odb::dbInst_create [block] [$gate getMaster] $clone_name]
-    set net [odb::dbNet_create [block] [wire_free_name [$output getName]_split]]
-    $net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$clone findITerm GCLK] connect $net
-    foreach member $far {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    set clone [clock_gate_clone $gate [$gate getMaster] $clone_name [wire_free_name [$output getName]_split] $far]
     $clone setLocation $far_x $far_y
     $clone setPlacementStatus PLACED
     incr gate_clones
