@@ -1346,6 +1346,18 @@ proc fit_partition_clocks_on_global_route {pins libraries master_name stage_reac
 # clones each gate for every cluster of its registers, and the clones drive
 # their registers directly, as leaf buffers would.
 
+# The register pins that a clock gate drives, each as {iterm x y}
+proc clock_gate_members {gate} {
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  return $members
+}
+
 # A clone of a clock gate, of master, named clone_name, on the gate's clock,
 # enable and test enable, driving a new clock net net_name, to which the
 # register pins of members (each {iterm x y}) move.
@@ -1376,13 +1388,7 @@ proc clone_clock_gates {size span master_name} {
   set clones 0
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
-    set members {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend members [list $iterm $x $y]
-      }
-    }
+    set members [clock_gate_members $gate]
     set index 0
     foreach group [split_groups $members $size $span] {
       if {$index == 0} {

@@ -72,13 +72,7 @@ proc wire_gate_clones {stage {enable_buffer ""}} {
       utl::error FLW 98 "wire_edits: no clock gate $gate_name"
     }
     set output [[$gate findITerm GCLK] getNet]
-    set members {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend members [list $iterm $x $y]
-      }
-    }
+    set members [clock_gate_members $gate]
     lassign [split_even $members 2] near far
     lassign [$gate getLocation] gate_x gate_y
     lassign [group_centre $near] near_x near_y
