@@ -824,3 +824,25 @@ fewer ran. `make layout_targets-fbwc_ingress` on the final layout read::
 so every sink is within 350 ps of the partition's clock pin at SS. The
 layout picture is runs/img/fbwc_ingress_e34_final.png, and the sign-off
 of run E34 is run V57 (runs/signoff_runs.rst).
+
+Run E35: the Wire Stage Again on Run E34
+========================================
+
+The ingress now ends with the wire stage run a second time on its own
+result (5_6_wire, commit e93aca8), for the net that run V57 found over the
+slew limit after the first wire pass's route. The stage was run by hand
+with make's recipe (eco_wire.tcl on a copy of run E34's 5_5_wire.odb, in
+a build folder of its own, 12 threads for its route pass), and the final
+stage after it likewise. It read the one net over the limit on its
+extraction and buffered it::
+
+    wire_edits: 1 nets over the slew or capacitance limit
+    wire_edits: g_port[1].u_queue.g_queue[0].g_entry[8].u_key_gate.enable (_58076_/Y) gives 2 loads to eco_wire_1 at (40.8, 86.5)
+    eco_route: pass 1: status routed violations 0 kept 0 iterations {39 1 1 0}
+
+The final stage then read 66,772 cells at 60.28%, setup +2.5 ps at SS and
+hold +3.0 ps at FF, and its report of nets over a slew or capacitance
+limit (6_final.drv.rpt) is empty. The route pass was started at 3
+threads beside the sign-off of run E34, stopped after 8 minutes and run
+again at 12 threads, where it took 36 minutes.
+Its sign-off is run V58 (runs/signoff_runs.rst).

@@ -249,4 +249,5 @@ X93    fbwc_slice   patch (C)     24           n/a       n/a        n/a        n
 X94    fbwc_ingress ECO edit (B)  24           +20.1     0.0        -14.1      n/a      n/a         332        3          revisions.rst
 E34    fbwc_ingress final         24           +1.8      0.0        +2.3       0        60.28%      66,771     not read   ingress_tree.rst
 X95    fbwc_ingress patch (B)     24           n/a       n/a        n/a        n/a      n/a         292        n/a        revisions.rst
+E35    fbwc_ingress final         24           +2.5      0.0        +3.0       0        60.28%      66,772     not read   ingress_tree.rst
 ====== ============ ============= ============ ========= ========== ========== ======== =========== ========== ========== =====================
