@@ -844,5 +844,11 @@ The final stage then read 66,772 cells at 60.28%, setup +2.5 ps at SS and
 hold +3.0 ps at FF, and its report of nets over a slew or capacitance
 limit (6_final.drv.rpt) is empty. The route pass was started at 3
 threads beside the sign-off of run E34, stopped after 8 minutes and run
-again at 12 threads, where it took 36 minutes.
+again at 12 threads, where it took 36 minutes. `make
+layout_targets-fbwc_ingress fbwc_ingress_OUT=FOLDER` on run E35 read::
+
+    FAIL  utilization          56.96% placed (target 46%)
+    PASS  slvt_share           RVT 75.1%, LVT 24.9%, SLVT 0.0% of 66772 cells
+    PASS  insertion            core_clk 224.6 to 314.8 ps, mean 290.5, skew 90.2 over 11766 sinks
+
 Its sign-off is run V58 (runs/signoff_runs.rst).
