@@ -13,18 +13,18 @@ fbwc_ingress,bench_tile_change_slice3_quads_per_cycle,0.945813
 fbwc_ingress,bench_uniform_quads_per_cycle,3.206
 fbwc_ingress,bench_workload_end_ns,10658
 fbwc_ingress,bench_workload_start_ns,2658
-fbwc_ingress,cell_area_um2,10036.7
+fbwc_ingress,cell_area_um2,10036.8
 fbwc_ingress,core_area_um2,21502.5
 fbwc_ingress,die_area_um2,22198.1
 fbwc_ingress,excepted_endpoints,0
 fbwc_ingress,exceptions,1
-fbwc_ingress,hold_slack_ns,0.002285
+fbwc_ingress,hold_slack_ns,0.003028
 fbwc_ingress,period_ns,1
-fbwc_ingress,power_mw,99.532
-fbwc_ingress,setup_slack_ns,0.001785
+fbwc_ingress,power_mw,99.5254
+fbwc_ingress,setup_slack_ns,0.002534
 fbwc_ingress,synth_cells,55523
 fbwc_ingress,timed_endpoints,63799
-fbwc_ingress,wire_length_um,597330
+fbwc_ingress,wire_length_um,597329
 fbwc_ingress_b,bench_allocator_spread_quads_per_cycle,2.33333
 fbwc_ingress_b,bench_cycles,16682
 fbwc_ingress_b,bench_max_open_bursts,16

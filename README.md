@@ -26,9 +26,10 @@ exceptions, each with its row in signoff/pending:
 - The ingress places at 56.96% against the 46% that the plan aims at
   (utilization), and its register files lead its flops by more than the
   planned 50 ps (macro_clock_lead).
-- The ingress is not signed off: on run E35 every check that its
-  sign-off (run V58) finished passed, and the run was cut off in its
-  constraint audits; run V57 on run E34 failed on one enable net at
+- The ingress is not signed off: on run E35 every item of every check
+  passed (run V58), but electrical failed on two pending rows of run V57
+  that nothing failed under any more, now removed, and no run without
+  them has been made; run V57 on run E34 failed on one enable net at
   323.3 ps of slew at SS against 320, which run E35 buffers.
 - Revision B's patch adds 292 cells at every hash seed on the final
   netlist of run E34 (run X95), against 453 to 485 before (run X83), but
@@ -63,9 +64,10 @@ no later stage read. The ingress now ends with a second wire pass
 run E34's wire stage: run E35 routed clean, and its final stage reads
 setup +2.5 ps at SS, hold +3.0 ps at FF and no net over a slew or
 capacitance limit. Run E35 is the last finished layout of the ingress.
-Its sign-off run (V58) had passed every check that it had finished, 22
-of them with electrical's own items, when the work was landed, with the
-constraint audits still running, so the ingress is not signed off. The
+Its sign-off run (V58) passed every item of every check (setup
++2.5 ps at SS, hold +3.0 ps at FF), but its electrical check failed on the
+two pending rows of run V57, which it had read before they were taken
+out, so the ingress is not signed off until a run without them. The
 top builds on the ingress's
 final views for about 2.5 hours and was not built; its last layout, run
 E28, had passed slack and the bench when its sign-off (run V54) was cut
@@ -157,7 +159,7 @@ Sign-off of the last databases (runs/signoff_runs.rst):
 | Level | Database | Sign-off | Figures |
 |---|---|---|---|
 | fbwc_slice | run E32 (make at commit 1cb13aa, run E21's figures again) | SIGNOFF PASS, 28 checks (runs V55 on run E30, V56 on run E32) | setup +8.5 ps, hold +0.4 ps, clock slew 49.9 ps at TT, IR 0.866%, power 68.3 mW |
-| fbwc_ingress | run E34 (make at commit b8f624d); run E35, its wire stage again (the chain of commit e93aca8, its last two stages by hand) | E34: SIGNOFF FAIL on electrical alone, 27 checks passed (run V57): one enable net at 323.3 ps of slew at SS against 320; E35: run V58 cut off in its constraint audits, every finished check passed (electrical's own items included) | E34: setup +1.8 ps, hold +2.3 ps, clock slew 54.3 ps at TT, IR 0.834%, power 99.5 mW; E35 (flow): setup +2.5 ps, hold +3.0 ps, no net over a limit |
+| fbwc_ingress | run E34 (make at commit b8f624d); run E35, its wire stage again (the chain of commit e93aca8, its last two stages by hand) | E34: SIGNOFF FAIL on electrical alone, 27 checks passed (run V57): one enable net at 323.3 ps of slew at SS against 320; E35: run V58 passed every item of every check and failed only on two stale pending rows (electrical), now removed | E34: setup +1.8 ps, hold +2.3 ps, clock slew 54.3 ps at TT, IR 0.834%, power 99.5 mW; E35 (flow): setup +2.5 ps, hold +3.0 ps, no net over a limit |
 | fbwc_ingress, revision B | none on the current ingress; its patch adds 292 cells on run E34's final netlist (run X95), not routed | the last database (run X82 on run E25) failed run V50: equiv and rtl (6 allocator registers), slack, clocks, IR | setup -31.7 ps, clock slew 69.1 ps at TT, 505 ECO cells (run X82) |
 | fbwc_top | none on this machine; last layout run E28 (commit 4479a46 for its last stages; its earlier stages at commit 59e0fcf on run E25's ingress views, finished on run E27's), lost with the machine | run V54 cut off: slack and the bench passed | flow: hold +2.0 ps at FF; setup -52.7 ps only on scan_out ports, which sign-off's func mode does not time |
 | fbwc_slice, revision C | none: its room route does not converge (runs X85, X92) | not run | patch 391 cells; edit round 396 cells with setup -56.8 ps on placement estimates (run X91) |
